@@ -206,3 +206,108 @@ Playback pipeline
    FIFO input in one 11.1 ns period.
 8. The FIFO's almost-full flag stops the window with room left for every group
    already in flight.
+
+Sizes and margins
+-----------------
+
+Rates. The store delivers one 32-byte line per clk_q cycle, which is 16 bytes
+per clk_h cycle, and the transfer carries one 8-sample group per clk_h cycle.
+Both equal the output rate of 4 samples per clk_smp cycle. The FIFO therefore
+never refills while playing, and every clk_h cycle of playback must give exactly
+one group. Raw data needs exactly the store's rate (16 bytes a group).
+
+Line-buffer slots. A slot is busy for four clk_q cycles from issue to release:
+the address register, the SRAM access, the capture and the first window cycle
+that can free it. Four slots cover that loop, the window holds two lines (a
+token can cross a line end), and two more give 64 bytes of lookahead. Eight
+slots it is.
+
+Coded rate bound. With nothing read ahead, a group that needs more than 16
+bytes has to borrow from the lookahead. Over any run of consecutive groups the
+bytes read may exceed 16 per group by at most the 64 bytes of lookahead, which
+is the bound in the interface. No finite buffer can promise more, because a
+coded segment that opens with a literal burst right after a raw one asks for
+more bytes than the store delivers, with nothing read ahead. Coded sample counts
+are whole blocks of 16 samples, so that a coded segment at 16 bits a sample or
+fewer, padding included, never needs more lines than the store delivers in its
+playing time. Because the bound relies on a full buffer, every playback starts
+from one: the first word is held until the block is armed.
+
+Decoder count. A group of 8 samples holds at most 8 tokens, since every token
+gives at least one sample. With D decoders and D below 8, a cycle of short tokens
+gives fewer than 8 samples and no later cycle can give more, so full rate needs
+D = 8. More decoders are never used. DECODERS is fixed at 8, and the window
+rejects other values at elaboration.
+
+Window loop. The clk_h period is 22.2 ns. Setup uncertainty takes 0.67 ns, the
+5% derate about 1 ns on a 20 ns path, and the scan flop's clock-to-output and
+setup about 0.9 ns, which leaves about 19.5 ns. The loop is budgeted at 15 ns at
+the slow corner, because it can't be pipelined: the next window position depends
+on it.
+
+Group transfer. The 128-bit group register on clk_h is captured at the FIFO
+input by clk_smp one clk_smp period later. The path has 11.1 ns less 0.33 ns of
+uncertainty and the skew between the divided and the undivided trees (at most
+0.7 ns after derate). Both registers are placed within 100 um of each other, so
+the path is a register, a short wire and the FIFO's write mux.
+
+Read bus. The eight banks deliver read data after the clk_q falling edge, and the
+line buffer takes it with clk_h at the next clk_q rising edge. The bus gets a
+22.2 ns half cycle, less the SRAM's access time (typical view, 10% derate) and up
+to 1.65 mm of wire from the far bank to the line buffer in the east band.
+
+Trigger latency. trig_in is registered at the west edge, passes a register at
+the die centre and reaches the output stage, which releases the held word into
+the east port registers. All four stages are on clk_smp, so the latency is 4
+clk_smp cycles on every clk_q phase, against the limit of 8. Each stage has a
+whole clk_smp period for about 1.1 mm of wire.
+
+Start and trigger holds
+-----------------------
+
+The output stage holds the first word of every playback, and the first word of
+every pass that begins a trigger-wait entry. While a word is held, the pipeline
+keeps running until the FIFO's almost-full flag stops the window. The window then
+frees no slots, read control fills the line buffer and stops, and the block is
+armed. A playback shorter than that is armed once the sequencer has finished and
+the pipeline has drained into the FIFO. At a start without trigger wait the held
+word leaves as soon as the block is armed. At a trigger wait it leaves on a
+trigger, four cycles after trig_in is sampled.
+
+Clock trees
+-----------
+
+The clk_smp port is on the south edge at the midpoint, below the hub at the die
+centre. A single-stage trunk runs from the port to the hub, and each domain's
+tree leaves the hub with the same structure. The budget against the 4.0 ns
+insertion limit is 0.45 ns for the trunk, 1.1 ns through the hub (divider
+register and scan mux, matched on the clk_smp branch) and 2.25 ns for the tree
+with one clock-gate level, 3.8 ns in all.
+
+Launch and capture clocks share only the trunk, so the 5% OCV derate adds about
+0.3 ns to every skew figure. The tree targets are therefore 0.3 ns within a
+domain and 0.35 ns between domains before derate, against limits of 0.6 and
+0.7 ns after it.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, with
+met5 for power only. The met5 straps cross the macros and drop to each macro's
+met4 supply pins. The block's supply pins are its met5 straps at the west and
+east edges, where the IR analysis feeds the grid. Each SRAM is taken as 3 mW (an
+estimate), and static drop is limited to 3% of the supply on each rail.
+
+Test
+----
+
+- Modes: ``func`` runs clk_smp, clk_h and clk_q with scan_mode and scan_en held
+  at 0. ``shift`` puts scan_clk on all three roots through the hub muxes, with
+  scan_mode and scan_en at 1.
+- Full scan, the hub's clock-source registers and the rst_n synchronizer aside.
+  Eight chains, balanced, each kept inside one domain's tree where possible, with
+  a lockup latch (sky130_fd_sc_hd__dlxtn) where a chain crosses trees. No chain
+  ends on a synchronizer's first stage.
+- Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
+  per register group with a common enable (each FIFO entry, each line-buffer
+  slot, each bank's write registers, decoder stages, configuration registers).

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone. The reviewers worked concrete cases through
+it and reported only faults that they could show. The first round (R1 to R10)
+hunted ordinary operation, limits and mode changes, and budgets. The second
+round (S1 to S4) read the plan after the first fixes. Each row gives the failing
+case, its severity, the fix now in the plan or the interface, and the test or
+run that covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The store reads 32 bytes per clk_q, exactly the raw rate. A 1,000-sample
+       raw segment needs 63 reads for 62.5 lines and loses 8 samples a pass, so
+       the FIFO runs dry by pass 17.
+     - Segments occupy whole lines, at least two. Raw segments hold 16 samples
+       a line, coded sample counts are whole blocks of 16. Every clk_h cycle of
+       playback gives exactly 8 samples and no group straddles a join.
+     - workload (both throughput figures); model test of the length-rule flags
+   * - R2
+     - high
+     - A coded segment averaging 9.6 bits a sample that opens with 200 literals
+       needs 600 bytes in 25 clk_h cycles, against 400 delivered.
+     - The full-rate condition is the coded rate bound of the interface: over
+       every run of groups, bytes read exceed 16 per group by at most the 64
+       bytes of lookahead. No finite buffer can promise a whole-segment average.
+     - coded_bound (one burst at the bound, one beyond it, against the rate model)
+   * - R3
+     - high
+     - With four line-buffer slots, each busy four clk_q cycles, nothing is left
+       ahead of the window, and 32 literals then 32 deltas drop to 3.2 samples
+       per clk_smp cycle.
+     - Eight slots: four for the read loop, two for the window, two of lookahead.
+     - workload; coded_bound
+   * - R4
+     - high
+     - The window loop as first drawn (32-byte prefix, cap at 8, pointer select,
+       256-bit realignment) needs 22.6 to 27 ns against the 22.2 ns clk_h period.
+     - Token starts and running counts are computed one stage ahead for the three
+       entry offsets, and the window is a ring of two lines with an absolute
+       pointer. The loop only selects, compares and updates (15 ns budget).
+     - placed timing at the slow corner, recorded in runs/
+   * - R5
+     - high
+     - The hub costs 1.1 to 1.5 ns, so the insertion delay reaches 4.4 ns against
+       4.0 ns.
+     - Generated clocks at the scan-mux outputs, a single-stage trunk, and a
+       budget of 0.45 + 1.1 + 2.25 = 3.8 ns with the logic kept compact.
+     - clock-tree trial on the placed design; insertion report from the routed database
+   * - R6
+     - medium
+     - Launch and capture trees share only the trunk, so 5% OCV adds about 0.3 ns
+       to every skew figure, and a 0.5 ns target becomes 0.8 ns.
+     - Tree targets of 0.3 ns within and 0.35 ns between domains before derate.
+     - skew report per domain and per domain pair, with derate
+   * - R7
+     - medium
+     - The divider registers are clocked at the trunk ahead of the balanced trees,
+       which breaks their reset path and the domain skew figure, and they see no
+       scan_clk in the shift mode.
+     - The dividers and their reset-capture register are clock-source registers,
+       out of the chains and the skew population, timed with propagated clocks.
+     - timing in both modes; skew script register list; scan shift simulation
+   * - R8
+     - high
+     - Armed as FIFO full is never reached when the waiting segment and what
+       follows are shorter than the FIFO. The controller waits forever.
+     - Armed means the first word is held and either almost-full is reached with
+       the line buffer full, or the sequencer has finished and the pipeline has
+       drained.
+     - trigger (single short trigger-wait segment, two in a row, all four phases)
+   * - R9
+     - medium
+     - The soft reset left the output stage holding an old word and the trigger
+       pipe holding a pulse, so a new table played stale data or started on an
+       old trigger.
+     - The soft reset also clears the trigger pipe and the output stage, and
+       trig_in is ignored while it is held.
+     - resets (each reset alone in mid-traffic, a trigger and a fill access in
+       the first cycle after it)
+   * - R10
+     - medium
+     - A link-table write to the entry that the sequencer reads in the same clk_q
+       cycle returns undefined SRAM data, so a loop being broken can play wrong
+       lines.
+     - Same-cycle writes are deferred by one clk_q cycle, so the read returns the
+       old entry or line word. The interface states which pass sees an update.
+     - collisions (playing entry and playing line rewritten at every clk_q phase)
+   * - S1
+     - medium
+     - A looped coded segment of 40 samples at 16 bits a sample pads to three
+       lines, so each pass reads 96 bytes for five groups against 80 delivered.
+       After four passes the lookahead is spent and it plays at 3.33 samples per
+       clk_smp cycle.
+     - Coded sample counts are whole blocks of 16 samples, at least two blocks.
+       At 16 bits a sample or fewer, the padded lines then never exceed the
+       store's rate.
+     - workload (looped short coded segments); model rate test
+   * - S2
+     - medium
+     - A start from idle without trigger wait builds no stock, since raw data
+       uses exactly the store's rate. A following literal burst within the bound
+       then leaves about eight empty clk_smp cycles.
+     - The first word of every playback is held until the block is armed, then
+       leaves at once unless the entry waits for a trigger.
+     - coded_bound (burst after a raw start without trigger wait)
+   * - S3
+     - medium
+     - With 6 decoders, a stream of 48 one-byte deltas and a run of 48 takes 14
+       clk_h cycles where 12 are allowed, because no cycle can give more than 8
+       samples to make up for a short one.
+     - DECODERS is fixed at 8. Fewer can't keep full rate at 8/D samples a token,
+       and more are never used, since a group has at most 8 tokens.
+     - elaboration check in the window; workload
+   * - S4
+     - medium
+     - A soft-reset bit set and cleared by two adjacent register writes is seen
+       by clk_h but not by clk_q, so read control counts cleared slots as busy
+       and playback hangs.
+     - The hub makes the soft reset from a single write. It lasts at least two
+       clk_q cycles, ends on a clk_q rising edge in all domains, and holds off
+       the fill port until it ends.
+     - resets (soft reset in mid-playback, then a new playback)
