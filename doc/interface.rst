@@ -369,9 +369,10 @@ its first pass is held at the sample port. Repeats of that entry don't wait.
 WAIT_TRIGGER is 1 while a word is held for a trigger.
 
 The block is armed (ARMED is 1) while a word is held, either for a trigger or at
-a start, and either the sample FIFO is at its almost-full level with all eight
-line-buffer slots holding lines, or the sequencer has finished the playback and
-every line read has been decoded.
+a start, and one of these holds: the sample FIFO is at its almost-full level
+with all eight line-buffer slots holding lines, the FIFO is at its almost-full
+level and the sequencer has finished the playback, or the sequencer has finished
+and every line read has been decoded.
 
 - A trigger at edge n while the block is armed at edge n + 2 releases the held
   word, which is on the sample port with smp_valid high at edge n + 4. This

@@ -1,0 +1,159 @@
+// Clock hub with dividers, scan clock muxes, domain resets and the soft reset.
+module wpe_clock_reset (
+  input  logic       clk_smp,
+  input  logic       rst_n,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       soft_request,
+  output logic       clk_smp_root,
+  output logic       clk_h_root,
+  output logic       clk_q_root,
+  output logic       port_enable,
+  output logic       rst_smp,
+  output logic       rst_h,
+  output logic       rst_q,
+  output logic       soft_smp,
+  output logic       soft_h,
+  output logic       soft_q,
+  output logic [1:0] smp_phase,
+  output logic       h_phase
+);
+
+  logic       run;
+  logic       div_reset;
+  logic       div_h;
+  logic       div_q;
+  logic       clk_smp_delayed;
+  logic [3:0] reset_count;
+  logic [1:0] soft_count;
+  logic [1:0] phase_next;
+  logic       q_toggle;
+  logic       h_seen;
+
+  // RESET SYNCHRONIZER
+  wpe_sync #(.WIDTH(1)) u_reset_sync (
+    .clk   (clk_smp_root),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (run)
+  );
+
+  assign port_enable = run;
+
+  // DIVIDERS
+  // The reset-capture and divider registers are clock-source registers on the
+  // trunk, ahead of the balanced trees. Everything else in the hub is on a root.
+  always_ff @(posedge clk_smp) begin
+    div_reset <= ~run;
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (div_reset) begin
+      div_h <= 1'b0;
+      div_q <= 1'b0;
+    end else begin
+      div_h <= ~div_h;
+      if (!div_h) begin
+        div_q <= ~div_q;
+      end
+    end
+  end
+
+  // CLOCK ROOTS
+  // The delay cell stands for the clock-to-output time of the divider
+  // registers, so that the three roots leave the hub aligned.
+  sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay_smp (
+    .A (clk_smp),
+    .X (clk_smp_delayed)
+  );
+
+  wpe_clock_mux u_mux_smp (
+    .clk0    (clk_smp_delayed),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (clk_smp_root)
+  );
+
+  wpe_clock_mux u_mux_h (
+    .clk0    (div_h),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (clk_h_root)
+  );
+
+  wpe_clock_mux u_mux_q (
+    .clk0    (div_q),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (clk_q_root)
+  );
+
+  // PHASE SIGNALS
+  // smp_phase is 3 while the dividers are held, so it reads 0 from their first rise.
+  assign phase_next = div_reset ? 2'd3 : smp_phase + 2'd1;
+
+  always_ff @(posedge clk_smp_root) begin
+    smp_phase <= phase_next;
+  end
+
+  // h_phase compares a clk_q toggle with its value one clk_h edge earlier:
+  // equal on the clk_h edge that is also a clk_q edge.
+  always_ff @(posedge clk_q_root) begin
+    if (rst_q) begin
+      q_toggle <= 1'b0;
+    end else begin
+      q_toggle <= ~q_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_h_root) begin
+    h_seen  <= q_toggle;
+    h_phase <= q_toggle ^ h_seen;
+  end
+
+  // DOMAIN RESETS
+  // The resets are released on the clk_smp edge before a clk_q edge, so that
+  // every domain leaves reset on the same clk_q edge.
+  always_ff @(posedge clk_smp_root) begin
+    if (div_reset) begin
+      reset_count <= 4'd0;
+      rst_smp     <= 1'b1;
+      rst_h       <= 1'b1;
+      rst_q       <= 1'b1;
+    end else if (rst_smp) begin
+      reset_count <= reset_count + 4'd1;
+      if (reset_count == 4'd11) begin
+        rst_smp <= 1'b0;
+        rst_h   <= 1'b0;
+        rst_q   <= 1'b0;
+      end
+    end
+  end
+
+  // SOFT RESET
+  // The soft reset registers change only on the clk_smp edge before a clk_q
+  // edge, like the domain resets.
+  always_ff @(posedge clk_smp_root) begin
+    if (div_reset) begin
+      soft_count <= 2'd0;
+      soft_smp   <= 1'b0;
+      soft_h     <= 1'b0;
+      soft_q     <= 1'b0;
+    end else if (smp_phase == 2'd2) begin
+      if (soft_smp) begin
+        soft_count <= soft_count + 2'd1;
+        if (soft_count == 2'd2) begin
+          soft_smp <= 1'b0;
+          soft_h   <= 1'b0;
+          soft_q   <= 1'b0;
+        end
+      end else if (soft_request && !rst_smp) begin
+        soft_count <= 2'd0;
+        soft_smp   <= 1'b1;
+        soft_h     <= 1'b1;
+        soft_q     <= 1'b1;
+      end
+    end
+  end
+
+endmodule

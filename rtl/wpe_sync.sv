@@ -1,0 +1,24 @@
+// Two-register synchronizer with asynchronous clear.
+module wpe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  // Clear is asserted asynchronously and released on clk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+      q     <= '0;
+    end else begin
+      stage <= d;
+      q     <= stage;
+    end
+  end
+
+endmodule
