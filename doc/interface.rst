@@ -396,7 +396,8 @@ fill parser and the readback port alone.
 The soft reset starts within 4 clk_smp cycles of the write, lasts at least two
 clk_q cycles and ends on a clk_q rising edge, so that every domain sees it, and
 sees it end at the same time. From the cycle after the write until it ends,
-fill_ready is low and smp_valid is 0. A packet that was under way then goes on
+fill_ready is low. smp_valid is 0 at every edge from the second after the write
+until it ends. A packet that was under way then goes on
 where it stopped, and a readback response under way completes as usual. After
 it ends the block is idle, and the first word offered on the fill port can
 transfer in the first cycle.

@@ -529,6 +529,7 @@ module wpe (
     .clk_smp           (clk_smp_root),
     .rst_smp           (rst_smp),
     .soft_smp          (soft_smp),
+    .port_close        (soft_request),
     .fifo_valid        (fifo_valid),
     .fifo_data         (fifo_data),
     .fifo_marker       (fifo_marker),
@@ -554,14 +555,11 @@ module wpe (
   );
 
   // SAMPLE PORT
-  // The port is closed from the cycle after a SOFT_RESET write until the
-  // output stage itself is held in reset, and at once when rst_n falls.
-  logic port_open;
-
-  assign port_open  = port_enable & ~soft_request;
-  assign smp_valid  = stage_smp_valid & port_open;
-  assign smp_data   = stage_smp_data & {64{port_open}};
-  assign smp_marker = stage_smp_marker & {4{port_open}};
+  // The port registers close one cycle after a SOFT_RESET write, and the
+  // reset synchronizer closes the port at once when rst_n falls.
+  assign smp_valid  = stage_smp_valid & port_enable;
+  assign smp_data   = stage_smp_data & {64{port_enable}};
+  assign smp_marker = stage_smp_marker & {4{port_enable}};
 
   // SCAN
   // The chains are stitched in the layout flow.

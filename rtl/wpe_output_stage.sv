@@ -3,6 +3,7 @@ module wpe_output_stage (
   input  logic        clk_smp,
   input  logic        rst_smp,
   input  logic        soft_smp,
+  input  logic        port_close,         // SOFT_RESET written, soft reset not yet here
 
   // SAMPLE FIFO
   input  logic        fifo_valid,
@@ -124,9 +125,9 @@ module wpe_output_stage (
       end
 
       // port registers
-      smp_valid  <= send;
-      smp_data   <= send ? word_data : 64'd0;
-      smp_marker <= send ? word_marker : 4'd0;
+      smp_valid  <= send && !port_close;
+      smp_data   <= send && !port_close ? word_data : 64'd0;
+      smp_marker <= send && !port_close ? word_marker : 4'd0;
     end
   end
 

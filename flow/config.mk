@@ -1,0 +1,68 @@
+ifndef WPE_ROOT
+WPE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+WPE_BUILD ?= $(WPE_ROOT)/build/flow
+export WPE_ROOT
+
+# DESIGN
+export DESIGN_NAME = wpe
+export DESIGN_NICKNAME = wpe
+export PLATFORM = sky130hd
+export WORK_HOME = $(WPE_BUILD)/run
+export SDC_FILE = $(WPE_ROOT)/constraints/wpe_func.sdc
+
+# LIBRARIES
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(sram).lef)
+SRAM_LIBS = $(foreach sram,$(SRAM_MASTERS),$(WPE_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(WPE_ROOT)/flow/die_area.tcl
+export FLOOR_UTILIZATION = 0.45
+export FLOOR_ASPECT = 1.5
+export FLOOR_MARGIN = 10
+export TAP_DISTANCE = 14
+export POST_FLOORPLAN_TCL = $(WPE_ROOT)/flow/scan_swap.tcl
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(WPE_ROOT)/flow/macro_place.tcl
+export BANK_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+export LINK_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
+export BANK_COLUMN_CHANNEL = 150
+export BANK_ROW_CHANNEL = 75
+export LINK_CHANNEL = 70
+export LINK_TO_BANK_CHANNEL = 160
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MIN_ROW_WIDTH = 14
+
+# PINS
+export POST_MACRO_PLACE_TCL = $(WPE_ROOT)/flow/pins.tcl
+export PIN_LAYER_HOR = met3
+export PIN_LAYER_VER = met2
+
+# TAPS AND POWER
+export TAPCELL_TCL = $(WPE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(WPE_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export POWER_LAYER = met5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(WPE_ROOT)/flow/channel_cap.tcl
+export CENTRAL_CHANNEL_DENSITY = 30
+export POST_GLOBAL_PLACE_TCL = $(WPE_ROOT)/flow/after_global_place.tcl
+export SCAN_CHAINS = 8
+export LOCKUP_MASTER = sky130_fd_sc_hd__dlxtn_1
