@@ -51,7 +51,15 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=segments",
+      "+test=trigger",
+      "+test=resets",
+      "+test=collisions",
+      "+test=coded_bound",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wpe_model.py",

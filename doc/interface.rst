@@ -246,7 +246,8 @@ Registers
   waits for a trigger. TRIGGER_EARLY is set when a trigger is ignored because it
   came while WAIT_TRIGGER was 1 and ARMED was 0. Both stay set until rst_n or a
   soft reset.
-- ENTRY is the link-table entry whose segment the sequencer is reading.
+- ENTRY is the link-table entry whose segment the sequencer is reading. It
+  keeps its value when playback ends, and reads 0 after rst_n or a soft reset.
 
 Segment store and link table
 ----------------------------
@@ -357,8 +358,9 @@ rate bound: over every run of consecutive 8-sample groups in playback order, the
 bytes read (padding included) exceed 16 per group by no more than 64. Raw
 segments meet it always. A coded segment that averages 16 bits or fewer per
 sample meets it when it opens with no burst of long tokens, since its sample
-count is a multiple of 16. Where the bound is broken, words are late and
-UNDERRUN is set, but no sample is lost or changed.
+count is a multiple of 16. Where the bound is broken, words can be late
+(the sample FIFO absorbs a short excess) and UNDERRUN is set when one is, but no
+sample is lost or changed.
 
 Trigger
 -------
@@ -394,7 +396,8 @@ TRIGGER_EARLY. It leaves the segment store, the link table, START_ENTRY, the
 fill parser and the readback port alone.
 
 The soft reset starts within 4 clk_smp cycles of the write, lasts at least two
-clk_q cycles and ends on a clk_q rising edge, so that every domain sees it, and
+clk_q cycles, ends on a clk_q rising edge no later than 20 cycles after the
+write, so that every domain sees it, and
 sees it end at the same time. From the cycle after the write until it ends,
 fill_ready is low. smp_valid is 0 at every edge from the second after the write
 until it ends. A packet that was under way then goes on
