@@ -1,0 +1,127 @@
+include tools/sim.mk
+
+# The including Makefile keeps its own default goal.
+including_goal := $(.DEFAULT_GOAL)
+
+CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
+CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-utilization
+FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization
+
+.PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS)
+
+checks: $(CHECK_TARGETS)
+check-faults: $(FAULT_TARGETS)
+checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS): THREADS = 4
+
+# The latest layout stage that has a database, and the latest that has a DEF.
+LAYOUT_STAGES = 3_place 4_cts 5_route 6_final
+LATEST_STAGE = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
+LATEST_DEF = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(RESULTS)/$(stage).def)))
+need_stage = @test -n "$(LATEST_STAGE)" || { echo "no placed or later database in $(RESULTS)"; exit 1; }
+
+# CLOCK TREES
+# One corner of the clock report, on a database and, when the stage has one, its SPEF. It exits 0 only
+# on a report that ends in a pass.
+# $(1) database, $(2) SPEF or nothing, $(3) report, $(4) corner
+define clock_report
+( rm -f $(3); mkdir -p $(dir $(3)); \
+  CLOCK_CORNER=$(4) CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(SDC_FILE) CLOCK_REPORT=$(3) \
+    timeout 900 $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1; code=$$?; \
+  if [ -s $(3) ]; then cat $(3); else tail -20 $(3:.rpt=.log); echo "no clock report in $(3)"; fi; \
+  tail -1 $(3) 2>/dev/null | grep -q '^clock report: passed' && exit $$code; exit 1 )
+endef
+
+check-clocks:
+	$(need_stage)
+	@status=0; for corner in ss ff; do \
+	  $(call clock_report,$(RESULTS)/$(LATEST_STAGE).odb,$(wildcard $(RESULTS)/$(LATEST_STAGE).spef),$(CHECKS)/clocks/$(LATEST_STAGE)_$$corner.rpt,$$corner) \
+	    || status=1; echo; \
+	done; exit $$status
+
+# SCAN SHIFT
+# The stitched netlist of the latest stage, shifted through every chain of the stitch report.
+check-scan:
+	$(need_stage)
+	@mkdir -p $(CHECKS)/scan
+	STAGE_ODB=$(RESULTS)/$(LATEST_STAGE).odb STAGE_NETLIST=$(CHECKS)/scan/$(LATEST_STAGE).v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(CHECKS)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS)/scan/netlist.log; false; }
+	THREADS=$(THREADS) python3 scripts/scan_shift.py $(REPORTS)/scan_chains.rpt $(CHECKS)/scan/$(LATEST_STAGE).v \
+	  $(CHECKS)/scan/simulation $(CHECKS)/scan/$(LATEST_STAGE).rpt
+
+# RESET X CHECK
+# The RTL and the synthesized netlist, four-state, from power-up through reset and 400 idle cycles.
+XSTATE_BENCH = tb/sram_models.sv tests/reset_xstate_tb.sv --top reset_xstate_tb
+
+check-xstate:
+	@mkdir -p $(CHECKS)/xstate
+	@status=0; \
+	python3 scripts/reset_xstate.py $(CHECKS)/xstate/rtl.log -- $(FOUR_STATE_SIM) $(RTL_FILES) $(XSTATE_BENCH) || status=1; \
+	python3 scripts/reset_xstate.py $(CHECKS)/xstate/netlist.log -- $(FOUR_STATE_SIM) $(RESULTS)/1_synth.v $(XSTATE_BENCH) || status=1; \
+	exit $$status
+
+# TRIGGER LATENCY
+check-trigger:
+	@mkdir -p $(CHECKS)
+	python3 scripts/trigger_latency.py $(CHECKS)/trigger.log -- \
+	  $(FOUR_STATE_SIM) $(RTL_FILES) tb/sram_models.sv tb/wpe_tb.sv --top wpe_tb +test=trigger
+
+# CORE UTILIZATION
+check-utilization:
+	@test -n "$(LATEST_DEF)" || { echo "no placed or later DEF in $(RESULTS)"; exit 1; }
+	python3 scripts/core_utilization.py $(LATEST_DEF) flow/config.mk $(CHECKS)/utilization $(KIT_LEFS) $(ADDITIONAL_LEFS)
+
+# BAD INPUTS
+# Each check runs on an input that must fail, and passes here only with exit 1 and the expected
+# reason in its output.
+# $(1) name, $(2) command, $(3) pattern of the expected fault line
+define expect_fault
+	@mkdir -p $(CHECKS)/faults
+	@echo "bad input: $(1)"
+	@$(2) > $(CHECKS)/faults/$(1).out 2>&1; code=$$?; cat $(CHECKS)/faults/$(1).out; \
+	if [ $$code -ne 1 ]; then echo "bad input $(1): exit $$code, not 1"; exit 1; fi; \
+	pattern="$(strip $(3))"; grep -q -e "$$pattern" $(CHECKS)/faults/$(1).out || { echo "bad input $(1): no line like $$pattern"; exit 1; }; \
+	echo "bad input $(1): failed for the expected reason"
+endef
+
+# A chain of 16 delay cells in front of one clk_q register.
+fault-clocks:
+	$(need_stage)
+	@mkdir -p $(CHECKS)/faults
+	DETOUR_IN=$(RESULTS)/$(LATEST_STAGE).odb DETOUR_OUT=$(CHECKS)/faults/clock_detour.odb DETOUR_STAGES=16 \
+	  DETOUR_RECORD=$(CHECKS)/faults/clock_detour.txt $(LAYOUT_SCRIPT) tests/faults/clock_detour.tcl \
+	  > $(CHECKS)/faults/detour.log 2>&1 || { tail -20 $(CHECKS)/faults/detour.log; false; }
+	$(call expect_fault,clocks,$(call clock_report,$(CHECKS)/faults/clock_detour.odb,,$(CHECKS)/faults/clock_detour_ss.rpt,ss),\
+	  FAIL skew within clk_q .* $$(sed 's/[][$$.]/\\&/g' $(CHECKS)/faults/clock_detour.txt)/CLK late)
+
+# The second flop of chain 4 taken out of the chain: the pattern comes out one cycle early.
+fault-scan:
+	$(need_stage)
+	@mkdir -p $(CHECKS)/faults
+	STAGE_ODB=$(RESULTS)/$(LATEST_STAGE).odb STAGE_NETLIST=$(CHECKS)/faults/scan_netlist.v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(CHECKS)/faults/scan_netlist.log 2>&1 || { tail -20 $(CHECKS)/faults/scan_netlist.log; false; }
+	python3 tests/faults/scan_bypass.py $(REPORTS)/scan_chains.rpt $(CHECKS)/faults/scan_netlist.v 4 $(CHECKS)/faults/scan_bypass.v
+	$(call expect_fault,scan,THREADS=$(THREADS) python3 scripts/scan_shift.py $(REPORTS)/scan_chains.rpt \
+	  $(CHECKS)/faults/scan_bypass.v $(CHECKS)/faults/scan_simulation $(CHECKS)/faults/scan_bypass.rpt,\
+	  FAIL chain 4: its pattern came out after $$(( $$(sed -n 's/^chain 4: \([0-9]*\) flops.*/\1/p' $(REPORTS)/scan_chains.rpt) - 1 )) cycles)
+
+# The output stage without the reset of its held-word flag.
+fault-xstate:
+	@mkdir -p $(CHECKS)/faults/rtl
+	sed '/if (reset) begin/,/end else begin/{/^ *word_valid *<= *1.b0;/d}' rtl/wpe_output_stage.sv \
+	  > $(CHECKS)/faults/rtl/wpe_output_stage.sv
+	! cmp -s rtl/wpe_output_stage.sv $(CHECKS)/faults/rtl/wpe_output_stage.sv
+	$(call expect_fault,xstate,python3 scripts/reset_xstate.py $(CHECKS)/faults/xstate.log -- $(FOUR_STATE_SIM) \
+	  $(filter-out rtl/wpe_output_stage.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_output_stage.sv $(XSTATE_BENCH),\
+	  FAIL smp_valid is X or Z)
+
+# A saved trigger run whose phase 2 latency is one cycle longer.
+fault-trigger:
+	$(call expect_fault,trigger,python3 scripts/trigger_latency.py tests/cases/trigger_unequal.log,\
+	  FAIL latencies differ between phases)
+
+# A small core at 74 % utilization, filled to the brim with filler cells, which must be left out.
+fault-utilization:
+	$(call expect_fault,utilization,python3 scripts/core_utilization.py tests/cases/dense_core.def flow/config.mk \
+	  $(CHECKS)/faults/utilization $(KIT_LEFS),FAIL utilization 0\.737 outside)
+
+.DEFAULT_GOAL := $(including_goal)

@@ -1,0 +1,206 @@
+set insertion_limit 4.0
+set domain_skew_limit 0.6
+set pair_skew_limit 0.7
+set domains {clk_smp clk_h clk_q}
+set roots {smp clk_smp h clk_h q clk_q}
+set clock_source_registers {div_h div_q div_reset}
+
+# LIBRARIES
+switch $::env(CLOCK_CORNER) {
+  ss { set libraries $::env(SLOW_LIB_FILES) }
+  ff { set libraries $::env(FAST_LIB_FILES) }
+  default { error "unknown corner $::env(CLOCK_CORNER)" }
+}
+foreach library $libraries { read_liberty $library }
+set cell_library [file rootname [file tail [lindex $libraries 0]]]
+
+# DESIGN AND PARASITICS
+read_db $::env(CLOCK_DB)
+read_sdc $::env(CLOCK_SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "read from [file tail $spef]"
+} elseif {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  set parasitics "extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+# CLOCK ROOTS
+# The hub mux that a sink hangs from, through tree buffers and clock gates, or trunk when the walk
+# reaches the clk_smp port first.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[$net getBTerms] ne ""} { return trunk }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    foreach root {smp h q} {
+      if {[string match *u_mux_${root}?u_cell [$inst getName]]} { return $root }
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return unknown
+}
+
+# SINKS
+set faults {}
+set excluded {}
+foreach domain $domains { set sinks($domain) {} }
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set root [clock_root [sta::sta_to_db_pin $pin]]
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$root eq "trunk"} {
+    set instance [get_full_name [get_property $pin instance]]
+    if {![regexp {u_clock_reset\.([a-z_]+)} $instance -> register] || $register ni $clock_source_registers} {
+      lappend faults "register $instance is clocked from the trunk, ahead of the hub muxes"
+    }
+    lappend excluded $instance
+    continue
+  }
+  if {$root eq "unknown" || [llength $clocks] != 1 || [dict get $roots $root] ne [lindex $clocks 0]} {
+    lappend faults "sink $name has root $root and clocks {$clocks}"
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    lappend faults "sink $name has no clock arrival"
+    continue
+  }
+  set latency($name) [list $early $late]
+  set domain_of($name) [lindex $clocks 0]
+  lappend sinks([lindex $clocks 0]) $name
+}
+if {[llength $excluded] != [llength $clock_source_registers]} {
+  lappend faults "found [llength $excluded] clock-source registers on the trunk, expected [llength $clock_source_registers]"
+}
+
+# INSERTION AND SKEW BY DOMAIN
+set lines {}
+lappend lines [format "%-8s %6s %7s %5s %10s %10s %8s  %s" domain flops latches srams "early min" "late max" skew \
+  "latest sink"]
+foreach domain $domains {
+  if {![llength $sinks($domain)]} {
+    lappend faults "no sinks on $domain"
+    continue
+  }
+  set srams 0
+  set latches 0
+  set early_min inf
+  set late_max -inf
+  foreach name $sinks($domain) {
+    lassign $latency($name) early late
+    if {[string match sky130_sram_* [get_property [get_property [get_pins $name] instance] ref_name]]} { incr srams }
+    if {[string match */GATE* $name]} { incr latches }
+    if {$early < $early_min} { set early_min $early; set earliest $name }
+    if {$late > $late_max} { set late_max $late; set latest $name }
+  }
+  set skew [expr {$late_max - $early_min}]
+  lappend lines [format "%-8s %6d %7d %5d %10.3f %10.3f %8.3f  %s" $domain \
+    [expr {[llength $sinks($domain)] - $srams - $latches}] $latches [expr {$srams / 2}] $early_min $late_max $skew $latest]
+  if {$late_max > $insertion_limit} {
+    lappend faults [format "insertion on %s %.3f ns over %.1f ns at %s" $domain $late_max $insertion_limit $latest]
+  }
+  if {$skew > $domain_skew_limit} {
+    lappend faults [format "skew within %s %.3f ns over %.1f ns, %s early, %s late" $domain $skew \
+      $domain_skew_limit $earliest $latest]
+  }
+}
+
+# SKEW BETWEEN DOMAINS
+# Each register endpoint of a path from one domain to another is paired with every launching sink in its
+# fan-in. Setup skew is late launch minus early capture, hold skew late capture minus early launch.
+# Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and the chains
+# cross domains only through lockup latches.
+set pair_lines {}
+lappend pair_lines [format "%-8s %-8s %9s %8s %8s  %s" launch capture endpoints setup hold "worst pair"]
+foreach launch $domains {
+  foreach capture $domains {
+    if {$launch eq $capture} continue
+    set endpoints 0
+    set worst -inf
+    set setup_worst -inf
+    set hold_worst -inf
+    set pair ""
+    foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      set capture_pin [get_property $path_end endpoint_clock_pin]
+      if {$capture_pin eq "" || [get_property [get_property $path_end endpoint] name] in {SCD SCE}} continue
+      set capture_name [get_full_name $capture_pin]
+      if {![info exists latency($capture_name)]} continue
+      lassign $latency($capture_name) capture_early capture_late
+      incr endpoints
+      foreach start [get_fanin -to [get_property $path_end endpoint] -startpoints_only -trace_arcs enabled] {
+        set start_name [get_full_name $start]
+        if {![info exists domain_of($start_name)] || $domain_of($start_name) ne $launch} continue
+        lassign $latency($start_name) launch_early launch_late
+        set setup [expr {$launch_late - $capture_early}]
+        set hold [expr {$capture_late - $launch_early}]
+        if {$setup > $setup_worst} { set setup_worst $setup }
+        if {$hold > $hold_worst} { set hold_worst $hold }
+        if {max($setup, $hold) > $worst} {
+          set worst [expr {max($setup, $hold)}]
+          set pair "$start_name to $capture_name"
+        }
+      }
+    }
+    if {!$endpoints} {
+      lappend pair_lines [format "%-8s %-8s %9d %8s %8s  %s" $launch $capture 0 - - "no register paths"]
+      lappend faults "no register paths from $launch to $capture, where the design has them"
+      continue
+    }
+    lappend pair_lines [format "%-8s %-8s %9d %8.3f %8.3f  %s" $launch $capture $endpoints $setup_worst \
+      $hold_worst $pair]
+    if {$worst > $pair_skew_limit} {
+      lappend faults [format "skew from %s to %s %.3f ns over %.1f ns, %s" $launch $capture $worst \
+        $pair_skew_limit $pair]
+    }
+  }
+}
+
+# REPORT
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "clock report of [file tail $::env(CLOCK_DB)] at $cell_library"
+puts $report "derate 0.95 early and 1.05 late as the constraints set it, parasitics $parasitics"
+puts $report [format "limits: insertion %.1f ns, skew within a domain %.1f ns, skew between domains %.1f ns" \
+  $insertion_limit $domain_skew_limit $pair_skew_limit]
+if {!$routed && $spef eq ""} {
+  puts $report "the database is not routed: clock nets are timed from placement estimates"
+}
+puts $report ""
+puts $report "Latencies run from the clk_smp port to the rising edge at every flop, latch and SRAM clock pin"
+puts $report "(both ports of each SRAM) behind the hub muxes. The rst_n synchronizer and the other hub registers"
+puts $report "hang from the clk_smp root and are counted. Left out are the clock-source registers on the trunk,"
+puts $report "ahead of the muxes: they make the divided clocks, so their latency is part of the roots' latency."
+foreach instance [lsort $excluded] { puts $report "  $instance" }
+puts $report ""
+foreach line $lines { puts $report $line }
+puts $report ""
+puts $report "Between domains, every register endpoint is paired with each launching sink in its fan-in. Setup"
+puts $report "skew is late launch minus early capture, hold skew late capture minus early launch. Scan data and"
+puts $report "scan enable pins are left out."
+foreach line $pair_lines { puts $report $line }
+puts $report ""
+foreach fault $faults { puts $report "FAIL $fault" }
+puts $report "clock report: [expr {[llength $faults] ? "failed" : "passed"}] ([llength $faults] faults)"
+close $report
+exit [expr {[llength $faults] ? 1 : 0}]
