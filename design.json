@@ -58,6 +58,7 @@
       "+test=resets",
       "+test=collisions",
       "+test=coded_bound",
+      "+test=tokens",
       "+test=registers"
     ]
   },

@@ -308,6 +308,10 @@ Test
   Eight chains, balanced, each kept inside one domain's tree where possible, with
   a lockup latch (sky130_fd_sc_hd__dlxtn) where a chain crosses trees. No chain
   ends on a synchronizer's first stage.
+- With scan_mode at 1 and scan_en at 0 (capture), every register runs on
+  scan_clk, and register, link-table and store readbacks still work with clk_smp
+  stopped. The phase signals no longer match the dividers afterwards, so rst_n
+  must be asserted before the functional mode resumes.
 - Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
   per register group with a common enable (each FIFO entry, each line-buffer
   slot, each bank's write registers, decoder stages, configuration registers).

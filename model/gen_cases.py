@@ -31,6 +31,7 @@ OP_CUT = 0x0D
 OP_RB_READY = 0x0E
 OP_END = 0x0F
 OP_WAIT_COUNT = 0x10
+OP_SCAN_READ = 0x11
 
 # FILL FLAGS
 FILL_SOFT_RESET = 1 << 3
@@ -149,6 +150,14 @@ class Case:
                 self.op(OP_MASK, 0, mask)
             self.op(OP_EXPECT, 0, value & (0xFFFF_FFFF if mask is None else mask))
         self.cycles += 8 + stall * len(expect)
+
+    def scan_read(self, header):
+        """Readback with clk_smp stopped and every register on scan_clk; leaves rst_n low."""
+        expect = self.model.readback(header)
+        self.op(OP_SCAN_READ, len(expect), header)
+        for value in expect:
+            self.op(OP_EXPECT, 0, value)
+        self.cycles += 8
 
     def read_register(self, address, expect=None, mask=None, stall=0):
         self.read(readback_header(wm.SPACE_REGISTER, address),
@@ -359,6 +368,83 @@ def literal_groups(rng, groups):
 
 def delta_groups(rng, groups):
     return bytes(rng.getrandbits(6) for _ in range(8 * groups))
+
+
+def run_token(length):
+    return bytes((0x80 | (length - 1) >> 8, (length - 1) & 0xFF))
+
+
+def filler_tokens(rng, samples, size):
+    """One-sample tokens (delta, wide delta, literal) that take exactly size bytes."""
+    sizes = [1] * samples
+    extra = size - samples
+    assert 0 <= extra <= 2 * samples
+    while extra:
+        k = rng.randrange(samples)
+        if sizes[k] < 3:
+            sizes[k] += 1
+            extra -= 1
+    out = bytearray()
+    for width in sizes:
+        if width == 1:
+            out.append(rng.getrandbits(6))
+        elif width == 2:
+            out += bytes((0x40 | rng.getrandbits(6), rng.getrandbits(8)))
+        else:
+            out += bytes((0xC0 | rng.getrandbits(6), rng.getrandbits(8), rng.getrandbits(8)))
+    return bytes(out)
+
+
+def group_start(rng, used, count, offset):
+    """Filler after used bytes and count samples that opens a group at byte offset of a line."""
+    owed = -count % wm.GROUP_SAMPLES
+    gap = (offset - used) % wm.LINE_BYTES
+    if owed == 0 and gap == 0:
+        return b"", 0
+    for lines in range(4):
+        size = gap + wm.LINE_BYTES * lines
+        for groups in range(12):
+            samples = owed + wm.GROUP_SAMPLES * groups
+            if 0 < samples <= size <= 3 * samples:
+                return filler_tokens(rng, samples, size), samples
+    raise AssertionError("no filler fits")
+
+
+def run_offsets(rng):
+    """Groups that end on a run at every byte offset of their first line and of the next.
+
+    A group has up to seven one-sample tokens before its run. Runs are 9 samples or
+    longer, with every length modulo 8, so each one also owes samples to later groups.
+    Returns the token bytes and a sample count that is a multiple of 16.
+    """
+    places = [(0, offset, residue) for offset in range(wm.LINE_BYTES) for residue in (1, 4, 6)]
+    places += [(1, offset, residue) for offset in range(21) for residue in range(8)]
+    rng.shuffle(places)
+    data = bytearray()
+    count = 0
+    for line, offset, residue in places:
+        end = wm.LINE_BYTES * line + offset
+        while True:
+            before = rng.randint(line, 7)
+            starts = [first for first in range(min(end, wm.LINE_BYTES - 1) + 1)
+                      if before <= end - first <= 3 * before]
+            if starts:
+                break
+        first = rng.choice(starts)
+        tokens, samples = group_start(rng, len(data), count, first)
+        data += tokens + filler_tokens(rng, before, end - first)
+        count += samples + before
+        assert len(data) % wm.LINE_BYTES == offset
+        length = 9 + residue + 8 * rng.choice((0, 0, 1, 3, 12))
+        data += run_token(length)
+        count += length
+    tokens, samples = group_start(rng, len(data), count, 0)
+    data += tokens
+    count += samples
+    while count % 16:
+        data.append(rng.getrandbits(5))
+        count += 1
+    return bytes(data), count
 
 
 def stretch_by_kind(word):
@@ -771,6 +857,28 @@ def rows_of(playback, gaps=False):
     return rows
 
 
+def mark_store_write(rows, at, line, banks, window):
+    """Let the rows of a two-line raw segment show old or new bank words for a while after at."""
+    for k in range(at, len(rows)):
+        offset = k % 8
+        if offset // 4 != line:
+            continue
+        row = rows[k]
+        for bank, value in banks.items():
+            if bank // 2 != offset % 4:
+                continue
+            half = bank % 2
+            mask = 0xFFFF_FFFF << (32 * half)
+            if k < at + window:
+                row["alt"] = (row.get("alt", row["data"]) & ~mask) | value << (32 * half)
+                row["alt_enable"] = row.get("alt_enable", 0) | 1 << half
+                row["slot"] = offset
+            else:
+                row["data"] = (row["data"] & ~mask) | value << (32 * half)
+                if "alt" in row:
+                    row["alt"] = (row["alt"] & ~mask) | value << (32 * half)
+
+
 def collisions():
     case = Case("collisions", 505)
     rng = case.rng
@@ -825,24 +933,7 @@ def collisions():
               for phase, bank in enumerate((0, 3, 5, 6))]
     writes.append((440, 1, {bank: rng.getrandbits(32) for bank in range(8)}, None))
     for at, line, banks, _ in writes:
-        for k in range(at, len(rows)):
-            offset = k % 8
-            if offset // 4 != line:
-                continue
-            row = rows[k]
-            for bank, value in banks.items():
-                if bank // 2 != offset % 4:
-                    continue
-                half = bank % 2
-                mask = 0xFFFF_FFFF << (32 * half)
-                if k < at + window:
-                    row["alt"] = (row.get("alt", row["data"]) & ~mask) | value << (32 * half)
-                    row["alt_enable"] = row.get("alt_enable", 0) | 1 << half
-                    row["slot"] = offset
-                else:
-                    row["data"] = (row["data"] & ~mask) | value << (32 * half)
-                    if "alt" in row:
-                        row["alt"] = (row["alt"] & ~mask) | value << (32 * half)
+        mark_store_write(rows, at, line, banks, window)
 
     case.start(50)
     _, first, end = case.expect_rows(rows)
@@ -858,6 +949,31 @@ def collisions():
         case.read_store(segment + line, top, stall=25 if phase == 2 else 0)
     case.read_link(50, stall=30)
     case.finish_playback(end)
+    case.status(0)
+
+    # Every bank written during playback, all on one clk_q phase, for each phase
+    segment = case.raw_segment(2)
+    case.write_entries(51, [wm.Entry(start=segment, lines=2, markers=0x9, repeat=79,
+                                     stop=True)])
+    for phase in range(4):
+        rows = [{"data": word.data, "marker": word.marker,
+                 "flags": (F_FIRST if word.first else 0) | (F_LAST if word.last else 0)}
+                for word in model.playback(51).words()]
+        writes = []
+        for bank in range(8):
+            line = (bank + phase) % 2
+            value = rng.getrandbits(32)
+            writes.append((40 + 60 * bank, line, bank, value))
+            mark_store_write(rows, 40 + 60 * bank, line, {bank: value}, window)
+        case.start(51)
+        _, first, end = case.expect_rows(rows)
+        for at, line, bank, value in writes:
+            case.wait_samples(first + at)
+            case.write_words(segment + line, [model.store[segment + line][b] for b in range(bank)]
+                             + [value], gaps=[0] * (bank + 2), phase=(CLASS_STORE, phase, bank + 1))
+        case.finish_playback(end)
+        case.read_store(segment, 7)
+        case.read_store(segment + 1, 7)
     case.status(0)
     case.end()
     return case
@@ -895,6 +1011,46 @@ def coded_bound():
     assert predicted > 0
     case.finish_playback(end)
     case.status(wm.STATUS_UNDERRUN)
+    case.end()
+    return case
+
+
+def tokens():
+    case = Case("tokens", 808)
+    rng = case.rng
+    model = case.model
+
+    # Runs that end a group at every byte offset, in two passes
+    data, count = run_offsets(rng)
+    start, lines = case.coded_segment(data)
+    case.write_entries(1, [wm.Entry(start=start, lines=lines, coded=True, blocks=count // 16,
+                                    markers=0x5, repeat=1, stop=True)])
+    playback = model.playback(1)
+    assert not playback.issues()
+    case.start(1)
+    _, first, end, _ = case.expect(playback)
+    case.finish_playback(end)
+    case.status(0)
+
+    # One or two whole padding lines before every join, twenty passes of each in a row.
+    # The padding stays inside the rate bound, so it may cost no word at the port.
+    chain = []
+    for k, padding in enumerate((1, 2, 2, 1)):
+        body = bytearray()
+        for _ in range(10):
+            body.append(rng.getrandbits(6))
+            body += run_token(7)
+        start, lines = case.coded_segment(bytes(body), extra_lines=padding - 1)
+        assert lines == padding + 1
+        chain.append(wm.Entry(start=start, lines=lines, coded=True, blocks=5, markers=k + 1,
+                              repeat=19, next=11 + k))
+    chain[-1].stop = True
+    case.write_entries(10, chain)
+    playback = model.playback(10)
+    case.start(10)
+    _, first, end, _ = case.expect(playback)
+    case.finish_playback(end)
+    case.status(0)
     case.end()
     return case
 
@@ -984,11 +1140,21 @@ def registers():
     case.finish_playback(end)
     case.status(0)
     case.read_register(wm.REG_CONTROL, 0)
+
+    # Readbacks with every register on scan_clk, each followed by rst_n
+    for header in (readback_header(wm.SPACE_REGISTER, wm.REG_START_ENTRY),
+                   readback_header(wm.SPACE_LINK, 21),
+                   readback_header(wm.SPACE_STORE, (shot + 1) << 3 | 6)):
+        case.scan_read(header)
+        case.reset(6)
+        case.idle(20)
+    case.read_register(wm.REG_START_ENTRY, 0)
+    case.read_link(21)
     case.end()
     return case
 
 
-RUNS = (workload, segments, trigger, resets, collisions, coded_bound, registers)
+RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers)
 
 
 def generate(folder):

@@ -4,6 +4,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import wpe_model as wm  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def load_segment(model, start, data):
@@ -146,3 +147,21 @@ def test_encoder_round_trip():
     samples[100:140] = [samples[99]] * 40
     decoded, _, issues = wm.decode_tokens(wm.encode_samples(samples), len(samples))
     assert issues == [] and decoded == samples
+
+
+def test_run_offsets_reach_every_offset():
+    data, count = gen_cases.run_offsets(random.Random(11))
+    samples, ends, issues = wm.decode_tokens(data, count)
+    assert issues == [] and len(samples) == count and count % 16 == 0
+
+    # Offset of each group-ending run from the start of the line where its group begins
+    found = set()
+    for group in range(1, count // 8):
+        last = ends[8 * group + 7]
+        if ends[8 * group - 1] == last or data[last - 2] >> 6 != 2:
+            continue
+        length = ((data[last - 2] & 0x3F) << 8 | data[last - 1]) + 1
+        begin = ends[8 * group - 1] // wm.LINE_BYTES * wm.LINE_BYTES
+        if length >= 9:
+            found.add(last - 2 - begin)
+    assert set(range(53)) <= found

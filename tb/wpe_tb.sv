@@ -24,6 +24,7 @@ module wpe_tb;
   localparam logic [7:0] OP_RB_READY     = 8'h0E;
   localparam logic [7:0] OP_END          = 8'h0F;
   localparam logic [7:0] OP_WAIT_COUNT   = 8'h10;
+  localparam logic [7:0] OP_SCAN_READ    = 8'h11;
 
   localparam int F_FIRST      = 0;
   localparam int F_LAST       = 1;
@@ -37,6 +38,7 @@ module wpe_tb;
   localparam int SOFT_RESET_MIN  = 10;  // write edge to first transfer, two clk_q cycles and a start
   localparam int SOFT_RESET_MAX  = 64;
   localparam int WAIT_LIMIT      = 60000;
+  localparam int SCAN_LIMIT      = 200;   // scan_clk cycles for a readback in capture mode
 
   // PORTS
   reg         clk_smp    = 1'b0;
@@ -88,11 +90,12 @@ module wpe_tb;
 
   // CLOCKS
   real period_ns = 11.1;
+  bit  clk_run   = 1'b1;  // cleared to stop clk_smp low for scan capture
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 11.1;
-    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
+    forever #(period_ns / 2.0) clk_smp = clk_run & ~clk_smp;
   end
 
   initial forever #20 scan_clk = ~scan_clk;
@@ -518,6 +521,51 @@ module wpe_tb;
     pc++;
   endtask
 
+  // SCAN CAPTURE
+  // clk_smp stops low and scan_mode changes only while scan_clk is low, so no
+  // root sees a short pulse. With scan_en at 0 every register then takes its
+  // next state on scan_clk, and a readback must still come back. The task
+  // leaves rst_n low, because the phase signals no longer match the dividers.
+  task automatic scan_read(input reg [31:0] header, input int words, inout int pc);
+    reg [31:0] mask;
+    reg [31:0] value;
+    int        waited;
+    int        taken;
+    clk_run = 1'b0;
+    wait (clk_smp === 1'b0);
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    @(negedge scan_clk);
+    fill_valid = 1'b1;
+    fill_data  = header;
+    fill_type  = 2'd3;
+    fill_last  = 1'b1;
+    rb_ready   = 1'b1;
+    waited     = 0;
+    while (fill_ready !== 1'b1 && !failed) begin
+      @(negedge scan_clk);
+      if (++waited > SCAN_LIMIT) fail("readback request not taken in scan capture mode");
+    end
+    @(negedge scan_clk);
+    fill_valid = 1'b0;
+    taken      = 0;
+    while (taken < words && !failed) begin
+      if (rb_valid === 1'b1) begin
+        next_expect(pc, mask, value);
+        if ((rb_data & mask) !== value)
+          fail($sformatf("scan capture readback of %08h word %0d: %08h, expected %08h", header,
+                         taken, rb_data, value));
+        taken++;
+      end
+      @(negedge scan_clk);
+      if (++waited > SCAN_LIMIT) fail("no readback in scan capture mode");
+    end
+    rst_n = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    clk_run   = 1'b1;
+  endtask
+
   initial begin : main
     int pc;
     reg [63:0] command;
@@ -671,6 +719,8 @@ module wpe_tb;
         end
 
         OP_RB_READY: rb_ready = a[0];
+
+        OP_SCAN_READ: scan_read(b, a[7:0], pc);
 
         OP_END: begin
           repeat (8) tick();
