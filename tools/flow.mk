@@ -26,3 +26,10 @@ REFERENCE = gatesyn ref --top $(DESIGN_NAME) --lib $(KIT_LIB_DIR)/sky130_fd_sc_h
   $(foreach sram,$(SRAM_MASTERS),--lib $(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib) \
   --remove-port 'scan_out' -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES)
 EQUIVALENCE = cd $(EQ_DIR) && eqcheck --config $(WPE_ROOT)/tools/eqcheck.yaml
+
+# TOOLS
+.PHONY: tools
+tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
