@@ -7,18 +7,29 @@ HASHES = $(BUILD)/hashes
 export WPE_ROOT := $(CURDIR)
 export WPE_BUILD := $(abspath $(BUILD))
 include flow/config.mk
+include flow/layout.mk
 include tools/flow.mk
+include tools/layout.mk
+include verification.mk
+include scripts/checks.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+SRAM_LAYOUT_LEFS = $(foreach sram,$(SRAM_MASTERS),$(WPE_BUILD)/lef/$(sram).lef)
 
-.PHONY: synth floorplan place flow-ci equivalence early ci clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final gds views signoff flow-ci equivalence early sources-check power-sources ci \
+  clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt $(REPORTS)/3_place.png
+cts: $(RESULTS)/4_cts.def $(REPORTS)/4_clock_trees.rpt
+grt: $(RESULTS)/5_1_grt.def $(REPORTS)/5_1_grt_clock_trees.rpt
+route: $(RESULTS)/5_4_eco.def $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.def $(REPORTS)/6_clock_trees.rpt $(SRAM_LAYOUT_LEFS)
+gds: $(RESULTS)/6_final.gds
 
 # STAGE HASHES
 # A stage is redone when the content of its input files or its command line changes. Each hash file is
@@ -100,6 +111,142 @@ $(REPORTS)/%.png: $(RESULTS)/%.def flow/save_image.tcl
 	  $(PICTURE_SCRIPT) flow/save_image.tcl > $(LOGS)/$*.png.log 2>&1
 	@test -s $@ || { tail -5 $(LOGS)/$*.png.log; false; }
 
+# FLOW CONSTRAINTS
+# The functional SDC with scan_en left free, for the stages from the clock trees on.
+$(WPE_FLOW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $< > $@
+	! grep -q 'set_case_analysis.*scan_en' $@
+
+# CLOCK TREES
+# Trunk, hub at the centre, a tree for each domain, then repair against the tree's port budgets.
+CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/after_clock_tree.tcl
+$(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE)))
+
+$(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
+	$(call timed,clock_trees,$(LAYOUT_ENV) $(FLOW_MAKE) do-cts)
+
+$(REPORTS)/4_clock_trees.rpt: $(RESULTS)/4_cts.odb flow/report_clocks.tcl
+	TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SDC=$(RESULTS)/4_cts.sdc TIMING_PARASITICS=-placement TIMING_REPORT=$@ \
+	  $(LAYOUT_SCRIPT) flow/report_clocks.tcl > $(LOGS)/4_clock_trees.log 2>&1 || { tail -20 $(LOGS)/4_clock_trees.log; false; }
+	@head -8 $@
+
+# GLOBAL ROUTE
+# Repair on global-route parasitics and antenna repair. The overflow left at the end of the stage is
+# printed and kept in the reports.
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl
+$(eval $(call content_hash,grt,$(GRT_INPUTS),$(FLOW_MAKE)))
+
+$(RESULTS)/5_1_grt.odb: $(HASHES)/grt.sha
+	$(call timed,global_route,$(LAYOUT_ENV) $(FLOW_MAKE) do-5_1_grt)
+	@{ grep -A9 'Final congestion report' $(LOGS)/5_1_grt.log | tail -8; grep 'GRT-9010' $(LOGS)/5_1_grt.log | tail -1; \
+	  grep -E '^(tns|wns|worst slack)' $(LOGS)/5_1_grt.log; } | tee $(REPORTS)/5_1_grt_overflow.rpt
+
+$(REPORTS)/5_1_grt_clock_trees.rpt: $(RESULTS)/5_1_grt.odb flow/report_clocks.tcl
+	TIMING_ODB=$(RESULTS)/5_1_grt.odb TIMING_SDC=$(RESULTS)/5_1_grt.sdc TIMING_PARASITICS=-global_routing TIMING_REPORT=$@ \
+	  $(LAYOUT_SCRIPT) flow/report_clocks.tcl > $(LOGS)/5_1_grt_clock_trees.log 2>&1 || { tail -20 $(LOGS)/5_1_grt_clock_trees.log; false; }
+	@head -8 $@
+
+# DETAILED ROUTE AND FILLER CELLS
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/layout.mk
+	$(call timed,detailed_route,$(LAYOUT_ENV) $(FLOW_MAKE) do-5_2_route do-5_3_fillcell)
+
+# ECO
+# Hold repair in both modes at both corners on extracted wires, routed in place, as the stage that
+# the final report reads.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/layout.mk tools/layout.mk constraints/wpe_func.sdc constraints/wpe_shift.sdc
+	$(call timed,eco,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(abspath $(BUILD))/eco REPORTS_DIR=$(abspath $(REPORTS)) \
+	  $(ECO_ENV) $(LAYOUT_SCRIPT) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; false; })
+	@grep -E '^(before|after) ECO' $(LOGS)/5_4_eco.log | tee $(REPORTS)/5_4_eco.rpt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+# FINAL REPORT
+# Writes the final database, DEF, netlist and SPEF, with the flow's own extraction and drop analysis.
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(call timed,final_report,$(LAYOUT_ENV) $(FLOW_MAKE) do-finish)
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+	@test -s $@
+
+$(REPORTS)/6_clock_trees.rpt: $(RESULTS)/6_final.odb flow/report_clocks.tcl
+	TIMING_ODB=$(RESULTS)/6_final.odb TIMING_SDC=$(RESULTS)/6_final.sdc TIMING_PARASITICS=extracted \
+	  TIMING_RULES=$(RC_RULES).max.calibre TIMING_VIA_OHMS='$(ECO_VIA_OHMS)' TIMING_REPORT=$@ \
+	  $(LAYOUT_SCRIPT) flow/report_clocks.tcl > $(LOGS)/6_clock_trees.log 2>&1 || { tail -20 $(LOGS)/6_clock_trees.log; false; }
+	@head -8 $@
+
+# GDS
+# The flow's stream with the SRAM layouts merged in, and every pin shape copied from datatype 16 to
+# 20, where the top's wires and the decks look for it.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds_pins.py
+	$(call timed,gds,$(LAYOUT_ENV) $(FLOW_MAKE) do-gds)
+	python3 flow/gds_pins.py $@
+
+# STAGE DEFS
+# The stages that the flow writes no DEF for.
+$(RESULTS)/4_cts.def $(RESULTS)/5_1_grt.def $(RESULTS)/5_4_eco.def $(RESULTS)/5_route.def: $(RESULTS)/%.def: $(RESULTS)/%.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl > $(LOGS)/$*.def.log 2>&1
+
+# SRAM LEF
+# The layout's copy of each SRAM LEF gives every input pin the gate area that the flow assumed for
+# antenna repair.
+$(WPE_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/layout.mk
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;" }' $< > $@
+
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from an SDC without the driving
+# cells, so that neither the other corner nor the port driver enters its arcs.
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_ss_100C_1v60.lib \
+  $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef \
+  $(VIEWS)/wpe_func.sdc $(VIEWS)/wpe_shift.sdc $(VIEWS)/wpe_views.sdc
+views: $(VIEW_FILES)
+
+$(VIEWS)/wpe.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wpe_%.sdc: constraints/wpe_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/wpe_views.sdc: constraints/wpe_func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/wpe.v: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS)/wpe.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
+	@mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_LEF=$@ $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_abstract.log; false; }
+
+$(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_LIBS = $(SLOW_LIB_FILES)
+$(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_RULES = $(RC_RULES).max.calibre
+$(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_LIBS = $(FAST_LIB_FILES)
+$(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_RULES = $(RC_RULES).min.calibre
+$(VIEWS)/wpe_%.lib $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb $(VIEWS)/wpe_views.sdc flow/write_views.tcl
+	@mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_views.sdc VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" VIEW_RULES=$(CORNER_RULES) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' \
+	  VIEW_LIB=$(VIEWS)/wpe_$*.lib VIEW_SPEF=$(VIEWS)/wpe_$*.spef \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
+
+# SIGN-OFF
+# The whole run, on the layout as the flow builds it from the sources.
+# The whole run, then the project's own checks and their bad inputs, on the layout as the flow builds it
+# from the sources. Every part runs, and the target fails if any part failed.
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views
+	@status=0; \
+	signoff run signoff/wpe.toml || status=1; \
+	$(MAKE) --no-print-directory sources-check checks check-faults || status=1; \
+	exit $$status
+
 # CI
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro placement or
 # an unconnected supply.
@@ -129,9 +276,26 @@ equivalence: $(RESULTS)/3_place.odb
 
 # SIGN-OFF, EARLY
 early: $(RESULTS)/3_place.def
-	signoff run signoff/wpe.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/wpe.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-ci: flow-ci equivalence early
+# POWER FEED POINTS
+# signoff/wpe_sources.toml is generated from the floorplan's straps and must match them.
+sources-check: $(RESULTS)/2_floorplan.def
+	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def signoff/wpe_sources.toml --check
+
+power-sources: $(RESULTS)/2_floorplan.def
+	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def signoff/wpe_sources.toml
+
+# CI
+# The bench, its coverage and mutants, the flow through placement with its checks, equivalence, the
+# early sign-off and the own checks that need no routed layout, each with its bad input.
+SIGNOFF_OUT = $(patsubst %/,%,$(dir $(BUILD)))/signoff
+ci: tools model
+	signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
+	$(MAKE) --no-print-directory flow-ci sources-check equivalence early
+	$(MAKE) --no-print-directory check-xstate check-trigger check-utilization
+	$(MAKE) --no-print-directory fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
 
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \
+	  $(BUILD)/views $(BUILD)/lef $(BUILD)/constraints

@@ -5,7 +5,7 @@ including_goal := $(.DEFAULT_GOAL)
 
 CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
 CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-utilization
-FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization
+FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
 
 .PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS)
 
@@ -123,5 +123,15 @@ fault-trigger:
 fault-utilization:
 	$(call expect_fault,utilization,python3 scripts/core_utilization.py tests/cases/dense_core.def flow/config.mk \
 	  $(CHECKS)/faults/utilization $(KIT_LEFS),FAIL utilization 0\.737 outside)
+
+# A placed DEF with ports on the wrong edges and layers, and a signal routed on met5.
+fault-floorplan:
+	$(call expect_fault,floorplan,python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/config.mk \
+	  $(KIT_LEFS) $(ADDITIONAL_LEFS),floorplan check: failed)
+
+# Feed points with one strap moved by a micron.
+fault-sources:
+	$(call expect_fault,sources,python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def tests/cases/bad_wpe_sources.toml \
+	  --check,differs from the straps)
 
 .DEFAULT_GOAL := $(including_goal)

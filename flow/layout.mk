@@ -1,0 +1,50 @@
+# CONSTRAINTS
+# From the clock trees on, the flow reads the functional SDC with scan_en left free, so that the
+# shift paths get hold repair as well.
+WPE_FLOW_SDC = $(WPE_BUILD)/constraints/wpe_flow.sdc
+
+# CLOCK TREES
+PRE_CTS_TCL = $(WPE_ROOT)/flow/clock_prep.tcl
+POST_CTS_TCL = $(WPE_ROOT)/flow/after_clock_tree.tcl
+HUB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+HUB_BUFFER = sky130_fd_sc_hd__clkbuf_8
+SKIP_CTS_REPAIR_TIMING = 1
+SETUP_SLACK_MARGIN = 0.05
+HOLD_SLACK_MARGIN = 0.1
+SKIP_REPORT_METRICS = 1
+
+# One site of padding on each side spreads the densest clusters, where the global route of the
+# placement overflowed, at each legalization from here on.
+CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# GLOBAL ROUTE
+PRE_GLOBAL_ROUTE_TCL = $(WPE_ROOT)/flow/before_global_route.tcl
+POST_GLOBAL_ROUTE_TCL = $(WPE_ROOT)/flow/after_global_route.tcl
+GLOBAL_ROUTE_ADJUSTMENTS = met1 0.2 met2 0.1 met3 0.1 met4 0.1
+SRAM_ANTENNA_GATE_AREA = 0.06
+MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE AND FILL
+MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+USE_FILL = 0
+
+# ECO
+# Via resistances of the kit, which the technology LEF lacks, and the RC rules of each corner.
+ECO_HOLD_MARGIN = 0.05
+ECO_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+ECO_ENV = ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_VIA_OHMS='$(ECO_VIA_OHMS)' ECO_SLOW_RULES=$(RC_RULES).max.calibre \
+  ECO_FAST_RULES=$(RC_RULES).min.calibre FILL_CELLS='$(FILL_CELLS)'
+
+# GDS
+ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# STAGE ENVIRONMENT
+# The settings reach the stages after placement alone, so that the floorplan and placement keep their
+# own.
+LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DELAY_CELL TRUNK_BUFFER HUB_BUFFER CTS_ARGS SKIP_CTS_REPAIR_TIMING \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+  GLOBAL_ROUTE_ADJUSTMENTS SRAM_ANTENNA_GATE_AREA MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT USE_FILL ADDITIONAL_GDS
+LAYOUT_ENV = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)='$($(variable))')
