@@ -244,7 +244,7 @@ $(VIEWS)/wpe_%.lib $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb $(VIEWS)/wpe_view
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views
 	@status=0; \
 	signoff run signoff/wpe.toml || status=1; \
-	$(MAKE) --no-print-directory sources-check checks check-faults || status=1; \
+	$(MAKE) --no-print-directory -k sources-check checks check-faults || status=1; \
 	exit $$status
 
 # CI

@@ -20,21 +20,23 @@ LATEST_DEF = $(lastword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(RESULTS)/$
 need_stage = @test -n "$(LATEST_STAGE)" || { echo "no placed or later database in $(RESULTS)"; exit 1; }
 
 # CLOCK TREES
-# One corner of the clock report, on a database and, when the stage has one, its SPEF. It exits 0 only
-# on a report that ends in a pass.
-# $(1) database, $(2) SPEF or nothing, $(3) report, $(4) corner
+# One corner of the clock report on a database. A routed one is extracted with the corner's RC rules
+# (maximum at ss, minimum at ff) and the kit's via resistances. It exits 0 only on a report that ends
+# in a pass.
+# $(1) database, $(2) report, $(3) corner
 define clock_report
-( rm -f $(3); mkdir -p $(dir $(3)); \
-  CLOCK_CORNER=$(4) CLOCK_DB=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(SDC_FILE) CLOCK_REPORT=$(3) \
-    timeout 900 $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(3:.rpt=.log) 2>&1; code=$$?; \
-  if [ -s $(3) ]; then cat $(3); else tail -20 $(3:.rpt=.log); echo "no clock report in $(3)"; fi; \
-  tail -1 $(3) 2>/dev/null | grep -q '^clock report: passed' && exit $$code; exit 1 )
+( rm -f $(2); mkdir -p $(dir $(2)); \
+  CLOCK_CORNER=$(3) CLOCK_DB=$(1) CLOCK_SDC=$(SDC_FILE) CLOCK_REPORT=$(2) \
+  CLOCK_RULES=$(RC_RULES).$$(if [ "$(3)" = ff ]; then echo min; else echo max; fi).calibre CLOCK_VIA_OHMS='$(ECO_VIA_OHMS)' \
+    timeout 900 $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(2:.rpt=.log) 2>&1; code=$$?; \
+  if [ -s $(2) ]; then cat $(2); else tail -20 $(2:.rpt=.log); echo "no clock report in $(2)"; fi; \
+  tail -1 $(2) 2>/dev/null | grep -q '^clock report: passed' && exit $$code; exit 1 )
 endef
 
 check-clocks:
 	$(need_stage)
 	@status=0; for corner in ss ff; do \
-	  $(call clock_report,$(RESULTS)/$(LATEST_STAGE).odb,$(wildcard $(RESULTS)/$(LATEST_STAGE).spef),$(CHECKS)/clocks/$(LATEST_STAGE)_$$corner.rpt,$$corner) \
+	  $(call clock_report,$(RESULTS)/$(LATEST_STAGE).odb,$(CHECKS)/clocks/$(LATEST_STAGE)_$$corner.rpt,$$corner) \
 	    || status=1; echo; \
 	done; exit $$status
 
@@ -90,7 +92,7 @@ fault-clocks:
 	DETOUR_IN=$(RESULTS)/$(LATEST_STAGE).odb DETOUR_OUT=$(CHECKS)/faults/clock_detour.odb DETOUR_STAGES=16 \
 	  DETOUR_RECORD=$(CHECKS)/faults/clock_detour.txt $(LAYOUT_SCRIPT) tests/faults/clock_detour.tcl \
 	  > $(CHECKS)/faults/detour.log 2>&1 || { tail -20 $(CHECKS)/faults/detour.log; false; }
-	$(call expect_fault,clocks,$(call clock_report,$(CHECKS)/faults/clock_detour.odb,,$(CHECKS)/faults/clock_detour_ss.rpt,ss),\
+	$(call expect_fault,clocks,$(call clock_report,$(CHECKS)/faults/clock_detour.odb,$(CHECKS)/faults/clock_detour_ss.rpt,ss),\
 	  FAIL skew within clk_q .* $$(sed 's/[][$$.]/\\&/g' $(CHECKS)/faults/clock_detour.txt)/CLK late)
 
 # The second flop of chain 4 taken out of the chain: the pattern comes out one cycle early.

@@ -23,13 +23,14 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$spef ne ""} {
+if {$routed} {
+  foreach {layer ohms} $::env(CLOCK_VIA_OHMS) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  define_process_corner -ext_model_index 0 $::env(CLOCK_CORNER)
+  extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
   read_spef $spef
-  set parasitics "read from [file tail $spef]"
-} elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  set parasitics "extracted from the routed wires"
+  set parasitics "extracted from the routed wires with [file tail $::env(CLOCK_RULES)]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -183,7 +184,7 @@ puts $report "clock report of [file tail $::env(CLOCK_DB)] at $cell_library"
 puts $report "derate 0.95 early and 1.05 late as the constraints set it, parasitics $parasitics"
 puts $report [format "limits: insertion %.1f ns, skew within a domain %.1f ns, skew between domains %.1f ns" \
   $insertion_limit $domain_skew_limit $pair_skew_limit]
-if {!$routed && $spef eq ""} {
+if {!$routed} {
   puts $report "the database is not routed: clock nets are timed from placement estimates"
 }
 puts $report ""

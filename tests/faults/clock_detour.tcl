@@ -25,6 +25,14 @@ for {set stage 0} {$stage < $::env(DETOUR_STAGES)} {incr stage} {
   [$cell findITerm X] connect $net
 }
 $clock_pin connect $net
+
+# The delay cells sit on routed wires, which extraction refuses as shorts, so the signal wires are
+# dropped and the report times the detour from placement.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 write_db $::env(DETOUR_OUT)
 
 set record [open $::env(DETOUR_RECORD) w]
