@@ -274,6 +274,31 @@ the pipeline has drained into the FIFO. At a start without trigger wait the held
 word leaves as soon as the block is armed. At a trigger wait it leaves on a
 trigger, four cycles after trig_in is sampled.
 
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, sized for a starting utilization
+of 45%: the scan-flop cell area, the taps and the ten macros over the core
+area. The data flow runs from west to east.
+
+- The fill, readback and trigger pins are on the west edge, the sample port on
+  the east edge, and clk_smp, rst_n and the scan pins in the middle of the south
+  edge. Each group takes the middle third of its edge. Pins are on met3 on the
+  west and east edges and on met2 on the south edge.
+- The eight banks stand in two columns of four around the die centre, all in
+  the N orientation, with a 150 um channel between the columns for the hub and
+  the trunk and 73 um between the rows. Each top edge lies 0.8 um above a
+  multiple of 6.9 um, where the read-data pins route cleanly.
+- The two link-table SRAMs stand west of the banks, 160 um away, near the fill
+  parser and the sequencer.
+- The line buffer, window, decoders, packer, FIFO and output stage fill the
+  east band between the bank columns and the east edge, so that the 256-bit
+  read bus and the 128-bit transfer stay short.
+- Soft blockages over the channels between the SRAM rows and a density cap in
+  the central channel keep the logic out of the SRAMs' pin mouths, where the
+  read buses cross.
+- Signals are routed on met1 to met4. met5 carries only the power straps.
+
 Clock trees
 -----------
 
@@ -315,3 +340,32 @@ Test
 - Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
   per register group with a common enable (each FIFO entry, each line-buffer
   slot, each bank's write registers, decoder stages, configuration registers).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5c9a47a, the last commit that changed rtl/. Later
+RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - instances after synthesis
+     - 35,256
+   * - cell area after synthesis
+     - 426,787 um2
+   * - cell area with scan flops
+     - 508,672 um2
+   * - macro area
+     - 2,657,733 um2
+   * - core
+     - 3286.70 x 2192.32 um
+   * - die (outline)
+     - 3306.94 x 2214.08 um, 7,321,830 um2
+
+The core holds the scan-flop cell area, the taps (about 74,700 um2) and the
+macros at 45% utilization, with a width-to-height ratio of 1.5. The die adds a
+margin of 10.12 um (22 sites) on the west and east sides and 10.88 um (4 rows)
+on the south and north sides.

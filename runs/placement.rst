@@ -3,7 +3,7 @@ Placement and the channels between the SRAMs
 
 The floorplan follows the plan: eight banks in two columns of four around the
 die centre, the link table west of them, the playback logic in the east band.
-The die is 3307.86 x 2214.08 um (core 3287.62 x 2192.32 um), sized for 45% from
+The die was 3307.86 x 2214.08 um (core 3287.62 x 2192.32 um) at these runs, sized for 45% from
 the scan-flop area, the taps and the macros. Each placement was judged by a
 trial global route on met1 to met4, the congestion map and the picture.
 

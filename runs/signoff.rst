@@ -1,0 +1,126 @@
+Whole sign-off of the routed layout
+===================================
+
+Run f1 is the layout that ``make final gds views`` builds at commit 377f648
+(8 threads, 80 s from synthesis to views). Two whole sign-off runs read it:
+w2 (``signoff run signoff/wpe.toml --record``, 23 minutes) and w3 (the same
+without --record, at commit 620e38a).
+
+w2
+--
+
+w2 failed only on two rows of signoff/pending under which nothing failed any
+more:
+
+::
+
+    FAIL  structure    7 of 8 items passed, 28 s
+            fail pending/latch: nothing fails under the pending row wpe:structure:latch: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row wpe:record:run: remove the row
+
+The lockup-latch row had been replaced by an [[allow]] entry with its reason,
+and the run wrote runs/signoff.csv. Both rows were removed. Every other check
+passed. Changes against the first whole run of the previous layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - w2
+     - cause
+   * - ir_drop_pct
+     - 0.02
+     - 0.19
+     - fed at both ends of each met5 strap (160 points on VDD, 162 on VSS) instead of along every strap
+   * - structure
+     - 2 unlisted latches
+     - passed
+     - the lockup latches listed under [[allow]]
+   * - hold_slack_ns
+     - 0.007
+     - 0.021
+     - the ECO's hold margin of 0.05 ns
+
+Figures of w2, all at the sign-off's own extraction:
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   1.621     hold_slack_func_ff_n40C_1v95_ns   0.088
+    setup_slack_shift_ss_100C_1v60_ns  9.451     hold_slack_shift_ff_n40C_1v95_ns  0.021
+    clock_latency_ns                   5.072     port_skew_ns                      0.160
+    clock_slew_ps                      142.2     timed_endpoints                   55006
+    ir_drop_pct                        0.192     power_mw                          61.38
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      580358    utilisation_pct                   45.95
+    lines_percent                      99.6      branches_percent                  99.7
+    mutants_percent                    90.0      control_mutants_percent           80.0
+
+Notes that the run printed and that bear on the figures: paths through the
+SRAMs are estimates on their typical-only views; the SRAMs' power is the 3 mW
+each that the limits assume, so power and IR drop are estimates; density was
+not checked; the SRAMs are black boxes to DRC and LVS.
+
+Mutant survivors: u_sample_fifo.count[5] stuck at 0 and u_window.view_byte[446]
+stuck at 1, both judged unreachable from the ports by reading the RTL (not
+proved); u_sequencer.playback_end stuck at 1, which arms the block one clk_q
+cycle early with no effect that the interface shows (also by reading); and four
+control mutants in the window's hit, the decoder value gates and the group
+counter (survivors 91, 95, 97 and 106), which the bench does not catch. All
+seven are weaknesses of the bench, listed here and covered by no other test.
+
+w3
+--
+
+w3 ran after both rows had left signoff/pending and ended in SIGNOFF PASS
+(24 minutes):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  bench        12 of 12 items passed, 11 s
+    PASS  coverage     3 of 3 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  crossings    3 of 3 items passed, 107 s
+    PASS  placement    4 of 4 items passed, 154 s
+    PASS  gatesim      16 of 16 items passed, 162 s
+    PASS  grid         7 of 7 items passed, 185 s
+    PASS  rtl          6 of 6 items passed, 190 s
+    PASS  antenna      1 of 1 items passed, 208 s
+    PASS  mutants      2 of 2 items passed, 227 s
+    PASS  parasitics   3 of 3 items passed, 238 s
+    PASS  power        4 of 4 items passed, 238 s
+    PASS  electrical   19 of 19 items passed, 238 s
+    PASS  corners      12 of 12 items passed, 239 s
+    PASS  slack        39 of 39 items passed, 240 s
+    PASS  macros       11 of 11 items passed, 242 s
+    PASS  exceptions   3 of 3 items passed, 329 s
+    PASS  constrained  19 of 19 items passed, 343 s
+    PASS  clocks       16 of 16 items passed, 346 s
+    PASS  sdc          21 of 21 items passed, 349 s
+    PASS  routing      6 of 6 items passed, 445 s
+    PASS  ir           2 of 2 items passed, 524 s
+    PASS  lvs          11 of 11 items passed, 820 s
+    PASS  drc          3 of 3 items passed, 1417 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal w2's within the record check's 2%.
+
+What the sign-off does not judge
+--------------------------------
+
+Insertion delay and skew by domain and domain pair, the scan shift through
+every chain, the four-state reset check, the trigger latency and the core
+utilization are the project's own checks (``make checks``). On f1 all pass
+but the clock report at ss, which is listed in signoff/pending with its
+figures (runs/clock_trees.rst).
