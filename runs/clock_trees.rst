@@ -102,6 +102,13 @@ balance step prints.
      - 2.96 to 3.04
      - 13 to 15
      - 4.40 / 4.94 / 4.63
+   * - t6
+     - own trees instead of the tree builder's: gates copied for at most 24
+       registers, clkbuf_8 leaves over at most 24 registers within 200 um, four
+       levels of four clkbuf_16 branches from the hub
+     - up to 4.64
+     - 6
+     - 4.95 / 5.42 / 4.69
 
 t1 tested whether the large gated subtrees set the depth: the slot gates drive
 772 registers each, and the latest clk_h sinks sat six levels below a slot
@@ -109,8 +116,11 @@ gate. With the gates copied next to their registers the depth stayed the same
 and the latency rose, so the depth comes from the spread of the sinks, not from
 the gates. t2 and t4 tested whether weak cells in the upper tree cost levels:
 strong cells alone made fewer levels in t4, but each level was slower, and
-latency rose. t5 showed that the spacing limit is not what binds. None was
-kept, and f1 is the best tree.
+latency rose. t5 showed that the spacing limit is not what binds. t6 tested whether
+fewer, stronger levels beat the tree builder: each clkbuf_16 level drove 0.2 to
+0.5 pF of branch wire and took 0.65 to 1.0 ns at ss, against about 0.2 ns for
+the tree builder's short stages, and the stage stopped at its legality check
+besides. None was kept, and f1 is the best tree.
 
 An earlier series of tree trials, whose logs were not kept, fixed the parts of
 the structure that f1 has: the hub moved back to the die centre after

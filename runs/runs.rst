@@ -81,6 +81,15 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not routed
      - not routed
      - 46.1% of the core
+   * - t6
+     - own trees from the hub, four clkbuf_16 levels (clock_trees.rst)
+     - clock trees, stopped at the legality check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
    * - w2
      - whole sign-off of f1 with --record
      - sign-off
@@ -92,6 +101,6 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 580,358
 
 Records: synthesis.rst (first synthesis and the decoder count),
-placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t5), signoff.rst (w2
+placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), signoff.rst (w2
 and its excerpts). runs/signoff.csv holds w2's figures for the sign-off's
 record check.
