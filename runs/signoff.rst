@@ -116,6 +116,17 @@ w3 ran after both rows had left signoff/pending and ended in SIGNOFF PASS
 
 Its figures equal w2's within the record check's 2%.
 
+w4
+--
+
+w4 is ``make signoff`` in a fresh clone of commit bd726cb with an empty HOME:
+the flow from synthesis to the views, the whole sign-off and the own checks
+with their bad inputs, in 30 minutes. The sign-off ended in SIGNOFF PASS (lock
+N/A, since the clone has no lock folder beside it) with the same figures as
+w3, and the clock report gave the same figures as on f1, so the layout
+rebuilds exactly from the committed files. The target failed, as it must, on
+the clock report at ss; every other own check and every bad input passed.
+
 What the sign-off does not judge
 --------------------------------
 

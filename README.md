@@ -47,7 +47,8 @@ area 426,787 um2 after synthesis and 508,672 um2 with scan flops, die
 3306.94 x 2214.08 um (7.32 mm2).
 
 Closed: every check of the sign-off command passes on the routed layout in both
-modes at ss, tt and ff (run w3 ends in SIGNOFF PASS). The own checks for scan shift
+modes at ss, tt and ff (run w3 ends in SIGNOFF PASS, and `make signoff` from a
+clean clone, run w4, rebuilt the same layout and passed again). The own checks for scan shift
 through all eight chains, the four-state reset check, the trigger latency on
 all four clk_q phases and the core utilization pass, and each was seen to fail
 on its bad input.
