@@ -4,7 +4,7 @@ include tools/sim.mk
 including_goal := $(.DEFAULT_GOAL)
 
 CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
-CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-utilization
+CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization
 FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
 
 .PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS)
@@ -66,6 +66,16 @@ check-trigger:
 	@mkdir -p $(CHECKS)
 	python3 scripts/trigger_latency.py $(CHECKS)/trigger.log -- \
 	  $(FOUR_STATE_SIM) $(RTL_FILES) tb/sram_models.sv tb/wpe_tb.sv --top wpe_tb +test=trigger
+
+# TRIGGER LATENCY ON THE ROUTED NETLIST
+# The same run on the routed netlist, with scan_mode and scan_en held at 0 by the testbench.
+ROUTED_NETLIST ?= $(RESULTS)/6_final.v
+
+check-trigger-netlist:
+	@test -s $(ROUTED_NETLIST) || { echo "no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 scripts/trigger_latency.py $(CHECKS)/trigger_netlist.log -- \
+	  $(NETLIST_SIM) $(ROUTED_NETLIST) tb/sram_models.sv tb/wpe_tb.sv --top wpe_tb +test=trigger
 
 # CORE UTILIZATION
 check-utilization:
