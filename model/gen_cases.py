@@ -59,6 +59,12 @@ STATUS_NO_ENTRY = STATUS_ALL & ~wm.STATUS_ENTRY_MASK
 # Gap cycles on top of the rate model's count that the bench still accepts
 GAP_TOLERANCE = 16
 
+# Idle cycles between the START packet and the first trigger that releases the trigger-wait
+# raw segment of the arming test. The interface defines arming by the fill of the FIFO and
+# the line buffer, not by a cycle count, so this figure is measured on the frozen RTL and
+# must be measured again if the playback pipeline changes.
+ARM_TRIGGER_DELAY = 96
+
 
 def readback_header(space, address):
     return (space << 30) | address
@@ -739,6 +745,28 @@ def trigger():
     case.trigger(release=True, figure=3)
     case.finish_playback(end)
     case.status(wm.STATUS_TRIGGER_EARLY, STATUS_FLAGS & ~wm.STATUS_UNDERRUN)
+
+    # The last trigger before the block is armed, and the first after
+    case.send(wm.PACKET_REGISTER, [wm.REG_CONTROL, wm.CONTROL_SOFT_RESET],
+              flags={1: FILL_SOFT_RESET})
+    case.status(0, STATUS_ALL)
+    start = case.raw_segment(24)
+    case.write_entries(8, [wm.Entry(start=start, lines=24, markers=0x6, trigger_wait=True,
+                                    stop=True)])
+    for early in (True, False):
+        case.idle(20)
+        case.wait_phase(0)
+        case.start(8)
+        _, first, end, _ = case.expect(model.playback(8))
+        case.idle(ARM_TRIGGER_DELAY - int(early))
+        case.trigger(release=not early)
+        if early:
+            case.idle(3)
+            case.status(wm.STATUS_PLAYING | wm.STATUS_WAIT_TRIGGER | wm.STATUS_TRIGGER_EARLY,
+                        STATUS_NO_ENTRY & ~wm.STATUS_ARMED)
+            case.trigger(release=True)
+        case.finish_playback(end)
+        case.status(wm.STATUS_TRIGGER_EARLY)
     case.end()
     return case
 
@@ -1048,6 +1076,39 @@ def tokens():
     case.write_entries(10, chain)
     playback = model.playback(10)
     case.start(10)
+    _, first, end, _ = case.expect(playback)
+    case.finish_playback(end)
+    case.status(0)
+
+    # A long run in the last two bytes of a coded segment, so that its later groups are
+    # formed after the window has moved on to the next line, which belongs to a raw segment
+    chain = []
+    for k, (before, length) in enumerate(((21, 200), (30, 75), (45, 41), (60, 100))):
+        body = filler_tokens(rng, before - 1, 59) + bytes((0xC0, 0x5A, 0x40 + k))
+        body += run_token(length)
+        start, lines = case.coded_segment(body)
+        assert lines == 2
+        raw_start = case.raw_segment(2)
+        chain.append(wm.Entry(start=start, lines=2, coded=True, blocks=(before + length) // 16,
+                              markers=k + 1, repeat=1, next=21 + 2 * k))
+        chain.append(wm.Entry(start=raw_start, lines=2, markers=0x8 + k, next=22 + 2 * k))
+    chain[-1].stop = True
+    case.write_entries(20, chain)
+    playback = model.playback(20)
+    assert not playback.issues()
+    case.start(20)
+    _, first, end, _ = case.expect(playback)
+    case.finish_playback(end)
+    case.status(0)
+
+    # A coded pass of 1111 blocks, long enough to need the upper bits of the group count
+    body = bytes((0xC0, 0x21, 0x43)) + run_token(16384) + bytes((0x05,)) + run_token(1390)
+    start, lines = case.coded_segment(body)
+    case.write_entries(30, [wm.Entry(start=start, lines=lines, coded=True, blocks=1111,
+                                     markers=0x6, stop=True)])
+    playback = model.playback(30)
+    assert not playback.issues() and len(playback.passes[0].samples) == 16 * 1111
+    case.start(30)
     _, first, end, _ = case.expect(playback)
     case.finish_playback(end)
     case.status(0)
