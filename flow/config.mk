@@ -24,9 +24,12 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(WPE_ROOT)/flow/die_area.tcl
+# The outline is frozen: 3306.94 x 2214.08 um, 3:2, from 45% starting utilization at RTL freeze. The
+# core keeps 22 sites and four rows of margin.
+export DIE_AREA = 0 0 3306.94 2214.08
+export CORE_AREA = 10.12 10.88 3296.82 2203.20
 export FLOOR_UTILIZATION = 0.45
 export FLOOR_ASPECT = 1.5
-export FLOOR_MARGIN = 10
 export TAP_DISTANCE = 14
 export POST_FLOORPLAN_TCL = $(WPE_ROOT)/flow/scan_swap.tcl
 

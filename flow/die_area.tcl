@@ -41,28 +41,16 @@ foreach inst [$block getInsts] {
 set tap [find_master $::env(TAP_CELL_NAME)]
 set tap_share [expr {double([$tap getWidth]) / $dbu / (2.0 * $::env(TAP_DISTANCE))}]
 
-# CORE
-# Utilization counts cells, taps and macros over the core. Taps cover the core outside the macros.
-set utilization $::env(FLOOR_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-
-set site [$tap getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(FLOOR_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# DIE
-set margin_x [expr {$site_width * round($::env(FLOOR_MARGIN) / $site_width)}]
-set margin_y [expr {$row_height * round($::env(FLOOR_MARGIN) / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# OUTLINE
+# The outline was fixed at RTL freeze, from 45% starting utilization of the frozen RTL's cells. It is
+# read from the settings, and the utilization that today's netlist gives in it is reported.
+lassign $::env(DIE_AREA) die_x die_y die_width die_height
+lassign $::env(CORE_AREA) core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
 
 set taps_area [expr {$tap_share * ($core_width * $core_height - $macro_area)}]
+set utilization [expr {($cell_area + $macro_area + $taps_area) / ($core_width * $core_height)}]
 set report [open $::env(REPORTS_DIR)/die_area.rpt w]
 foreach {label value} [list \
     "cell area (um2, scan flops)" $cell_area \
@@ -73,8 +61,11 @@ foreach {label value} [list \
     "core height (um)" $core_height \
     "die width (um)" $die_width \
     "die height (um)" $die_height \
-    "utilization" [expr {($cell_area + $macro_area + $taps_area) / ($core_width * $core_height)}]] {
+    "utilization" $utilization] {
   puts [format "%-30s %12.3f" $label $value]
   puts $report [format "%-30s %12.3f" $label $value]
 }
 close $report
+if {abs($utilization - $::env(FLOOR_UTILIZATION)) > 0.02} {
+  error [format "starting utilization %.3f in the frozen outline, planned %.2f" $utilization $::env(FLOOR_UTILIZATION)]
+}

@@ -85,3 +85,10 @@ min = 4.0
 [[goal]]
 figure = "bench_coded_samples_per_cycle"
 min = 4.0
+
+# OUTLINE
+# Fixed at RTL freeze: 3306.94 x 2214.08 um, 3:2, from 45% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 7321700
+max = 7321900
