@@ -61,6 +61,57 @@ proc clock_root {iterm} {
   return unknown
 }
 
+# CLOCK PATHS
+# The driver pins from the clk_smp port down to a sink, through the trunk, the hub (a divider's clock
+# pin, the mux's functional input) and the tree. Two sinks share the path up to their last common
+# driver.
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[$net getBTerms] ne ""} { return [lreverse $path] }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend path "[$inst getName]/[[$driver getMTerm] getName]"
+    set input NULL
+    foreach name {CLK A A0} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} break
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "no path from [[$iterm getInst] getName] to the clk_smp port"
+}
+
+proc common_length {first second} {
+  set length 0
+  foreach a $first b $second {
+    if {$a ne $b} break
+    incr length
+  }
+  return $length
+}
+
+# Late less early arrival at a shared driver pin: the derate on a path that both sinks share, which
+# the sign-off timing gives back as common-path pessimism removal.
+proc path_credit {node} {
+  global credit_of
+  if {$node eq ""} { return 0.0 }
+  if {![info exists credit_of($node)]} {
+    set pin [get_pins $node]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} { error "no clock arrival at shared pin $node" }
+    set credit_of($node) [expr {$late - $early}]
+  }
+  return $credit_of($node)
+}
+
 # SINKS
 set faults {}
 set excluded {}
@@ -88,6 +139,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set latency($name) [list $early $late]
+  set path_of($name) [clock_path [sta::sta_to_db_pin $pin]]
   set domain_of($name) [lindex $clocks 0]
   lappend sinks([lindex $clocks 0]) $name
 }
@@ -96,9 +148,12 @@ if {[llength $excluded] != [llength $clock_source_registers]} {
 }
 
 # INSERTION AND SKEW BY DOMAIN
+# Skew within a domain is the latest late arrival less the earliest early arrival, given credit only
+# for the path that every sink of the domain shares.
 set lines {}
-lappend lines [format "%-8s %6s %7s %5s %10s %10s %8s  %s" domain flops latches srams "early min" "late max" skew \
-  "latest sink"]
+set latest_lines {}
+lappend lines [format "%-8s %6s %7s %5s %10s %10s %8s %8s %8s  %s" domain flops latches srams "early min" "late max" \
+  "no credit" credit skew "shared to"]
 foreach domain $domains {
   if {![llength $sinks($domain)]} {
     lappend faults "no sinks on $domain"
@@ -108,16 +163,23 @@ foreach domain $domains {
   set latches 0
   set early_min inf
   set late_max -inf
+  set shared $path_of([lindex $sinks($domain) 0])
   foreach name $sinks($domain) {
     lassign $latency($name) early late
     if {[string match sky130_sram_* [get_property [get_property [get_pins $name] instance] ref_name]]} { incr srams }
     if {[string match */GATE* $name]} { incr latches }
     if {$early < $early_min} { set early_min $early; set earliest $name }
     if {$late > $late_max} { set late_max $late; set latest $name }
+    set shared [lrange $shared 0 [expr {[common_length $shared $path_of($name)] - 1}]]
   }
-  set skew [expr {$late_max - $early_min}]
-  lappend lines [format "%-8s %6d %7d %5d %10.3f %10.3f %8.3f  %s" $domain \
-    [expr {[llength $sinks($domain)] - $srams - $latches}] $latches [expr {$srams / 2}] $early_min $late_max $skew $latest]
+  set raw_skew [expr {$late_max - $early_min}]
+  set credit [path_credit [lindex $shared end]]
+  set skew [expr {$raw_skew - $credit}]
+  set shared_name [expr {[llength $shared] ? [lindex $shared end] : "port"}]
+  lappend lines [format "%-8s %6d %7d %5d %10.3f %10.3f %8.3f %8.3f %8.3f  %s" $domain \
+    [expr {[llength $sinks($domain)] - $srams - $latches}] $latches [expr {$srams / 2}] $early_min $late_max \
+    $raw_skew $credit $skew $shared_name]
+  lappend latest_lines [format "  %-8s latest %s, earliest %s" $domain $latest $earliest]
   if {$late_max > $insertion_limit} {
     lappend faults [format "insertion on %s %.3f ns over %.1f ns at %s" $domain $late_max $insertion_limit $latest]
   }
@@ -129,16 +191,17 @@ foreach domain $domains {
 
 # SKEW BETWEEN DOMAINS
 # Each register endpoint of a path from one domain to another is paired with every launching sink in its
-# fan-in. Setup skew is late launch minus early capture, hold skew late capture minus early launch.
-# Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and the chains
+# fan-in. Setup skew is late launch minus early capture, hold skew late capture minus early launch,
+# each less the credit for the path that the pair shares. Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and the chains
 # cross domains only through lockup latches.
 set pair_lines {}
-lappend pair_lines [format "%-8s %-8s %9s %8s %8s  %s" launch capture endpoints setup hold "worst pair"]
+lappend pair_lines [format "%-8s %-8s %9s %9s %8s %8s  %s" launch capture endpoints "no credit" setup hold "worst pair"]
 foreach launch $domains {
   foreach capture $domains {
     if {$launch eq $capture} continue
     set endpoints 0
     set worst -inf
+    set raw_worst -inf
     set setup_worst -inf
     set hold_worst -inf
     set pair ""
@@ -154,8 +217,13 @@ foreach launch $domains {
         set start_name [get_full_name $start]
         if {![info exists domain_of($start_name)] || $domain_of($start_name) ne $launch} continue
         lassign $latency($start_name) launch_early launch_late
+        set common [common_length $path_of($start_name) $path_of($capture_name)]
+        set credit [path_credit [lindex $path_of($start_name) [expr {$common - 1}]]]
         set setup [expr {$launch_late - $capture_early}]
         set hold [expr {$capture_late - $launch_early}]
+        if {max($setup, $hold) > $raw_worst} { set raw_worst [expr {max($setup, $hold)}] }
+        set setup [expr {$setup - $credit}]
+        set hold [expr {$hold - $credit}]
         if {$setup > $setup_worst} { set setup_worst $setup }
         if {$hold > $hold_worst} { set hold_worst $hold }
         if {max($setup, $hold) > $worst} {
@@ -165,12 +233,12 @@ foreach launch $domains {
       }
     }
     if {!$endpoints} {
-      lappend pair_lines [format "%-8s %-8s %9d %8s %8s  %s" $launch $capture 0 - - "no register paths"]
+      lappend pair_lines [format "%-8s %-8s %9d %9s %8s %8s  %s" $launch $capture 0 - - - "no register paths"]
       lappend faults "no register paths from $launch to $capture, where the design has them"
       continue
     }
-    lappend pair_lines [format "%-8s %-8s %9d %8.3f %8.3f  %s" $launch $capture $endpoints $setup_worst \
-      $hold_worst $pair]
+    lappend pair_lines [format "%-8s %-8s %9d %9.3f %8.3f %8.3f  %s" $launch $capture $endpoints $raw_worst \
+      $setup_worst $hold_worst $pair]
     if {$worst > $pair_skew_limit} {
       lappend faults [format "skew from %s to %s %.3f ns over %.1f ns, %s" $launch $capture $worst \
         $pair_skew_limit $pair]
@@ -194,11 +262,17 @@ puts $report "hang from the clk_smp root and are counted. Left out are the clock
 puts $report "ahead of the muxes: they make the divided clocks, so their latency is part of the roots' latency."
 foreach instance [lsort $excluded] { puts $report "  $instance" }
 puts $report ""
+puts $report "Insertion is the late arrival with derate. Skew within a domain is the late maximum less the early"
+puts $report "minimum (no credit), less the credit for the clock path that every sink of the domain shares: late"
+puts $report "less early arrival at the last shared driver, as common-path pessimism removal gives it."
+puts $report ""
 foreach line $lines { puts $report $line }
+foreach line $latest_lines { puts $report $line }
 puts $report ""
 puts $report "Between domains, every register endpoint is paired with each launching sink in its fan-in. Setup"
-puts $report "skew is late launch minus early capture, hold skew late capture minus early launch. Scan data and"
-puts $report "scan enable pins are left out."
+puts $report "skew is late launch minus early capture, hold skew late capture minus early launch, each less the"
+puts $report "credit for the clock path up to the last driver that the pair shares. The no-credit column is the"
+puts $report "worst of both without it. Scan data and scan enable pins are left out."
 foreach line $pair_lines { puts $report $line }
 puts $report ""
 foreach fault $faults { puts $report "FAIL $fault" }
