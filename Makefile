@@ -86,7 +86,7 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement (timing driven), scan stitch, repair and legalization.
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/channel_cap.tcl flow/after_global_place.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/channel_cap.tcl flow/domain_regions.tcl flow/after_global_place.tcl \
   flow/clock_root.tcl flow/scan_stitch.tcl
 $(eval $(call content_hash,place,$(PLACE_INPUTS),$(FLOW_MAKE)))
 
@@ -120,7 +120,8 @@ $(WPE_FLOW_SDC): $(SDC_FILE)
 
 # CLOCK TREES
 # Trunk, hub at the centre, a tree for each domain, then repair against the tree's port budgets.
-CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/after_clock_tree.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/clock_tree.tcl \
+  flow/after_clock_tree.tcl
 $(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE)))
 
 $(RESULTS)/4_cts.odb: $(HASHES)/cts.sha

@@ -17,3 +17,6 @@ set channel_east [tcl::mathfunc::max {*}$left_edges]
 set cap [odb::dbBlockage_create $block $channel_west [$core yMin] $channel_east [$core yMax]]
 $cap setMaxDensity $::env(CENTRAL_CHANNEL_DENSITY)
 puts "Central channel capped at $::env(CENTRAL_CHANNEL_DENSITY)% from x [expr {$channel_west / [$block getDbUnitsPerMicron]}] to [expr {$channel_east / [$block getDbUnitsPerMicron]}] um"
+
+# DOMAIN REGIONS
+if {$::env(CLK_H_REGION_HEIGHT) ne ""} { source $::env(WPE_ROOT)/flow/domain_regions.tcl }

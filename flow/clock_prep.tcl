@@ -55,8 +55,8 @@ foreach divider {div_h div_q} {
 
 # TRUNK
 # One buffer beside the clk_smp port drives the wire up to the hub, on a rule of double width and
-# spacing. A buffer at the hub drives the dividers and the delay cell, since the wire alone left
-# 0.2 ns edges at their clock pins.
+# spacing. A second buffer on the way up, at the given share of the distance, drives the rest of it,
+# so that the edges at the dividers stay sharp without a stage at the hub itself.
 set port [$block findBTerm clk_smp]
 set port_box [$port getBBox]
 set trunk_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
@@ -65,23 +65,29 @@ set trunk [insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -net clk_smp \
   -buffer_name clock_trunk -net_name clock_trunk -location [list $trunk_x $trunk_y]]
 set trunk_inst [$block findInst [get_full_name $trunk]]
 set trunk_net [[$trunk_inst findITerm X] getNet]
-set hub [insert_buffer -buffer_cell $::env(HUB_BUFFER) -net [$trunk_net getName] -buffer_name clock_hub \
-  -net_name clock_hub -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu - 6.0}]]]
-set hub_inst [$block findInst [get_full_name $hub]]
+set trunk_cells [list $trunk_inst]
+if {$::env(HUB_BUFFER) ne ""} {
+  set hub_y [expr {$trunk_y + (double($centre_y) / $dbu - 6.0 - $trunk_y) * $::env(HUB_BUFFER_POSITION)}]
+  set hub [insert_buffer -buffer_cell $::env(HUB_BUFFER) -net [$trunk_net getName] -buffer_name clock_hub \
+    -net_name clock_hub -location [list [expr {double($centre_x) / $dbu}] $hub_y]]
+  lappend trunk_cells [$block findInst [get_full_name $hub]]
+}
 create_ndr -name clock_trunk -width *2 -spacing *2
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
 # The tree builder would delay the dividers to the registers' latency. The trunk stays as built, so
 # that the clock-source registers take the clock first.
-foreach inst [list $trunk_inst $hub_inst] {
+foreach inst $trunk_cells {
   $inst setDoNotTouch 1
   [[$inst findITerm X] getNet] setDoNotTouch 1
 }
 [$port getNet] setDoNotTouch 1
-puts "Trunk: [$trunk_inst getName] at $trunk_x $trunk_y drives [$trunk_net getName] up to [$hub_inst getName]"
+puts "Trunk: [lmap inst $trunk_cells {$inst getName}] from $trunk_x $trunk_y to the hub"
+
+# UPPER TREE
+if {$::env(CLOCK_TREE_ROOTS) ne ""} { source $::env(WPE_ROOT)/flow/clock_tree.tcl }
 
 # conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-$trunk_inst setPlacementStatus FIRM
-$hub_inst setPlacementStatus FIRM
+

@@ -66,6 +66,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(WPE_ROOT)/flow/channel_cap.tcl
 export CENTRAL_CHANNEL_DENSITY = 30
+# Height in microns of the east-band region that holds the clk_h units, none for no region.
+export CLK_H_REGION_HEIGHT =
 export POST_GLOBAL_PLACE_TCL = $(WPE_ROOT)/flow/after_global_place.tcl
 export SCAN_CHAINS = 8
 export LOCKUP_MASTER = sky130_fd_sc_hd__dlxtn_1

@@ -1,0 +1,275 @@
+# Hooks are sourced inside a proc, so the procs here share their state through ::tree.
+proc tree_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "master $name not found" }
+  return $master
+}
+
+proc tree_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc tree_cell {master name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [tree_master $master] $name]
+  if {$inst eq "NULL"} { error "clock tree cell $name exists already" }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  set pin [expr {[[$inst getMaster] findMTerm Y] ne "NULL" ? "Y" : "X"}]
+  [$inst findITerm $pin] connect $output
+  lappend ::tree(cells) $inst
+  return $output
+}
+
+# LEAVES
+# The register, latch and SRAM clock pins of a domain, each with the clock gate in front of it, if any.
+# A leaf is {x y iterm gate}.
+proc tree_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *lclkp* [[$inst getMaster] getName]]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend leaves [list {*}[tree_centre [$load getInst]] $load $inst] }
+      }
+    } else {
+      lappend leaves [list {*}[tree_centre $inst] $iterm NULL]
+    }
+  }
+  return $leaves
+}
+
+# GROUPS
+# Items ({x y ...}) are halved along the longer side of their bounding box, at the median, until a
+# group holds at most count items within a span (width plus height) of at most span. A node is
+# {x y children items}, placed at the centroid of its items.
+proc tree_split {items count span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] < 2 || ([llength $items] <= $count && $width + $height <= $span)} {
+    return [list $x $y {} $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  list $x $y [list [tree_split [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [tree_split [lrange $sorted $half end] $count $span]] {}
+}
+
+proc tree_groups {node} {
+  lassign $node x y children items
+  if {![llength $children]} { return [list $node] }
+  set groups {}
+  foreach child $children { lappend groups {*}[tree_groups $child] }
+  return $groups
+}
+
+# Where a node's two halves lie close to it, its four quarters branch from it directly, which saves a
+# level on the short branches near the leaves.
+proc tree_merge {node} {
+  lassign $node x y children items
+  if {![llength $children]} { return $node }
+  set branches {}
+  foreach child $children {
+    lassign $child child_x child_y grandchildren
+    set length 0
+    foreach grandchild $grandchildren {
+      set length [expr {$length + abs([lindex $grandchild 0] - $x) + abs([lindex $grandchild 1] - $y)}]
+    }
+    if {[llength $grandchildren] && $length <= $::tree(merge_span)} {
+      foreach grandchild $grandchildren { lappend branches [tree_merge $grandchild] }
+    } else {
+      lappend branches [tree_merge $child]
+    }
+  }
+  list $x $y $branches $items
+}
+
+# REGIONS
+# An H-tree: each level halves its region across the longer side, down to the given depth, and a
+# node sits at its region's centre. A region's leaf group sits at the centroid of its items, and empty
+# regions get no branch.
+proc tree_regions {items box depth} {
+  lassign $box left bottom right top
+  if {$depth == 0} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] {} $items]
+  }
+  if {$right - $left >= $top - $bottom} {
+    set middle [expr {($left + $right) / 2}]
+    set halves [list [list $left $bottom $middle $top] [list $middle $bottom $right $top]]
+    set axis 0
+  } else {
+    set middle [expr {($bottom + $top) / 2}]
+    set halves [list [list $left $bottom $right $middle] [list $left $middle $right $top]]
+    set axis 1
+  }
+  set parts [list {} {}]
+  foreach item $items {
+    lset parts [expr {[lindex $item $axis] >= $middle}] end+1 $item
+  }
+  set children {}
+  foreach part $parts half $halves {
+    if {[llength $part]} { lappend children [tree_regions $part $half [expr {$depth - 1}]] }
+  }
+  list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] $children {}
+}
+
+# LEAF DRIVERS
+# Registers behind one clock gate are cut into compact groups, and each group gets a copy of the gate
+# beside it, so that every gate drives its registers directly. Registers without a gate get a buffer
+# for each group. A leaf driver is {x y iterm} with its clock input pin.
+proc tree_leaf_drivers {leaves name} {
+  set block [ord::get_db_block]
+  set by_gate {}
+  foreach leaf $leaves {
+    lassign $leaf x y iterm gate
+    dict lappend by_gate [expr {$gate eq "NULL" ? "" : [$gate getName]}] $leaf
+  }
+  set drivers {}
+  dict for {gate_name group} $by_gate {
+    foreach chunk [tree_groups [tree_split $group $::tree(leaf_fanout) $::tree(leaf_span)]] {
+      lassign $chunk x y children items
+      set index [incr ::tree(leaf_drivers)]
+      if {$gate_name eq ""} {
+        set driver [odb::dbInst_create $block [tree_master $::tree(leaf_buffer)] ${name}_leaf$index]
+        set driven_net [odb::dbNet_create $block ${name}_leaf${index}_out]
+        $driven_net setSigType CLOCK
+        [$driver findITerm X] connect $driven_net
+        set input [$driver findITerm A]
+        lappend ::tree(cells) $driver
+      } else {
+        set gate [$block findInst $gate_name]
+        if {![info exists ::tree(gate_used,$gate_name)]} {
+          set ::tree(gate_used,$gate_name) 1
+          set driver $gate
+          [$driver findITerm CLK] disconnect
+          set driven_net [[$driver findITerm GCLK] getNet]
+        } else {
+          set driver [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy$index]
+          foreach pin {GATE SCE} { [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+          set driven_net [odb::dbNet_create $block ${gate_name}_copy${index}_out]
+          $driven_net setSigType CLOCK
+          [$driver findITerm GCLK] connect $driven_net
+          incr ::tree(gate_copies)
+        }
+        $driver swapMaster [tree_master $::tree(gate_master)]
+        set input [$driver findITerm CLK]
+      }
+      $driver setLocation [expr {int($x)}] [expr {int($y)}]
+      $driver setPlacementStatus PLACED
+      foreach leaf $items {
+        set iterm [lindex $leaf 2]
+        if {[$iterm getNet] ne $driven_net} {
+          $iterm disconnect
+          $iterm connect $driven_net
+        }
+      }
+      lappend drivers [list $x $y $input]
+    }
+  }
+  return $drivers
+}
+
+# BRANCHES
+# The wire into a node ends at the node, where each branch starts with an inverter of its own. Branches
+# longer than one segment get repeaters spaced evenly along them. A branch into a leaf group gets an
+# even number of inversions from the root, and its last inverter, the group's tap, drives the clock
+# inputs of the group's leaf drivers.
+proc tree_node {node net inversions name} {
+  lassign $node x y children
+  set index 0
+  foreach child $children {
+    lassign $child child_x child_y grandchildren items
+    set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $::tree(segment))))}]
+    set leaf_group [expr {![llength $grandchildren]}]
+    if {$leaf_group && ($inversions + $stages) % 2} { incr stages }
+    set branch_net $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set stage_x [expr {$x + ($child_x - $x) * $stage / $stages}]
+      set stage_y [expr {$y + ($child_y - $y) * $stage / $stages}]
+      set cell_name [expr {$leaf_group && $stage == $stages - 1 ? "${name}_${index}_tap" : "${name}_${index}_r$stage"}]
+      set branch_net [tree_cell $::tree(inverter) $cell_name $stage_x $stage_y $branch_net]
+      if {!$leaf_group || $stage < $stages - 1} { lappend ::tree(upper_nets) $branch_net }
+    }
+    if {$leaf_group} {
+      foreach item $items { [lindex $item 2] connect $branch_net }
+      lappend ::tree(tap_nets) [$branch_net getName]
+      incr ::tree(taps)
+    } else {
+      tree_node $child $branch_net [expr {$inversions + $stages}] ${name}_$index
+    }
+    incr index
+  }
+}
+
+# DOMAINS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::tree(inverter) $::env(CLOCK_TREE_INVERTER)
+set ::tree(root_cell) $::env(CLOCK_TREE_ROOT_CELL)
+set ::tree(gate_master) $::env(CLOCK_TREE_GATE)
+set ::tree(leaf_buffer) $::env(CLOCK_TREE_LEAF)
+lassign $::env(CLOCK_TREE_LEAF_GROUP) ::tree(leaf_fanout) leaf_span
+lassign $::env(CLOCK_TREE_TAP_GROUP) tap_fanout tap_span
+set ::tree(leaf_span) [expr {$leaf_span * $dbu}]
+set ::tree(segment) [expr {$::env(CLOCK_TREE_SEGMENT) * $dbu}]
+set ::tree(merge_span) [expr {$::env(CLOCK_TREE_MERGE_SPAN) * $dbu}]
+set ::tree(levels) $::env(CLOCK_TREE_LEVELS)
+set ::tree(tap_nets) {}
+set ::tree(cells) {}
+set ::tree(upper_nets) {}
+set ::tree(taps) 0
+set ::tree(leaf_drivers) 0
+set ::tree(gate_copies) 0
+foreach root $::env(CLOCK_TREE_ROOTS) {
+  set mux NULL
+  foreach inst [$block getInsts] {
+    if {[string match *u_mux_${root}?u_cell [$inst getName]]} { set mux $inst }
+  }
+  if {$mux eq "NULL"} { error "no hub mux for $root" }
+  set root_net [[$mux findITerm X] getNet]
+  set leaves [tree_leaves $root_net]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { $iterm disconnect }
+  }
+  set taps_before $::tree(taps)
+  set drivers_before $::tree(leaf_drivers)
+  set drivers [tree_leaf_drivers $leaves clock_tree_$root]
+
+  # The mux drives one buffer beside it, which drives the first branches from the hub.
+  lassign [tree_centre $mux] hub_x hub_y
+  if {$::tree(levels) > 0} {
+    set core [$block getCoreArea]
+    set top [tree_regions $drivers [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $::tree(levels)]
+  } else {
+    set top [tree_merge [tree_split $drivers $tap_fanout [expr {$tap_span * $dbu}]]]
+  }
+  set top [lreplace $top 0 1 $hub_x $hub_y]
+  if {![llength [lindex $top 2]]} { set top [list $hub_x $hub_y [list $top] {}] }
+  set start_net [tree_cell $::tree(root_cell) clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
+  tree_node $top $start_net 0 clock_tree_$root
+  puts "Clock tree $root: [llength $leaves] sinks, [expr {$::tree(leaf_drivers) - $drivers_before}] leaf drivers,\
+    [expr {$::tree(taps) - $taps_before}] taps"
+}
+puts "Clock tree: [llength $::tree(cells)] cells, $::tree(gate_copies) gate copies"
+
+# The tree is kept as built, and its upper nets get double width and spacing.
+foreach inst $::tree(cells) { $inst setDoNotTouch 1 }
+foreach net $::tree(upper_nets) { assign_ndr -ndr clock_trunk -net [$net getName] }
+global_connect
+
+# With an H-tree, the tree builder builds from each tap to its leaf drivers.
+if {$::tree(levels) > 0} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::tree(tap_nets)]]
+}
