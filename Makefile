@@ -202,7 +202,7 @@ $(WPE_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/layout.mk
 # Each corner's timing model is written in a session of its own, from an SDC without the driving
 # cells, so that neither the other corner nor the port driver enters its arcs.
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_ss_100C_1v60.lib \
+VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v $(VIEWS)/wpe_ss_100C_1v60.lib \
   $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef \
   $(VIEWS)/wpe_func.sdc $(VIEWS)/wpe_shift.sdc $(VIEWS)/wpe_views.sdc
 views: $(VIEW_FILES)
@@ -219,33 +219,104 @@ $(VIEWS)/wpe_views.sdc: constraints/wpe_func.sdc
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
-$(VIEWS)/wpe.v: $(RESULTS)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
-
-$(VIEWS)/wpe.lef: $(RESULTS)/6_final.odb flow/write_views.tcl
-	@mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_LEF=$@ $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_abstract.log 2>&1 \
-	  || { tail -20 $(LOGS)/views_abstract.log; false; }
+$(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v &: $(RESULTS)/6_final.odb flow/write_views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/wpe.lef VIEW_NETLIST=$(VIEWS)/wpe.v VIEW_POWER_NETLIST=$(VIEWS)/wpe_pg.v \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; false; }
 
 $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_LIBS = $(SLOW_LIB_FILES)
 $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_RULES = $(RC_RULES).max.calibre
 $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_LIBS = $(FAST_LIB_FILES)
 $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_RULES = $(RC_RULES).min.calibre
 $(VIEWS)/wpe_%.lib $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb $(VIEWS)/wpe_views.sdc flow/write_views.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(LOGS)
 	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_views.sdc VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" VIEW_RULES=$(CORNER_RULES) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' \
 	  VIEW_LIB=$(VIEWS)/wpe_$*.lib VIEW_SPEF=$(VIEWS)/wpe_$*.spef \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
 
+# READ-BACK
+# Each view is read into a tool other than the one that wrote it: the abstract into OpenROAD, the GDS
+# into KLayout, the timing models into OpenSTA, which prints their clk_smp arcs, and the netlist with
+# each corner's SPEF and the func SDC into OpenSTA, a session for each corner as sign-off times them.
+# A read that fails fails the target; the content is not judged.
+READ_LAYOUT = openroad -exit -no_init -no_splash -threads $(THREADS)
+READ_TIMING = sta -exit -no_init -no_splash -threads $(THREADS)
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+# $(1) views folder, $(2) log folder
+define read_views
+( mkdir -p $(2) && status=0; \
+  VIEW_TECH_LEF=$(word 1,$(KIT_LEFS)) VIEW_LEF=$(1)/wpe.lef \
+    $(READ_LAYOUT) scripts/read_views.tcl > $(2)/abstract.log 2>&1 || status=1; cat $(2)/abstract.log; \
+  $(KLAYOUT_PYTHON) scripts/read_gds.py $(1)/wpe.gds > $(2)/gds.log 2>&1 || status=1; cat $(2)/gds.log; \
+  VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" \
+    $(READ_TIMING) scripts/read_views.tcl > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
+  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_func.sdc VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SPEF=$(1)/wpe_ss_100C_1v60.spef \
+    $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_ss.log 2>&1 || status=1; tail -5 $(2)/netlist_ss.log; \
+  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_func.sdc VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_SPEF=$(1)/wpe_ff_n40C_1v95.spef \
+    $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_ff.log 2>&1 || status=1; tail -5 $(2)/netlist_ff.log; \
+  exit $$status )
+endef
+
+views-smoke: $(VIEW_FILES)
+	@$(call read_views,$(VIEWS),$(VIEWS)/read)
+
+# An abstract cut off inside its first pin, a timing model cut off inside its first cell, and a stream
+# whose bank SRAM cell is empty, as if the merge had not found its layout. Each must be refused.
+FAULT_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+fault-views: $(VIEW_FILES)
+	@rm -rf $(CHECKS)/faults/views && mkdir -p $(CHECKS)/faults/views
+	ln -s $(abspath $(filter-out %/wpe.lef %/wpe_ss_100C_1v60.lib %/wpe.gds,$(VIEW_FILES))) $(CHECKS)/faults/views/
+	sed -e '/^  PIN /,$$d' $(VIEWS)/wpe.lef > $(CHECKS)/faults/views/wpe.lef
+	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_ss_100C_1v60.lib > $(CHECKS)/faults/views/wpe_ss_100C_1v60.lib
+	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  sram = layout.cell(sys.argv[3]); sram.prune_subcells(); sram.clear_shapes(); layout.write(sys.argv[2])' \
+	  $(VIEWS)/wpe.gds $(CHECKS)/faults/views/wpe.gds $(FAULT_SRAM)
+	$(call expect_fault,views,$(call read_views,$(CHECKS)/faults/views,$(CHECKS)/faults/views/read),\
+	  read-back: .*wpe.lef)
+	grep -q 'read-back: .*wpe_ss_100C_1v60.lib' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*no layout for $(FAULT_SRAM)' $(CHECKS)/faults/views.out
+
+# PIN TABLE
+# The pin table of doc/integration.rst is generated from the final DEF.
+pin-table: $(RESULTS)/6_final.def
+	python3 scripts/pin_table.py $< doc/integration.rst
+
+pin-table-check: $(RESULTS)/6_final.def
+	python3 scripts/pin_table.py $< doc/integration.rst --check
+
+# The notes with the first pin of the table moved by one met3 track.
+fault-pin-table: $(RESULTS)/6_final.def
+	@mkdir -p $(CHECKS)/faults
+	awk '/^\.\. Generated by scripts\/pin_table\.py/ { inside = 1 } \
+	  inside && !moved && /^     - [0-9]+\.[0-9]+$$/ { sub(/[0-9]+\.[0-9]+/, sprintf("%.2f", $$2 + 0.68)); moved = 1 } \
+	  { print }' doc/integration.rst > $(CHECKS)/faults/integration.rst
+	! cmp -s doc/integration.rst $(CHECKS)/faults/integration.rst
+	$(call expect_fault,pin_table,python3 scripts/pin_table.py $< $(CHECKS)/faults/integration.rst --check,\
+	  differs from the pins)
+
+# README PICTURE
+# The routed block from the final DEF, drawn by KLayout: macros, standard cells without fill and taps, and
+# the longer signal wires on met1 to met4. doc/wpe_layout.png is a copy of it.
+picture: $(REPORTS)/wpe_layout.png
+
+$(REPORTS)/wpe_layout.png: $(RESULTS)/6_final.def flow/layout_picture.py
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE_LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" $(KLAYOUT_PYTHON) flow/layout_picture.py $< $@ > $(LOGS)/wpe_layout.log 2>&1 \
+	  || { tail -5 $(LOGS)/wpe_layout.log; false; }
+	@tail -1 $(LOGS)/wpe_layout.log
+
+.PHONY: views-smoke fault-views pin-table pin-table-check fault-pin-table picture
+
 # SIGN-OFF
-# The whole run, on the layout as the flow builds it from the sources.
 # The whole run, then the project's own checks and their bad inputs, on the layout as the flow builds it
 # from the sources. Every part runs, and the target fails if any part failed.
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views
 	@status=0; \
 	signoff run signoff/wpe.toml || status=1; \
-	$(MAKE) --no-print-directory -k sources-check checks check-faults || status=1; \
+	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views pin-table-check fault-pin-table \
+	  formal fault-formal || status=1; \
 	exit $$status
 
 # CI
@@ -296,6 +367,7 @@ ci: tools model
 	$(MAKE) --no-print-directory flow-ci sources-check equivalence early
 	$(MAKE) --no-print-directory check-xstate check-trigger check-utilization
 	$(MAKE) --no-print-directory fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
+	$(MAKE) --no-print-directory formal fault-formal
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \

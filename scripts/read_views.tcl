@@ -1,0 +1,97 @@
+proc refuse {message} {
+  puts "read-back: $message"
+  exit 1
+}
+
+# ABSTRACT
+# OpenROAD reads the technology and the block's abstract, and counts what it found.
+if {[info exists ::env(VIEW_LEF)]} {
+  read_lef $::env(VIEW_TECH_LEF)
+  if {[catch {read_lef $::env(VIEW_LEF)} message]} { refuse "$::env(VIEW_LEF): $message" }
+  set master [[ord::get_db] findMaster wpe]
+  if {$master eq "NULL"} { refuse "$::env(VIEW_LEF) holds no block wpe" }
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set sides {}
+  set supplies {}
+  foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {[$term getSigType] in {POWER GROUND}} {
+          dict lappend supplies "[$term getName] $layer" [$box yMin]
+          continue
+        }
+        if {[$box xMin] == 0} {
+          set side west
+        } elseif {[$box xMax] == $width} {
+          set side east
+        } elseif {[$box yMin] == 0} {
+          set side south
+        } elseif {[$box yMax] == $height} {
+          set side north
+        } else {
+          set side inside
+        }
+        dict incr sides "$side $layer"
+      }
+    }
+  }
+  set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+
+  puts [format "abstract %s: block %s, %.2f x %.2f um, symmetry%s%s" $::env(VIEW_LEF) [$master getName] \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+    [expr {[$master getSymmetryX] ? " x" : ""}] [expr {[$master getSymmetryY] ? " y" : ""}]]
+  dict for {place count} $sides { puts "  signal pins $place: $count" }
+  dict for {place shapes} $supplies { puts "  supply $place: [llength [lsort -unique $shapes]] straps" }
+  puts "  obstructions: $blocked"
+  exit 0
+}
+
+# TIMING MODELS
+# The timer reads each model and lists the arcs from clk_smp by role.
+if {[info exists ::env(VIEW_MODELS)]} {
+  foreach model $::env(VIEW_MODELS) {
+    set name [file rootname [file tail $model]]
+    if {[catch {read_liberty $model} message]} { refuse "$model: $message" }
+    set cell [get_lib_cells -quiet $name/wpe]
+    if {$cell eq ""} { refuse "$model holds no cell wpe in a library $name" }
+
+    set roles {}
+    foreach arcs [[lindex $cell 0] timing_arc_sets] {
+      set from [$arcs from]
+      set role [$arcs role]
+      if {$from eq "NULL" || [$from name] eq "clk_smp"} { dict lappend roles $role [[$arcs to] name] }
+    }
+    puts "timing model $model: clk_smp arcs"
+    dict for {role pins} $roles {
+      set pins [lsort -unique $pins]
+      set shown [lrange $pins 0 3]
+      if {[llength $pins] > 4} { lappend shown "and [expr {[llength $pins] - 4}] more" }
+      puts [format "  %-20s %3d pins  %s" $role [llength $pins] [join $shown ", "]]
+    }
+  }
+  exit 0
+}
+
+# NETLIST AND PARASITICS
+# The timer links the netlist at one corner, reads that corner's SPEF and the func constraints, and
+# prints the worst slacks. Each corner has a session of its own, because a generated clock's latency
+# mixes the corners in a session that holds two.
+if {[info exists ::env(VIEW_NETLIST)]} {
+  foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+  if {[catch {read_verilog $::env(VIEW_NETLIST)} message]} { refuse "$::env(VIEW_NETLIST): $message" }
+  if {[catch {link_design wpe} message]} { refuse "$::env(VIEW_NETLIST): $message" }
+  if {[catch {read_spef $::env(VIEW_SPEF)} message]} { refuse "$::env(VIEW_SPEF): $message" }
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $::env(VIEW_SDC)} message]} { refuse "$::env(VIEW_SDC): $message" }
+  report_parasitic_annotation
+  puts "netlist $::env(VIEW_NETLIST) with $::env(VIEW_SPEF):"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  exit 0
+}
+
+refuse "no view named"
