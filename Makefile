@@ -32,8 +32,10 @@ final: $(RESULTS)/6_final.def $(REPORTS)/6_clock_trees.rpt $(SRAM_LAYOUT_LEFS)
 gds: $(RESULTS)/6_final.gds
 
 # STAGE HASHES
-# A stage is redone when the content of its input files or its command line changes. Each hash file is
-# rewritten only when its content differs, so make's dates follow content.
+# A stage is redone when the content of its input files, its command line or its settings change, the
+# settings given on make's command line included. Each hash file is rewritten only when its content
+# differs, so make's dates follow content.
+LAYOUT_SETTINGS = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)=$($(variable)))
 define content_hash
 $(HASHES)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
@@ -88,7 +90,8 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 # Global placement (timing driven), scan stitch, repair and legalization.
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/channel_cap.tcl flow/domain_regions.tcl flow/after_global_place.tcl \
   flow/clock_root.tcl flow/scan_stitch.tcl
-$(eval $(call content_hash,place,$(PLACE_INPUTS),$(FLOW_MAKE)))
+PLACE_SETTINGS = $(foreach variable,PLACE_DENSITY CENTRAL_CHANNEL_DENSITY CLK_H_REGION_HEIGHT SCAN_CHAINS,$(variable)=$($(variable)))
+$(eval $(call content_hash,place,$(PLACE_INPUTS),$(FLOW_MAKE) $(PLACE_SETTINGS)))
 
 $(RESULTS)/3_place.odb: $(HASHES)/place.sha
 	$(call timed,placement,$(FLOW_MAKE) do-place)
@@ -122,7 +125,7 @@ $(WPE_FLOW_SDC): $(SDC_FILE)
 # Trunk, hub at the centre, a tree for each domain, then repair against the tree's port budgets.
 CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/clock_tree.tcl \
   flow/after_clock_tree.tcl
-$(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE)))
+$(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE) $(LAYOUT_SETTINGS)))
 
 $(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
 	$(call timed,clock_trees,$(LAYOUT_ENV) $(FLOW_MAKE) do-cts)
@@ -136,7 +139,7 @@ $(REPORTS)/4_clock_trees.rpt: $(RESULTS)/4_cts.odb flow/report_clocks.tcl
 # Repair on global-route parasitics and antenna repair. The overflow left at the end of the stage is
 # printed and kept in the reports.
 GRT_INPUTS = $(RESULTS)/4_cts.odb flow/layout.mk flow/before_global_route.tcl flow/after_global_route.tcl
-$(eval $(call content_hash,grt,$(GRT_INPUTS),$(FLOW_MAKE)))
+$(eval $(call content_hash,grt,$(GRT_INPUTS),$(FLOW_MAKE) $(LAYOUT_SETTINGS)))
 
 $(RESULTS)/5_1_grt.odb: $(HASHES)/grt.sha
 	$(call timed,global_route,$(LAYOUT_ENV) $(FLOW_MAKE) do-5_1_grt)
