@@ -312,6 +312,18 @@ $(REPORTS)/wpe_layout.png: $(RESULTS)/6_final.def flow/layout_picture.py
 
 .PHONY: views-smoke fault-views pin-table pin-table-check fault-pin-table picture
 
+# CLOCK-NET PICTURE
+# The clock connections of a database, drawn by domain, as the run records show them.
+CLOCK_PICTURE_DB ?= $(RESULTS)/4_cts.odb
+clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture.py
+	@mkdir -p $(REPORTS) $(LOGS)
+	CLOCK_DB=$(CLOCK_PICTURE_DB) CLOCK_EDGES=$(REPORTS)/clock_edges.txt $(LAYOUT_SCRIPT) scripts/clock_edges.tcl \
+	  > $(LOGS)/clock_edges.log 2>&1 || { tail -5 $(LOGS)/clock_edges.log; false; }
+	$(KLAYOUT_PYTHON) scripts/clock_picture.py $(REPORTS)/clock_edges.txt $(REPORTS)/clock_nets.png \
+	  $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA))
+
+.PHONY: clock-picture
+
 # SIGN-OFF
 # The whole run, then the project's own checks and their bad inputs, on the layout as the flow builds it
 # from the sources. Every part runs, and the target fails if any part failed.
