@@ -302,17 +302,76 @@ area. The data flow runs from west to east.
 Clock trees
 -----------
 
-The clk_smp port is on the south edge at the midpoint, below the hub at the die
-centre. A single-stage trunk runs from the port to the hub, and each domain's
-tree leaves the hub with the same structure. The budget against the 4.0 ns
-insertion limit is 0.45 ns for the trunk, 1.1 ns through the hub (divider
-register and scan mux, matched on the clk_smp branch) and 2.25 ns for the tree
-with one clock-gate level, 3.8 ns in all.
+The clk_smp port is on the south edge at the midpoint, 1.08 mm below the hub at
+the die centre. A clkbuf_16 beside the port drives the trunk on a rule of double
+width and spacing, and a second clkbuf_16 four fifths of the way up drives the
+rest of it into the hub, so that the dividers see a sharp edge (below the
+sign-off's 150 ps clock-pin slew at typical) without a buffer stage at the hub
+itself. At the hub the dividers and a delay cell feed the three scan muxes, and
+each domain's tree leaves its mux. The mux cells and the delay cell are chosen
+after the trees are built, by their measured delay at ss against the load that
+the tree gives them, and the domains are then brought to within 0.1 ns of each
+other (mean register arrival) by a delay cell behind the earlier muxes or, where
+even the smallest cell is too much, by a slower mux cell.
 
-Launch and capture clocks share only the trunk, so the 5% OCV derate adds about
-0.3 ns to every skew figure. The tree targets are therefore 0.3 ns within a
-domain and 0.35 ns between domains before derate, against limits of 0.6 and
-0.7 ns after it.
+Measurement. The project's clock report (``make check-clocks``) reads the
+routed database with each corner's extracted parasitics and the constraints'
+derates (0.95 early, 1.05 late):
+
+- Insertion delay is the late arrival, with derate, from the clk_smp port to
+  every register, latch and SRAM clock pin behind the hub muxes.
+- Skew within a domain is the latest late arrival less the earliest early
+  arrival over all of its sinks, less the credit for the clock path that every
+  sink of the domain shares: the late less the early arrival at the last driver
+  that all of them share, as common-path pessimism removal gives it.
+- Skew between domains is taken for each launch and capture register pair on
+  every timed path between two domains: late launch less early capture (setup)
+  and late capture less early launch (hold), each less the credit up to the
+  last driver that the pair shares.
+- The figures without credit are printed beside them. The hub's three
+  clock-source registers sit ahead of the muxes and are left out.
+
+Budget. At ss with the late derate, against the 4.0 ns insertion limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ns)
+     - basis
+   * - trunk
+     - 0.70
+     - port driver, two clkbuf_16 stages over 1.08 mm
+   * - hub
+     - 1.10
+     - divider clock to output 0.75, scan mux 0.35
+   * - upper tree
+     - 1.20
+     - up to 2.5 mm from the hub to a regional driver, about 0.45 ns/mm with
+       repeated clkinv_16 or clkbuf_16 stages
+   * - clock gate
+     - 0.45
+     - sdlclkp at the leaf level
+   * - leaf
+     - 0.45
+     - one or two stages below the gate
+   * - reserve
+     - 0.10
+     - routing and balance cells
+
+The within-domain figure gets credit for the tree's first levels, so the derate
+acts on about 2.7 ns of unshared tree and takes 0.27 ns of the 0.6 ns limit,
+which leaves 0.33 ns for the spread of the tree itself. Between domains only the
+trunk is shared, so the derate takes about 0.44 ns of the 0.7 ns limit and
+leaves 0.26 ns for the offset and spread of the two trees.
+
+The budget is not met. The routed layout (run r2, runs/clock_trees.rst) spends
+0.82 ns in the trunk, 1.10 ns in the hub and 2.78 ns below the mux to its latest
+clk_h register: nine tree stages to the line buffer's parse gate, the gate
+(0.46 ns) and four stages below it. Three attempts to shorten the tree are
+recorded there: a designed H-tree with clock gates copied to the leaf level, a
+region that keeps the clk_h units together in the east band, and the hub rework
+above. Only the hub rework gained, and it is the structure that the flow builds.
 
 Power grid
 ----------

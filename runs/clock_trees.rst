@@ -130,9 +130,8 @@ clock pins on the register trees, and the balance cells behind the muxes.
 What is left
 ------------
 
-With three different well-founded attempts missed, insertion delay and skew
-stay listed in signoff/pending with the f1 figures. The causes are the sink
-spread of clk_h across most of the die and a hub that costs 0.3 ns more than
-its budget. The next step would be a placement that keeps each domain's
-registers compact around the hub, with an own H-tree for the upper levels,
-which changes the floorplan and was not tried.
+These trials were one family: the tree builder's settings and one own tree of
+the same kind over the same placement. The closure round that followed
+(clock_closure.rst) changed the clock report's measurement, made three
+structurally different attempts and routed the best, and supersedes the
+conclusions here.

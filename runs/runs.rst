@@ -90,6 +90,78 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not routed
      - not routed
      - not recorded
+   * - b0
+     - f1's clock structure with the current balance code
+     - clock trees
+     - 4.989 latest sink (not slack)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - a1 to a10
+     - designed trees split by sink count (clock_closure.rst)
+     - clock trees
+     - 4.85 to 5.35 latest tap before balance
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - b1 (a23)
+     - attempt 1: designed H-tree, gate copies at the leaves
+     - clock trees
+     - 5.088 latest sink
+     - not timed
+     - 0.10 (repair margin)
+     - not routed
+     - not routed
+     - not recorded
+   * - b2 (a15)
+     - attempt 2: clk_h units in an east-band region
+     - clock trees
+     - 6.031 latest sink
+     - not timed
+     - 0.10 (repair margin)
+     - not routed
+     - not routed
+     - not recorded
+   * - a17b
+     - attempt 3 without any hub buffer
+     - clock trees
+     - 4.798 latest sink, divider clock slew 226 ps at typical
+     - not timed
+     - 0.10 (repair margin)
+     - not routed
+     - not routed
+     - not recorded
+   * - a24, a25
+     - attempts 1 and 3, attempts 2 and 3
+     - clock trees
+     - 4.957 and 5.904 latest sink
+     - not timed
+     - 0.10 (repair margin)
+     - not routed
+     - not routed
+     - not recorded
+   * - r1
+     - attempt 3 routed, no fine domain balance
+     - GDS
+     - 1.960 after the ECO
+     - 0
+     - 0.074 (ff)
+     - not recorded
+     - 0
+     - not recorded
+   * - r2
+     - attempt 3 routed, the flow's default from d4119e3
+     - GDS and views
+     - 1.668 after the ECO
+     - 0
+     - 0.068 (ff)
+     - not recorded
+     - 0
+     - not recorded
    * - w2
      - whole sign-off of f1 with --record
      - sign-off
@@ -101,6 +173,8 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 580,358
 
 Records: synthesis.rst (first synthesis and the decoder count),
-placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), signoff.rst (w2
-and its excerpts). runs/signoff.csv holds w2's figures for the sign-off's
+placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
+(the closure attempts a1 to a25, b0 to b2, r1 and r2), signoff.rst (w2 to w5
+and their excerpts), mutants.rst (the surviving mutants), trigger.rst (the
+trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -12,11 +12,11 @@ wpe,core_area_um2,7.2055e+06
 wpe,die_area_um2,7.32183e+06
 wpe,excepted_endpoints,4
 wpe,exceptions,10
-wpe,hold_slack_ns,0.021
+wpe,hold_slack_ns,0.072437
 wpe,max_delays_ns,5
 wpe,period_ns,11.1
 wpe,power_mw,61.3849
-wpe,setup_slack_ns,1.62132
+wpe,setup_slack_ns,1.86082
 wpe,synth_cells,35246
 wpe,timed_endpoints,55006
 wpe,wire_length_um,4.02088e+06
