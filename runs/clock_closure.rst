@@ -249,7 +249,7 @@ the extracted wires (``make check-clocks``):
      - 0.068
      -
 
-At ff every figure passes (latest sink 1.849 ns, skew 0.20 within and 0.31
+At ff every figure passes (latest sink 1.849 ns, skew 0.20 within and 0.28
 between domains). A first routed run of attempt 3 (r1) had no fine step for a
 domain that the smallest balance cell overshot: clk_q stayed 0.2 ns early, and
 the skew from clk_smp to clk_q came to 0.743 ns. The slower mux cell closed it.

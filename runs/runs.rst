@@ -171,10 +171,19 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 580,358
+   * - w5
+     - make signoff on r2's layout at c76f788
+     - sign-off
+     - 1.861
+     - 0
+     - 0.072 (func and shift, ff)
+     - not judged
+     - 0
+     - 578,780
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), signoff.rst (w2 to w5
-and their excerpts), mutants.rst (the surviving mutants), trigger.rst (the
+and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -127,11 +127,56 @@ w3, and the clock report gave the same figures as on f1, so the layout
 rebuilds exactly from the committed files. The target failed, as it must, on
 the clock report at ss; every other own check and every bad input passed.
 
+w5
+--
+
+w5 is ``make signoff`` in the working tree at commit c76f788 (8 threads, 34
+minutes): the layout of run r2 with the reworked clock hub, the whole sign-off,
+the own checks with their bad inputs, the view read-back and the FIFO proof.
+Every check of the sign-off passed but the record:
+
+::
+
+    PASS  slack        39 of 39 items passed, 240 s
+    PASS  clocks       16 of 16 items passed, 366 s
+    PASS  ir           2 of 2 items passed, 611 s
+    PASS  lvs          11 of 11 items passed, 996 s
+    PASS  drc          3 of 3 items passed, 1674 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       22 of 23 items passed, 0 s
+            fail setup_slack_ns: 1.8608, recorded as 1.6213 (within 0.222)
+    SIGNOFF FAIL wpe (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The new hub gave 0.24 ns more setup slack than the recorded f1 layout.
+``signoff run signoff/wpe.toml --only slack --record`` then renewed the slack
+figures in runs/signoff.csv (setup 1.861 ns, hold 0.072 ns), and the other
+figures lay within 2% of the record. The own checks all passed but the clock
+report at ss (insertion delay 5.168 ns, the pending row), and every bad input
+was refused for the expected reason.
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   1.861     hold_slack_func_ff_n40C_1v95_ns   0.072
+    setup_slack_shift_ss_100C_1v60_ns  9.115     hold_slack_shift_ff_n40C_1v95_ns  0.072
+    clock_latency_ns                   4.883     port_skew_ns                      0.245
+    clock_slew_ps                      128.4     timed_endpoints                   54986
+    ir_drop_pct                        0.192     power_mw                          61.46
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      578780    utilisation_pct                   45.93
+    lines_percent                      99.6      branches_percent                  99.7
+    mutants_percent                    93.3      control_mutants_percent           95.0
+
+The mutant survivors of w2 have better tests now (runs/mutants.rst): two
+remain, view_byte[446] and hit[59], as listed bench weaknesses, and the FIFO
+count bit is proved unreachable by ``make formal`` but still counts as a
+survivor in the figures.
+
 What the sign-off does not judge
 --------------------------------
 
 Insertion delay and skew by domain and domain pair, the scan shift through
 every chain, the four-state reset check, the trigger latency and the core
-utilization are the project's own checks (``make checks``). On f1 all pass
-but the clock report at ss, which is listed in signoff/pending with its
-figures (runs/clock_trees.rst).
+utilization are the project's own checks (``make checks``), with the trigger
+run on the routed netlist, the view read-back and the FIFO proof beside them.
+On r2 all pass but the clock report's insertion delay at ss, which is listed in
+signoff/pending with its figure (runs/clock_closure.rst).
