@@ -35,6 +35,13 @@ threads, the RTL target 0.35 s. The trigger case was extended in the working
 tree while these runs were made (1923 cycles, not part of 0940544), and that
 version gave the same figures in every model of the simulator listed below.
 
+On r2
+-----
+
+``make signoff`` in w5 (commit c76f788) ran the extended trigger case on the
+routed netlist of r2, the layout with the reworked clock hub, and on the RTL.
+Both gave 4 clk_smp cycles on each of the four clk_q phases.
+
 The netlist run
 ---------------
 
