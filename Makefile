@@ -208,7 +208,14 @@ VIEWS = $(BUILD)/views
 VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v $(VIEWS)/wpe_ss_100C_1v60.lib \
   $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef \
   $(VIEWS)/wpe_func.sdc $(VIEWS)/wpe_shift.sdc $(VIEWS)/wpe_views.sdc
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEWS)/manifest.txt
+
+# The commit that the views were built from, with a flag when the working tree differed from it, and a
+# checksum of each view.
+$(VIEWS)/manifest.txt: $(VIEW_FILES)
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
+	  echo "layout $(abspath $(RESULTS))/6_final.odb"; cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)); } > $@
+	@cat $@
 
 $(VIEWS)/wpe.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(@D)

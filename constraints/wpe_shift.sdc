@@ -13,7 +13,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # The shift mode: every scan flop loads SCD and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# The tester holds clk_smp low while it shifts, so the hub's clock-source registers and the reset synchronizer keep their state.
+# The tester holds clk_smp low while it shifts, so the hub's clock-source registers keep their state. The reset
+# synchronizer hangs behind the clk_smp mux and shifts on scan_clk with rst_n held high.
 set_case_analysis 0 [get_ports clk_smp]
 
 # rst_n stays released while the chains shift.

@@ -131,3 +131,124 @@ run that covers it. Bench runs are named by their ``+test`` value.
        clk_q cycles, ends on a clk_q rising edge in all domains, and holds off
        the fill port until it ends.
      - resets (soft reset in mid-playback, then a new playback)
+
+Hand-off review
+---------------
+
+After the closure runs, one fresh reader took the role of the chip integration
+lead with the requirements, the integration notes, the interface document and
+the views of r2 only, placed two copies in both allowed orientations, read the
+models in OpenSTA and the GDS in KLayout, and reported 15 faults. H1 to H15 give
+each with what was done about it. The pin table, outline, strap alignment rule,
+port budgets, clock sink counts and scan chains were checked by the reader and
+found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - H1
+     - high
+     - The reader's GDS was a link into a build folder, and nothing tied the
+       views to a run or commit. The SPEF and powered netlist were not in the
+       reader's set.
+     - ``make views`` writes manifest.txt with the commit, the database and a
+       checksum of every view. The notes name the release build as the source
+       of the views.
+     - ``make views``; release run
+   * - H2
+     - high
+     - The latest sink misses 4.0 ns at ss (5.168 ns), and the notes did not
+       explain the falling-edge clock tree path (5.814 ns at ss).
+     - No fix for the miss: it stands in signoff/pending after three attempts
+       (runs/clock_closure.rst). The notes now say which sinks use the falling
+       edge and that the chip need not balance it.
+     - ``make check-clocks``
+   * - H3
+     - high
+     - No test patterns, no coverage figure, no capture-mode SDC, and scan_en
+       settling is untimed.
+     - None within this release: ATPG is outside the requirements' deliverables.
+       The notes list all four as not done.
+     - not covered
+   * - H4
+     - medium
+     - The models cover the func mode only and give no scan_clk insertion.
+     - The notes give the sign-off's scan_clk mean arrival at ss, tt and ff. No
+       shift-mode model was written.
+     - w5 figures
+   * - H5
+     - medium
+     - The SDCs source a file of the sign-off command for their port reference.
+     - The notes give the resolved reference, the mean clk_smp arrival at each
+       corner. The SDCs are unchanged, since sign-off reads them.
+     - not covered
+   * - H6
+     - medium
+     - The notes asked for a clock advance equal to the mean arrival, with no
+       tolerance.
+     - The notes now say that the tolerance was not derived and must come from
+       the chip's timing with the models.
+     - not covered
+   * - H7
+     - medium
+     - The skew limits are met only with the shared-path credit, which the notes
+       did not define, and clk_q figures were not marked as estimates.
+     - The notes give both forms, the plan's definition and the estimate mark.
+     - ``make check-clocks``
+   * - H8
+     - medium
+     - A 10% derate on the SRAMs' typical-only views can't stand for the
+       corners, whose spread for the kit's cells is far wider.
+     - None possible without characterized SRAM views. The notes mark the SRAM
+       paths and the ff hold margin as estimates.
+     - not covered
+   * - H9
+     - medium
+     - The notes gave 41.9 mW for the ten SRAMs, not the 30 mW of 3 mW each.
+     - The notes now say that the sign-off adds the SRAMs' Liberty power, and
+       that how it combines the two was not established.
+     - w5 power
+   * - H10
+     - medium
+     - The chip's IR share was worked at 1.80 V, while the timing targets are at
+       1.60 V.
+     - The notes give the share at both supplies and say which the analysis
+       used.
+     - w5 ir
+   * - H11
+     - medium
+     - The models carry a setup arc on rst_n although the notes call it
+       untimed, and nothing aligns the two copies' clk_q phases.
+     - The notes explain the arc and name a release timed to clk_smp as the
+       way to align the copies, not verified here.
+     - not covered
+   * - H12
+     - low
+     - The shift SDC's comment said the reset synchronizer keeps its state with
+       clk_smp low, but it hangs behind the clk_smp mux and shifts on scan_clk.
+     - Comment corrected.
+     - ``make check-scan``
+   * - H13
+     - low
+     - The func model has scan_out arcs although the notes said the scan pins
+       have none.
+     - The notes and the port table now list scan_out's func budget.
+     - views-smoke
+   * - H14
+     - low
+     - The notes gave no gap for two stacked copies. The straps line up only with
+       a gap of 5.44 um plus a multiple of 27.2 um.
+     - The notes give the rule and suggest 32.64 um or more.
+     - not covered
+   * - H15
+     - low
+     - The rb_ready and scan budgets were cited from the plan, which the reader
+       did not have.
+     - The notes give both budgets with their reasons.
+     - not covered
