@@ -180,10 +180,19 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 578,780
+   * - w6
+     - release run: make signoff in a clean clone of d818831
+     - sign-off
+     - 1.861
+     - 0
+     - 0.072 (func and shift, ff)
+     - not judged
+     - 0
+     - 578,780
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
-(the closure attempts a1 to a25, b0 to b2, r1 and r2), signoff.rst (w2 to w5
+(the closure attempts a1 to a25, b0 to b2, r1 and r2), signoff.rst (w2 to w6
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

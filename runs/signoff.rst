@@ -171,6 +171,30 @@ remain, view_byte[446] and hit[59], as listed bench weaknesses, and the FIFO
 count bit is proved unreachable by ``make formal`` but still counts as a
 survivor in the figures.
 
+w6, release 1.0
+---------------
+
+w6 is the release run: ``make signoff THREADS=8`` in a fresh clone of commit
+d818831 beside the lock folder, with an empty HOME, outside CI (34 minutes).
+It rebuilt r2's layout from the committed files, and the views' manifest names
+that commit.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 225 s
+    PASS  lvs          11 of 11 items passed, 921 s
+    PASS  drc          3 of 3 items passed, 1564 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal w5's. The own checks gave the same clock report as on r2
+(``FAIL insertion on clk_h 5.168 ns over 4.0 ns``, the pending row), and every
+other own check, the view read-back, the pin table check and the FIFO proof
+passed, each bad input refused for the expected reason. The target therefore
+failed on the clock report alone, and 1.0 is released without sign-off.
+
 What the sign-off does not judge
 --------------------------------
 
