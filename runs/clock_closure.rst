@@ -48,6 +48,8 @@ The plan's Clock trees section derives a budget at ss with the late derate: trun
 0.70, hub 1.10, upper tree 1.20, clock gate 0.45, leaf 0.45 and a reserve of 0.10,
 4.0 ns in all. The split below is the clock path of each run's latest sink, with
 derate, at the clock-tree stage on placement parasitics unless marked routed.
+The pictures below were drawn by ``make clock-picture`` from each run's clock-tree
+database, before the runs' folders were reused.
 
 .. list-table::
    :header-rows: 1

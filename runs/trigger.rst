@@ -129,3 +129,9 @@ What the run does not cover
 - The netlist was seen to fail on a copy with ``trig_in`` cut at its first
   inverter (watchdog after 24761 cycles, 7 faults) and on a missing netlist.
   The parser's own bad input is ``make fault-trigger``.
+- The RTL in Verilator with a random start state (``+verilator+rand+reset+2``)
+  stops 6 ns in, inside reset, on the sample FIFO's overflow assertion. With
+  all registers starting at 0 or at 1 it passes. The assertion is checked while
+  reset is still asserted, so a random start can trip it before the first
+  reset edge. This was seen in a probe and left as it is; the bench's own runs
+  start from a defined state.
