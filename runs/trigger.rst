@@ -131,7 +131,6 @@ What the run does not cover
   The parser's own bad input is ``make fault-trigger``.
 - The RTL in Verilator with a random start state (``+verilator+rand+reset+2``)
   stops 6 ns in, inside reset, on the sample FIFO's overflow assertion. With
-  all registers starting at 0 or at 1 it passes. The assertion is checked while
-  reset is still asserted, so a random start can trip it before the first
-  reset edge. This was seen in a probe and left as it is; the bench's own runs
-  start from a defined state.
+  all registers starting at 0 or at 1 it passes. The cause was not looked
+  into. This was seen in a probe and left as it is; the bench's own runs start
+  from a defined state.
