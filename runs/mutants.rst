@@ -7,8 +7,8 @@ control logic, and counts one as caught when a bench run fails or hangs. We ran
 working tree at commit 0940544 (run m0) and left seven survivors, the same seven
 that the whole sign-off w2 lists (signoff.rst). After the bench changes below,
 ``--only lock,design,bench,coverage,mutants`` on the same commit (run m1) leaves
-three. Run folders are under /var/cache/wpe-helper-bench (``signoff-0`` and
-``signoff-final``). The RTL is unchanged.
+three. Each ran with its own ``--out`` folder outside the repository, not kept.
+The RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
