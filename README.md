@@ -74,8 +74,9 @@ different attempts (a designed H-tree, a compact clk_h region and a reworked
 hub) were judged at the clock-tree stage and the best routed
 (runs/clock_closure.rst). Only the hub rework gained, 0.19 ns. The tree below
 the hub stays 13 to 14 stages deep to the line buffer's registers in the
-north-east and to the SRAM clock pins. Two mutants survive as listed bench
-weaknesses (runs/mutants.rst). The hand-off views (`make views`, with a manifest of
+north-east and to the SRAM clock pins. Three mutants survive in the sign-off's
+figures: the FIFO count bit, proved unreachable by `make formal`, and two that
+stay listed as bench weaknesses (runs/mutants.rst). The hand-off views (`make views`, with a manifest of
 their commit and checksums) are written from the best routed database, r2's
 layout as the release rebuilds it; doc/integration.rst describes them.
 
@@ -91,7 +92,8 @@ through global placement with its floorplan and constraint checks, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF,
 checks the IR feed points against the floorplan, runs the four-state reset,
 trigger-latency and utilization checks and the FIFO depth proof, and shows the
-own checks failing on their bad inputs.
+own checks failing on their bad inputs. It took 4 minutes in a clean clone of
+the release commit with an empty HOME.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
 checks and the view read-back (34 minutes for w6 on 15 cores, most of it in
