@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000                      # ceiling: twice the 36,000-instance estimate
+cells = 72000                      # planned size for the size check: twice the 36,000-instance estimate, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3
