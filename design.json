@@ -3,6 +3,7 @@
   "files": [
     "rtl/wpe_sync.sv",
     "rtl/wpe_clock_gate.sv",
+    "rtl/wpe_phase_gate.sv",
     "rtl/wpe_clock_mux.sv",
     "rtl/wpe_sram_512x32.sv",
     "rtl/wpe_sram_256x32.sv",

@@ -28,7 +28,7 @@ module wpe (
 
   // CLOCKS AND RESETS
   logic       clk_smp_root;
-  logic       clk_h_root;
+  logic       h_enable;
   logic       clk_q_root;
   logic       port_enable;
   logic       rst_smp;
@@ -46,10 +46,11 @@ module wpe (
     .rst_n        (rst_n),
     .scan_clk     (scan_clk),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .soft_request (soft_request),
     .clk_smp_root (clk_smp_root),
-    .clk_h_root   (clk_h_root),
     .clk_q_root   (clk_q_root),
+    .h_enable     (h_enable),
     .port_enable  (port_enable),
     .rst_smp      (rst_smp),
     .rst_h        (rst_h),
@@ -378,7 +379,8 @@ module wpe (
   logic         trigger_pulse;
 
   wpe_line_buffer u_line_buffer (
-    .clk_h            (clk_h_root),
+    .clk_smp            (clk_smp_root),
+    .h_enable           (h_enable),
     .rst_h            (rst_h),
     .soft_h           (soft_h),
     .h_phase          (h_phase),
@@ -417,7 +419,8 @@ module wpe (
   wpe_window #(
     .DECODERS (DECODERS)
   ) u_window (
-    .clk_h              (clk_h_root),
+    .clk_smp              (clk_smp_root),
+    .h_enable             (h_enable),
     .rst_h              (rst_h),
     .soft_h             (soft_h),
     .scan_en            (scan_en),
@@ -454,7 +457,8 @@ module wpe (
 
   for (genvar decoder = 0; decoder < DECODERS; decoder++) begin : gen_decoder
     wpe_token_decoder u_token_decoder (
-      .clk_h        (clk_h_root),
+      .clk_smp        (clk_smp_root),
+      .h_enable       (h_enable),
       .rst_h        (rst_h),
       .soft_h       (soft_h),
       .scan_en      (scan_en),
@@ -471,7 +475,8 @@ module wpe (
   wpe_sample_pack #(
     .DECODERS (DECODERS)
   ) u_sample_pack (
-    .clk_h              (clk_h_root),
+    .clk_smp              (clk_smp_root),
+    .h_enable             (h_enable),
     .rst_h              (rst_h),
     .soft_h             (soft_h),
     .scan_en            (scan_en),

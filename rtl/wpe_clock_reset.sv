@@ -1,13 +1,14 @@
-// Clock hub with dividers, scan clock muxes, domain resets and the soft reset.
+// Clock hub with the clk_q divider, the clk_h phase enable, scan clock muxes, domain resets and the soft reset.
 module wpe_clock_reset (
   input  logic       clk_smp,
   input  logic       rst_n,
   input  logic       scan_clk,
   input  logic       scan_mode,
+  input  logic       scan_en,
   input  logic       soft_request,
   output logic       clk_smp_root,
-  output logic       clk_h_root,
   output logic       clk_q_root,
+  output logic       h_enable,
   output logic       port_enable,
   output logic       rst_smp,
   output logic       rst_h,
@@ -21,14 +22,15 @@ module wpe_clock_reset (
 
   logic       run;
   logic       div_reset;
-  logic       div_h;
   logic       div_q;
+  logic       clk_q_mux;
   logic       clk_smp_delayed;
   logic [3:0] reset_count;
   logic [1:0] soft_count;
   logic [1:0] phase_next;
   logic       q_toggle;
   logic       h_seen;
+  logic       clk_h;
 
   // RESET SYNCHRONIZER
   wpe_sync #(.WIDTH(1)) u_reset_sync (
@@ -40,28 +42,36 @@ module wpe_clock_reset (
 
   assign port_enable = run;
 
-  // DIVIDERS
+  // DIVIDER AND PHASE ENABLE
   // The reset-capture and divider registers are clock-source registers on the
-  // trunk, ahead of the balanced trees. Everything else in the hub is on a root.
+  // trunk, ahead of the balanced trees. Everything else in the hub, the phase
+  // register included, is on a root.
   always_ff @(posedge clk_smp) begin
     div_reset <= ~run;
   end
 
+  // h_enable is high in the clk_smp cycle that ends on a clk_h edge. It is
+  // low while the divider is held, and set on the last held edge, so that
+  // clk_h and clk_q rise together on the first edge after release.
+  always_ff @(posedge clk_smp_root) begin
+    if (div_reset) begin
+      h_enable <= run;
+    end else begin
+      h_enable <= ~h_enable;
+    end
+  end
+
   always_ff @(posedge clk_smp) begin
     if (div_reset) begin
-      div_h <= 1'b0;
       div_q <= 1'b0;
-    end else begin
-      div_h <= ~div_h;
-      if (!div_h) begin
-        div_q <= ~div_q;
-      end
+    end else if (h_enable) begin
+      div_q <= ~div_q;
     end
   end
 
   // CLOCK ROOTS
   // The delay cell stands for the clock-to-output time of the divider
-  // registers, so that the three roots leave the hub aligned.
+  // register, so that the two roots leave the hub aligned.
   sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay_smp (
     .A (clk_smp),
     .X (clk_smp_delayed)
@@ -74,19 +84,16 @@ module wpe_clock_reset (
     .clk_out (clk_smp_root)
   );
 
-  wpe_clock_mux u_mux_h (
-    .clk0    (div_h),
-    .clk1    (scan_clk),
-    .select  (scan_mode),
-    .clk_out (clk_h_root)
-  );
-
   wpe_clock_mux u_mux_q (
     .clk0    (div_q),
     .clk1    (scan_clk),
     .select  (scan_mode),
-    .clk_out (clk_q_root)
+    .clk_out (clk_q_mux)
   );
+
+  // The same simulation delay as the clk_h gates, so that clk_h and clk_q
+  // edges coincide in a zero-delay simulation.
+  assign #1ps clk_q_root = clk_q_mux;
 
   // PHASE SIGNALS
   // smp_phase is 3 while the dividers are held, so it reads 0 from their first rise.
@@ -106,7 +113,15 @@ module wpe_clock_reset (
     end
   end
 
-  always_ff @(posedge clk_h_root) begin
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp_root),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_h)
+  );
+
+  always_ff @(posedge clk_h) begin
     h_seen  <= q_toggle;
     h_phase <= q_toggle ^ h_seen;
   end

@@ -1,6 +1,7 @@
 // Line buffer with token starts and running sample counts for three entry offsets.
 module wpe_line_buffer (
-  input  logic         clk_h,
+  input  logic         clk_smp,
+  input  logic         h_enable,
   input  logic         rst_h,
   input  logic         soft_h,
   input  logic         h_phase,
@@ -40,6 +41,19 @@ module wpe_line_buffer (
   output logic         empty
 );
 
+  // CLK_H
+  // Registers without a group enable take clk_h from a gate that follows the
+  // phase enable alone.
+  logic clk_h;
+
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_h)
+  );
+
   localparam int InfoBits = 30;
 
   logic reset;
@@ -60,9 +74,10 @@ module wpe_line_buffer (
   assign capture = h_phase & line_valid;
   assign line_coded_now = line_first ? line_coded : pass_coded;
 
-  wpe_clock_gate u_capture_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_capture_gate (
+    .clk         (clk_smp),
     .enable      (capture),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -169,9 +184,10 @@ module wpe_line_buffer (
   logic [2:0][1:0]       parsed_exit;
   logic [31:0][3:0]      parsed_weight;
 
-  wpe_clock_gate u_parse_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_parse_gate (
+    .clk         (clk_smp),
     .enable      (incoming_valid),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (parse_clk)
   );
@@ -228,9 +244,10 @@ module wpe_line_buffer (
 
     assign write = parsed_valid && incoming_slot == slot;
 
-    wpe_clock_gate u_slot_gate (
-      .clk         (clk_h),
+    wpe_phase_gate u_slot_gate (
+      .clk         (clk_smp),
       .enable      (write),
+      .phase       (h_enable),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

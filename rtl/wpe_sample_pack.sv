@@ -2,7 +2,8 @@
 module wpe_sample_pack #(
   parameter int DECODERS = 8
 ) (
-  input  logic                   clk_h,
+  input  logic                   clk_smp,
+  input  logic                   h_enable,
   input  logic                   rst_h,
   input  logic                   soft_h,
   input  logic                   scan_en,
@@ -30,6 +31,19 @@ module wpe_sample_pack #(
   output logic                   transfer_last,
   output logic                   pipe_empty
 );
+
+  // CLK_H
+  // Registers without a group enable take clk_h from a gate that follows the
+  // phase enable alone.
+  logic clk_h;
+
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_h)
+  );
 
   if (DECODERS != 8) begin : decoder_check
     $fatal(1, "wpe_sample_pack: DECODERS must be 8, one decoder for each sample of a group");
@@ -116,9 +130,10 @@ module wpe_sample_pack #(
   logic [7:0]       sum_literal;
   logic [7:0][15:0] sum_value;
 
-  wpe_clock_gate u_sum_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_sum_gate (
+    .clk         (clk_smp),
     .enable      (decode_valid),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -165,9 +180,10 @@ module wpe_sample_pack #(
   // clk_h edge, so valid and the tags are rewritten at every edge.
   logic transfer_clk;
 
-  wpe_clock_gate u_transfer_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_transfer_gate (
+    .clk         (clk_smp),
     .enable      (sum_valid),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (transfer_clk)
   );

@@ -1,6 +1,7 @@
 // Token decoder: one token of a group to its sample lane.
 module wpe_token_decoder (
-  input  logic        clk_h,
+  input  logic        clk_smp,
+  input  logic        h_enable,
   input  logic        rst_h,
   input  logic        soft_h,
   input  logic        scan_en,
@@ -12,6 +13,19 @@ module wpe_token_decoder (
   output logic        lane_literal,
   output logic [15:0] lane_value
 );
+
+  // CLK_H
+  // Registers without a group enable take clk_h from a gate that follows the
+  // phase enable alone.
+  logic clk_h;
+
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_h)
+  );
 
   logic reset;
   assign reset = rst_h | soft_h;
@@ -76,9 +90,10 @@ module wpe_token_decoder (
   // OUTPUT REGISTER
   logic value_clk;
 
-  wpe_clock_gate u_value_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_value_gate (
+    .clk         (clk_smp),
     .enable      (token_valid),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (value_clk)
   );

@@ -2,7 +2,8 @@
 module wpe_window #(
   parameter int DECODERS = 8
 ) (
-  input  logic         clk_h,
+  input  logic         clk_smp,
+  input  logic         h_enable,
   input  logic         rst_h,
   input  logic         soft_h,
   input  logic         scan_en,
@@ -42,6 +43,19 @@ module wpe_window #(
   output logic         group_hold_trigger,
   output logic         group_last
 );
+
+  // CLK_H
+  // Registers without a group enable take clk_h from a gate that follows the
+  // phase enable alone.
+  logic clk_h;
+
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_h)
+  );
 
   if (DECODERS != 8) begin : decoder_check
     $fatal(1, "wpe_window: DECODERS must be 8, one decoder for each sample of a group");
@@ -384,9 +398,10 @@ module wpe_window #(
 
     assign half_load = load && load_slot[0] == half;
 
-    wpe_clock_gate u_half_gate (
-      .clk         (clk_h),
+    wpe_phase_gate u_half_gate (
+      .clk         (clk_smp),
       .enable      (half_load),
+      .phase       (h_enable),
       .test_enable (scan_en),
       .gated_clk   (half_clk)
     );
@@ -491,9 +506,10 @@ module wpe_window #(
   logic [2:0]       held_over;
   logic             held_raw;
 
-  wpe_clock_gate u_group_gate (
-    .clk         (clk_h),
+  wpe_phase_gate u_group_gate (
+    .clk         (clk_smp),
     .enable      (go),
+    .phase       (h_enable),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
