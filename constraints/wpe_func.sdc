@@ -3,9 +3,11 @@ source /opt/signoff/sdc.tcl
 # CLOCKS
 create_clock -name clk_smp -period 11.1 [get_ports clk_smp]
 
-# Defined at the hub's scan-mux output, where the clk_h tree starts, and never on the divider register.
-create_generated_clock -name clk_h -source [get_ports clk_smp] -divide_by 2 \
-    [get_pins -of_objects [get_cells -hierarchical *u_mux_h?u_cell] -filter "direction == output"]
+# Defined at the outputs of the clk_h gates and their copies, found by the gate cell's name. A gate passes
+# every second clk_smp pulse, the one that ends the phase enable's cycle, so clk_h is high for the first
+# half of that clk_smp cycle.
+create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} \
+    [get_pins -of_objects [get_cells -hierarchical *u_phase_cell*] -filter "direction == output"]
 
 # Defined at the hub's scan-mux output, where the clk_q tree starts, and never on the divider register.
 create_generated_clock -name clk_q -source [get_ports clk_smp] -divide_by 4 \
