@@ -1,6 +1,6 @@
 # CLOCK TREES
-# The tree builder's own options: a skew bound, and copies of clock gates near their registers.
-CTS_ARGS = -apply_ndr none -max_skew 0.3 -clone_clock_gates
+# The tree builder's own options: no rule of its own on the tree nets, and a skew bound.
+CTS_ARGS = -apply_ndr none -max_skew 0.3
 
 # ECO
 # Buffers go only to the ends that miss the margin.
