@@ -42,16 +42,14 @@ proc remove_delay_cell {name} {
 
 # HUB CELLS
 # Each scan mux gets the cell that passes its functional clock soonest at the slow corner, against the
-# load that the tree gives it. The delay cell ahead of the clk_smp mux then gets the largest delay that
-# keeps the clk_smp root no later than the divided roots, so that the undivided domain needs no more
-# delay than the divided ones.
+# load that the tree gives it.
 proc root_arrival {root} {
   get_property [get_pins u_clock_reset.u_mux_$root.u_cell/X] arrival_max_rise
 }
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
-foreach root {smp h q} {
+foreach root {smp q} {
   set name u_clock_reset.u_mux_$root.u_cell
   set inst [$block findInst $name]
   $inst setDoNotTouch 0
@@ -69,22 +67,6 @@ foreach root {smp h q} {
   $inst setDoNotTouch 1
   puts [format "Hub mux %s: %s, root at %.3f" $root $best $best_arrival]
 }
-set delay_name [get_full_name [get_cells u_clock_reset.u_delay_smp*]]
-set delay_inst [$block findInst $delay_name]
-$delay_inst setDoNotTouch 0
-estimate_parasitics -placement
-set divided [expr {min([root_arrival h], [root_arrival q])}]
-set chosen [lindex $::env(HUB_DELAY_CELLS) 0]
-foreach master $::env(HUB_DELAY_CELLS) {
-  replace_cell $delay_name $master
-  estimate_parasitics -placement
-  if {[root_arrival smp] > $divided} break
-  set chosen $master
-}
-replace_cell $delay_name $chosen
-$delay_inst setDoNotTouch 1
-estimate_parasitics -placement
-puts [format "Hub delay cell %s: clk_smp root at %.3f, divided roots from %.3f" $chosen [root_arrival smp] $divided]
 
 # TAP BALANCE
 # Below the designed upper tree, each tap's subtree ends at its own latency. Delay cells in front of
@@ -128,7 +110,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 set latest [tap_latest]
 if {[dict size $latest]} { set target [tcl::mathfunc::max {*}[dict values $latest]] }
-foreach root {smp h q} {
+foreach root {smp q} {
   set taps [dict filter $latest key clock_tree_${root}_*]
   if {![dict size $taps]} continue
   puts [format "Taps of %s before balance: %.3f to %.3f" $root [tcl::mathfunc::min {*}[dict values $taps]] \
@@ -174,69 +156,151 @@ foreach root {smp h q} {
     [tcl::mathfunc::max {*}[dict values $taps]]]
 }
 
-# DOMAIN BALANCE
-# The trees are balanced within each domain only, and the largest one ends latest. A delay cell behind
-# each earlier domain's mux brings its mean register arrival at the slow corner to within a tenth of a
-# nanosecond of the latest. Behind the mux it delays scan_clk as well, so that the shift mode stays
-# balanced too. Each cell is tried from the largest down until it no longer overshoots.
+# ROOT BALANCE
+# clk_smp and clk_h share the tree of the clk_smp root. Its mean register arrival at the slow corner is
+# brought to the clk_q mean by the delay cell ahead of the clk_smp mux, the one adjustable element.
+# Where the clk_smp tree is later even with the shortest cell, a delay cell behind the clk_q mux
+# delays clk_q instead, scan_clk with it. A slower mux cell on the earlier root is the finest step.
+proc tree_mean {root} {
+  set sum 0.0
+  set count 0
+  set clocks [expr {$root eq "smp" ? {clk_smp clk_h} : {clk_q}}]
+  foreach clock $clocks {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match u_clock_reset.div_* [get_full_name $cell]]} continue
+      if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc tree_offset {} {
+  expr {[tree_mean smp] - [tree_mean q]}
+}
+
 set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_1}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set centre_x [expr {double([$core xMin] + [$core xMax]) / 2 / [$block getDbUnitsPerMicron]}]
 set centre_y [expr {double([$core yMin] + [$core yMax]) / 2 / [$block getDbUnitsPerMicron]}]
-set means [domain_means]
-puts "Domain means at ss before balance: $means"
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-dict for {clock mean} $means {
-  if {$latest - $mean <= 0.1} continue
-  set root [string map {clk_ {}} $clock]
-  set mux [$block findInst u_clock_reset.u_mux_$root.u_cell]
+
+set delay_name [get_full_name [get_cells u_clock_reset.u_delay_smp*]]
+set delay_inst [$block findInst $delay_name]
+$delay_inst setDoNotTouch 0
+set chosen ""
+foreach master $::env(HUB_DELAY_CELLS) {
+  replace_cell $delay_name $master
+  estimate_parasitics -placement
+  set offset [tree_offset]
+  puts [format "  clk_smp delay cell %s: offset %.3f" $master $offset]
+  if {$chosen eq "" || abs($offset) < abs($best_offset)} {
+    set chosen $master
+    set best_offset $offset
+  }
+}
+replace_cell $delay_name $chosen
+$delay_inst setDoNotTouch 1
+estimate_parasitics -placement
+puts [format "Hub delay cell %s: clk_smp tree mean less clk_q mean %.3f" $chosen [tree_offset]]
+
+if {[tree_offset] > 0.05} {
+  set mux [$block findInst u_clock_reset.u_mux_q.u_cell]
   set root_loads [lmap iterm [[[$mux findITerm X] getNet] getITerms] {$iterm getInst}]
   set untouchable [lmap inst $root_loads {$inst isDoNotTouch}]
   foreach inst $root_loads { $inst setDoNotTouch 0 }
   set added [insert_buffer -buffer_cell [lindex $delays end] -net [[[$mux findITerm X] getNet] getName] \
-    -buffer_name u_clock_reset.balance_$root -net_name u_clock_reset.balance_$root \
+    -buffer_name u_clock_reset.balance_q -net_name u_clock_reset.balance_q \
     -location [list $centre_x [expr {$centre_y + 4.0}]]]
   foreach inst $root_loads state $untouchable { $inst setDoNotTouch $state }
   set name [get_full_name $added]
-  set best_mean $mean
-
-  # From the smallest cell up, the largest that does not overshoot stays. Where even the smallest
-  # overshoots, the domain is left as it is.
   set chosen ""
   foreach master [lreverse $delays] {
     replace_cell $name $master
     estimate_parasitics -placement
-    set now [mean_arrival $clock]
-    puts [format "  %s: %s gives %.3f against %.3f" $clock $master $now $latest]
-    if {$now > $latest + 0.05} break
-    set chosen $master
-  }
-  if {$chosen eq ""} {
-    remove_delay_cell $name
-
-    # A slower mux cell is the finest step left.
-    set mux_name u_clock_reset.u_mux_$root.u_cell
-    $mux setDoNotTouch 0
-    set chosen [[$mux getMaster] getName]
-    foreach master $::env(HUB_MUX_CELLS) {
-      replace_cell $mux_name $master
-      estimate_parasitics -placement
-      set now [mean_arrival $clock]
-      puts [format "  %s: mux %s gives %.3f against %.3f" $clock $master $now $latest]
-      if {$now <= $latest + 0.05 && $now > $best_mean} {
-        set chosen $master
-        set best_mean $now
-      }
+    set offset [tree_offset]
+    puts [format "  clk_q balance cell %s: offset %.3f" $master $offset]
+    if {$chosen eq "" || abs($offset) < abs($best_offset)} {
+      set chosen $master
+      set best_offset $offset
     }
-    replace_cell $mux_name $chosen
-    $mux setDoNotTouch 1
-    continue
   }
   replace_cell $name $chosen
   [$block findInst $name] setDoNotTouch 1
 }
+
+estimate_parasitics -placement
+if {abs([tree_offset]) > 0.05} {
+  set root [expr {[tree_offset] < 0 ? "smp" : "q"}]
+  set mux_name u_clock_reset.u_mux_$root.u_cell
+  set mux [$block findInst $mux_name]
+  $mux setDoNotTouch 0
+  set chosen ""
+  foreach master $::env(HUB_MUX_CELLS) {
+    replace_cell $mux_name $master
+    estimate_parasitics -placement
+    set offset [tree_offset]
+    puts [format "  mux %s %s: offset %.3f" $root $master $offset]
+    if {$chosen eq "" || abs($offset) < abs($best_offset)} {
+      set chosen $master
+      set best_offset $offset
+    }
+  }
+  replace_cell $mux_name $chosen
+  $mux setDoNotTouch 1
+}
+estimate_parasitics -placement
+puts [format "Tree means at ss after balance: clk_smp tree %.3f, clk_q %.3f" [tree_mean smp] [tree_mean q]]
+
+# SRAM BRANCH
+# Each SRAM clock pin hangs from a buffer of its own, which ends a leaf stage earlier than the clk_q
+# registers. Delay cells in front of each buffer bring its pins to the clk_q mean, never later than
+# a twentieth of a nanosecond past it.
+proc branch_arrival {net_name} {
+  set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+set target [tree_mean q]
+set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tree_q_sram[0-9]+$}]
+foreach name $branches {
+  set inst [$block findInst $name]
+  set branch_net [[[$inst findITerm X] getNet] getName]
+  set arrival [branch_arrival $branch_net]
+  for {set round 0} {$round < 4 && $target - $arrival > 0.1} {incr round} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    set added [insert_buffer -buffer_cell [lindex $delays end] -load_pins [get_pins $name/A] \
+      -buffer_name ${name}_delay$round -net_name ${name}_delay$round]
+    set added_name [get_full_name $added]
+    set chosen ""
+    foreach master [lreverse $delays] {
+      replace_cell $added_name $master
+      estimate_parasitics -placement
+      set now [branch_arrival $branch_net]
+      if {$now > $target + 0.05} break
+      set chosen $master
+      set arrival $now
+    }
+    if {$chosen eq ""} {
+      remove_delay_cell $added_name
+      estimate_parasitics -placement
+    } else {
+      replace_cell $added_name $chosen
+    }
+    foreach touched [list $inst [$block findInst $added_name]] {
+      if {$touched eq "NULL"} continue
+      $touched setDoNotTouch 1
+      [[$touched findITerm A] getNet] setDoNotTouch 1
+    }
+    if {$chosen eq ""} break
+  }
+  puts [format "SRAM branch %s: %.3f against %.3f" $name $arrival $target]
+}
+
 detailed_placement
 estimate_parasitics -placement
 puts "Domain means at ss after balance: [domain_means]"

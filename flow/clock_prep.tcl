@@ -13,7 +13,7 @@ unset_case_analysis [get_ports scan_en]
 # where the trunk ends and the domain trees start. The hub's other registers stay beside their logic.
 set sources {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_reset\.(div_(reset|h|q)\$|u_mux_|u_delay_smp)} [$inst getName]]} { lappend sources $inst }
+  if {[regexp {^u_clock_reset\.(div_(reset|q)\$|u_mux_|u_delay_smp)} [$inst getName]]} { lappend sources $inst }
 }
 set step [expr {round(8 * $dbu)}]
 set index 0
@@ -38,20 +38,40 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_clock_reset\.(u_mux_|u_delay_smp)} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
-# DIVIDER OUTPUTS
-# Each divider register drives its mux alone. Its other loads, the hub's phase logic, go behind a
-# buffer, so that their wire does not slow the clock edge.
-foreach divider {div_h div_q} {
-  set mux_pin [get_pins u_clock_reset.u_mux_[string index $divider end].u_cell/A0]
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $mux_pin] -filter "direction == input"] {
-    if {[get_full_name $pin] ne [get_full_name $mux_pin]} { lappend loads $pin }
-  }
-  if {[llength $loads]} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads -buffer_name ${divider}_load \
-      -net_name ${divider}_load -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
-  }
+# DIVIDER OUTPUT
+# The divider register drives its mux alone, on a net of its own. Its other loads, the divider's own
+# feedback and the hub's phase logic, go behind a buffer, so that their wire does not slow the clock
+# edge. A repair buffer that placement put between register and mux is taken out of the way too.
+set divider NULL
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset\.div_q\$} [$inst getName]]} { set divider $inst }
 }
+if {$divider eq "NULL"} { error "no clk_q divider register" }
+set mux [$block findInst u_clock_reset.u_mux_q.u_cell]
+$mux setDoNotTouch 0
+$divider setDoNotTouch 0
+set output [$divider findITerm Q]
+set loads_net [$output getNet]
+set mux_input [$mux findITerm A0]
+set old_mux_net [$mux_input getNet]
+$mux_input disconnect
+$output disconnect
+set clock_net [odb::dbNet_create $block u_clock_reset.div_q_clock]
+$output connect $clock_net
+$mux_input connect $clock_net
+set load_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] div_q_load]
+[$load_buffer findITerm A] connect $clock_net
+[$load_buffer findITerm X] connect $loads_net
+$load_buffer setLocation $centre_x $centre_y
+$load_buffer setPlacementStatus PLACED
+if {$old_mux_net ne $loads_net && [llength [$old_mux_net getITerms]] == 1} {
+  set repair [[lindex [$old_mux_net getITerms] 0] getInst]
+  puts "Repair cell [$repair getName] ([[$repair getMaster] getName]) between divider and mux removed"
+  foreach iterm [$repair getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $repair
+  odb::dbNet_destroy $old_mux_net
+}
+$mux setDoNotTouch 1
 
 # TRUNK
 # One buffer beside the clk_smp port drives the wire up to the hub, on a rule of double width and

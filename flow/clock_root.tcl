@@ -10,7 +10,7 @@ proc clock_root {flop} {
     }
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    foreach root {smp h q} {
+    foreach root {smp q} {
       if {[string match *u_mux_${root}?u_cell [$inst getName]]} { return $root }
     }
     set input [$inst findITerm CLK]

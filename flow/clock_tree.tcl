@@ -127,22 +127,31 @@ proc tree_regions {items box depth} {
 # LEAF DRIVERS
 # Registers behind one clock gate are cut into compact groups, and each group gets a copy of the gate
 # beside it, so that every gate drives its registers directly. Registers without a gate get a buffer
-# for each group. A leaf driver is {x y iterm} with its clock input pin.
+# for each group, and SRAM clock pins buffers of their own, which the balance after the tree delays to
+# the registers. A leaf driver is {x y iterm} with its clock input pin.
 proc tree_leaf_drivers {leaves name} {
   set block [ord::get_db_block]
   set by_gate {}
   foreach leaf $leaves {
     lassign $leaf x y iterm gate
-    dict lappend by_gate [expr {$gate eq "NULL" ? "" : [$gate getName]}] $leaf
+    if {$gate ne "NULL"} {
+      set key [$gate getName]
+    } elseif {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+      set key sram
+    } else {
+      set key ""
+    }
+    dict lappend by_gate $key $leaf
   }
   set drivers {}
   dict for {gate_name group} $by_gate {
     foreach chunk [tree_groups [tree_split $group $::tree(leaf_fanout) $::tree(leaf_span)]] {
       lassign $chunk x y children items
       set index [incr ::tree(leaf_drivers)]
-      if {$gate_name eq ""} {
-        set driver [odb::dbInst_create $block [tree_master $::tree(leaf_buffer)] ${name}_leaf$index]
-        set driven_net [odb::dbNet_create $block ${name}_leaf${index}_out]
+      if {$gate_name in {"" sram}} {
+        set kind [expr {$gate_name eq "" ? "leaf" : "sram"}]
+        set driver [odb::dbInst_create $block [tree_master $::tree(leaf_buffer)] ${name}_$kind$index]
+        set driven_net [odb::dbNet_create $block ${name}_$kind${index}_out]
         $driven_net setSigType CLOCK
         [$driver findITerm X] connect $driven_net
         set input [$driver findITerm A]
@@ -193,7 +202,7 @@ proc tree_node {node net inversions name} {
     set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
     set stages [expr {max(1, int(ceil(double($length) / $::tree(segment))))}]
     set leaf_group [expr {![llength $grandchildren]}]
-    if {$leaf_group && ($inversions + $stages) % 2} { incr stages }
+    if {$::tree(inverting) && $leaf_group && ($inversions + $stages) % 2} { incr stages }
     set branch_net $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set stage_x [expr {$x + ($child_x - $x) * $stage / $stages}]
@@ -213,10 +222,28 @@ proc tree_node {node net inversions name} {
   }
 }
 
+# DEPTH
+# A shallow tree: leaf drivers are gathered into clusters, clusters into regions, and the hub drives
+# every region. Each level is one branch stage from its node, with repeaters on longer branches, so
+# that a leaf driver sits three or four stages below the root cell wherever it lies.
+proc tree_depth {drivers hub_x hub_y} {
+  lassign $::env(CLOCK_TREE_CLUSTER) count span
+  set clusters [tree_groups [tree_split $drivers $count [expr {$span * $::tree(dbu)}]]]
+  lassign $::env(CLOCK_TREE_REGION) count span
+  set regions {}
+  foreach region [tree_groups [tree_split $clusters $count [expr {$span * $::tree(dbu)}]]] {
+    lassign $region x y children items
+    lappend regions [list $x $y $items {}]
+  }
+  list $hub_x $hub_y $regions {}
+}
+
 # DOMAINS
 set block [ord::get_db_block]
+set ::tree(dbu) [$block getDbUnitsPerMicron]
 set dbu [$block getDbUnitsPerMicron]
 set ::tree(inverter) $::env(CLOCK_TREE_INVERTER)
+set ::tree(inverting) [expr {[[tree_master $::tree(inverter)] findMTerm Y] ne "NULL"}]
 set ::tree(root_cell) $::env(CLOCK_TREE_ROOT_CELL)
 set ::tree(gate_master) $::env(CLOCK_TREE_GATE)
 set ::tree(leaf_buffer) $::env(CLOCK_TREE_LEAF)
@@ -232,6 +259,7 @@ set ::tree(upper_nets) {}
 set ::tree(taps) 0
 set ::tree(leaf_drivers) 0
 set ::tree(gate_copies) 0
+set ::tree(builder_nets) {}
 foreach root $::env(CLOCK_TREE_ROOTS) {
   set mux NULL
   foreach inst [$block getInsts] {
@@ -247,9 +275,20 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   set drivers_before $::tree(leaf_drivers)
   set drivers [tree_leaf_drivers $leaves clock_tree_$root]
 
+  # The tree builder builds from the mux to the leaf drivers, for depth.
+  if {$::env(CLOCK_TREE_UPPER) eq "builder"} {
+    foreach driver $drivers { [lindex $driver 2] connect $root_net }
+    lappend ::tree(builder_nets) [$root_net getName]
+    puts "Clock tree $root: [llength $leaves] sinks, [expr {$::tree(leaf_drivers) - $drivers_before}] leaf drivers\
+      for the tree builder"
+    continue
+  }
+
   # The mux drives one buffer beside it, which drives the first branches from the hub.
   lassign [tree_centre $mux] hub_x hub_y
-  if {$::tree(levels) > 0} {
+  if {$::env(CLOCK_TREE_UPPER) eq "depth"} {
+    set top [tree_depth $drivers $hub_x $hub_y]
+  } elseif {$::tree(levels) > 0} {
     set core [$block getCoreArea]
     set top [tree_regions $drivers [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $::tree(levels)]
   } else {
@@ -269,7 +308,12 @@ foreach inst $::tree(cells) { $inst setDoNotTouch 1 }
 foreach net $::tree(upper_nets) { assign_ndr -ndr clock_trunk -net [$net getName] }
 global_connect
 
-# With an H-tree, the tree builder builds from each tap to its leaf drivers.
-if {$::tree(levels) > 0} {
+# With an H-tree, the tree builder builds from each tap to its leaf drivers, and without a designed upper
+# tree from each mux. A tree built for depth is kept whole.
+if {[llength $::tree(builder_nets)]} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::tree(builder_nets)]]
+} elseif {$::env(CLOCK_TREE_UPPER) eq "depth"} {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -keep_tree -no_gate_clones]
+} elseif {$::tree(levels) > 0} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::tree(tap_nets)]]
 }

@@ -76,7 +76,7 @@ proc drive_port {bterm source} {
 # neighbours on the die.
 set strip [expr {100 * $dbu}]
 set ordered {}
-foreach domain {smp h q} { set members($domain) {} }
+foreach domain {smp q} { set members($domain) {} }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set root [clock_root $inst]
@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend members($root) [list $inst [expr {$x / $strip}] $y]
 }
-foreach domain {smp h q} {
+foreach domain {smp q} {
   set by_strip [lsort -integer -index 1 [lsort -integer -index 2 $members($domain)]]
   set column -1
   set run {}
