@@ -4,8 +4,9 @@ include tools/sim.mk
 including_goal := $(.DEFAULT_GOAL)
 
 CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
-CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization
-FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
+CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization clock-cells
+FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources \
+  fault-clock-cells
 
 .PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS)
 
@@ -39,6 +40,22 @@ check-clocks:
 	  $(call clock_report,$(RESULTS)/$(LATEST_STAGE).odb,$(CHECKS)/clocks/$(LATEST_STAGE)_$$corner.rpt,$$corner) \
 	    || status=1; echo; \
 	done; exit $$status
+
+# CLOCK CELLS
+# Delay and output slew of the clock structure's cells at ss with the late derate, timed on a netlist
+# and pi wire loads that the script writes. It needs no layout. It exits 0 only on a full report.
+# $(1) report, $(2) working folder, $(3) extra environment
+define clock_cells
+( rm -f $(1); mkdir -p $(dir $(1)) $(2); \
+  CLOCK_CELLS_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib CLOCK_CELLS_LEFS='$(KIT_LEFS)' CLOCK_CELLS_DIR=$(2) \
+  CLOCK_CELLS_REPORT=$(1) $(3) timeout 300 $(LAYOUT_SCRIPT) scripts/clock_cells.tcl > $(2)/clock_cells.log 2>&1; code=$$?; \
+  if [ -s $(1) ]; then cat $(1); else grep -E '^(FAIL|Error)' $(2)/clock_cells.log || tail -5 $(2)/clock_cells.log; \
+    echo "no clock cell report in $(1)"; fi; \
+  [ $$code -eq 0 ] && tail -1 $(1) 2>/dev/null | grep -q '^clock cells: [0-9]* measured$$' )
+endef
+
+clock-cells:
+	@$(call clock_cells,$(REPORTS)/clock_cells.rpt,$(CHECKS)/clock_cells)
 
 # SCAN SHIFT
 # The stitched netlist of the latest stage, shifted through every chain of the stitch report.
@@ -94,6 +111,11 @@ define expect_fault
 	pattern="$(strip $(3))"; grep -q -e "$$pattern" $(CHECKS)/faults/$(1).out || { echo "bad input $(1): no line like $$pattern"; exit 1; }; \
 	echo "bad input $(1): failed for the expected reason"
 endef
+
+# A delay cell name with a typing error.
+fault-clock-cells:
+	$(call expect_fault,clock_cells,$(call clock_cells,$(CHECKS)/faults/clock_cells.rpt,$(CHECKS)/faults/clock_cells,\
+	  CLOCK_CELLS_DELAYS='clkdlybuf4s51_1 clkbuf_1'),FAIL no cell sky130_fd_sc_hd__clkdlybuf4s51_1 in)
 
 # A chain of 16 delay cells in front of one clk_q register.
 fault-clocks:
