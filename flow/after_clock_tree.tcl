@@ -71,7 +71,7 @@ foreach root {smp q} {
 # TAP BALANCE
 # Below the designed upper tree, each tap's subtree ends at its own latency. Delay cells in front of
 # the earlier taps bring each tap's latest register to within a tenth of a nanosecond of the latest
-# tap of all three domains, which aligns the domains as well.
+# tap of its root. The root balance below then aligns the two trees.
 proc tap_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -109,10 +109,10 @@ set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set latest [tap_latest]
-if {[dict size $latest]} { set target [tcl::mathfunc::max {*}[dict values $latest]] }
 foreach root {smp q} {
   set taps [dict filter $latest key clock_tree_${root}_*]
   if {![dict size $taps]} continue
+  set target [tcl::mathfunc::max {*}[dict values $taps]]
   puts [format "Taps of %s before balance: %.3f to %.3f" $root [tcl::mathfunc::min {*}[dict values $taps]] \
     [tcl::mathfunc::max {*}[dict values $taps]]]
   foreach {tap arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $taps] 0 7] {
@@ -154,6 +154,77 @@ foreach root {smp q} {
   set taps [dict filter [tap_latest] key clock_tree_${root}_*]
   puts [format "Taps of %s after balance: %.3f to %.3f" $root [tcl::mathfunc::min {*}[dict values $taps]] \
     [tcl::mathfunc::max {*}[dict values $taps]]]
+}
+
+# LEAF BALANCE
+# Below each tap, the leaf drivers end at their own latency, by their load. Each leaf driver whose latest
+# register ends more than the given margin before its tree's latest register gets the largest delay cell
+# that its gap allows, from the cells' ss delays measured in scripts/clock_cells.tcl, all in one pass.
+proc leaf_latest {} {
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match sky130_sram_* [[[$db_pin getInst] getMaster] getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} { dict set latest $name $arrival }
+  }
+  return $latest
+}
+
+set leaf_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.40 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37 sky130_fd_sc_hd__dlymetal6s2s_1 0.31 \
+  sky130_fd_sc_hd__clkbuf_2 0.20}
+estimate_parasitics -placement
+set latest [leaf_latest]
+set block [ord::get_db_block]
+foreach root {smp q} {
+  set drivers {}
+  dict for {name arrival} $latest {
+    set inst [$block findInst $name]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set tap_net [[$input getNet] getName]
+    if {![string match clock_tree_${root}_* $tap_net]} continue
+    dict set drivers $name $arrival
+  }
+  if {![dict size $drivers]} continue
+  set target [tcl::mathfunc::max {*}[dict values $drivers]]
+  set added 0
+  dict for {name arrival} $drivers {
+    set gap [expr {$target - $arrival - $::env(LEAF_BALANCE_MARGIN)}]
+    set chosen ""
+    foreach {master delay} $leaf_cells {
+      if {$delay <= $gap} { set chosen $master; break }
+    }
+    if {$chosen eq ""} continue
+    set inst [$block findInst $name]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    set untouchable [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [$input getNet] setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+      -buffer_name ${name}_balance -net_name ${name}_balance \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setDoNotTouch $untouchable
+    incr added
+  }
+  estimate_parasitics -placement
+  set after [dict filter [leaf_latest] script {name arrival} {dict exists $drivers $name}]
+  puts [format "Leaf balance %s: %d delay cells, leaf drivers from %.3f to %.3f, before from %.3f" $root $added \
+    [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]] \
+    [tcl::mathfunc::min {*}[dict values $drivers]]]
 }
 
 # ROOT BALANCE

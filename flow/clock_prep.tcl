@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # DIVIDER OUTPUT
-# The divider register drives its mux alone, on a net of its own. Its other loads, the divider's own
+# The divider register, in the given size, drives its mux alone, on a net of its own. Its other loads, the divider's own
 # feedback and the hub's phase logic, go behind a buffer, so that their wire does not slow the clock
 # edge. A repair buffer that placement put between register and mux is taken out of the way too.
 set divider NULL
@@ -50,6 +50,7 @@ if {$divider eq "NULL"} { error "no clk_q divider register" }
 set mux [$block findInst u_clock_reset.u_mux_q.u_cell]
 $mux setDoNotTouch 0
 $divider setDoNotTouch 0
+$divider swapMaster [[ord::get_db] findMaster $::env(HUB_DIVIDER_CELL)]
 set output [$divider findITerm Q]
 set loads_net [$output getNet]
 set mux_input [$mux findITerm A0]
@@ -75,8 +76,7 @@ $mux setDoNotTouch 1
 
 # TRUNK
 # One buffer beside the clk_smp port drives the wire up to the hub, on a rule of double width and
-# spacing. A second buffer on the way up, at the given share of the distance, drives the rest of it,
-# so that the edges at the dividers stay sharp without a stage at the hub itself.
+# spacing. A second buffer on the way up, at the given share of the distance, can drive the rest of it.
 set port [$block findBTerm clk_smp]
 set port_box [$port getBBox]
 set trunk_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
@@ -91,6 +91,20 @@ if {$::env(HUB_BUFFER) ne ""} {
   set hub [insert_buffer -buffer_cell $::env(HUB_BUFFER) -net [$trunk_net getName] -buffer_name clock_hub \
     -net_name clock_hub -location [list [expr {double($centre_x) / $dbu}] $hub_y]]
   lappend trunk_cells [$block findInst [get_full_name $hub]]
+}
+
+# A buffer at the hub drives the clock-source registers alone, so that their clock pins see a sharp
+# edge while the trunk's long wire drives nothing else but the clk_smp delay cell.
+if {$::env(SOURCE_BUFFER) ne ""} {
+  set source_pins {}
+  foreach inst $sources {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} { lappend source_pins [get_pins [$inst getName]/CLK] }
+  }
+  set source_buffer [insert_buffer -buffer_cell $::env(SOURCE_BUFFER) -load_pins $source_pins \
+    -buffer_name clock_sources -net_name clock_sources \
+    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu - 8.0}]]]
+  lappend trunk_cells [$block findInst [get_full_name $source_buffer]]
 }
 create_ndr -name clock_trunk -width *2 -spacing *2
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]

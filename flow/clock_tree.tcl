@@ -27,7 +27,7 @@ proc tree_cell {master name x y input_net} {
 
 # LEAVES
 # The register, latch and SRAM clock pins of a domain, each with the clock gate in front of it, if any.
-# A leaf is {x y iterm gate}.
+# A leaf is {x y iterm gate}, at its cell's centre, or at the pin itself on an SRAM.
 proc tree_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -37,6 +37,9 @@ proc tree_leaves {net} {
       foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$load isInputSignal]} { lappend leaves [list {*}[tree_centre [$load getInst]] $load $inst] }
       }
+    } elseif {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+      set box [$iterm getBBox]
+      lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm NULL]
     } else {
       lappend leaves [list {*}[tree_centre $inst] $iterm NULL]
     }
@@ -127,8 +130,8 @@ proc tree_regions {items box depth} {
 # LEAF DRIVERS
 # Registers behind one clock gate are cut into compact groups, and each group gets a copy of the gate
 # beside it, so that every gate drives its registers directly. Registers without a gate get a buffer
-# for each group, and SRAM clock pins buffers of their own, which the balance after the tree delays to
-# the registers. A leaf driver is {x y iterm} with its clock input pin.
+# for each group, and each SRAM clock pin a buffer of its own, since an SRAM clock pin is a large load.
+# The balance after the tree delays these to the registers. A leaf driver is {x y iterm} with its clock input pin.
 proc tree_leaf_drivers {leaves name} {
   set block [ord::get_db_block]
   set by_gate {}
@@ -145,12 +148,14 @@ proc tree_leaf_drivers {leaves name} {
   }
   set drivers {}
   dict for {gate_name group} $by_gate {
-    foreach chunk [tree_groups [tree_split $group $::tree(leaf_fanout) $::tree(leaf_span)]] {
+    set fanout [expr {$gate_name eq "sram" ? 1 : $::tree(leaf_fanout)}]
+    foreach chunk [tree_groups [tree_split $group $fanout $::tree(leaf_span)]] {
       lassign $chunk x y children items
       set index [incr ::tree(leaf_drivers)]
       if {$gate_name in {"" sram}} {
         set kind [expr {$gate_name eq "" ? "leaf" : "sram"}]
-        set driver [odb::dbInst_create $block [tree_master $::tree(leaf_buffer)] ${name}_$kind$index]
+        set master [expr {$kind eq "leaf" ? $::tree(leaf_buffer) : $::env(CLOCK_TREE_SRAM_LEAF)}]
+        set driver [odb::dbInst_create $block [tree_master $master] ${name}_$kind$index]
         set driven_net [odb::dbNet_create $block ${name}_$kind${index}_out]
         $driven_net setSigType CLOCK
         [$driver findITerm X] connect $driven_net
@@ -202,13 +207,20 @@ proc tree_node {node net inversions name} {
     set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
     set stages [expr {max(1, int(ceil(double($length) / $::tree(segment))))}]
     set leaf_group [expr {![llength $grandchildren]}]
-    if {$::tree(inverting) && $leaf_group && ($inversions + $stages) % 2} { incr stages }
+    set flips [expr {$leaf_group ? ($stages - 1) * $::tree(inverting) + $::tree(tap_inverting) : $stages * $::tree(inverting)}]
+    if {$leaf_group && ($inversions + $flips) % 2} {
+      if {!$::tree(inverting)} { error "clock tree branch ${name}_$index ends inverted" }
+      incr stages
+      incr flips
+    }
     set branch_net $net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set stage_x [expr {$x + ($child_x - $x) * $stage / $stages}]
       set stage_y [expr {$y + ($child_y - $y) * $stage / $stages}]
-      set cell_name [expr {$leaf_group && $stage == $stages - 1 ? "${name}_${index}_tap" : "${name}_${index}_r$stage"}]
-      set branch_net [tree_cell $::tree(inverter) $cell_name $stage_x $stage_y $branch_net]
+      set tap [expr {$leaf_group && $stage == $stages - 1}]
+      set cell_name [expr {$tap ? "${name}_${index}_tap" : "${name}_${index}_r$stage"}]
+      set master [expr {$tap ? $::tree(tap_cell) : $::tree(inverter)}]
+      set branch_net [tree_cell $master $cell_name $stage_x $stage_y $branch_net]
       if {!$leaf_group || $stage < $stages - 1} { lappend ::tree(upper_nets) $branch_net }
     }
     if {$leaf_group} {
@@ -216,7 +228,7 @@ proc tree_node {node net inversions name} {
       lappend ::tree(tap_nets) [$branch_net getName]
       incr ::tree(taps)
     } else {
-      tree_node $child $branch_net [expr {$inversions + $stages}] ${name}_$index
+      tree_node $child $branch_net [expr {$inversions + $flips}] ${name}_$index
     }
     incr index
   }
@@ -225,11 +237,13 @@ proc tree_node {node net inversions name} {
 # DEPTH
 # A shallow tree: leaf drivers are gathered into clusters, clusters into regions, and the hub drives
 # every region. Each level is one branch stage from its node, with repeaters on longer branches, so
-# that a leaf driver sits three or four stages below the root cell wherever it lies.
-proc tree_depth {drivers hub_x hub_y} {
+# that a leaf driver sits three or four stages below the root cell wherever it lies. A root with a
+# region count of 0 drives its clusters from the hub directly.
+proc tree_depth {root drivers hub_x hub_y} {
   lassign $::env(CLOCK_TREE_CLUSTER) count span
   set clusters [tree_groups [tree_split $drivers $count [expr {$span * $::tree(dbu)}]]]
-  lassign $::env(CLOCK_TREE_REGION) count span
+  lassign [dict get $::env(CLOCK_TREE_REGION) $root] count span
+  if {$count == 0} { return [list $hub_x $hub_y $clusters {}] }
   set regions {}
   foreach region [tree_groups [tree_split $clusters $count [expr {$span * $::tree(dbu)}]]] {
     lassign $region x y children items
@@ -244,6 +258,8 @@ set ::tree(dbu) [$block getDbUnitsPerMicron]
 set dbu [$block getDbUnitsPerMicron]
 set ::tree(inverter) $::env(CLOCK_TREE_INVERTER)
 set ::tree(inverting) [expr {[[tree_master $::tree(inverter)] findMTerm Y] ne "NULL"}]
+set ::tree(tap_cell) $::env(CLOCK_TREE_TAP_CELL)
+set ::tree(tap_inverting) [expr {[[tree_master $::tree(tap_cell)] findMTerm Y] ne "NULL"}]
 set ::tree(root_cell) $::env(CLOCK_TREE_ROOT_CELL)
 set ::tree(gate_master) $::env(CLOCK_TREE_GATE)
 set ::tree(leaf_buffer) $::env(CLOCK_TREE_LEAF)
@@ -287,7 +303,7 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   # The mux drives one buffer beside it, which drives the first branches from the hub.
   lassign [tree_centre $mux] hub_x hub_y
   if {$::env(CLOCK_TREE_UPPER) eq "depth"} {
-    set top [tree_depth $drivers $hub_x $hub_y]
+    set top [tree_depth $root $drivers $hub_x $hub_y]
   } elseif {$::tree(levels) > 0} {
     set core [$block getCoreArea]
     set top [tree_regions $drivers [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $::tree(levels)]
@@ -296,8 +312,14 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   }
   set top [lreplace $top 0 1 $hub_x $hub_y]
   if {![llength [lindex $top 2]]} { set top [list $hub_x $hub_y [list $top] {}] }
-  set start_net [tree_cell $::tree(root_cell) clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
-  tree_node $top $start_net 0 clock_tree_$root
+  if {$::tree(root_cell) eq ""} {
+    set start_net $root_net
+    set root_flips 0
+  } else {
+    set start_net [tree_cell $::tree(root_cell) clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
+    set root_flips [expr {[[tree_master $::tree(root_cell)] findMTerm Y] ne "NULL"}]
+  }
+  tree_node $top $start_net $root_flips clock_tree_$root
   puts "Clock tree $root: [llength $leaves] sinks, [expr {$::tree(leaf_drivers) - $drivers_before}] leaf drivers,\
     [expr {$::tree(taps) - $taps_before}] taps"
 }

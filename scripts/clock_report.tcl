@@ -2,8 +2,11 @@ set insertion_limit 4.0
 set domain_skew_limit 0.6
 set pair_skew_limit 0.7
 set domains {clk_smp clk_h clk_q}
-set roots {smp clk_smp h clk_h q clk_q}
-set clock_source_registers {div_h div_q div_reset}
+set roots {smp {clk_smp clk_h} q {clk_q}}
+set clock_source_registers {div_q div_reset}
+set phase_register u_clock_reset.h_enable
+set offset_aim 0.05
+set spread_aim 0.15
 
 # LIBRARIES
 switch $::env(CLOCK_CORNER) {
@@ -50,7 +53,7 @@ proc clock_root {iterm} {
     }
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    foreach root {smp h q} {
+    foreach root {smp q} {
       if {[string match *u_mux_${root}?u_cell [$inst getName]]} { return $root }
     }
     set input [$inst findITerm CLK]
@@ -128,7 +131,7 @@ foreach pin [all_registers -clock_pins] {
     lappend excluded $instance
     continue
   }
-  if {$root eq "unknown" || [llength $clocks] != 1 || [dict get $roots $root] ne [lindex $clocks 0]} {
+  if {$root eq "unknown" || [llength $clocks] != 1 || [lindex $clocks 0] ni [dict get $roots $root]} {
     lappend faults "sink $name has root $root and clocks {$clocks}"
     continue
   }
@@ -142,6 +145,10 @@ foreach pin [all_registers -clock_pins] {
   set path_of($name) [clock_path [sta::sta_to_db_pin $pin]]
   set domain_of($name) [lindex $clocks 0]
   lappend sinks([lindex $clocks 0]) $name
+}
+set phase_sinks [lsearch -all -inline -glob $sinks(clk_smp) "$phase_register*"]
+if {[llength $phase_sinks] != 1} {
+  lappend faults "phase register $phase_register is not counted in clk_smp"
 }
 if {[llength $excluded] != [llength $clock_source_registers]} {
   lappend faults "found [llength $excluded] clock-source registers on the trunk, expected [llength $clock_source_registers]"
@@ -194,6 +201,7 @@ foreach domain $domains {
 # fan-in. Setup skew is late launch minus early capture, hold skew late capture minus early launch,
 # each less the credit for the path that the pair shares. Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and the chains
 # cross domains only through lockup latches.
+set crossing {smp {} q {}}
 set pair_lines {}
 lappend pair_lines [format "%-8s %-8s %9s %9s %8s %8s  %s" launch capture endpoints "no credit" setup hold "worst pair"]
 foreach launch $domains {
@@ -226,6 +234,12 @@ foreach launch $domains {
         set hold [expr {$hold - $credit}]
         if {$setup > $setup_worst} { set setup_worst $setup }
         if {$hold > $hold_worst} { set hold_worst $hold }
+        if {"clk_q" in [list $launch $capture]} {
+          foreach name [list $start_name $capture_name] {
+            set tree [expr {$domain_of($name) eq "clk_q" ? "q" : "smp"}]
+            dict set crossing $tree $name [lindex $latency($name) 1]
+          }
+        }
         if {max($setup, $hold) > $worst} {
           set worst [expr {max($setup, $hold)}]
           set pair "$start_name to $capture_name"
@@ -246,6 +260,29 @@ foreach launch $domains {
   }
 }
 
+# TREES ACROSS CLK_Q
+# The registers on paths between clk_q and the others: the mean offset of their late arrivals between
+# the clk_smp tree and the clk_q tree, and the spread of each tree's set, against the plan's aims.
+set tree_lines {}
+set means {}
+foreach tree {smp q} {
+  set arrivals [dict values [dict get $crossing $tree]]
+  if {![llength $arrivals]} {
+    lappend faults "no registers on paths across clk_q in the $tree tree"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  dict set means $tree $mean
+  lappend tree_lines [format "%-14s %9d %9.3f %9.3f%s" "clk_${tree} tree" [llength $arrivals] $mean $spread \
+    [expr {$spread > $spread_aim ? "  over the aim" : ""}]]
+}
+if {[dict size $means] == 2} {
+  set offset [expr {[dict get $means smp] - [dict get $means q]}]
+  lappend tree_lines [format "mean offset, clk_smp tree less clk_q tree: %.3f ns%s" $offset \
+    [expr {abs($offset) > $offset_aim ? ", over the aim" : ""}]]
+}
+
 # REPORT
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock report of [file tail $::env(CLOCK_DB)] at $cell_library"
@@ -257,9 +294,12 @@ if {!$routed} {
 }
 puts $report ""
 puts $report "Latencies run from the clk_smp port to the rising edge at every flop, latch and SRAM clock pin"
-puts $report "(both ports of each SRAM) behind the hub muxes. The rst_n synchronizer and the other hub registers"
-puts $report "hang from the clk_smp root and are counted. Left out are the clock-source registers on the trunk,"
-puts $report "ahead of the muxes: they make the divided clocks, so their latency is part of the roots' latency."
+puts $report "(both ports of each SRAM) behind the hub muxes. clk_smp and clk_h share the tree of the clk_smp"
+puts $report "root, and clk_h registers sit behind its phase gates. The rst_n synchronizer, the clk_h phase register"
+puts $report "and the other hub registers hang from the clk_smp root and are counted. Left out are the clock-source"
+puts $report "registers on the trunk, ahead of the muxes: they make clk_q, so their latency is part of its root's."
+puts $report [format "The phase register %s is counted in clk_smp, late arrival %.3f ns." $phase_register \
+  [expr {[llength $phase_sinks] == 1 ? [lindex $latency([lindex $phase_sinks 0]) 1] : -1}]]
 foreach instance [lsort $excluded] { puts $report "  $instance" }
 puts $report ""
 puts $report "Insertion is the late arrival with derate. Skew within a domain is the late maximum less the early"
@@ -274,6 +314,11 @@ puts $report "skew is late launch minus early capture, hold skew late capture mi
 puts $report "credit for the clock path up to the last driver that the pair shares. The no-credit column is the"
 puts $report "worst of both without it. Scan data and scan enable pins are left out."
 foreach line $pair_lines { puts $report $line }
+puts $report ""
+puts $report [format "Registers on paths between clk_q and the others, by tree: count, mean and spread of the late"]
+puts $report [format "arrivals. The aims are %.2f ns for the mean offset and %.2f ns for each spread." $offset_aim $spread_aim]
+puts $report [format "%-14s %9s %9s %9s" tree registers mean spread]
+foreach line $tree_lines { puts $report $line }
 puts $report ""
 foreach fault $faults { puts $report "FAIL $fault" }
 puts $report "clock report: [expr {[llength $faults] ? "failed" : "passed"}] ([llength $faults] faults)"
