@@ -155,10 +155,18 @@ $(REPORTS)/5_1_grt_clock_trees.rpt: $(RESULTS)/5_1_grt.odb flow/report_clocks.tc
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/layout.mk
 	$(call timed,detailed_route,$(LAYOUT_ENV) $(FLOW_MAKE) do-5_2_route do-5_3_fillcell)
 
+# CLOCK BALANCE
+# Delay cells in front of the leaf drivers that routing left early, on extracted wires, routed in place.
+$(RESULTS)/5_3_balance.odb: $(RESULTS)/5_3_fillcell.odb flow/clock_balance.tcl flow/layout.mk constraints/wpe_func.sdc
+	$(call timed,clock_balance,BALANCE_INPUT=$< BALANCE_OUTPUT=$@ ECO_DIR=$(abspath $(BUILD))/eco REPORTS_DIR=$(abspath $(REPORTS)) \
+	  CLOCK_BALANCE_MARGIN=$(CLOCK_BALANCE_MARGIN) $(ECO_ENV) $(LAYOUT_SCRIPT) flow/clock_balance.tcl > $(LOGS)/5_3_balance.log 2>&1 \
+	  || { tail -20 $(LOGS)/5_3_balance.log; false; })
+	@grep -E '^(Leaf drivers|Clock balance)' $(LOGS)/5_3_balance.log | tee $(REPORTS)/5_3_balance.rpt
+
 # ECO
 # Hold repair in both modes at both corners on extracted wires, routed in place, as the stage that
 # the final report reads.
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/layout.mk tools/layout.mk constraints/wpe_func.sdc constraints/wpe_shift.sdc
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_balance.odb flow/eco.tcl flow/layout.mk tools/layout.mk constraints/wpe_func.sdc constraints/wpe_shift.sdc
 	$(call timed,eco,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_DIR=$(abspath $(BUILD))/eco REPORTS_DIR=$(abspath $(REPORTS)) \
 	  $(ECO_ENV) $(LAYOUT_SCRIPT) flow/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; false; })
 	@grep -E '^(before|after) ECO' $(LOGS)/5_4_eco.log | tee $(REPORTS)/5_4_eco.rpt

@@ -60,6 +60,10 @@ MAX_REPAIR_ANTENNAS_ITER_GRT =
 MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 USE_FILL = 0
 
+# CLOCK BALANCE
+# Leaf drivers that routing left more than this before their tree's latest register get a delay cell.
+CLOCK_BALANCE_MARGIN = 0.15
+
 # ECO
 # Via resistances of the kit, which the technology LEF lacks, and the RC rules of each corner.
 ECO_HOLD_MARGIN = 0.05

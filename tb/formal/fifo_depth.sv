@@ -26,6 +26,7 @@ module fifo_depth_proof (
 
   // HUB
   logic       clk_smp_root;
+  logic       h_enable;
   logic       clk_h;
   logic       clk_q;
   logic       port_enable;
@@ -43,10 +44,11 @@ module fifo_depth_proof (
     .rst_n        (rst_n),
     .scan_clk     (1'b0),
     .scan_mode    (1'b0),
+    .scan_en      (1'b0),
     .soft_request (soft_request),
     .clk_smp_root (clk_smp_root),
-    .clk_h_root   (clk_h),
     .clk_q_root   (clk_q),
+    .h_enable     (h_enable),
     .port_enable  (port_enable),
     .rst_smp      (rst_smp),
     .rst_h        (rst_h),
@@ -70,6 +72,14 @@ module fifo_depth_proof (
   logic       group_hold_start;
   logic       group_hold_trigger;
   logic       group_last;
+
+  wpe_phase_gate u_phase_gate (
+    .clk         (clk_smp_root),
+    .enable      (1'b1),
+    .phase       (h_enable),
+    .test_enable (1'b0),
+    .gated_clk   (clk_h)
+  );
 
   always_ff @(posedge clk_h) begin
     if (rst_h || soft_h) begin
@@ -103,7 +113,8 @@ module fifo_depth_proof (
   logic         pipe_empty;
 
   wpe_sample_pack u_sample_pack (
-    .clk_h                 (clk_h),
+    .clk_smp               (clk_smp_root),
+    .h_enable              (h_enable),
     .rst_h                 (rst_h),
     .soft_h                (soft_h),
     .scan_en               (1'b0),
