@@ -43,11 +43,14 @@ check-clocks:
 
 # CLOCK CELLS
 # Delay and output slew of the clock structure's cells at ss with the late derate, timed on a netlist
-# and pi wire loads that the script writes. It needs no layout. It exits 0 only on a full report.
+# and pi wire loads that the script writes, and the arrival along the latest path of each tree. It
+# needs no layout. It exits 0 only on a full report.
 # $(1) report, $(2) working folder, $(3) extra environment
+CLOCK_CELLS_SRAM_LIB = $(SRAM_DIR)/lib/$(BANK_MASTER)_TT_1p8V_25C.lib
 define clock_cells
 ( rm -f $(1); mkdir -p $(dir $(1)) $(2); \
-  CLOCK_CELLS_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib CLOCK_CELLS_LEFS='$(KIT_LEFS)' CLOCK_CELLS_DIR=$(2) \
+  CLOCK_CELLS_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib CLOCK_CELLS_MACRO_LIBS=$(CLOCK_CELLS_SRAM_LIB) \
+  CLOCK_CELLS_LEFS='$(KIT_LEFS) $(SRAM_DIR)/lef/$(BANK_MASTER).lef' CLOCK_CELLS_DIR=$(2) \
   CLOCK_CELLS_REPORT=$(1) $(3) timeout 300 $(LAYOUT_SCRIPT) scripts/clock_cells.tcl > $(2)/clock_cells.log 2>&1; code=$$?; \
   if [ -s $(1) ]; then cat $(1); else grep -E '^(FAIL|Error)' $(2)/clock_cells.log || tail -5 $(2)/clock_cells.log; \
     echo "no clock cell report in $(1)"; fi; \

@@ -2,6 +2,8 @@ set library $::env(CLOCK_CELLS_LIB)
 set work $::env(CLOCK_CELLS_DIR)
 set report $::env(CLOCK_CELLS_REPORT)
 set prefix sky130_fd_sc_hd__
+set macro_libraries $::env(CLOCK_CELLS_MACRO_LIBS)
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
 
 # WIRE
 # The flow's met3 clock RC. A wire of L um is a pi load: half its capacitance at the driver, the
@@ -20,9 +22,15 @@ set leaves {clkbuf_4 clkbuf_8 buf_8 clkbuf_2}
 set delays {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1 dlygate4sd1_1 dlymetal6s2s_1 clkbuf_2 clkbuf_1}
 if {[info exists ::env(CLOCK_CELLS_DELAYS)]} { set delays $::env(CLOCK_CELLS_DELAYS) }
 
+proc full_name {cell} {
+  if {[string match sky130_sram_* $cell]} { return $cell }
+  return $::prefix$cell
+}
+
 # Clock input, clock output and the connections of the held inputs, by cell family.
 proc cell_pins {cell} {
   switch -glob $cell {
+    sky130_sram_* { return {clk0 {} {}} }
     dfxtp_* - sdfxtp_* { return {CLK Q {}} }
     mux2_* { return {A0 X {.S(scan_mode) .A1(scan_clk)}} }
     sdlclkp_* { return {CLK GCLK {.GATE(gate_open) .SCE(scan_en)}} }
@@ -69,27 +77,74 @@ foreach cell $delays {
   lappend cases [list delay $cell [list $trunk $hub_delay [list $cell $mux_input]]]
 }
 
+# TREE OF CLOCK REVISION 2
+# The trunk ends at the hub on the clk_smp delay cell and the clk_q divider, one of them taken as the
+# next stage. The root inverter sits at the hub, and the region branch inverter restores the polarity.
+set trunk_smp {clkbuf_16 {1080 dfxtp_1 1}}
+set trunk_q {clkbuf_16 {1080 clkbuf_2 1}}
+set hub_smp [list $trunk_smp {clkbuf_2 {10}} {mux2_1 {20}}]
+set hub_q [list $trunk_q {dfxtp_1 {10}} {mux2_1 {20}}]
+set root {clkinv_16 {0 clkinv_16 15}}
+set branch {clkinv_16 {1200 clkbuf_16 11}}
+set tap_to_gate {clkbuf_16 {500 sdlclkp_4 7 clkbuf_4 4}}
+set tap_to_buffer {clkbuf_16 {500 sdlclkp_4 8 clkbuf_4 3}}
+set tree_registers {200 sdfxtp_1 24}
+
+foreach count {12 16 20} {
+  lappend cases [list root clkinv_16 [list {*}$hub_smp [list clkinv_16 [list 0 clkinv_16 $count]]]]
+}
+foreach length {1000 1500} {
+  lappend cases [list branch clkinv_16 [list {*}$hub_smp $root [list clkinv_16 [list $length clkbuf_16 12]]]]
+}
+foreach length {300 600} {
+  lappend cases [list tap clkbuf_16 [list {*}$hub_smp $root $branch \
+    [list clkbuf_16 [list $length sdlclkp_4 8 clkbuf_4 4]]]]
+}
+foreach cell {sdlclkp_4 clkbuf_4} {
+  set tap [expr {$cell eq "sdlclkp_4" ? $tap_to_gate : $tap_to_buffer}]
+  foreach load [list $tree_registers {20 sdfxtp_1 1}] {
+    lappend cases [list "leaf driver" $cell [list {*}$hub_smp $root $branch $tap [list $cell $load]]]
+  }
+}
+# The SRAM buffer takes the place of one clkbuf_4 on its tap.
+lappend cases [list "sram clock" clkbuf_16 [list {*}$hub_smp $root $branch $tap_to_buffer \
+  [list clkbuf_16 [list 20 $sram 1]]]]
+
+# Latest path of each tree, from the clock port to a register clock pin
+set chains [list \
+  [list "clk_smp tree" [list {*}$hub_smp $root $branch $tap_to_gate [list sdlclkp_4 $tree_registers]]] \
+  [list "clk_q tree" [list {*}$hub_q $root $branch $tap_to_gate [list sdlclkp_4 $tree_registers]]]]
+set netlist_cases [concat $cases [lmap chain $chains {list chain {*}$chain}]]
+
 # LIBRARY
 if {![file readable $library]} {
   puts "FAIL no Liberty file $library"
   exit 1
 }
 read_liberty $library
+foreach macro_library $macro_libraries {
+  if {![file readable $macro_library]} {
+    puts "FAIL no Liberty file $macro_library"
+    exit 1
+  }
+  read_liberty $macro_library
+}
 # A timer built on a layout database links only against a technology, so it reads the kit's LEFs.
 if {[info exists ::env(CLOCK_CELLS_LEFS)]} {
   foreach lef $::env(CLOCK_CELLS_LEFS) { read_lef $lef }
 }
 set missing {}
-foreach case $cases {
+foreach case $netlist_cases {
   foreach stage [lindex $case 2] {
     lassign $stage cell load
     foreach name [list $cell {*}[dict keys [lrange $load 1 end]]] {
-      if {[get_lib_cells -quiet */$prefix$name] eq "" && $name ni $missing} { lappend missing $name }
+      if {[get_lib_cells -quiet */[full_name $name]] eq "" && $name ni $missing} { lappend missing $name }
     }
   }
 }
 if {$missing ne ""} {
-  puts "FAIL no cell [join [lmap name $missing {string cat $prefix $name}] {, }] in [file tail $library]"
+  puts "FAIL no cell [join [lmap name $missing {full_name $name}] {, }] in\
+    [join [lmap file [list $library {*}$macro_libraries] {file tail $file}] {, }]"
   exit 1
 }
 
@@ -118,8 +173,9 @@ proc write_net {spef net driver loads wire_um} {
 set ports {scan_mode scan_clk gate_open scan_en}
 set cells {}
 set measured {}
+set traced {}
 set number 0
-foreach case $cases {
+foreach case $netlist_cases {
   incr number
   set net clock_$number
   lappend ports $net
@@ -127,12 +183,14 @@ foreach case $cases {
   set wire($net) 0
   set loads($net) {}
   set stages [lindex $case 2]
+  set instances {}
   set index 0
   foreach stage $stages {
     lassign $stage cell load
     lassign [cell_pins $cell] input output held
     set name c${number}_s$index
-    lappend cells "  $prefix$cell $name ([join [list .$input\($net\) .$output\(${name}_out\) {*}$held] {, }]);"
+    lappend instances $name
+    lappend cells "  [full_name $cell] $name ([join [list .$input\($net\) .$output\(${name}_out\) {*}$held] {, }]);"
     lappend loads($net) $name:$input
 
     set net ${name}_out
@@ -143,13 +201,18 @@ foreach case $cases {
       lassign [cell_pins $load_cell] load_input load_output load_held
       for {set copy 0} {$copy < $count} {incr copy} {
         set load_name ${name}_load[llength $loads($net)]
-        lappend cells "  $prefix$load_cell $load_name ([join [list .$load_input\($net\) {*}$load_held] {, }]);"
+        lappend cells "  [full_name $load_cell] $load_name ([join [list .$load_input\($net\) {*}$load_held] {, }]);"
         lappend loads($net) $load_name:$load_input
       }
     }
     incr index
   }
-  lappend measured [list {*}[lrange $case 0 1] $load $name $input $output [string map {: /} [lindex $loads($net) 0]]]
+  set far [string map {: /} [lindex $loads($net) 0]]
+  if {[lindex $case 0] eq "chain"} {
+    lappend traced [list [lindex $case 1] $stages $instances $far]
+  } else {
+    lappend measured [list {*}[lrange $case 0 1] $load $name $input $output $far]
+  }
 }
 
 puts $verilog "module clock_cells ([join $ports {, }]);"
@@ -194,9 +257,30 @@ proc arrivals {pin} {
   return $result
 }
 
+proc rising_arrival {pin transition} {
+  set result [arrivals $pin]
+  if {![dict exists $result ^ $transition]} {
+    puts "FAIL no arrival at $pin"
+    exit 1
+  }
+  dict get $result ^ $transition
+}
+
 proc worst_slew {pin} {
   set pin [get_pins $pin]
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# A load as text, with the next stage's input counted in.
+proc load_text {load {next ""}} {
+  set counts [lrange $load 1 end]
+  if {$next ne ""} { dict incr counts $next }
+  set text "[lindex $load 0] um"
+  dict for {cell count} $counts {
+    if {[string match sky130_sram_* $cell]} { set cell "SRAM clk0 (TT view only)" }
+    append text ", $count $cell"
+  }
+  return $text
 }
 
 # MEASUREMENT
@@ -223,13 +307,40 @@ foreach entry $measured {
     }
   }
   if {$delay eq "" || $wire_delay eq ""} {
-    puts "FAIL no arrival through $prefix$cell ($instance)"
+    puts "FAIL no arrival through [full_name $cell] ($instance)"
     exit 1
   }
-  set loads_text "[lindex $load 0] um"
-  foreach {load_cell count} [lrange $load 1 end] { append loads_text ", $count $load_cell" }
-  lappend rows [list $group $cell $loads_text [worst_slew $instance/$input] [tcl::mathfunc::max {*}$delay] \
+  lappend rows [list $group $cell [load_text $load] [worst_slew $instance/$input] [tcl::mathfunc::max {*}$delay] \
     [worst_slew $instance/$output] [tcl::mathfunc::max {*}$wire_delay] [worst_slew $far]]
+}
+
+# CHAINS
+# The register takes the rising edge of the clock port. Every stage input is reported on the
+# transition that becomes that edge at the register, so an inverter flips it and the divider resets it.
+set chain_rows {}
+set totals {}
+foreach entry $traced {
+  lassign $entry tree stages instances far
+  set transition r
+  set steps {}
+  for {set index [expr {[llength $stages] - 1}]} {$index >= 0} {incr index -1} {
+    set cell [lindex $stages $index 0]
+    if {[string match dfxtp_* $cell]} {
+      set transition r
+    } elseif {[string match clkinv_* $cell]} {
+      set transition [expr {$transition eq "r" ? "f" : "r"}]
+    }
+    set steps [linsert $steps 0 $transition]
+  }
+  foreach stage $stages next [lrange $stages 1 end] instance $instances transition $steps {
+    lassign $stage cell load
+    set input [lindex [cell_pins $cell] 0]
+    lappend chain_rows [list $tree $cell [load_text $load [lindex $next 0]] $transition \
+      [rising_arrival $instance/$input $transition]]
+  }
+  set arrival [rising_arrival $far r]
+  lappend chain_rows [list $tree "register CLK" "" r $arrival]
+  lappend totals [format "%s: %.3f ns at the register clock pin, slew %.3f" $tree $arrival [worst_slew $far]]
 }
 
 # REPORT
@@ -237,8 +348,9 @@ set text [list "Clock cells at [file rootname [file tail $library]], late derate
   "Wire load: pi model of $wire_ff_per_um fF/um and $wire_ohm_per_um ohm/um, load pins at the far end" \
   "Delay: arrival at the output less arrival at the clock input, worse output transition" \
   "Wire delay: arrival at the far end less arrival at the output" \
-  "Slews: at the clock input, at the output, at the far end of the wire" "All figures in ns" {}]
-set format "%-11s %-16s %-24s %8s %8s %8s %8s %8s"
+  "Slews: at the clock input, at the output, at the far end of the wire" \
+  "SRAM: $sram clk0 from its typical Liberty, the only view the kit has" "All figures in ns" {}]
+set format "%-11s %-16s %-34s %8s %8s %8s %8s %8s"
 lappend text [format $format group cell load "in slew" delay "out slew" wire "far slew"]
 foreach row $rows {
   lassign $row group cell load in_slew delay out_slew wire_delay far_slew
@@ -256,6 +368,15 @@ foreach row $rows {
   if {$best eq "" || $gap < [lindex $best 1]} { set best [list $cell $gap $delay] }
 }
 lappend text {} [format "Leaf closest to sdlclkp_4 (%.3f ns): %s at %.3f ns" $gate_delay [lindex $best 0] [lindex $best 2]]
+
+lappend text {} "Latest path of each tree: arrival at each stage input from the rising edge at the clock port" {}
+set format "%-13s %-16s %-34s %4s %8s"
+lappend text [format $format tree stage load edge arrival]
+foreach row $chain_rows {
+  lassign $row tree cell load transition arrival
+  lappend text [format $format $tree $cell $load $transition [format %.3f $arrival]]
+}
+lappend text {} {*}$totals
 lappend text "clock cells: [llength $rows] measured"
 set out [open $report.new w]
 puts $out [join $text \n]
