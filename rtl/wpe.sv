@@ -423,6 +423,7 @@ module wpe (
     .h_enable             (h_enable),
     .rst_h              (rst_h),
     .soft_h             (soft_h),
+    .h_phase            (h_phase),
     .scan_en            (scan_en),
     .almost_full        (fifo_almost_full),
     .slot_filled        (buffer_filled),

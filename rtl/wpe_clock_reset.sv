@@ -23,7 +23,6 @@ module wpe_clock_reset (
   logic       run;
   logic       div_reset;
   logic       div_q;
-  logic       clk_q_mux;
   logic       clk_smp_delayed;
   logic [3:0] reset_count;
   logic [1:0] soft_count;
@@ -88,12 +87,8 @@ module wpe_clock_reset (
     .clk0    (div_q),
     .clk1    (scan_clk),
     .select  (scan_mode),
-    .clk_out (clk_q_mux)
+    .clk_out (clk_q_root)
   );
-
-  // The same simulation delay as the clk_h gates, so that clk_h and clk_q
-  // edges coincide in a zero-delay simulation.
-  assign #1ps clk_q_root = clk_q_mux;
 
   // PHASE SIGNALS
   // smp_phase is 3 while the dividers are held, so it reads 0 from their first rise.

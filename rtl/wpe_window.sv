@@ -6,6 +6,7 @@ module wpe_window #(
   input  logic         h_enable,
   input  logic         rst_h,
   input  logic         soft_h,
+  input  logic         h_phase,
   input  logic         scan_en,
   input  logic         almost_full,
 
@@ -97,6 +98,7 @@ module wpe_window #(
   logic [1:0]  entry_next;
   logic        stop;
   logic [3:0]  released;
+  logic [2:0]  release_held;               // releases of a clk_h edge that is also a clk_q edge
 
   logic current;
   logic current_valid;
@@ -651,12 +653,23 @@ module wpe_window #(
       entry_next     <= 2'd0;
       stop           <= 1'b0;
       released       <= 4'd0;
+      release_held   <= 3'd0;
     end else begin
       stop         <= almost_full;
       current_slot <= slot_after;
       loaded       <= loaded_after + {1'b0, load};
       skip         <= skip_after;
-      released     <= released + {1'b0, release_count};
+
+      // The count only changes on the clk_h edges between clk_q edges. Releases
+      // on an edge that is also a clk_q edge wait one clk_h cycle, since read
+      // control would not see them before its next edge in any case, so that no
+      // simulation order at the shared edge can show them early.
+      if (h_phase) begin
+        release_held <= release_count;
+      end else begin
+        released     <= released + {1'b0, release_held} + {1'b0, release_count};
+        release_held <= 3'd0;
+      end
 
       if (load) begin
         entry_next <= load_exit;
