@@ -215,7 +215,7 @@ foreach root {smp q} {
     [$input getNet] setDoNotTouch 0
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/[[$input getMTerm] getName]] \
-      -buffer_name ${name}_balance -net_name ${name}_balance \
+      -buffer_name clock_leaf_delay -net_name clock_leaf_delay \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     $inst setDoNotTouch $untouchable
     incr added
@@ -228,28 +228,33 @@ foreach root {smp q} {
 }
 
 # ROOT BALANCE
-# clk_smp and clk_h share the tree of the clk_smp root. Its mean register arrival at the slow corner is
-# brought to the clk_q mean by the delay cell ahead of the clk_smp mux, the one adjustable element.
-# Where the clk_smp tree is later even with the shortest cell, a delay cell behind the clk_q mux
-# delays clk_q instead, scan_clk with it. A slower mux cell on the earlier root is the finest step.
-proc tree_mean {root} {
+# clk_smp and clk_h share the tree of the clk_smp root. Its latest register arrival at the slow corner
+# (or its mean, by the setting) is brought to the clk_q tree's by the delay cell ahead of the clk_smp
+# mux, the one adjustable element. Where the clk_smp tree is later even with the shortest cell, a delay
+# cell behind the clk_q mux delays clk_q instead, scan_clk with it. A slower mux cell on the earlier
+# root is the finest step. Aligning the latest registers leaves the least insertion delay once the
+# routed leaves are balanced to the latest of both trees.
+proc tree_mean {root {statistic mean}} {
   set sum 0.0
   set count 0
+  set latest 0.0
   set clocks [expr {$root eq "smp" ? {clk_smp clk_h} : {clk_q}}]
   foreach clock $clocks {
     foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [get_cells -of_objects $pin]
       if {[string match u_clock_reset.div_* [get_full_name $cell]]} continue
       if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set arrival [get_property $pin arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
       incr count
     }
   }
-  return [expr {$sum / $count}]
+  return [expr {$statistic eq "latest" ? $latest : $sum / $count}]
 }
 
 proc tree_offset {} {
-  expr {[tree_mean smp] - [tree_mean q]}
+  expr {[tree_mean smp $::env(ROOT_BALANCE)] - [tree_mean q $::env(ROOT_BALANCE)]}
 }
 
 set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
@@ -276,7 +281,7 @@ foreach master $::env(HUB_DELAY_CELLS) {
 replace_cell $delay_name $chosen
 $delay_inst setDoNotTouch 1
 estimate_parasitics -placement
-puts [format "Hub delay cell %s: clk_smp tree mean less clk_q mean %.3f" $chosen [tree_offset]]
+puts [format "Hub delay cell %s: clk_smp tree less clk_q tree (%s) %.3f" $chosen $::env(ROOT_BALANCE) [tree_offset]]
 
 if {[tree_offset] > 0.05} {
   set mux [$block findInst u_clock_reset.u_mux_q.u_cell]
@@ -324,7 +329,8 @@ if {abs([tree_offset]) > 0.05} {
   $mux setDoNotTouch 1
 }
 estimate_parasitics -placement
-puts [format "Tree means at ss after balance: clk_smp tree %.3f, clk_q %.3f" [tree_mean smp] [tree_mean q]]
+puts [format "Tree means at ss after balance: clk_smp tree %.3f, clk_q %.3f; latest %.3f and %.3f" [tree_mean smp] [tree_mean q] \
+  [tree_mean smp latest] [tree_mean q latest]]
 
 # SRAM BRANCH
 # Each SRAM clock pin hangs from a buffer of its own, which ends a leaf stage earlier than the clk_q

@@ -260,7 +260,6 @@ set ::tree(inverter) $::env(CLOCK_TREE_INVERTER)
 set ::tree(inverting) [expr {[[tree_master $::tree(inverter)] findMTerm Y] ne "NULL"}]
 set ::tree(tap_cell) $::env(CLOCK_TREE_TAP_CELL)
 set ::tree(tap_inverting) [expr {[[tree_master $::tree(tap_cell)] findMTerm Y] ne "NULL"}]
-set ::tree(root_cell) $::env(CLOCK_TREE_ROOT_CELL)
 set ::tree(gate_master) $::env(CLOCK_TREE_GATE)
 set ::tree(leaf_buffer) $::env(CLOCK_TREE_LEAF)
 lassign $::env(CLOCK_TREE_LEAF_GROUP) ::tree(leaf_fanout) leaf_span
@@ -312,12 +311,13 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   }
   set top [lreplace $top 0 1 $hub_x $hub_y]
   if {![llength [lindex $top 2]]} { set top [list $hub_x $hub_y [list $top] {}] }
-  if {$::tree(root_cell) eq ""} {
+  set root_cell [dict get $::env(CLOCK_TREE_ROOT_CELL) $root]
+  if {$root_cell eq ""} {
     set start_net $root_net
     set root_flips 0
   } else {
-    set start_net [tree_cell $::tree(root_cell) clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
-    set root_flips [expr {[[tree_master $::tree(root_cell)] findMTerm Y] ne "NULL"}]
+    set start_net [tree_cell $root_cell clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
+    set root_flips [expr {[[tree_master $root_cell] findMTerm Y] ne "NULL"}]
   }
   tree_node $top $start_net $root_flips clock_tree_$root
   puts "Clock tree $root: [llength $leaves] sinks, [expr {$::tree(leaf_drivers) - $drivers_before}] leaf drivers,\

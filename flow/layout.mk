@@ -15,7 +15,7 @@ HUB_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__dlygate4sd1_1 sky13
 TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 HUB_BUFFER =
 HUB_BUFFER_POSITION = 0.8
-SOURCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+SOURCE_BUFFER = sky130_fd_sc_hd__clkbuf_2
 # DESIGNED TREE
 # Roots that get the designed tree. Leaf drivers (gate copies, buffers for registers without a gate,
 # a buffer for each SRAM clock pin) drive a group of at most the given count within the given span in
@@ -26,20 +26,22 @@ SOURCE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_ROOTS = smp q
 CLOCK_TREE_UPPER = depth
 CLOCK_TREE_INVERTER = sky130_fd_sc_hd__clkbuf_16
-CLOCK_TREE_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
+CLOCK_TREE_ROOT_CELL = smp sky130_fd_sc_hd__clkbuf_16 q sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_LEAF = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_SRAM_LEAF = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_LEAF_GROUP = 10 100
 CLOCK_TREE_CLUSTER = 16 500
-CLOCK_TREE_REGION = smp {16 1400} q {12 1000}
+CLOCK_TREE_REGION = smp {24 2200} q {16 1400}
 CLOCK_TREE_SEGMENT = 2500
 CLOCK_TREE_TAP_GROUP = 16 500
 CLOCK_TREE_MERGE_SPAN = 1000
 CLOCK_TREE_LEVELS = 6
 # Leaf drivers that end more than this before their tree's latest register get a delay cell.
 LEAF_BALANCE_MARGIN = 0.15
+# The trees are aligned at their latest register (latest) or at their mean (mean).
+ROOT_BALANCE = latest
 SKIP_CTS_REPAIR_TIMING = 1
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.1
@@ -62,7 +64,14 @@ USE_FILL = 0
 
 # CLOCK BALANCE
 # Leaf drivers that routing left more than this before their tree's latest register get a delay cell.
-CLOCK_BALANCE_MARGIN = 0.15
+CLOCK_BALANCE_MARGIN = 0.10
+# A leaf driver that ends more than this before the latest, but too little for a delay cell, goes one
+# size down.
+CLOCK_BALANCE_RESIZE = 1.0
+# Balance passes, each routed in place.
+CLOCK_BALANCE_PASSES = 2
+# The delay cells' table delays are taken this many times over in place.
+CLOCK_BALANCE_SCALE = 1.35
 
 # ECO
 # Via resistances of the kit, which the technology LEF lacks, and the RC rules of each corner.
@@ -82,7 +91,7 @@ ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DELAY_CELL HUB_DIVIDER_CELL HUB_MUX_CELLS HUB_DELAY_CELLS TRUNK_BUFFER HUB_BUFFER HUB_BUFFER_POSITION SOURCE_BUFFER CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING \
   CLOCK_TREE_ROOTS CLOCK_TREE_UPPER CLOCK_TREE_INVERTER CLOCK_TREE_ROOT_CELL CLOCK_TREE_TAP_CELL CLOCK_TREE_GATE CLOCK_TREE_LEAF CLOCK_TREE_SRAM_LEAF CLOCK_TREE_LEAF_GROUP CLOCK_TREE_CLUSTER CLOCK_TREE_REGION CLOCK_TREE_TAP_GROUP \
-  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN \
+  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN ROOT_BALANCE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   GLOBAL_ROUTE_ADJUSTMENTS SRAM_ANTENNA_GATE_AREA MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT USE_FILL ADDITIONAL_GDS
 LAYOUT_ENV = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)='$($(variable))')
