@@ -165,8 +165,16 @@ module wpe_sample_fifo #(
   assign head_last         = read_pointer[0] && entry_last[read_pointer[4:1]];
 
   // CHECKS
+  // The checks start after the first edge at which reset is high. The hub's
+  // resets are synchronous and reach the FIFO a few clk_smp edges after rst_n
+  // falls, and until then the count and reset itself hold their power-up values.
+  // Only the checks read the flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_smp) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (count <= 6'(Depth)) else $error("wpe_sample_fifo: overflow");
       assert (!(write && count > 6'(Depth - 2))) else $error("wpe_sample_fifo: write into a full FIFO");
     end
