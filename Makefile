@@ -395,8 +395,8 @@ SIGNOFF_OUT = $(patsubst %/,%,$(dir $(BUILD)))/signoff
 ci: tools model
 	signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci
 	$(MAKE) --no-print-directory flow-ci sources-check equivalence early
-	$(MAKE) --no-print-directory check-xstate check-trigger check-utilization
-	$(MAKE) --no-print-directory fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources
+	$(MAKE) --no-print-directory check-xstate check-trigger check-utilization random-start
+	$(MAKE) --no-print-directory fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources fault-random-start
 	$(MAKE) --no-print-directory formal fault-formal
 
 clean-flow:

@@ -10,6 +10,47 @@ model:
 bench:
 	signoff run signoff/wpe.toml --only lock,design,bench
 
+# RANDOM START
+# The bench's runs of design.json, each from a start in which every register and memory holds a
+# random value, at the first clock's period. The seed is fixed so that a failure repeats. A run passes
+# on exit 0 with BENCH PASS and no BENCH FAIL.
+RANDOM_START_SEED ?= 7
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_PERIOD = python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'
+
+# $(1) build folder, $(2) RTL files
+define random_start
+( rm -rf $(1) && mkdir -p $(1) && $(BENCH_RUNS) > $(1)/runs.txt && period=$$($(BENCH_PERIOD)) || exit 1; \
+  $(VERILATE) --Mdir $(1)/obj --top-module wpe_tb -o bench $(2) tb/sram_models.sv tb/wpe_tb.sv > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; echo "random start: the bench did not build"; exit 1; }; \
+  passed=0; failed=0; \
+  while read -r run; do \
+    name=$$(echo "$$run" | tr -d + | tr ' ' ,); \
+    timeout 300 $(1)/obj/bench +verilator+seed+$(RANDOM_START_SEED) +verilator+rand+reset+2 $$run +period_ns=$$period \
+      > $(1)/$$name.log 2>&1; code=$$?; \
+    if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; then \
+      passed=$$((passed + 1)); \
+    else \
+      failed=$$((failed + 1)); echo "FAIL $$name (exit $$code)"; grep -m 3 -i -e error -e 'BENCH FAIL' $(1)/$$name.log; \
+    fi; \
+  done < $(1)/runs.txt; \
+  echo "random start, seed $(RANDOM_START_SEED): $$passed passed, $$failed failed"; \
+  [ $$failed -eq 0 ] && [ $$passed -gt 0 ] )
+endef
+
+.PHONY: random-start fault-random-start
+random-start:
+	@$(call random_start,$(CHECKS)/random_start,$(RTL_FILES))
+
+# The FIFO's checks enabled by its reset input alone, as they were before the flag. At this seed the
+# hub has not yet reset the FIFO at the first clk_smp edge, and its count starts above the depth.
+fault-random-start:
+	@mkdir -p $(CHECKS)/faults/rtl
+	sed -e 's/end else if (reset_seen) begin/end else begin/' rtl/wpe_sample_fifo.sv > $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
+	! cmp -s rtl/wpe_sample_fifo.sv $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
+	$(call expect_fault,random_start,$(call random_start,$(CHECKS)/faults/random_start,\
+	  $(filter-out rtl/wpe_sample_fifo.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_sample_fifo.sv),wpe_sample_fifo: overflow)
+
 # PROOFS
 # Only sby's PASS passes. The fault run lowers the bound on the FIFO count to 30, which the proof
 # must refute with a trace.

@@ -91,8 +91,8 @@ command's lock, design, bench, coverage and mutant checks, runs the flow
 through global placement with its floorplan and constraint checks, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF,
 checks the IR feed points against the floorplan, runs the four-state reset,
-trigger-latency and utilization checks and the FIFO depth proof, and shows the
-own checks failing on their bad inputs. It took 4 minutes in a clean clone with an
+trigger-latency and utilization checks, the bench runs from a random start state
+and the FIFO depth proof, and shows the own checks failing on their bad inputs. It took 4 minutes in a clean clone with an
 empty HOME.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
