@@ -129,8 +129,73 @@ What the run does not cover
 - The netlist was seen to fail on a copy with ``trig_in`` cut at its first
   inverter (watchdog after 24761 cycles, 7 faults) and on a missing netlist.
   The parser's own bad input is ``make fault-trigger``.
-- The RTL in Verilator with a random start state (``+verilator+rand+reset+2``)
-  stops 6 ns in, inside reset, on the sample FIFO's overflow assertion. With
-  all registers starting at 0 or at 1 it passes. The cause was not looked
-  into. This was seen in a probe and left as it is; the bench's own runs start
-  from a defined state.
+- The random start state below was run on the RTL only, not on the netlist.
+
+Random start state
+------------------
+
+The RTL in Verilator with a random start state (``+verilator+rand+reset+2``)
+stopped 6 ns in, inside reset, on the sample FIFO's overflow assertion. We
+reproduced it on the clock revision 2 RTL (commit def49a0) and found the cause
+in the assertion's enable. The design is not at fault.
+
+The FIFO's checks ran at every clk_smp edge at which its reset input
+(``rst_smp`` or ``soft_smp``) was low. The hub's domain resets are synchronous.
+rst_n clears the reset synchronizer, ``div_reset`` follows on the next clk_smp
+edge and ``rst_smp`` on the edge after. The bench holds rst_n low from time 0,
+so the synchronizer clears only at the first edge, and the FIFO first samples
+its reset high at one of the first four edges (edge 1 in 147 of 200 starts, 2
+in 35, 3 in 13, 4 in 5). Until then both reset registers and the count hold
+their power-up values. A start with both resets low and a count above 32 trips
+the check at the first edge (5.55 ns). A probe in a scratch copy of the bench
+read, before that edge (seed 16 in Verilator):
+
+::
+
+    rst_smp=0 soft_smp=0 count=51 div_reset=1 run=0
+
+Both resets start low in one start of four, and the count starts above 32 in 31
+of 64. Meanwhile the ports are held by the synchronizer, and every run passes
+once the checks wait for the reset. The checks now start after the first edge
+at which the FIFO's reset is high. The flag that holds this has a start value of
+0, and only the checks read it, so synthesis removes it (the FIFO synthesized
+alone gives the same netlist as before). The count is cleared at that edge, so
+from there on the checks hold even if the reset came from a power-up value.
+
+We ran the eight bench runs of design.json from 60 random starts (seeds 1 to
+60) in Verilator 5.046, built as the sign-off builds the bench, and in the
+simulator's Verilator mode with the kit's functional cell models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - old check enable
+     - reset flag
+   * - Verilator 5.046, seeds 1 to 60
+     - 88 of 480 runs stop on the overflow check (11 seeds, all eight runs each)
+     - 480 of 480 pass
+   * - the simulator's Verilator mode, seeds 1 to 60
+     - 72 of 480 runs stop on the overflow check (9 seeds)
+     - 480 of 480 pass
+   * - either build, all registers at 0 or at 1
+     - pass
+     - pass
+
+``make random-start`` builds the bench in the simulator's Verilator mode and
+runs the cases of design.json from the random start of seed 7. It ends with
+``random start, seed 7: 8 passed, 0 failed``. ``make fault-random-start`` runs
+it on a copy of the FIFO with the old enable, which must fail, and does:
+
+::
+
+    FAIL test=workload (exit 1)
+    ... wpe_sample_fifo: overflow
+    random start, seed 7: 0 passed, 8 failed
+    bad input random_start: failed for the expected reason
+
+The old FIFO file itself, taken from def49a0 into a scratch folder, fails the
+same way at the same seed. The seed numbers of the two builds draw different
+starts, so seed 7 trips the old check only in the simulator's build. The
+netlist was not run from a random start here. The sign-off's gate-level check
+runs it from three random starts.
