@@ -8,7 +8,8 @@ working tree at commit 0940544 (run m0) and left seven survivors, the same seven
 that the whole sign-off w2 lists (signoff.rst). After the bench changes below,
 ``--only lock,design,bench,coverage,mutants`` on the same commit (run m1) leaves
 three. Each ran with its own ``--out`` folder outside the repository, not kept.
-The RTL is unchanged.
+The RTL did not change between them. The runs on the clock revision 2 RTL (m2
+and m3) are described in their own section below.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +25,10 @@ The RTL is unchanged.
      - caught by test=trigger
    * - 28 (all)
      - ``u_window.view_byte[446]`` stuck at 1 in the run test of ``run_high[55]``
-     - survives, not proved
+     - survives (27 in m3), unreachable through the ports
    * - 91 (control)
      - ``!difference[3]`` inverted in ``hit[59]``
-     - survives, not proved
+     - survives (91 in m3), unreachable through the ports
    * - 95 (control)
      - ``token_valid[5]`` forced to 1 (one term of the hand-out mux)
      - caught by test=tokens
@@ -105,40 +106,116 @@ to 30, and the proof must fail, which it does with a trace to 31 at step 114.
 The sign-off's own proof of this mutant runs on the whole design and does not
 finish in its minute, so the mutants check still counts it as a survivor.
 
-Survivors 28 and 91, not proved
--------------------------------
+Survivors 28 and 91, unreachable
+--------------------------------
 
-Both change the window only when no token start before byte 55 of its two-line
-view (current line in bytes 0 to 31, next line in 32 to 63) completes the group:
-survivor 28 needs the group to end on a token at byte 55, and survivor 91 needs
-no hit before byte 59. For a valid segment we argue that this can't happen. The
-pointer is at most 31 and sits on a token start, with the count before it in
-``base``. A token is at most 3 bytes and gives at least one sample, and a group
-needs at most 8 samples, so the eighth token start after the pointer completes
-the group. Token starts are never more than 3 bytes apart, because each line is
-parsed from the offset at which the previous line's last token ends, or from
-byte 0 at the start of a pass. So the group ends at byte 52 at the latest. The
-largest end position seen in the eight runs is byte 52 (tokens run, read by a
-probe in a copy of the bench outside the repository).
+Both change the window only when no group end is found before byte 55 of its
+two-line view (current line in bytes 0 to 31, next line in 32 to 63). Survivor
+28 needs the group to end on a run at byte 55, and survivor 91 needs no hit
+before byte 59 while the next line is loaded. Neither can happen for any line
+stream, valid or not, so no bench case can reach them through the ports.
 
-The argument fails where a coded pass does not reach its sample count within its
-lines. The window then reads on into the next pass's first line, which is parsed
-from byte 0, and the pointer can land inside a token. The samples of such a
-segment are unspecified in the interface, so no bench run can expect a value
-there, and we did not find out whether the mutants then show.
+The bound rests on the line buffer's parse, not on the segment rules. Within a
+line every byte is a token start or one of the one or two bytes that the start
+before it owes, so starts are at most 3 bytes apart. The next line is parsed
+from the exit offset of the line before it, or from byte 0 when it opens a pass,
+so the gap across the line boundary is also at most 3. Every start weighs 1 to 8
+samples, runs being clamped at 8, and the window hits at the first position
+whose count lies 0 to 7 samples past the group target (modulo 16). A count
+below the target can't step over that window, so from any position at most 8
+starts, about 24 bytes, are needed. The pointer is at most 31 and is a token
+start, because it is the byte after the last group's end token. With the count
+before it in ``base``, the target is at most 7 samples past the first start, so
+the group ends on the eighth start at the latest, at byte 52. The one exception
+is a token that crosses into a line that opens a new pass (a segment that breaks
+the rules). The pointer then lands at byte 1 or 2 of that line, inside a token
+of the new parse, and the end is at byte 25 at the latest. With only the
+current line loaded, positions 32 to 63 can't hit at all.
 
-In a copy of the bench outside the repository, 8 seeds of random segments that
-break the rules (6 playbacks each) gave the same sample words with the RTL and
-with either mutant, so the difference was not seen there either.
+We checked this in three ways, each outside the repository:
+
+- A probe bound to the window recorded the end position of every group. The
+  eight bench runs end at byte 52 at most (tokens run) and never have both
+  lines loaded without a hit.
+- 40 seeds of random playbacks (320 in all) in a copy of the bench that does not
+  compare samples: random bytes as coded segments, token streams cut short or
+  run past the last line, sample counts above the tokens, raw segments between
+  them, and store writes into the playing lines. The largest end was byte 51, and
+  no cycle had both lines loaded without a hit.
+- Each mutation applied by hand to a copy of rtl/wpe_window.sv, built as the
+  sign-off builds the bench. Both pass all eight bench runs, and their 40 random
+  runs give the same 327,152 sample words as the RTL. The same mutations moved
+  to reachable positions fail at once, ``hit[40]`` inverted in six runs and
+  ``run_high[45]`` stuck at 0 in the tokens run:
+
+::
+
+    BENCH FAIL sample word 361: badb4b194b194b19, expected 4b194b194b194b19 (edge 2620, time 29082000)
+
+So we wrote no new case for them. The run offsets of the tokens run already end
+groups on runs at every byte from 32 to 52. Both mutants are equivalent under
+the ports, with scan_en and scan_mode at 0 (scan_en high during playback opens
+every clock gate and was not tried). The sign-off's proof of them on the whole
+design does not finish in its minute, and a proof of the bound over the line
+buffer and the window did not finish either (see below), so they stay listed
+and count against the figures.
 
 A proof of "a hit before byte 55 whenever both lines are loaded" over the line
 buffer and the window, with free lines, was tried outside the repository and
 did not finish. abc pdr was still at frame 11 when its 25-minute limit stopped
 it, and a bounded search with Yices reached only 7 clk_h cycles in 4 minutes.
-Because the argument covers only valid segments, a proof would also need the
-segment rules and a well-formed line stream as assumptions, and invariants on
-the parse held in the line buffer and the ring. Both mutants stay listed as
-weaknesses of the bench.
+
+Runs on clock revision 2
+------------------------
+
+We ran ``signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit dc1bcd8 (run m2, the clock revision 2 RTL with the FIFO checks
+started at reset). Design, bench and coverage pass, and the mutant check stops
+before it draws:
+
+::
+
+    ERROR mutants      0 of 1 items passed, 32 s
+        error run: with no mutant on, run test=workload of wpe_tb does not pass on the RTL as Yosys reads it:
+        BENCH FAIL sample word 64: d297412060e4c108, expected da0bf8da7b5f05a9 (edge 1751, time 19436000)
+
+The check simulates the RTL as Yosys reads it, without delays. The clk_h phase
+gates (wpe_phase_gate) and clk_q_root in the hub each carry a 1 ps delay that
+keeps clk_h and clk_q edges together in a zero-delay simulation. Without them
+clk_h leads clk_q by a delta, and the workload run fails. The same run at
+def49a0, before the FIFO change, stops the same way, so the error comes with
+the clock revision. m2 therefore has no mutant figures.
+
+To see the new draw, we ran the same command once more with a copy of
+signoff/wpe.toml outside the repository that lists wpe_phase_gate and
+wpe_clock_reset under ``[[mutants.keep]]`` (run m3). That passes, but it leaves
+the 34 phase gates and the whole hub out of the draw, so it is not the
+project's configuration and was not committed. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutation
+     - verdict
+   * - 0 (all)
+     - ``u_sample_fifo.count[5]`` stuck at 0 in ``count >= 6'(ALMOST_FULL)``
+     - as survivor 0 above
+   * - 27 (all)
+     - ``u_window.view_byte[446]`` stuck at 1 in the run test of ``run_high[55]``
+     - as survivor 28 above, unreachable
+   * - 91 (control)
+     - ``!difference[3]`` inverted in ``hit[59]``
+     - as survivor 91 above, unreachable
+   * - 110 (control)
+     - ``jump_next`` stuck at 0 in the ``!jump_next`` term of ``jump_other``
+     - redundant term, equivalent
+
+Survivor 110 is new in the draw. ``jump_other`` is read only where
+``jump_next`` is already 0, by ``jump_beyond``, whose own ``!jump_next`` term
+comes first, and by the slot flow, which tests ``jump_next`` before it. The term
+can therefore be dropped without any change at the ports, and no test can catch
+the mutant. The RTL is left as it is.
 
 Figures
 -------
@@ -149,29 +226,52 @@ Figures
    * - figure
      - m0 (signoff-0)
      - m1 (signoff-final)
+     - m2 (dc1bcd8)
+     - m3 (dc1bcd8, hub kept)
    * - mutants_percent
      - 90.0 (27 of 30)
+     - 93.3 (28 of 30)
+     - error, no draw
      - 93.3 (28 of 30)
    * - control_mutants_percent
      - 80.0 (16 of 20)
      - 95.0 (19 of 20)
+     - error, no draw
+     - 90.0 (18 of 20)
    * - lines_percent
      - not run
+     - 99.6
+     - 99.6 (1121 of 1125)
      - 99.6
    * - branches_percent
      - not run
      - 99.7
+     - 99.7 (376 of 377)
+     - 99.7
 
-The draw is the same in both runs, because the RTL did not change. The eight
-bench runs take under a second together in Verilator.
+The draw is the same in m0 and m1, because the RTL did not change. In m3 three
+mutants over all modules and one in control logic were proved equivalent and
+drawn again, and two were set aside by rule (15 and 18, a RAM's idle pins and a
+clock gate's test pin). The lines and the branch not covered in m2 are the
+``fetch_wait`` arm of the sequencer's fetch request (rtl/wpe_sequencer.sv, lines
+125 to 128). The eight bench runs take under a second together in Verilator.
 
 Other checks and open items
 ---------------------------
 
 - ``signoff run signoff/wpe.toml --only gatesim`` passed with the new cases
-  (16 of 16 items, run folder ``signoff-gatesim``).
-- ``make formal`` is not part of ``make ci``, because the Makefile's ci target
-  does not list it.
+  (16 of 16 items, run folder ``signoff-gatesim``), before clock revision 2.
+  It was not run here.
+- The mutant check fails on the clock revision 2 RTL (m2), and ``make ci``
+  with it, until the delays are handled, for example by a keep list as in m3.
+- ``make formal`` no longer builds on the clock revision 2 RTL. Its harness
+  (tb/formal/fifo_depth.sv) still connects ``clk_h_root`` of the hub, and its
+  file list lacks wpe_phase_gate. Survivor 0 therefore rests on the proof of
+  the earlier RTL until the harness follows the new hub.
+- ``make check-trigger`` in the four-state simulator fails on the clock revision
+  2 RTL, with or without the FIFO change (``BENCH FAIL sample word 72``), while
+  the sign-off's bench passes.
 - The arming edge of the trigger run is a figure of the RTL, not of the
   interface.
-- Survivors 0, 28 and 91 still count against the mutant figures.
+- Survivors 0, 28 (27 in m3) and 91 still count against the mutant figures, and
+  110 joins them in m3.
