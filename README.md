@@ -75,8 +75,8 @@ hub) were judged at the clock-tree stage and the best routed
 (runs/clock_closure.rst). Only the hub rework gained, 0.19 ns. The tree below
 the hub stays 13 to 14 stages deep to the line buffer's registers in the
 north-east and to the SRAM clock pins. Three mutants survive in the sign-off's
-figures: the FIFO count bit, proved unreachable by `make formal`, and two that
-stay listed as bench weaknesses (runs/mutants.rst). The hand-off views (`make views`, with a manifest of
+figures: the FIFO count bit, proved unreachable by `make formal`, and two in the
+window that no port input reaches (runs/mutants.rst). The hand-off views (`make views`, with a manifest of
 their commit and checksums) are written from the best routed database, r2's
 layout as the release rebuilds it; doc/integration.rst describes them.
 
