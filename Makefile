@@ -229,13 +229,25 @@ $(VIEWS)/wpe.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/wpe_%.sdc: constraints/wpe_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's SDC is the project's own with its port references resolved on the routed layout, so that
+# it reads in a timer without the sign-off's SDC procedures. They are evaluated in OpenROAD on the DEF,
+# as the sign-off evaluates them, because the procedures take another branch in the router. Both view
+# corners share the session, so that one register serves as the reference at both.
+SDC_PROCEDURES = /opt/signoff/sdc.tcl
+RESOLVE_SDC = openroad -exit -no_init -no_splash -threads $(THREADS) scripts/view_sdc.tcl
+VIEW_SPEFS = $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef
+$(VIEWS)/wpe_%.sdc: constraints/wpe_%.sdc scripts/view_sdc.tcl $(RESULTS)/6_final.def $(SRAM_LAYOUT_LEFS) $(SRAM_LIBS) $(VIEW_SPEFS)
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_LEFS="$(KIT_LEFS) $(SRAM_LAYOUT_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_MODE=$* VIEW_CONSTRAINTS=$< \
+	  VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_SDC=$@ \
+	  VIEW_SLOW_CORNER=ss_100C_1v60 VIEW_SLOW_LIBS="$(SLOW_LIB_FILES)" VIEW_SLOW_SPEF=$(word 1,$(VIEW_SPEFS)) \
+	  VIEW_FAST_CORNER=ff_n40C_1v95 VIEW_FAST_LIBS="$(FAST_LIB_FILES)" VIEW_FAST_SPEF=$(word 2,$(VIEW_SPEFS)) \
+	  $(RESOLVE_SDC) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; false; }
+	@grep -E '^[a-z_]+: reference' $(LOGS)/views_$*_sdc.log
 
-$(VIEWS)/wpe_views.sdc: constraints/wpe_func.sdc
+$(VIEWS)/wpe_views.sdc: $(VIEWS)/wpe_func.sdc
 	@mkdir -p $(@D)
-	sed -e '/set_driving_cell/d' $< > $@
+	{ echo '# wpe_func.sdc without its set_driving_cell lines, for the timing models.'; sed -e '/set_driving_cell/d' $<; } > $@
 
 $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v &: $(RESULTS)/6_final.odb flow/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
@@ -246,10 +258,15 @@ $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_LIBS = $(SL
 $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_RULES = $(RC_RULES).max.calibre
 $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_LIBS = $(FAST_LIB_FILES)
 $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_RULES = $(RC_RULES).min.calibre
-$(VIEWS)/wpe_%.lib $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb $(VIEWS)/wpe_views.sdc flow/write_views.tcl
+$(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb flow/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_views.sdc VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" VIEW_RULES=$(CORNER_RULES) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' \
-	  VIEW_LIB=$(VIEWS)/wpe_$*.lib VIEW_SPEF=$(VIEWS)/wpe_$*.spef \
+	VIEW_ODB=$< VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" VIEW_RULES=$(CORNER_RULES) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' VIEW_SPEF=$@ \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*_spef.log 2>&1 || { tail -20 $(LOGS)/views_$*_spef.log; false; }
+
+$(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_views.sdc flow/write_views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_views.sdc VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" \
+	  VIEW_SPEF=$(VIEWS)/wpe_$*.spef VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
 
 # READ-BACK

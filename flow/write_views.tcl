@@ -49,16 +49,18 @@ if {[info exists ::env(VIEW_LEF)]} {
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_ODB)
 
-foreach {layer ohms} $::env(VIEW_VIA_OHMS) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $::env(VIEW_SPEF)
+if {![info exists ::env(VIEW_LIB)]} {
+  foreach {layer ohms} $::env(VIEW_VIA_OHMS) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  define_process_corner -ext_model_index 0 $::env(VIEW_CORNER)
+  extract_parasitics -ext_model_file $::env(VIEW_RULES)
+  write_spef $::env(VIEW_SPEF)
+  exit
+}
 read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL OF ONE CORNER
-# The SDC is read after the parasitics, because its port delays count from the mean clock arrival
-# that it measures on the routed tree.
-set ::clock_tree_built 1
+# The view SDC names its port references itself. The sign-off's SDC procedures are loaded after it,
+# only to measure the mean arrival for the comment line.
 read_sdc $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
@@ -67,6 +69,8 @@ write_timing_model -library_name wpe_$::env(VIEW_CORNER) -cell_name wpe $::env(V
 set source [open $::env(VIEW_LIB).whole]
 set text [read $source]
 close $source
+set ::clock_tree_built 1
+source $::env(VIEW_SDC_PROCEDURES)
 set mean [format %.3f [mean_clock_arrival clk_smp]]
 puts "mean clk_smp arrival at the registers $mean ns"
 set note "wpe in the func mode: clk_smp with scan_mode and scan_en at 0. The shift mode is timed at block level only.\
