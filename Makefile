@@ -272,12 +272,15 @@ $(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_view
 # READ-BACK
 # Each view is read into a tool other than the one that wrote it: the abstract into OpenROAD, the GDS
 # into KLayout, the timing models into OpenSTA, which prints their clk_smp arcs, and the netlist with
-# each corner's SPEF and the func SDC into OpenSTA, a session for each corner as sign-off times them.
-# A read that fails fails the target; the content is not judged.
+# each corner's SPEF and each mode's SDC into OpenSTA, a session for each mode and corner as sign-off
+# times them. No session has the sign-off's SDC procedures, and every view SDC must source no file and
+# call none of them. A read that fails fails the target; the content is not judged.
 READ_LAYOUT = openroad -exit -no_init -no_splash -threads $(THREADS)
 READ_TIMING = sta -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+VIEW_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
+VIEW_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
 
 # $(1) views folder, $(2) log folder
 define read_views
@@ -287,31 +290,41 @@ define read_views
   $(KLAYOUT_PYTHON) scripts/read_gds.py $(1)/wpe.gds > $(2)/gds.log 2>&1 || status=1; cat $(2)/gds.log; \
   VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
-  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_func.sdc VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_SPEF=$(1)/wpe_ss_100C_1v60.spef \
-    $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_ss.log 2>&1 || status=1; tail -5 $(2)/netlist_ss.log; \
-  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_func.sdc VIEW_LIBS="$(FAST_LIB_FILES)" VIEW_SPEF=$(1)/wpe_ff_n40C_1v95.spef \
-    $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_ff.log 2>&1 || status=1; tail -5 $(2)/netlist_ff.log; \
+  VIEW_SDCS="$(1)/wpe_func.sdc $(1)/wpe_shift.sdc $(1)/wpe_views.sdc" \
+    $(READ_TIMING) scripts/read_views.tcl > $(2)/constraints.log 2>&1 || status=1; cat $(2)/constraints.log; \
+  $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_$(mode).sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SPEF=$(1)/wpe_$(corner).spef \
+    $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_$(mode)_$(corner).log 2>&1 || status=1; \
+    tail -5 $(2)/netlist_$(mode)_$(corner).log;)) \
   exit $$status )
 endef
 
 views-smoke: $(VIEW_FILES)
 	@$(call read_views,$(VIEWS),$(VIEWS)/read)
 
-# An abstract cut off inside its first pin, a timing model cut off inside its first cell, and a stream
-# whose bank SRAM cell is empty, as if the merge had not found its layout. Each must be refused.
+# An abstract cut off inside its first pin, a timing model cut off inside its first cell, a stream whose
+# bank SRAM cell is empty, as if the merge had not found its layout, the project's func SDC, which
+# sources the sign-off's SDC procedures, and a shift SDC that calls at_mean_arrival again. Each must be
+# refused.
 FAULT_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 fault-views: $(VIEW_FILES)
 	@rm -rf $(CHECKS)/faults/views && mkdir -p $(CHECKS)/faults/views
-	ln -s $(abspath $(filter-out %/wpe.lef %/wpe_ss_100C_1v60.lib %/wpe.gds,$(VIEW_FILES))) $(CHECKS)/faults/views/
+	ln -s $(abspath $(filter-out %/wpe.lef %/wpe_ss_100C_1v60.lib %/wpe.gds %/wpe_func.sdc %/wpe_shift.sdc,$(VIEW_FILES))) \
+	  $(CHECKS)/faults/views/
 	sed -e '/^  PIN /,$$d' $(VIEWS)/wpe.lef > $(CHECKS)/faults/views/wpe.lef
 	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_ss_100C_1v60.lib > $(CHECKS)/faults/views/wpe_ss_100C_1v60.lib
 	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  sram = layout.cell(sys.argv[3]); sram.prune_subcells(); sram.clear_shapes(); layout.write(sys.argv[2])' \
 	  $(VIEWS)/wpe.gds $(CHECKS)/faults/views/wpe.gds $(FAULT_SRAM)
+	cp constraints/wpe_func.sdc $(CHECKS)/faults/views/wpe_func.sdc
+	sed -e 's/^set outside .*/set outside [at_mean_arrival scan_clk]/' $(VIEWS)/wpe_shift.sdc > $(CHECKS)/faults/views/wpe_shift.sdc
+	! cmp -s $(VIEWS)/wpe_shift.sdc $(CHECKS)/faults/views/wpe_shift.sdc
 	$(call expect_fault,views,$(call read_views,$(CHECKS)/faults/views,$(CHECKS)/faults/views/read),\
 	  read-back: .*wpe.lef)
 	grep -q 'read-back: .*wpe_ss_100C_1v60.lib' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*no layout for $(FAULT_SRAM)' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_func.sdc line [0-9]* sources $(SDC_PROCEDURES)' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_shift.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out
 
 # PIN TABLE
 # The pin table of doc/integration.rst is generated from the final DEF.

@@ -3,6 +3,22 @@ proc refuse {message} {
   exit 1
 }
 
+# A view SDC must read in a timer without the sign-off's SDC procedures, so it may source no file and
+# call none of them. Comment lines are not read.
+proc check_constraints {sdc} {
+  if {[catch {open $sdc} source]} { refuse "$sdc: $source" }
+  set number 0
+  foreach line [split [read $source] \n] {
+    incr number
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp {(?:^|[[;])\s*source\s+(\S+)} $line -> file]} { refuse "$sdc line $number sources $file" }
+    if {[regexp {\m(at_mean_arrival|mean_clock_arrival)\M} $line -> name]} {
+      refuse "$sdc line $number calls $name, which only the sign-off's SDC procedures define"
+    }
+  }
+  close $source
+}
+
 # ABSTRACT
 # OpenROAD reads the technology and the block's abstract, and counts what it found.
 if {[info exists ::env(VIEW_LEF)]} {
@@ -76,8 +92,17 @@ if {[info exists ::env(VIEW_MODELS)]} {
   exit 0
 }
 
+# CONSTRAINTS
+if {[info exists ::env(VIEW_SDCS)]} {
+  foreach sdc $::env(VIEW_SDCS) {
+    check_constraints $sdc
+    puts "constraints $sdc: no file sourced, no sign-off SDC procedure called"
+  }
+  exit 0
+}
+
 # NETLIST AND PARASITICS
-# The timer links the netlist at one corner, reads that corner's SPEF and the func constraints, and
+# The timer links the netlist at one corner, reads that corner's SPEF and one mode's constraints, and
 # prints the worst slacks. Each corner has a session of its own, because a generated clock's latency
 # mixes the corners in a session that holds two.
 if {[info exists ::env(VIEW_NETLIST)]} {
@@ -85,10 +110,10 @@ if {[info exists ::env(VIEW_NETLIST)]} {
   if {[catch {read_verilog $::env(VIEW_NETLIST)} message]} { refuse "$::env(VIEW_NETLIST): $message" }
   if {[catch {link_design wpe} message]} { refuse "$::env(VIEW_NETLIST): $message" }
   if {[catch {read_spef $::env(VIEW_SPEF)} message]} { refuse "$::env(VIEW_SPEF): $message" }
-  set ::clock_tree_built 1
+  check_constraints $::env(VIEW_SDC)
   if {[catch {read_sdc $::env(VIEW_SDC)} message]} { refuse "$::env(VIEW_SDC): $message" }
   report_parasitic_annotation
-  puts "netlist $::env(VIEW_NETLIST) with $::env(VIEW_SPEF):"
+  puts "netlist $::env(VIEW_NETLIST) with $::env(VIEW_SPEF) and $::env(VIEW_SDC):"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   exit 0
