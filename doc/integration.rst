@@ -18,8 +18,9 @@ Views
 database of whatever layout the build folder holds. None of it is committed.
 ``make views-smoke`` then reads each view back into a tool other than the one
 that wrote it, and fails when a read fails. It checks that the views read, not
-what they hold. ``make fault-views`` shows it failing on a cut-off abstract and
-a cut-off timing model.
+what they hold. ``make fault-views`` shows it failing on a cut-off abstract, a
+cut-off timing model, a stream without its bank SRAM layout, the project's own
+func SDC and a shift SDC that still calls ``at_mean_arrival``.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,8 @@ a cut-off timing model.
      - OpenSTA, which lists the arcs from clk_smp by role
    * - wpe.v
      - routed netlist without supply pins, antenna diodes kept, fill and taps left out
-     - OpenSTA with the kit's Liberty, each corner's SPEF and ``wpe_func.sdc``,
-       one session for each corner
+     - OpenSTA with the kit's Liberty, each corner's SPEF and each mode's SDC,
+       one session for each mode and corner
    * - wpe_pg.v
      - routed netlist with supply pins and every cell, fill and taps included
      - not read back
@@ -53,12 +54,14 @@ a cut-off timing model.
        resistances
      - OpenSTA, with wpe.v
    * - wpe_func.sdc, wpe_shift.sdc
-     - the block's constraints for its two modes
-     - ``wpe_func.sdc`` by OpenSTA with wpe.v
+     - the block's constraints for its two modes, with the port delays' reference
+       resolved on the routed layout (see below)
+     - OpenSTA with wpe.v, after a check that neither sources a file or calls the
+       sign-off's SDC procedures
    * - wpe_views.sdc
      - ``wpe_func.sdc`` without the port driving cells, from which the models are
        written
-     - the model writer
+     - the model writer, and the same check of its text
    * - manifest.txt
      - the commit that the views were built from (flagged when the working tree
        differed), the database, and a SHA-256 checksum of every view
@@ -68,19 +71,64 @@ The views of a release are the files that ``make views`` writes in a clean
 clone of the release commit, with the manifest beside them. Copies taken from
 any other build folder carry no such guarantee.
 
-On the views of r2 the read-back gave a worst setup slack of 1.670 ns at ss and a
-worst hold slack of 0.068 ns at ff in the func mode, against 1.861 ns and
-0.072 ns in w5, whose own extraction differs slightly. It reports 98 drivers
-without parasitics: antenna load buffers and tie cells whose outputs connect to
-nothing.
+On the views of r2 the read-back gave these worst slacks, against w5, whose own
+extraction differs slightly. It reports 98 drivers without parasitics: antenna
+load buffers and tie cells whose outputs connect to nothing.
 
-Both SDCs source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures,
-for ``at_mean_arrival``, which takes the register whose clock arrival is nearest
-the mean as the reference of the port delays. A chip flow without that file must
-give the port delays their reference itself: each port delay counts from the
-mean clk_smp arrival at the block's registers, 4.605 ns at ss and 1.646 ns at ff
-after the clk_smp pin on r2 (the figures in the models' comment lines, without
-the derate and the port driver).
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at ss, views (ns)
+     - setup at ss, w5 (ns)
+     - hold at ff, views (ns)
+     - hold at ff, w5 (ns)
+   * - func
+     - 1.670
+     - 1.861
+     - 0.068
+     - 0.072
+   * - shift
+     - 9.263
+     - 9.115
+     - 0.068
+     - 0.072
+
+The project's SDCs source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``)
+and take the reference of their port delays from ``at_mean_arrival``. Once the
+tree is built, it propagates every clock and names the clock pin of the register
+whose arrival is nearest the mean arrival at every corner of the timing session.
+The view SDCs need neither. ``make views`` writes them with
+``scripts/view_sdc.tcl``, which loads the procedures in an OpenROAD session with
+the routed DEF and both view corners, reads the project's SDC of the mode, and
+writes it again with each ``at_mean_arrival`` call replaced by the register that
+it named and with a ``set_propagated_clock`` line for the clocks that it
+propagated. The first lines of each view SDC give the reference, the mean arrival
+at each corner and the reference's own arrival. On r2 they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - reference of the port delays
+     - mean arrival, ss and ff (ns)
+     - reference arrival, ss and ff (ns)
+   * - func
+     - ``u_sample_fifo.entries[23].odd.data[22]$_DFF_P_/CLK`` on clk_smp
+     - 4.712, 1.685
+     - 4.711, 1.686
+   * - shift
+     - ``u_line_buffer.slots[7].counts[23]$_DFF_P_/CLK`` on scan_clk
+     - 4.101, 1.482
+     - 4.100, 1.483
+
+These arrivals include the SDC's port driver, so the clk_smp figures exceed the
+models' 4.605 and 1.646 ns. The sign-off times each corner in a session of its
+own, where ``at_mean_arrival`` can name another register at each corner. On r2
+the worst port-path slacks with the view SDCs lie within 1.7 ps of those that
+the procedures give in a session for each corner. A chip flow that counts the
+block's port budgets from the mean arrival instead of the reference moves them
+by at most 1 ps.
 
 Outline and pins
 ----------------

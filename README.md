@@ -113,7 +113,7 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 | model/ | reference model, case generator and its tests |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing and ECO scripts, settings by stage |
-| scripts/ | own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, utilization, floorplan, view read-back, pin table, clock pictures |
+| scripts/ | own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | tools/ | everything that names a particular tool |
