@@ -536,13 +536,54 @@ grid may then drop at most 50.5 mV (2.81%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
 share 44.5 mV (2.78%). Both rest on the block's estimated drop.
 
-On the workload at 90 MHz the block draws 61.5 mW (w5, typical corner), 41.9 mW
-of it in the ten SRAMs. That is more than the 30 mW of the 3 mW per SRAM that the
-specification assumes: the sign-off's power table also gives each bank about
-1.27 mW from its typical Liberty, and we did not establish how it combines the
-two, about 34 mA per copy at 1.80 V. The SRAMs' share rests
-on the 3 mW per SRAM that the requirements assume and on their typical-only
-Liberty, so the power and the IR drop are estimates.
+On the workload at 90 MHz the block draws an estimated 61.5 mW (w6, typical
+corner), about 34 mA per copy at 1.80 V. The sign-off puts 41.9 mW of it in the
+ten SRAMs, more than the 30 mW of the 3 mW per SRAM that the specification
+assumes, because it adds that 3 mW to each SRAM's own Liberty power. Its
+documentation says that the limits' figure for a macro is added to each instance
+of it (``signoff help layout``, power), and the power report bears this out: its
+table of instances adds up to 31.46 mW, the SRAMs' rows to 11.86 mW, and the
+block and macro totals lie exactly 30.00 mW above these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (r2, estimate)
+     - power (mW)
+   * - standard cells, Liberty at the workload's activity
+     - 19.60
+   * - ten SRAMs, typical Liberty at the workload's activity
+     - 11.86
+   * - ten SRAMs, 3 mW each from the specification's limits
+     - 30.00
+   * - block
+     - 61.46
+
+Of the SRAMs' Liberty share, 11.67 mW is internal power, 0.16 mW leakage and
+0.04 mW switching on the nets that they drive. Their Liberty charges internal
+power on the two clock pins alone, the same energy on every edge whether the
+SRAM reads, writes or idles: 13.8 pJ for a bank and 9.6 pJ for a link SRAM. At
+the clk_q rate of 22.5 MHz that is 1.24 mW for each bank and 0.86 mW for each
+link SRAM, however often the workload reads or writes it.
+
+We read ``signoff help`` with its power, layout and function sections, the
+limits' power figures, the SRAMs' Liberty and the sign-off's power report, and
+ran the power check alone (``signoff run signoff/wpe.toml --only power``) on r2's
+layout rebuilt from commit d818831. It passed with the same 61.46 mW as w6, and
+the table above comes from its report. Three points remain open:
+
+- What the specification's 3 mW per SRAM stands for. If it is an SRAM's whole
+  power, the sign-off counts the Liberty part twice and the block draws about
+  49.6 mW. If it covers what the Liberty leaves out, 61.5 mW stands. Neither the
+  documentation nor the reports settle this.
+- Whether the Liberty's energy per clock edge is right. The SRAMs have a
+  typical view only, which charges a read or a write no more than an idle cycle,
+  and nothing here checked it against a characterization.
+- Where the IR analysis draws the added 3 mW. It runs at the same power
+  (``signoff help layout``, ir), so the added figure is in the 0.19% drop, but
+  the documentation does not say at which pins it enters the grid.
+
+The power and the IR drop are therefore estimates.
 
 Reset
 -----
@@ -636,8 +677,8 @@ Not done or not checked
 - The models hold the func mode only. The shift mode is timed at block level,
   and the capture mode is not timed.
 - Every timing figure through an SRAM rests on the macros' typical-only Liberty
-  with a 10% derate, and the power and IR figures on 3 mW per SRAM, so they are
-  estimates.
+  with a 10% derate, and the power and IR figures on that Liberty plus the 3 mW
+  per SRAM that the sign-off adds, so they are estimates.
 - The MX orientation was not placed or checked by any tool here. Routing over the
   block on met5 between the straps was not tried.
 - The stream holds no metal fill, and density was not checked. Sign-off reads the

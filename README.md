@@ -24,8 +24,8 @@ clone (run w6), which rebuilt the layout of run r2 (the clock hub reworked),
 ran the whole sign-off on it and then the own checks. Run w5 at commit c76f788
 gave the same figures on the same layout. Figures that pass
 through an SRAM rest on the macros' typical-only Liberty view, and the IR and
-power figures on the 3 mW per SRAM that the requirements assume, so they are
-estimates.
+power figures on that view plus the 3 mW per SRAM that the requirements assume,
+which the sign-off adds to it, so they are estimates.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
