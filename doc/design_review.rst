@@ -252,3 +252,126 @@ found consistent.
        did not have.
      - The notes give both budgets with their reasons.
      - not covered
+
+Clock revision 2
+----------------
+
+The clock revision was reviewed twice from the requirements and the revised
+plan alone. A first review reported C1 to C3, which were fixed in the plan
+before the RTL changed. A second fresh reader then tried to break the revised
+plan and reported V1 to V10. Each row gives what was done and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - C1
+     - medium
+     - The clk_h phase register clocked from the root gets its clock about
+       2.4 ns before the other clk_smp registers, so the nearest gates take the
+       new phase in the same cycle and pulse on odd clk_smp edges. In shift it
+       leads the next flop of its chain with no lockup latch.
+     - The phase register hangs from a matched leaf of the clk_smp tree (a
+       clkbuf_8 leaf driver like every ungated register).
+     - hold at ff on every gate enable in both modes (sign-off slack, r4 and
+       release run); the clock report counts u_clock_reset.h_enable in clk_smp
+       and fails otherwise; make check-scan shifts its chain
+   * - C2
+     - medium
+     - Tree means 0.2 ns apart plus 0.29 ns of derate leave 0.21 ns for leaf
+       spread; a clk_q register 0.10 ns late feeding a clk_h register 0.15 ns
+       early gives 0.74 ns between domains.
+     - The trees are aligned at the root, and the routed leaves of both trees
+       are balanced to one target. The clock report prints the mean offset and
+       each tree's spread on the registers across clk_q beside the pair figures.
+     - make check-clocks at ss and ff (runs/clock_revision2.rst)
+   * - C3
+     - note
+     - A two-cycle multicycle on a clk_h enable into a gate needs a hold
+       multiplier of 1. The far clk_q sinks in the west need the gap between
+       the link tables open to the clock route.
+     - No multicycle is set: the enables meet the single clk_smp cycle. The gap
+       between the link tables is left open by the floorplan.
+     - sign-off slack (func, ss); check-clocks insertion of the west clk_q sinks
+   * - V1
+     - high
+     - The stage delays of the budget add up to 3.84 ns with derate at the
+       clock-tree stage, so with 0.30 to 0.45 ns from routing the latest sink
+       lands at 4.0 to 4.3 ns. The reader proposed gating the clk_q registers
+       from the clk_smp root as well, with the divider kept for the ten SRAM
+       clock pins only.
+     - Confirmed by the runs: the routed insertion is 4.474 ns (r4). The
+       proposed change makes clk_q a gated pulse for its registers, which the
+       architecture keeps as a divided clock, and was not made here. It is the
+       next step recorded in signoff/pending.
+     - check-clocks (insertion fails, listed)
+   * - V2
+     - high
+     - With 1 ps delays on the clk_h gates and the clk_q root only, RTL
+       simulation let clk_h and clk_q registers see what clk_smp launched on a
+       shared edge.
+     - The delays were removed. The window's release count, the one signal
+       from clk_h to clk_q, changes only between clk_q edges, so zero-delay
+       simulation of RTL and netlist gives the order of the layout for it.
+     - the bench on RTL and on the netlist (sign-off bench and gatesim);
+       check-trigger-netlist
+   * - V3
+     - medium
+     - The reset-capture register on the trunk feeds the phase register on a
+       leaf about 3 ns later; unrepaired, hold fails by about 3 ns at ss and
+       the first clk_h and clk_q edges move.
+     - The path is timed with propagated clocks and repaired for hold like
+       every other, in both modes (plan, Clocks and resets).
+     - sign-off slack, hold at ss and ff; check-xstate and the resets run on
+       the netlist
+   * - V4
+     - medium
+     - Aims on the tree means and spreads do not bound a single pair, which
+       can reach 0.71 ns.
+     - The pair figure is the limit that the clock report checks, for every
+       register pair on every path between domains; the aims are printed only.
+     - check-clocks at ss and ff
+   * - V5
+     - medium
+     - The east output port has about 0.1 ns of margin once the clock reaches
+       its registers at 4.35 ns.
+     - The port budgets count from the mean clock arrival, as the sign-off
+       times them, and they pass.
+     - sign-off slack and port budgets (release run)
+   * - V6
+     - medium
+     - Finding the clk_h gates by cell name may catch the clk_smp and clk_q
+       gates, and the copies exist only after the clock-tree stage.
+     - The query takes only the cell inside wpe_phase_gate (u_phase_cell) and
+       the copies, which keep that name as a prefix; the other gates are u_cell.
+       The flow reads the SDC again after the tree.
+     - sign-off sdc and constrained checks; check-clocks (every sink has one
+       clock and the root its domain allows)
+   * - V7
+     - low
+     - Leaf, mux and root slews can exceed 150 ps.
+     - The limit is the sign-off's, at typical, on register clock pins. Leaf
+       groups were cut to 10 registers within 100 um for it.
+     - sign-off electrical (clock slew)
+   * - V8
+     - low
+     - The phase register's reset value was ambiguous.
+     - The plan states its next-state rule.
+     - check-xstate; the resets run
+   * - V9
+     - low
+     - Readback in capture mode at 25 MHz gives the SRAMs a 20 ns high phase.
+     - Not changed: capture mode is outside the functional use, and no capture
+       timing mode exists (hand-off review H3).
+     - not covered
+   * - V10
+     - note
+     - The skew report does not say whether the gates' clock pins count.
+     - They do not: the report counts register, latch and SRAM clock pins, and
+       the latch column holds the scan lockup latch only.
+     - check-clocks text

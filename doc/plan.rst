@@ -26,8 +26,8 @@ Clocks and resets
      - 11.1 ns
      - fill parser, readback, trigger pipe, sample FIFO, output stage
    * - clk_h
-     - clk_smp divided by 2
-     - 22.2 ns
+     - clk_smp root through the phase gates, every second pulse
+     - 22.2 ns, high 5.55 ns
      - line buffer, window, token decoders, sample packer
    * - clk_q
      - clk_smp divided by 4
@@ -39,36 +39,82 @@ Clocks and resets
      - every register in the shift mode
 
 The clock hub (wpe_clock_reset) sits at the die centre. It holds the reset
-synchronizer, a reset-capture register, the two divider registers and one scan
-clock mux for each domain. The clk_smp branch passes a delay cell and a mux of
-the same kind as the divided branches, so that the three roots leave the hub
-aligned. The generated clocks clk_h and clk_q are defined at their mux outputs.
+synchronizer, a reset-capture register, the clk_q divider register, the clk_h
+phase register and two scan clock muxes, one for the clk_smp root and one for
+the clk_q root. The clk_smp branch passes a delay cell ahead of its mux, which
+the flow sizes so that the two trees arrive together (Clock trees, below).
+
+Since revision 2, clk_h is made by gating. Every clk_h register sits behind a
+clock gate (wpe_phase_gate, an sdlclkp) whose clock is the clk_smp root and
+whose enable is the register group's own enable ANDed with the phase enable
+``h_enable``. Registers without a group enable sit behind a gate that follows
+``h_enable`` alone. ``h_enable`` is high in the clk_smp cycle that ends on a
+clk_h edge, so a gate passes every second clk_smp pulse, and clk_h rises on the
+same clk_smp edges as the divided clock of release 1.0 did, with a 5.55 ns high
+phase. No clk_h register, latch or SRAM uses a falling clk_h edge. clk_q stays a
+divided clock with a 50% duty cycle, because the SRAMs get a 22 ns half cycle.
+clk_q is defined at its mux output, and clk_h at the outputs of the phase gates
+and their copies, found by the name of the gate cell inside wpe_phase_gate
+(u_phase_cell), which the flow's copies keep as a prefix, in the functional mode
+only. The other clock gates (u_cell in wpe_clock_gate) stay on clk_smp or clk_q.
+The flow reads the constraints again once the copies exist, after the clock
+tree stage.
 
 - rst_n enters a two-register synchronizer on clk_smp (asynchronous assert).
-  The reset-capture register samples its output, and the divider registers
-  reset synchronously from that register. With E0 the first edge at which
-  rst_n is sampled high, the synchronizer releases after E1, the capture
-  register after E2, and both dividers rise first at E3. The clk_h divider
-  toggles on every clk_smp edge. The clk_q divider toggles on the edges at which
-  the clk_h divider is low, so that clk_q rises together with clk_h.
-- The divided clocks are stopped while the dividers are in reset, so the domain
-  resets are stretched in the clk_smp domain. One domain reset register for each
-  domain holds its reset for 12 clk_smp cycles past E3 and releases it on the
-  clk_q rising edge E15. Every domain then sees at least two of its own edges
-  with its reset asserted.
+  The reset-capture register samples its output, and the divider and the phase
+  register reset synchronously from that register. With E0 the first edge at
+  which rst_n is sampled high, the synchronizer releases after E1 and the
+  capture register after E2. The phase register is set on E2, the last edge
+  that sees the capture register asserted, so the first clk_h pulse and the
+  first clk_q rising edge both come at E3. The clk_q divider toggles on the
+  edges at which the phase enable is high.
+- clk_h and clk_q are stopped while the capture register is asserted, so the
+  domain resets are stretched in the clk_smp domain. One domain reset register
+  for each domain holds its reset for 12 clk_smp cycles past E3 and releases it
+  on the clk_q rising edge E15. Every domain then sees at least two of its own
+  edges with its reset asserted.
 - The soft reset is made in the hub as well. A write of SOFT_RESET starts a
   count of 12 clk_smp cycles that ends on a clk_q rising edge, and the three
   domain soft-reset registers follow it, as the domain resets do.
-- The hub registers are clock-source registers: they are clocked from the
-  trunk ahead of the balanced trees, are left out of the scan chains and of the
-  skew population, and every path to and from them is timed with propagated
-  clocks.
+- The phase register's next state is the synchronizer's output while the
+  capture register is asserted, and its own inverse otherwise, so it is low
+  through reset and high on the last edge of it.
+- Paths from the reset-capture register on the trunk to the registers on the
+  trees meet hold only through the hold repair, since the trunk clocks it about
+  3 ns ahead of them. The flow's repair and the ECO cover them in both modes.
+- The reset-capture and divider registers are clock-source registers: they are
+  clocked from the trunk ahead of the trees, are left out of the scan chains
+  and of the skew population, and every path to and from them is timed with
+  propagated clocks. The phase register is not one of them. It hangs from a
+  matched leaf of the clk_smp tree like every other clk_smp register, is in a
+  scan chain, and its output changes only after the gates' clock pins, which
+  lead their registers by the gate delay, have risen. Clocked from the root, it
+  would lead the other clk_smp registers by about 2.4 ns, and the nearest gates
+  would take the new phase in the same cycle.
 - Phase signals. The hub gives ``smp_phase[1:0]`` in the clk_smp domain, 0 in
   the clk_smp cycle that starts at a clk_q rising edge, and ``h_phase`` in the
   clk_h domain, 0 in the clk_h cycle that starts at a clk_q rising edge. Units
   that take data across a domain boundary use them to take each transfer once.
+- In the shift mode scan_en opens every gate, and scan_clk reaches every clk_h
+  and clk_smp register through the clk_smp root mux and the clk_q registers and
+  SRAMs through the clk_q mux.
 
-Every path between clk_smp, clk_h and clk_q is timed, with no exception.
+Every path between clk_smp, clk_h and clk_q is timed, with no exception. A
+group enable launched on clk_h reaches its gate's latch, which the clk_smp root
+clocks, at the next clk_smp edge, 11.1 ns after launch. A two-cycle multicycle
+would be correct there, since the phase enable is low at that edge, but the
+paths meet the single cycle (run r3 in runs/), so none is set.
+
+In a zero-delay simulation, RTL or netlist, clk_q rises one delta after the
+root, behind its divider register, while a phase gate passes the root's edge at
+once. A clk_q register then sees what a clk_h register launched on a shared
+edge, which the balanced trees never show it. The one signal that crosses from
+clk_h to clk_q, the window's count of released lines, therefore changes only on
+the clk_h edges between clk_q edges: releases on a shared edge are held for one
+clk_h cycle, and read control sees them at its next edge in either order, as it
+does in the layout. Signals from clk_smp to clk_h change only on edges that are
+not clk_h edges (the domain and soft resets) or are sampled with the margin of
+the FIFO's almost-full level, so either order serves there too.
 
 Units
 -----
@@ -81,7 +127,7 @@ Units
      - role
    * - wpe_clock_reset
      - clk_smp
-     - clock hub, dividers, scan clock muxes, reset synchronizer, domain and soft resets, phase signals
+     - clock hub, clk_q divider, clk_h phase enable, scan clock muxes, reset synchronizer, domain and soft resets, phase signals
    * - wpe_fill_parser
      - clk_smp
      - fill port, packet decode, mode and status registers, readback response
@@ -305,21 +351,42 @@ Clock trees
 The clk_smp port is on the south edge at the midpoint, 1.08 mm below the hub at
 the die centre. A clkbuf_16 beside the port drives the trunk on a rule of double
 width and spacing, and a second clkbuf_16 four fifths of the way up drives the
-rest of it into the hub, so that the dividers see a sharp edge (below the
-sign-off's 150 ps clock-pin slew at typical) without a buffer stage at the hub
-itself. At the hub the dividers and a delay cell feed the three scan muxes, and
-each domain's tree leaves its mux. The mux cells and the delay cell are chosen
-after the trees are built, by their measured delay at ss against the load that
-the tree gives them, and the domains are then brought to within 0.1 ns of each
-other (mean register arrival) by a delay cell behind the earlier muxes or, where
-even the smallest cell is too much, by a slower mux cell.
+rest of it into the hub, so that the divider sees a sharp edge (below the
+sign-off's 150 ps clock-pin slew at typical). At the hub the divider feeds the
+clk_q mux, and a delay cell feeds the clk_smp mux. Each mux drives one tree.
+
+Revision 2 builds both trees the same way, for depth (flow/clock_tree.tcl):
+
+- Leaf drivers. The registers behind each clock gate are cut into compact
+  groups, and each group gets its own copy of the gate (sdlclkp_4) at the
+  centroid of its registers, so that one gate level lies between the root and
+  any register and nothing is built below a gate. Registers without a gate get
+  a buffer for each group, sized to match the gate's delay. Each SRAM clock pin
+  gets a clkbuf_16 of its own, because an SRAM clock pin is a large load.
+- Clusters of leaf drivers each get a tap (clkbuf_16), and clusters are
+  gathered into regions. The root cell at the hub drives one branch cell for
+  each region, the branch drives its wire to the region and the taps there, and
+  each tap drives its wire to its cluster's leaf drivers. A leaf driver thus
+  sits three stages below its mux wherever it lies: root, branch, tap.
+- Balance. Delay cells in front of the earlier taps, and then in front of the
+  earlier leaf drivers, bring every leaf group to within 0.15 ns of its tree's
+  latest. The clk_smp mux's delay cell is then chosen so that the clk_smp tree's
+  mean register arrival meets the clk_q mean, within 0.05 ns where the cell
+  steps allow, and the SRAM branches are delayed to the clk_q registers.
+- The tree builder keeps the tree as built (-keep_tree), and the repair that
+  follows leaves the clock cells alone.
+
+clk_smp and clk_h share one tree from the clk_smp mux down to the leaf drivers,
+so the 128-bit transfer from clk_h to clk_smp and every other path between them
+gets credit for the shared path, and its skew comes from the leaf level alone.
 
 Measurement. The project's clock report (``make check-clocks``) reads the
 routed database with each corner's extracted parasitics and the constraints'
 derates (0.95 early, 1.05 late):
 
 - Insertion delay is the late arrival, with derate, from the clk_smp port to
-  every register, latch and SRAM clock pin behind the hub muxes.
+  every register, latch and SRAM clock pin behind the hub muxes. The phase
+  register is counted in clk_smp, and the report fails if it is not.
 - Skew within a domain is the latest late arrival less the earliest early
   arrival over all of its sinks, less the credit for the clock path that every
   sink of the domain shares: the late less the early arrival at the last driver
@@ -328,50 +395,78 @@ derates (0.95 early, 1.05 late):
   every timed path between two domains: late launch less early capture (setup)
   and late capture less early launch (hold), each less the credit up to the
   last driver that the pair shares.
-- The figures without credit are printed beside them. The hub's three
+- For the registers on paths between clk_q and the others, the report prints
+  the mean offset of their late arrivals between the two trees and the spread
+  of each tree's set, beside the pair figures, against the aims of 0.05 ns and
+  0.15 ns derived below.
+- The figures without credit are printed beside them. The hub's two
   clock-source registers sit ahead of the muxes and are left out.
 
-Budget. At ss with the late derate, against the 4.0 ns insertion limit:
+Budget. At ss with the late derate, against the 4.0 ns insertion limit. The
+stage delays are the slow corner's, measured by ``make clock-cells``
+(scripts/clock_cells.tcl) at the loads that the flow builds.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - budget (ns)
-     - basis
+     - cells and load
+     - clk_smp, clk_h (ns)
+     - clk_q (ns)
    * - trunk
-     - 0.70
-     - port driver, two clkbuf_16 stages over 1.08 mm
+     - clkbuf_16 at the port, 1.08 mm of wire to the hub
+     - 0.48
+     - 0.48
    * - hub
-     - 1.10
-     - divider clock to output 0.75, scan mux 0.35
-   * - upper tree
-     - 1.20
-     - up to 2.5 mm from the hub to a regional driver, about 0.45 ns/mm with
-       repeated clkinv_16 or clkbuf_16 stages
-   * - clock gate
-     - 0.45
-     - sdlclkp at the leaf level
-   * - leaf
-     - 0.45
-     - one or two stages below the gate
-   * - reserve
-     - 0.10
-     - routing and balance cells
+     - clk_smp: delay cell and mux2; clk_q: clkbuf_2 at the hub, divider
+       (dfxtp_1) and mux2 driving the region branches
+     - 0.55 to 1.20, set by the root balance
+     - 1.63 (0.29, 0.72, 0.62)
+   * - root cell
+     - clk_smp only: clkbuf_16 driving 16 to 24 region branches at the hub
+     - 0.40
+     - none
+   * - region branch
+     - clkbuf_16 driving up to 1.5 mm of wire and 12 to 18 taps
+     - 0.40 to 0.60
+     - 0.45 to 0.60
+   * - tap
+     - clkbuf_16 driving up to 500 um of wire and 16 leaf drivers
+     - 0.45 to 0.50
+     - 0.45 to 0.50
+   * - leaf driver
+     - sdlclkp_4 gate copy or clkbuf_8, 10 registers within 100 um; clkbuf_16
+       for one SRAM clock pin
+     - 0.35 to 0.45
+     - 0.30 to 0.45
+   * - total at the clock-tree stage, latest register
+     -
+     - 3.7 to 3.9 once balanced to clk_q
+     - 3.6 to 3.9
 
-The within-domain figure gets credit for the tree's first levels, so the derate
-acts on about 2.7 ns of unshared tree and takes 0.27 ns of the 0.6 ns limit,
-which leaves 0.33 ns for the spread of the tree itself. Between domains only the
-trunk is shared, so the derate takes about 0.44 ns of the 0.7 ns limit and
-leaves 0.26 ns for the offset and spread of the two trees.
+Each tree is four stages deep below its mux (root cell, region branch, tap,
+leaf driver) for clk_smp and clk_h, and three for clk_q, whose mux drives the
+region branches itself. The SRAM clock pins hang from the clk_q taps through a
+clkbuf_16 of their own, one stage like a leaf driver, and are delayed to the
+clk_q registers. The delays are the ranges seen on the latest paths of the
+clock-tree stage with placement parasitics (runs v2 and r4 in runs/), which
+``make clock-cells`` reproduces within 0.1 ns for single stages at the same
+loads. Routing added 0.3 to 0.45 ns to the latest register in every run, so the
+clock-tree stage has to end at 3.6 ns or less for 4.0 ns routed, and it does
+not: the clk_q tree alone ends at 3.9 ns, with 1.63 ns spent before its mux
+output.
 
-The budget is not met. The routed layout (run r2, runs/clock_trees.rst) spends
-0.82 ns in the trunk, 1.10 ns in the hub and 2.78 ns below the mux to its latest
-clk_h register: nine tree stages to the line buffer's parse gate, the gate
-(0.46 ns) and four stages below it. Three attempts to shorten the tree are
-recorded there: a designed H-tree with clock gates copied to the leaf level, a
-region that keeps the clk_h units together in the east band, and the hub rework
-above. Only the hub rework gained, and it is the structure that the flow builds.
+Launch and capture on clk_q and on clk_smp or clk_h share only the trunk. The
+derate on about 2.9 ns of unshared path takes about 0.29 ns of the 0.7 ns skew
+limit between clk_q and the others. The clk_smp tree is therefore delayed at
+its root, by the delay cell, to meet the clk_q mean arrival within 0.05 ns, and
+the registers on paths between clk_q and the others should spread by no more
+than 0.15 ns in each tree. Within a domain the credit covers the path to the
+root cell, so the derate acts on about 2 ns and takes 0.2 ns of the 0.6 ns
+limit, which leaves 0.4 ns for the spread of the leaf groups.
+
+The insertion limit is not met. The routed result and the record of the
+structures tried are in runs/clock_revision2.rst.
 
 Power grid
 ----------
@@ -386,15 +481,16 @@ Test
 ----
 
 - Modes: ``func`` runs clk_smp, clk_h and clk_q with scan_mode and scan_en held
-  at 0. ``shift`` puts scan_clk on all three roots through the hub muxes, with
-  scan_mode and scan_en at 1.
+  at 0. ``shift`` puts scan_clk on both roots through the hub muxes, and scan_en
+  opens every clock gate, so scan_clk reaches every register, with scan_mode and
+  scan_en at 1.
 - Full scan, the hub's clock-source registers and the rst_n synchronizer aside.
   Eight chains, balanced, each kept inside one domain's tree where possible, with
   a lockup latch (sky130_fd_sc_hd__dlxtn) where a chain crosses trees. No chain
   ends on a synchronizer's first stage.
 - With scan_mode at 1 and scan_en at 0 (capture), every register runs on
   scan_clk, and register, link-table and store readbacks still work with clk_smp
-  stopped. The phase signals no longer match the dividers afterwards, so rst_n
+  stopped. The phase signals no longer match the divider afterwards, so rst_n
   must be asserted before the functional mode resumes.
 - Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
   per register group with a common enable (each FIFO entry, each line-buffer
@@ -428,3 +524,13 @@ The core holds the scan-flop cell area, the taps (about 74,700 um2) and the
 macros at 45% utilization, with a width-to-height ratio of 1.5. The die adds a
 margin of 10.12 um (22 sites) on the west and east sides and 10.88 um (4 rows)
 on the south and north sides.
+
+Revision 2 reopened the RTL at commit 152f7bd, for the clock report's miss of
+the insertion limit in release 1.0 (5.168 ns at ss, run r2,
+runs/clock_closure.rst). The change is confined to the clock hub and to the
+clock pins of the clk_h units: the clk_h divider register and its mux gave way
+to the phase register and the phase gates (wpe_phase_gate), and the clk_q
+divider toggles on the phase enable. Port behaviour, reset release, trigger
+latency and throughput are unchanged, and the locked testbench passes on the new
+RTL. The outline stays as frozen. Synthesis of revision 2 gives 36,210
+instances and 429,035 um2 of cell area, 13,099 registers as before.

@@ -1,6 +1,7 @@
 # CLOCK EDGES
 # Each driver-to-load connection of the clock network, from the clk_smp port down to every clock pin,
-# with the domain of the hub mux that it hangs from (trunk above the muxes).
+# with the domain of the hub mux that it hangs from (trunk above the muxes), and h for the connections
+# from a clk_h phase gate to its registers.
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
       }
       if {$driver eq "NULL"} break
       lappend chain [list $driver $load]
-      foreach root {smp h q} {
+      foreach root {smp q} {
         if {$domain eq "trunk" && [string match *u_mux_${root}?u_cell [$driver getName]]} { set domain $root }
       }
       set input NULL
@@ -48,7 +49,9 @@ foreach inst [$block getInsts] {
       lassign $pair driver load
       set key "[$driver getName] [$load getName]"
       if {![dict exists $edges $key]} {
-        dict set edges $key [list [expr {$below ? $domain : "trunk"}] {*}[centre $driver] {*}[centre $load]]
+        set edge_domain [expr {$below ? $domain : "trunk"}]
+        if {[string match *u_phase_cell* [$driver getName]]} { set edge_domain h }
+        dict set edges $key [list $edge_domain {*}[centre $driver] {*}[centre $load]]
       }
       if {[string match *u_mux_?*u_cell [$driver getName]]} { set below 0 }
     }
