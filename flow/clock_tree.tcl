@@ -335,7 +335,7 @@ global_connect
 if {[llength $::tree(builder_nets)]} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::tree(builder_nets)]]
 } elseif {$::env(CLOCK_TREE_UPPER) eq "depth"} {
-  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -keep_tree -no_gate_clones]
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) $::env(CTS_KEEP_ARGS)]
 } elseif {$::tree(levels) > 0} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $::tree(tap_nets)]]
 }
