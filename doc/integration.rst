@@ -7,9 +7,9 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The layout figures come from run r2, the layout that ``make final`` builds from
-commit d4119e3 on (the clock hub reworked, runs/clock_closure.rst), and from the
-whole sign-off run w5 on it (runs/signoff.rst). Each figure names its run.
+The layout figures come from run r4, the layout that ``make final`` builds from
+release 1.1 (clock revision 2, runs/clock_revision2.rst), and from the whole
+sign-off run w7 on it (runs/signoff.rst). Each figure names its run.
 
 Views
 -----
@@ -364,10 +364,15 @@ orientation.
 Clocks and timing
 -----------------
 
-clk_smp is the only functional clock at the ports. clk_h and clk_q are divided
-from it at the die centre and never leave the block. The block's own clock
-report (``make check-clocks``) gives these latencies from the clk_smp pin to
-every register and SRAM clock pin of r2, with the SDC's 5% derate and its
+clk_smp is the only functional clock at the ports, and clk_h and clk_q never
+leave the block. Inside, a clkbuf_16 beside the clk_smp pin drives the trunk to
+the hub at the die centre. The hub feeds two trees: the clk_smp tree, which
+also clocks every clk_h register through clock gates that pass every second
+clk_smp pulse, and the clk_q tree from a divide-by-4 register. Every register
+hangs from a leaf driver (a gate copy or a buffer for up to 10 registers) three
+or four stages below its tree's root. The block's own clock report
+(``make check-clocks``) gives these latencies from the clk_smp pin to every
+register and SRAM clock pin of r4, with the SDC's 5% derate and its
 sky130_fd_sc_hd__buf_2 port driver. The clk_q sinks include the ten SRAMs, whose
 clock pin load comes from their typical-only Liberty, so that row is an
 estimate.
@@ -375,50 +380,51 @@ estimate.
 .. list-table::
    :header-rows: 1
 
-   * - domain (r2)
+   * - domain (r4)
      - sinks
      - ss earliest (ns)
      - ss latest (ns)
      - ff earliest (ns)
      - ff latest (ns)
    * - clk_smp
-     - 3,300 flops, 1 latch
-     - 4.258
-     - 5.049
-     - 1.518
-     - 1.807
+     - 3,301 flops, 1 latch
+     - 3.711
+     - 4.350
+     - 1.308
+     - 1.563
    * - clk_h
-     - 8,488 flops, 1 latch
-     - 4.325
-     - 5.168
-     - 1.555
-     - 1.849
+     - 8,491 flops
+     - 3.706
+     - 4.440
+     - 1.305
+     - 1.598
    * - clk_q (estimate)
      - 1,298 flops, 10 SRAMs
-     - 4.203
-     - 4.965
-     - 1.478
-     - 1.752
+     - 3.711
+     - 4.474
+     - 1.290
+     - 1.577
 
 The latest sinks miss the specification's 4.0 ns insertion limit at ss, and the
-block is not signed off on them (signoff/pending).
+block is not signed off on them (signoff/pending). Release 1.0 (r2) had 5.168 ns.
 
 Skew is read as in the plan (Clock trees): late less early arrival, less the
 derate on the clock path that the sinks share, as common-path pessimism removal
-gives it. Without that credit each domain's spread at ss is 0.791, 0.843 and
-0.763 ns, and the worst launch and capture pair between domains 0.747 ns. With
-it, the worst figures are 0.571 ns within a domain and 0.670 ns between domains,
-against limits of 0.6 and 0.7 ns. Every figure with a clk_q sink rests on the
-SRAMs' typical-only views and is an estimate. The port budgets count from
-the mean clk_smp arrival at the block's registers, so the chip's tree must treat
-the block's clk_smp pin as a sink with that insertion delay. It must deliver the
-edge to the pin earlier than to the registers of the memory controller and the
-DAC interface that talk to the block, by the mean arrival at each corner, or the
-difference comes out of the neighbours' own budgets. The two channels' pins
-should be balanced to each other as well, so that both sample ports switch
-together. How far the chip may miss the mean arrival was not derived here: the
-port paths' setup slack in the models and the worst hold slack at ff (0.068 ns
-on r2) bound it, and the chip's timing with the models must confirm it.
+gives it. Without that credit each domain's spread at ss is 0.639, 0.734 and
+0.763 ns, and the worst launch and capture pair between domains 0.728 ns. With
+it, the figures are 0.449, 0.544 and 0.526 ns within the domains and at most
+0.682 ns between them, against limits of 0.6 and 0.7 ns. Every figure with a
+clk_q sink rests on the SRAMs' typical-only views and is an estimate. The port
+budgets count from the mean clk_smp arrival at the block's registers, so the
+chip's tree must treat the block's clk_smp pin as a sink with that insertion
+delay. It must deliver the edge to the pin earlier than to the registers of the
+memory controller and the DAC interface that talk to the block, by the mean
+arrival at each corner, or the difference comes out of the neighbours' own
+budgets. The two channels' pins should be balanced to each other as well, so
+that both sample ports switch together. How far the chip may miss the mean
+arrival was not derived here: the port paths' setup slack in the models and the
+worst hold slack at ff (0.053 ns on r4) bound it, and the chip's timing with the
+models must confirm it.
 
 The models carry the figures that a chip tree and timer need. Each model's
 comment line states the mode and the mean arrival at its corner.
@@ -426,30 +432,29 @@ comment line states the mode and the mean arrival at its corner.
 .. list-table::
    :header-rows: 1
 
-   * - model (r2)
+   * - model (r4)
      - mean arrival at the registers (ns)
      - max_clock_tree_path (ns)
      - min_clock_tree_path (ns)
    * - wpe_ss_100C_1v60.lib
-     - 4.605
-     - 4.815
-     - 0.673
+     - 3.896
+     - 4.152
+     - 0.692
    * - wpe_ff_n40C_1v95.lib
-     - 1.646
-     - 1.722
-     - 0.256
+     - 1.390
+     - 1.482
+     - 0.255
 
 The clock tree paths are the rising edge at zero input transition. The falling
-edge reaches its latest sink at 5.814 ns at ss and 2.098 ns at ff. It matters
-only to the SRAMs, which deliver read data after it, and to the two lockup
-latches in the shift mode, all inside the block, so the chip need not balance
-it. The latest
-sink gives max_clock_tree_path. min_clock_tree_path is the hub's divider and
-reset-capture registers, which hang from the trunk ahead of the balanced trees
-and drive no port, so the chip should balance against the mean or the maximum,
-never the minimum. The models are written without the port driver, and their
-clock tree paths without the derate, so the latest sink reads 4.815 ns here
-against 5.168 ns in the clock report.
+edge matters only to the SRAMs, which deliver read data after it, to the clock
+gates' latches and to the two lockup latches in the shift mode, all inside the
+block, so the chip need not balance it. The latest sink gives
+max_clock_tree_path. min_clock_tree_path is the hub's divider and reset-capture
+registers, which hang from the trunk ahead of the balanced trees and drive no
+port, so the chip should balance against the mean or the maximum, never the
+minimum. The models are written without the port driver, and their clock tree
+paths without the derate, so the latest sink reads 4.152 ns here against 4.474
+ns in the clock report.
 
 The models describe the func mode alone: clk_smp with scan_mode and scan_en held
 at 0, so scan_in, scan_mode and scan_en carry no arcs. scan_out keeps clk_smp

@@ -34,7 +34,7 @@ CLOCK_TREE_SRAM_LEAF = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_LEAF_GROUP = 10 100
 CLOCK_TREE_CLUSTER = 16 500
 CLOCK_TREE_REGION = smp {24 2200} q {16 1400}
-CLOCK_TREE_SEGMENT = 2500
+CLOCK_TREE_SEGMENT = 1600
 CLOCK_TREE_TAP_GROUP = 16 500
 CLOCK_TREE_MERGE_SPAN = 1000
 CLOCK_TREE_LEVELS = 6
@@ -64,18 +64,18 @@ USE_FILL = 0
 
 # CLOCK BALANCE
 # Leaf drivers that routing left more than this before their tree's latest register get a delay cell.
-CLOCK_BALANCE_MARGIN = 0.10
+CLOCK_BALANCE_MARGIN = 0.05
 # A leaf driver that ends more than this before the latest, but too little for a delay cell, goes one
 # size down.
 CLOCK_BALANCE_RESIZE = 1.0
 # Balance passes, each routed in place.
-CLOCK_BALANCE_PASSES = 2
+CLOCK_BALANCE_PASSES = 3
 # The delay cells' table delays are taken this many times over in place.
 CLOCK_BALANCE_SCALE = 1.35
 
 # ECO
 # Via resistances of the kit, which the technology LEF lacks, and the RC rules of each corner.
-ECO_HOLD_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.12
 ECO_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -190,9 +190,41 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 0
      - 578,780
 
+   * - e1 to e15, v1 to v4
+     - clock revision 2 structures at 4 threads in folders of their own
+       (clock_revision2.rst); latest sink 3.83 to 5.22 ns at the clock-tree stage
+     - clock trees, v1 to v4 routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r3
+     - clock revision 2 at dd910b2, 8 threads, then the routed clock balance
+       (fc0a6be); latest sink 4.072 ns at the clock-tree stage, 4.526 routed
+     - GDS
+     - 0.700 after the ECO
+     - 0
+     - 0.051 (func, ff)
+     - not recorded
+     - 0
+     - not recorded
+   * - r4
+     - clock revision 2 at 47e73c6, final RTL, 8 threads; latest sink 4.074 ns
+       at the clock-tree stage, 4.474 routed, skew passing at ss and ff
+     - GDS and views
+     - 0.270 after the ECO
+     - 0
+     - 0.053 (shift, ff)
+     - 41 edges, every one with free tracks
+     - 0
+     - see w7
+
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
-(the closure attempts a1 to a25, b0 to b2, r1 and r2), signoff.rst (w2 to w6
+(the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
+(revision 2: e1 to e15, v1 to v4, r3 and r4), signoff.rst (w2 to w7
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.
