@@ -615,15 +615,18 @@ Test
 
 In the func mode scan_mode and scan_en must be 0. For shift, scan_mode and
 scan_en are 1, clk_smp is held low, rst_n is held high, and scan_clk runs at up
-to 25 MHz (40 ns). The hub muxes then put scan_clk on all three trees. With
-scan_mode at 1 and scan_en at 0, a scan_clk pulse captures. The capture mode has
+to 25 MHz (40 ns). The hub muxes then put scan_clk on both trees, and scan_en
+opens every clock gate, clk_h's included. With scan_mode at 1 and scan_en at 0,
+a scan_clk pulse captures. The capture mode has
 no SDC of its own and is not timed. After any use of scan_mode, assert rst_n
-before functional use, because the dividers' phase no longer matches the phase
-signals.
+before functional use, because the divider's and the phase enable's state no
+longer matches the phase signals.
 
-The chains (build/flow/reports/scan_chains.rpt, r2) take 13,084 scan flops.
-The two dividers, their reset-capture register and the two rst_n synchronizer
-stages are on no chain.
+The chains (build/flow/reports/scan_chains.rpt, r5) take 13,088 scan flops.
+The clk_q divider, its reset-capture register and the two rst_n synchronizer
+stages are on no chain. The clk_h phase register is on one. Since clk_h
+registers hang from the clk_smp tree through their gates, seven chains stay on
+that tree and need no lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -633,36 +636,36 @@ stages are on no chain.
      - clock trees in shift
      - lockup latch
    * - 0
-     - 1,635
-     - clk_smp
-     -
+     - 1,636
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 1
      - 1,636
-     - clk_smp
-     -
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 2
-     - 1,635
-     - clk_smp, then clk_h
-     - scan_lockup_2_0
+     - 1,636
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 3
      - 1,636
-     - clk_h
-     -
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 4
-     - 1,635
-     - clk_h
-     -
+     - 1,636
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 5
      - 1,636
-     - clk_h
-     -
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 6
-     - 1,635
-     - clk_h
-     -
+     - 1,636
+     - clk_smp (clk_smp and clk_h registers)
+     - 
    * - 7
      - 1,636
-     - clk_h, then clk_q
+     - clk_smp, then clk_q
      - scan_lockup_7_0
 
 Each lockup latch (sky130_fd_sc_hd__dlxtn) is open while the earlier tree's

@@ -366,11 +366,15 @@ Revision 2 builds both trees the same way, for depth (flow/clock_tree.tcl):
 - Clusters of leaf drivers each get a tap (clkbuf_16), and clusters are
   gathered into regions. The root cell at the hub drives one branch cell for
   each region, the branch drives its wire to the region and the taps there, and
-  each tap drives its wire to its cluster's leaf drivers. A leaf driver thus
-  sits three stages below its mux wherever it lies: root, branch, tap.
+  each tap drives its wire to its cluster's leaf drivers. A branch longer than
+  1.6 mm gets a repeater, since the sign-off limits slew to 1.5 ns at ss. A leaf
+  driver thus sits three or four stages below its mux: root, branch (and
+  repeater), tap.
 - Balance. Delay cells in front of the earlier taps, and then in front of the
   earlier leaf drivers, bring every leaf group to within 0.15 ns of its tree's
-  latest. The clk_smp mux's delay cell is then chosen so that the clk_smp tree's
+  latest. After detailed routing, a stage on extracted wires does the same for
+  the leaf drivers of both trees against one target, in three routed passes to
+  within 0.05 ns, because routing lengthens some groups by more than others. The clk_smp mux's delay cell is then chosen so that the clk_smp tree's
   mean register arrival meets the clk_q mean, within 0.05 ns where the cell
   steps allow, and the SRAM branches are delayed to the clk_q registers.
 - The tree builder keeps the tree as built (-keep_tree), and the repair that
@@ -449,9 +453,9 @@ leaf driver) for clk_smp and clk_h, and three for clk_q, whose mux drives the
 region branches itself. The SRAM clock pins hang from the clk_q taps through a
 clkbuf_16 of their own, one stage like a leaf driver, and are delayed to the
 clk_q registers. The delays are the ranges seen on the latest paths of the
-clock-tree stage with placement parasitics (runs v2 and r4 in runs/), which
+clock-tree stage with placement parasitics (runs v2, r4 and r5 in runs/), which
 ``make clock-cells`` reproduces within 0.1 ns for single stages at the same
-loads. Routing added 0.3 to 0.45 ns to the latest register in every run, so the
+loads. Routing added 0.3 to 0.6 ns to the latest register in every run, so the
 clock-tree stage has to end at 3.6 ns or less for 4.0 ns routed, and it does
 not: the clk_q tree alone ends at 3.9 ns, with 1.63 ns spent before its mux
 output.

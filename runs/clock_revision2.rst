@@ -7,7 +7,8 @@ the largest domain's tree, and every domain was balanced to the latest. Revision
 2 makes clk_h by gating the clk_smp root with a phase enable (doc/plan.rst,
 Clocks and resets), so clk_smp and clk_h share one tree, and builds both trees
 for depth. This record covers the structures tried at the clock-tree stage, the
-routed balance that followed, and the routed result r4.
+routed balance that followed, the first release run's two failures, and the
+routed result r5 that release 1.1 builds.
 
 RTL and simulation
 ------------------
@@ -65,6 +66,10 @@ ran in folders of their own at 4 threads, so their placements differ from the
      - r3 on revision 2's final RTL, clk_smp regions of 24 within 2.2 mm, clk_q
        of 16 within 1.4 mm
      - 4.074
+   * - r5
+     - r4 with a repeater on branches over 1.6 mm (for the sign-off's slew
+       limit, below)
+     - 4.136
 
 Two findings decided the structure. Each SRAM clock pin is a large load: a
 clkbuf_4 on two of them gave 1.2 ns of slew, which set the clk_q tree's latest
@@ -86,19 +91,42 @@ both trees, in two routed passes, choosing cells at 1.35 times their table delay
 so that a pass falls short rather than past the target, and stepping back a cell
 that still ended past it. Without the scale and the step back, one leaf group
 went 0.3 ns past the target (4.437 to 4.732 ns) and skew within clk_h reached
-0.742 ns. r4 added 1,713 delay cells in this stage::
+0.742 ns. With two passes to within 0.10 ns, r4 passed every skew figure.
+r5 balances in three passes to within 0.05 ns and added 1,952 delay cells in
+this stage::
 
-    Leaf drivers of the smp tree before balance: 3.724 to 4.437
-    Leaf drivers of the q tree before balance: 4.016 to 4.472
-    Clock balance pass 1: 1627 delay cells, 0 cells one size down
-    Clock balance pass 2: 86 delay cells, 1 cells one size down
-    Leaf drivers of the smp tree after pass 2: 4.097 to 4.440
-    Leaf drivers of the q tree after pass 2: 4.101 to 4.474
+    Leaf drivers of the smp tree before balance: 3.868 to 4.494
+    Leaf drivers of the q tree before balance: 4.039 to 4.560
+    Clock balance pass 1: 1884 delay cells, 0 cells one size down
+    Clock balance pass 2: 62 delay cells, 1 cells one size down
+    Clock balance pass 3: 6 delay cells, 0 cells one size down
+    Leaf drivers of the smp tree after pass 3: 4.237 to 4.584
+    Leaf drivers of the q tree after pass 3: 4.240 to 4.562
+
+First release run
+-----------------
+
+The first ``make signoff`` in a clean clone (w7, at commit f4ce585, r4's
+layout) failed on two sign-off items, both fixed for r5::
+
+    FAIL  electrical   17 of 19 items passed, 205 s
+            fail slew/func/ss_100C_1v60: 18 pins over; worst clock_tree_smp_15_3_tap/A 1.588 ns (at most 1.5)
+    FAIL  slack        37 of 39 items passed, 205 s
+            fail hold/func/ff_n40C_1v95: -0.020371 ns (at least 0), u_line_buffer.slots[1].starts[21]$_DFF_P_/Q
+              to u_line_buffer.slots[3].starts[49]$_DFF_P_/SCD; 12 of 30241 endpoints miss, by 0.1114 ns in all
+
+The taps of the largest clk_smp regions sit at the end of up to 2 mm of branch
+wire from one clkbuf_16 at the hub; the sign-off's extraction gave 1.59 ns of
+slew there where the placement estimate had given 0.93. Branches over 1.6 mm
+now get a repeater. The ECO had repaired hold to a 0.05 ns margin by its own
+extraction, 0.07 ns more than the sign-off found on those scan paths; it now
+repairs to 0.12 ns. On r5 the sign-off's slack and electrical groups pass
+(setup +0.400 ns, hold +0.090 ns), at 0.05 to 0.1 ns more insertion.
 
 Split of the latest sinks
 -------------------------
 
-r4 routed, ss with the late derate, from ``make check-clocks`` and its SPEF,
+r5 routed, ss with the late derate, from ``make check-clocks`` and its SPEF,
 against the plan's budget (doc/plan.rst, Clock trees):
 
 .. list-table::
@@ -106,91 +134,93 @@ against the plan's budget (doc/plan.rst, Clock trees):
 
    * - segment
      - budget (ns)
-     - clk_h latest (ns)
+     - clk_smp latest (ns)
      - clk_q latest (ns)
    * - trunk
      - 0.48
-     - 0.49
-     - 0.49
+     - 0.48
+     - 0.48
    * - hub
      - 0.55 to 1.20 (clk_smp), 1.63 (clk_q)
-     - 1.10 (delay cell 0.71, mux 0.40)
-     - 1.36 (buffer 0.36, divider 0.70, mux 0.30)
+     - 0.96 (delay cell 0.54, mux 0.42)
+     - 1.38 (buffer 0.38, divider 0.71, mux 0.29)
    * - root balance cell
      - none
      - none
-     - 0.30
+     - 0.29
    * - root cell
      - 0.40
-     - 0.41
-     - 0.35
+     - 0.47
+     - 0.34
    * - region branch
      - 0.40 to 0.60
-     - 0.68 (18 taps, slew 0.93 ns)
-     - 0.60
+     - 0.69 (18 taps)
+     - 0.62 (15 taps)
    * - tap, balance cells included
      - 0.45 to 0.50
-     - 1.28
-     - 1.03
+     - 1.52 (two delay cells)
+     - 1.05 (one delay cell)
    * - leaf driver
      - 0.35 to 0.45
      - 0.48
-     - 0.35
+     - 0.40
    * - total
      - 3.6 at the clock-tree stage
-     - 4.440
-     - 4.474
+     - 4.586
+     - 4.562
 
-The clk_smp tree's latest path carries a 0.71 ns delay cell at its root, set to
-meet the clk_q tree, so its own structure ends near 3.7 ns. The clk_q tree has
-1.36 ns in the hub before its mux output, 0.3 ns of root balance (the clk_smp
-tree ended 0.055 ns later at the clock-tree stage), and a tap stage that the
-balance cells and an 18-tap region branch make the longest. The region branches
-with 15 to 18 taps over long wires are the slowest stages left, and the
-reviewer's V1 (design_review.rst) shows that the clk_q tree cannot reach 4.0 ns
-routed with its divider in series.
+The latest sinks are balanced ones: their paths carry 0.8 to 1.0 ns of delay
+cells, put there to meet the latest natural path, which is the clk_q tree's
+(4.560 ns before the routed balance). That tree spends 1.38 ns in the hub
+before its mux output and ends its three stages and leaf 0.56 ns over the
+budget, mostly in the region branches (15 to 18 taps over long wires) and in
+what routing adds (0.4 to 0.6 ns over the placement estimate). The reviewer's
+V1 (design_review.rst) shows that the clk_q tree cannot reach 4.0 ns routed
+with its divider in series.
 
 Before and after
 ----------------
+
+r5's figures are those of the release run w8, which rebuilt it in a clean clone.
 
 .. list-table::
    :header-rows: 1
 
    * - figure, ss unless marked
      - r2 (release 1.0)
-     - r4
+     - r5 (release 1.1)
      - limit
    * - insertion, latest sink
      - 5.168 (clk_h), 5.049, 4.965
-     - 4.474 (clk_q), 4.440 (clk_h), 4.350 (clk_smp)
+     - 4.586 (clk_smp), 4.556 (clk_h), 4.562 (clk_q)
      - 4.0
    * - skew within clk_smp, clk_h, clk_q
      - 0.546, 0.571, 0.543
-     - 0.449, 0.544, 0.526
+     - 0.567, 0.540, 0.488
      - 0.6
    * - skew between domains, worst pair
      - 0.670
-     - 0.682 (clk_q to clk_smp)
+     - 0.667 (clk_q to clk_smp)
      - 0.7
-   * - insertion and skew at ff
-     - 1.849, 0.201 within, 0.277 between
-     - 1.598, 0.225 within, 0.229 between
-     - 4.0, 0.6, 0.7
+   * - insertion and skew within at ff
+     - 1.849, 0.201
+     - 1.629, 0.211
+     - 4.0, 0.6
    * - mean offset of the trees across clk_q, spreads
      - not reported
-     - -0.082, 0.231 and 0.366 (aims 0.05, 0.15)
+     - -0.019, 0.312 and 0.321 (aims 0.05, 0.15)
      - none
-   * - setup, func, after the ECO
+   * - setup, func, sign-off
      - +1.861 (w6)
-     - +0.270
+     - +0.400
      - 0
-   * - hold, ff, after the ECO
-     - +0.072
-     - +0.053 (shift), +0.059 (func)
+   * - hold, ff, sign-off
+     - +0.072 (w6)
+     - +0.090
      - 0
    * - clock picture
      - clock_nets_r2.png
-     - clock_nets_r4.png
+     - clock_nets_r4.png (r4, the same tree but for the repeaters)
      -
 
 .. figure:: clock_nets_r4.png
@@ -206,5 +236,7 @@ What was not done
   plan's aims; the pair limit that they serve passes.
 - The stage budget was not met, and the structures above were judged on one
   placement each. The region sizes were not searched further.
-- Setup slack at ss fell from 1.861 to 0.270 ns, as the insertion and the
+- Setup slack at ss fell from 1.861 to 0.400 ns, as the insertion and the
   balance cells moved the clocks.
+- The routed balance adds about 1,950 delay cells, and the clk_h upper tree now
+  toggles at 90 MHz; their power is in w8's figure.

@@ -217,6 +217,20 @@ comes first, and by the slot flow, which tests ``jump_next`` before it. The term
 can therefore be dropped without any change at the ports, and no test can catch
 the mutant. The RTL is left as it is.
 
+The delays were then removed from the RTL, and the window's release count made
+to change only between clk_q edges (commit 4c2c637), so that the zero-delay
+order no longer matters. With the project's own configuration, the same command
+with ``gatesim`` added, at commit 4c2c637 with the later merges (run m4, folder
+``pre11`` of the build), passes with the whole hub and every phase gate in the
+draw. Its survivors are 0, 29 (``u_window.view_byte[446]``, the same condition
+as 28 above) and 91, the three listed above::
+
+    PASS  gatesim      16 of 16 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 125 s
+            note: survivor 0 (all): rtl/wpe_sample_fifo.sv:110: u_sample_fifo.count[5] stuck at 0 ...
+            note: survivor 29 (all): rtl/wpe_window.sv:165: u_window.view_byte[446] stuck at 1 ...
+            note: survivor 91 (control): rtl/wpe_window.sv:194: '!difference[3]' inverted ...
+
 Figures
 -------
 
@@ -228,25 +242,30 @@ Figures
      - m1 (signoff-final)
      - m2 (dc1bcd8)
      - m3 (dc1bcd8, hub kept)
+     - m4 (pre11)
    * - mutants_percent
      - 90.0 (27 of 30)
      - 93.3 (28 of 30)
      - error, no draw
      - 93.3 (28 of 30)
+     - 93.3
    * - control_mutants_percent
      - 80.0 (16 of 20)
      - 95.0 (19 of 20)
      - error, no draw
      - 90.0 (18 of 20)
+     - 95.0
    * - lines_percent
      - not run
      - 99.6
      - 99.6 (1121 of 1125)
      - 99.6
+     - 99.6
    * - branches_percent
      - not run
      - 99.7
      - 99.7 (376 of 377)
+     - 99.7
      - 99.7
 
 The draw is the same in m0 and m1, because the RTL did not change. In m3 three
@@ -259,19 +278,14 @@ clock gate's test pin). The lines and the branch not covered in m2 are the
 Other checks and open items
 ---------------------------
 
-- ``signoff run signoff/wpe.toml --only gatesim`` passed with the new cases
-  (16 of 16 items, run folder ``signoff-gatesim``), before clock revision 2.
-  It was not run here.
-- The mutant check fails on the clock revision 2 RTL (m2), and ``make ci``
-  with it, until the delays are handled, for example by a keep list as in m3.
-- ``make formal`` no longer builds on the clock revision 2 RTL. Its harness
-  (tb/formal/fifo_depth.sv) still connects ``clk_h_root`` of the hub, and its
-  file list lacks wpe_phase_gate. Survivor 0 therefore rests on the proof of
-  the earlier RTL until the harness follows the new hub.
-- ``make check-trigger`` in the four-state simulator fails on the clock revision
-  2 RTL, with or without the FIFO change (``BENCH FAIL sample word 72``), while
-  the sign-off's bench passes.
+- ``gatesim`` passed in m4 (16 of 16 items) on the clock revision 2 netlist.
+- m2 failed on the 1 ps delays that the RTL then carried; they are gone, and m4
+  and ``make ci`` pass without a keep list.
+- ``make formal`` follows the new hub (commit fc0a6be) and proves the FIFO depth
+  on the clock revision 2 RTL again.
+- ``make check-trigger`` failed in the four-state simulator on the RTL with the
+  delays (``BENCH FAIL sample word 72``); on the RTL without them it passes
+  (latency 4 on every clk_q phase).
 - The arming edge of the trigger run is a figure of the RTL, not of the
   interface.
-- Survivors 0, 28 (27 in m3) and 91 still count against the mutant figures, and
-  110 joins them in m3.
+- Survivors 0, 29 and 91 still count against the mutant figures.
