@@ -541,28 +541,37 @@ grid may then drop at most 50.5 mV (2.81%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
 share 44.5 mV (2.78%). Both rest on the block's estimated drop.
 
-On the workload at 90 MHz the block draws an estimated 61.5 mW (w6, typical
-corner), about 34 mA per copy at 1.80 V. The sign-off puts 41.9 mW of it in the
-ten SRAMs, more than the 30 mW of the 3 mW per SRAM that the specification
-assumes, because it adds that 3 mW to each SRAM's own Liberty power. Its
-documentation says that the limits' figure for a macro is added to each instance
-of it (``signoff help layout``, power), and the power report bears this out: its
-table of instances adds up to 31.46 mW, the SRAMs' rows to 11.86 mW, and the
-block and macro totals lie exactly 30.00 mW above these.
+On the workload at 90 MHz the block draws an estimated 93.3 mW (w8, typical
+corner), about 52 mA per copy at 1.80 V, against 61.5 mW for release 1.0 (w6).
+The rise is in the clock network, 37.3 mW: with clk_h made by gating, the upper
+part of the clk_smp tree, which also carries clk_h, now toggles at 90 MHz, and
+every leaf gate copy and about 1,950 balance cells from the routed clock balance
+toggle with it. The sign-off puts 41.9 mW in the ten SRAMs, more than the 30 mW
+of the 3 mW per SRAM that the specification assumes, because it adds that 3 mW
+to each SRAM's own Liberty power. Its documentation says that the limits'
+figure for a macro is added to each instance of it (``signoff help layout``,
+power), and the power report bears this out: on r2 its table of instances added
+up to 31.46 mW, the SRAMs' rows to 11.86 mW, and the block and macro totals lay
+exactly 30.00 mW above these.
 
 .. list-table::
    :header-rows: 1
 
-   * - part (r2, estimate)
-     - power (mW)
+   * - part (estimate)
+     - r2, w6 (mW)
+     - r5, w8 (mW)
    * - standard cells, Liberty at the workload's activity
      - 19.60
+     - 51.48, of it 37.30 in the clock network
    * - ten SRAMs, typical Liberty at the workload's activity
+     - 11.86
      - 11.86
    * - ten SRAMs, 3 mW each from the specification's limits
      - 30.00
+     - 30.00
    * - block
      - 61.46
+     - 93.34
 
 Of the SRAMs' Liberty share, 11.67 mW is internal power, 0.16 mW leakage and
 0.04 mW switching on the nets that they drive. Their Liberty charges internal
@@ -575,11 +584,14 @@ We read ``signoff help`` with its power, layout and function sections, the
 limits' power figures, the SRAMs' Liberty and the sign-off's power report, and
 ran the power check alone (``signoff run signoff/wpe.toml --only power``) on r2's
 layout rebuilt from commit d818831. It passed with the same 61.46 mW as w6, and
-the table above comes from its report. Three points remain open:
+the r2 column comes from its report. The r5 column comes from the power check of
+the record run on r5 (``--only ... power --record``), whose total w8 repeats;
+its SRAM row is the report's macro figure, 41.86 mW, less the 30 mW that the
+limits add, and its clock figure the report's clock power. Three points remain open:
 
 - What the specification's 3 mW per SRAM stands for. If it is an SRAM's whole
   power, the sign-off counts the Liberty part twice and the block draws about
-  49.6 mW. If it covers what the Liberty leaves out, 61.5 mW stands. Neither the
+  81.5 mW (r5). If it covers what the Liberty leaves out, 93.3 mW stands. Neither the
   documentation nor the reports settle this.
 - Whether the Liberty's energy per clock edge is right. The SRAMs have a
   typical view only, which charges a read or a write no more than an idle cycle,
@@ -677,8 +689,9 @@ Not done or not checked
 -----------------------
 
 - The block is not signed off. The clock report misses the 4.0 ns insertion
-  limit at ss on r2 (signoff/pending), after three attempts at the clock
-  structure (runs/clock_closure.rst).
+  limit at ss on r5 with 4.586 ns (signoff/pending), after four attempts at the
+  clock structure, clock revision 2 the last (runs/clock_closure.rst,
+  runs/clock_revision2.rst).
 - The models were read back but not compared with flat timing of the block in a
   chip. No chip-level timing, clock balancing or IR analysis of the two copies
   with their neighbours was run.
@@ -701,6 +714,6 @@ Not done or not checked
   and 1.520 ns at ff (w5); the 10 ns scan port budgets count from it.
 - The SRAMs' typical-only views are derated by 10% at every corner. The kit's
   own cells vary by far more between corners, so the SRAM paths at ss and ff,
-  and the hold margin of 0.068 ns at ff, are estimates that a characterized
-  SRAM view could move.
+  and the hold margin at ff, are estimates that a characterized SRAM view could
+  move.
 - The powered netlist was not read back.

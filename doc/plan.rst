@@ -536,5 +536,7 @@ clock pins of the clk_h units: the clk_h divider register and its mux gave way
 to the phase register and the phase gates (wpe_phase_gate), and the clk_q
 divider toggles on the phase enable. Port behaviour, reset release, trigger
 latency and throughput are unchanged, and the locked testbench passes on the new
-RTL. The outline stays as frozen. Synthesis of revision 2 gives 36,210
-instances and 429,035 um2 of cell area, 13,099 registers as before.
+RTL. The outline stays as frozen. Synthesis of revision 2 (commit 4c2c637 and
+the FIFO check change after it) gives 36,151 instances, 428,834 um2 of cell area
+and 13,102 registers: the phase register and the window's three held release
+bits are new, the clk_h divider is gone.

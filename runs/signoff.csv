@@ -18,5 +18,5 @@ wpe,period_ns,11.1
 wpe,power_mw,93.3441
 wpe,setup_slack_ns,0.398457
 wpe,synth_cells,36141
-wpe,timed_endpoints,55006
+wpe,timed_endpoints,60669
 wpe,wire_length_um,4.07141e+06
