@@ -305,7 +305,7 @@ plan and reported V1 to V10. Each row gives what was done and what covers it.
        lands at 4.0 to 4.3 ns. The reader proposed gating the clk_q registers
        from the clk_smp root as well, with the divider kept for the ten SRAM
        clock pins only.
-     - Confirmed by the runs: the routed insertion is 4.474 ns (r4). The
+     - Confirmed by the runs: the routed insertion is 4.586 ns (r5, w9). The
        proposed change makes clk_q a gated pulse for its registers, which the
        architecture keeps as a divided clock, and was not made here. It is the
        next step recorded in signoff/pending.

@@ -7,9 +7,9 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The layout figures come from run r4, the layout that ``make final`` builds from
-release 1.1 (clock revision 2, runs/clock_revision2.rst), and from the whole
-sign-off run w7 on it (runs/signoff.rst). Each figure names its run.
+The layout figures come from run r5, the layout that ``make final`` builds from
+release 1.1 (commit c356dc0, clock revision 2, runs/clock_revision2.rst), and
+from the release run w9 on it (runs/signoff.rst). Each figure names its run.
 
 Views
 -----
@@ -71,28 +71,28 @@ The views of a release are the files that ``make views`` writes in a clean
 clone of the release commit, with the manifest beside them. Copies taken from
 any other build folder carry no such guarantee.
 
-On the views of r2 the read-back gave these worst slacks, against w5, whose own
-extraction differs slightly. It reports 98 drivers without parasitics: antenna
-load buffers and tie cells whose outputs connect to nothing.
+On the views of r5 (release 1.1) the read-back gave these worst slacks, against
+w9, whose own extraction differs slightly. It reports 115 drivers without
+parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - setup at ss, views (ns)
-     - setup at ss, w5 (ns)
+     - setup at ss, w9 (ns)
      - hold at ff, views (ns)
-     - hold at ff, w5 (ns)
+     - hold at ff, w9 (ns)
    * - func
-     - 1.670
-     - 1.861
-     - 0.068
-     - 0.072
+     - 0.267
+     - 0.398
+     - 0.120
+     - 0.074
    * - shift
-     - 9.263
-     - 9.115
-     - 0.068
-     - 0.072
+     - 9.455
+     - 9.685
+     - 0.120
+     - 0.074
 
 The project's SDCs source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``)
 and take the reference of their port delays from ``at_mean_arrival``. Once the
@@ -104,7 +104,7 @@ the routed DEF and both view corners, reads the project's SDC of the mode, and
 writes it again with each ``at_mean_arrival`` call replaced by the register that
 it named and with a ``set_propagated_clock`` line for the clocks that it
 propagated. The first lines of each view SDC give the reference, the mean arrival
-at each corner and the reference's own arrival. On r2 they are:
+at each corner and the reference's own arrival. On r5 they are:
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +114,18 @@ at each corner and the reference's own arrival. On r2 they are:
      - mean arrival, ss and ff (ns)
      - reference arrival, ss and ff (ns)
    * - func
-     - ``u_sample_fifo.entries[23].odd.data[22]$_DFF_P_/CLK`` on clk_smp
-     - 4.712, 1.685
-     - 4.711, 1.686
+     - ``u_fill_parser.gen_slot[1].slot_data[8]$_DFF_P_/CLK`` on clk_smp
+     - 4.127, 1.476
+     - 4.126, 1.476
    * - shift
-     - ``u_line_buffer.slots[7].counts[23]$_DFF_P_/CLK`` on scan_clk
-     - 4.101, 1.482
-     - 4.100, 1.483
+     - ``u_line_buffer.slots[2].data[224]$_DFF_P_/CLK`` on scan_clk
+     - 4.541, 1.577
+     - 4.542, 1.578
 
 These arrivals include the SDC's port driver, so the clk_smp figures exceed the
-models' 4.605 and 1.646 ns. The sign-off times each corner in a session of its
+models' 4.017 and 1.436 ns. The sign-off times each corner in a session of its
 own, where ``at_mean_arrival`` can name another register at each corner. On r2
-the worst port-path slacks with the view SDCs lie within 1.7 ps of those that
+(release 1.0), the worst port-path slacks with the view SDCs lie within 1.7 ps of those that
 the procedures give in a session for each corner. A chip flow that counts the
 block's port budgets from the mean arrival instead of the reference moves them
 by at most 1 ps.
@@ -372,7 +372,7 @@ clk_smp pulse, and the clk_q tree from a divide-by-4 register. Every register
 hangs from a leaf driver (a gate copy or a buffer for up to 10 registers) three
 or four stages below its tree's root. The block's own clock report
 (``make check-clocks``) gives these latencies from the clk_smp pin to every
-register and SRAM clock pin of r4, with the SDC's 5% derate and its
+register and SRAM clock pin of r5, with the SDC's 5% derate and its
 sky130_fd_sc_hd__buf_2 port driver. The clk_q sinks include the ten SRAMs, whose
 clock pin load comes from their typical-only Liberty, so that row is an
 estimate.
@@ -380,7 +380,7 @@ estimate.
 .. list-table::
    :header-rows: 1
 
-   * - domain (r4)
+   * - domain (r5)
      - sinks
      - ss earliest (ns)
      - ss latest (ns)
@@ -388,32 +388,32 @@ estimate.
      - ff latest (ns)
    * - clk_smp
      - 3,301 flops, 1 latch
-     - 3.711
-     - 4.350
-     - 1.308
-     - 1.563
+     - 3.837
+     - 4.586
+     - 1.354
+     - 1.629
    * - clk_h
      - 8,491 flops
-     - 3.706
-     - 4.440
-     - 1.305
-     - 1.598
+     - 3.834
+     - 4.556
+     - 1.357
+     - 1.616
    * - clk_q (estimate)
      - 1,298 flops, 10 SRAMs
-     - 3.711
-     - 4.474
-     - 1.290
-     - 1.577
+     - 3.837
+     - 4.562
+     - 1.333
+     - 1.611
 
 The latest sinks miss the specification's 4.0 ns insertion limit at ss, and the
 block is not signed off on them (signoff/pending). Release 1.0 (r2) had 5.168 ns.
 
 Skew is read as in the plan (Clock trees): late less early arrival, less the
 derate on the clock path that the sinks share, as common-path pessimism removal
-gives it. Without that credit each domain's spread at ss is 0.639, 0.734 and
-0.763 ns, and the worst launch and capture pair between domains 0.728 ns. With
-it, the figures are 0.449, 0.544 and 0.526 ns within the domains and at most
-0.682 ns between them, against limits of 0.6 and 0.7 ns. Every figure with a
+gives it. Without that credit each domain's spread at ss is 0.748, 0.722 and
+0.726 ns, and the worst launch and capture pair between domains 0.716 ns. With
+it, the figures are 0.567, 0.540 and 0.488 ns within the domains and at most
+0.667 ns between them, against limits of 0.6 and 0.7 ns. Every figure with a
 clk_q sink rests on the SRAMs' typical-only views and is an estimate. The port
 budgets count from the mean clk_smp arrival at the block's registers, so the
 chip's tree must treat the block's clk_smp pin as a sink with that insertion
@@ -423,7 +423,7 @@ arrival at each corner, or the difference comes out of the neighbours' own
 budgets. The two channels' pins should be balanced to each other as well, so
 that both sample ports switch together. How far the chip may miss the mean
 arrival was not derived here: the port paths' setup slack in the models and the
-worst hold slack at ff (0.053 ns on r4) bound it, and the chip's timing with the
+worst hold slack at ff (0.074 ns on r5, w9) bound it, and the chip's timing with the
 models must confirm it.
 
 The models carry the figures that a chip tree and timer need. Each model's
@@ -432,18 +432,18 @@ comment line states the mode and the mean arrival at its corner.
 .. list-table::
    :header-rows: 1
 
-   * - model (r4)
+   * - model (r5)
      - mean arrival at the registers (ns)
      - max_clock_tree_path (ns)
      - min_clock_tree_path (ns)
    * - wpe_ss_100C_1v60.lib
-     - 3.896
-     - 4.152
-     - 0.692
+     - 4.017
+     - 4.259
+     - 0.709
    * - wpe_ff_n40C_1v95.lib
-     - 1.390
-     - 1.482
-     - 0.255
+     - 1.436
+     - 1.513
+     - 0.261
 
 The clock tree paths are the rising edge at zero input transition. The falling
 edge matters only to the SRAMs, which deliver read data after it, to the clock
@@ -453,7 +453,7 @@ max_clock_tree_path. min_clock_tree_path is the hub's divider and reset-capture
 registers, which hang from the trunk ahead of the balanced trees and drive no
 port, so the chip should balance against the mean or the maximum, never the
 minimum. The models are written without the port driver, and their clock tree
-paths without the derate, so the latest sink reads 4.152 ns here against 4.474
+paths without the derate, so the latest sink reads 4.259 ns here against 4.586
 ns in the clock report.
 
 The models describe the func mode alone: clk_smp with scan_mode and scan_en held
@@ -531,15 +531,15 @@ met4 supply pins (flow/pdn.tcl). met5 between the straps is free, and the
 abstract leaves it unobstructed.
 
 The chip grid must continue every strap on met5 at both edges, at the same y and
-width. The block's static IR drop of 0.19% (3.46 mV on the worse rail, w5)
+width. The block's static IR drop of 0.31% (5.61 mV on the worse rail, w9)
 was computed with every strap end held at the supply, 160 feed points on VDD
 and 162 on VSS. The drop is larger if the chip feeds fewer straps or one edge
 only, which was not analysed. The specification gives no split of its 3% between
 the block and the chip, and its supply for the limit is read here as the nominal
 1.80 V of the IR analysis. Because the chip's drop and the block's add, the chip
-grid may then drop at most 50.5 mV (2.81%) on each rail between its supply and
+grid may then drop at most 48.4 mV (2.69%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
-share 44.5 mV (2.78%). Both rest on the block's estimated drop.
+share 42.4 mV (2.65%). Both rest on the block's estimated drop.
 
 On the workload at 90 MHz the block draws an estimated 93.3 mW (w8, typical
 corner), about 52 mA per copy at 1.80 V, against 61.5 mW for release 1.0 (w6).
@@ -682,8 +682,8 @@ that tree and need no lockup latch.
 
 Each lockup latch (sky130_fd_sc_hd__dlxtn) is open while the earlier tree's
 clock is low and holds the last bit for half a cycle. A load or unload takes
-1,636 scan_clk cycles, 65.4 us at 25 MHz. In w5 the shift mode met setup by
-9.115 ns at ss and hold by 0.072 ns at ff.
+1,636 scan_clk cycles, 65.4 us at 25 MHz. In w9 the shift mode met setup by
+9.685 ns at ss and hold by 0.074 ns at ff.
 
 Not done or not checked
 -----------------------
@@ -710,8 +710,8 @@ Not done or not checked
   mode has no SDC, and the settling of scan_en, which reaches every scan flop
   and clock gate, was not timed, since both SDCs hold it constant.
 - scan_clk's insertion delay is not in the models. The sign-off gives its mean
-  arrival at the registers in the shift mode as 4.172 ns at ss, 2.304 ns at tt
-  and 1.520 ns at ff (w5); the 10 ns scan port budgets count from it.
+  arrival at the registers in the shift mode as 4.585 ns at ss, 2.489 ns at tt
+  and 1.606 ns at ff (w9); the 10 ns scan port budgets count from it.
 - The SRAMs' typical-only views are derated by 10% at every corner. The kit's
   own cells vary by far more between corners, so the SRAM paths at ss and ff,
   and the hold margin at ff, are estimates that a characterized SRAM view could

@@ -121,7 +121,7 @@ slew there where the placement estimate had given 0.93. Branches over 1.6 mm
 now get a repeater. The ECO had repaired hold to a 0.05 ns margin by its own
 extraction, 0.07 ns more than the sign-off found on those scan paths; it now
 repairs to 0.12 ns. On r5 the sign-off's slack and electrical groups pass
-(setup +0.400 ns, hold +0.090 ns), at 0.05 to 0.1 ns more insertion.
+(setup +0.398 ns, hold +0.074 ns, w9), at 0.05 to 0.1 ns more insertion.
 
 Split of the latest sinks
 -------------------------
@@ -181,7 +181,7 @@ with its divider in series.
 Before and after
 ----------------
 
-r5's figures are those of the release run w8, which rebuilt it in a clean clone.
+r5's figures are those of the release run w9, which rebuilt it in a clean clone of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +212,11 @@ r5's figures are those of the release run w8, which rebuilt it in a clean clone.
      - none
    * - setup, func, sign-off
      - +1.861 (w6)
-     - +0.400
+     - +0.398
      - 0
    * - hold, ff, sign-off
      - +0.072 (w6)
-     - +0.090
+     - +0.074
      - 0
    * - clock picture
      - clock_nets_r2.png
@@ -236,7 +236,8 @@ What was not done
   plan's aims; the pair limit that they serve passes.
 - The stage budget was not met, and the structures above were judged on one
   placement each. The region sizes were not searched further.
-- Setup slack at ss fell from 1.861 to 0.400 ns, as the insertion and the
+- Setup slack at ss fell from 1.861 to 0.398 ns, as the insertion and the
   balance cells moved the clocks.
 - The routed balance adds about 1,950 delay cells, and the clk_h upper tree now
-  toggles at 90 MHz; their power is in w8's figure.
+  toggles at 90 MHz; their power is in w9's figure, 93.3 mW against 61.5 mW
+  for r2 (estimates), 37.3 mW of it in the clock network.

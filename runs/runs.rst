@@ -221,10 +221,49 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 0
      - see w7
 
+   * - r5
+     - r4 with repeaters on branches over 1.6 mm, hold repaired to 0.12 ns, the
+       routed balance in three passes; latest sink 4.586 ns routed
+     - GDS and views
+     - 0.398 (sign-off)
+     - 0
+     - 0.074 (sign-off)
+     - 41 edges or fewer, every one with free tracks
+     - 0
+     - 655,853 (w8)
+   * - w7
+     - first release run of 1.1, clean clone of f4ce585 (r4); slew and hold
+       failed, DRC and LVS not finished (runs/signoff.rst)
+     - sign-off
+     - 0.270
+     - 0
+     - -0.020 (shift and func, ff)
+     - not judged
+     - not finished
+     - not recorded
+   * - w8
+     - release run of 3df3ac8 (r5): every check but the record (timed endpoints)
+     - sign-off
+     - 0.398
+     - 0
+     - 0.074 (ff)
+     - not judged
+     - 0
+     - 655,853
+   * - w9
+     - release run of c356dc0, release 1.1 (r5): SIGNOFF PASS
+     - sign-off
+     - 0.398
+     - 0
+     - 0.074 (func and shift, ff)
+     - not judged
+     - 0
+     - 655,853
+
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
-(revision 2: e1 to e15, v1 to v4, r3 and r4), signoff.rst (w2 to w7
+(revision 2: e1 to e15, v1 to v4, r3 to r5), signoff.rst (w2 to w9
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -195,6 +195,75 @@ other own check, the view read-back, the pin table check and the FIFO proof
 passed, each bad input refused for the expected reason. The target therefore
 failed on the clock report alone, and 1.0 is released without sign-off.
 
+w7, first release run of 1.1
+----------------------------
+
+w7 was ``make signoff THREADS=8`` in a fresh clone of commit f4ce585 (r4's
+layout) with an empty HOME. Every check passed but two::
+
+    FAIL  electrical   17 of 19 items passed, 205 s
+            fail slew/func/ss_100C_1v60: 18 pins over; worst clock_tree_smp_15_3_tap/A 1.588 ns (at most 1.5)
+    FAIL  slack        37 of 39 items passed, 205 s
+            fail hold/func/ff_n40C_1v95: -0.020371 ns (at least 0), ... to u_line_buffer.slots[3].starts[49]$_DFF_P_/SCD;
+              12 of 30241 endpoints miss, by 0.1114 ns in all
+
+Both were fixed for r5 (runs/clock_revision2.rst, First release run). The run
+did not finish: its clone was deleted while its DRC was running, by the start
+of the next attempt in the same folder, so its DRC and LVS and its own checks
+have no result. The next attempt then refused to run in a sign-off folder that
+held w7's last files and was stopped as well. Before w8 the record was renewed
+on r5 (``signoff run signoff/wpe.toml --only
+size,slack,placement,routing,power,exceptions --record``), since revision 2 had
+moved setup slack, cell area and power by more than the record's 2%.
+
+w8 and w9, release 1.1
+----------------------
+
+w8 was ``make signoff THREADS=8`` in a fresh clone of commit 3df3ac8 (r5's
+layout) beside the lock folder, with an empty HOME (40 minutes). Every check
+passed but the record::
+
+    FAIL  record       22 of 23 items passed, 0 s
+            fail timed_endpoints: 60669, recorded as 55006 (within 1.1e+03)
+
+The leaf gate copies and the balance cells add endpoints, and the record run
+before it had not included the group that gives this figure.
+``signoff run signoff/wpe.toml --only constrained,clocks --record`` wrote it
+from r5, and w9 repeated the release run on that commit, c356dc0, tagged v1.1::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 232 s
+    PASS  electrical   19 of 19 items passed, 230 s
+    PASS  ir           2 of 2 items passed, 584 s
+    PASS  lvs          11 of 11 items passed, 915 s
+    PASS  drc          3 of 3 items passed, 1586 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks gave the same results in w8 and w9: the clock report fails on
+insertion at ss alone (the pending row) and passes at ff, and scan shift through
+all eight chains, the reset X check on RTL and netlist, the trigger latency on
+RTL and routed netlist (4 on every clk_q phase), the core utilization, the view
+read-back with both modes' view SDCs in sessions without the sign-off's
+procedures (func: setup 0.267 ns at ss, hold 0.120 ns at ff; shift: 9.455 and
+0.120 ns), the pin table and the FIFO depth proof pass. Each bad input was
+refused for the expected reason.
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   0.398     hold_slack_func_ff_n40C_1v95_ns   0.074
+    setup_slack_shift_ss_100C_1v60_ns  9.685     hold_slack_shift_ff_n40C_1v95_ns  0.074
+    clock_latency_ns                   4.585     port_skew_ns                      0.334
+    clock_slew_ps                      118.1     timed_endpoints                   60669
+    ir_drop_pct                        0.312     power_mw                          93.34
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      655853    utilisation_pct                   47.00
+    lines_percent                      99.6      branches_percent                  99.7
+    mutants_percent                    93.3      control_mutants_percent           95.0
+
+w9 took 40 minutes. The figures that pass through an SRAM, the IR drop and the
+power are estimates, as for w6.
+
 What the sign-off does not judge
 --------------------------------
 

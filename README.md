@@ -5,80 +5,88 @@ arbitrary waveform generator. It plays raw and run-length/delta coded segments
 out of a 16 KiB on-block store, joined by a 256-entry link table, at four 16-bit
 samples per 90 MHz clk_smp cycle. A 32-bit fill port on the west edge loads
 segments, link-table entries and mode registers, and a 64-bit sample port on the
-east edge feeds the DAC interface. The block runs on clk_smp and its two
-synchronous divided clocks clk_h (45 MHz) and clk_q (22.5 MHz), holds ten SRAM
+east edge feeds the DAC interface. The block runs on clk_smp and two
+synchronous clocks made from it, clk_h (45 MHz, by clock gating) and clk_q
+(22.5 MHz, divided), holds ten SRAM
 macros and about 36,000 instances, and is hardened flat in sky130hd as the level
 `wpe`.
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout of run r2 (`make picture`): the ten SRAMs (dark), the standard
+Routed layout of run r5 (`make picture`): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.0, commit d818831: `make signoff` in a clean
-clone (run w6), which rebuilt the layout of run r2 (the clock hub reworked),
-ran the whole sign-off on it and then the own checks. Run w5 at commit c76f788
-gave the same figures on the same layout. Figures that pass
-through an SRAM rest on the macros' typical-only Liberty view, and the IR and
-power figures on that view plus the 3 mW per SRAM that the requirements assume,
-which the sign-off adds to it, so they are estimates.
+All figures come from release 1.1, commit c356dc0: `make signoff` in a clean
+clone (run w9), which rebuilt the layout of run r5 (clock revision 2), ran the
+whole sign-off on it and then the own checks. Figures that pass through an SRAM
+rest on the macros' typical-only Liberty view, and the IR and power figures on
+that view plus the 3 mW per SRAM that the requirements assume, which the
+sign-off adds to it, so they are estimates. Release 1.0's figures (w6, r2) are
+given where they differ.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +1.861 ns | w6 slack |
-| setup, shift, ss | 0 ns or more | +9.115 ns | w6 slack |
-| hold, func, ff and ss | 0 ns or more | +0.072 ns (ff), +0.394 ns (ss) | w6 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.072 ns (ff), +0.421 ns (ss) | w6 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | **5.168 ns** (clk_h), 5.049 (clk_smp), 4.965 (clk_q) | w6, `make check-clocks` (runs/clock_report.rst) |
-| skew within each domain, ss | 0.6 ns or less | 0.571 ns (clk_h), 0.546 (clk_smp), 0.543 (clk_q) | w6, `make check-clocks` (runs/clock_report.rst) |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.670 ns (clk_smp to clk_q), others 0.574 to 0.634 | w6, `make check-clocks` (runs/clock_report.rst) |
-| insertion and skew at ff | as above | 1.849 ns, 0.201 ns within, 0.277 ns between | w6, `make check-clocks` (runs/clock_report.rst) |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w6 bench, `make check-trigger`, `make check-trigger-netlist` |
-| static IR drop per rail | 3% or less | 0.19% (3.5 mV), estimate | w6 ir |
-| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w6 bench |
-| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w6 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 45.93% routed | w6 goals, placement |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w6 |
-| power on the workload at 90 MHz | none | 61.5 mW, 41.9 mW of it in the SRAMs, estimate | w6 power |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.398 ns (1.0: +1.861) | w9 slack |
+| setup, shift, ss | 0 ns or more | +9.685 ns | w9 slack |
+| hold, func, ff and ss | 0 ns or more | +0.074 ns (ff), +0.383 ns (ss) | w9 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.074 ns (ff), +0.383 ns (ss) | w9 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | **4.586 ns** (clk_smp), 4.556 (clk_h), 4.562 (clk_q); 1.0: 5.168 | w9, `make check-clocks` (runs/clock_revision2.rst) |
+| skew within each domain, ss | 0.6 ns or less | 0.567 ns (clk_smp), 0.540 (clk_h), 0.488 (clk_q) | w9, `make check-clocks` |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.667 ns (clk_q to clk_smp), others 0.481 to 0.655 | w9, `make check-clocks` |
+| insertion and skew at ff | as above | 1.629 ns, 0.211 ns within, 0.232 ns between | w9, `make check-clocks` |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w9 bench, `make check-trigger`, `make check-trigger-netlist` |
+| static IR drop per rail | 3% or less | 0.31% (5.6 mV), estimate | w9 ir |
+| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w9 bench |
+| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w9 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.00% routed | w9 goals, placement |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w9 |
+| power on the workload at 90 MHz | none | 93.3 mW, 37.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.0: 61.5 mW) | w9 power |
 
 Bold figures miss their limit. The skew figures give the credit for the shared
 clock path that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.0 is commit d818831, tagged v1.0. Its release run w6 (`make signoff`
-in a clean clone with an empty HOME, 34 minutes) ended in SIGNOFF PASS, and
-every own check passed but the clock report's insertion delay at ss, so **1.0 is
-released without sign-off**. The one miss is listed below with its best figure
-and cause.
+Release 1.1 is commit c356dc0, tagged v1.1, with clock revision 2: clk_h is made
+by clock gates on the clk_smp root instead of a divider register, and both
+clock trees are built for depth and balanced again after routing (doc/plan.rst,
+Clocks and resets and Clock trees; runs/clock_revision2.rst). Its release run w9
+(`make signoff` in a clean clone with an empty HOME, 40 minutes) ended in
+SIGNOFF PASS, and every own check passed but the clock report's insertion delay
+at ss, so **1.1 is released without sign-off**. It is better than 1.0 in that
+figure (4.586 against 5.168 ns) and passes every other target that 1.0 passed.
+Release 1.0 (commit d818831, tag v1.0) stays buildable from its tag.
 
-The RTL is frozen at commit 5c9a47a (see the plan's RTL freeze section): cell
-area 426,787 um2 after synthesis and 508,672 um2 with scan flops, die
-3306.94 x 2214.08 um (7.32 mm2), now fixed in the flow.
+The RTL was reopened for revision 2 at commit 152f7bd (the plan's RTL freeze
+section): 36,141 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
+frozen.
 
 Closed: every check of the sign-off command passes on the routed layout in both
-modes at ss, tt and ff, the lock and the record included (w6). The own checks for scan shift through
-all eight chains, the four-state reset check, the trigger latency on all four
-clk_q phases on the RTL and the routed netlist, the core utilization, the view
-read-back, the pin table and the FIFO depth proof pass, and each was seen to
-fail on its bad input. Skew within and between domains meets its limits.
+modes at ss, tt and ff, the lock and the record included (w9). The own checks
+for scan shift through all eight chains, the four-state reset check, the
+trigger latency on all four clk_q phases on the RTL and the routed netlist, the
+bench runs from a random start state (in CI), the core utilization, the view read-back
+(with view SDCs that need no sign-off procedures), the pin table and the FIFO
+depth proof pass, and each was seen to fail on its bad input. Skew within and
+between domains meets its limits at ss and ff.
 
 Open: the design is **not signed off**. The own clock report
-(scripts/clock_report.tcl) misses the 4.0 ns insertion delay at ss by 1.17 ns,
-while it passes at ff. The row stands in signoff/pending. Three structurally
-different attempts (a designed H-tree, a compact clk_h region and a reworked
-hub) were judged at the clock-tree stage and the best routed
-(runs/clock_closure.rst). Only the hub rework gained, 0.19 ns. The tree below
-the hub stays 13 to 14 stages deep to the line buffer's registers in the
-north-east and to the SRAM clock pins. Three mutants survive in the sign-off's
-figures: the FIFO count bit, proved unreachable by `make formal`, and two in the
-window that no port input reaches (runs/mutants.rst). The hand-off views (`make views`, with a manifest of
-their commit and checksums) are written from the best routed database, r2's
-layout as the release rebuilds it; doc/integration.rst describes them.
+(scripts/clock_report.tcl) misses the 4.0 ns insertion delay at ss by 0.59 ns,
+while it passes at ff. The row stands in signoff/pending. Four structurally
+different attempts have now missed it (runs/clock_closure.rst,
+runs/clock_revision2.rst). The clk_q tree spends 1.38 ns in the hub (trunk
+buffer, divider, mux) before its tree, and routing adds 0.4 to 0.6 ns; a
+reviewer's finding (doc/design_review.rst, V1) shows that the divider in series
+keeps clk_q over 4.0 ns. Three mutants survive in the sign-off's figures: the
+FIFO count bit, proved unreachable by `make formal`, and two in the window that
+no port input reaches (runs/mutants.rst). The hand-off views (`make views`, with
+a manifest of their commit and checksums) are written from the best routed
+database, r5's layout as the release rebuilds it; doc/integration.rst describes
+them.
 
 ## Using the repository
 
@@ -96,8 +104,8 @@ and the FIFO depth proof, and shows the own checks failing on their bad inputs. 
 empty HOME.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
-checks and the view read-back (34 minutes for w6 on 15 cores, most of it in
-the sign-off).
+checks and the view read-back (40 minutes for w9 on 15 cores, most of it in the
+sign-off).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with
