@@ -33,6 +33,13 @@ period_ns = 44.4
 uncertainty_ns = [0.05, 1.332]
 
 [[timing.clock]]
+name = ["clk_q_sram"]
+modes = ["func"]
+period_ns = 44.4
+uncertainty_ns = [0.05, 1.332]
+optional = true                    # the SRAM pins' divided clock, where clk_q itself is made by gating
+
+[[timing.clock]]
 name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
