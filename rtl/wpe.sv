@@ -29,7 +29,9 @@ module wpe (
   // CLOCKS AND RESETS
   logic       clk_smp_root;
   logic       h_enable;
-  logic       clk_q_root;
+  logic       q_enable;
+  logic       q_follow;
+  logic       clk_sram;
   logic       port_enable;
   logic       rst_smp;
   logic       rst_h;
@@ -49,8 +51,10 @@ module wpe (
     .scan_en      (scan_en),
     .soft_request (soft_request),
     .clk_smp_root (clk_smp_root),
-    .clk_q_root   (clk_q_root),
+    .clk_sram     (clk_sram),
     .h_enable     (h_enable),
+    .q_enable     (q_enable),
+    .q_follow     (q_follow),
     .port_enable  (port_enable),
     .rst_smp      (rst_smp),
     .rst_h        (rst_h),
@@ -148,7 +152,8 @@ module wpe (
   logic [63:0]      entry_data;
 
   wpe_write_gather u_write_gather (
-    .clk                (clk_q_root),
+    .clk_smp            (clk_smp_root),
+    .q_enable           (q_enable),
     .rst                (rst_q),
     .scan_en            (scan_en),
     .batch_bank_valid   (batch_bank_valid),
@@ -186,7 +191,9 @@ module wpe (
 
   // LINK TABLE
   wpe_link_table u_link_table (
-    .clk             (clk_q_root),
+    .clk_smp         (clk_smp_root),
+    .q_follow        (q_follow),
+    .clk_sram        (clk_sram),
     .rst             (rst_q),
     .scan_en         (scan_en),
     .port0_enable    (link_enable),
@@ -214,7 +221,9 @@ module wpe (
   logic        seq_done;
 
   wpe_sequencer u_sequencer (
-    .clk                (clk_q_root),
+    .clk_smp            (clk_smp_root),
+    .q_enable           (q_enable),
+    .scan_en            (scan_en),
     .rst                (rst_q),
     .soft_reset         (soft_q),
     .start              (start),
@@ -257,7 +266,9 @@ module wpe (
   logic [3:0]  lines_released;
 
   wpe_read_control u_read_control (
-    .clk               (clk_q_root),
+    .clk_smp           (clk_smp_root),
+    .q_enable          (q_enable),
+    .scan_en           (scan_en),
     .rst               (rst_q),
     .soft_reset        (soft_q),
     .seq_valid         (seq_valid),
@@ -295,7 +306,10 @@ module wpe (
 
   for (genvar b = 0; b < 8; b++) begin : gen_bank
     wpe_store_bank u_store_bank (
-      .clk               (clk_q_root),
+      .clk_smp           (clk_smp_root),
+      .q_enable          (q_enable),
+      .q_follow          (q_follow),
+      .clk_sram          (clk_sram),
       .rst               (rst_q),
       .soft_reset        (soft_q),
       .scan_en           (scan_en),

@@ -1,4 +1,4 @@
-// Clock hub with the clk_q divider, the clk_h phase enable, scan clock muxes, domain resets and the soft reset.
+// Clock hub with the phase enables of clk_h and clk_q, the SRAM clock divider, scan clock muxes, domain resets and the soft reset.
 module wpe_clock_reset (
   input  logic       clk_smp,
   input  logic       rst_n,
@@ -7,8 +7,10 @@ module wpe_clock_reset (
   input  logic       scan_en,
   input  logic       soft_request,
   output logic       clk_smp_root,
-  output logic       clk_q_root,
+  output logic       clk_sram,
   output logic       h_enable,
+  output logic       q_enable,
+  output logic       q_follow,
   output logic       port_enable,
   output logic       rst_smp,
   output logic       rst_h,
@@ -23,13 +25,14 @@ module wpe_clock_reset (
   logic       run;
   logic       div_reset;
   logic       div_q;
-  logic       clk_smp_delayed;
+  logic       scan_sram_clk;
   logic [3:0] reset_count;
   logic [1:0] soft_count;
   logic [1:0] phase_next;
   logic       q_toggle;
   logic       h_seen;
   logic       clk_h;
+  logic       clk_q;
 
   // RESET SYNCHRONIZER
   wpe_sync #(.WIDTH(1)) u_reset_sync (
@@ -41,25 +44,35 @@ module wpe_clock_reset (
 
   assign port_enable = run;
 
-  // DIVIDER AND PHASE ENABLE
-  // The reset-capture and divider registers are clock-source registers on the
-  // trunk, ahead of the balanced trees. Everything else in the hub, the phase
-  // register included, is on a root.
-  always_ff @(posedge clk_smp) begin
+  // PHASE ENABLES
+  // The reset-capture register and the phase registers sit on the clk_smp
+  // root like every other register. Only the SRAM clock divider is clocked
+  // from the trunk, because its output is a clock and nothing else.
+  always_ff @(posedge clk_smp_root) begin
     div_reset <= ~run;
   end
 
-  // h_enable is high in the clk_smp cycle that ends on a clk_h edge. It is
-  // low while the divider is held, and set on the last held edge, so that
-  // clk_h and clk_q rise together on the first edge after release.
+  // h_enable is high in the clk_smp cycle that ends on a clk_h edge, and
+  // q_enable in the one that ends on a clk_q edge. Both are low while the
+  // divider is held and set on the last held edge, so that clk_h, clk_q and
+  // the SRAM clock rise together on the first edge after release.
   always_ff @(posedge clk_smp_root) begin
     if (div_reset) begin
       h_enable <= run;
+      q_enable <= run;
     end else begin
       h_enable <= ~h_enable;
+      q_enable <= (smp_phase == 2'd2);
     end
   end
 
+  // q_follow is high in the clk_smp cycle that starts on a clk_q edge. The
+  // SRAM input registers load at its end, between two SRAM clock edges.
+  always_ff @(posedge clk_smp_root) begin
+    q_follow <= q_enable;
+  end
+
+  // SRAM CLOCK DIVIDER
   always_ff @(posedge clk_smp) begin
     if (div_reset) begin
       div_q <= 1'b0;
@@ -69,25 +82,28 @@ module wpe_clock_reset (
   end
 
   // CLOCK ROOTS
-  // The delay cell stands for the clock-to-output time of the divider
-  // register, so that the two roots leave the hub aligned.
-  sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay_smp (
-    .A (clk_smp),
-    .X (clk_smp_delayed)
-  );
-
   wpe_clock_mux u_mux_smp (
-    .clk0    (clk_smp_delayed),
+    .clk0    (clk_smp),
     .clk1    (scan_clk),
     .select  (scan_mode),
     .clk_out (clk_smp_root)
   );
 
+  // In the scan modes the SRAMs take scan_clk through a gate that follows the
+  // clk_q phase enable, so that they keep step with the clk_q registers, which
+  // are gated from the same scan clock. scan_en opens it for the shift.
+  wpe_clock_gate u_gate_scan_sram (
+    .clk         (scan_clk),
+    .enable      (q_enable),
+    .test_enable (scan_en),
+    .gated_clk   (scan_sram_clk)
+  );
+
   wpe_clock_mux u_mux_q (
     .clk0    (div_q),
-    .clk1    (scan_clk),
+    .clk1    (scan_sram_clk),
     .select  (scan_mode),
-    .clk_out (clk_q_root)
+    .clk_out (clk_sram)
   );
 
   // PHASE SIGNALS
@@ -100,7 +116,15 @@ module wpe_clock_reset (
 
   // h_phase compares a clk_q toggle with its value one clk_h edge earlier:
   // equal on the clk_h edge that is also a clk_q edge.
-  always_ff @(posedge clk_q_root) begin
+  wpe_q_gate u_q_gate (
+    .clk         (clk_smp_root),
+    .enable      (1'b1),
+    .phase       (q_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_q)
+  );
+
+  always_ff @(posedge clk_q) begin
     if (rst_q) begin
       q_toggle <= 1'b0;
     end else begin

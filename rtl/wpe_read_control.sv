@@ -1,6 +1,8 @@
 // Issues one line read per clk_q cycle to the eight banks and tags it for the line buffer.
 module wpe_read_control (
-  input  logic            clk,
+  input  logic            clk_smp,
+  input  logic            q_enable,
+  input  logic            scan_en,
   input  logic            rst,
   input  logic            soft_reset,
 
@@ -37,6 +39,19 @@ module wpe_read_control (
   output logic            front_done
 );
 
+  // CLK_Q
+  // Registers without a group enable take clk_q from a gate that follows the
+  // phase enable alone.
+  logic clk_q;
+
+  wpe_q_gate u_q_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (q_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_q)
+  );
+
   logic reset;
   assign reset = rst | soft_reset;
 
@@ -61,7 +76,7 @@ module wpe_read_control (
   assign line_read_next    = issue;
   assign line_address_next = seq_address;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       issued <= 4'd0;
     end else if (issue) begin
@@ -83,7 +98,7 @@ module wpe_read_control (
   logic        address_start;
   logic        address_last_pass;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       address_valid <= 1'b0;
       line_valid    <= 1'b0;
@@ -95,7 +110,7 @@ module wpe_read_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (issue) begin
       address_slot      <= issued[2:0];
       address_first     <= seq_first;

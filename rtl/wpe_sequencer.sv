@@ -1,6 +1,8 @@
 // Walks the link table and presents the line stream of a playback.
 module wpe_sequencer (
-  input  logic        clk,
+  input  logic        clk_smp,
+  input  logic        q_enable,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        soft_reset,
 
@@ -31,6 +33,19 @@ module wpe_sequencer (
   output logic [7:0]  seq_entry,
   output logic        seq_busy
 );
+
+  // CLK_Q
+  // Registers without a group enable take clk_q from a gate that follows the
+  // phase enable alone.
+  logic clk_q;
+
+  wpe_q_gate u_q_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (q_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_q)
+  );
 
   logic reset;
   assign reset = rst | soft_reset;
@@ -145,7 +160,7 @@ module wpe_sequencer (
   assign entry_read_next    = fetch_want & ~fetch_blocked;
   assign entry_address_next = fetch_want_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       entry_read       <= 1'b0;
       fetch_data       <= 1'b0;
@@ -161,7 +176,7 @@ module wpe_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (fetch_want) begin
       entry_address    <= fetch_want_index;
       fetch_wait_start <= fetch_want_start;
@@ -173,7 +188,7 @@ module wpe_sequencer (
   end
 
   // PENDING ENTRY
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       pending_valid <= 1'b0;
     end else if (load_entry) begin
@@ -183,7 +198,7 @@ module wpe_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (fetch_data && !load_entry) begin
       pending_start <= fetch_data_start;
       pending_index <= fetch_data_index;
@@ -192,7 +207,7 @@ module wpe_sequencer (
   end
 
   // CURRENT PASS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       current_valid <= 1'b0;
     end else if (load_entry) begin
@@ -202,7 +217,7 @@ module wpe_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (load_entry) begin
       current_start_line     <= source_start_line;
       current_count          <= source_count;
@@ -238,7 +253,7 @@ module wpe_sequencer (
   assign line_last_pass = current_stop & (passes_left == 10'd0);
 
   // STATUS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (reset) begin
       seq_busy  <= 1'b0;
       done      <= 1'b0;

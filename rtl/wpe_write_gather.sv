@@ -1,6 +1,7 @@
 // Gathers fill batches into port-0 accesses of the store banks and the link table.
 module wpe_write_gather (
-  input  logic             clk,
+  input  logic             clk_smp,
+  input  logic             q_enable,
   input  logic             rst,
   input  logic             scan_en,
 
@@ -42,6 +43,19 @@ module wpe_write_gather (
   output logic [63:0]      read_return_data
 );
 
+  // CLK_Q
+  // Registers without a group enable take clk_q from a gate that follows the
+  // phase enable alone.
+  logic clk_q;
+
+  wpe_q_gate u_q_gate (
+    .clk         (clk_smp),
+    .enable      (1'b1),
+    .phase       (q_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_q)
+  );
+
   // BATCH CAPTURE
   logic [7:0]       taken_bank_valid;
   logic             taken_link_valid;
@@ -53,7 +67,7 @@ module wpe_write_gather (
   logic             taken_start_valid;
   logic [7:0]       taken_start_entry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (rst) begin
       taken_bank_valid  <= 8'd0;
       taken_link_valid  <= 1'b0;
@@ -67,7 +81,7 @@ module wpe_write_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (batch_read_valid) begin
       taken_read_link    <= batch_read_link;
       taken_read_address <= batch_read_address;
@@ -91,9 +105,10 @@ module wpe_write_gather (
     logic [8:0]  port_line;
     logic [31:0] port_data;
 
-    wpe_clock_gate u_gate_taken (
-      .clk         (clk),
+    wpe_q_gate u_gate_taken (
+      .clk         (clk_smp),
       .enable      (batch_bank_valid[b]),
+      .phase       (q_enable),
       .test_enable (scan_en),
       .gated_clk   (taken_clk)
     );
@@ -107,9 +122,10 @@ module wpe_write_gather (
     assign read_new  = taken_read_valid & ~taken_read_link & (taken_read_address[2:0] == b[2:0]);
     assign collide   = write_new & line_read_next & (line_address_next == taken_line);
 
-    wpe_clock_gate u_gate_port (
-      .clk         (clk),
+    wpe_q_gate u_gate_port (
+      .clk         (clk_smp),
       .enable      (write_new | read_new),
+      .phase       (q_enable),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );
@@ -119,7 +135,7 @@ module wpe_write_gather (
       port_data <= taken_data;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_q) begin
       if (rst) begin
         bank_enable[b] <= 1'b0;
         bank_write[b]  <= 1'b0;
@@ -144,9 +160,10 @@ module wpe_write_gather (
   logic link_taken_clk;
   logic link_port_clk;
 
-  wpe_clock_gate u_gate_link_taken (
-    .clk         (clk),
+  wpe_q_gate u_gate_link_taken (
+    .clk         (clk_smp),
     .enable      (batch_link_valid),
+    .phase       (q_enable),
     .test_enable (scan_en),
     .gated_clk   (link_taken_clk)
   );
@@ -160,9 +177,10 @@ module wpe_write_gather (
   assign link_read_new  = taken_read_valid & taken_read_link;
   assign link_collide   = link_write_new & entry_read_next & (entry_address_next == taken_link_entry);
 
-  wpe_clock_gate u_gate_link_port (
-    .clk         (clk),
+  wpe_q_gate u_gate_link_port (
+    .clk         (clk_smp),
     .enable      (link_write_new | link_read_new),
+    .phase       (q_enable),
     .test_enable (scan_en),
     .gated_clk   (link_port_clk)
   );
@@ -172,7 +190,7 @@ module wpe_write_gather (
     link_data  <= taken_link_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (rst) begin
       link_enable <= 1'b0;
       link_write  <= 1'b0;
@@ -189,7 +207,7 @@ module wpe_write_gather (
   // START
   // START leaves with the port-0 accesses of its own batch, so the entry
   // fetch that follows sees every earlier link-table write.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (rst) begin
       start <= 1'b0;
     end else begin
@@ -197,7 +215,7 @@ module wpe_write_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (taken_start_valid) begin
       start_entry <= taken_start_entry;
     end
@@ -213,7 +231,7 @@ module wpe_write_gather (
   logic [2:0] read_bank_issued;
   logic [2:0] read_bank_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (rst) begin
       read_issued       <= 1'b0;
       read_active       <= 1'b0;
@@ -225,7 +243,7 @@ module wpe_write_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_q) begin
     if (taken_read_valid) begin
       read_link_issued <= taken_read_link;
       read_bank_issued <= taken_read_address[2:0];
