@@ -9,14 +9,21 @@ create_clock -name clk_smp -period 11.1 [get_ports clk_smp]
 create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} \
     [get_pins -of_objects [get_cells -hierarchical *u_phase_cell*] -filter "direction == output"]
 
-# Defined at the hub's scan-mux output, where the clk_q tree starts, and never on the divider register.
-create_generated_clock -name clk_q -source [get_ports clk_smp] -divide_by 4 \
+# Defined at the outputs of the clk_q gates and their copies, found by the gate cell's name. A gate passes
+# every fourth clk_smp pulse, the one that ends the clk_q phase enable's cycle, so clk_q is high for the
+# first half of that clk_smp cycle.
+create_generated_clock -name clk_q -source [get_ports clk_smp] -edges {1 2 9} \
+    [get_pins -of_objects [get_cells -hierarchical *u_q_cell*] -filter "direction == output"]
+
+# Defined at the SRAM divider's scan-mux output, where the SRAM branch starts, and never on the divider
+# register. Its duty cycle is one half, so the SRAMs keep a 22.2 ns half cycle for their read.
+create_generated_clock -name clk_q_sram -source [get_ports clk_smp] -divide_by 4 \
     [get_pins -of_objects [get_cells -hierarchical *u_mux_q?u_cell] -filter "direction == output"]
 
 set_clock_uncertainty -setup 0.333 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.666 [get_clocks clk_h]
-set_clock_uncertainty -setup 1.332 [get_clocks clk_q]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_h clk_q}]
+set_clock_uncertainty -setup 1.332 [get_clocks {clk_q clk_q_sram}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_h clk_q clk_q_sram}]
 
 # MODE
 # The functional mode: the scan muxes select the functional clocks.
