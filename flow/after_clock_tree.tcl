@@ -3,7 +3,7 @@ proc mean_arrival {clock} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match u_clock_reset.div_* [get_full_name [get_cells -of_objects $pin]]]} continue
+    if {[string match u_clock_reset.div_q* [get_full_name [get_cells -of_objects $pin]]]} continue
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
@@ -17,6 +17,7 @@ proc domain_means {} {
 }
 
 # CONSTRAINTS BEHIND THE TREE
+set_wire_rc -clock -layers {met3 met4}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(WPE_FLOW_SDC)
@@ -70,8 +71,8 @@ foreach root {smp q} {
 
 # TAP BALANCE
 # Below the designed upper tree, each tap's subtree ends at its own latency. Delay cells in front of
-# the earlier taps bring each tap's latest register to within a tenth of a nanosecond of the latest
-# tap of its root. The root balance below then aligns the two trees.
+# the earlier taps bring each tap's latest register to within the balance margin of the latest tap of
+# the register tree, and no further, since the skew limits need no more. The latest tap stays as it is.
 proc tap_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -109,7 +110,7 @@ set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set latest [tap_latest]
-foreach root {smp q} {
+foreach root {smp} {
   set taps [dict filter $latest key clock_tree_${root}_*]
   if {![dict size $taps]} continue
   set target [tcl::mathfunc::max {*}[dict values $taps]]
@@ -120,7 +121,7 @@ foreach root {smp q} {
     puts [format "  %-40s %.3f at %.0f %.0f" $tap $arrival [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   dict for {tap arrival} $taps {
-    for {set round 0} {$round < 4 && $target - $arrival > 0.1} {incr round} {
+    for {set round 0} {$round < 4 && $target - $arrival > $::env(LEAF_BALANCE_MARGIN)} {incr round} {
       set inst [$block findInst $tap]
       set input_net [[$inst findITerm A] getNet]
       $inst setDoNotTouch 0
@@ -133,7 +134,7 @@ foreach root {smp q} {
         replace_cell $name $master
         estimate_parasitics -placement
         set now [dict get [tap_latest] $tap]
-        if {$now > $target + 0.05} break
+        if {$now > $target} break
         set chosen $master
         set arrival $now
       }
@@ -186,7 +187,7 @@ set leaf_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf
 estimate_parasitics -placement
 set latest [leaf_latest]
 set block [ord::get_db_block]
-foreach root {smp q} {
+foreach root {smp} {
   set drivers {}
   dict for {name arrival} $latest {
     set inst [$block findInst $name]
@@ -227,127 +228,55 @@ foreach root {smp q} {
     [tcl::mathfunc::min {*}[dict values $drivers]]]
 }
 
-# ROOT BALANCE
-# clk_smp and clk_h share the tree of the clk_smp root. Its latest register arrival at the slow corner
-# (or its mean, by the setting) is brought to the clk_q tree's by the delay cell ahead of the clk_smp
-# mux, the one adjustable element. Where the clk_smp tree is later even with the shortest cell, a delay
-# cell behind the clk_q mux delays clk_q instead, scan_clk with it. A slower mux cell on the earlier
-# root is the finest step. Aligning the latest registers leaves the least insertion delay once the
-# routed leaves are balanced to the latest of both trees.
-proc tree_mean {root {statistic mean}} {
-  set sum 0.0
-  set count 0
-  set latest 0.0
-  set clocks [expr {$root eq "smp" ? {clk_smp clk_h} : {clk_q}}]
-  foreach clock $clocks {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match u_clock_reset.div_* [get_full_name $cell]]} continue
-      if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      set sum [expr {$sum + $arrival}]
-      set latest [expr {max($latest, $arrival)}]
-      incr count
-    }
-  }
-  return [expr {$statistic eq "latest" ? $latest : $sum / $count}]
-}
-
-proc tree_offset {} {
-  expr {[tree_mean smp $::env(ROOT_BALANCE)] - [tree_mean q $::env(ROOT_BALANCE)]}
-}
-
-set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_1}
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set centre_x [expr {double([$core xMin] + [$core xMax]) / 2 / [$block getDbUnitsPerMicron]}]
-set centre_y [expr {double([$core yMin] + [$core yMax]) / 2 / [$block getDbUnitsPerMicron]}]
-
-set delay_name [get_full_name [get_cells u_clock_reset.u_delay_smp*]]
-set delay_inst [$block findInst $delay_name]
-$delay_inst setDoNotTouch 0
-set chosen ""
-foreach master $::env(HUB_DELAY_CELLS) {
-  replace_cell $delay_name $master
-  estimate_parasitics -placement
-  set offset [tree_offset]
-  puts [format "  clk_smp delay cell %s: offset %.3f" $master $offset]
-  if {$chosen eq "" || abs($offset) < abs($best_offset)} {
-    set chosen $master
-    set best_offset $offset
-  }
-}
-replace_cell $delay_name $chosen
-$delay_inst setDoNotTouch 1
-estimate_parasitics -placement
-puts [format "Hub delay cell %s: clk_smp tree less clk_q tree (%s) %.3f" $chosen $::env(ROOT_BALANCE) [tree_offset]]
-
-if {[tree_offset] > 0.05} {
-  set mux [$block findInst u_clock_reset.u_mux_q.u_cell]
-  set root_loads [lmap iterm [[[$mux findITerm X] getNet] getITerms] {$iterm getInst}]
-  set untouchable [lmap inst $root_loads {$inst isDoNotTouch}]
-  foreach inst $root_loads { $inst setDoNotTouch 0 }
-  set added [insert_buffer -buffer_cell [lindex $delays end] -net [[[$mux findITerm X] getNet] getName] \
-    -buffer_name u_clock_reset.balance_q -net_name u_clock_reset.balance_q \
-    -location [list $centre_x [expr {$centre_y + 4.0}]]]
-  foreach inst $root_loads state $untouchable { $inst setDoNotTouch $state }
-  set name [get_full_name $added]
-  set chosen ""
-  foreach master [lreverse $delays] {
-    replace_cell $name $master
-    estimate_parasitics -placement
-    set offset [tree_offset]
-    puts [format "  clk_q balance cell %s: offset %.3f" $master $offset]
-    if {$chosen eq "" || abs($offset) < abs($best_offset)} {
-      set chosen $master
-      set best_offset $offset
-    }
-  }
-  replace_cell $name $chosen
-  [$block findInst $name] setDoNotTouch 1
-}
-
-estimate_parasitics -placement
-if {abs([tree_offset]) > 0.05} {
-  set root [expr {[tree_offset] < 0 ? "smp" : "q"}]
-  set mux_name u_clock_reset.u_mux_$root.u_cell
-  set mux [$block findInst $mux_name]
-  $mux setDoNotTouch 0
-  set chosen ""
-  foreach master $::env(HUB_MUX_CELLS) {
-    replace_cell $mux_name $master
-    estimate_parasitics -placement
-    set offset [tree_offset]
-    puts [format "  mux %s %s: offset %.3f" $root $master $offset]
-    if {$chosen eq "" || abs($offset) < abs($best_offset)} {
-      set chosen $master
-      set best_offset $offset
-    }
-  }
-  replace_cell $mux_name $chosen
-  $mux setDoNotTouch 1
-}
-estimate_parasitics -placement
-puts [format "Tree means at ss after balance: clk_smp tree %.3f, clk_q %.3f; latest %.3f and %.3f" [tree_mean smp] [tree_mean q] \
-  [tree_mean smp latest] [tree_mean q latest]]
-
 # SRAM BRANCH
-# Each SRAM clock pin hangs from a buffer of its own, which ends a leaf stage earlier than the clk_q
-# registers. Delay cells in front of each buffer bring its pins to the clk_q mean, never later than
-# a twentieth of a nanosecond past it.
+# Each SRAM clock pin hangs from a buffer of its own on the short branch from the divider. Delay cells
+# in front of each buffer bring its pin to the mean arrival of the registers that exchange data with
+# that port (its input stage and the registers that take its read data), never later than the window
+# allows. The routed balance adjusts the branch again.
+proc port_partners {pin_name} {
+  regexp {^(.*)/clk([01])$} $pin_name all macro port
+  set inputs [get_pins -quiet [list $macro/csb$port $macro/addr$port* $macro/din$port* $macro/web$port]]
+  set outputs [get_pins -quiet $macro/dout$port*]
+  set registers {}
+  foreach cell [get_cells -quiet -of_objects [all_fanin -to $inputs -startpoints_only -flat]] {
+    if {[get_property $cell is_sequential]} { lappend registers $cell }
+  }
+  foreach cell [get_cells -quiet -of_objects [all_fanout -from $outputs -endpoints_only -flat]] {
+    if {[get_property $cell is_sequential]} { lappend registers $cell }
+  }
+  set clocks {}
+  foreach cell [lsort -unique $registers] {
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] { lappend clocks $clock_pin }
+  }
+  return $clocks
+}
+
+proc partner_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  expr {$sum / [llength $pins]}
+}
+
 proc branch_arrival {net_name} {
   set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
-set target [tree_mean q]
+set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_1}
+set window $::env(SRAM_WINDOW)
+set block [ord::get_db_block]
+estimate_parasitics -placement
 set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tree_q_sram[0-9]+$}]
 foreach name $branches {
   set inst [$block findInst $name]
   set branch_net [[[$inst findITerm X] getNet] getName]
+  set sram_pin [get_full_name [lindex [get_pins -of_objects [get_nets $branch_net] -filter "direction == input"] 0]]
+  set partners [port_partners $sram_pin]
+  if {![llength $partners]} { error "no registers exchange data with $sram_pin" }
+  set target [partner_mean $partners]
   set arrival [branch_arrival $branch_net]
-  for {set round 0} {$round < 4 && $target - $arrival > 0.1} {incr round} {
+  for {set round 0} {$round < 6 && $target - $arrival > $window / 2} {incr round} {
     $inst setDoNotTouch 0
     [[$inst findITerm A] getNet] setDoNotTouch 0
     set added [insert_buffer -buffer_cell [lindex $delays end] -load_pins [get_pins $name/A] \
@@ -358,7 +287,7 @@ foreach name $branches {
       replace_cell $added_name $master
       estimate_parasitics -placement
       set now [branch_arrival $branch_net]
-      if {$now > $target + 0.05} break
+      if {$now > $target + $window / 2} break
       set chosen $master
       set arrival $now
     }
@@ -375,7 +304,8 @@ foreach name $branches {
     }
     if {$chosen eq ""} break
   }
-  puts [format "SRAM branch %s: %.3f against %.3f" $name $arrival $target]
+  puts [format "SRAM branch %s (%s): %.3f against %.3f, the mean of %d registers" $name $sram_pin $arrival $target \
+    [llength $partners]]
 }
 
 detailed_placement
@@ -387,7 +317,17 @@ source $::env(WPE_FLOW_SDC)
 report_clock_latency -digits 3
 report_clock_skew -digits 3
 
+# ENABLE NETS
+# Each gate copy takes the enable net of its original, which was sized for one gate, so an enable now
+# reaches up to two hundred gates across the die unbuffered, with slews of tens of nanoseconds. The
+# electrical repair buffers those nets before timing repair starts.
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # REPAIR
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing_helper
 detailed_placement

@@ -4,16 +4,21 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
+# WIRE MODEL
+# The upper tree and the SRAM branch are routed on met3 and met4, so clock estimates take those layers.
+set_wire_rc -clock -layers {met3 met4}
+
 # SHIFT PATHS
 # scan_en is left free from here on, so that hold repair sees the shift paths too.
 unset_case_analysis [get_ports scan_en]
 
 # HUB AT THE CENTRE
-# Global placement pulls the hub's clock-source cells towards their loads. They go back to the centre,
-# where the trunk ends and the domain trees start. The hub's other registers stay beside their logic.
+# Global placement pulls the hub's clock cells towards their loads. They go back to the centre, where
+# the trunk ends and the register tree and the SRAM branch start. The hub's registers, the phase and
+# reset-capture registers among them, stay beside their logic on leaves of the register tree.
 set sources {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_reset\.(div_(reset|q)\$|u_mux_|u_delay_smp)} [$inst getName]]} { lappend sources $inst }
+  if {[regexp {^u_clock_reset\.(div_q\$|u_mux_|u_gate_scan_sram)} [$inst getName]]} { lappend sources $inst }
 }
 set step [expr {round(8 * $dbu)}]
 set index 0
@@ -24,18 +29,8 @@ foreach inst $sources {
 }
 puts "Hub: [llength $sources] clock-source cells moved to the centre"
 
-# DELAY CELL
-# Timing-driven global placement removes buffers, the hub's delay cell among them. It is put back
-# ahead of the clk_smp mux, so that the three roots leave the hub aligned.
-set smp_mux [get_pins u_clock_reset.u_mux_smp.u_cell/A0]
-if {[$block findInst u_clock_reset.u_delay_smp] eq "NULL"} {
-  set delay [insert_buffer -buffer_cell $::env(HUB_DELAY_CELL) -load_pins $smp_mux \
-    -buffer_name u_clock_reset.u_delay_smp -net_name u_clock_reset.clk_smp_delayed \
-    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]]
-  puts "Hub delay cell restored: [get_full_name $delay]"
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clock_reset\.(u_mux_|u_delay_smp)} [$inst getName]]} { $inst setDoNotTouch 1 }
+foreach inst $sources {
+  if {[string match u_clock_reset.u_mux_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # DIVIDER OUTPUT
@@ -93,14 +88,10 @@ if {$::env(HUB_BUFFER) ne ""} {
   lappend trunk_cells [$block findInst [get_full_name $hub]]
 }
 
-# A buffer at the hub drives the clock-source registers alone, so that their clock pins see a sharp
-# edge while the trunk's long wire drives nothing else but the clk_smp delay cell.
+# A buffer at the hub drives the divider alone, so that its clock pin sees a sharp edge while the
+# trunk's long wire drives nothing else but the root mux.
 if {$::env(SOURCE_BUFFER) ne ""} {
-  set source_pins {}
-  foreach inst $sources {
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL"} { lappend source_pins [get_pins [$inst getName]/CLK] }
-  }
+  set source_pins [list [get_pins [$divider getName]/CLK]]
   set source_buffer [insert_buffer -buffer_cell $::env(SOURCE_BUFFER) -load_pins $source_pins \
     -buffer_name clock_sources -net_name clock_sources \
     -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu - 8.0}]]]
@@ -109,7 +100,7 @@ if {$::env(SOURCE_BUFFER) ne ""} {
 create_ndr -name clock_trunk -width *2 -spacing *2
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
-# The tree builder would delay the dividers to the registers' latency. The trunk stays as built, so
+# The tree builder would delay the divider to the registers' latency. The trunk stays as built, so
 # that the clock-source registers take the clock first.
 foreach inst $trunk_cells {
   $inst setDoNotTouch 1

@@ -328,6 +328,21 @@ puts "Clock tree: [llength $::tree(cells)] cells, $::tree(gate_copies) gate copi
 # The tree is kept as built, and its upper nets get double width and spacing.
 foreach inst $::tree(cells) { $inst setDoNotTouch 1 }
 foreach net $::tree(upper_nets) { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# The SRAM branch gets the same rule down to the SRAM pins, from the divider on.
+set sram_nets 0
+set sram_root [[[$block findInst u_clock_reset.u_mux_q.u_cell] findITerm X] getNet]
+set hub_nets [list u_clock_reset.div_q_clock [$sram_root getName]]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match clock_tree_q_* $name] || $name in $hub_nets} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr clock_trunk -net $name
+      incr sram_nets
+    }
+  }
+}
+puts "SRAM branch: $sram_nets nets on the double rule"
 global_connect
 
 # With an H-tree, the tree builder builds from each tap to its leaf drivers, and without a designed upper

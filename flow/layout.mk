@@ -6,12 +6,9 @@ WPE_FLOW_SDC = $(WPE_BUILD)/constraints/wpe_flow.sdc
 # CLOCK TREES
 PRE_CTS_TCL = $(WPE_ROOT)/flow/clock_prep.tcl
 POST_CTS_TCL = $(WPE_ROOT)/flow/after_clock_tree.tcl
-HUB_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 HUB_DIVIDER_CELL = sky130_fd_sc_hd__dfxtp_1
-# Candidates for the hub's scan muxes and its clk_smp delay cell, the delay cells from the shortest.
+# Candidates for the hub's scan muxes.
 HUB_MUX_CELLS = sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__mux2_8
-HUB_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 HUB_BUFFER =
 HUB_BUFFER_POSITION = 0.8
@@ -33,15 +30,16 @@ CLOCK_TREE_LEAF = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_SRAM_LEAF = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_LEAF_GROUP = 10 100
 CLOCK_TREE_CLUSTER = 16 500
-CLOCK_TREE_REGION = smp {24 2200} q {16 1400}
+CLOCK_TREE_REGION = smp {24 2200} q {0 0}
 CLOCK_TREE_SEGMENT = 1600
 CLOCK_TREE_TAP_GROUP = 16 500
 CLOCK_TREE_MERGE_SPAN = 1000
 CLOCK_TREE_LEVELS = 6
 # Leaf drivers that end more than this before their tree's latest register get a delay cell.
 LEAF_BALANCE_MARGIN = 0.15
-# The trees are aligned at their latest register (latest) or at their mean (mean).
-ROOT_BALANCE = latest
+# Each SRAM clock pin must rise within half this window of the mean of the registers that exchange
+# data with its port, at the clock-tree stage, and within the whole window once routed.
+SRAM_WINDOW = 0.10
 SKIP_CTS_REPAIR_TIMING = 1
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.1
@@ -88,10 +86,10 @@ ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 # STAGE ENVIRONMENT
 # The settings reach the stages after placement alone, so that the floorplan and placement keep their
 # own.
-LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DELAY_CELL HUB_DIVIDER_CELL HUB_MUX_CELLS HUB_DELAY_CELLS TRUNK_BUFFER HUB_BUFFER HUB_BUFFER_POSITION SOURCE_BUFFER CTS_ARGS CTS_KEEP_ARGS \
+LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DIVIDER_CELL HUB_MUX_CELLS TRUNK_BUFFER HUB_BUFFER HUB_BUFFER_POSITION SOURCE_BUFFER CTS_ARGS CTS_KEEP_ARGS \
   SKIP_CTS_REPAIR_TIMING \
   CLOCK_TREE_ROOTS CLOCK_TREE_UPPER CLOCK_TREE_INVERTER CLOCK_TREE_ROOT_CELL CLOCK_TREE_TAP_CELL CLOCK_TREE_GATE CLOCK_TREE_LEAF CLOCK_TREE_SRAM_LEAF CLOCK_TREE_LEAF_GROUP CLOCK_TREE_CLUSTER CLOCK_TREE_REGION CLOCK_TREE_TAP_GROUP \
-  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN ROOT_BALANCE \
+  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN SRAM_WINDOW \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   GLOBAL_ROUTE_ADJUSTMENTS SRAM_ANTENNA_GATE_AREA MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT USE_FILL ADDITIONAL_GDS
 LAYOUT_ENV = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)='$($(variable))')
