@@ -124,7 +124,7 @@ $(WPE_FLOW_SDC): $(SDC_FILE)
 # CLOCK TREES
 # Trunk, hub at the centre, a tree for each domain, then repair against the tree's port budgets.
 CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/clock_tree.tcl \
-  flow/after_clock_tree.tcl
+  flow/after_clock_tree.tcl flow/sram_window.tcl
 $(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE) $(LAYOUT_SETTINGS)))
 
 $(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
@@ -157,11 +157,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/layout.mk
 
 # CLOCK BALANCE
 # Delay cells in front of the leaf drivers that routing left early, on extracted wires, routed in place.
-$(RESULTS)/5_3_balance.odb: $(RESULTS)/5_3_fillcell.odb flow/clock_balance.tcl flow/layout.mk constraints/wpe_func.sdc
+$(RESULTS)/5_3_balance.odb: $(RESULTS)/5_3_fillcell.odb flow/clock_balance.tcl flow/sram_window.tcl flow/layout.mk constraints/wpe_func.sdc
 	$(call timed,clock_balance,BALANCE_INPUT=$< BALANCE_OUTPUT=$@ ECO_DIR=$(abspath $(BUILD))/eco REPORTS_DIR=$(abspath $(REPORTS)) \
-	  CLOCK_BALANCE_MARGIN=$(CLOCK_BALANCE_MARGIN) CLOCK_BALANCE_RESIZE=$(CLOCK_BALANCE_RESIZE) CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_SCALE=$(CLOCK_BALANCE_SCALE) $(ECO_ENV) $(LAYOUT_SCRIPT) flow/clock_balance.tcl > $(LOGS)/5_3_balance.log 2>&1 \
+	  CLOCK_BALANCE_MARGIN=$(CLOCK_BALANCE_MARGIN) CLOCK_BALANCE_RESIZE=$(CLOCK_BALANCE_RESIZE) CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_SCALE=$(CLOCK_BALANCE_SCALE) SRAM_WINDOW=$(SRAM_WINDOW) $(ECO_ENV) $(LAYOUT_SCRIPT) flow/clock_balance.tcl > $(LOGS)/5_3_balance.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_3_balance.log; false; })
-	@grep -E '^(Leaf drivers|Clock balance)' $(LOGS)/5_3_balance.log | tee $(REPORTS)/5_3_balance.rpt
+	@grep -E '^(Leaf drivers|Clock balance|SRAM pins)' $(LOGS)/5_3_balance.log | tee $(REPORTS)/5_3_balance.rpt
 
 # ECO
 # Hold repair in both modes at both corners on extracted wires, routed in place, as the stage that

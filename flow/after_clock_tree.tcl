@@ -233,29 +233,7 @@ foreach root {smp} {
 # in front of each buffer bring its pin to the mean arrival of the registers that exchange data with
 # that port (its input stage and the registers that take its read data), never later than the window
 # allows. The routed balance adjusts the branch again.
-proc port_partners {pin_name} {
-  regexp {^(.*)/clk([01])$} $pin_name all macro port
-  set inputs [get_pins -quiet [list $macro/csb$port $macro/addr$port* $macro/din$port* $macro/web$port]]
-  set outputs [get_pins -quiet $macro/dout$port*]
-  set registers {}
-  foreach cell [get_cells -quiet -of_objects [all_fanin -to $inputs -startpoints_only -flat]] {
-    if {[get_property $cell is_sequential]} { lappend registers $cell }
-  }
-  foreach cell [get_cells -quiet -of_objects [all_fanout -from $outputs -endpoints_only -flat]] {
-    if {[get_property $cell is_sequential]} { lappend registers $cell }
-  }
-  set clocks {}
-  foreach cell [lsort -unique $registers] {
-    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] { lappend clocks $clock_pin }
-  }
-  return $clocks
-}
-
-proc partner_mean {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  expr {$sum / [llength $pins]}
-}
+source $::env(WPE_ROOT)/flow/sram_window.tcl
 
 proc branch_arrival {net_name} {
   set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
@@ -267,7 +245,8 @@ set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sk
 set window $::env(SRAM_WINDOW)
 set block [ord::get_db_block]
 estimate_parasitics -placement
-set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tree_q_sram[0-9]+$}]
+set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tree_q_[0-9]+_tap$}]
+set slower {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 foreach name $branches {
   set inst [$block findInst $name]
   set branch_net [[[$inst findITerm X] getNet] getName]
@@ -304,6 +283,22 @@ foreach name $branches {
     }
     if {$chosen eq ""} break
   }
+
+  # A gap too small for a delay cell is closed by a smaller tap.
+  if {$target - $arrival > $window / 2} {
+    $inst setDoNotTouch 0
+    set kept [[$inst getMaster] getName]
+    foreach master $slower {
+      replace_cell $name $master
+      estimate_parasitics -placement
+      set now [branch_arrival $branch_net]
+      if {$now > $target + $window / 2} break
+      set kept $master
+      set arrival $now
+    }
+    replace_cell $name $kept
+    $inst setDoNotTouch 1
+  }
   puts [format "SRAM branch %s (%s): %.3f against %.3f, the mean of %d registers" $name $sram_pin $arrival $target \
     [llength $partners]]
 }
@@ -336,3 +331,16 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# Latest register and SRAM pin after repair, by the same estimate as the balance above.
+set latest_register 0.0
+set latest_sram 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set latest_sram [expr {max($latest_sram, $arrival)}]
+  } else {
+    set latest_register [expr {max($latest_register, $arrival)}]
+  }
+}
+puts [format "Latest clock arrival at ss after repair: registers %.3f, SRAM pins %.3f" $latest_register $latest_sram]

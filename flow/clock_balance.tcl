@@ -16,15 +16,14 @@ read_sdc $::env(WPE_ROOT)/constraints/wpe_func.sdc
 set_propagated_clock [all_clocks]
 
 # LEAF DRIVERS
-# The latest register or SRAM clock pin of each leaf driver (the cell that drives them), by tree: the
-# clk_smp tree holds clk_smp and clk_h, the clk_q tree clk_q and the SRAMs.
+# The latest register of each leaf driver (the cell that drives it) in the one register tree, which
+# holds clk_smp, clk_h and clk_q. The SRAM pins are the branch's, below.
 proc leaf_latest {} {
-  set latest {smp {} q {}}
+  set latest {smp {}}
   foreach clock {clk_smp clk_h clk_q} {
-    set tree [expr {$clock eq "clk_q" ? "q" : "smp"}]
     foreach pin [all_registers -clock $clock -clock_pins] {
       set db_pin [sta::sta_to_db_pin $pin]
-      if {[string match u_clock_reset.div_* [[$db_pin getInst] getName]]} continue
+      if {[string match u_clock_reset.div_q* [[$db_pin getInst] getName]]} continue
       set driver NULL
       foreach candidate [[$db_pin getNet] getITerms] {
         if {[$candidate isOutputSignal]} { set driver $candidate }
@@ -32,8 +31,8 @@ proc leaf_latest {} {
       if {$driver eq "NULL"} continue
       set name [[$driver getInst] getName]
       set arrival [get_property $pin arrival_max_rise]
-      if {![dict exists $latest $tree $name] || $arrival > [dict get $latest $tree $name]} {
-        dict set latest $tree $name $arrival
+      if {![dict exists $latest smp $name] || $arrival > [dict get $latest smp $name]} {
+        dict set latest smp $name $arrival
       }
     }
   }
@@ -45,9 +44,81 @@ proc spread {latest tree} {
   list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
+# SRAM BRANCH
+# Each SRAM clock pin hangs from a tap of its own. Routing moves the pins against the registers that
+# exchange data with them, so each pass also takes each pin back to within half the window of their
+# mean: a delay cell in front of an early tap, or a tap one size down or up.
+source $::env(WPE_ROOT)/flow/sram_window.tcl
+
+proc sram_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_tree_q_[0-9]+_tap$} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    dict set taps [$inst getName] [get_full_name [lindex $pins 0]]
+  }
+  return $taps
+}
+
+proc sram_offsets {} {
+  set offsets {}
+  dict for {tap pin} [sram_taps] {
+    set partners [port_partners $pin]
+    if {![llength $partners]} { error "no registers exchange data with $pin" }
+    dict set offsets $tap [expr {[get_property [get_pins $pin] arrival_max_rise] - [partner_mean $partners]}]
+  }
+  return $offsets
+}
+
+proc sram_report {label} {
+  set offsets [dict values [sram_offsets]]
+  puts [format "SRAM pins less their registers' mean %s: %.3f to %.3f" $label \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+proc sram_pass {pass} {
+  global delay_cells
+  set block [ord::get_db_block]
+  set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  set half [expr {$::env(SRAM_WINDOW) / 2}]
+  set moves 0
+  dict for {tap offset} [sram_offsets] {
+    set inst [$block findInst $tap]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$offset > $half && $size >= 0 && $size < [llength $sizes] - 1} {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      $inst setDoNotTouch 1
+      incr moves
+    } elseif {$offset < -$half} {
+      set chosen ""
+      foreach {master delay} $delay_cells {
+        if {$delay * $::env(CLOCK_BALANCE_SCALE) <= -$offset - $half} { set chosen $master; break }
+      }
+      if {$chosen ne ""} {
+        $inst setDoNotTouch 0
+        [[$inst findITerm A] getNet] setDoNotTouch 0
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $chosen -load_pins [get_pins $tap/A] -buffer_name clock_sram_delay \
+          -net_name clock_sram_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        $inst setDoNotTouch 1
+      } elseif {$size > 0} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
+        $inst setDoNotTouch 1
+      } else {
+        continue
+      }
+      incr moves
+    }
+  }
+  return $moves
+}
+
 # BALANCE
 # Routing lengthens some leaf groups more than others. Each leaf driver whose latest register ends more
-# than the margin before the latest of both trees gets the largest delay cell that its gap allows, from
+# than the margin before the tree's latest register gets the largest delay cell that its gap allows, from
 # the cells' ss delays measured by scripts/clock_cells.tcl, scaled up for the wire and load that a cell
 # brings in place, so that a pass falls short of the target rather than past it. In the last pass, one whose gap is too small
 # for a cell but over the resize step goes one size down. The common target keeps the two trees together for the
@@ -73,7 +144,7 @@ proc balance_pass {pass target} {
   set resized {}
   set smaller_delays {}
   foreach {master delay} $delay_cells { lappend smaller_delays $master }
-  foreach tree {smp q} {
+  foreach tree {smp} {
     dict for {name arrival} [dict get $latest $tree] {
       set inst [$block findInst $name]
       set input [$inst findITerm CLK]
@@ -120,7 +191,8 @@ proc balance_pass {pass target} {
       incr added
     }
   }
-  puts "Clock balance pass $pass: $added delay cells, [llength $resized] cells one size down"
+  set sram_moves [sram_pass $pass]
+  puts "Clock balance pass $pass: $added delay cells, [llength $resized] cells one size down, $sram_moves SRAM taps changed"
   foreach inst $standing { if {![catch {$inst getName}] && $inst ni $resized} { $inst setPlacementStatus LOCKED } }
   detailed_placement
   foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED } }
@@ -133,16 +205,14 @@ proc balance_pass {pass target} {
   write_spef $::env(ECO_DIR)/balance.spef
   read_spef $::env(ECO_DIR)/balance.spef
   set latest [leaf_latest]
-  foreach tree {smp q} {
-    puts [format "Leaf drivers of the %s tree after pass %d: %.3f to %.3f" $tree $pass {*}[spread $latest $tree]]
-  }
+  puts [format "Leaf drivers after pass %d: %.3f to %.3f" $pass {*}[spread $latest smp]]
+  sram_report "after pass $pass"
 }
 
 set latest [leaf_latest]
-foreach tree {smp q} {
-  puts [format "Leaf drivers of the %s tree before balance: %.3f to %.3f" $tree {*}[spread $latest $tree]]
-}
-set target [expr {max([lindex [spread $latest smp] 1], [lindex [spread $latest q] 1])}]
+puts [format "Leaf drivers before balance: %.3f to %.3f" {*}[spread $latest smp]]
+sram_report "before balance"
+set target [lindex [spread $latest smp] 1]
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   balance_pass $pass $target
 }

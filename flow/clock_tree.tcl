@@ -148,6 +148,11 @@ proc tree_leaf_drivers {leaves name} {
   }
   set drivers {}
   dict for {gate_name group} $by_gate {
+    # Without an SRAM leaf cell, each SRAM clock pin is its own leaf and hangs from its tap directly.
+    if {$gate_name eq "sram" && $::env(CLOCK_TREE_SRAM_LEAF) eq ""} {
+      foreach leaf $group { lappend drivers [lrange $leaf 0 2] }
+      continue
+    }
     set fanout [expr {$gate_name eq "sram" ? 1 : $::tree(leaf_fanout)}]
     foreach chunk [tree_groups [tree_split $group $fanout $::tree(leaf_span)]] {
       lassign $chunk x y children items
@@ -177,6 +182,7 @@ proc tree_leaf_drivers {leaves name} {
           incr ::tree(gate_copies)
         }
         $driver swapMaster [tree_master $::tree(gate_master)]
+        lappend ::tree(gates) $driver
         set input [$driver findITerm CLK]
       }
       $driver setLocation [expr {int($x)}] [expr {int($y)}]
@@ -240,7 +246,7 @@ proc tree_node {node net inversions name} {
 # that a leaf driver sits three or four stages below the root cell wherever it lies. A root with a
 # region count of 0 drives its clusters from the hub directly.
 proc tree_depth {root drivers hub_x hub_y} {
-  lassign $::env(CLOCK_TREE_CLUSTER) count span
+  lassign [dict get $::env(CLOCK_TREE_CLUSTER) $root] count span
   set clusters [tree_groups [tree_split $drivers $count [expr {$span * $::tree(dbu)}]]]
   lassign [dict get $::env(CLOCK_TREE_REGION) $root] count span
   if {$count == 0} { return [list $hub_x $hub_y $clusters {}] }
@@ -270,6 +276,7 @@ set ::tree(merge_span) [expr {$::env(CLOCK_TREE_MERGE_SPAN) * $dbu}]
 set ::tree(levels) $::env(CLOCK_TREE_LEVELS)
 set ::tree(tap_nets) {}
 set ::tree(cells) {}
+set ::tree(gates) {}
 set ::tree(upper_nets) {}
 set ::tree(taps) 0
 set ::tree(leaf_drivers) 0
@@ -313,20 +320,33 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   if {![llength [lindex $top 2]]} { set top [list $hub_x $hub_y [list $top] {}] }
   set root_cell [dict get $::env(CLOCK_TREE_ROOT_CELL) $root]
   if {$root_cell eq ""} {
-    set start_net $root_net
-    set root_flips 0
+    tree_node $top $root_net 0 clock_tree_$root
   } else {
-    set start_net [tree_cell $root_cell clock_tree_${root}_root $hub_x [expr {$hub_y + 8 * $dbu}] $root_net]
+    # Several root cells side by side share the branches, taken in order of their angle around the
+    # hub, so that each drives a compact fan.
+    set root_count [dict get $::env(CLOCK_TREE_ROOT_COUNT) $root]
+    set branches [lsort -real -index 4 [lmap child [lindex $top 2] {
+      linsert $child end [expr {atan2([lindex $child 1] - $hub_y, [lindex $child 0] - $hub_x)}]
+    }]]
+    set branches [lmap child $branches {lrange $child 0 3}]
+    set share [expr {int(ceil(double([llength $branches]) / $root_count))}]
     set root_flips [expr {[[tree_master $root_cell] findMTerm Y] ne "NULL"}]
+    for {set index 0} {$index < $root_count} {incr index} {
+      set group [lrange $branches [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+      if {![llength $group]} continue
+      set suffix [expr {$root_count > 1 ? $index : ""}]
+      set start_net [tree_cell $root_cell clock_tree_${root}_root$suffix [expr {$hub_x + ($index - ($root_count - 1) / 2.0) * 8 * $dbu}] \
+        [expr {$hub_y + 8 * $dbu}] $root_net]
+      tree_node [list $hub_x $hub_y $group {}] $start_net $root_flips clock_tree_${root}[expr {$root_count > 1 ? "_$index" : ""}]
+    }
   }
-  tree_node $top $start_net $root_flips clock_tree_$root
   puts "Clock tree $root: [llength $leaves] sinks, [expr {$::tree(leaf_drivers) - $drivers_before}] leaf drivers,\
     [expr {$::tree(taps) - $taps_before}] taps"
 }
 puts "Clock tree: [llength $::tree(cells)] cells, $::tree(gate_copies) gate copies"
 
 # The tree is kept as built, and its upper nets get double width and spacing.
-foreach inst $::tree(cells) { $inst setDoNotTouch 1 }
+foreach inst [concat $::tree(cells) $::tree(gates)] { $inst setDoNotTouch 1 }
 foreach net $::tree(upper_nets) { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # The SRAM branch gets the same rule down to the SRAM pins, from the divider on.
