@@ -26,48 +26,61 @@ Clocks and resets
      - 11.1 ns
      - fill parser, readback, trigger pipe, sample FIFO, output stage
    * - clk_h
-     - clk_smp root through the phase gates, every second pulse
+     - clk_smp root through the clk_h gates, every second pulse
      - 22.2 ns, high 5.55 ns
      - line buffer, window, token decoders, sample packer
    * - clk_q
-     - clk_smp divided by 4
-     - 44.4 ns
-     - write gatherer, link table, sequencer, read control, all ten SRAMs
+     - clk_smp root through the clk_q gates, every fourth pulse
+     - 44.4 ns, high 5.55 ns
+     - write gatherer, link table, sequencer, read control, store banks
+   * - clk_q_sram
+     - clk_smp divided by 4 in the hub
+     - 44.4 ns, high 22.2 ns
+     - the clock pins of the ten SRAMs, nothing else
    * - scan_clk
      - port
      - 40 ns
      - every register in the shift mode
 
 The clock hub (wpe_clock_reset) sits at the die centre. It holds the reset
-synchronizer, a reset-capture register, the clk_q divider register, the clk_h
-phase register and two scan clock muxes, one for the clk_smp root and one for
-the clk_q root. The clk_smp branch passes a delay cell ahead of its mux, which
-the flow sizes so that the two trees arrive together (Clock trees, below).
+synchronizer, the reset-capture register, the phase registers of clk_h and
+clk_q, the SRAM clock divider and two scan clock muxes, one for the register
+root and one for the SRAM branch.
 
-Since revision 2, clk_h is made by gating. Every clk_h register sits behind a
-clock gate (wpe_phase_gate, an sdlclkp) whose clock is the clk_smp root and
-whose enable is the register group's own enable ANDed with the phase enable
-``h_enable``. Registers without a group enable sit behind a gate that follows
-``h_enable`` alone. ``h_enable`` is high in the clk_smp cycle that ends on a
-clk_h edge, so a gate passes every second clk_smp pulse, and clk_h rises on the
-same clk_smp edges as the divided clock of release 1.0 did, with a 5.55 ns high
-phase. No clk_h register, latch or SRAM uses a falling clk_h edge. clk_q stays a
-divided clock with a 50% duty cycle, because the SRAMs get a 22 ns half cycle.
-clk_q is defined at its mux output, and clk_h at the outputs of the phase gates
-and their copies, found by the name of the gate cell inside wpe_phase_gate
-(u_phase_cell), which the flow's copies keep as a prefix, in the functional mode
-only. The other clock gates (u_cell in wpe_clock_gate) stay on clk_smp or clk_q.
-The flow reads the constraints again once the copies exist, after the clock
-tree stage.
+Since revision 3 both divided register clocks are made by gating. Every clk_h
+register sits behind a clock gate (wpe_phase_gate, cell u_phase_cell) and every
+clk_q register behind a clock gate (wpe_q_gate, cell u_q_cell), each an sdlclkp
+whose clock is the clk_smp root. A gate's enable is its register group's own
+enable ANDed with the phase enable of its clock, and registers without a group
+enable sit behind a gate that follows the phase enable alone. ``h_enable`` is
+high in the clk_smp cycle that ends on a clk_h edge, and ``q_enable`` in the one
+that ends on a clk_q edge. clk_h and clk_q therefore rise on the same clk_smp
+edges as in releases 1.0 and 1.1, each with a 5.55 ns high phase, and no clk_h
+or clk_q register uses a falling edge. The SDC defines clk_h and clk_q at the
+outputs of these gates and of the copies that the flow makes of them, found by
+the cell name, which the copies keep as a prefix. The other clock gates (u_cell
+in wpe_clock_gate) pass clk_smp.
 
-- rst_n enters a two-register synchronizer on clk_smp (asynchronous assert).
-  The reset-capture register samples its output, and the divider and the phase
-  register reset synchronously from that register. With E0 the first edge at
+The divider is kept for the SRAMs alone, because they give read data after the
+falling edge and need a 22.2 ns half cycle. It is clocked from the trunk and
+drives its scan mux, whose output is the generated clock clk_q_sram (divide by
+4, 50% duty). The ten SRAMs' clock pins are its only loads.
+
+- rst_n enters a two-register synchronizer on the clk_smp root (asynchronous
+  assert). The reset-capture register samples its output, and the divider and
+  the phase registers reset synchronously from it. With E0 the first edge at
   which rst_n is sampled high, the synchronizer releases after E1 and the
-  capture register after E2. The phase register is set on E2, the last edge
-  that sees the capture register asserted, so the first clk_h pulse and the
-  first clk_q rising edge both come at E3. The clk_q divider toggles on the
-  edges at which the phase enable is high.
+  capture register after E2. Both phase registers are set on E2, the last edge
+  that sees the capture register asserted, so the first clk_h and clk_q pulses
+  and the first clk_q_sram rising edge all come at E3. The divider toggles on
+  the edges at which ``h_enable`` is high.
+- The reset-capture register, the phase registers and ``q_follow`` (below) hang
+  from matched leaves of the register tree like every other clk_smp register,
+  are in the scan chains and count in the clk_smp population. Their outputs
+  change only after the gates' clock pins, which lead their registers by the
+  gate delay, have risen, so hold at the gates stays positive. The divider is
+  the one clock-source register: it is clocked from the trunk, left out of the
+  scan chains and of the skew population, and timed with propagated clocks.
 - clk_h and clk_q are stopped while the capture register is asserted, so the
   domain resets are stretched in the clk_smp domain. One domain reset register
   for each domain holds its reset for 12 clk_smp cycles past E3 and releases it
@@ -76,41 +89,44 @@ tree stage.
 - The soft reset is made in the hub as well. A write of SOFT_RESET starts a
   count of 12 clk_smp cycles that ends on a clk_q rising edge, and the three
   domain soft-reset registers follow it, as the domain resets do.
-- The phase register's next state is the synchronizer's output while the
-  capture register is asserted, and its own inverse otherwise, so it is low
-  through reset and high on the last edge of it.
-- Paths from the reset-capture register on the trunk to the registers on the
-  trees meet hold only through the hold repair, since the trunk clocks it about
-  3 ns ahead of them. The flow's repair and the ECO cover them in both modes.
-- The reset-capture and divider registers are clock-source registers: they are
-  clocked from the trunk ahead of the trees, are left out of the scan chains
-  and of the skew population, and every path to and from them is timed with
-  propagated clocks. The phase register is not one of them. It hangs from a
-  matched leaf of the clk_smp tree like every other clk_smp register, is in a
-  scan chain, and its output changes only after the gates' clock pins, which
-  lead their registers by the gate delay, have risen. Clocked from the root, it
-  would lead the other clk_smp registers by about 2.4 ns, and the nearest gates
-  would take the new phase in the same cycle.
 - Phase signals. The hub gives ``smp_phase[1:0]`` in the clk_smp domain, 0 in
   the clk_smp cycle that starts at a clk_q rising edge, and ``h_phase`` in the
   clk_h domain, 0 in the clk_h cycle that starts at a clk_q rising edge. Units
   that take data across a domain boundary use them to take each transfer once.
-- In the shift mode scan_en opens every gate, and scan_clk reaches every clk_h
-  and clk_smp register through the clk_smp root mux and the clk_q registers and
-  SRAMs through the clk_q mux.
+- In the shift mode scan_en opens every gate, and scan_clk reaches every
+  register through the root mux. The SRAM mux takes scan_clk through a gate that
+  follows ``q_enable``, which scan_en opens as well. In the capture mode
+  (scan_mode at 1, scan_en at 0) that gate passes every fourth scan_clk pulse,
+  with the clk_q gates, so that the SRAMs keep step with the clk_q registers.
+- The divider is not scanned and the phase registers are, so after a shift, or
+  after capture, the two disagree. Functional operation after scan needs rst_n,
+  which realigns them (interface, Reset and clocks).
 
-Every path between clk_smp, clk_h and clk_q is timed, with no exception. A
-group enable launched on clk_h reaches its gate's latch, which the clk_smp root
-clocks, at the next clk_smp edge, 11.1 ns after launch. A two-cycle multicycle
-would be correct there, since the phase enable is low at that edge, but the
-paths meet the single cycle (run r3 in runs/), so none is set.
+Every path between clk_smp, clk_h, clk_q and clk_q_sram is timed, with no
+exception. A group enable launched on clk_h or clk_q reaches its gate's latch,
+which the clk_smp root clocks, at the next clk_smp edge, 11.1 ns after launch.
+A multicycle of two (clk_h) or four (clk_q) with hold at the launch edge would
+be correct there, since the phase enable holds the gate shut at the edges
+between, but the paths meet the single cycle, so none is set.
 
-In a zero-delay simulation, RTL or netlist, clk_q rises one delta after the
-root, behind its divider register, while a phase gate passes the root's edge at
-once. A clk_q register then sees what a clk_h register launched on a shared
-edge, which the balanced trees never show it. The one signal that crosses from
-clk_h to clk_q, the window's count of released lines, therefore changes only on
-the clk_h edges between clk_q edges: releases on a shared edge are held for one
+SRAM inputs. In a zero-delay simulation of the RTL or of a netlist,
+clk_q_sram rises behind its divider register, a delta or more after the gated
+clk_q registers have taken the same clk_smp edge. An SRAM model would then
+sample what those registers launched on that edge, where the layout gives it
+the values from before. Each store bank and the link table therefore copy their
+SRAM inputs into an input stage (``stage_*`` registers behind a clk_smp gate)
+on the clk_smp edge after each clk_q edge, enabled by the hub's ``q_follow``.
+The SRAM inputs then change only between SRAM clock edges, 11.1 ns after one and
+33.3 ns before the next, in simulation as in the layout. The SRAM still takes
+each access on the same clk_q edge as before, so the latency does not change,
+and hold into the SRAM inputs has most of a clk_q cycle. The stage costs 507
+registers. The port-0 select still takes the domain reset and scan_en directly,
+so that the store is kept while either is asserted.
+
+In a zero-delay simulation a clk_q register could also see what a clk_h
+register launched on a shared edge. The one signal that crosses from clk_h to
+clk_q, the window's count of released lines, therefore changes only on the
+clk_h edges between clk_q edges: releases on a shared edge are held for one
 clk_h cycle, and read control sees them at its next edge in either order, as it
 does in the layout. Signals from clk_smp to clk_h change only on edges that are
 not clk_h edges (the domain and soft resets) or are sampled with the margin of
@@ -127,7 +143,7 @@ Units
      - role
    * - wpe_clock_reset
      - clk_smp
-     - clock hub, clk_q divider, clk_h phase enable, scan clock muxes, reset synchronizer, domain and soft resets, phase signals
+     - clock hub, phase enables of clk_h and clk_q, SRAM clock divider, scan clock muxes, reset synchronizer, domain and soft resets, phase signals
    * - wpe_fill_parser
      - clk_smp
      - fill port, packet decode, mode and status registers, readback response
@@ -135,8 +151,8 @@ Units
      - clk_q
      - gathers fill words into bank writes on port 0; link-table writes and reads on port 0
    * - wpe_link_table
-     - clk_q
-     - two 256x32 SRAMs, one 64-bit entry per address
+     - clk_q_sram
+     - two 256x32 SRAMs, one 64-bit entry per address, with their input stage
    * - wpe_sequencer
      - clk_q
      - walks entries, repeats, markers, trigger-wait flags, line address stream
@@ -144,8 +160,8 @@ Units
      - clk_q
      - one line read per clk_q cycle on port 1 of all eight banks, gated by line-buffer space
    * - wpe_store_bank (x8)
-     - clk_q
-     - one 512x32 SRAM each
+     - clk_q, clk_q_sram
+     - one 512x32 SRAM each, its port-1 address register and its input stage
    * - wpe_line_buffer
      - clk_h
      - captures the 256-bit read bus, holds eight lines with token starts and sample counts
@@ -169,8 +185,8 @@ Units
      - start and trigger hold, east port registers
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated through the
-wrappers wpe_sram_512x32, wpe_sram_256x32, wpe_clock_gate, wpe_clock_mux and
-wpe_sync. DECODERS is 8, which the requirements allow between 6 and 10; see
+wrappers wpe_sram_512x32, wpe_sram_256x32, wpe_clock_gate, wpe_phase_gate,
+wpe_q_gate, wpe_clock_mux and wpe_sync. DECODERS is 8, which the requirements allow between 6 and 10; see
 Decoder count.
 
 Unit boundaries
@@ -189,7 +205,7 @@ signals.
    * - line_data[255:0]
      - banks, port 1
      - line buffer
-     - bank b on bits 32b + 31 to 32b, valid after the clk_q falling edge
+     - bank b on bits 32b + 31 to 32b, valid after the clk_q_sram falling edge
    * - line_valid
      - read control (clk_q)
      - line buffer
@@ -236,7 +252,7 @@ Playback pipeline
    address and enable registers placed beside each bank's port 1 pins. The FIFO
    stops the window, the window stops freeing slots, and read control stops
    issuing: that is how backpressure reaches all eight bank read enables.
-3. Read data leaves each bank after the clk_q falling edge and is captured by
+3. Read data leaves each bank after the clk_q_sram falling edge and is captured by
    clk_h at the next clk_q rising edge, which gives the 256-bit bus a 22.2 ns
    half cycle.
 4. One stage ahead of the window, each line in the buffer gets its token-start
@@ -297,7 +313,7 @@ uncertainty and the skew between the divided and the undivided trees (at most
 0.7 ns after derate). Both registers are placed within 100 um of each other, so
 the path is a register, a short wire and the FIFO's write mux.
 
-Read bus. The eight banks deliver read data after the clk_q falling edge, and the
+Read bus. The eight banks deliver read data after the clk_q_sram falling edge, and the
 line buffer takes it with clk_h at the next clk_q rising edge. The bus gets a
 22.2 ns half cycle, less the SRAM's access time (typical view, 10% derate) and up
 to 1.65 mm of wire from the far bank to the line buffer in the east band.
@@ -484,18 +500,20 @@ estimate), and static drop is limited to 3% of the supply on each rail.
 Test
 ----
 
-- Modes: ``func`` runs clk_smp, clk_h and clk_q with scan_mode and scan_en held
-  at 0. ``shift`` puts scan_clk on both roots through the hub muxes, and scan_en
-  opens every clock gate, so scan_clk reaches every register, with scan_mode and
-  scan_en at 1.
-- Full scan, the hub's clock-source registers and the rst_n synchronizer aside.
-  Eight chains, balanced, each kept inside one domain's tree where possible, with
-  a lockup latch (sky130_fd_sc_hd__dlxtn) where a chain crosses trees. No chain
-  ends on a synchronizer's first stage.
+- Modes: ``func`` runs clk_smp, clk_h, clk_q and clk_q_sram with scan_mode and
+  scan_en held at 0. ``shift`` puts scan_clk on the register root and, through
+  the scan gate, on the SRAM branch, and scan_en opens every clock gate, so
+  scan_clk reaches every register, with scan_mode and scan_en at 1.
+- Full scan, the SRAM clock divider and the rst_n synchronizer aside. Eight
+  chains of about 1,700 flops, balanced and stitched by location. Every scan
+  flop hangs from the one register tree, so no chain needs a lockup latch
+  (sky130_fd_sc_hd__dlxtn, which the stitch inserts where a chain passes from
+  one root to another). No chain ends on a synchronizer's first stage.
 - With scan_mode at 1 and scan_en at 0 (capture), every register runs on
-  scan_clk, and register, link-table and store readbacks still work with clk_smp
-  stopped. The phase signals no longer match the divider afterwards, so rst_n
-  must be asserted before the functional mode resumes.
+  scan_clk behind its gate, and register, link-table and store readbacks still
+  work with clk_smp stopped. The divider does not follow the phase registers
+  through a shift or a capture, so rst_n must be asserted before the functional
+  mode resumes.
 - Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
   per register group with a common enable (each FIFO entry, each line-buffer
   slot, each bank's write registers, decoder stages, configuration registers).
@@ -540,3 +558,17 @@ RTL. The outline stays as frozen. Synthesis of revision 2 (commit 4c2c637 and
 the FIFO check change after it) gives 36,151 instances, 428,834 um2 of cell area
 and 13,102 registers: the phase register and the window's three held release
 bits are new, the clk_h divider is gone.
+
+Revision 3 reopened the RTL at commit 28fbf2b, for the clock report's miss of
+the insertion limit in release 1.1 (4.586 ns at ss, run r5,
+runs/clock_revision2.rst). The clk_q registers, which sat behind the divider,
+moved behind gates on the clk_smp root (wpe_q_gate) with the phase enable
+``q_enable``, and the divider now drives the SRAM clock pins alone. The
+reset-capture register moved from the trunk to the root, the hub's delay cell
+is gone, and each store bank and the link table gained the SRAM input stage on
+``q_follow``. In the scan modes the SRAM mux takes scan_clk through a gate that
+follows ``q_enable``. Port behaviour, reset release, trigger latency and
+throughput are unchanged, and the locked testbench passes on the new RTL.
+Synthesis of revision 3 gives 36,968 instances, 441,537 um2 of cell area and
+13,611 registers (revision 2: 36,151, 428,834 um2 and 13,102). The input stage
+accounts for 507 registers, ``q_enable`` and ``q_follow`` for two more.

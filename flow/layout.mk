@@ -62,8 +62,10 @@ MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 USE_FILL = 0
 
 # CLOCK BALANCE
-# Leaf drivers that routing left more than this before their tree's latest register get a delay cell.
-CLOCK_BALANCE_MARGIN = 0.05
+# Leaf drivers that routing left more than this before the tree's latest register get a delay cell.
+# The skew limit of 0.6 ns within a domain takes about 0.25 ns of derate on the 2.5 ns below the mux,
+# which all sinks share, so leaves need to come no closer than 0.2 ns.
+CLOCK_BALANCE_MARGIN = 0.20
 # A leaf driver that ends more than this before the latest, but too little for a delay cell, goes one
 # size down.
 CLOCK_BALANCE_RESIZE = 1.0
