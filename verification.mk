@@ -67,3 +67,36 @@ fault-formal:
 	  echo "bad input fifo_depth: exit $$code and no refuted bound"; exit 1; \
 	fi; \
 	echo "bad input fifo_depth: failed for the expected reason"
+
+# SRAM INPUT ORDER
+# The bench's runs of design.json with a monitor bound into every SRAM macro model, zero delay, from a
+# random start: no input of a port (csb, web, wmask, addr, din) may change in the time step of a rising
+# edge of that port's clock pin, on the RTL and on the synthesized netlist. Counting starts at the
+# first rise of rst_n. The fault run feeds the store banks' SRAMs straight from the clk_q registers,
+# past their input stage.
+SRAM_ORDER_SEED ?= 7
+SRAM_ORDER_BENCH = tb/sram_models.sv tb/wpe_tb.sv tests/sram_order_monitor.sv
+
+# $(1) build folder, $(2) design sources, $(3) label
+define sram_order
+( rm -rf $(1) && mkdir -p $(1) || exit 1; \
+  $(VERILATE) --Mdir $(1)/obj --top-module wpe_tb -o bench $(2) $(SRAM_ORDER_BENCH) > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; echo "sram order: the bench did not build"; exit 1; }; \
+  python3 scripts/sram_order.py $(3) $(1) $(1)/obj/bench $(SRAM_ORDER_SEED) )
+endef
+
+.PHONY: check-sram-order check-sram-order-netlist fault-sram-order
+check-sram-order:
+	@$(call sram_order,$(CHECKS)/sram_order/rtl,$(RTL_FILES),rtl)
+
+check-sram-order-netlist:
+	@test -s $(RESULTS)/1_synth.v || { echo "no synthesized netlist $(RESULTS)/1_synth.v"; exit 1; }
+	@$(call sram_order,$(CHECKS)/sram_order/netlist,$(RESULTS)/1_synth.v,netlist)
+
+fault-sram-order:
+	@mkdir -p $(CHECKS)/faults/rtl
+	patch -s -o - rtl/wpe_store_bank.sv tests/faults/sram_stage_bypass.patch > $(CHECKS)/faults/rtl/wpe_store_bank.sv
+	! cmp -s rtl/wpe_store_bank.sv $(CHECKS)/faults/rtl/wpe_store_bank.sv
+	$(call expect_fault,sram_order,$(call sram_order,$(CHECKS)/faults/sram_order,\
+	  $(filter-out rtl/wpe_store_bank.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_store_bank.sv,bypassed-rtl),\
+	  FAIL .*port 0: an input changed in the step of the clk0 edge)
