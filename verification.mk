@@ -86,6 +86,7 @@ define sram_order
 endef
 
 .PHONY: check-sram-order check-sram-order-netlist fault-sram-order
+check-sram-order check-sram-order-netlist fault-sram-order: THREADS = 4
 check-sram-order:
 	@$(call sram_order,$(CHECKS)/sram_order/rtl,$(RTL_FILES),rtl)
 
