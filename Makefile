@@ -428,6 +428,7 @@ ci: tools model
 	$(MAKE) --no-print-directory check-xstate check-trigger check-utilization random-start
 	$(MAKE) --no-print-directory fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources fault-random-start
 	$(MAKE) --no-print-directory check-sram-order check-sram-order-netlist fault-sram-order
+	$(MAKE) --no-print-directory check-shift-reset check-shift-reset-netlist fault-shift-reset
 	$(MAKE) --no-print-directory formal fault-formal
 
 clean-flow:

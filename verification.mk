@@ -101,3 +101,48 @@ fault-sram-order:
 	$(call expect_fault,sram_order,$(call sram_order,$(CHECKS)/faults/sram_order,\
 	  $(filter-out rtl/wpe_store_bank.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_store_bank.sv,bypassed-rtl),\
 	  FAIL .*port 0: an input changed in the step of the clk0 edge)
+
+# SHIFT, RESET AND PLAY
+# The locked bench run after a scan shift of random data (tests/shift_reset_tb.sv): the divider of the
+# SRAM clock is not scanned while the phase registers are, and rst_n must realign them. Each run leaves
+# the divider high or low, shifts, asserts rst_n, returns to the functional mode and plays a bench run;
+# in play every rising edge of the hub's clk_q must come in the time step of a rising edge of clk_sram,
+# and clk_sram must rise at no other time. The RTL has no chains, so its shift clocks every register
+# but the divider; the netlist half shifts the stitched chains of the latest layout stage. The fault run
+# leaves the divider out of the reset.
+SHIFT_RESET_SEED ?= 7
+SHIFT_RESET_CYCLES ?= 1800
+SHIFT_RESET_BENCH = tb/sram_models.sv tb/wpe_tb.sv tests/shift_reset_tb.sv
+
+# $(1) build folder, $(2) design sources, $(3) label, $(4) shift cycles, $(5) more build options, $(6) stitch report
+define shift_reset
+( rm -rf $(1) && mkdir -p $(1) || exit 1; \
+  $(VERILATE) $(5) --Mdir $(1)/obj --top-module shift_reset_tb -o bench $(2) $(SHIFT_RESET_BENCH) > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; echo "shift reset: the bench did not build"; exit 1; }; \
+  python3 scripts/shift_reset.py $(3) $(1) $(1)/obj/bench $(SHIFT_RESET_SEED) $(4) $(6) )
+endef
+
+.PHONY: check-shift-reset check-shift-reset-netlist fault-shift-reset
+check-shift-reset check-shift-reset-netlist fault-shift-reset: THREADS = 4
+check-shift-reset:
+	@$(call shift_reset,$(CHECKS)/shift_reset/rtl,$(RTL_FILES),rtl,$(SHIFT_RESET_CYCLES))
+
+# The longest chain of the stitch report and 100 cycles more.
+check-shift-reset-netlist:
+	$(need_stage)
+	@mkdir -p $(CHECKS)/shift_reset
+	STAGE_ODB=$(RESULTS)/$(LATEST_STAGE).odb STAGE_NETLIST=$(CHECKS)/shift_reset/$(LATEST_STAGE).v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(CHECKS)/shift_reset/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS)/shift_reset/netlist.log; false; }
+	@longest=$$(sed -n 's/^chain [0-9]*: \([0-9]*\) flops.*/\1/p' $(REPORTS)/scan_chains.rpt | sort -n | tail -1); \
+	test -n "$$longest" || { echo "no chains in $(REPORTS)/scan_chains.rpt"; exit 1; }; \
+	$(call shift_reset,$(CHECKS)/shift_reset/netlist,$(CHECKS)/shift_reset/$(LATEST_STAGE).v,$(LATEST_STAGE),\
+	  $$((longest + 100)),-DSHIFT_RESET_NETLIST,$(REPORTS)/scan_chains.rpt)
+
+fault-shift-reset:
+	@mkdir -p $(CHECKS)/faults/rtl
+	patch -s -o - rtl/wpe_clock_reset.sv tests/faults/divider_no_reset.patch > $(CHECKS)/faults/rtl/wpe_clock_reset.sv
+	! cmp -s rtl/wpe_clock_reset.sv $(CHECKS)/faults/rtl/wpe_clock_reset.sv
+	$(call expect_fault,shift_reset,$(call shift_reset,$(CHECKS)/faults/shift_reset,\
+	  $(filter-out rtl/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv,unreset-divider-rtl,\
+	  $(SHIFT_RESET_CYCLES)),FAIL .*: clk_q rose at [0-9]* ps without clk_sram)
