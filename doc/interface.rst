@@ -103,7 +103,10 @@ rb_valid, once high, stays high with the same rb_data until the word transfers.
 The DAC takes every word offered: the sample port has no ready.
 
 In the functional mode scan_mode and scan_en must be 0. The scan ports are
-described in the plan's test section.
+described in the plan's test section. Functional operation after a scan shift
+or a scan capture needs rst_n to be asserted first, with clk_smp running,
+because the SRAM clock divider is not scanned and the reset realigns it with
+the phase registers.
 
 Reset and clocks
 ----------------
