@@ -120,15 +120,31 @@ fault-clock-cells:
 	$(call expect_fault,clock_cells,$(call clock_cells,$(CHECKS)/faults/clock_cells.rpt,$(CHECKS)/faults/clock_cells,\
 	  CLOCK_CELLS_DELAYS='clkdlybuf4s51_1 clkbuf_1'),FAIL no cell sky130_fd_sc_hd__clkdlybuf4s51_1 in)
 
-# A chain of 16 delay cells in front of one clk_q register.
+# A chain of delay cells in front of one clock pin of the latest stage's database.
+# $(1) name, $(2) sink kind, $(3) stages
+define clock_detour
+	DETOUR_IN=$(RESULTS)/$(LATEST_STAGE).odb DETOUR_OUT=$(CHECKS)/faults/$(1).odb DETOUR_SINK=$(2) DETOUR_STAGES=$(3) \
+	  DETOUR_RECORD=$(CHECKS)/faults/$(1).txt $(LAYOUT_SCRIPT) tests/faults/clock_detour.tcl \
+	  > $(CHECKS)/faults/$(1).log 2>&1 || { tail -20 $(CHECKS)/faults/$(1).log; false; }
+endef
+detour_pin = $$(sed 's/[][$$.]/\\&/g' $(CHECKS)/faults/$(1).txt)
+
+# Sixteen delay cells in front of one clk_q register, one in front of one SRAM clock pin, and the clk_h
+# phase register moved from its leaf onto the divider's clock net.
 fault-clocks:
 	$(need_stage)
 	@mkdir -p $(CHECKS)/faults
-	DETOUR_IN=$(RESULTS)/$(LATEST_STAGE).odb DETOUR_OUT=$(CHECKS)/faults/clock_detour.odb DETOUR_STAGES=16 \
-	  DETOUR_RECORD=$(CHECKS)/faults/clock_detour.txt $(LAYOUT_SCRIPT) tests/faults/clock_detour.tcl \
-	  > $(CHECKS)/faults/detour.log 2>&1 || { tail -20 $(CHECKS)/faults/detour.log; false; }
+	$(call clock_detour,clock_detour,clk_q,16)
 	$(call expect_fault,clocks,$(call clock_report,$(CHECKS)/faults/clock_detour.odb,$(CHECKS)/faults/clock_detour_ss.rpt,ss),\
-	  FAIL skew within clk_q .* $$(sed 's/[][$$.]/\\&/g' $(CHECKS)/faults/clock_detour.txt)/CLK late)
+	  FAIL skew within clk_q .* $(call detour_pin,clock_detour) late)
+	$(call clock_detour,clock_sram,sram,1)
+	$(call expect_fault,clocks_sram,$(call clock_report,$(CHECKS)/faults/clock_sram.odb,$(CHECKS)/faults/clock_sram_ss.rpt,ss),\
+	  FAIL SRAM window at $(call detour_pin,clock_sram): offset)
+	TRUNK_IN=$(RESULTS)/$(LATEST_STAGE).odb TRUNK_OUT=$(CHECKS)/faults/clock_phase.odb TRUNK_REGISTER=u_clock_reset.h_enable \
+	  $(LAYOUT_SCRIPT) tests/faults/clock_trunk.tcl > $(CHECKS)/faults/clock_phase.log 2>&1 \
+	  || { tail -20 $(CHECKS)/faults/clock_phase.log; false; }
+	$(call expect_fault,clocks_phase,$(call clock_report,$(CHECKS)/faults/clock_phase.odb,$(CHECKS)/faults/clock_phase_ss.rpt,ss),\
+	  FAIL hub register u_clock_reset\.h_enable is not counted in clk_smp)
 
 # The second flop of chain 4 taken out of the chain: the pattern comes out one cycle early.
 fault-scan:

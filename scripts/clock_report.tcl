@@ -1,12 +1,14 @@
 set insertion_limit 4.0
 set domain_skew_limit 0.6
 set pair_skew_limit 0.7
+set window_offset_limit 0.10
+set window_spread_limit 0.15
 set domains {clk_smp clk_h clk_q}
-set roots {smp {clk_smp clk_h} q {clk_q}}
-set clock_source_registers {div_q div_reset}
-set phase_register u_clock_reset.h_enable
-set offset_aim 0.05
-set spread_aim 0.15
+set domain_of_clock {clk_smp clk_smp clk_h clk_h clk_q clk_q clk_q_sram clk_q}
+set clock_source_register u_clock_reset.div_q
+set hub_registers {h_enable q_enable q_follow div_reset}
+set sram_pins_expected 20
+set worst_pairs_shown 10
 
 # LIBRARIES
 switch $::env(CLOCK_CORNER) {
@@ -41,8 +43,8 @@ if {$routed} {
 set_propagated_clock [all_clocks]
 
 # CLOCK ROOTS
-# The hub mux that a sink hangs from, through tree buffers and clock gates, or trunk when the walk
-# reaches the clk_smp port first.
+# The hub mux that a sink hangs from, through tree buffers, clock gates and the divider's branch, or
+# trunk when the walk reaches the clk_smp port first.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -65,9 +67,9 @@ proc clock_root {iterm} {
 }
 
 # CLOCK PATHS
-# The driver pins from the clk_smp port down to a sink, through the trunk, the hub (a divider's clock
-# pin, the mux's functional input) and the tree. Two sinks share the path up to their last common
-# driver.
+# The driver pins from the clk_smp port down to a sink, through the trunk, the hub (the divider's clock
+# pin and the functional input of a mux) and the tree. Two sinks share the path up to their last
+# common driver.
 proc clock_path {iterm} {
   set path {}
   set net [$iterm getNet]
@@ -100,8 +102,8 @@ proc common_length {first second} {
   return $length
 }
 
-# Late less early arrival at a shared driver pin: the derate on a path that both sinks share, which
-# the sign-off timing gives back as common-path pessimism removal.
+# Late less early rising arrival at a shared driver pin, as common-path pessimism removal gives it
+# back. Both edges of the SRAM clock start from rising clk_smp edges, so the rise serves for them too.
 proc path_credit {node} {
   global credit_of
   if {$node eq ""} { return 0.0 }
@@ -115,26 +117,45 @@ proc path_credit {node} {
   return $credit_of($node)
 }
 
+proc shared_credit {first second} {
+  global path_of
+  set common [common_length $path_of($first) $path_of($second)]
+  path_credit [lindex $path_of($first) [expr {$common - 1}]]
+}
+
 # SINKS
+# The SRAMs launch read data on the falling edge of their clock, so their pins also keep the falling
+# edge's latency, taken from its arrival less the edge's time in the waveform.
 set faults {}
 set excluded {}
 foreach domain $domains { set sinks($domain) {} }
+set sram_pins {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  set cell [get_property $pin instance]
+  set instance [get_full_name $cell]
+  set is_sram [string match sky130_sram_* [get_property $cell ref_name]]
   set root [clock_root [sta::sta_to_db_pin $pin]]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {$root eq "trunk"} {
-    set instance [get_full_name [get_property $pin instance]]
-    if {![regexp {u_clock_reset\.([a-z_]+)} $instance -> register] || $register ni $clock_source_registers} {
-      lappend faults "register $instance is clocked from the trunk, ahead of the hub muxes"
+    if {![string match "$clock_source_register\[\$/\]*" $instance]} {
+      lappend faults "register $instance is clocked from the trunk, ahead of the root mux"
     }
     lappend excluded $instance
     continue
   }
-  if {$root eq "unknown" || [llength $clocks] != 1 || [lindex $clocks 0] ni [dict get $roots $root]} {
+  if {$is_sram} {
+    set allowed_root q
+    set allowed_clocks {clk_q_sram}
+  } else {
+    set allowed_root smp
+    set allowed_clocks {clk_smp clk_h clk_q}
+  }
+  if {$root ne $allowed_root || [llength $clocks] != 1 || [lindex $clocks 0] ni $allowed_clocks} {
     lappend faults "sink $name has root $root and clocks {$clocks}"
     continue
   }
+  set clock [lindex $clocks 0]
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} {
@@ -142,25 +163,44 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set latency($name) [list $early $late]
+  set launch_latency($name) $latency($name)
+  if {$is_sram} {
+    set clock_object [get_clocks $clock]
+    set fall_edge [sta::time_sta_ui [lindex [$clock_object waveform] 1]]
+    set launch_latency($name) [list [expr {[get_property $pin arrival_min_fall] - $fall_edge}] \
+      [expr {[get_property $pin arrival_max_fall] - $fall_edge}]]
+    lappend sram_pins $name
+  }
+  set pin_of($name) $pin
   set path_of($name) [clock_path [sta::sta_to_db_pin $pin]]
-  set domain_of($name) [lindex $clocks 0]
-  lappend sinks([lindex $clocks 0]) $name
+  set clock_of($name) $clock
+  set domain_of($name) [dict get $domain_of_clock $clock]
+  set sink_of_instance($instance) $name
+  lappend sinks($domain_of($name)) $name
 }
-set phase_sinks [lsearch -all -inline -glob $sinks(clk_smp) "$phase_register*"]
-if {[llength $phase_sinks] != 1} {
-  lappend faults "phase register $phase_register is not counted in clk_smp"
+
+# COUNTED AND LEFT OUT
+set hub_sinks {}
+foreach register $hub_registers {
+  set found [lsearch -all -inline -glob $sinks(clk_smp) "u_clock_reset.$register\[\$/\]*"]
+  if {[llength $found] != 1} {
+    lappend faults "hub register u_clock_reset.$register is not counted in clk_smp"
+  } else {
+    dict set hub_sinks $register [lindex $found 0]
+  }
 }
-if {[llength $excluded] != [llength $clock_source_registers]} {
-  lappend faults "found [llength $excluded] clock-source registers on the trunk, expected [llength $clock_source_registers]"
+if {[llength $excluded] != 1} {
+  lappend faults "found [llength $excluded] registers on the trunk, expected $clock_source_register alone"
+}
+if {[llength $sram_pins] != $sram_pins_expected} {
+  lappend faults "found [llength $sram_pins] SRAM clock pins in clk_q, expected $sram_pins_expected"
 }
 
 # INSERTION AND SKEW BY DOMAIN
-# Skew within a domain is the latest late arrival less the earliest early arrival, given credit only
-# for the path that every sink of the domain shares.
 set lines {}
 set latest_lines {}
-lappend lines [format "%-8s %6s %7s %5s %10s %10s %8s %8s %8s  %s" domain flops latches srams "early min" "late max" \
-  "no credit" credit skew "shared to"]
+lappend lines [format "%-8s %6s %7s %9s %10s %10s %9s %8s %8s  %s" domain flops latches "sram pins" "early min" \
+  "late max" "no credit" credit skew "shared to"]
 foreach domain $domains {
   if {![llength $sinks($domain)]} {
     lappend faults "no sinks on $domain"
@@ -173,7 +213,7 @@ foreach domain $domains {
   set shared $path_of([lindex $sinks($domain) 0])
   foreach name $sinks($domain) {
     lassign $latency($name) early late
-    if {[string match sky130_sram_* [get_property [get_property [get_pins $name] instance] ref_name]]} { incr srams }
+    if {$name in $sram_pins} { incr srams }
     if {[string match */GATE* $name]} { incr latches }
     if {$early < $early_min} { set early_min $early; set earliest $name }
     if {$late > $late_max} { set late_max $late; set latest $name }
@@ -183,8 +223,8 @@ foreach domain $domains {
   set credit [path_credit [lindex $shared end]]
   set skew [expr {$raw_skew - $credit}]
   set shared_name [expr {[llength $shared] ? [lindex $shared end] : "port"}]
-  lappend lines [format "%-8s %6d %7d %5d %10.3f %10.3f %8.3f %8.3f %8.3f  %s" $domain \
-    [expr {[llength $sinks($domain)] - $srams - $latches}] $latches [expr {$srams / 2}] $early_min $late_max \
+  lappend lines [format "%-8s %6d %7d %9d %10.3f %10.3f %9.3f %8.3f %8.3f  %s" $domain \
+    [expr {[llength $sinks($domain)] - $srams - $latches}] $latches $srams $early_min $late_max \
     $raw_skew $credit $skew $shared_name]
   lappend latest_lines [format "  %-8s latest %s, earliest %s" $domain $latest $earliest]
   if {$late_max > $insertion_limit} {
@@ -197,17 +237,21 @@ foreach domain $domains {
 }
 
 # SKEW BETWEEN DOMAINS
-# Each register endpoint of a path from one domain to another is paired with every launching sink in its
-# fan-in. Setup skew is late launch minus early capture, hold skew late capture minus early launch,
-# each less the credit for the path that the pair shares. Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and the chains
-# cross domains only through lockup latches.
-set crossing {smp {} q {}}
+# Rows go by clock, so that the SRAM pins (clk_q_sram, counted in clk_q) show apart from the clk_q
+# registers. Scan data and scan enable pins are left out: they carry nothing while scan_en is 0, and
+# the chains cross domains only through lockup latches.
+set clocks {clk_smp clk_h clk_q clk_q_sram}
+set required_rows {{clk_smp clk_q_sram} {clk_q_sram clk_h} {clk_q_sram clk_q}}
 set pair_lines {}
-lappend pair_lines [format "%-8s %-8s %9s %9s %8s %8s  %s" launch capture endpoints "no credit" setup hold "worst pair"]
-foreach launch $domains {
-  foreach capture $domains {
+set all_pairs {}
+set domain_rows {}
+lappend pair_lines [format "%-10s %-10s %9s %6s %9s %8s %8s  %s" launch capture endpoints pairs "no credit" setup hold \
+  "worst pair"]
+foreach launch $clocks {
+  foreach capture $clocks {
     if {$launch eq $capture} continue
     set endpoints 0
+    set pairs 0
     set worst -inf
     set raw_worst -inf
     set setup_worst -inf
@@ -216,109 +260,201 @@ foreach launch $domains {
     foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
                         -group_path_count 1000000 -endpoint_path_count 1] {
       set capture_pin [get_property $path_end endpoint_clock_pin]
-      if {$capture_pin eq "" || [get_property [get_property $path_end endpoint] name] in {SCD SCE}} continue
+      set endpoint [get_property $path_end endpoint]
+      if {$capture_pin eq "" || [get_property $endpoint name] in {SCD SCE}} continue
       set capture_name [get_full_name $capture_pin]
-      if {![info exists latency($capture_name)]} continue
+      if {![info exists latency($capture_name)] || $clock_of($capture_name) ne $capture} continue
       lassign $latency($capture_name) capture_early capture_late
       incr endpoints
-      foreach start [get_fanin -to [get_property $path_end endpoint] -startpoints_only -trace_arcs enabled] {
+      foreach start [get_fanin -to $endpoint -startpoints_only -trace_arcs enabled] {
         set start_name [get_full_name $start]
-        if {![info exists domain_of($start_name)] || $domain_of($start_name) ne $launch} continue
-        lassign $latency($start_name) launch_early launch_late
-        set common [common_length $path_of($start_name) $path_of($capture_name)]
-        set credit [path_credit [lindex $path_of($start_name) [expr {$common - 1}]]]
+        if {![info exists clock_of($start_name)] || $clock_of($start_name) ne $launch} continue
+        lassign $launch_latency($start_name) launch_early launch_late
+        set credit [shared_credit $start_name $capture_name]
         set setup [expr {$launch_late - $capture_early}]
         set hold [expr {$capture_late - $launch_early}]
-        if {max($setup, $hold) > $raw_worst} { set raw_worst [expr {max($setup, $hold)}] }
+        set raw_worst [expr {max($raw_worst, $setup, $hold)}]
         set setup [expr {$setup - $credit}]
         set hold [expr {$hold - $credit}]
-        if {$setup > $setup_worst} { set setup_worst $setup }
-        if {$hold > $hold_worst} { set hold_worst $hold }
-        if {"clk_q" in [list $launch $capture]} {
-          foreach name [list $start_name $capture_name] {
-            set tree [expr {$domain_of($name) eq "clk_q" ? "q" : "smp"}]
-            dict set crossing $tree $name [lindex $latency($name) 1]
-          }
-        }
+        set setup_worst [expr {max($setup_worst, $setup)}]
+        set hold_worst [expr {max($hold_worst, $hold)}]
+        incr pairs
+        lappend all_pairs [list [expr {max($setup, $hold)}] [expr {$setup >= $hold ? "setup" : "hold"}] \
+          $start_name $capture_name]
         if {max($setup, $hold) > $worst} {
           set worst [expr {max($setup, $hold)}]
           set pair "$start_name to $capture_name"
         }
       }
     }
+    set row [list [dict get $domain_of_clock $launch] [dict get $domain_of_clock $capture]]
+    if {$pairs} { dict set domain_rows $row 1 }
     if {!$endpoints} {
-      lappend pair_lines [format "%-8s %-8s %9d %9s %8s %8s  %s" $launch $capture 0 - - - "no register paths"]
-      lappend faults "no register paths from $launch to $capture, where the design has them"
+      if {[list $launch $capture] in $required_rows} {
+        lappend pair_lines [format "%-10s %-10s %9d %6d %9s %8s %8s  %s" $launch $capture 0 0 - - - "no register paths"]
+        lappend faults "no register paths from $launch to $capture, where the design has them"
+      }
       continue
     }
-    lappend pair_lines [format "%-8s %-8s %9d %9.3f %8.3f %8.3f  %s" $launch $capture $endpoints $raw_worst \
-      $setup_worst $hold_worst $pair]
+    if {!$pairs} {
+      lappend pair_lines [format "%-10s %-10s %9d %6d %9s %8s %8s  %s" $launch $capture $endpoints 0 - - - \
+        "no launching sink found"]
+      lappend faults "no launching sink found for the $endpoints endpoints from $launch to $capture"
+      continue
+    }
+    lappend pair_lines [format "%-10s %-10s %9d %6d %9.3f %8.3f %8.3f  %s" $launch $capture $endpoints $pairs \
+      $raw_worst $setup_worst $hold_worst $pair]
     if {$worst > $pair_skew_limit} {
       lappend faults [format "skew from %s to %s %.3f ns over %.1f ns, %s" $launch $capture $worst \
         $pair_skew_limit $pair]
     }
   }
 }
+foreach launch $domains {
+  foreach capture $domains {
+    if {$launch ne $capture && ![dict exists $domain_rows [list $launch $capture]]} {
+      lappend faults "no register pairs from $launch to $capture, where the design has them"
+    }
+  }
+}
 
-# TREES ACROSS CLK_Q
-# The registers on paths between clk_q and the others: the mean offset of their late arrivals between
-# the clk_smp tree and the clk_q tree, and the spread of each tree's set, against the plan's aims.
-set tree_lines {}
-set means {}
-foreach tree {smp q} {
-  set arrivals [dict values [dict get $crossing $tree]]
-  if {![llength $arrivals]} {
-    lappend faults "no registers on paths across clk_q in the $tree tree"
+# One pair for each pair of leaf drivers, since the registers of one leaf group differ by their wires alone.
+set worst_lines {}
+set leaf_pairs {}
+foreach item [lsort -real -decreasing -index 0 $all_pairs] {
+  lassign $item skew side start_name capture_name
+  set leaves [list [lindex $path_of($start_name) end] [lindex $path_of($capture_name) end]]
+  if {[dict exists $leaf_pairs $leaves]} continue
+  dict set leaf_pairs $leaves 1
+  if {[dict size $leaf_pairs] > $worst_pairs_shown} break
+  lappend worst_lines [format "%8.3f %-5s  %s (%s) to %s (%s)" $skew $side $start_name $clock_of($start_name) \
+    $capture_name $clock_of($capture_name)]
+}
+
+# SRAM WINDOW
+# The registers that exchange data with a port: those whose paths end at its inputs and those whose
+# paths start at its read data.
+proc memory_name {instance} {
+  if {[regexp {gen_bank\[([0-9]+)\]} $instance -> bank]} { return "bank $bank" }
+  if {[regexp {u_sram_(low|high)} $instance -> half]} { return "link $half" }
+  return $instance
+}
+
+set window_lines {}
+lappend window_lines [format "%-10s %4s %7s %7s %6s %7s %7s %7s %7s %7s %7s  %s" memory port late "fall" inputs \
+  outputs mean offset min max spread result]
+set window_rows {}
+foreach name $sram_pins {
+  regexp {^(.*)/clk([01])$} $name -> macro port
+  set inputs {}
+  set outputs {}
+  foreach macro_pin [get_pins -of_objects [get_property $pin_of($name) instance]] {
+    regsub {\[.*} [get_property $macro_pin name] {} base
+    if {$base in [lmap input {csb web wmask addr din} {string cat $input $port}]} { lappend inputs $macro_pin }
+    if {$base eq "dout$port"} { lappend outputs $macro_pin }
+  }
+  set writers {}
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -startpoints_only -trace_arcs enabled] {
+      set start_name [get_full_name $start]
+      if {[info exists latency($start_name)] && $start_name ni $sram_pins} { lappend writers $start_name }
+    }
+  }
+  set readers {}
+  if {[llength $outputs]} {
+    foreach end [get_fanout -from $outputs -endpoints_only -trace_arcs enabled] {
+      if {[get_property $end name] in {SCD SCE}} continue
+      set instance [get_full_name [get_property $end instance]]
+      if {[info exists sink_of_instance($instance)] && $sink_of_instance($instance) ni $sram_pins} {
+        lappend readers $sink_of_instance($instance)
+      }
+    }
+  }
+  set writers [lsort -unique $writers]
+  set readers [lsort -unique $readers]
+  if {![llength $writers] || ![llength $readers]} {
+    lappend faults "$name has [llength $writers] registers on its inputs and [llength $readers] on its read data"
     continue
   }
+  set partners [lsort -unique [concat $writers $readers]]
+  set arrivals [lmap partner $partners {lindex $latency($partner) 1}]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  dict set means $tree $mean
-  lappend tree_lines [format "%-14s %9d %9.3f %9.3f%s" "clk_${tree} tree" [llength $arrivals] $mean $spread \
-    [expr {$spread > $spread_aim ? "  over the aim" : ""}]]
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$last - $first}]
+  set late [lindex $latency($name) 1]
+  set offset [expr {$late - $mean}]
+  set misses {}
+  if {abs($offset) > $window_offset_limit} {
+    lappend misses offset
+    lappend faults [format "SRAM window at %s: offset %+.3f ns beyond %.2f ns against %d registers" $name $offset \
+      $window_offset_limit [llength $partners]]
+  }
+  if {$spread > $window_spread_limit} {
+    lappend misses spread
+    lappend faults [format "SRAM window at %s: spread %.3f ns of its registers over %.2f ns" $name $spread \
+      $window_spread_limit]
+  }
+  lappend window_rows [list [memory_name $macro] $port [format "%-10s %4s %7.3f %7.3f %6d %7d %7.3f %+7.3f %7.3f %7.3f %7.3f  %s" \
+    [memory_name $macro] $port $late [lindex $launch_latency($name) 1] [llength $writers] [llength $readers] $mean \
+    $offset $first $last $spread [expr {[llength $misses] ? [join $misses ", "] : "ok"}]]]
 }
-if {[dict size $means] == 2} {
-  set offset [expr {[dict get $means smp] - [dict get $means q]}]
-  lappend tree_lines [format "mean offset, clk_smp tree less clk_q tree: %.3f ns%s" $offset \
-    [expr {abs($offset) > $offset_aim ? ", over the aim" : ""}]]
+foreach row [lsort -dictionary -index 1 [lsort -dictionary -index 0 $window_rows]] {
+  lappend window_lines [lindex $row 2]
+}
+if {[llength $window_rows] != [llength $sram_pins] || ![llength $window_rows]} {
+  lappend faults "SRAM window measured on [llength $window_rows] of [llength $sram_pins] SRAM clock pins"
 }
 
 # REPORT
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "clock report of [file tail $::env(CLOCK_DB)] at $cell_library"
 puts $report "derate 0.95 early and 1.05 late as the constraints set it, parasitics $parasitics"
-puts $report [format "limits: insertion %.1f ns, skew within a domain %.1f ns, skew between domains %.1f ns" \
+puts $report [format "limits: insertion %.1f ns, skew within a domain %.1f ns, skew between domains %.1f ns," \
   $insertion_limit $domain_skew_limit $pair_skew_limit]
+puts $report [format "SRAM window %.2f ns offset and %.2f ns spread" $window_offset_limit $window_spread_limit]
 if {!$routed} {
   puts $report "the database is not routed: clock nets are timed from placement estimates"
 }
 puts $report ""
-puts $report "Latencies run from the clk_smp port to the rising edge at every flop, latch and SRAM clock pin"
-puts $report "(both ports of each SRAM) behind the hub muxes. clk_smp and clk_h share the tree of the clk_smp"
-puts $report "root, and clk_h registers sit behind its phase gates. The rst_n synchronizer, the clk_h phase register"
-puts $report "and the other hub registers hang from the clk_smp root and are counted. Left out are the clock-source"
-puts $report "registers on the trunk, ahead of the muxes: they make clk_q, so their latency is part of its root's."
-puts $report [format "The phase register %s is counted in clk_smp, late arrival %.3f ns." $phase_register \
-  [expr {[llength $phase_sinks] == 1 ? [lindex $latency([lindex $phase_sinks 0]) 1] : -1}]]
+puts $report "Latencies run from the clk_smp port to the rising edge at every flop, latch and SRAM clock pin."
+puts $report "One register tree from the root mux u_clock_reset.u_mux_smp clocks every register of clk_smp, clk_h"
+puts $report "and clk_q, the clk_h and clk_q registers behind its u_phase_cell and u_q_cell gates. The SRAM clock"
+puts $report "pins (both ports of each SRAM) take clk_q_sram from the divider's branch and are counted in clk_q."
+puts $report "The hub's phase and reset-capture registers hang from the tree and are counted in clk_smp:"
+foreach register $hub_registers {
+  if {[dict exists $hub_sinks $register]} {
+    set name [dict get $hub_sinks $register]
+    puts $report [format "  %-44s late %.3f ns" $name [lindex $latency($name) 1]]
+  } else {
+    puts $report [format "  %-44s missing" u_clock_reset.$register]
+  }
+}
+puts $report "The divider register alone is left out, as the clock-source register on the trunk ahead of the"
+puts $report "SRAM mux. Its latency is part of the SRAM pins'."
 foreach instance [lsort $excluded] { puts $report "  $instance" }
 puts $report ""
 puts $report "Insertion is the late arrival with derate. Skew within a domain is the late maximum less the early"
 puts $report "minimum (no credit), less the credit for the clock path that every sink of the domain shares: late"
-puts $report "less early arrival at the last shared driver, as common-path pessimism removal gives it."
+puts $report "less early arrival at the last driver common to all of them."
 puts $report ""
 foreach line $lines { puts $report $line }
 foreach line $latest_lines { puts $report $line }
 puts $report ""
 puts $report "Between domains, every register endpoint is paired with each launching sink in its fan-in. Setup"
-puts $report "skew is late launch minus early capture, hold skew late capture minus early launch, each less the"
+puts $report "skew is late launch less early capture, hold skew late capture less early launch, each less the"
 puts $report "credit for the clock path up to the last driver that the pair shares. The no-credit column is the"
-puts $report "worst of both without it. Scan data and scan enable pins are left out."
+puts $report "worst of both without it. An SRAM pin launches on the falling edge and captures on the rising edge."
+puts $report "The SRAM rows count as clk_q, the row from clk_q_sram to clk_q included."
 foreach line $pair_lines { puts $report $line }
 puts $report ""
-puts $report [format "Registers on paths between clk_q and the others, by tree: count, mean and spread of the late"]
-puts $report [format "arrivals. The aims are %.2f ns for the mean offset and %.2f ns for each spread." $offset_aim $spread_aim]
-puts $report [format "%-14s %9s %9s %9s" tree registers mean spread]
-foreach line $tree_lines { puts $report $line }
+puts $report "Worst pairs between domains:"
+foreach line $worst_lines { puts $report $line }
+puts $report ""
+puts $report "SRAM window: the late rising arrival at each SRAM clock pin against the mean late arrival of the"
+puts $report "registers whose paths end at that port's inputs or start at its read data, and the spread of those"
+puts $report "registers. The fall column is the falling edge's late latency, on which read data is launched."
+foreach line $window_lines { puts $report $line }
 puts $report ""
 foreach fault $faults { puts $report "FAIL $fault" }
 puts $report "clock report: [expr {[llength $faults] ? "failed" : "passed"}] ([llength $faults] faults)"

@@ -1,18 +1,37 @@
-source $::env(WPE_ROOT)/flow/clock_root.tcl
-
-# Puts a chain of delay cells between one clk_q register and its clock net, so that it is the latest
-# sink of its domain by far.
+# Puts a chain of delay cells between one clock pin and its net: the first clk_q register by name (a flop
+# behind a u_q_cell gate) for DETOUR_SINK=clk_q, or the first SRAM clock pin for DETOUR_SINK=sram.
 read_db $::env(DETOUR_IN)
 set block [ord::get_db_block]
-set chosen NULL
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-  if {[clock_root $inst] eq "q"} { set chosen $inst; break }
+
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
 }
-if {$chosen eq "NULL"} { error "no clk_q register found" }
+
+set clock_pin NULL
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [$inst getMaster]
+  switch $::env(DETOUR_SINK) {
+    clk_q {
+      if {[$master findMTerm SCD] eq "NULL"} continue
+      set driver [clock_driver $inst]
+      if {$driver eq "NULL" || ![string match *u_q_cell* [$driver getName]]} continue
+      set clock_pin [$inst findITerm CLK]
+    }
+    sram {
+      if {![string match sky130_sram_* [$master getName]]} continue
+      set clock_pin [$inst findITerm clk0]
+    }
+    default { error "unknown detour sink $::env(DETOUR_SINK)" }
+  }
+  break
+}
+if {$clock_pin eq "NULL"} { error "no $::env(DETOUR_SINK) clock pin found" }
 
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
-set clock_pin [$chosen findITerm CLK]
+set chosen [$clock_pin getInst]
 set net [$clock_pin getNet]
 $clock_pin disconnect
 lassign [$chosen getLocation] x y
@@ -36,5 +55,5 @@ foreach net [$block getNets] {
 write_db $::env(DETOUR_OUT)
 
 set record [open $::env(DETOUR_RECORD) w]
-puts $record [string map {\\ ""} [$chosen getName]]
+puts $record [string map {\\ ""} "[$chosen getName]/[[$clock_pin getMTerm] getName]"]
 close $record
