@@ -31,13 +31,12 @@ proc latency_of {pin side} {
 }
 
 puts $report [format "%-10s %8s %8s %8s %8s %8s" clock sinks early late mean spread]
-set ranges {}
 foreach clock {clk_smp clk_h clk_q} {
   set early {}
   set late {}
   set sum 0.0
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match u_clock_reset.div_* [get_full_name [$pin instance]]]} continue
+    if {[string match u_clock_reset.div_q* [get_full_name [$pin instance]]]} continue
     set low [latency_of $pin early]
     set high [latency_of $pin late]
     if {![dict exists $low $clock] || ![dict exists $high $clock]} continue
@@ -50,26 +49,51 @@ foreach clock {clk_smp clk_h clk_q} {
     puts $report [format "%-10s %8d" $clock 0]
     continue
   }
-  set first [tcl::mathfunc::min {*}$early]
-  set last [tcl::mathfunc::max {*}$late]
-  set mean_early [expr {[tcl::mathop::+ {*}$early] / $count}]
-  set mean_late [expr {[tcl::mathop::+ {*}$late] / $count}]
-  dict set ranges $clock [list $first $last]
-  puts $report [format "%-10s %8d %8.3f %8.3f %8.3f %8.3f" $clock $count $first $last \
-    [expr {$sum / $count}] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+  puts $report [format "%-10s %8d %8.3f %8.3f %8.3f %8.3f" $clock $count [tcl::mathfunc::min {*}$early] \
+    [tcl::mathfunc::max {*}$late] [expr {$sum / $count}] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
 }
 puts $report ""
 puts $report "early and late are the first and last arrival over all sinks, spread the range of late arrivals"
 puts $report ""
 
-# SRAM CLOCK PINS
-# Against the mean of the clk_q registers above.
-puts $report [format "%-60s %8s %8s" "SRAM clock pin" early late]
+# SRAM WINDOW
+# Each SRAM clock pin against the registers that exchange data with its port: those whose paths end at
+# its inputs and those that take its read data.
+proc port_partners {pin} {
+  regexp {/clk([01])$} [get_full_name $pin] -> port
+  set inputs {}
+  set outputs {}
+  foreach macro_pin [get_pins -of_objects [$pin instance]] {
+    regsub {\[.*} [get_property $macro_pin name] {} base
+    if {$base in [lmap input {csb web wmask addr din} {string cat $input $port}]} { lappend inputs $macro_pin }
+    if {$base eq "dout$port"} { lappend outputs $macro_pin }
+  }
+  set cells {}
+  foreach start [get_fanin -to $inputs -startpoints_only -trace_arcs enabled] {
+    if {[get_property $start is_register_clock]} { lappend cells [$start instance] }
+  }
+  foreach end [get_fanout -from $outputs -endpoints_only -trace_arcs enabled] {
+    if {[get_property [$end instance] is_sequential]} { lappend cells [$end instance] }
+  }
+  set clocks {}
+  foreach cell [lsort -unique $cells] {
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { lappend clocks $clock_pin }
+  }
+  return $clocks
+}
+
+puts $report [format "%-50s %8s %8s %9s %8s %8s" "SRAM clock pin" late mean registers offset spread]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "name =~ clk*"] {
-  set low [latency_of $pin early]
-  set high [latency_of $pin late]
-  if {![dict exists $low clk_q]} continue
-  puts $report [format "%-60s %8.3f %8.3f" [get_full_name $pin] [dict get $low clk_q] [dict get $high clk_q]]
+  set late [get_property $pin arrival_max_rise]
+  set arrivals [lmap partner [port_partners $pin] {get_property $partner arrival_max_rise}]
+  if {![llength $arrivals]} {
+    puts $report [format "%-50s %8.3f %8s" [get_full_name $pin] $late "none"]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $report [format "%-50s %8.3f %8.3f %9d %+8.3f %8.3f" [get_full_name $pin] $late $mean [llength $arrivals] \
+    [expr {$late - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 puts $report ""
 
@@ -95,14 +119,15 @@ proc clock_times {text} {
 }
 puts $report [format "%-10s %-10s %-6s %8s %8s  %s" launch capture check paths "worst" "worst pair"]
 set worst_overall 0.0
-foreach from {clk_smp clk_h clk_q} {
-  foreach to {clk_smp clk_h clk_q} {
+foreach from {clk_smp clk_h clk_q clk_q_sram} {
+  foreach to {clk_smp clk_h clk_q clk_q_sram} {
     if {$from eq $to} continue
     foreach side {max min} {
       set worst 0.0
       set pair ""
       set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
         -group_path_count 200 -endpoint_path_count 1]
+      if {![llength $paths]} continue
       foreach path $paths {
         if {[string match */GATE [get_full_name [get_property $path endpoint]]]} continue
         with_output_to_variable text {
