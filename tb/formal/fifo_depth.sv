@@ -28,7 +28,9 @@ module fifo_depth_proof (
   logic       clk_smp_root;
   logic       h_enable;
   logic       clk_h;
-  logic       clk_q;
+  logic       clk_sram;
+  logic       q_enable;
+  logic       q_follow;
   logic       port_enable;
   logic       rst_smp;
   logic       rst_h;
@@ -47,8 +49,10 @@ module fifo_depth_proof (
     .scan_en      (1'b0),
     .soft_request (soft_request),
     .clk_smp_root (clk_smp_root),
-    .clk_q_root   (clk_q),
+    .clk_sram     (clk_sram),
     .h_enable     (h_enable),
+    .q_enable     (q_enable),
+    .q_follow     (q_follow),
     .port_enable  (port_enable),
     .rst_smp      (rst_smp),
     .rst_h        (rst_h),
