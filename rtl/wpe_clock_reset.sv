@@ -89,11 +89,13 @@ module wpe_clock_reset (
     .clk_out (clk_smp_root)
   );
 
-  // In the scan modes the SRAMs take scan_clk through a gate that follows the
-  // clk_q phase enable, so that they keep step with the clk_q registers, which
-  // are gated from the same scan clock. scan_en opens it for the shift.
+  // In the scan modes the SRAMs take the root, which then carries scan_clk,
+  // through a gate that follows the clk_q phase enable, so that they keep step
+  // with the clk_q registers. scan_en opens it for the shift. The gate sits on
+  // the root ahead of the tree, where its latch is timed against clk_smp in the
+  // functional mode, in which the SRAM mux does not select it.
   wpe_clock_gate u_gate_scan_sram (
-    .clk         (scan_clk),
+    .clk         (clk_smp_root),
     .enable      (q_enable),
     .test_enable (scan_en),
     .gated_clk   (scan_sram_clk)
