@@ -77,43 +77,46 @@ foreach cell $delays {
   lappend cases [list delay $cell [list $trunk $hub_delay [list $cell $mux_input]]]
 }
 
-# TREE OF CLOCK REVISION 2
-# The trunk ends at the hub on the clk_smp delay cell and the clk_q divider, one of them taken as the
-# next stage. The root inverter sits at the hub, and the region branch inverter restores the polarity.
-set trunk_smp {clkbuf_16 {1080 dfxtp_1 1}}
-set trunk_q {clkbuf_16 {1080 clkbuf_2 1}}
-set hub_smp [list $trunk_smp {clkbuf_2 {10}} {mux2_1 {20}}]
-set hub_q [list $trunk_q {dfxtp_1 {10}} {mux2_1 {20}}]
-set root {clkinv_16 {0 clkinv_16 15}}
-set branch {clkinv_16 {1200 clkbuf_16 11}}
-set tap_to_gate {clkbuf_16 {500 sdlclkp_4 7 clkbuf_4 4}}
-set tap_to_buffer {clkbuf_16 {500 sdlclkp_4 8 clkbuf_4 3}}
-set tree_registers {200 sdfxtp_1 24}
+# TREE OF CLOCK REVISION 3
+# The trunk ends at the hub on the root mux and on the buffer of the SRAM divider. Two root cells share
+# the region branches, a region branch drives its wire and the taps at the region, with a repeater
+# halfway on the longer ones, and a tap drives its cluster of leaf drivers. The SRAM branch has one
+# root cell and a tap at each SRAM pin.
+set trunk_smp {clkbuf_16 {1080 clkbuf_2 1}}
+set trunk_sram {clkbuf_16 {1080 mux2_8 1}}
+set hub_smp [list $trunk_smp {mux2_8 {10 clkbuf_16 1}}]
+set hub_sram [list $trunk_sram {clkbuf_2 {10}} {dfxtp_1 {10}} {mux2_4 {10}}]
+set root {clkbuf_16 {0 clkbuf_16 13}}
+set branch {clkbuf_16 {1300 clkbuf_16 11}}
+set half_branch {clkbuf_16 {900}}
+set far_branch {clkbuf_16 {900 clkbuf_16 8}}
+set tap_to_gate {clkbuf_16 {500 sdlclkp_4 10 clkbuf_8 2}}
+set tree_registers {100 sdfxtp_1 10}
+set sram_root {clkbuf_16 {0 clkbuf_16 19}}
 
-foreach count {12 16 20} {
-  lappend cases [list root clkinv_16 [list {*}$hub_smp [list clkinv_16 [list 0 clkinv_16 $count]]]]
+foreach count {10 14 18} {
+  lappend cases [list root clkbuf_16 [list {*}$hub_smp [list clkbuf_16 [list 0 clkbuf_16 $count]]]]
 }
-foreach length {1000 1500} {
-  lappend cases [list branch clkinv_16 [list {*}$hub_smp $root [list clkinv_16 [list $length clkbuf_16 12]]]]
+foreach length {900 1300} {
+  lappend cases [list branch clkbuf_16 [list {*}$hub_smp $root [list clkbuf_16 [list $length clkbuf_16 11]]]]
 }
-foreach length {300 600} {
-  lappend cases [list tap clkbuf_16 [list {*}$hub_smp $root $branch \
-    [list clkbuf_16 [list $length sdlclkp_4 8 clkbuf_4 4]]]]
+foreach length {300 500} {
+  lappend cases [list tap clkbuf_16 [list {*}$hub_smp $root $branch [list clkbuf_16 [list $length sdlclkp_4 10 clkbuf_8 2]]]]
 }
-foreach cell {sdlclkp_4 clkbuf_4} {
-  set tap [expr {$cell eq "sdlclkp_4" ? $tap_to_gate : $tap_to_buffer}]
-  foreach load [list $tree_registers {20 sdfxtp_1 1}] {
-    lappend cases [list "leaf driver" $cell [list {*}$hub_smp $root $branch $tap [list $cell $load]]]
-  }
+foreach cell {sdlclkp_4 clkbuf_8} {
+  lappend cases [list "leaf driver" $cell [list {*}$hub_smp $root $branch $tap_to_gate [list $cell $tree_registers]]]
 }
-# The SRAM buffer takes the place of one clkbuf_4 on its tap.
-lappend cases [list "sram clock" clkbuf_16 [list {*}$hub_smp $root $branch $tap_to_buffer \
-  [list clkbuf_16 [list 20 $sram 1]]]]
+foreach length {600 1300} {
+  lappend cases [list "sram tap" clkbuf_16 [list {*}$hub_sram $sram_root [list clkbuf_16 [list $length $sram 1]]]]
+}
 
-# Latest path of each tree, from the clock port to a register clock pin
+# Latest path of each structure, from the clock port to a register or SRAM clock pin
 set chains [list \
-  [list "clk_smp tree" [list {*}$hub_smp $root $branch $tap_to_gate [list sdlclkp_4 $tree_registers]]] \
-  [list "clk_q tree" [list {*}$hub_q $root $branch $tap_to_gate [list sdlclkp_4 $tree_registers]]]]
+  [list "register tree" [list {*}$hub_smp $root $branch $tap_to_gate [list sdlclkp_4 $tree_registers]]] \
+  [list "register tree, repeated branch" [list {*}$hub_smp $root $half_branch $far_branch $tap_to_gate \
+    [list sdlclkp_4 $tree_registers]]] \
+  [list "sram branch" [list {*}$hub_sram $sram_root [list clkbuf_16 [list 1300 $sram 1]]]] \
+  [list "sram branch, repeated" [list {*}$hub_sram $sram_root {clkbuf_16 {900}} [list clkbuf_16 [list 900 $sram 1]]]]]
 set netlist_cases [concat $cases [lmap chain $chains {list chain {*}$chain}]]
 
 # LIBRARY
