@@ -210,12 +210,20 @@ $(WPE_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/layout.mk
 
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, from an SDC without the driving
-# cells, so that neither the other corner nor the port driver enters its arcs.
+# Every view of a corner is written in sessions that load that corner alone, as sign-off times it. With
+# both loaded, at_mean_arrival picks one reference for both, and a fast model can take the slow
+# corner's clock-to-output. The models are written from an SDC without the driving cells, so that the port
+# driver enters no arc.
 VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v $(VIEWS)/wpe_ss_100C_1v60.lib \
-  $(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef \
-  $(VIEWS)/wpe_func.sdc $(VIEWS)/wpe_shift.sdc $(VIEWS)/wpe_views.sdc
+VIEW_MODES = func shift
+VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+VIEW_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
+VIEW_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
+VIEW_RULES_ss_100C_1v60 = $(RC_RULES).max.calibre
+VIEW_RULES_ff_n40C_1v95 = $(RC_RULES).min.calibre
+VIEW_SDC_FILES = $(foreach corner,$(VIEW_CORNERS),$(foreach sdc,$(VIEW_MODES) model,$(VIEWS)/wpe_$(sdc)_$(corner).sdc))
+VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wpe_$(corner).lib $(VIEWS)/wpe_$(corner).spef) $(VIEW_SDC_FILES)
 views: $(VIEW_FILES) $(VIEWS)/manifest.txt
 
 # The commit that the views were built from, with a flag when the working tree differed from it, and a
@@ -229,58 +237,56 @@ $(VIEWS)/wpe.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each mode's SDC is the project's own with its port references resolved on the routed layout, so that
-# it reads in a timer without the sign-off's SDC procedures. They are evaluated in OpenROAD on the DEF,
-# as the sign-off evaluates them, because the procedures take another branch in the router. Both view
-# corners share the session, so that one register serves as the reference at both.
+# VIEW SDCS
+# Each mode's SDC at each corner is the project's own with its port references resolved on the routed
+# layout at that corner, so that it reads in a timer without the sign-off's SDC procedures. They are
+# evaluated in OpenROAD on the DEF, as the sign-off evaluates them, because the procedures take another
+# branch in the router.
 SDC_PROCEDURES = /opt/signoff/sdc.tcl
 RESOLVE_SDC = openroad -exit -no_init -no_splash -threads $(THREADS) scripts/view_sdc.tcl
-VIEW_SPEFS = $(VIEWS)/wpe_ss_100C_1v60.spef $(VIEWS)/wpe_ff_n40C_1v95.spef
-$(VIEWS)/wpe_%.sdc: constraints/wpe_%.sdc scripts/view_sdc.tcl $(RESULTS)/6_final.def $(SRAM_LAYOUT_LEFS) $(SRAM_LIBS) $(VIEW_SPEFS)
-	@mkdir -p $(@D) $(LOGS)
-	VIEW_LEFS="$(KIT_LEFS) $(SRAM_LAYOUT_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_MODE=$* VIEW_CONSTRAINTS=$< \
-	  VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_SDC=$@ \
-	  VIEW_SLOW_CORNER=ss_100C_1v60 VIEW_SLOW_LIBS="$(SLOW_LIB_FILES)" VIEW_SLOW_SPEF=$(word 1,$(VIEW_SPEFS)) \
-	  VIEW_FAST_CORNER=ff_n40C_1v95 VIEW_FAST_LIBS="$(FAST_LIB_FILES)" VIEW_FAST_SPEF=$(word 2,$(VIEW_SPEFS)) \
-	  $(RESOLVE_SDC) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; false; }
-	@grep -E '^[a-z_]+: reference' $(LOGS)/views_$*_sdc.log
 
-$(VIEWS)/wpe_views.sdc: $(VIEWS)/wpe_func.sdc
-	@mkdir -p $(@D)
-	{ echo '# wpe_func.sdc without its set_driving_cell lines, for the timing models.'; sed -e '/set_driving_cell/d' $<; } > $@
+# $(1) mode
+define view_sdc
+$(VIEWS)/wpe_$(1)_%.sdc: constraints/wpe_$(1).sdc scripts/view_sdc.tcl $(RESULTS)/6_final.def $(SRAM_LAYOUT_LEFS) $(SRAM_LIBS) \
+  $(VIEWS)/wpe_%.spef
+	@mkdir -p $$(@D) $(LOGS)
+	VIEW_LEFS="$(KIT_LEFS) $(SRAM_LAYOUT_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_MODE=$(1) VIEW_CONSTRAINTS=$$< \
+	  VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_SDC=$$@ VIEW_CORNER=$$* VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SPEF=$(VIEWS)/wpe_$$*.spef \
+	  $(RESOLVE_SDC) > $(LOGS)/views_$(1)_$$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$(1)_$$*_sdc.log; false; }
+	@grep -E '^[a-z_]+: reference' $(LOGS)/views_$(1)_$$*_sdc.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
+$(VIEWS)/wpe_model_%.sdc: $(VIEWS)/wpe_func_%.sdc
+	{ echo '# wpe_func_$*.sdc without its set_driving_cell lines, for the timing model.'; sed -e '/set_driving_cell/d' $<; } > $@
+
+# ABSTRACT, NETLISTS, PARASITICS AND MODELS
 $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v &: $(RESULTS)/6_final.odb flow/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_ODB=$< VIEW_LEF=$(VIEWS)/wpe.lef VIEW_NETLIST=$(VIEWS)/wpe.v VIEW_POWER_NETLIST=$(VIEWS)/wpe_pg.v \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; false; }
 
-$(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_LIBS = $(SLOW_LIB_FILES)
-$(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef: CORNER_RULES = $(RC_RULES).max.calibre
-$(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_LIBS = $(FAST_LIB_FILES)
-$(VIEWS)/wpe_ff_n40C_1v95.lib $(VIEWS)/wpe_ff_n40C_1v95.spef: CORNER_RULES = $(RC_RULES).min.calibre
 $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb flow/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_ODB=$< VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" VIEW_RULES=$(CORNER_RULES) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' VIEW_SPEF=$@ \
+	VIEW_ODB=$< VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' VIEW_SPEF=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*_spef.log 2>&1 || { tail -20 $(LOGS)/views_$*_spef.log; false; }
 
-$(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_views.sdc flow/write_views.tcl
+$(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_model_%.sdc flow/write_views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_views.sdc VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS)" \
+	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_model_$*.sdc VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	  VIEW_SPEF=$(VIEWS)/wpe_$*.spef VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
 
 # READ-BACK
 # Each view is read into a tool other than the one that wrote it: the abstract into OpenROAD, the GDS
 # into KLayout, the timing models into OpenSTA, which prints their clk_smp arcs, and the netlist with
-# each corner's SPEF and each mode's SDC into OpenSTA, a session for each mode and corner as sign-off
-# times them. No session has the sign-off's SDC procedures, and every view SDC must source no file and
-# call none of them. A read that fails fails the target; the content is not judged.
+# each corner's SPEF and that corner's SDC of each mode into OpenSTA, a session for each mode and corner
+# as sign-off times them. No session has the sign-off's SDC procedures, and every view SDC must source no
+# file and call none of them. A read that fails fails the target. Of the content, only the SDCs'
+# references are judged.
 READ_LAYOUT = openroad -exit -no_init -no_splash -threads $(THREADS)
 READ_TIMING = sta -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
-VIEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
-VIEW_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
-VIEW_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
 
 # $(1) views folder, $(2) log folder
 define read_views
@@ -290,41 +296,46 @@ define read_views
   $(KLAYOUT_PYTHON) scripts/read_gds.py $(1)/wpe.gds > $(2)/gds.log 2>&1 || status=1; cat $(2)/gds.log; \
   VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
-  VIEW_SDCS="$(1)/wpe_func.sdc $(1)/wpe_shift.sdc $(1)/wpe_views.sdc" \
+  VIEW_SDCS="$(foreach sdc,$(VIEW_SDC_FILES),$(1)/$(notdir $(sdc)))" \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/constraints.log 2>&1 || status=1; cat $(2)/constraints.log; \
-  $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
-  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_$(mode).sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SPEF=$(1)/wpe_$(corner).spef \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  VIEW_NETLIST=$(1)/wpe.v VIEW_SDC=$(1)/wpe_$(mode)_$(corner).sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_SPEF=$(1)/wpe_$(corner).spef \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/netlist_$(mode)_$(corner).log 2>&1 || status=1; \
-    tail -5 $(2)/netlist_$(mode)_$(corner).log;)) \
+    tail -6 $(2)/netlist_$(mode)_$(corner).log;)) \
   exit $$status )
 endef
 
 views-smoke: $(VIEW_FILES)
 	@$(call read_views,$(VIEWS),$(VIEWS)/read)
 
-# An abstract cut off inside its first pin, a timing model cut off inside its first cell, a stream whose
-# bank SRAM cell is empty, as if the merge had not found its layout, the project's func SDC, which
-# sources the sign-off's SDC procedures, and a shift SDC that calls at_mean_arrival again. Each must be
-# refused.
+# An abstract cut off inside its first pin, a slow timing model cut off inside its first cell, a stream
+# whose bank SRAM cell is empty, as if the merge had not found its layout, the project's func SDC, which
+# sources the sign-off's SDC procedures, a shift SDC that calls at_mean_arrival again, and the slow
+# corner's func SDC in place of the fast one's. Each must be refused.
 FAULT_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+FAULT_VIEWS = $(CHECKS)/faults/views
+FAULT_REPLACED = $(VIEWS)/wpe.lef $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe.gds $(VIEWS)/wpe_func_ss_100C_1v60.sdc \
+  $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc $(VIEWS)/wpe_func_ff_n40C_1v95.sdc
 fault-views: $(VIEW_FILES)
-	@rm -rf $(CHECKS)/faults/views && mkdir -p $(CHECKS)/faults/views
-	ln -s $(abspath $(filter-out %/wpe.lef %/wpe_ss_100C_1v60.lib %/wpe.gds %/wpe_func.sdc %/wpe_shift.sdc,$(VIEW_FILES))) \
-	  $(CHECKS)/faults/views/
-	sed -e '/^  PIN /,$$d' $(VIEWS)/wpe.lef > $(CHECKS)/faults/views/wpe.lef
-	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_ss_100C_1v60.lib > $(CHECKS)/faults/views/wpe_ss_100C_1v60.lib
+	@rm -rf $(FAULT_VIEWS) && mkdir -p $(FAULT_VIEWS)
+	ln -s $(abspath $(filter-out $(FAULT_REPLACED),$(VIEW_FILES))) $(FAULT_VIEWS)/
+	sed -e '/^  PIN /,$$d' $(VIEWS)/wpe.lef > $(FAULT_VIEWS)/wpe.lef
+	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_ss_100C_1v60.lib > $(FAULT_VIEWS)/wpe_ss_100C_1v60.lib
 	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  sram = layout.cell(sys.argv[3]); sram.prune_subcells(); sram.clear_shapes(); layout.write(sys.argv[2])' \
-	  $(VIEWS)/wpe.gds $(CHECKS)/faults/views/wpe.gds $(FAULT_SRAM)
-	cp constraints/wpe_func.sdc $(CHECKS)/faults/views/wpe_func.sdc
-	sed -e 's/^set outside .*/set outside [at_mean_arrival scan_clk]/' $(VIEWS)/wpe_shift.sdc > $(CHECKS)/faults/views/wpe_shift.sdc
-	! cmp -s $(VIEWS)/wpe_shift.sdc $(CHECKS)/faults/views/wpe_shift.sdc
-	$(call expect_fault,views,$(call read_views,$(CHECKS)/faults/views,$(CHECKS)/faults/views/read),\
+	  $(VIEWS)/wpe.gds $(FAULT_VIEWS)/wpe.gds $(FAULT_SRAM)
+	cp constraints/wpe_func.sdc $(FAULT_VIEWS)/wpe_func_ss_100C_1v60.sdc
+	sed -e 's/^set outside .*/set outside [at_mean_arrival scan_clk]/' $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc \
+	  > $(FAULT_VIEWS)/wpe_shift_ff_n40C_1v95.sdc
+	! cmp -s $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc $(FAULT_VIEWS)/wpe_shift_ff_n40C_1v95.sdc
+	cp $(VIEWS)/wpe_func_ss_100C_1v60.sdc $(FAULT_VIEWS)/wpe_func_ff_n40C_1v95.sdc
+	$(call expect_fault,views,$(call read_views,$(FAULT_VIEWS),$(FAULT_VIEWS)/read),\
 	  read-back: .*wpe.lef)
 	grep -q 'read-back: .*wpe_ss_100C_1v60.lib' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*no layout for $(FAULT_SRAM)' $(CHECKS)/faults/views.out
-	grep -q 'read-back: .*wpe_func.sdc line [0-9]* sources $(SDC_PROCEDURES)' $(CHECKS)/faults/views.out
-	grep -q 'read-back: .*wpe_shift.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_func_ss_100C_1v60.sdc line [0-9]* sources $(SDC_PROCEDURES)' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_func_ff_n40C_1v95.sdc: the reference .* arrives at [0-9.]* ns here' $(CHECKS)/faults/views.out
 
 # PIN TABLE
 # The pin table of doc/integration.rst is generated from the final DEF.

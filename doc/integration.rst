@@ -16,11 +16,17 @@ Views
 
 ``make views`` writes the hand-off set into ``build/flow/views`` from the final
 database of whatever layout the build folder holds. None of it is committed.
+Every file that belongs to one corner (model, SPEF and SDCs) is written in a
+session that loads that corner alone, as the sign-off times it. In the file
+names below, ``CORNER`` is ``ss_100C_1v60`` or ``ff_n40C_1v95``.
+
 ``make views-smoke`` then reads each view back into a tool other than the one
-that wrote it, and fails when a read fails. It checks that the views read, not
-what they hold. ``make fault-views`` shows it failing on a cut-off abstract, a
-cut-off timing model, a stream without its bank SRAM layout, the project's own
-func SDC and a shift SDC that still calls ``at_mean_arrival``.
+that wrote it, and fails when a read fails. Of the content it judges only each
+view SDC's reference, which must belong to its own corner (see below).
+``make fault-views`` shows it failing on a cut-off abstract, a cut-off timing
+model, a stream without its bank SRAM layout, the project's own func SDC, a
+shift SDC that still calls ``at_mean_arrival`` and the slow corner's func SDC in
+place of the fast one's.
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +43,15 @@ func SDC and a shift SDC that still calls ``at_mean_arrival``.
        obstructions over li1 and met1 to met4, ``SYMMETRY X``
      - OpenROAD with the kit's technology LEF: size, pins by edge, straps,
        obstruction layers
-   * - wpe_ss_100C_1v60.lib, wpe_ff_n40C_1v95.lib
-     - timing models of the func mode, each written in a session of its own
-       corner from the routed database, its extracted wires and
-       ``wpe_views.sdc``
+   * - wpe_CORNER.lib
+     - timing model of the func mode, written in a session of its own corner
+       from the routed database, that corner's extracted wires and
+       ``wpe_model_CORNER.sdc``
      - OpenSTA, which lists the arcs from clk_smp by role
    * - wpe.v
      - routed netlist without supply pins, antenna diodes kept, fill and taps left out
-     - OpenSTA with the kit's Liberty, each corner's SPEF and each mode's SDC,
-       one session for each mode and corner
+     - OpenSTA with the kit's Liberty, each corner's SPEF and that corner's SDC
+       of each mode, one session for each mode and corner
    * - wpe_pg.v
      - routed netlist with supply pins and every cell, fill and taps included
      - not read back
@@ -53,14 +59,15 @@ func SDC and a shift SDC that still calls ``at_mean_arrival``.
      - parasitics extracted with the kit's maximum and minimum RC rules and its via
        resistances
      - OpenSTA, with wpe.v
-   * - wpe_func.sdc, wpe_shift.sdc
-     - the block's constraints for its two modes, with the port delays' reference
-       resolved on the routed layout (see below)
-     - OpenSTA with wpe.v, after a check that neither sources a file or calls the
-       sign-off's SDC procedures
-   * - wpe_views.sdc
-     - ``wpe_func.sdc`` without the port driving cells, from which the models are
-       written
+   * - wpe_func_CORNER.sdc, wpe_shift_CORNER.sdc
+     - the block's constraints for its two modes at each corner, with the port
+       delays' reference resolved on the routed layout at that corner (see below)
+     - OpenSTA with wpe.v and the same corner's SPEF, after a check that none
+       sources a file or calls the sign-off's SDC procedures, and a check of the
+       reference's arrival
+   * - wpe_model_CORNER.sdc
+     - ``wpe_func_CORNER.sdc`` without the port driving cells, from which that
+       corner's model is written
      - the model writer, and the same check of its text
    * - manifest.txt
      - the commit that the views were built from (flagged when the working tree
@@ -98,37 +105,54 @@ The project's SDCs source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl`
 and take the reference of their port delays from ``at_mean_arrival``. Once the
 tree is built, it propagates every clock and names the clock pin of the register
 whose arrival is nearest the mean arrival at every corner of the timing session.
-The view SDCs need neither. ``make views`` writes them with
-``scripts/view_sdc.tcl``, which loads the procedures in an OpenROAD session with
-the routed DEF and both view corners, reads the project's SDC of the mode, and
-writes it again with each ``at_mean_arrival`` call replaced by the register that
-it named and with a ``set_propagated_clock`` line for the clocks that it
-propagated. The first lines of each view SDC give the reference, the mean arrival
-at each corner and the reference's own arrival. On r5 they are:
+The sign-off times each corner in a session of its own, so the reference can
+differ between corners. The view SDCs need neither the procedures nor the
+session. ``make views`` writes them with ``scripts/view_sdc.tcl``, in an
+OpenROAD session for each mode and corner with the routed DEF and that corner's
+Liberty and SPEF. It reads the project's SDC of the mode and writes it again
+with each ``at_mean_arrival`` call replaced by the register that it named and
+with a ``set_propagated_clock`` line for the clocks that it propagated. The first
+lines of each view SDC give the reference, the mean arrival and the reference's
+own arrival at its corner. On r5 they are:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
+     - corner
      - reference of the port delays
-     - mean arrival, ss and ff (ns)
-     - reference arrival, ss and ff (ns)
+     - mean arrival (ns)
+     - reference arrival (ns)
    * - func
-     - ``u_fill_parser.gen_slot[1].slot_data[8]$_DFF_P_/CLK`` on clk_smp
-     - 4.127, 1.476
-     - 4.126, 1.476
+     - ss_100C_1v60
+     - ``u_fill_parser.batch_link_entry[7]$_DFF_P_/CLK`` on clk_smp
+     - 4.127
+     - 4.127
+   * - func
+     - ff_n40C_1v95
+     - ``u_sample_fifo.entries[31].odd.data[55]$_DFF_P_/CLK`` on clk_smp
+     - 1.476
+     - 1.476
    * - shift
-     - ``u_line_buffer.slots[2].data[224]$_DFF_P_/CLK`` on scan_clk
-     - 4.541, 1.577
-     - 4.542, 1.578
+     - ss_100C_1v60
+     - ``u_line_buffer.slots[1].data[155]$_DFF_P_/CLK`` on scan_clk
+     - 4.541
+     - 4.541
+   * - shift
+     - ff_n40C_1v95
+     - ``u_line_buffer.slots[7].data[39]$_DFF_P_/CLK`` on scan_clk
+     - 1.577
+     - 1.577
 
 These arrivals include the SDC's port driver, so the clk_smp figures exceed the
-models' 4.017 and 1.436 ns. The sign-off times each corner in a session of its
-own, where ``at_mean_arrival`` can name another register at each corner. On r2
-(release 1.0), the worst port-path slacks with the view SDCs lie within 1.7 ps of those that
-the procedures give in a session for each corner. A chip flow that counts the
-block's port budgets from the mean arrival instead of the reference moves them
-by at most 1 ps.
+models' 4.017 and 1.436 ns. In each netlist session the read-back times the
+reference again and fails if its arrival differs from the SDC's note by more than
+5 ps. An SDC of the other corner is off by the difference in insertion delay,
+over 2 ns on r5. A single reference for both corners, chosen in a session that
+held both, lay within 1 ps of each mean on r5, and the worst port-path slacks
+with it differ from those with the references above by at most 0.9 ps. A chip
+flow that counts the block's port budgets from the mean arrival instead of the
+reference moves them by at most 1 ps.
 
 Outline and pins
 ----------------
@@ -460,7 +484,7 @@ The models describe the func mode alone: clk_smp with scan_mode and scan_en held
 at 0, so scan_in, scan_mode and scan_en carry no arcs. scan_out keeps clk_smp
 arcs with the west edge's 5.0 ns output budget, since the func SDC keeps it
 timed although nothing samples it in that mode. The shift mode is timed at block level
-only, with ``wpe_shift.sdc``. The setup and hold checks in the models include
+only, with ``wpe_shift_CORNER.sdc``. The setup and hold checks in the models include
 the block's OCV derates (5% on cells and wires, 10% on the SRAMs). The
 clock-to-output arcs and the clock tree paths do not, so the chip's own cell
 delay derate applies to them as to any other cell, while the checks should not be

@@ -68,6 +68,7 @@ if {[info exists ::env(VIEW_LEF)]} {
 
 # TIMING MODELS
 # The timer reads each model and lists the arcs from clk_smp by role.
+
 if {[info exists ::env(VIEW_MODELS)]} {
   foreach model $::env(VIEW_MODELS) {
     set name [file rootname [file tail $model]]
@@ -89,6 +90,7 @@ if {[info exists ::env(VIEW_MODELS)]} {
       puts [format "  %-20s %3d pins  %s" $role [llength $pins] [join $shown ", "]]
     }
   }
+
   exit 0
 }
 
@@ -116,6 +118,26 @@ if {[info exists ::env(VIEW_NETLIST)]} {
   puts "netlist $::env(VIEW_NETLIST) with $::env(VIEW_SPEF) and $::env(VIEW_SDC):"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+
+  # REFERENCES
+  # Each reference must arrive here within 5 ps of the arrival that the SDC's notes give for the routed
+  # layout at its own corner. An SDC of the other corner is off by the difference in insertion delay, over
+  # 2 ns.
+  set source [open $::env(VIEW_SDC)]
+  set text [read $source]
+  close $source
+  set notes [regexp -all -inline {# (\S+) reaches the registers at \S+ ns on average, and the reference\n# (\S+) at (\S+) ns\.} $text]
+  if {![llength $notes]} { refuse "$::env(VIEW_SDC) names no reference of its port delays" }
+  foreach {whole clock pin noted} $notes {
+    set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    with_output_to_variable report [list report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} { refuse "$::env(VIEW_SDC): no rising $clock arrival at $pin" }
+    set arrival [expr {($early + $late) / 2 - $edge}]
+    if {abs($arrival - $noted) > 0.005} {
+      refuse [format "%s: the reference %s arrives at %.3f ns here, and at %s ns in the SDC's notes" $::env(VIEW_SDC) $pin $arrival $noted]
+    }
+    puts [format "  reference %s of %s: %.3f ns here, %s ns in the notes" $pin $clock $arrival $noted]
+  }
   exit 0
 }
 

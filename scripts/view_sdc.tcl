@@ -1,14 +1,15 @@
-# LAYOUT AND CORNERS
+# LAYOUT AND CORNER
+# The session holds one corner, because at_mean_arrival picks the register nearest the mean at every
+# corner that it finds, while the sign-off times each corner alone.
 foreach lef $::env(VIEW_LEFS) { read_lef $lef }
 read_def $::env(VIEW_DEF)
-foreach lib [lsort -unique [concat $::env(VIEW_SLOW_LIBS) $::env(VIEW_FAST_LIBS)]] { read_liberty $lib }
-read_spef -name slow $::env(VIEW_SLOW_SPEF)
-read_spef -name fast $::env(VIEW_FAST_SPEF)
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_spef -name wires $::env(VIEW_SPEF)
 
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set_mode $mode
-define_scene $::env(VIEW_SLOW_CORNER) -mode $mode -liberty $::env(VIEW_SLOW_LIBS) -spef slow
-define_scene $::env(VIEW_FAST_CORNER) -mode $mode -liberty $::env(VIEW_FAST_LIBS) -spef fast
+define_scene $corner -mode $mode -liberty $::env(VIEW_LIBS) -spef wires
 
 # CONSTRAINTS
 # The text is read without its source line. The sign-off's SDC procedures are loaded here instead, with
@@ -67,26 +68,21 @@ foreach line [split $resolved \n] {
 
 # VIEW SDC
 # The mean arrival and the reference's own arrival, midway between early and late, from the clock's
-# rising edge at each corner.
+# rising edge.
 set notes {}
 dict for {clock reference} $references {
   lassign $reference clock_name pin
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock_name] 0] waveform] 0]]
-  set means {}
-  set arrivals {}
-  foreach corner [list $::env(VIEW_SLOW_CORNER) $::env(VIEW_FAST_CORNER)] {
-    lappend means [format "%.3f ns at %s" [mean_clock_arrival $clock_name $corner] $corner]
-    with_output_to_variable report [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-    if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $report -> early late]} { error "no rising arrival at $pin" }
-    lappend arrivals [format %.3f [expr {($early + $late) / 2 - $edge}]]
-  }
-  lappend notes "# $clock_name reaches the registers at [join $means { and }] on average, and the reference" \
-    "# [lindex $reference 1] at [join $arrivals { and }] ns."
-  puts "$clock_name: reference $pin, mean arrival [join $means { and }], reference arrival [join $arrivals { and }] ns"
+  set mean [format %.3f [mean_clock_arrival $clock_name]]
+  with_output_to_variable report [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $report -> early late]} { error "no rising arrival at $pin" }
+  set arrival [format %.3f [expr {($early + $late) / 2 - $edge}]]
+  lappend notes "# $clock_name reaches the registers at $mean ns on average, and the reference" "# $pin at $arrival ns."
+  puts "$clock_name: reference $pin, mean arrival $mean ns, reference arrival $arrival ns at $corner"
 }
 set target [open $::env(VIEW_SDC) w]
-puts $target "# Written by scripts/view_sdc.tcl from $::env(VIEW_CONSTRAINTS) on the routed layout; do not edit."
-puts $target "# The port delays count from the register clock pin that at_mean_arrival chose at both corners."
+puts $target "# Written by scripts/view_sdc.tcl from $::env(VIEW_CONSTRAINTS) on the routed layout at $corner; do not edit."
+puts $target "# The port delays count from the register clock pin that at_mean_arrival chose at this corner alone."
 puts $target [join $notes \n]
 puts $target ""
 puts -nonewline $target $resolved
