@@ -279,14 +279,17 @@ $(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_mode
 
 # READ-BACK
 # Each view is read into a tool other than the one that wrote it: the abstract into OpenROAD, the GDS
-# into KLayout, the timing models into OpenSTA, which prints their clk_smp arcs, and the netlist with
-# each corner's SPEF and that corner's SDC of each mode into OpenSTA, a session for each mode and corner
-# as sign-off times them. No session has the sign-off's SDC procedures, and every view SDC must source no
-# file and call none of them. A read that fails fails the target. Of the content, only the SDCs'
-# references are judged.
+# into KLayout, the timing models into OpenSTA, which prints their clk_smp arcs and compares their
+# clock-to-output delays, and the netlist with each corner's SPEF and that corner's SDC of each mode into
+# OpenSTA, a session for each mode and corner as sign-off times them. No session has the sign-off's SDC
+# procedures, and every view SDC must source no file and call none of them. A read that fails fails the
+# target. Of the content, only the models' corners and the SDCs' references are judged.
 READ_LAYOUT = openroad -exit -no_init -no_splash -threads $(THREADS)
 READ_TIMING = sta -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+# $(1) views folder; the slow corner's model comes first
+read_models = VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" $(READ_TIMING) scripts/read_views.tcl
 
 # $(1) views folder, $(2) log folder
 define read_views
@@ -294,8 +297,7 @@ define read_views
   VIEW_TECH_LEF=$(word 1,$(KIT_LEFS)) VIEW_LEF=$(1)/wpe.lef \
     $(READ_LAYOUT) scripts/read_views.tcl > $(2)/abstract.log 2>&1 || status=1; cat $(2)/abstract.log; \
   $(KLAYOUT_PYTHON) scripts/read_gds.py $(1)/wpe.gds > $(2)/gds.log 2>&1 || status=1; cat $(2)/gds.log; \
-  VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" \
-    $(READ_TIMING) scripts/read_views.tcl > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
+  $(call read_models,$(1)) > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
   VIEW_SDCS="$(foreach sdc,$(VIEW_SDC_FILES),$(1)/$(notdir $(sdc)))" \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/constraints.log 2>&1 || status=1; cat $(2)/constraints.log; \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -337,6 +339,20 @@ fault-views: $(VIEW_FILES)
 	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_func_ff_n40C_1v95.sdc: the reference .* arrives at [0-9.]* ns here' $(CHECKS)/faults/views.out
 
+# A fast model with the slow corner's delays, written in a session with both corners loaded, beside the
+# slow model as make views writes it.
+FAULT_MODELS = $(CHECKS)/faults/view_models
+fault-view-corners: $(RESULTS)/6_final.odb $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef \
+  $(VIEWS)/wpe_ff_n40C_1v95.spef $(VIEWS)/wpe_model_ff_n40C_1v95.sdc tests/faults/two_corner_model.tcl
+	@rm -rf $(FAULT_MODELS) && mkdir -p $(FAULT_MODELS)
+	ln -s $(abspath $(VIEWS)/wpe_ss_100C_1v60.lib) $(FAULT_MODELS)/
+	MODEL_ODB=$< MODEL_SDC=$(VIEWS)/wpe_model_ff_n40C_1v95.sdc MODEL_LIB=$(FAULT_MODELS)/wpe_ff_n40C_1v95.lib \
+	  MODEL_SLOW_LIBS="$(VIEW_LIBS_ss_100C_1v60)" MODEL_SLOW_SPEF=$(VIEWS)/wpe_ss_100C_1v60.spef \
+	  MODEL_FAST_LIBS="$(VIEW_LIBS_ff_n40C_1v95)" MODEL_FAST_SPEF=$(VIEWS)/wpe_ff_n40C_1v95.spef \
+	  $(LAYOUT_SCRIPT) tests/faults/two_corner_model.tcl > $(FAULT_MODELS)/model.log 2>&1 || { tail -20 $(FAULT_MODELS)/model.log; false; }
+	$(call expect_fault,view_corners,$(call read_models,$(FAULT_MODELS)),\
+	  read-back: .*wpe_ff_n40C_1v95.lib: clock-to-output)
+
 # PIN TABLE
 # The pin table of doc/integration.rst is generated from the final DEF.
 pin-table: $(RESULTS)/6_final.def
@@ -366,7 +382,7 @@ $(REPORTS)/wpe_layout.png: $(RESULTS)/6_final.def flow/layout_picture.py
 	  || { tail -5 $(LOGS)/wpe_layout.log; false; }
 	@tail -1 $(LOGS)/wpe_layout.log
 
-.PHONY: views-smoke fault-views pin-table pin-table-check fault-pin-table picture
+.PHONY: views-smoke fault-views fault-view-corners pin-table pin-table-check fault-pin-table picture
 
 # CLOCK-NET PICTURE
 # The clock connections of a database, drawn by domain, as the run records show them.
@@ -386,7 +402,7 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views
 	@status=0; \
 	signoff run signoff/wpe.toml || status=1; \
-	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views pin-table-check fault-pin-table \
+	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views fault-view-corners pin-table-check fault-pin-table \
 	  formal fault-formal || status=1; \
 	exit $$status
 

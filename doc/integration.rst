@@ -21,12 +21,14 @@ session that loads that corner alone, as the sign-off times it. In the file
 names below, ``CORNER`` is ``ss_100C_1v60`` or ``ff_n40C_1v95``.
 
 ``make views-smoke`` then reads each view back into a tool other than the one
-that wrote it, and fails when a read fails. Of the content it judges only each
-view SDC's reference, which must belong to its own corner (see below).
-``make fault-views`` shows it failing on a cut-off abstract, a cut-off timing
-model, a stream without its bank SRAM layout, the project's own func SDC, a
-shift SDC that still calls ``at_mean_arrival`` and the slow corner's func SDC in
-place of the fast one's.
+that wrote it, and fails when a read fails. Of the content it judges only the
+corners: the fast model's clock-to-output delays and each view SDC's reference
+must belong to their own corner (see below). ``make fault-views`` shows it
+failing on a cut-off abstract, a cut-off timing model, a stream without its bank
+SRAM layout, the project's own func SDC, a shift SDC that still calls
+``at_mean_arrival`` and the slow corner's func SDC in place of the fast one's.
+``make fault-view-corners`` shows the model check failing on a fast model with
+the slow corner's delays, written in a session with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,8 @@ place of the fast one's.
      - timing model of the func mode, written in a session of its own corner
        from the routed database, that corner's extracted wires and
        ``wpe_model_CORNER.sdc``
-     - OpenSTA, which lists the arcs from clk_smp by role
+     - OpenSTA, which lists the arcs from clk_smp by role and compares the
+       clock-to-output delays of the two models
    * - wpe.v
      - routed netlist without supply pins, antenna diodes kept, fill and taps left out
      - OpenSTA with the kit's Liberty, each corner's SPEF and that corner's SDC
@@ -100,6 +103,16 @@ parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
      - 9.685
      - 0.120
      - 0.074
+
+The read-back compares the two models pin by pin. For each of the 111 outputs
+with an arc from the rising clk_smp edge, it takes the first entry of the
+cell_rise and cell_fall tables (no clock transition, least load), and the fast
+model's delay must stay below 0.6 of the slow model's. On r5 the ratio lies
+between 0.337 and 0.356. A fast model that took the slow corner's delays reads
+about 1.0. The sign-off's closing notes (``signoff help closing``, sky130hd at
+size) report such views from sessions that hold several corners. The layout
+tool in use here wrote the right corner in every such session that we tried,
+but the views keep one session per corner.
 
 The project's SDCs source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``)
 and take the reference of their port delays from ``at_mean_arrival``. Once the

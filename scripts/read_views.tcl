@@ -69,6 +69,28 @@ if {[info exists ::env(VIEW_LEF)]} {
 # TIMING MODELS
 # The timer reads each model and lists the arcs from clk_smp by role.
 
+# The clock-to-output delay of each output pin: the largest first entry (no clock transition, least load)
+# of the rising and falling tables after the rising clk_smp edge.
+proc clock_to_output {model} {
+  set source [open $model]
+  set text [read $source]
+  close $source
+  set delays {}
+  set headers [regexp -all -inline -indices {pin\("([^"]+)"\)} $text]
+  lappend headers [list [string length $text] 0] {}
+  foreach {header name} [lrange $headers 0 end-2] {next -} [lrange $headers 2 end] {
+    set pin [string range $text {*}$name]
+    set body [string range $text [lindex $header 1] [lindex $next 0]]
+    foreach group [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
+      if {![regexp {related_pin : "clk_smp";} $group] || ![regexp {timing_type : rising_edge;} $group]} continue
+      foreach {- first} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{\s*values\("([-0-9.eE+]+)} $group] {
+        if {![dict exists $delays $pin] || $first > [dict get $delays $pin]} { dict set delays $pin $first }
+      }
+    }
+  }
+  return $delays
+}
+
 if {[info exists ::env(VIEW_MODELS)]} {
   foreach model $::env(VIEW_MODELS) {
     set name [file rootname [file tail $model]]
@@ -91,6 +113,27 @@ if {[info exists ::env(VIEW_MODELS)]} {
     }
   }
 
+  # CORNERS
+  # The first model is the slow corner's. At every output, each later model's clock-to-output delay must
+  # stay under 0.6 of the slow one, which a model that took the slow corner's delays exceeds.
+  set slow_model [lindex $::env(VIEW_MODELS) 0]
+  set slow [clock_to_output $slow_model]
+  if {![dict size $slow]} { refuse "$slow_model: no clock-to-output arcs from clk_smp" }
+  foreach model [lrange $::env(VIEW_MODELS) 1 end] {
+    set fast [clock_to_output $model]
+    if {[lsort [dict keys $fast]] ne [lsort [dict keys $slow]]} {
+      refuse "$model: clock-to-output arcs on other pins than in $slow_model"
+    }
+    set ratios [lsort -real -index 1 [lmap pin [dict keys $slow] { list $pin [expr {[dict get $fast $pin] / [dict get $slow $pin]}] }]]
+    lassign [lindex $ratios 0] least_pin least
+    lassign [lindex $ratios end] most_pin most
+    set summary [format "%d pins, %.3f (%s) to %.3f (%s) of the slow model's" [llength $ratios] $least $least_pin $most $most_pin]
+    if {$most > 0.6} {
+      refuse [format "%s: clock-to-output %.3f ns at %s, %.3f of the slow model's %.3f ns, above 0.6" $model \
+        [dict get $fast $most_pin] $most_pin $most [dict get $slow $most_pin]]
+    }
+    puts "clock-to-output of $model: $summary"
+  }
   exit 0
 }
 
