@@ -5,6 +5,7 @@
     "rtl/wpe_clock_gate.sv",
     "rtl/wpe_phase_gate.sv",
     "rtl/wpe_clock_mux.sv",
+    "rtl/wpe_q_gate.sv",
     "rtl/wpe_sram_512x32.sv",
     "rtl/wpe_sram_256x32.sv",
     "rtl/wpe_clock_reset.sv",
