@@ -16,6 +16,8 @@ proc domain_means {} {
   return $means
 }
 
+source $::env(WPE_ROOT)/flow/sram_window.tcl
+
 # CONSTRAINTS BEHIND THE TREE
 set_wire_rc -clock -layers {met3 met4}
 estimate_parasitics -placement
@@ -43,9 +45,13 @@ proc remove_delay_cell {name} {
 
 # HUB CELLS
 # Each scan mux gets the cell that passes its functional clock soonest at the slow corner, against the
-# load that the tree gives it.
+# load that the tree gives it: the rising edge for the registers, and both edges for the SRAMs, which
+# launch read data on the falling edge.
 proc root_arrival {root} {
-  get_property [get_pins u_clock_reset.u_mux_$root.u_cell/X] arrival_max_rise
+  set pin [get_pins u_clock_reset.u_mux_$root.u_cell/X]
+  if {$root eq "smp"} { return [get_property $pin arrival_max_rise] }
+  set fall_edge [expr {[get_property [get_clocks clk_q_sram] period] / 2}]
+  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall] - $fall_edge)}
 }
 
 set block [ord::get_db_block]
@@ -200,13 +206,16 @@ foreach root {smp} {
   }
   if {![dict size $drivers]} continue
   set target [tcl::mathfunc::max {*}[dict values $drivers]]
+  set partners [sram_partner_leaves]
   set added 0
   dict for {name arrival} $drivers {
-    set gap [expr {$target - $arrival - $::env(LEAF_BALANCE_MARGIN)}]
+    set margin [expr {$name in $partners ? $::env(SRAM_LEAF_MARGIN) : $::env(LEAF_BALANCE_MARGIN)}]
+    set gap [expr {$target - $arrival - $margin}]
     set chosen ""
     foreach {master delay} $leaf_cells {
       if {$delay <= $gap} { set chosen $master; break }
     }
+
     if {$chosen eq ""} continue
     set inst [$block findInst $name]
     set input [$inst findITerm CLK]
@@ -233,8 +242,6 @@ foreach root {smp} {
 # in front of each buffer bring its pin to the mean arrival of the registers that exchange data with
 # that port (its input stage and the registers that take its read data), never later than the window
 # allows. The routed balance adjusts the branch again.
-source $::env(WPE_ROOT)/flow/sram_window.tcl
-
 proc branch_arrival {net_name} {
   set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
@@ -242,7 +249,7 @@ proc branch_arrival {net_name} {
 
 set delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
   sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_1}
-set window $::env(SRAM_WINDOW)
+set aim $::env(SRAM_CTS_AIM)
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clock_tree_q_[0-9]+_tap$}]
@@ -253,9 +260,9 @@ foreach name $branches {
   set sram_pin [get_full_name [lindex [get_pins -of_objects [get_nets $branch_net] -filter "direction == input"] 0]]
   set partners [port_partners $sram_pin]
   if {![llength $partners]} { error "no registers exchange data with $sram_pin" }
-  set target [partner_mean $partners]
+  set target [expr {[partner_mean $partners] - $aim}]
   set arrival [branch_arrival $branch_net]
-  for {set round 0} {$round < 6 && $target - $arrival > $window / 2} {incr round} {
+  for {set round 0} {$round < 6 && $target - $arrival > $aim} {incr round} {
     $inst setDoNotTouch 0
     [[$inst findITerm A] getNet] setDoNotTouch 0
     set added [insert_buffer -buffer_cell [lindex $delays end] -load_pins [get_pins $name/A] \
@@ -266,7 +273,7 @@ foreach name $branches {
       replace_cell $added_name $master
       estimate_parasitics -placement
       set now [branch_arrival $branch_net]
-      if {$now > $target + $window / 2} break
+      if {$now > $target + $aim} break
       set chosen $master
       set arrival $now
     }
@@ -285,14 +292,14 @@ foreach name $branches {
   }
 
   # A gap too small for a delay cell is closed by a smaller tap.
-  if {$target - $arrival > $window / 2} {
+  if {$target - $arrival > $aim} {
     $inst setDoNotTouch 0
     set kept [[$inst getMaster] getName]
     foreach master $slower {
       replace_cell $name $master
       estimate_parasitics -placement
       set now [branch_arrival $branch_net]
-      if {$now > $target + $window / 2} break
+      if {$now > $target + $aim} break
       set kept $master
       set arrival $now
     }

@@ -46,8 +46,7 @@ proc spread {latest tree} {
 
 # SRAM BRANCH
 # Each SRAM clock pin hangs from a tap of its own. Routing moves the pins against the registers that
-# exchange data with them, so each pass also takes each pin back to within half the window of their
-# mean: a delay cell in front of an early tap, or a tap one size down or up.
+# exchange data with them, so each pass also takes each pin back to the aim below their mean: a delay cell in front of an early tap, or a tap one size down or up.
 source $::env(WPE_ROOT)/flow/sram_window.tcl
 
 proc sram_taps {} {
@@ -55,8 +54,11 @@ proc sram_taps {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clock_tree_q_[0-9]+_tap$} [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
-    set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    dict set taps [$inst getName] [get_full_name [lindex $pins 0]]
+    set pins [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      get_full_name $pin
+    }] {/clk[01]$}]
+    if {[llength $pins] != 1} { error "tap [$inst getName] drives [llength $pins] SRAM clock pins" }
+    dict set taps [$inst getName] [lindex $pins 0]
   }
   return $taps
 }
@@ -81,16 +83,40 @@ proc sram_pass {pass} {
   global delay_cells
   set block [ord::get_db_block]
   set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-  set half [expr {$::env(SRAM_WINDOW) / 2}]
-  set moves 0
+  set half $::env(SRAM_AIM)
+  set touched {}
   dict for {tap offset} [sram_offsets] {
+    set offset [expr {$offset + $::env(SRAM_AIM)}]
     set inst [$block findInst $tap]
     set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set feeder NULL
+    foreach candidate [[[$inst findITerm A] getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set feeder [$candidate getInst] }
+    }
     if {$offset > $half && $size >= 0 && $size < [llength $sizes] - 1} {
       $inst setDoNotTouch 0
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
       $inst setDoNotTouch 1
-      incr moves
+      lappend touched $inst
+    } elseif {$offset > $half && $feeder ne "NULL" && [regexp {clock_sram_delay|_tap_delay} [$feeder getName]]} {
+      # A late pin whose tap is at full size gets its delay cell one step smaller.
+      set steps [dict keys $delay_cells]
+      set index [lsearch -exact $steps [[$feeder getMaster] getName]]
+      if {$index >= 0 && $index < [llength $steps] - 1} {
+        $feeder swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$index + 1}]]]
+        lappend touched $feeder
+      } else {
+        # At the smallest step the delay cell goes, and the tap takes its input net again.
+        set input_net [[$feeder findITerm A] getNet]
+        set output_net [[$feeder findITerm X] getNet]
+        $inst setDoNotTouch 0
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $input_net
+        $inst setDoNotTouch 1
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $output_net
+        lappend touched $inst
+      }
     } elseif {$offset < -$half} {
       set chosen ""
       foreach {master delay} $delay_cells {
@@ -110,10 +136,10 @@ proc sram_pass {pass} {
       } else {
         continue
       }
-      incr moves
+      lappend touched $inst
     }
   }
-  return $moves
+  return $touched
 }
 
 # BALANCE
@@ -127,11 +153,9 @@ proc sram_pass {pass} {
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
   sky130_fd_sc_hd__clkdlybuf4s18_1 0.40 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37 sky130_fd_sc_hd__dlymetal6s2s_1 0.31 \
   sky130_fd_sc_hd__clkbuf_2 0.20}
-set smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
 
 proc balance_pass {pass target} {
-  global delay_cells smaller
+  global delay_cells
   set block [ord::get_db_block]
   set latest [leaf_latest]
   remove_fillers
@@ -150,8 +174,17 @@ proc balance_pass {pass target} {
       set input [$inst findITerm CLK]
       if {$input eq "NULL"} { set input [$inst findITerm A] }
 
-      # A leaf driver that an earlier pass took past the target gets its delay cell one step smaller.
-      if {$arrival > $target + $::env(CLOCK_BALANCE_MARGIN) / 2} {
+      # The registers that exchange data with an SRAM are brought together at their own latest.
+      if {$name in $::partners} {
+        set goal $::partner_target
+        set margin $::env(SRAM_LEAF_MARGIN)
+      } else {
+        set goal $target
+        set margin $::env(CLOCK_BALANCE_MARGIN)
+      }
+
+      # A leaf driver that an earlier pass took past its goal gets its delay cell one step smaller.
+      if {$arrival > $goal + $margin / 2} {
         set feeder NULL
         foreach candidate [[$input getNet] getITerms] {
           if {[$candidate isOutputSignal]} { set feeder [$candidate getInst] }
@@ -165,21 +198,30 @@ proc balance_pass {pass target} {
         }
         continue
       }
-      set gap [expr {$target - $arrival - $::env(CLOCK_BALANCE_MARGIN)}]
+      # The registers that exchange data with an SRAM must end within 0.15 ns of each other, a band
+      # from their margin below the goal to a little above it. A leaf far below takes the largest cell
+      # that keeps it in the band, and one just below, too close for a cell, its leaf driver one size
+      # down in the second pass.
+      set gap [expr {$goal - $arrival - $margin}]
       set chosen ""
-      foreach {master delay} $delay_cells {
-        if {$delay * $::env(CLOCK_BALANCE_SCALE) <= $gap} { set chosen $master; break }
-      }
-      if {$chosen eq ""} {
-        set master [[$inst getMaster] getName]
-        if {$pass == $::env(CLOCK_BALANCE_PASSES) && $target - $arrival > $::env(CLOCK_BALANCE_RESIZE) && [dict exists $smaller $master]} {
+      if {$name in $::partners} {
+        if {$goal - $arrival > $::env(SRAM_LEAF_RESIZE)} {
+          foreach {master delay} $delay_cells {
+            if {$delay * $::env(CLOCK_BALANCE_SCALE) <= $goal - $arrival + 0.04} { set chosen $master; break }
+          }
+        } elseif {$gap > 0 && $pass == 2 && [dict exists $::leaf_smaller [[$inst getMaster] getName]]} {
           $inst setDoNotTouch 0
-          $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+          $inst swapMaster [[ord::get_db] findMaster [dict get $::leaf_smaller [[$inst getMaster] getName]]]
           $inst setDoNotTouch 1
           lappend resized $inst
+          continue
         }
-        continue
+      } else {
+        foreach {master delay} $delay_cells {
+          if {$delay * $::env(CLOCK_BALANCE_SCALE) <= $gap} { set chosen $master; break }
+        }
       }
+      if {$chosen eq ""} continue
       set untouchable [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       [$input getNet] setDoNotTouch 0
@@ -191,8 +233,10 @@ proc balance_pass {pass target} {
       incr added
     }
   }
-  set sram_moves [sram_pass $pass]
-  puts "Clock balance pass $pass: $added delay cells, [llength $resized] cells one size down, $sram_moves SRAM taps changed"
+  set sram_touched [sram_pass $pass]
+  lappend resized {*}$sram_touched
+  set sram_moves [llength $sram_touched]
+  puts "Clock balance pass $pass: $added delay cells, [llength $resized] cells resized, $sram_moves SRAM taps changed"
   foreach inst $standing { if {![catch {$inst getName}] && $inst ni $resized} { $inst setPlacementStatus LOCKED } }
   detailed_placement
   foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED } }
@@ -209,8 +253,14 @@ proc balance_pass {pass target} {
   sram_report "after pass $pass"
 }
 
+set ::partners [sram_partner_leaves]
+set ::leaf_smaller {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
 set latest [leaf_latest]
-puts [format "Leaf drivers before balance: %.3f to %.3f" {*}[spread $latest smp]]
+set ::partner_target [tcl::mathfunc::max {*}[dict values [dict filter [dict get $latest smp] script {name arrival} {
+  expr {$name in $::partners}
+}]]]
+puts [format "Leaf drivers before balance: %.3f to %.3f, %d of them for SRAM registers, up to %.3f" \
+  {*}[spread $latest smp] [llength $::partners] $::partner_target]
 sram_report "before balance"
 set target [lindex [spread $latest smp] 1]
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {

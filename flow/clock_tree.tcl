@@ -289,10 +289,18 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   }
   if {$mux eq "NULL"} { error "no hub mux for $root" }
   set root_net [[$mux findITerm X] getNet]
+
+  # The SRAM scan gate stays on the root at the hub, ahead of the tree.
+  set kept {}
+  foreach iterm [$root_net getITerms] {
+    if {[string match u_clock_reset.u_gate_scan_sram* [[$iterm getInst] getName]]} { lappend kept $iterm }
+  }
+  foreach iterm $kept { $iterm disconnect }
   set leaves [tree_leaves $root_net]
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} { $iterm disconnect }
   }
+  foreach iterm $kept { $iterm connect $root_net }
   set taps_before $::tree(taps)
   set drivers_before $::tree(leaf_drivers)
   set drivers [tree_leaf_drivers $leaves clock_tree_$root]

@@ -24,23 +24,34 @@ CLOCK_TREE_ROOTS = smp q
 CLOCK_TREE_UPPER = depth
 CLOCK_TREE_INVERTER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_ROOT_CELL = smp sky130_fd_sc_hd__clkbuf_16 q sky130_fd_sc_hd__clkbuf_16
-CLOCK_TREE_ROOT_COUNT = smp 2 q 1
+CLOCK_TREE_ROOT_COUNT = smp 3 q 1
 CLOCK_TREE_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 CLOCK_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_LEAF = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_SRAM_LEAF =
 CLOCK_TREE_LEAF_GROUP = 10 100
 CLOCK_TREE_CLUSTER = smp {16 500} q {1 0}
-CLOCK_TREE_REGION = smp {12 1400} q {0 0}
+CLOCK_TREE_REGION = smp {8 1000} q {0 0}
 CLOCK_TREE_SEGMENT = 1600
 CLOCK_TREE_TAP_GROUP = 16 500
 CLOCK_TREE_MERGE_SPAN = 1000
 CLOCK_TREE_LEVELS = 6
-# Leaf drivers that end more than this before their tree's latest register get a delay cell.
+# Leaf drivers that end more than this before their tree's latest register get a delay cell, and
+# those of registers that exchange data with an SRAM more than the second, since those registers must
+# spread by no more than 0.15 ns.
 LEAF_BALANCE_MARGIN = 0.15
-# Each SRAM clock pin must rise within half this window of the mean of the registers that exchange
-# data with its port, at the clock-tree stage, and within the whole window once routed.
+SRAM_LEAF_MARGIN = 0.08
+# After routing, a leaf of those registers closer than this to their latest gets a smaller leaf driver
+# instead of a delay cell.
+SRAM_LEAF_RESIZE = 0.20
+# Each SRAM clock pin must rise within this window of the mean of the registers that exchange data
+# with its port. The routed balance aims each pin this much before the mean, within as much again
+# either way, because the SRAM pins share only the trunk with the registers and a late pin costs skew
+# in clk_q. The clock-tree stage aims earlier, since routing delays the long SRAM branches more than
+# the registers and a routed pin can be delayed but not hastened.
 SRAM_WINDOW = 0.10
+SRAM_AIM = 0.04
+SRAM_CTS_AIM = 0.25
 SKIP_CTS_REPAIR_TIMING = 1
 SETUP_SLACK_MARGIN = 0.05
 HOLD_SLACK_MARGIN = 0.1
@@ -64,11 +75,9 @@ USE_FILL = 0
 # CLOCK BALANCE
 # Leaf drivers that routing left more than this before the tree's latest register get a delay cell.
 # The skew limit of 0.6 ns within a domain takes about 0.25 ns of derate on the 2.5 ns below the mux,
-# which all sinks share, so leaves need to come no closer than 0.2 ns.
-CLOCK_BALANCE_MARGIN = 0.20
-# A leaf driver that ends more than this before the latest, but too little for a delay cell, goes one
-# size down.
-CLOCK_BALANCE_RESIZE = 1.0
+# which all sinks share, which leaves about 0.3 ns for the leaves. The smallest delay cell adds about
+# 0.27 ns in place, so the margin is what is left of that.
+CLOCK_BALANCE_MARGIN = 0.03
 # Balance passes, each routed in place.
 CLOCK_BALANCE_PASSES = 3
 # The delay cells' table delays are taken this many times over in place.
@@ -92,7 +101,7 @@ ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DIVIDER_CELL HUB_MUX_CELLS TRUNK_BUFFER HUB_BUFFER HUB_BUFFER_POSITION SOURCE_BUFFER CTS_ARGS CTS_KEEP_ARGS \
   SKIP_CTS_REPAIR_TIMING \
   CLOCK_TREE_ROOTS CLOCK_TREE_UPPER CLOCK_TREE_INVERTER CLOCK_TREE_ROOT_CELL CLOCK_TREE_ROOT_COUNT CLOCK_TREE_TAP_CELL CLOCK_TREE_GATE CLOCK_TREE_LEAF CLOCK_TREE_SRAM_LEAF CLOCK_TREE_LEAF_GROUP CLOCK_TREE_CLUSTER CLOCK_TREE_REGION CLOCK_TREE_TAP_GROUP \
-  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN SRAM_WINDOW \
+  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN SRAM_LEAF_MARGIN SRAM_LEAF_RESIZE SRAM_WINDOW SRAM_AIM SRAM_CTS_AIM \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   GLOBAL_ROUTE_ADJUSTMENTS SRAM_ANTENNA_GATE_AREA MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT USE_FILL ADDITIONAL_GDS
 LAYOUT_ENV = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)='$($(variable))')

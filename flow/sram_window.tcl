@@ -23,3 +23,18 @@ proc partner_mean {pins} {
   expr {$sum / [llength $pins]}
 }
 
+
+# The leaf drivers of every register that exchanges data with an SRAM. They are balanced closer than
+# the others, because those registers must spread by no more than 0.15 ns.
+proc sram_partner_leaves {} {
+  set leaves {}
+  foreach pin [get_pins -quiet -hierarchical *u_macro/clk*] {
+    foreach clock_pin [port_partners [get_full_name $pin]] {
+      set db_pin [sta::sta_to_db_pin $clock_pin]
+      foreach candidate [[$db_pin getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { dict set leaves [[$candidate getInst] getName] 1 }
+      }
+    }
+  }
+  dict keys $leaves
+}
