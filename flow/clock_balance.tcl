@@ -200,8 +200,8 @@ proc balance_pass {pass target} {
       }
       # The registers that exchange data with an SRAM must end within 0.15 ns of each other, a band
       # from their margin below the goal to a little above it. A leaf far below takes the largest cell
-      # that keeps it in the band, and one just below, too close for a cell, its leaf driver one size
-      # down in the second pass.
+      # that keeps it in the band. A smaller leaf driver would be finer, but it breaks the clock slew
+      # limit at typical (205 ps on 67 pins in r17).
       set gap [expr {$goal - $arrival - $margin}]
       set chosen ""
       if {$name in $::partners} {
@@ -209,12 +209,6 @@ proc balance_pass {pass target} {
           foreach {master delay} $delay_cells {
             if {$delay * $::env(CLOCK_BALANCE_SCALE) <= $goal - $arrival + 0.04} { set chosen $master; break }
           }
-        } elseif {$gap > 0 && $pass == 2 && [dict exists $::leaf_smaller [[$inst getMaster] getName]]} {
-          $inst setDoNotTouch 0
-          $inst swapMaster [[ord::get_db] findMaster [dict get $::leaf_smaller [[$inst getMaster] getName]]]
-          $inst setDoNotTouch 1
-          lappend resized $inst
-          continue
         }
       } else {
         foreach {master delay} $delay_cells {
@@ -254,7 +248,6 @@ proc balance_pass {pass target} {
 }
 
 set ::partners [sram_partner_leaves]
-set ::leaf_smaller {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
 set latest [leaf_latest]
 set ::partner_target [tcl::mathfunc::max {*}[dict values [dict filter [dict get $latest smp] script {name arrival} {
   expr {$name in $::partners}

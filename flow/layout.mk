@@ -41,8 +41,7 @@ CLOCK_TREE_LEVELS = 6
 # spread by no more than 0.15 ns.
 LEAF_BALANCE_MARGIN = 0.15
 SRAM_LEAF_MARGIN = 0.08
-# After routing, a leaf of those registers closer than this to their latest gets a smaller leaf driver
-# instead of a delay cell.
+# After routing, a leaf of those registers closer than this to their latest gets no delay cell.
 SRAM_LEAF_RESIZE = 0.20
 # Each SRAM clock pin must rise within this window of the mean of the registers that exchange data
 # with its port. The routed balance aims each pin this much before the mean, within as much again

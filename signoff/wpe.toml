@@ -58,14 +58,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
-# LOCKUP LATCHES
-# Where a chain passes from one clock tree to the next, a latch that is open while the earlier tree's
-# clock is low holds the last bit for half a cycle, so that the shift meets hold across the skew.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches (sky130_fd_sc_hd__dlxtn_1) where a chain crosses from one clock tree to the next"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
