@@ -1,7 +1,7 @@
 # CLOCK EDGES
 # Each driver-to-load connection of the clock network, from the clk_smp port down to every clock pin,
-# with the domain of the hub mux that it hangs from (trunk above the muxes), and h for the connections
-# from a clk_h phase gate to its registers.
+# with the root of the hub mux that it hangs from (trunk above the muxes, smp for the register tree, q
+# for the SRAM branch), and h and qreg for the connections from a clk_h or clk_q gate to its registers.
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
       if {![dict exists $edges $key]} {
         set edge_domain [expr {$below ? $domain : "trunk"}]
         if {[string match *u_phase_cell* [$driver getName]]} { set edge_domain h }
+        if {[string match *u_q_cell* [$driver getName]]} { set edge_domain qreg }
         dict set edges $key [list $edge_domain {*}[centre $driver] {*}[centre $load]]
       }
       if {[string match *u_mux_?*u_cell [$driver getName]]} { set below 0 }

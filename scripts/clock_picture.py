@@ -5,7 +5,7 @@ import klayout.lay as lay
 
 edges_path, image_path, width_um, height_um = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
 WIDTH_PIXELS = 900
-LAYERS = {"trunk": 1, "smp": 2, "h": 3, "q": 4}
+LAYERS = {"trunk": 1, "smp": 2, "h": 3, "q": 4, "qreg": 5}
 
 # CONNECTIONS
 # Each driver-to-load connection is drawn as a straight line, coloured by domain.
@@ -22,7 +22,7 @@ with open(edges_path) as handle:
         path = db.DPath([db.DPoint(float(x1), float(y1)), db.DPoint(float(x2), float(y2))], 3.0)
         canvas.shapes(picture.layer(LAYERS[domain], 0)).insert(path)
         counts[domain] += 1
-if not counts["h"] or not counts["q"] or not counts["smp"]:
+if not all(counts.values()):
     sys.exit(f"clock picture: a domain has no connections in {edges_path}")
 
 # STYLE
@@ -32,7 +32,7 @@ view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.max_hier()
 view.clear_layers()
-for number, colour in [(9, 0x8b949e), (2, 0x4f8ff7), (4, 0x5cc46a), (3, 0xf2c94c), (1, 0xf25f5c)]:
+for number, colour in [(9, 0x8b949e), (2, 0x4f8ff7), (5, 0xc08cf2), (4, 0x5cc46a), (3, 0xf2c94c), (1, 0xf25f5c)]:
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"
     node.fill_color = colour
