@@ -375,3 +375,143 @@ plan and reported V1 to V10. Each row gives what was done and what covers it.
      - They do not: the report counts register, latch and SRAM clock pins, and
        the latch column holds the scan lockup latch only.
      - check-clocks text
+
+Clock revision 3
+----------------
+
+Revision 3 was reviewed twice from the requirements and the revised plan alone.
+A first review reported D1 to D4, which were fixed in the plan before the RTL
+changed. A second fresh reader then tried to break the revised plan, with its
+Clocks and resets, Clock trees and Test sections, and reported F1 to F8. Each
+row gives what was done and what covers it. Runs are those of
+runs/clock_revision3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - D1
+     - high
+     - The SRAM pins share only the trunk with the registers, so derate takes
+       about 0.30 ns. A bank at 2.90 ns launching the read bus to a line-buffer
+       register at 3.68 ns gives 1.06 ns between clk_q and clk_h.
+     - The SRAM pins count in clk_q and in every pair they launch or capture.
+       Each pin is aimed 0.04 ns before the mean of the registers that exchange
+       data with its port and must lie within 0.10 ns of it, and the leaf
+       drivers of those registers are balanced to 0.05 ns so that they spread
+       by no more than 0.15 ns. Hold into the SRAM inputs is repaired.
+     - check-clocks (SRAM window per bank and port, pairs with SRAM pins) at
+       ss and ff on the routed database; sign-off hold at ff
+   * - D2
+     - high
+     - Nothing held the SRAM branch after routing, which grew by up to 0.6 ns
+       on default rules, and 3.40 ns at the clock-tree stage plus 0.60 ns of
+       growth left no reserve.
+     - The SRAM branch is on the double rule from the divider to the pins, and
+       the routed balance moves each SRAM tap back into its window after each
+       pass. The routed growth of each structure is measured and the
+       clock-tree target set from it.
+     - routed trials r6d, r7 and r8 (growth per structure); the routed balance
+       report; check-clocks
+   * - D3
+     - medium
+     - The reset-capture register on the trunk launches into phase registers
+       on leaves 2.2 to 2.8 ns later, and leaving it out of the skew
+       population relaxes the target.
+     - The capture register hangs from a leaf of the register tree and counts
+       in clk_smp. Only the divider stays on the trunk.
+     - check-clocks (fails if the capture or a phase register is missing from
+       clk_smp); sign-off slack at ss and ff; check-trigger on the RTL and the
+       routed netlist
+   * - D4
+     - low
+     - The phase registers are scanned and the divider is not, so after a shift
+       without rst_n the SRAM clock can rise apart from clk_q.
+     - The interface states that functional operation after a scan shift or
+       capture needs rst_n first.
+     - check-shift-reset on the RTL and on the stitched netlist (shift random
+       data, reset, play the bench runs, clk_q and the SRAM clock checked edge
+       for edge); fault-shift-reset
+   * - F1
+     - medium
+     - The plan said that the domain resets release on the clk_q edge E15 and
+       that the soft reset ends on a clk_q edge. A reset register changing on
+       an SRAM clock edge reaches the port-0 select directly, so zero-delay
+       simulation could drop a write that the layout makes.
+     - No RTL change: the domain and soft-reset registers change only on the
+       clk_smp edge before a clk_q edge, and are asserted on the edge at which
+       the divider is held low. The plan now states the edges.
+     - check-sram-order on the RTL and the synthesized netlist (counts every
+       change of a select on an SRAM clock edge through each reset of the
+       bench); fault-sram-order
+   * - F2
+     - medium
+     - A crossing taken on a shared edge (clk_q to clk_h, clk_smp to clk_q)
+       could see the new value in zero-delay simulation.
+     - None needed: every gated clock and the root rise through cell models
+       that hold no register, in the active region of the time step, so every
+       register on the tree samples before any register output changes. Only
+       clk_q_sram comes from a register, which the input stage covers. The
+       plan states the rule.
+     - the bench on the RTL and on the netlists (sign-off bench and gatesim);
+       check-sram-order
+   * - F3
+     - medium
+     - The SRAM pins share only the trunk with the clk_q registers, so derate
+       takes about 0.31 ns of clk_q's skew, and a pin 0.10 ns after its
+       registers' mean with other clk_q leaves 0.20 ns early gives 0.61 ns.
+     - The flow aims each pin 0.04 ns before its registers' mean, within 0.04
+       ns, and balances the routed leaves to within 0.05 ns plus the smallest
+       delay cell.
+     - check-clocks, skew within clk_q at ss and ff
+   * - F4
+     - medium
+     - The stage registers and the SRAMs are timed on the same edge for hold,
+       so the plan's hold margin of most of a clk_q cycle is not what the
+       timer checks.
+     - No exception: the same-edge check is the stricter one and is met. Hold
+       into the SRAM inputs is repaired at ff with a 0.12 ns margin, against
+       the SRAM's hold time from its typical view with the 10% derate (an
+       estimate).
+     - sign-off hold at ff in both modes
+   * - F5
+     - low
+     - The divider's synchronous reset can cut an SRAM high phase to 11.1 ns
+       when rst_n falls.
+     - None needed: the SRAM's minimum pulse width is 0.98 ns (typical view),
+       so the access completes, and the interface already says that a packet
+       under way when rst_n falls is lost and the store is kept. Releases 1.0
+       and 1.1 did the same.
+     - the bench's resets run (store read back after rst_n in mid-traffic)
+   * - F6
+     - medium
+     - The divider's clock pin is a clk_smp sink about 2.9 ns ahead of the
+       tree, and leaving it out of the skew figure relaxes the target.
+     - Written in the plan as the one clock-source register: its only output
+       is the SRAM clock, the paths into it are timed with propagated clocks
+       and have about 8 ns of setup slack and the launch delay as hold margin,
+       and balancing it would put the SRAM pins near 5.7 ns. The integration
+       notes state it for the chip integrator.
+     - sign-off slack (paths into the divider); check-clocks (prints the
+       divider as left out, and fails if any other register is on the trunk)
+   * - F7
+     - medium
+     - The capture mode runs every domain on scan_clk and is timed in neither
+       mode, and the mux switch on scan_mode has no stated order.
+     - The plan states the exit order (rst_n low, scan_en and scan_mode low
+       with clk_smp stopped, clk_smp, rst_n high). A capture timing mode is not
+       made, as after the hand-off review (H3).
+     - the locked bench's capture readback (registers run); check-shift-reset;
+       capture timing not covered
+   * - F8
+     - low
+     - The budget table's parts did not add up to its totals, and the SRAM
+       insertion cannot be less than its registers' mean.
+     - The table was rebuilt from make clock-cells and the routed runs, with
+       the SRAM insertion given as its registers' mean less the aim.
+     - make clock-cells; check-clocks

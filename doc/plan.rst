@@ -83,12 +83,17 @@ drives its scan mux, whose output is the generated clock clk_q_sram (divide by
   scan chains and of the skew population, and timed with propagated clocks.
 - clk_h and clk_q are stopped while the capture register is asserted, so the
   domain resets are stretched in the clk_smp domain. One domain reset register
-  for each domain holds its reset for 12 clk_smp cycles past E3 and releases it
-  on the clk_q rising edge E15. Every domain then sees at least two of its own
-  edges with its reset asserted.
+  for each domain holds its reset for 12 clk_smp cycles past E3. It changes on
+  E14, the clk_smp edge before the clk_q edge E15, which is neither a clk_h nor
+  an SRAM clock edge, so E15 is the first edge to see it released. Every domain
+  sees at least two of its own edges with its reset asserted. The domain resets
+  are asserted on the edge at which the capture register is first seen high,
+  the same edge at which the divider is held low, so they never change on a
+  rising SRAM clock edge either.
 - The soft reset is made in the hub as well. A write of SOFT_RESET starts a
-  count of 12 clk_smp cycles that ends on a clk_q rising edge, and the three
-  domain soft-reset registers follow it, as the domain resets do.
+  count of 12 clk_smp cycles, and the three domain soft-reset registers change,
+  on assertion and on release, only on the clk_smp edge before a clk_q edge, as
+  the domain resets are released.
 - Phase signals. The hub gives ``smp_phase[1:0]`` in the clk_smp domain, 0 in
   the clk_smp cycle that starts at a clk_q rising edge, and ``h_phase`` in the
   clk_h domain, 0 in the clk_h cycle that starts at a clk_q rising edge. Units
@@ -100,7 +105,16 @@ drives its scan mux, whose output is the generated clock clk_q_sram (divide by
   with the clk_q gates, so that the SRAMs keep step with the clk_q registers.
 - The divider is not scanned and the phase registers are, so after a shift, or
   after capture, the two disagree. Functional operation after scan needs rst_n,
-  which realigns them (interface, Reset and clocks).
+  which realigns them (interface, Reset and clocks). The exit order is rst_n
+  low, then scan_en and scan_mode low with clk_smp stopped, then clk_smp, then
+  rst_n high.
+- The divider's clock pin is a clk_smp sink on the trunk, about 2.9 ns ahead
+  of the registers on the tree, and is left out of the clk_smp skew figure.
+  Its only output is the SRAM clock, so no data path leaves it. The paths into
+  it, from the reset-capture register and ``h_enable``, are timed with
+  propagated clocks: their capture is early against their launch, which gives
+  setup about 8 ns of slack and hold the launch delay as margin. Balancing it
+  with the tree would put the SRAM pins near 5.7 ns.
 
 Every path between clk_smp, clk_h, clk_q and clk_q_sram is timed, with no
 exception. A group enable launched on clk_h or clk_q reaches its gate's latch,
@@ -123,9 +137,14 @@ and hold into the SRAM inputs has most of a clk_q cycle. The stage costs 507
 registers. The port-0 select still takes the domain reset and scan_en directly,
 so that the store is kept while either is asserted.
 
-In a zero-delay simulation a clk_q register could also see what a clk_h
-register launched on a shared edge. The one signal that crosses from clk_h to
-clk_q, the window's count of released lines, therefore changes only on the
+Every gated clock, clk_h and clk_q alike, and the root itself rise in the
+active region of a time step through cell models that hold no register, so in
+zero-delay simulation every register on the tree samples before any register
+output moves, whatever the number of cells in front of it. Only clk_q_sram
+comes from a register, which is why the SRAMs need the input stage. In revision
+2 clk_q still came from the divider, and a clk_q register could see what a
+clk_h register launched on a shared edge. The one signal that crosses from clk_h to
+clk_q, the window's count of released lines, still changes only on the
 clk_h edges between clk_q edges: releases on a shared edge are held for one
 clk_h cycle, and read control sees them at its next edge in either order, as it
 does in the layout. Signals from clk_smp to clk_h change only on edges that are
@@ -364,129 +383,113 @@ area. The data flow runs from west to east.
 Clock trees
 -----------
 
-The clk_smp port is on the south edge at the midpoint, 1.08 mm below the hub at
-the die centre. A clkbuf_16 beside the port drives the trunk on a rule of double
-width and spacing, and a second clkbuf_16 four fifths of the way up drives the
-rest of it into the hub, so that the divider sees a sharp edge (below the
-sign-off's 150 ps clock-pin slew at typical). At the hub the divider feeds the
-clk_q mux, and a delay cell feeds the clk_smp mux. Each mux drives one tree.
+Release 1.0 (run r2) missed the 4.0 ns insertion limit at 5.168 ns with the
+clk_h and clk_q dividers in series with the trees, and release 1.1 (run r5,
+revision 2) at 4.586 ns with clk_q still divided: the clk_q registers sat behind
+trunk buffer, divider and mux (1.38 ns), the clk_smp tree carried a 0.54 ns
+delay cell in the hub to match them, and the routed balance lifted every leaf
+of both trees to the latest sink. Revision 3 builds one register tree.
 
-Revision 2 builds both trees the same way, for depth (flow/clock_tree.tcl):
+- Trunk. The clk_smp port is on the south edge at the midpoint, 1.08 mm below
+  the hub at the die centre. A clkbuf_16 beside the port drives the trunk on a
+  rule of double width and spacing to the root mux (mux2, sized by the flow)
+  and to a clkbuf_2 that drives the SRAM divider alone.
+- Register tree. Two root cells (clkbuf_16) at the hub split the region
+  branches between them by angle. Each region branch (clkbuf_16, with a
+  repeater on branches over 1.6 mm) drives its wire to the region and the taps
+  there, and each tap (clkbuf_16) drives its wire to a cluster of up to 16 leaf
+  drivers within 500 um. A region holds up to 12 clusters within 1.4 mm. The
+  leaf drivers are the clock gates, copied so that each copy (sdlclkp_4) drives
+  at most 10 registers within 100 um, and a clkbuf_8 for each such group of
+  ungated registers. Below the mux a register sits five stages deep (root,
+  region branch, tap, leaf driver) or six with a repeater, and one gate level at
+  most lies between the root and any register.
+- SRAM branch. The divider feeds the SRAM mux, which drives one root cell
+  (clkbuf_16) at the hub. Each SRAM clock pin has a tap of its own at the pin,
+  with a repeater on branches over 1.6 mm, so a pin is two or three stages below
+  the mux.
+- Rules. The upper tree (root to taps) and the whole SRAM branch get double
+  width and spacing, and the router keeps clock nets that reach no register pin
+  on met3 and met4. Clock estimates before routing take met3 and met4.
+- Balance at the clock-tree stage. Delay cells in front of the earlier taps and
+  leaf drivers bring them to within 0.15 ns of the latest register, and the
+  leaf drivers of registers that exchange data with an SRAM to within 0.05 ns.
+  The latest register stays where it is. Each SRAM tap is brought to the mean
+  arrival of the registers that exchange data with its port by delay cells and
+  a smaller tap, to within 0.05 ns.
+- Routed balance. After detailed routing, on extracted wires, three routed
+  passes bring the leaf drivers to within 0.20 ns of the latest (0.05 ns for the
+  SRAM registers' leaves) and move each SRAM tap back into its window.
+- The tree builder keeps the tree as built (-keep_tree), the repair leaves the
+  clock cells and gate copies alone, and an electrical repair buffers the gate
+  copies' enable nets before timing repair.
 
-- Leaf drivers. The registers behind each clock gate are cut into compact
-  groups, and each group gets its own copy of the gate (sdlclkp_4) at the
-  centroid of its registers, so that one gate level lies between the root and
-  any register and nothing is built below a gate. Registers without a gate get
-  a buffer for each group, sized to match the gate's delay. Each SRAM clock pin
-  gets a clkbuf_16 of its own, because an SRAM clock pin is a large load.
-- Clusters of leaf drivers each get a tap (clkbuf_16), and clusters are
-  gathered into regions. The root cell at the hub drives one branch cell for
-  each region, the branch drives its wire to the region and the taps there, and
-  each tap drives its wire to its cluster's leaf drivers. A branch longer than
-  1.6 mm gets a repeater, since the sign-off limits slew to 1.5 ns at ss. A leaf
-  driver thus sits three or four stages below its mux: root, branch (and
-  repeater), tap.
-- Balance. Delay cells in front of the earlier taps, and then in front of the
-  earlier leaf drivers, bring every leaf group to within 0.15 ns of its tree's
-  latest. After detailed routing, a stage on extracted wires does the same for
-  the leaf drivers of both trees against one target, in three routed passes to
-  within 0.05 ns, because routing lengthens some groups by more than others. The clk_smp mux's delay cell is then chosen so that the clk_smp tree's
-  mean register arrival meets the clk_q mean, within 0.05 ns where the cell
-  steps allow, and the SRAM branches are delayed to the clk_q registers.
-- The tree builder keeps the tree as built (-keep_tree), and the repair that
-  follows leaves the clock cells alone.
-
-clk_smp and clk_h share one tree from the clk_smp mux down to the leaf drivers,
-so the 128-bit transfer from clk_h to clk_smp and every other path between them
-gets credit for the shared path, and its skew comes from the leaf level alone.
+The 128-bit transfer from clk_h to clk_smp, every path between the three
+register domains and every path in one domain share the tree down to the mux,
+and pairs in one region share it down to their region branch.
 
 Measurement. The project's clock report (``make check-clocks``) reads the
 routed database with each corner's extracted parasitics and the constraints'
 derates (0.95 early, 1.05 late):
 
 - Insertion delay is the late arrival, with derate, from the clk_smp port to
-  every register, latch and SRAM clock pin behind the hub muxes. The phase
-  register is counted in clk_smp, and the report fails if it is not.
-- Skew within a domain is the latest late arrival less the earliest early
-  arrival over all of its sinks, less the credit for the clock path that every
-  sink of the domain shares: the late less the early arrival at the last driver
-  that all of them share, as common-path pessimism removal gives it.
-- Skew between domains is taken for each launch and capture register pair on
-  every timed path between two domains: late launch less early capture (setup)
-  and late capture less early launch (hold), each less the credit up to the
-  last driver that the pair shares.
-- For the registers on paths between clk_q and the others, the report prints
-  the mean offset of their late arrivals between the two trees and the spread
-  of each tree's set, beside the pair figures, against the aims of 0.05 ns and
-  0.15 ns derived below.
-- The figures without credit are printed beside them. The hub's two
-  clock-source registers sit ahead of the muxes and are left out.
+  every register, latch and SRAM clock pin. The SRAM pins count in clk_q. The
+  phase, follow and reset-capture registers count in clk_smp, and the report
+  fails if they are missing. The divider is the one register left out.
+- Skew within a domain is one figure: the latest late arrival less the earliest
+  early arrival over all of the domain's sinks, less the credit for the clock
+  path that every one of them shares.
+- Skew between domains is taken for each launch and capture pair on every timed
+  path between two domains, the SRAM pins included, each less the credit up to
+  the last driver that the pair shares.
+- The SRAM window: for each SRAM port, the pin's late arrival against the mean
+  of the registers that exchange data with it (its input stage, the registers
+  that take its read data and the domain reset), within 0.10 ns, and the spread
+  of those registers, at most 0.15 ns.
 
 Budget. At ss with the late derate, against the 4.0 ns insertion limit. The
-stage delays are the slow corner's, measured by ``make clock-cells``
-(scripts/clock_cells.tcl) at the loads that the flow builds.
+single-stage delays are the slow corner's, measured by ``make clock-cells``
+(scripts/clock_cells.tcl) at the loads that the flow builds, and the totals
+are those of run r6d at the clock-tree stage.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - cells and load
-     - clk_smp, clk_h (ns)
-     - clk_q (ns)
-   * - trunk
-     - clkbuf_16 at the port, 1.08 mm of wire to the hub
-     - 0.48
-     - 0.48
+     - registers (ns)
+     - SRAM pins (ns)
+   * - trunk, port to hub
+     - 0.50
+     - 0.50
    * - hub
-     - clk_smp: delay cell and mux2; clk_q: clkbuf_2 at the hub, divider
-       (dfxtp_1) and mux2 driving the region branches
-     - 0.55 to 1.20, set by the root balance
-     - 1.63 (0.29, 0.72, 0.62)
-   * - root cell
-     - clk_smp only: clkbuf_16 driving 16 to 24 region branches at the hub
-     - 0.40
-     - none
-   * - region branch
-     - clkbuf_16 driving up to 1.5 mm of wire and 12 to 18 taps
-     - 0.40 to 0.60
-     - 0.45 to 0.60
-   * - tap
-     - clkbuf_16 driving up to 500 um of wire and 16 leaf drivers
-     - 0.45 to 0.50
-     - 0.45 to 0.50
+     - 0.40 (root mux)
+     - 1.35 (clkbuf_2, divider, mux)
+   * - tree to the leaf driver
+     - 2.05 (root cell 0.40, region branch 0.55 to 1.15, tap 0.50 to 0.60)
+     - 1.00 to 1.50 (root cell, repeater, tap)
    * - leaf driver
-     - sdlclkp_4 gate copy or clkbuf_8, 10 registers within 100 um; clkbuf_16
-       for one SRAM clock pin
-     - 0.35 to 0.45
-     - 0.30 to 0.45
-   * - total at the clock-tree stage, latest register
-     -
-     - 3.7 to 3.9 once balanced to clk_q
-     - 3.6 to 3.9
+     - 0.45 to 0.50
+     - none
+   * - total at the clock-tree stage, latest
+     - 3.43 (run r6d)
+     - 3.32 (run r6d)
+   * - routing growth
+     - 0.30 aim, measured in runs/clock_revision3.rst
+     - 0.20 aim
+   * - routed total
+     - 3.73
+     - 3.52
 
-Each tree is four stages deep below its mux (root cell, region branch, tap,
-leaf driver) for clk_smp and clk_h, and three for clk_q, whose mux drives the
-region branches itself. The SRAM clock pins hang from the clk_q taps through a
-clkbuf_16 of their own, one stage like a leaf driver, and are delayed to the
-clk_q registers. The delays are the ranges seen on the latest paths of the
-clock-tree stage with placement parasitics (runs v2, r4 and r5 in runs/), which
-``make clock-cells`` reproduces within 0.1 ns for single stages at the same
-loads. Routing added 0.3 to 0.6 ns to the latest register in every run, so the
-clock-tree stage has to end at 3.6 ns or less for 4.0 ns routed, and it does
-not: the clk_q tree alone ends at 3.9 ns, with 1.63 ns spent before its mux
-output.
+Within a domain the credit covers the trunk and the mux, and derate acts on
+about 2.5 ns below it: 0.05 x (2.5 + 2.5) = 0.25 ns of the 0.6 ns limit, which
+leaves 0.35 ns for the spread of the leaf groups, of which the routed balance
+takes 0.20 ns and keeps the rest as reserve. For an SRAM port the pin and its
+registers share only the trunk, so derate takes about 0.30 ns, and the pin
+within 0.10 ns of the mean and the registers within 0.15 ns give 0.55 ns,
+inside both limits.
 
-Launch and capture on clk_q and on clk_smp or clk_h share only the trunk. The
-derate on about 2.9 ns of unshared path takes about 0.29 ns of the 0.7 ns skew
-limit between clk_q and the others. The clk_smp tree is therefore delayed at
-its root, by the delay cell, to meet the clk_q mean arrival within 0.05 ns, and
-the registers on paths between clk_q and the others should spread by no more
-than 0.15 ns in each tree. Within a domain the credit covers the path to the
-root cell, so the derate acts on about 2 ns and takes 0.2 ns of the 0.6 ns
-limit, which leaves 0.4 ns for the spread of the leaf groups.
-
-The insertion limit is not met. The routed result and the record of the
-structures tried are in runs/clock_revision2.rst.
+The results, with the routed growth and the SRAM window of each run, are in
+runs/clock_revision3.rst.
 
 Power grid
 ----------
