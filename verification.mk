@@ -146,3 +146,22 @@ fault-shift-reset:
 	$(call expect_fault,shift_reset,$(call shift_reset,$(CHECKS)/faults/shift_reset,\
 	  $(filter-out rtl/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv,unreset-divider-rtl,\
 	  $(SHIFT_RESET_CYCLES)),FAIL .*: clk_q rose at [0-9]* ps without clk_sram)
+
+# STAGE CLOCK PROOF
+# The store bank against a copy whose SRAM input stage is clocked from the inverted root. The fault
+# run lets the bank inputs change on falling edges too, which the proof must refute with a trace.
+formal: formal-stage-clock
+fault-formal: fault-formal-stage-clock
+
+.PHONY: formal-stage-clock fault-formal-stage-clock
+formal-stage-clock:
+	cd tb/formal && sby -f -d $(PROOFS)/stage_clock stage_clock.sby proof
+
+fault-formal-stage-clock:
+	@mkdir -p $(PROOFS)
+	@cd tb/formal && sby -f -d $(PROOFS)/stage_clock_fault stage_clock.sby fault > $(PROOFS)/stage_clock_fault.out 2>&1; \
+	code=$$?; tail -3 $(PROOFS)/stage_clock_fault.out; \
+	if [ $$code -ne 2 ] || ! grep -q "failed assertion" $(PROOFS)/stage_clock_fault.out; then \
+	  echo "bad input stage_clock: exit $$code and no differing access"; exit 1; \
+	fi; \
+	echo "bad input stage_clock: failed for the expected reason"
