@@ -153,15 +153,37 @@ fault-shift-reset:
 formal: formal-stage-clock
 fault-formal: fault-formal-stage-clock
 
-.PHONY: formal-stage-clock fault-formal-stage-clock
+# SURVIVOR PROOFS
+# Each fault task must end in sby's FAIL (exit 2) with a failed assertion, never in an error, a
+# time-out or an undecided induction.
+# $(1) proof name, $(2) what the trace shows
+define formal_fault
+	@mkdir -p $(PROOFS)
+	@cd tb/formal && sby -f -d $(PROOFS)/$(1)_fault $(1).sby fault > $(PROOFS)/$(1)_fault.out 2>&1; \
+	code=$$?; tail -3 $(PROOFS)/$(1)_fault.out; \
+	if [ $$code -ne 2 ] || ! grep -q "failed assertion" $(PROOFS)/$(1)_fault.out; then \
+	  echo "bad input $(1): exit $$code and no trace of $(2)"; exit 1; \
+	fi; \
+	echo "bad input $(1): failed for the expected reason"
+endef
+
+formal: formal-stage-clock formal-window-hit
+fault-formal: fault-formal-stage-clock fault-formal-window-hit
+
+.PHONY: formal-stage-clock fault-formal-stage-clock formal-window-hit fault-formal-window-hit
+
+# The store bank against a copy whose SRAM input stage is clocked from the inverted root. The fault
+# run lets the bank inputs change on falling edges too.
 formal-stage-clock:
 	cd tb/formal && sby -f -d $(PROOFS)/stage_clock stage_clock.sby proof
 
 fault-formal-stage-clock:
-	@mkdir -p $(PROOFS)
-	@cd tb/formal && sby -f -d $(PROOFS)/stage_clock_fault stage_clock.sby fault > $(PROOFS)/stage_clock_fault.out 2>&1; \
-	code=$$?; tail -3 $(PROOFS)/stage_clock_fault.out; \
-	if [ $$code -ne 2 ] || ! grep -q "failed assertion" $(PROOFS)/stage_clock_fault.out; then \
-	  echo "bad input stage_clock: exit $$code and no differing access"; exit 1; \
-	fi; \
-	echo "bad input stage_clock: failed for the expected reason"
+	$(call formal_fault,stage_clock,a differing SRAM access)
+
+# The line buffer and the window under any line stream. With both lines loaded a group end lies
+# at byte 55 or before. The fault run claims that none does.
+formal-window-hit:
+	cd tb/formal && sby -f -d $(PROOFS)/window_hit window_hit.sby proof
+
+fault-formal-window-hit:
+	$(call formal_fault,window_hit,a group end)
