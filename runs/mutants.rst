@@ -165,6 +165,11 @@ buffer and the window, with free lines, was tried outside the repository and
 did not finish. abc pdr was still at frame 11 when its 25-minute limit stopped
 it, and a bounded search with Yices reached only 7 clk_h cycles in 4 minutes.
 
+Run m5 below corrects this section. Survivor 28's condition can be reached with a
+segment that breaks the coding rules, so the bound of byte 52 holds for valid
+segments only, and the property tried here is false. Survivor 91 is now proved
+unreachable for any line stream.
+
 Runs on clock revision 2
 ------------------------
 
@@ -231,6 +236,152 @@ as 28 above) and 91, the three listed above::
             note: survivor 29 (all): rtl/wpe_window.sv:165: u_window.view_byte[446] stuck at 1 ...
             note: survivor 91 (control): rtl/wpe_window.sv:194: '!difference[3]' inverted ...
 
+Run m5 on clock revision 3
+--------------------------
+
+Clock revision 3 gates every clk_q register from the clk_smp root with the
+phase enable ``q_enable``, and each store bank and the link table copy their
+SRAM inputs into ``stage_*`` registers one clk_smp cycle after each clk_q edge
+(``q_follow``). The draw moved with the new logic. We ran
+
+::
+
+    signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff
+
+at commit 6d988b0 with rtl/wpe_q_gate.sv added to design.json (commit e4d3d45),
+in a clone whose ``build`` links to a folder outside it. Without that entry the
+mutant check stops before it draws, because it reads only the files that
+design.json lists, while the bench finds the module through its include path::
+
+    ERROR mutants      0 of 1 items passed, 3 s
+        error run: Yosys cannot read the RTL: ERROR: Design elaboration failed; ...
+
+With the entry every selected check passes. The command took 2 min 27 s, 146 s
+of it in the mutant check::
+
+    PASS  mutants      2 of 2 items passed, 146 s
+        note: survivor 0 (all): rtl/wpe_sample_fifo.sv:110: u_sample_fifo.count[5] stuck at 0 ...
+        note: survivor 16 (all): rtl/wpe_clock_gate.sv:9: gen_bank[0].u_store_bank.u_gate_address.clk
+              inverted at pin CLK of gen_bank[3].u_store_bank.u_gate_stage.u_cell
+        note: survivor 30 (all): rtl/wpe_window.sv:165: u_window.view_byte[446] stuck at 1 ...
+        note: survivor 91 (control): rtl/wpe_window.sv:194: '!difference[3]' inverted, in the logic of u_window.hit
+
+The note names the clk_smp root net by one of its pins
+(``u_gate_address.clk``), so survivor 16 is the stage gate of bank 3 clocked
+from the inverted root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - place and mutation
+     - earlier runs
+     - now
+   * - 0 (all)
+     - rtl/wpe_sample_fifo.sv:110, ``count[5]`` stuck at 0 in ``count >= 6'(ALMOST_FULL)``
+     - 0 in m0 to m4
+     - proved unreachable by the FIFO depth proof, which waits for its hub ports
+   * - 16 (all)
+     - rtl/wpe_clock_gate.sv:9, clock of bank 3's stage gate inverted
+     - new
+     - proved equivalent, ``make formal`` (stage_clock)
+   * - 30 (all)
+     - rtl/wpe_window.sv:165, ``view_byte[446]`` stuck at 1 in the run test of ``run_high[55]``
+     - 28 in m1, 27 in m3, 29 in m4
+     - reached through the ports with a segment that breaks the rules, stays listed
+   * - 91 (control)
+     - rtl/wpe_window.sv:194, ``!difference[3]`` inverted in ``hit[59]``
+     - 91 in m1 to m4
+     - proved unreachable, ``make formal`` (window_hit)
+
+All four still count against the figures, because the sign-off's own proof of
+each on the whole design does not finish in its minute.
+
+Survivor 16, proved equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant loads bank 3's stage at the falling edge in the middle of the
+``q_follow`` cycle instead of at its end. Every stage input is a register on the
+clk_smp root or logic of such registers, so it holds between rising edges, and
+the SRAM samples the stage only at clk_q edges, which open a ``q_follow``
+cycle. The SRAM therefore sees the same access at every edge.
+
+tb/formal/stage_clock.sv proves this with the hub from the RTL, the bank, and a
+copy of the bank that carries the mutation. The bank inputs may change on every
+rising edge of the root, and an SRAM stand-in keeps what the macro's input
+registers would take at each edge (nothing while a port is deselected) on its
+outputs, which must match. abc pdr proves it in about 10 s. The fault run lets
+the inputs change on falling edges too and fails with a trace at step 30. The
+link table's stage gate has the same structure, but it was not drawn and has no
+proof of its own.
+
+Survivor 91, proved unreachable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/formal/window_hit.sv takes the line buffer and the window with every other
+input free (line stream, phase enables, resets and almost-full) and proves by
+k-induction (smtbmc with Yices, depth 4, about 4 minutes) that a hit lies at
+byte 55 or before whenever both lines are loaded. The lemmas are:
+
+- token starts in every parse, slot and loaded ring half are at most three bytes
+  apart,
+- a running count holds on an owed byte and grows by 1 to 8 at a start, and by
+  exactly 1 at byte 31,
+- a half's total exceeds its count at byte 31 by at most 7, and only when byte
+  31 starts a token,
+- the window never skips padding lines while lines are loaded.
+
+The bound needs no relation between the pointer, the base and the target. A
+count below the target can't step past the eight counts that hit, so a hit lies
+within eight starts of the pointer. Survivor 91 changes ``hit[59]``, which
+matters only when no earlier byte hits, so it can't be seen. The fault run
+claims that no hit lies at byte 55 or before, and a trace refutes it at step 11
+(19 s).
+
+Survivor 30, reached with a rule-breaking segment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant needs a group that ends on a run at byte 55. Within the bound above
+that takes a pointer at byte 31, on a token start whose count before it already
+lies 0 to 7 past the target. A base that matches the parse never gives that.
+The earlier argument held that only the first group after a token crossing into
+a new pass could see a base that does not match. That is wrong. After such a
+crossing the window can end group after group on the count bytes of the new
+parse's runs, and so walk the pointer to byte 31.
+
+We built one such playback in a copy of the bench outside the repository,
+without the stop on the first failure and with a probe on the window. Entry A is
+a coded segment of two lines with a sample count above its tokens, whose last
+token is a run at byte 31 that takes its count byte from the first line of
+entry B. B's first line holds one-byte tokens, runs with count bytes of the form
+``01xxxxxx`` or ``11xxxxxx``, a run at byte 29 and a literal at byte 31. Its
+second line holds seven literals and a run of 64 at byte 23. The RTL ends groups
+at bytes 1, 4, ..., 22, 24, 26 and 28 of B's first line, and then on the run at
+byte 55:
+
+::
+
+    PROBE group end 28 pointer 28 run_high 0 loaded 2
+    PROBE group end 55 pointer 31 run_high 1 loaded 2
+
+The mutant reads ``run_high[55]`` as 0 there and drops the run's later groups.
+It plays 74 sample words against the RTL's 76, and then both stall. So
+the mutant can be seen at the ports, but only through a segment that breaks the
+coding rules. The interface leaves its samples unspecified, and the model flags
+the entry, so no case can hold the bench to them. We wrote none, and survivor 30
+stays listed. With valid segments no token crosses into a new pass while the
+pass is open, and the first-group argument holds, but that is argued, not
+proved.
+
+Survivor 0
+~~~~~~~~~~
+
+The FIFO depth proof still instantiates the hub with its clock revision 2 ports
+(``clk_q_root``) and does not elaborate on revision 3, so ``make formal`` fails
+at that step until the proof follows the hub. A copy outside the repository with
+the hub ports updated passes (abc pdr, 4 s), and its fault run fails at step
+116, so the argument above holds on revision 3.
+
 Figures
 -------
 
@@ -243,37 +394,44 @@ Figures
      - m2 (dc1bcd8)
      - m3 (dc1bcd8, hub kept)
      - m4 (pre11)
+     - m5 (6d988b0)
    * - mutants_percent
      - 90.0 (27 of 30)
      - 93.3 (28 of 30)
      - error, no draw
      - 93.3 (28 of 30)
      - 93.3
+     - 90.0 (27 of 30)
    * - control_mutants_percent
      - 80.0 (16 of 20)
      - 95.0 (19 of 20)
      - error, no draw
      - 90.0 (18 of 20)
      - 95.0
+     - 95.0 (19 of 20)
    * - lines_percent
      - not run
      - 99.6
      - 99.6 (1121 of 1125)
      - 99.6
      - 99.6
+     - 99.7 (1144 of 1148)
    * - branches_percent
      - not run
      - 99.7
      - 99.7 (376 of 377)
      - 99.7
      - 99.7
+     - 99.7 (378 of 379)
 
 The draw is the same in m0 and m1, because the RTL did not change. In m3 three
 mutants over all modules and one in control logic were proved equivalent and
 drawn again, and two were set aside by rule (15 and 18, a RAM's idle pins and a
 clock gate's test pin). The lines and the branch not covered in m2 are the
 ``fetch_wait`` arm of the sequencer's fetch request (rtl/wpe_sequencer.sv, lines
-125 to 128). The eight bench runs take under a second together in Verilator.
+125 to 128), and in m5 the same arm at lines 140 to 143. In m5 two mutants over
+all modules and one in control logic were proved equivalent and drawn again.
+The eight bench runs take under a second together in Verilator.
 
 Other checks and open items
 ---------------------------
@@ -288,4 +446,11 @@ Other checks and open items
   (latency 4 on every clk_q phase).
 - The arming edge of the trigger run is a figure of the RTL, not of the
   interface.
-- Survivors 0, 29 and 91 still count against the mutant figures.
+- m5 ran without ``gatesim``, so the clock revision 3 netlist has no gate-level
+  bench figures here.
+- ``make formal`` proves survivors 16 and 91 and fails at the FIFO depth proof
+  until its hub ports follow revision 3.
+- Survivor 30 is reached only through a segment that breaks the coding rules.
+  That valid segments can't reach it is argued, not proved.
+- The link table's stage gate has no proof, although it was not drawn.
+- Survivors 0, 16, 30 and 91 still count against the mutant figures.
