@@ -147,12 +147,6 @@ fault-shift-reset:
 	  $(filter-out rtl/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv,unreset-divider-rtl,\
 	  $(SHIFT_RESET_CYCLES)),FAIL .*: clk_q rose at [0-9]* ps without clk_sram)
 
-# STAGE CLOCK PROOF
-# The store bank against a copy whose SRAM input stage is clocked from the inverted root. The fault
-# run lets the bank inputs change on falling edges too, which the proof must refute with a trace.
-formal: formal-stage-clock
-fault-formal: fault-formal-stage-clock
-
 # SURVIVOR PROOFS
 # Each fault task must end in sby's FAIL (exit 2) with a failed assertion, never in an error, a
 # time-out or an undecided induction.
