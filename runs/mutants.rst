@@ -447,9 +447,11 @@ Other checks and open items
 - The arming edge of the trigger run is a figure of the RTL, not of the
   interface.
 - m5 ran without ``gatesim``, so the clock revision 3 netlist has no gate-level
-  bench figures here.
-- ``make formal`` proves survivors 16 and 91 and fails at the FIFO depth proof
-  until its hub ports follow revision 3.
+  bench figures here. The sign-off's gatesim passed on it in the record run of
+  r19 and in w10.
+- ``make formal`` proves survivors 16 and 91, and the FIFO depth proof, with its
+  hub ports following revision 3, proves survivor 0 again (each fault task
+  refuted).
 - Survivor 30 is reached only through a segment that breaks the coding rules.
   That valid segments can't reach it is argued, not proved.
 - The link table's stage gate has no proof, although it was not drawn.
