@@ -7,9 +7,9 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The layout figures come from run r5, the layout that ``make final`` builds from
-release 1.1 (commit c356dc0, clock revision 2, runs/clock_revision2.rst), and
-from the release run w9 on it (runs/signoff.rst). Each figure names its run.
+The layout figures come from run r19, the layout that ``make final`` builds from
+release 1.2 (commit 1325c63, clock revision 3, runs/clock_revision3.rst), and
+from the release run w10 on it (runs/signoff.rst). Each figure names its run.
 
 Views
 -----
@@ -81,8 +81,8 @@ The views of a release are the files that ``make views`` writes in a clean
 clone of the release commit, with the manifest beside them. Copies taken from
 any other build folder carry no such guarantee.
 
-On the views of r5 (release 1.1) the read-back gave these worst slacks, against
-w9, whose own extraction differs slightly. It reports 115 drivers without
+On the views of r19 (release 1.2) the read-back gave these worst slacks, against
+w10, whose own extraction differs slightly. It reports 96 drivers without
 parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
 
 .. list-table::
@@ -90,25 +90,25 @@ parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
 
    * - mode
      - setup at ss, views (ns)
-     - setup at ss, w9 (ns)
+     - setup at ss, w10 (ns)
      - hold at ff, views (ns)
-     - hold at ff, w9 (ns)
+     - hold at ff, w10 (ns)
    * - func
-     - 0.267
-     - 0.398
+     - 0.406
+     - 0.551
      - 0.120
-     - 0.074
+     - 0.083
    * - shift
-     - 9.455
-     - 9.685
+     - 8.943
+     - 9.139
      - 0.120
-     - 0.074
+     - 0.083
 
 The read-back compares the two models pin by pin. For each of the 111 outputs
 with an arc from the rising clk_smp edge, it takes the first entry of the
 cell_rise and cell_fall tables (no clock transition, least load), and the fast
-model's delay must stay below 0.6 of the slow model's. On r5 the ratio lies
-between 0.337 and 0.356. A fast model that took the slow corner's delays reads
+model's delay must stay below 0.6 of the slow model's. On r19 the ratio lies
+between 0.346 and 0.366. A fast model that took the slow corner's delays reads
 about 1.0. The sign-off's closing notes (``signoff help closing``, sky130hd at
 size) report such views from sessions that hold several corners. The layout
 tool in use here wrote the right corner in every such session that we tried,
@@ -126,7 +126,7 @@ Liberty and SPEF. It reads the project's SDC of the mode and writes it again
 with each ``at_mean_arrival`` call replaced by the register that it named and
 with a ``set_propagated_clock`` line for the clocks that it propagated. The first
 lines of each view SDC give the reference, the mean arrival and the reference's
-own arrival at its corner. On r5 they are:
+own arrival at its corner. On r19 they are:
 
 .. list-table::
    :header-rows: 1
@@ -138,31 +138,31 @@ own arrival at its corner. On r5 they are:
      - reference arrival (ns)
    * - func
      - ss_100C_1v60
-     - ``u_fill_parser.batch_link_entry[7]$_DFF_P_/CLK`` on clk_smp
-     - 4.127
-     - 4.127
+     - ``u_sample_fifo.entries[9].odd.data[5]$_DFF_P_/CLK`` on clk_smp
+     - 3.566
+     - 3.566
    * - func
      - ff_n40C_1v95
-     - ``u_sample_fifo.entries[31].odd.data[55]$_DFF_P_/CLK`` on clk_smp
-     - 1.476
-     - 1.476
+     - ``u_sample_fifo.entries[11].odd.data[22]$_DFF_P_/CLK`` on clk_smp
+     - 1.305
+     - 1.305
    * - shift
      - ss_100C_1v60
-     - ``u_line_buffer.slots[1].data[155]$_DFF_P_/CLK`` on scan_clk
-     - 4.541
-     - 4.541
+     - ``u_sequencer.fetch_wait$_DFF_P_/CLK`` on scan_clk
+     - 4.360
+     - 4.360
    * - shift
      - ff_n40C_1v95
-     - ``u_line_buffer.slots[7].data[39]$_DFF_P_/CLK`` on scan_clk
-     - 1.577
-     - 1.577
+     - ``u_sample_fifo.entries[25].odd.data[2]$_DFF_P_/CLK`` on scan_clk
+     - 1.548
+     - 1.548
 
 These arrivals include the SDC's port driver, so the clk_smp figures exceed the
-models' 4.017 and 1.436 ns. In each netlist session the read-back times the
+models' 3.459 and 1.267 ns. In each netlist session the read-back times the
 reference again and fails if its arrival differs from the SDC's note by more than
 5 ps. An SDC of the other corner is off by the difference in insertion delay,
-over 2 ns on r5. A single reference for both corners, chosen in a session that
-held both, lay within 1 ps of each mean on r5, and the worst port-path slacks
+over 2 ns on r19. On r5, a single reference for both corners, chosen in a
+session that held both, lay within 1 ps of each mean, and the worst port-path slacks
 with it differ from those with the references above by at most 0.9 ps. A chip
 flow that counts the block's port budgets from the mean arrival instead of the
 reference moves them by at most 1 ps.
@@ -401,67 +401,75 @@ orientation.
 Clocks and timing
 -----------------
 
-clk_smp is the only functional clock at the ports, and clk_h and clk_q never
-leave the block. Inside, a clkbuf_16 beside the clk_smp pin drives the trunk to
-the hub at the die centre. The hub feeds two trees: the clk_smp tree, which
-also clocks every clk_h register through clock gates that pass every second
-clk_smp pulse, and the clk_q tree from a divide-by-4 register. Every register
-hangs from a leaf driver (a gate copy or a buffer for up to 10 registers) three
-or four stages below its tree's root. The block's own clock report
-(``make check-clocks``) gives these latencies from the clk_smp pin to every
-register and SRAM clock pin of r5, with the SDC's 5% derate and its
-sky130_fd_sc_hd__buf_2 port driver. The clk_q sinks include the ten SRAMs, whose
-clock pin load comes from their typical-only Liberty, so that row is an
-estimate.
+clk_smp is the only functional clock at the ports, and clk_h, clk_q and
+clk_q_sram never leave the block. Inside, a clkbuf_16 beside the clk_smp pin
+drives the trunk to the hub at the die centre. Since release 1.2 (clock revision
+3) the hub feeds one register tree from its root mux, which clocks every
+register: clk_h and clk_q registers sit behind clock gates that pass every
+second or every fourth clk_smp pulse (5.55 ns high), and the rest behind leaf
+buffers. Every register hangs from a leaf driver (a gate copy or a buffer for up
+to 10 registers) four or five stages below the mux. The ten SRAMs alone take
+clk_q_sram, clk_smp divided by 4 with a 50% duty cycle, from a divider register
+on the trunk through a branch of its own, each SRAM clock pin on a tap of its
+own. The block's own clock report (``make check-clocks``) gives these latencies
+from the clk_smp pin to every register and SRAM clock pin of r19, with the SDC's
+5% derate and its sky130_fd_sc_hd__buf_2 port driver. The clk_q row includes
+the 20 SRAM clock pins, whose load comes from their typical-only Liberty, so
+that row is an estimate.
 
 .. list-table::
    :header-rows: 1
 
-   * - domain (r5)
+   * - domain (r19)
      - sinks
      - ss earliest (ns)
      - ss latest (ns)
      - ff earliest (ns)
      - ff latest (ns)
    * - clk_smp
-     - 3,301 flops, 1 latch
-     - 3.837
-     - 4.586
-     - 1.354
-     - 1.629
+     - 3,811 flops
+     - 3.296
+     - 3.912
+     - 1.186
+     - 1.439
    * - clk_h
      - 8,491 flops
-     - 3.834
-     - 4.556
-     - 1.357
-     - 1.616
+     - 3.296
+     - 3.933
+     - 1.192
+     - 1.437
    * - clk_q (estimate)
-     - 1,298 flops, 10 SRAMs
-     - 3.837
-     - 4.562
-     - 1.333
-     - 1.611
+     - 1,298 flops, 20 SRAM clock pins
+     - 3.297
+     - 3.879
+     - 1.114
+     - 1.420
 
-The latest sinks miss the specification's 4.0 ns insertion limit at ss, and the
-block is not signed off on them (signoff/pending). Release 1.0 (r2) had 5.168 ns.
+The latest sink meets the specification's 4.0 ns insertion limit at ss (3.933
+ns). Release 1.1 (r5) had 4.586 ns and release 1.0 (r2) 5.168 ns. The divider
+register's own clock pin is a clk_smp sink on the trunk, about 2.9 ns ahead of
+the tree. It drives the SRAM clock and no data, and it is left out of the
+figures above (doc/plan.rst, Clocks and resets).
 
-Skew is read as in the plan (Clock trees): late less early arrival, less the
-derate on the clock path that the sinks share, as common-path pessimism removal
-gives it. Without that credit each domain's spread at ss is 0.748, 0.722 and
-0.726 ns, and the worst launch and capture pair between domains 0.716 ns. With
-it, the figures are 0.567, 0.540 and 0.488 ns within the domains and at most
-0.667 ns between them, against limits of 0.6 and 0.7 ns. Every figure with a
-clk_q sink rests on the SRAMs' typical-only views and is an estimate. The port
-budgets count from the mean clk_smp arrival at the block's registers, so the
-chip's tree must treat the block's clk_smp pin as a sink with that insertion
-delay. It must deliver the edge to the pin earlier than to the registers of the
-memory controller and the DAC interface that talk to the block, by the mean
-arrival at each corner, or the difference comes out of the neighbours' own
-budgets. The two channels' pins should be balanced to each other as well, so
-that both sample ports switch together. How far the chip may miss the mean
-arrival was not derived here: the port paths' setup slack in the models and the
-worst hold slack at ff (0.074 ns on r5, w9) bound it, and the chip's timing with the
-models must confirm it.
+Skew within a domain is read as one figure over all of its sinks: late less
+early arrival, less the derate on the clock path that all of them share. At ss
+this gives 0.519, 0.541 and 0.533 ns for clk_smp, clk_h and clk_q, against 0.6
+ns. Between domains it is read per launch and capture pair, with the credit up
+to the last driver that the pair shares, and the worst pair is 0.594 ns without
+credit (an SRAM's read port to the write gatherer), against 0.7 ns. The plan's
+tighter window for the SRAM pins against their registers is not met (up to
+0.223 ns of spread against 0.15 ns at ss), and stands in signoff/pending. Every
+figure with an SRAM pin rests on the SRAMs' typical-only views and is an
+estimate. The port budgets count from the mean clk_smp arrival at the block's
+registers, so the chip's tree must treat the block's clk_smp pin as a sink with
+that insertion delay. It must deliver the edge to the pin earlier than to the
+registers of the memory controller and the DAC interface that talk to the
+block, by the mean arrival at each corner, or the difference comes out of the
+neighbours' own budgets. The two channels' pins should be balanced to each
+other as well, so that both sample ports switch together. How far the chip may
+miss the mean arrival was not derived here: the port paths' setup slack in the
+models and the worst hold slack at ff (0.083 ns on r19, w10) bound it, and the
+chip's timing with the models must confirm it.
 
 The models carry the figures that a chip tree and timer need. Each model's
 comment line states the mode and the mean arrival at its corner.
@@ -469,29 +477,28 @@ comment line states the mode and the mean arrival at its corner.
 .. list-table::
    :header-rows: 1
 
-   * - model (r5)
+   * - model (r19)
      - mean arrival at the registers (ns)
      - max_clock_tree_path (ns)
      - min_clock_tree_path (ns)
    * - wpe_ss_100C_1v60.lib
-     - 4.017
-     - 4.259
-     - 0.709
+     - 3.459
+     - 3.639
+     - 0.725
    * - wpe_ff_n40C_1v95.lib
-     - 1.436
-     - 1.513
-     - 0.261
+     - 1.267
+     - 1.331
+     - 0.262
 
 The clock tree paths are the rising edge at zero input transition. The falling
-edge matters only to the SRAMs, which deliver read data after it, to the clock
-gates' latches and to the two lockup latches in the shift mode, all inside the
-block, so the chip need not balance it. The latest sink gives
-max_clock_tree_path. min_clock_tree_path is the hub's divider and reset-capture
-registers, which hang from the trunk ahead of the balanced trees and drive no
-port, so the chip should balance against the mean or the maximum, never the
-minimum. The models are written without the port driver, and their clock tree
-paths without the derate, so the latest sink reads 4.259 ns here against 4.586
-ns in the clock report.
+edge matters only to the SRAMs, which deliver read data after it, and to the
+clock gates' latches, all inside the block, so the chip need not balance it.
+The latest sink gives max_clock_tree_path. min_clock_tree_path is the SRAM
+clock divider, which hangs from the trunk ahead of the tree and drives no port,
+so the chip should balance against the mean or the maximum, never the minimum.
+The models are written without the port driver, and their clock tree paths
+without the derate, so the latest sink reads 3.639 ns here against 3.933 ns in
+the clock report.
 
 The models describe the func mode alone: clk_smp with scan_mode and scan_en held
 at 0, so scan_in, scan_mode and scan_en carry no arcs. scan_out keeps clk_smp
@@ -568,28 +575,29 @@ met4 supply pins (flow/pdn.tcl). met5 between the straps is free, and the
 abstract leaves it unobstructed.
 
 The chip grid must continue every strap on met5 at both edges, at the same y and
-width. The block's static IR drop of 0.31% (5.61 mV on the worse rail, w9)
+width. The block's static IR drop of 0.36% (6.41 mV on the worse rail, w10)
 was computed with every strap end held at the supply, 160 feed points on VDD
 and 162 on VSS. The drop is larger if the chip feeds fewer straps or one edge
 only, which was not analysed. The specification gives no split of its 3% between
 the block and the chip, and its supply for the limit is read here as the nominal
 1.80 V of the IR analysis. Because the chip's drop and the block's add, the chip
-grid may then drop at most 48.4 mV (2.69%) on each rail between its supply and
+grid may then drop at most 47.6 mV (2.64%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
-share 42.4 mV (2.65%). Both rest on the block's estimated drop.
+share 41.6 mV (2.60%). Both rest on the block's estimated drop.
 
-On the workload at 90 MHz the block draws an estimated 93.3 mW (w8, typical
-corner), about 52 mA per copy at 1.80 V, against 61.5 mW for release 1.0 (w6).
-The rise is in the clock network, 37.3 mW: with clk_h made by gating, the upper
-part of the clk_smp tree, which also carries clk_h, now toggles at 90 MHz, and
-every leaf gate copy and about 1,950 balance cells from the routed clock balance
-toggle with it. The sign-off puts 41.9 mW in the ten SRAMs, more than the 30 mW
-of the 3 mW per SRAM that the specification assumes, because it adds that 3 mW
-to each SRAM's own Liberty power. Its documentation says that the limits'
-figure for a macro is added to each instance of it (``signoff help layout``,
-power), and the power report bears this out: on r2 its table of instances added
-up to 31.46 mW, the SRAMs' rows to 11.86 mW, and the block and macro totals lay
-exactly 30.00 mW above these.
+On the workload at 90 MHz the block draws an estimated 99.4 mW (r19, typical
+corner), about 55 mA per copy at 1.80 V, against 93.3 mW for release 1.1 (r5,
+w8) and 61.5 mW for release 1.0 (w6). Most of it is the clock network, 42.3 mW:
+the one register tree toggles at 90 MHz down to the leaf gates, which now
+include the clk_q gates, and it carries about 2,300 balance cells (288 from the
+clock-tree stage and 2,032 from the routed balance). The SRAM input stage adds
+507 registers that the clk_smp edge after each clk_q edge loads. The sign-off
+puts 41.9 mW in the ten SRAMs, more than the 30 mW of the 3 mW per SRAM that the
+specification assumes, because it adds that 3 mW to each SRAM's own Liberty
+power. Its documentation says that the limits' figure for a macro is added to
+each instance of it (``signoff help layout``, power), and the power report bears
+this out: on r2 its table of instances added up to 31.46 mW, the SRAMs' rows to
+11.86 mW, and the block and macro totals lay exactly 30.00 mW above these.
 
 .. list-table::
    :header-rows: 1
@@ -597,18 +605,23 @@ exactly 30.00 mW above these.
    * - part (estimate)
      - r2, w6 (mW)
      - r5, w8 (mW)
+     - r19 (mW)
    * - standard cells, Liberty at the workload's activity
      - 19.60
      - 51.48, of it 37.30 in the clock network
+     - 57.50, of it 42.30 in the clock network
    * - ten SRAMs, typical Liberty at the workload's activity
      - 11.86
      - 11.86
+     - 11.87
    * - ten SRAMs, 3 mW each from the specification's limits
+     - 30.00
      - 30.00
      - 30.00
    * - block
      - 61.46
      - 93.34
+     - 99.37
 
 Of the SRAMs' Liberty share, 11.67 mW is internal power, 0.16 mW leakage and
 0.04 mW switching on the nets that they drive. Their Liberty charges internal
@@ -621,20 +634,20 @@ We read ``signoff help`` with its power, layout and function sections, the
 limits' power figures, the SRAMs' Liberty and the sign-off's power report, and
 ran the power check alone (``signoff run signoff/wpe.toml --only power``) on r2's
 layout rebuilt from commit d818831. It passed with the same 61.46 mW as w6, and
-the r2 column comes from its report. The r5 column comes from the power check of
-the record run on r5 (``--only ... power --record``), whose total w8 repeats;
-its SRAM row is the report's macro figure, 41.86 mW, less the 30 mW that the
-limits add, and its clock figure the report's clock power. Three points remain open:
+the r2 column comes from its report. The r5 and r19 columns come from the power
+checks of the record runs on r5 and r19 (``--only ... power --record``); their
+SRAM rows are the report's macro figure less the 30 mW that the limits add, and
+their clock figures the report's clock power. Three points remain open:
 
 - What the specification's 3 mW per SRAM stands for. If it is an SRAM's whole
   power, the sign-off counts the Liberty part twice and the block draws about
-  81.5 mW (r5). If it covers what the Liberty leaves out, 93.3 mW stands. Neither the
+  87.5 mW (r19). If it covers what the Liberty leaves out, 99.4 mW stands. Neither the
   documentation nor the reports settle this.
 - Whether the Liberty's energy per clock edge is right. The SRAMs have a
   typical view only, which charges a read or a write no more than an idle cycle,
   and nothing here checked it against a characterization.
 - Where the IR analysis draws the added 3 mW. It runs at the same power
-  (``signoff help layout``, ir), so the added figure is in the 0.19% drop, but
+  (``signoff help layout``, ir), so the added figure is in the 0.36% drop, but
   the documentation does not say at which pins it enters the grid.
 
 The power and the IR drop are therefore estimates.
@@ -664,71 +677,62 @@ Test
 
 In the func mode scan_mode and scan_en must be 0. For shift, scan_mode and
 scan_en are 1, clk_smp is held low, rst_n is held high, and scan_clk runs at up
-to 25 MHz (40 ns). The hub muxes then put scan_clk on both trees, and scan_en
-opens every clock gate, clk_h's included. With scan_mode at 1 and scan_en at 0,
-a scan_clk pulse captures. The capture mode has
-no SDC of its own and is not timed. After any use of scan_mode, assert rst_n
-before functional use, because the divider's and the phase enable's state no
-longer matches the phase signals.
+to 25 MHz (40 ns). The root mux then puts scan_clk on the register tree, the
+SRAM mux takes it through a gate that scan_en opens, and scan_en opens every
+other clock gate too. With scan_mode at 1 and scan_en at 0, a scan_clk pulse
+captures, the clk_h and clk_q gates passing every second and fourth pulse and
+the SRAMs taking every fourth. The capture mode has no SDC of its own and is not
+timed. After any use of scan_mode, assert rst_n before functional use, because
+the SRAM clock divider is not scanned and no longer matches the phase
+registers. The order is rst_n low, then scan_en and scan_mode low with clk_smp
+stopped, then clk_smp running, then rst_n high.
 
-The chains (build/flow/reports/scan_chains.rpt, r5) take 13,088 scan flops.
-The clk_q divider, its reset-capture register and the two rst_n synchronizer
-stages are on no chain. The clk_h phase register is on one. Since clk_h
-registers hang from the clk_smp tree through their gates, seven chains stay on
-that tree and need no lockup latch.
+The chains (build/flow/reports/scan_chains.rpt, r19) take 13,598 scan flops.
+The SRAM clock divider and the two rst_n synchronizer stages are on no chain;
+the phase, follow and reset-capture registers are. Every scan flop hangs from
+the one register tree, so no chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - flops
-     - clock trees in shift
-     - lockup latch
+     - first and last flop
    * - 0
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,699
+     - fill parser to write gatherer
    * - 1
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,700
+     - store bank 0 input stage to line buffer
    * - 2
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,700
+     - line buffer
    * - 3
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,700
+     - window to line buffer
    * - 4
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,699
+     - line buffer to decoder 6
    * - 5
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,700
+     - decoder 6 to line buffer
    * - 6
-     - 1,636
-     - clk_smp (clk_smp and clk_h registers)
-     - 
+     - 1,700
+     - line buffer
    * - 7
-     - 1,636
-     - clk_smp, then clk_q
-     - scan_lockup_7_0
+     - 1,700
+     - line buffer to output stage
 
-Each lockup latch (sky130_fd_sc_hd__dlxtn) is open while the earlier tree's
-clock is low and holds the last bit for half a cycle. A load or unload takes
-1,636 scan_clk cycles, 65.4 us at 25 MHz. In w9 the shift mode met setup by
-9.685 ns at ss and hold by 0.074 ns at ff.
+A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. In w10 the
+shift mode met setup by 9.139 ns at ss and hold by 0.083 ns at ff.
 
 Not done or not checked
 -----------------------
 
-- The block is not signed off. The clock report misses the 4.0 ns insertion
-  limit at ss on r5 with 4.586 ns (signoff/pending), after four attempts at the
-  clock structure, clock revision 2 the last (runs/clock_closure.rst,
-  runs/clock_revision2.rst).
+- The block is not signed off. The clock report meets the 4.0 ns insertion
+  limit and the skew limits at ss and ff on r19, but misses the plan's window
+  for the SRAM pins against their registers (signoff/pending,
+  runs/clock_revision3.rst).
 - The models were read back but not compared with flat timing of the block in a
   chip. No chip-level timing, clock balancing or IR analysis of the two copies
   with their neighbours was run.
@@ -747,8 +751,8 @@ Not done or not checked
   mode has no SDC, and the settling of scan_en, which reaches every scan flop
   and clock gate, was not timed, since both SDCs hold it constant.
 - scan_clk's insertion delay is not in the models. The sign-off gives its mean
-  arrival at the registers in the shift mode as 4.585 ns at ss, 2.489 ns at tt
-  and 1.606 ns at ff (w9); the 10 ns scan port budgets count from it.
+  arrival at the registers in the shift mode as 4.365 ns at ss, 2.397 ns at tt
+  and 1.568 ns at ff (w10); the 10 ns scan port budgets count from it.
 - The SRAMs' typical-only views are derated by 10% at every corner. The kit's
   own cells vary by far more between corners, so the SRAM paths at ss and ff,
   and the hold margin at ff, are estimates that a characterized SRAM view could

@@ -394,15 +394,15 @@ of both trees to the latest sink. Revision 3 builds one register tree.
   the hub at the die centre. A clkbuf_16 beside the port drives the trunk on a
   rule of double width and spacing to the root mux (mux2, sized by the flow)
   and to a clkbuf_2 that drives the SRAM divider alone.
-- Register tree. Two root cells (clkbuf_16) at the hub split the region
+- Register tree. Three root cells (clkbuf_16) at the hub split the region
   branches between them by angle. Each region branch (clkbuf_16, with a
   repeater on branches over 1.6 mm) drives its wire to the region and the taps
   there, and each tap (clkbuf_16) drives its wire to a cluster of up to 16 leaf
-  drivers within 500 um. A region holds up to 12 clusters within 1.4 mm. The
+  drivers within 500 um. A region holds up to 8 clusters within 1 mm. The
   leaf drivers are the clock gates, copied so that each copy (sdlclkp_4) drives
   at most 10 registers within 100 um, and a clkbuf_8 for each such group of
-  ungated registers. Below the mux a register sits five stages deep (root,
-  region branch, tap, leaf driver) or six with a repeater, and one gate level at
+  ungated registers. Below the mux a register sits four stages deep (root,
+  region branch, tap, leaf driver) or five with a repeater, and one gate level at
   most lies between the root and any register.
 - SRAM branch. The divider feeds the SRAM mux, which drives one root cell
   (clkbuf_16) at the hub. Each SRAM clock pin has a tap of its own at the pin,
@@ -413,13 +413,14 @@ of both trees to the latest sink. Revision 3 builds one register tree.
   on met3 and met4. Clock estimates before routing take met3 and met4.
 - Balance at the clock-tree stage. Delay cells in front of the earlier taps and
   leaf drivers bring them to within 0.15 ns of the latest register, and the
-  leaf drivers of registers that exchange data with an SRAM to within 0.05 ns.
-  The latest register stays where it is. Each SRAM tap is brought to the mean
-  arrival of the registers that exchange data with its port by delay cells and
-  a smaller tap, to within 0.05 ns.
+  leaf drivers of registers that exchange data with an SRAM to within 0.08 ns.
+  The latest register stays where it is. Each SRAM tap is brought to 0.25 ns
+  before the mean arrival of the registers that exchange data with its port, by
+  delay cells and a smaller tap.
 - Routed balance. After detailed routing, on extracted wires, three routed
-  passes bring the leaf drivers to within 0.20 ns of the latest (0.05 ns for the
-  SRAM registers' leaves) and move each SRAM tap back into its window.
+  passes bring the leaf drivers to within 0.03 ns plus the smallest delay cell
+  of the latest, bring the SRAM registers' leaves together at their own latest,
+  and move each SRAM tap to 0.04 ns before its registers' mean.
 - The tree builder keeps the tree as built (-keep_tree), the repair leaves the
   clock cells and gate copies alone, and an electrical repair buffers the gate
   copies' enable nets before timing repair.
@@ -448,9 +449,10 @@ derates (0.95 early, 1.05 late):
   of those registers, at most 0.15 ns.
 
 Budget. At ss with the late derate, against the 4.0 ns insertion limit. The
-single-stage delays are the slow corner's, measured by ``make clock-cells``
-(scripts/clock_cells.tcl) at the loads that the flow builds, and the totals
-are those of run r6d at the clock-tree stage.
+stage delays are the slow corner's, measured by ``make clock-cells``
+(scripts/clock_cells.tcl) at the loads that the flow builds: the chain "register
+tree" and "register tree, repeated branch" for the registers, "sram branch" and
+"sram branch, repeated" for the SRAM pins.
 
 .. list-table::
    :header-rows: 1
@@ -459,34 +461,48 @@ are those of run r6d at the clock-tree stage.
      - registers (ns)
      - SRAM pins (ns)
    * - trunk, port to hub
-     - 0.50
-     - 0.50
+     - 0.52
+     - 0.52
    * - hub
-     - 0.40 (root mux)
-     - 1.35 (clkbuf_2, divider, mux)
+     - 0.44 (root mux, mux2_8)
+     - 1.32 (clkbuf_2 0.32, divider 0.67, mux 0.33)
    * - tree to the leaf driver
-     - 2.05 (root cell 0.40, region branch 0.55 to 1.15, tap 0.50 to 0.60)
-     - 1.00 to 1.50 (root cell, repeater, tap)
+     - 1.71 to 2.08 (root cell 0.36, region branch 0.72, or 0.52 and 0.64 with
+       its repeater, tap 0.63), three or four stages
+     - 1.06 to 1.54 (root cell 0.41, tap 0.65, or repeater 0.55 and tap 0.57),
+       two or three stages
    * - leaf driver
-     - 0.45 to 0.50
+     - 0.51 (sdlclkp_4, 10 registers)
      - none
-   * - total at the clock-tree stage, latest
-     - 3.43 (run r6d)
-     - 3.32 (run r6d)
-   * - routing growth
-     - 0.30 aim, measured in runs/clock_revision3.rst
-     - 0.20 aim
-   * - routed total
-     - 3.73
-     - 3.52
+   * - total before balance
+     - 3.18 to 3.55
+     - 2.90 to 3.37
+   * - routing growth, measured (runs r6d to r14)
+     - 0.32 to 0.48
+     - set by the registers' means
+   * - clock-tree stage target
+     - 3.40 or less
+     - the registers' mean less 0.25
+   * - routed total, run r19
+     - 3.93 (clock-tree stage 3.53)
+     - 3.65 to 3.84
+
+The growth measured in the routed trials is 0.32 to 0.48 ns, so with 0.2 ns of
+reserve the clock-tree stage would have to end at 3.32 to 3.48 ns. The
+structures tried end at 3.43 to 3.53 ns, and r19 ends at 3.53 ns there and at
+3.93 ns routed: the limit is met with 0.07 ns, not 0.2 ns, of reserve. The SRAM
+pins are balanced to the mean of the registers that exchange data with them,
+so their insertion follows the registers', and a pin that routing leaves late
+cannot be hastened: the clock-tree stage therefore aims them 0.25 ns early, and
+the routed balance delays them back.
 
 Within a domain the credit covers the trunk and the mux, and derate acts on
 about 2.5 ns below it: 0.05 x (2.5 + 2.5) = 0.25 ns of the 0.6 ns limit, which
-leaves 0.35 ns for the spread of the leaf groups, of which the routed balance
-takes 0.20 ns and keeps the rest as reserve. For an SRAM port the pin and its
-registers share only the trunk, so derate takes about 0.30 ns, and the pin
-within 0.10 ns of the mean and the registers within 0.15 ns give 0.55 ns,
-inside both limits.
+leaves 0.35 ns for the spread of the leaf groups. The smallest delay cell adds
+about 0.27 ns in place, so the routed balance brings the leaves to within 0.03
+ns of that below the latest. For an SRAM port the pin and its registers share
+only the trunk, so derate takes about 0.30 ns, and the pin within 0.10 ns of the
+mean and the registers within 0.15 ns give 0.55 ns, inside both limits.
 
 The results, with the routed growth and the SRAM window of each run, are in
 runs/clock_revision3.rst.

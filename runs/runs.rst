@@ -231,6 +231,48 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 41 edges or fewer, every one with free tracks
      - 0
      - 655,853 (w8)
+   * - r5 again
+     - r5's commit 8d45547 rebuilt to the clock-tree stage, the worst path
+       printed before the repair (clock_revision3.rst)
+     - clock trees
+     - -91.624 before repair, +0.83 after
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - r6a to r6d
+     - clock revision 3 at the clock-tree stage: one root cell, no root cell,
+       two root cells, SRAM pins on taps of their own; r6d routed (latest
+       sink 3.764 ns before the routed balance)
+     - clock trees, r6d to the ECO
+     - 0.603 after the ECO (r6d)
+     - 0
+     - 0.120 (func and shift, ff)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r7 to r18
+     - the SRAM scan gate on the root, the SRAM window in the flow, three
+       root cells, routed balance variants (clock_revision3.rst); r17 failed
+       the clock slew at typical in the sign-off
+     - ECO
+     - 0.141 (r11) to 0.729 (r14) after the ECO
+     - 0
+     - 0.120 (ff)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r19
+     - clock revision 3 as released: latest sink 3.933 ns at ss, skew within
+       0.541 ns, between 0.594 ns; SRAM window missed (signoff/pending)
+     - GDS and views
+     - 0.403 after the ECO, 0.551 (sign-off)
+     - 0
+     - 0.120 after the ECO, 0.083 (sign-off, ff)
+     - 173 edges, every one with free tracks
+     - 0
+     - 685,796 (sign-off)
    * - w7
      - first release run of 1.1, clean clone of f4ce585 (r4); slew and hold
        failed, DRC and LVS not finished (runs/signoff.rst)
@@ -259,11 +301,22 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 655,853
+   * - w10
+     - release run of 1325c63, release 1.2 (r19): SIGNOFF PASS; the own clock
+       report fails on the SRAM window alone
+     - sign-off
+     - 0.551
+     - 0
+     - 0.083 (func and shift, ff)
+     - not judged
+     - 0
+     - 685,796
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
-(revision 2: e1 to e15, v1 to v4, r3 to r5), signoff.rst (w2 to w9
+(revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
+r6a to r19), signoff.rst (w2 to w10
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -264,6 +264,65 @@ refused for the expected reason.
 w9 took 40 minutes. The figures that pass through an SRAM, the IR drop and the
 power are estimates, as for w6.
 
+w10, release 1.2
+----------------
+
+Before the release run the record was renewed on r19 in /work/main with the
+checks that give its figures (``signoff run signoff/wpe.toml --only
+lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+--record``). Its first try, on r17, failed the clock slew at typical and the
+structure check::
+
+    FAIL  structure    6 of 7 items passed, 29 s
+            fail listed: 1 [[allow]] names that match no finding: latch scan_lockup_*
+    FAIL  clocks       14 of 16 items passed, 391 s
+            fail slew/func/tt_025C_1v80: 204.57 ps (at most 150), u_link_table.stage_port0_data[49]$_DFF_P_/CLK; 67 of 13601 pins over
+
+The routed balance had made 192 leaf drivers of SRAM registers one size
+smaller, and every scan flop now hangs from the one tree, so no lockup latch
+is left to allow. r19 keeps the leaf drivers' size and the allowance is gone
+(commit 5bf85f0). The record run on r19 passed every selected check.
+
+w10 was ``make signoff THREADS=8`` in a fresh clone of commit 1325c63 (r19's
+layout) beside the lock folder, with an empty HOME. It rebuilt the layout, which
+matched r19's clock-tree stage line for line, and the sign-off passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 133 s
+    PASS  slack        39 of 39 items passed, 284 s
+    PASS  clocks       16 of 16 items passed, 405 s
+    PASS  ir           2 of 2 items passed, 604 s
+    PASS  lvs          11 of 11 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1599 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   0.551     hold_slack_func_ff_n40C_1v95_ns   0.083
+    setup_slack_shift_ss_100C_1v60_ns  9.139     hold_slack_shift_ff_n40C_1v95_ns  0.083
+    clock_latency_ns                   4.365     port_skew_ns                      0.111
+    clock_slew_ps                      137.0     timed_endpoints                   63294
+    ir_drop_pct                        0.356     power_mw                          99.37
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      685796    utilisation_pct                   47.41
+    lines_percent                      99.7      branches_percent                  99.7
+    mutants_percent                    90.0      control_mutants_percent           95.0
+
+The own checks that followed all passed but one: the clock report meets the
+insertion and skew limits at ss and ff and fails on the SRAM window alone (17
+faults at ss, 8 at ff, the pending row). Scan shift through all eight chains on
+the routed netlist, the reset X check on RTL and netlist, the trigger latency
+on RTL and routed netlist (4 on every clk_q phase), the core utilization, the
+view read-back (func: setup 0.406 ns at ss, hold 0.120 ns at ff; shift: 8.943
+and 0.120 ns; each corner's reference within 5 ps; the fast model at 0.346 to
+0.366 of the slow one's clock-to-output), the pin table, the FIFO depth proof,
+the SRAM input order on RTL and synthesized netlist (8 runs each), the shift,
+reset and play run on RTL and routed netlist (4 runs each) and the random-start
+runs passed, and each bad input was refused for the expected reason. w10 took
+42 minutes, 34 of them to the sign-off's verdict. The figures that pass through
+an SRAM, the IR drop and the power are estimates, as for w6.
+
 What the sign-off does not judge
 --------------------------------
 

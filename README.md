@@ -6,87 +6,91 @@ out of a 16 KiB on-block store, joined by a 256-entry link table, at four 16-bit
 samples per 90 MHz clk_smp cycle. A 32-bit fill port on the west edge loads
 segments, link-table entries and mode registers, and a 64-bit sample port on the
 east edge feeds the DAC interface. The block runs on clk_smp and two
-synchronous clocks made from it, clk_h (45 MHz, by clock gating) and clk_q
-(22.5 MHz, divided), holds ten SRAM
-macros and about 36,000 instances, and is hardened flat in sky130hd as the level
+synchronous clocks made from it by clock gating, clk_h (45 MHz) and clk_q
+(22.5 MHz), with the ten SRAM macros on clk_q_sram, clk_smp divided by 4. It
+holds about 37,000 instances and is hardened flat in sky130hd as the level
 `wpe`.
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout of run r5 (`make picture`): the ten SRAMs (dark), the standard
+Routed layout of run r19 (`make picture`): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.1, commit c356dc0: `make signoff` in a clean
-clone (run w9), which rebuilt the layout of run r5 (clock revision 2), ran the
+All figures come from release 1.2, commit 1325c63: `make signoff` in a clean
+clone (run w10), which rebuilt the layout of run r19 (clock revision 3), ran the
 whole sign-off on it and then the own checks. Figures that pass through an SRAM
 rest on the macros' typical-only Liberty view, and the IR and power figures on
-that view plus the 3 mW per SRAM that the requirements assume, which the
-sign-off adds to it, so they are estimates. Release 1.0's figures (w6, r2) are
-given where they differ.
+that view plus the 3 mW per SRAM that the requirements assume, so they are
+estimates. Release 1.1's figures (w9, r5) are given where they differ.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.398 ns (1.0: +1.861) | w9 slack |
-| setup, shift, ss | 0 ns or more | +9.685 ns | w9 slack |
-| hold, func, ff and ss | 0 ns or more | +0.074 ns (ff), +0.383 ns (ss) | w9 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.074 ns (ff), +0.383 ns (ss) | w9 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | **4.586 ns** (clk_smp), 4.556 (clk_h), 4.562 (clk_q); 1.0: 5.168 | w9, `make check-clocks` (runs/clock_revision2.rst) |
-| skew within each domain, ss | 0.6 ns or less | 0.567 ns (clk_smp), 0.540 (clk_h), 0.488 (clk_q) | w9, `make check-clocks` |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.667 ns (clk_q to clk_smp), others 0.481 to 0.655 | w9, `make check-clocks` |
-| insertion and skew at ff | as above | 1.629 ns, 0.211 ns within, 0.232 ns between | w9, `make check-clocks` |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w9 bench, `make check-trigger`, `make check-trigger-netlist` |
-| static IR drop per rail | 3% or less | 0.31% (5.6 mV), estimate | w9 ir |
-| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w9 bench |
-| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w9 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.00% routed | w9 goals, placement |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w9 |
-| power on the workload at 90 MHz | none | 93.3 mW, 37.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.0: 61.5 mW) | w9 power |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.551 ns (1.1: +0.398) | w10 slack |
+| setup, shift, ss | 0 ns or more | +9.139 ns | w10 slack |
+| hold, func, ff and ss | 0 ns or more | +0.083 ns (ff), +0.111 ns (ss) | w10 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.083 ns (ff), +0.421 ns (ss) | w10 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.912 ns (clk_smp), 3.933 (clk_h), 3.879 (clk_q, SRAM pins included); 1.1: 4.586 | w10, `make check-clocks` (runs/clock_revision3.rst) |
+| skew within each domain, ss | 0.6 ns or less | 0.519 ns (clk_smp), 0.541 (clk_h), 0.533 (clk_q) | w10, `make check-clocks` |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.594 ns at worst (clk_q_sram to clk_q), without credit | w10, `make check-clocks` |
+| insertion and skew at ff | as above | 1.439 ns, 0.287 ns within (clk_q), 0.311 ns between | w10, `make check-clocks` |
+| SRAM window (plan: pin within 0.10 ns of its registers' mean, registers within 0.15 ns) | as stated | **spread up to 0.223 ns at ss, offsets to -0.136 ns at ff** | w10, `make check-clocks` |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w10 bench, `make check-trigger`, `make check-trigger-netlist` |
+| static IR drop per rail | 3% or less | 0.36% (6.4 mV), estimate | w10 ir |
+| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w10 bench |
+| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w10 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.41% routed | w10 goals, placement |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w10 |
+| power on the workload at 90 MHz | none | 99.4 mW, 42.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.1: 93.3 mW) | w10 power |
 
-Bold figures miss their limit. The skew figures give the credit for the shared
-clock path that the sign-off timing gives (doc/plan.rst, Clock trees).
+Bold figures miss their limit. The skew figure within a domain is one figure
+over all of its sinks, with credit only for the clock path that all of them
+share, and between domains it is taken per launch and capture pair with the
+credit that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.1 is commit c356dc0, tagged v1.1, with clock revision 2: clk_h is made
-by clock gates on the clk_smp root instead of a divider register, and both
-clock trees are built for depth and balanced again after routing (doc/plan.rst,
-Clocks and resets and Clock trees; runs/clock_revision2.rst). Its release run w9
-(`make signoff` in a clean clone with an empty HOME, 40 minutes) ended in
-SIGNOFF PASS, and every own check passed but the clock report's insertion delay
-at ss, so **1.1 is released without sign-off**. It is better than 1.0 in that
-figure (4.586 against 5.168 ns) and passes every other target that 1.0 passed.
-Release 1.0 (commit d818831, tag v1.0) stays buildable from its tag.
+Release 1.2 is commit 1325c63, tagged v1.2, with clock revision 3: clk_q is
+made by clock gates on the clk_smp root like clk_h, the divider drives the
+ten SRAM clock pins alone, and one register tree from the root mux reaches
+every register (doc/plan.rst, Clocks and resets and Clock trees;
+runs/clock_revision3.rst). The 4.0 ns insertion limit is met at ss (3.933 ns),
+and its row is gone from signoff/pending. Release 1.1 (commit c356dc0, tag
+v1.1) and release 1.0 (commit d818831, tag v1.0) stay buildable from their tags.
 
-The RTL was reopened for revision 2 at commit 152f7bd (the plan's RTL freeze
-section): 36,141 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
+The RTL was reopened for revision 3 at commit 28fbf2b (the plan's RTL freeze
+section): 36,983 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
 frozen.
 
 Closed: every check of the sign-off command passes on the routed layout in both
-modes at ss, tt and ff, the lock and the record included (w9). The own checks
-for scan shift through all eight chains, the four-state reset check, the
-trigger latency on all four clk_q phases on the RTL and the routed netlist, the
-bench runs from a random start state (in CI), the core utilization, the view read-back
-(with view SDCs that need no sign-off procedures), the pin table and the FIFO
-depth proof pass, and each was seen to fail on its bad input. Skew within and
-between domains meets its limits at ss and ff.
+modes at ss, tt and ff, the lock and the record included (w10). The own clock
+report meets the insertion and skew limits at ss and ff. The own checks for scan
+shift through all eight chains, the four-state reset check, the trigger latency
+on all four clk_q phases on the RTL and the routed netlist, the SRAM input order
+on the RTL and the synthesized netlist, the shift, reset and play run on the RTL
+and the routed netlist, the bench runs from a random start state, the core
+utilization, the view read-back (each corner's view SDC with its own reference,
+and the fast model checked for the fast corner's delays), the pin table and the
+formal proofs (FIFO depth, the SRAM input stage's clock, the window's group
+end) pass, and each was seen to fail on its bad input.
 
-Open: the design is **not signed off**. The own clock report
-(scripts/clock_report.tcl) misses the 4.0 ns insertion delay at ss by 0.59 ns,
-while it passes at ff. The row stands in signoff/pending. Four structurally
-different attempts have now missed it (runs/clock_closure.rst,
-runs/clock_revision2.rst). The clk_q tree spends 1.38 ns in the hub (trunk
-buffer, divider, mux) before its tree, and routing adds 0.4 to 0.6 ns; a
-reviewer's finding (doc/design_review.rst, V1) shows that the divider in series
-keeps clk_q over 4.0 ns. Three mutants survive in the sign-off's figures: the
-FIFO count bit, proved unreachable by `make formal`, and two in the window that
-no port input reaches (runs/mutants.rst). The hand-off views (`make views`, with
-a manifest of their commit and checksums) are written from the best routed
-database, r5's layout as the release rebuilds it; doc/integration.rst describes
-them.
+Open: the design is **not signed off**. The own clock report misses the plan's
+window for the SRAM pins (doc/design_review.rst, D1): the registers that
+exchange data with an SRAM port spread by up to 0.223 ns at ss against 0.15
+ns, and at ff eight pins sit up to 0.136 ns before their registers' mean
+against 0.10 ns. The window is the plan's condition for the skew limits, which
+are met on every pair with an SRAM pin; the row stands in signoff/pending with
+its cause (runs/clock_revision3.rst). The insertion delay keeps 0.07 ns of
+reserve under 4.0 ns, where the plan aimed at 0.2 ns. Four mutants survive in
+the sign-off's figures: two proved equivalent or unreachable by ``make formal``,
+one reachable only with a segment that breaks the coding rules, whose samples
+the interface leaves free, and the FIFO count bit (runs/mutants.rst). The
+hand-off views (`make views`, with a manifest of their commit and checksums)
+are written from r19's layout as the release rebuilds it; doc/integration.rst
+describes them.
 
 ## Using the repository
 
@@ -99,13 +103,15 @@ command's lock, design, bench, coverage and mutant checks, runs the flow
 through global placement with its floorplan and constraint checks, proves the
 placed netlist equal to the RTL, runs the early sign-off on the placed DEF,
 checks the IR feed points against the floorplan, runs the four-state reset,
-trigger-latency and utilization checks, the bench runs from a random start state
-and the FIFO depth proof, and shows the own checks failing on their bad inputs. It took 4 minutes in a clean clone with an
-empty HOME.
+trigger-latency and utilization checks, the bench runs from a random start
+state, the SRAM input order check on the RTL and the synthesized netlist, the
+shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
+proof, and shows the own checks failing on their bad inputs. It took about 6
+minutes in a clean clone with an empty HOME.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
-checks and the view read-back (40 minutes for w9 on 15 cores, most of it in the
-sign-off).
+checks and the view read-back (42 minutes for w10 on 15 cores, 34 of them to
+the sign-off's verdict).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with
