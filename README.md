@@ -74,8 +74,9 @@ on the RTL and the synthesized netlist, the shift, reset and play run on the RTL
 and the routed netlist, the bench runs from a random start state, the core
 utilization, the view read-back (each corner's view SDC with its own reference,
 and the fast model checked for the fast corner's delays), the pin table and the
-formal proofs (FIFO depth, the SRAM input stage's clock, the window's group
-end) pass, and each was seen to fail on its bad input.
+FIFO depth proof pass in w10, and each was seen to fail on its bad input. The
+proofs added after the release commit (the SRAM input stage's clock and the
+window's group end, for two surviving mutants) pass in `make formal`.
 
 Open: the design is **not signed off**. The own clock report misses the plan's
 window for the SRAM pins (doc/design_review.rst, D1): the registers that
@@ -127,7 +128,7 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 | model/ | reference model, case generator and its tests |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing and ECO scripts, settings by stage |
-| scripts/ | own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
+| scripts/ | own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | tools/ | everything that names a particular tool |
