@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the shift, reset and play bench (tests/shift_reset_tb.sv) and checks the log of each run.
-
-Usage: shift_reset.py LABEL WORK_DIR BINARY SEED CYCLES [CHAINS.rpt]
-
-Each run of RUNS plays a bench run of design.json after a scan shift of CYCLES scan_clk cycles, once
-with the SRAM clock divider left high before the shift and once with it left low, from a random
-start state and random scan data at the seed SEED, at the first clock's period. A run passes when
-the bench passes, the divider stood at the level asked for, the shift ran, and in play every rising
-edge of clk_q came in the time step of a rising edge of clk_sram, with at least MIN_EDGES of them,
-and clk_sram rose at no other time. With the stitch report of a netlist, every bit that came out of
-each of its eight chains during the shift must be the one shifted in as many cycles before as the chain
-has flops. Exits 0 on a pass, 1 on a fault and 2 on a wrong call.
-"""
+"""Runs the shift, reset and play bench and judges each run's log."""
 
 import json
 import re

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the bench with the SRAM input order monitor and checks that no SRAM input changed in the
-time step of a rising edge of its port's clock pin.
-
-Usage: sram_order.py LABEL WORK_DIR BINARY SEED
-
-BINARY is the bench built with tests/sram_order_monitor.sv bound into the SRAM macro models. It runs
-every bench run of design.json from a random start state at the seed SEED and at the first clock's
-period, with its log in WORK_DIR. A run passes when the bench passes, the monitors were armed by the
-first rise of rst_n, every port of every SRAM printed its counts with at least one clock edge and at
-least one input change, and no input changed in the step of an edge. Exits 0 on a pass, 1 on a fault
-and 2 on a wrong call.
-"""
+"""Runs the bench with the SRAM input order monitor and judges each run's counts."""
 
 import json
 import re

@@ -1,35 +1,6 @@
 `timescale 1ns/1ps
 
-// SHIFT, RESET AND PLAY
-// The locked bench (tb/wpe_tb.sv) run after a scan shift. The SRAM clock divider is clocked by
-// clk_smp and is not scanned, while the phase registers are, so after a shift the SRAM clock and
-// the clk_q gates can be out of step until rst_n realigns them. This top holds the bench's clk_smp
-// before its first edge and then:
-//
-// 1. runs the block in the functional mode on a clk_smp of its own, forced onto the block's port,
-//    through a reset and until the SRAM clock divider stands at the level that +divider= asks for
-//    (high or low), and stops that clock low;
-// 2. shifts random data (seed +shift_seed=) into all eight chains for +shift_cycles= cycles of
-//    scan_clk, with scan_mode and scan_en at 1, rst_n high and clk_smp low; with +chains=L0,...,L7,
-//    the chain lengths, every bit that comes out of chain c must be the one shifted in L(c) cycles
-//    before, which shows the data passing through all eight chains;
-// 3. asserts rst_n, drops scan_mode while scan_en still holds the port-0 selects off, then drops
-//    scan_en, all on falling scan_clk edges;
-// 4. lets the bench's clk_smp run: the bench keeps rst_n low for its power-on reset, releases it and
-//    plays its case with all its own checks.
-//
-// From the bench's release of rst_n to the end (play), every rising edge of the hub's gated clk_q
-// must come in the time step of a rising edge of clk_sram, and clk_sram must rise at no other time.
-// Each interval between two falling clk_smp edges holds one rising clk_smp edge and is judged at its
-// end if rst_n was high at that edge. Rises while rst_n is low are counted apart and printed as
-// notes: before play the hub is not yet in step (a rise of clk_sram when scan_mode falls in step 3,
-// with the divider left high, and the first clk_smp edges under rst_n, before the reset has reached
-// the divider and the phase registers), and at a later fall of rst_n the divider stops one clk_smp
-// edge before the clk_q gates do. The summary line SHIFT RESET DONE is printed at the end;
-// scripts/shift_reset.py judges the log.
-//
-// The RTL has no chains: there the shift clocks every register but the divider with scan_clk, which
-// moves the phase registers away from it. The stitched netlist is built with SHIFT_RESET_NETLIST defined.
+// The locked bench played after a scan shift and a reset, with clk_q and the SRAM clock checked edge for edge.
 
 `ifdef SHIFT_RESET_NETLIST
 `define HUB_CLK_Q   tb.dut.\u_clock_reset.u_q_gate.u_q_cell .GCLK

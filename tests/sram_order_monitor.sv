@@ -1,16 +1,4 @@
-// SRAM input order monitor, bound into every instance of the two SRAM macro models.
-//
-// In a zero-delay simulation an SRAM input that changes in the same time step as a rising edge of
-// its port's clock pin is taken by the model in whatever order the event queue gives, while the
-// layout has the input stage's clk_smp cycle of margin. The monitor records the time step of each
-// rising clock edge and of each change on each port's inputs (csb, web, wmask, addr and din of port
-// 0, csb and addr of port 1) and counts every step that has both. At the end of the run it prints
-// one line per port with its counts, which scripts/sram_order.py judges; a run whose lines are
-// missing or whose counts are zero fails there.
-//
-// The monitors count from the first rise of the bench's rst_n on, when the power-on reset has put the
-// hub in step: before it, from a random start state, the divider and the input registers hold any
-// value. Every later reset, scan capture and return from it is counted.
+// Counts SRAM input changes in the time step of a rising clock edge of their port, from the first rise of rst_n.
 
 package sram_order_pkg;
   bit armed = 1'b0;
