@@ -588,6 +588,7 @@ is gone, and each store bank and the link table gained the SRAM input stage on
 ``q_follow``. In the scan modes the SRAM mux takes scan_clk through a gate that
 follows ``q_enable``. Port behaviour, reset release, trigger latency and
 throughput are unchanged, and the locked testbench passes on the new RTL.
-Synthesis of revision 3 gives 36,968 instances, 441,537 um2 of cell area and
-13,611 registers (revision 2: 36,151, 428,834 um2 and 13,102). The input stage
+Synthesis of revision 3 at commit cfafe12, the last that changed rtl/, gives
+36,993 instances, 441,300 um2 of cell area and 13,611 registers (revision 2:
+36,151, 428,834 um2 and 13,102; the sign-off counts 36,983 cells). The input stage
 accounts for 507 registers, ``q_enable`` and ``q_follow`` for two more.
