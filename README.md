@@ -107,8 +107,8 @@ checks the IR feed points against the floorplan, runs the four-state reset,
 trigger-latency and utilization checks, the bench runs from a random start
 state, the SRAM input order check on the RTL and the synthesized netlist, the
 shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
-proof, and shows the own checks failing on their bad inputs. It took about 6
-minutes in a clean clone with an empty HOME.
+proof and the two survivor proofs, and shows the own checks failing on their
+bad inputs. It took 11 minutes in a clean clone with an empty HOME.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
 checks and the view read-back (42 minutes for w10 on 15 cores, 34 of them to
