@@ -37,8 +37,9 @@ nor3_1 drove 194 copies across the line buffer, 2.1 pF with a 96 ns slew, and
 the setup time grew with the slew. The fix is at the cause: the clock-tree
 stage now runs the electrical repair on those nets before timing repair. In
 the first revision 3 layout (r6a) the worst path was -38.2 ns before it and
--0.108 ns after it (386 buffers in 150 nets), and timing repair then started
-at -0.029 ns in r6d and removed no buffer for slack.
+-0.108 ns after it (386 buffers in 150 nets). Timing repair then started at
+-0.029 ns in r6d and at -0.273 ns in r19, where it removed no buffer and
+inserted 5 (1,431 removed in r5).
 
 Structures at the clock-tree stage
 ----------------------------------
