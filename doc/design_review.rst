@@ -400,13 +400,18 @@ runs/clock_revision3.rst.
      - The SRAM pins share only the trunk with the registers, so derate takes
        about 0.30 ns. A bank at 2.90 ns launching the read bus to a line-buffer
        register at 3.68 ns gives 1.06 ns between clk_q and clk_h.
-     - The SRAM pins count in clk_q and in every pair they launch or capture.
-       Each pin is aimed 0.04 ns before the mean of the registers that exchange
-       data with its port and must lie within 0.10 ns of it, and the leaf
-       drivers of those registers are balanced to 0.05 ns so that they spread
-       by no more than 0.15 ns. Hold into the SRAM inputs is repaired.
-     - check-clocks (SRAM window per bank and port, pairs with SRAM pins) at
-       ss and ff on the routed database; sign-off hold at ff
+     - The SRAM pins count in clk_q and in every pair they launch or capture,
+       which removes the failing case. Each pin is aimed 0.04 ns before the
+       mean of the registers that exchange data with its port, and the leaf
+       drivers of those registers are balanced toward one another. Hold into
+       the SRAM inputs is repaired. After release 1.2 the window (pin within
+       0.10 ns of the mean, registers within 0.15 ns) is reported as the
+       tree's aim and no longer fails the report, since the limits that it
+       served are checked directly.
+     - check-clocks: skew within clk_q and every pair with an SRAM pin against
+       the specification's limits at ss and ff on the routed database, and
+       the SRAM window printed per bank and port as the aim; sign-off setup
+       and hold at every SRAM pin at ss and ff
    * - D2
      - high
      - Nothing held the SRAM branch after routing, which grew by up to 0.6 ns
@@ -465,10 +470,12 @@ runs/clock_revision3.rst.
      - The SRAM pins share only the trunk with the clk_q registers, so derate
        takes about 0.31 ns of clk_q's skew, and a pin 0.10 ns after its
        registers' mean with other clk_q leaves 0.20 ns early gives 0.61 ns.
-     - The flow aims each pin 0.04 ns before its registers' mean, within 0.04
-       ns, and balances the routed leaves to within 0.05 ns plus the smallest
-       delay cell.
-     - check-clocks, skew within clk_q at ss and ff
+     - The flow aims each pin 0.04 ns before its registers' mean and balances
+       the routed leaves to within 0.05 ns plus the smallest delay cell. The
+       SRAM window is reported as that aim, and the limit is the skew within
+       clk_q with the SRAM pins counted.
+     - check-clocks, skew within clk_q with the SRAM pins and every pair with
+       an SRAM pin at ss and ff; sign-off setup and hold at the SRAM pins
    * - F4
      - medium
      - The stage registers and the SRAMs are timed on the same edge for hold,

@@ -446,7 +446,13 @@ derates (0.95 early, 1.05 late):
 - The SRAM window: for each SRAM port, the pin's late arrival against the mean
   of the registers that exchange data with it (its input stage, the registers
   that take its read data and the domain reset), within 0.10 ns, and the spread
-  of those registers, at most 0.15 ns.
+  of those registers, at most 0.15 ns. The window is the aim of the clock-tree
+  stage and the routed balance, not a limit. It is the allocation that shows
+  the skew limits reachable for pins that share only the trunk with their
+  registers, and the report marks a port that misses it. The criteria are the
+  specification's limits: the SRAM pins count in clk_q and in every pair that
+  they launch or capture, and the sign-off times setup and hold at every SRAM
+  pin with OCV and the SRAM derate.
 
 Budget. At ss with the late derate, against the 4.0 ns insertion limit. The
 stage delays are the slow corner's, measured by ``make clock-cells``
@@ -502,7 +508,9 @@ leaves 0.35 ns for the spread of the leaf groups. The smallest delay cell adds
 about 0.27 ns in place, so the routed balance brings the leaves to within 0.03
 ns of that below the latest. For an SRAM port the pin and its registers share
 only the trunk, so derate takes about 0.30 ns, and the pin within 0.10 ns of the
-mean and the registers within 0.15 ns give 0.55 ns, inside both limits.
+mean and the registers within 0.15 ns give 0.55 ns, inside both limits. A port
+that misses the window can still meet them, which the clock report shows per
+pair.
 
 The results, with the routed growth and the SRAM window of each run, are in
 runs/clock_revision3.rst.

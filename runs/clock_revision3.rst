@@ -45,7 +45,7 @@ Structures at the clock-tree stage
 ----------------------------------
 
 Latest register at ss with derate, placement parasitics, after repair, 8
-threads on the layout of /work/main. The SRAM column is the spread of the pins
+threads, on the layout of the working tree. The SRAM column is the spread of the pins
 against the mean of the registers that exchange data with each port.
 
 .. list-table::
@@ -155,7 +155,8 @@ registers. The stage reads:
    Leaf drivers after pass 3: 3.643 to 3.932
    SRAM pins less their registers' mean after pass 3: -0.103 to 0.098
 
-The window is not met (signoff/pending). The steps tried:
+The window is not met. It stood in signoff/pending until release 1.2 and has
+been the tree's aim since (doc/plan.rst, Clock trees). The steps tried:
 
 - r8: the SRAM registers' leaves to within 0.05 ns of the tree's latest. The
   cells overshot and the latest register rose from 3.866 to 4.017 ns.

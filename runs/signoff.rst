@@ -267,7 +267,7 @@ power are estimates, as for w6.
 w10, release 1.2
 ----------------
 
-Before the release run the record was renewed on r19 in /work/main with the
+Before the release run the record was renewed on r19 in the working tree with the
 checks that give its figures (``signoff run signoff/wpe.toml --only
 lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 --record``). Its first try, on r17, failed the clock slew at typical and the

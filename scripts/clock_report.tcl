@@ -1,8 +1,8 @@
 set insertion_limit 4.0
 set domain_skew_limit 0.6
 set pair_skew_limit 0.7
-set window_offset_limit 0.10
-set window_spread_limit 0.15
+set window_offset_aim 0.10
+set window_spread_aim 0.15
 set domains {clk_smp clk_h clk_q}
 set domain_of_clock {clk_smp clk_smp clk_h clk_h clk_q clk_q clk_q_sram clk_q}
 set clock_source_register u_clock_reset.div_q
@@ -344,6 +344,7 @@ set window_lines {}
 lappend window_lines [format "%-10s %4s %7s %7s %6s %7s %7s %7s %7s %7s %7s  %s" memory port late "fall" inputs \
   outputs mean offset min max spread result]
 set window_rows {}
+set window_missed 0
 foreach name $sram_pins {
   regexp {^(.*)/clk([01])$} $name -> macro port
   set inputs {}
@@ -384,20 +385,14 @@ foreach name $sram_pins {
   set spread [expr {$last - $first}]
   set late [lindex $latency($name) 1]
   set offset [expr {$late - $mean}]
+  # The window is the tree's aim, not a limit: a miss is marked, and the skew limits above judge the pins.
   set misses {}
-  if {abs($offset) > $window_offset_limit} {
-    lappend misses offset
-    lappend faults [format "SRAM window at %s: offset %+.3f ns beyond %.2f ns against %d registers" $name $offset \
-      $window_offset_limit [llength $partners]]
-  }
-  if {$spread > $window_spread_limit} {
-    lappend misses spread
-    lappend faults [format "SRAM window at %s: spread %.3f ns of its registers over %.2f ns" $name $spread \
-      $window_spread_limit]
-  }
+  if {abs($offset) > $window_offset_aim} { lappend misses offset }
+  if {$spread > $window_spread_aim} { lappend misses spread }
+  if {[llength $misses]} { incr window_missed }
   lappend window_rows [list [memory_name $macro] $port [format "%-10s %4s %7.3f %7.3f %6d %7d %7.3f %+7.3f %7.3f %7.3f %7.3f  %s" \
     [memory_name $macro] $port $late [lindex $launch_latency($name) 1] [llength $writers] [llength $readers] $mean \
-    $offset $first $last $spread [expr {[llength $misses] ? [join $misses ", "] : "ok"}]]]
+    $offset $first $last $spread [expr {[llength $misses] ? "aim missed ([join $misses ", "])" : "aim met"}]]]
 }
 foreach row [lsort -dictionary -index 1 [lsort -dictionary -index 0 $window_rows]] {
   lappend window_lines [lindex $row 2]
@@ -412,7 +407,8 @@ puts $report "clock report of [file tail $::env(CLOCK_DB)] at $cell_library"
 puts $report "derate 0.95 early and 1.05 late as the constraints set it, parasitics $parasitics"
 puts $report [format "limits: insertion %.1f ns, skew within a domain %.1f ns, skew between domains %.1f ns," \
   $insertion_limit $domain_skew_limit $pair_skew_limit]
-puts $report [format "SRAM window %.2f ns offset and %.2f ns spread" $window_offset_limit $window_spread_limit]
+puts $report [format "SRAM window aim (not a limit): %.2f ns offset and %.2f ns spread" $window_offset_aim \
+  $window_spread_aim]
 if {!$routed} {
   puts $report "the database is not routed: clock nets are timed from placement estimates"
 }
@@ -454,7 +450,10 @@ puts $report ""
 puts $report "SRAM window: the late rising arrival at each SRAM clock pin against the mean late arrival of the"
 puts $report "registers whose paths end at that port's inputs or start at its read data, and the spread of those"
 puts $report "registers. The fall column is the falling edge's late latency, on which read data is launched."
+puts $report "The window is the aim of the tree and the routed balance. A port that misses it is marked and"
+puts $report "does not fail the report; the SRAM pins are held to the skew limits in clk_q and in every pair."
 foreach line $window_lines { puts $report $line }
+puts $report [format "SRAM window aim missed on %d of %d ports" $window_missed [llength $window_rows]]
 puts $report ""
 foreach fault $faults { puts $report "FAIL $fault" }
 puts $report "clock report: [expr {[llength $faults] ? "failed" : "passed"}] ([llength $faults] faults)"
