@@ -404,7 +404,7 @@ signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SR
 	signoff run signoff/wpe.toml || status=1; \
 	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views fault-view-corners pin-table-check fault-pin-table \
 	  formal fault-formal check-sram-order check-sram-order-netlist fault-sram-order check-shift-reset check-shift-reset-netlist \
-	  fault-shift-reset random-start fault-random-start || status=1; \
+	  fault-shift-reset random-start fault-random-start clock-power clock-branches || status=1; \
 	exit $$status
 
 # CI

@@ -5,14 +5,15 @@ including_goal := $(.DEFAULT_GOAL)
 
 CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
 CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization clock-cells
+POWER_TARGETS = clock-power clock-branches
 FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources \
-  fault-clock-cells
+  fault-clock-cells fault-clock-power
 
-.PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS)
+.PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS) $(POWER_TARGETS)
 
 checks: $(CHECK_TARGETS)
 check-faults: $(FAULT_TARGETS)
-checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS): THREADS = 4
+checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS) $(POWER_TARGETS): THREADS = 4
 
 # The latest layout stage that has a database, and the latest that has a DEF.
 LAYOUT_STAGES = 3_place 4_cts 5_route 6_final
@@ -114,6 +115,52 @@ define expect_fault
 	pattern="$(strip $(3))"; grep -q -e "$$pattern" $(CHECKS)/faults/$(1).out || { echo "bad input $(1): no line like $$pattern"; exit 1; }; \
 	echo "bad input $(1): failed for the expected reason"
 endef
+
+# CLOCK POWER
+# The clock network's power by part, from the sign-off's power by instance on the final database, at
+# typical. The table must come from a sign-off run of the same layout: the script fails on a clock
+# cell that the table lacks. It exits 0 only on a report that ends in a pass.
+# $(1) database, $(2) power table, $(3) report
+CLOCK_POWER_TABLE ?= $(SIGNOFF_OUT)/wpe/power/instances.tsv
+define clock_power
+( rm -f $(3); mkdir -p $(dir $(3)); \
+  CLOCK_POWER_LIBS='$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)' CLOCK_POWER_DB=$(1) \
+  CLOCK_POWER_TABLE=$(2) CLOCK_POWER_REPORT=$(3) CLOCK_POWER_RULES=$(RC_RULES).nom.calibre \
+  CLOCK_POWER_VIA_OHMS='$(ECO_VIA_OHMS)' timeout 900 $(LAYOUT_SCRIPT) scripts/clock_power.tcl > $(3:.rpt=.log) 2>&1; \
+  code=$$?; if [ -s $(3) ]; then cat $(3); else tail -20 $(3:.rpt=.log); echo "no clock power report in $(3)"; fi; \
+  [ $$code -eq 0 ] && tail -1 $(3) 2>/dev/null | grep -q '^clock power: passed' )
+endef
+
+clock-power:
+	@test -f $(RESULTS)/6_final.odb || { echo "no final database in $(RESULTS)"; exit 1; }
+	@test -f $(CLOCK_POWER_TABLE) || { echo "no power table $(CLOCK_POWER_TABLE): run the sign-off's power check first"; exit 1; }
+	@$(call clock_power,$(RESULTS)/6_final.odb,$(CLOCK_POWER_TABLE),$(CHECKS)/power/clock_power.rpt)
+
+# Each region branch of the register tree at ss: driver, repeaters, length, load and delay to its taps.
+clock-branches:
+	$(need_stage)
+	@rm -f $(CHECKS)/power/$(LATEST_STAGE)_branches.rpt; mkdir -p $(CHECKS)/power; \
+	CLOCK_BRANCH_DB=$(RESULTS)/$(LATEST_STAGE).odb CLOCK_BRANCH_SDC=$(SDC_FILE) \
+	  CLOCK_BRANCH_REPORT=$(CHECKS)/power/$(LATEST_STAGE)_branches.rpt CLOCK_BRANCH_RULES=$(RC_RULES).max.calibre \
+	  CLOCK_BRANCH_VIA_OHMS='$(ECO_VIA_OHMS)' timeout 900 $(LAYOUT_SCRIPT) scripts/clock_branches.tcl \
+	  > $(CHECKS)/power/$(LATEST_STAGE)_branches.log 2>&1; code=$$?; \
+	cat $(CHECKS)/power/$(LATEST_STAGE)_branches.rpt 2>/dev/null || tail -20 $(CHECKS)/power/$(LATEST_STAGE)_branches.log; \
+	[ $$code -eq 0 ] && tail -1 $(CHECKS)/power/$(LATEST_STAGE)_branches.rpt | grep -q '^clock branches: passed'
+
+# The final database with the clk_smp port's loads taken off, and the power table with every clock
+# gate's power at zero.
+fault-clock-power:
+	@test -f $(RESULTS)/6_final.odb || { echo "no final database in $(RESULTS)"; exit 1; }
+	@test -f $(CLOCK_POWER_TABLE) || { echo "no power table $(CLOCK_POWER_TABLE)"; exit 1; }
+	@mkdir -p $(CHECKS)/faults
+	CUT_IN=$(RESULTS)/6_final.odb CUT_OUT=$(CHECKS)/faults/clock_cut.odb $(LAYOUT_SCRIPT) tests/faults/clock_cut.tcl \
+	  > $(CHECKS)/faults/clock_cut.log 2>&1 || { tail -20 $(CHECKS)/faults/clock_cut.log; false; }
+	$(call expect_fault,clock_power_cut,$(call clock_power,$(CHECKS)/faults/clock_cut.odb,$(CLOCK_POWER_TABLE),$(CHECKS)/faults/clock_cut_power.rpt),\
+	  FAIL no clock network below the clk_smp port)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 ~ /sdlclkp/ { $$3 = $$4 = $$5 = $$6 = 0 } { print }' $(CLOCK_POWER_TABLE) \
+	  > $(CHECKS)/faults/gates_unpowered.tsv
+	$(call expect_fault,clock_power_gates,$(call clock_power,$(RESULTS)/6_final.odb,$(CHECKS)/faults/gates_unpowered.tsv,$(CHECKS)/faults/gates_unpowered_power.rpt),\
+	  FAIL part 'leaf gates and gate copies (sdlclkp)' sums to nothing)
 
 # A delay cell name with a typing error.
 fault-clock-cells:
