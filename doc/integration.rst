@@ -8,8 +8,11 @@ to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
 The layout figures come from run r19, the layout that ``make final`` builds from
-release 1.2 (commit 1325c63, clock revision 3, runs/clock_revision3.rst), and
-from the release run w10 on it (runs/signoff.rst). Each figure names its run.
+release 1.2.1 (commit b3c91b8, clock revision 3, runs/clock_revision3.rst), the
+signed-off release. Its release run w11 rebuilt that layout and gave the same
+sign-off figures as w10, the run of release 1.2 on it (runs/signoff.rst), so the
+figures below that name w10 hold for w11. The hand-off views are those of w11.
+Each figure names its run.
 
 Views
 -----

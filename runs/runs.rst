@@ -311,12 +311,22 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 685,796
+   * - w11
+     - release run of b3c91b8, release 1.2.1 (r19): SIGNOFF PASS and every own
+       check passes, the SRAM window reported as the aim
+     - sign-off
+     - 0.551
+     - 0
+     - 0.083 (func and shift, ff)
+     - not judged
+     - 0
+     - 685,796
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
-r6a to r19), signoff.rst (w2 to w10
+r6a to r19), signoff.rst (w2 to w11
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.
