@@ -149,7 +149,7 @@ dict for {class label} $class_names {
 # net, and is shared between the register and SRAM clock pins on that net and the rest (wire and the
 # tree's own input pins) by capacitance.
 set scene [sta::cmd_scene]
-set pin_switching {register 0.0 sram 0.0}
+set pin_switching {register 0.0 sram 0.0 tree 0.0}
 set wire_switching 0.0
 set missing {}
 set sink_of {}
@@ -169,7 +169,7 @@ foreach {name inst} $network {
   lassign [dict get $parts $class] part_internal part_switching part_leakage
   dict set parts $class [list [expr {$part_internal + $internal}] [expr {$part_switching + $switching}] \
     [expr {$part_leakage + $leakage}]]
-  set shares {register 0.0 sram 0.0}
+  set shares {register 0.0 sram 0.0 tree 0.0}
   set total_cap 0.0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -179,16 +179,18 @@ foreach {name inst} $network {
     foreach load [[$iterm getNet] getITerms] {
       if {![$load isInputSignal]} continue
       set pin_name [plain [[$load getInst] getName]]/[[$load getMTerm] getName]
-      if {![dict exists $sink_of $pin_name]} continue
+      set kind [expr {[dict exists $sink_of $pin_name] ? [dict get $sink_of $pin_name] : "tree"}]
       set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} { lappend faults "no timing pin $pin_name"; continue }
-      dict set shares [dict get $sink_of $pin_name] [expr {[dict get $shares [dict get $sink_of $pin_name]] + \
-        [$pin capacitance rise $scene max]}]
+      if {$pin eq "" || [$pin liberty_port] eq "NULL"} { lappend faults "no timing pin $pin_name"; continue }
+      dict set shares $kind [expr {[dict get $shares $kind] + [get_property [$pin liberty_port] capacitance] * 1e-12}]
     }
   }
   set pins_share 0.0
+  if {[dict get $shares register] + [dict get $shares sram] + [dict get $shares tree] > $total_cap * 1.001} {
+    lappend faults "clock pins on the nets of $name add up to more than the nets' capacitance"
+  }
   if {$total_cap > 0} {
-    foreach kind {register sram} {
+    foreach kind {register sram tree} {
       set part [expr {$switching * [dict get $shares $kind] / $total_cap}]
       dict set pin_switching $kind [expr {[dict get $pin_switching $kind] + $part}]
       set pins_share [expr {$pins_share + $part}]
@@ -202,7 +204,7 @@ if {[llength $missing]} {
 
 # BALANCE CELLS
 # A delay cell's stage is the first cell below it that is not a delay cell, and its region the region
-# branch above it. The routed balance names its cells clock_routed_delay and clock_sram_delay.
+# branch above it. The routed balance names its cells clock_sram_delay and ..._routed_delay.
 proc first_below {inst} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set output [$inst findITerm X]
@@ -241,7 +243,7 @@ set balance_by_stage {}
 set balance_by_region {}
 foreach {name inst} $network {
   if {[class_of $name [[$inst getMaster] getName]] ne "balance"} continue
-  set phase [expr {[regexp {^clock_(routed|sram)_delay} $name] ? "routed" : "clock-tree stage"}]
+  set phase [expr {[regexp {routed_delay|^clock_sram_delay} $name] ? "routed" : "clock-tree stage"}]
   set below [first_below $inst]
   if {$below eq "NULL"} {
     set stage "no load"
@@ -281,7 +283,7 @@ puts $report "[dict size $network] cells in the clock network, [llength $sinks] 
 puts $report ""
 puts $report "Power by part in mW. Switching is the power of each cell's output net, internal and leakage"
 puts $report "its own. The clock pins' share is the switching power on the nets that drive register, latch"
-puts $report "and SRAM clock pins, in proportion to those pins' capacitance at typical."
+puts $report "and SRAM clock pins, the tree's own input pins and the wire, by capacitance at typical."
 puts $report [format "%-44s %6s %9s %9s %9s %9s" part cells internal switching leakage total]
 set internal_sum 0.0
 set switching_sum 0.0
@@ -304,7 +306,8 @@ puts $report ""
 puts $report "Switching by load in mW:"
 puts $report [format "  %-42s %9.3f" "register and latch clock pins" [expr {[dict get $pin_switching register] * 1e3}]]
 puts $report [format "  %-42s %9.3f" "SRAM clock pins" [expr {[dict get $pin_switching sram] * 1e3}]]
-puts $report [format "  %-42s %9.3f" "clock wires and the tree's own pins" [expr {$wire_switching * 1e3}]]
+puts $report [format "  %-42s %9.3f" "the tree's own input pins" [expr {[dict get $pin_switching tree] * 1e3}]]
+puts $report [format "  %-42s %9.3f" "clock wires" [expr {$wire_switching * 1e3}]]
 foreach kind {register sram} {
   if {[dict get $pin_switching $kind] <= 0} { lappend faults "the $kind clock pins' switching sums to nothing" }
 }
