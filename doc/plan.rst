@@ -515,6 +515,108 @@ pair.
 The results, with the routed growth and the SRAM window of each run, are in
 runs/clock_revision3.rst.
 
+Clock power construction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's tree met every limit, but its clock network drew 42.3 mW of the
+block's 99.4 mW on the workload (typical, estimate). By part, 11.8 mW went to
+the 291 taps (clkbuf_16), 10.9 mW to the 3,269 leaf gates (sdlclkp_4, 4.0
+registers each on average), 10.5 mW to 2,260 delay cells and 6.9 mW to the
+region branches and repeaters (runs/clock_power.rst). The delay cells made up
+for one cause: every region branch had the same clkbuf_16 driver, so a region
+69 um from the hub reached its taps 1.03 ns before one at 2.2 mm, and the tree
+balanced that at its taps and leaves, where there are thousands of cells, and
+again after routing, which moved the regions apart by a further 0.14 to 0.45 ns.
+The RTL, outline, pins and macros stay as frozen. The tree is built as follows,
+in this order.
+
+- Leaf groups. Registers within 1,200 um (Manhattan) of the hub reach their leaf
+  driver early, and take groups of up to 16 registers within 200 um. Farther
+  registers keep groups of 10 within 100 um, since their leaf delay is on the
+  latest path.
+- Repeaters. Register-tree branches over 1,150 um get a repeater (1,600 um
+  before), so that no branch ends with a slew over about 0.4 ns at ss. The
+  longest branch (2.2 mm) still has one repeater. The SRAM branch keeps 1,600 um.
+- Clock wire estimate. Before routing, clock wires on met3 and met4 are taken at
+  1.3 times the platform's capacitance. On r19 this brought each region's
+  estimated latest register to its routed value within 0.06 ns (one standard
+  deviation), where the platform's figures left it 0.29 ns short on average.
+- Legal places. The tree's cells and gate copies are legalized before any
+  balance is timed, and each balance round is legalized before the next is
+  timed: a delay cell's delay grows by 0.04 ns for the few microns of wire that
+  legalization gives it.
+- Sizing before delay. Each leaf driver that ends more than 0.08 ns before its
+  tap's latest register goes down in size (sdlclkp_4, _2, _1; clkbuf_8, _4, _2)
+  while it stays before that register and the slew at its registers stays
+  under 0.22 ns at ss, which keeps them under the sign-off's 150 ps at typical
+  (ss reads about 1.6 times typical). Then the first cell of each region branch
+  and each tap that ends more than 0.2 ns before the tree's latest goes down
+  (clkbuf_16, _8, _4) within 0.25 ns of slew at its loads.
+- Region balance. Each region branch whose latest register ends more than 0.10
+  ns before the tree's latest gets delay cells in front of its first cell, where
+  the slew from the root cell is sharp, up to four legalized rounds, with a cell
+  that overshoots made one step smaller. No delay cell goes in front of a tap,
+  where the slew at the end of a long branch makes a delay cell's delay
+  unpredictable.
+- Leaf balance. Leaf drivers more than 0.15 ns plus the smallest cell before the
+  latest register get a delay cell at the clock-tree stage, as before.
+- Routed balance. After detailed routing, two region passes first give each
+  region whose latest register routing left more than 0.06 ns early a delay cell
+  at its start (table delays taken 1.15 times over), then the three leaf passes
+  of revision 3 work on what is left.
+
+Budget against the limits, at ss with the late derate, routed. The latest
+register sits in a far region with a repeater, whose path the sizing and the
+balance leave alone, and every other region is balanced up to it: trunk 0.50,
+root mux 0.54, root cell 0.39, region branch and repeater 1.29 to 1.40, tap
+0.45, leaf gate 0.40 to 0.48, in all 3.85 to 3.90 ns against the 4.0 ns limit.
+The 0.2 ns reserve that the plan aims at (3.80 ns) is therefore not reached by
+this construction, and would need a faster far branch. Skew within a domain keeps the derivation above: 0.25 ns of
+derate below the shared mux and 0.35 ns for the leaf spread. The routed region
+pass leaves the regions' latest registers within about 0.25 ns of each other,
+their leaves lie on average 0.1 ns below their region's latest, and the leaf
+passes bring every leaf within 0.03 ns plus the smallest cell (0.27 ns in place)
+of the latest.
+
+Power budget, typical, on the workload, from the parts that the construction
+sets. The registers' and SRAMs' own power and the clock pins do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - r19 (mW)
+     - aim (mW)
+     - how
+   * - leaf gates and gate copies
+     - 10.9
+     - 9.5
+     - 2,700 gate copies instead of 3,144, from the near groups
+   * - cluster taps
+     - 11.8
+     - 10.0
+     - smaller taps where the region is early
+   * - balance and delay cells
+     - 10.5
+     - 5.5
+     - one delay chain for each early region, about 1,100 cells in all
+   * - region branches, repeaters and root cells
+     - 7.1
+     - 7.5
+     - about 20 more repeaters
+   * - leaf buffers, SRAM branch, hub
+     - 2.0
+     - 1.5
+     - larger ungated groups near the hub
+   * - clock network
+     - 42.3
+     - 34.0
+     - the release condition is 37.3 mW, release 1.1's figure
+
+The SRAM window stays the aim. A buffer of its own for each group of SRAM
+registers, sized in place, would give the finer step that the window needs, and
+is not built here.
+
 Power grid
 ----------
 

@@ -16,10 +16,37 @@ proc domain_means {} {
   return $means
 }
 
+proc latest_register {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 source $::env(WPE_ROOT)/flow/sram_window.tcl
 
-# CONSTRAINTS BEHIND THE TREE
+# CLOCK WIRE ESTIMATE
+# Routed and extracted at ss, the clock nets load their drivers about a third more than the platform's
+# met3 and met4 figures give, and more on the longer branches. The estimate takes the capacitance of
+# those layers the given number of times over, so that the balance below aims at routed delays.
+set platform_rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
+foreach layer {met3 met4} {
+  if {![regexp "set_layer_rc -layer $layer -capacitance (\\S+) -resistance (\\S+)" $platform_rc -> cap res]} {
+    error "no $layer figures in the platform's RC settings"
+  }
+  set_layer_rc -layer $layer -capacitance [expr {$cap * $::env(CLOCK_WIRE_CAP_SCALE)}] -resistance $res
+}
 set_wire_rc -clock -layers {met3 met4}
+
+# LEGAL PLACES
+# The tree's cells and gate copies stand where the tree script put them, over other cells. They are
+# legalized before any balance is timed, since legalization moves them and their registers.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# CONSTRAINTS BEHIND THE TREE
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(WPE_FLOW_SDC)
@@ -75,93 +102,242 @@ foreach root {smp q} {
   puts [format "Hub mux %s: %s, root at %.3f" $root $best $best_arrival]
 }
 
-# TAP BALANCE
-# Below the designed upper tree, each tap's subtree ends at its own latency. Delay cells in front of
-# the earlier taps bring each tap's latest register to within the balance margin of the latest tap of
-# the register tree, and no further, since the skew limits need no more. The latest tap stays as it is.
-proc tap_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[string match clock_tree_*_tap [$inst getName]]} { return [$inst getName] }
-    set input NULL
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL"} break
-    }
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc tap_latest {} {
+# REGION BRANCHES AND TAPS
+# The latest register below each region branch and below each tap.
+proc below_latest {pattern} {
   set latest {}
   foreach pin [all_registers -clock_pins] {
-    set tap [tap_of [sta::sta_to_db_pin $pin]]
-    if {$tap eq ""} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[string match sky130_sram_* [[[$db_pin getInst] getMaster] getName]]} continue
+    set net [$db_pin getNet]
     set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $latest $tap] || $arrival > [dict get $latest $tap]} { dict set latest $tap $arrival }
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[regexp $pattern [$inst getName] -> key]} {
+        if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} { dict set latest $key $arrival }
+        break
+      }
+      set input NULL
+      foreach name {CLK A} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} break
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
   }
   return $latest
 }
 
-set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+# The largest slew at the clock inputs that a cell's output net reaches.
+proc load_slew {name} {
+  set worst 0.0
+  set inst [[ord::get_db_block] findInst $name]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The latest register of each leaf driver, and the tap above it.
+proc leaf_tap_latest {} {
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[string match sky130_sram_* [[[$db_pin getInst] getMaster] getName]]} continue
+    set driver NULL
+    foreach candidate [[$db_pin getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} continue
+    set leaf [[$driver getInst] getName]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $latest $leaf] && [lindex [dict get $latest $leaf] 0] >= $arrival} continue
+    set tap ""
+    set inst [$driver getInst]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set input NULL
+      foreach name {CLK A} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} break
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set above NULL
+      foreach candidate [[$input getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { set above [$candidate getInst] }
+      }
+      if {$above eq "NULL"} break
+      if {[regexp {^clock_tree_smp_[0-9]+_[0-9]+_[0-9]+_tap$} [$above getName]]} { set tap [$above getName]; break }
+      set inst $above
+    }
+    dict set latest $leaf [list $arrival $tap]
+  }
+  return $latest
+}
+
+# Below each tap the leaf drivers end at their own latency, by their load: a gate with one register
+# is early. Each leaf driver that ends more than the margin before its tap's latest register goes one
+# size down at a time, as long as it stays before that latest and the slew at its registers within
+# the leaf limit.
+set leaf_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set block [ord::get_db_block]
 estimate_parasitics -placement
-set latest [tap_latest]
-foreach root {smp} {
-  set taps [dict filter $latest key clock_tree_${root}_*]
-  if {![dict size $taps]} continue
-  set target [tcl::mathfunc::max {*}[dict values $taps]]
-  puts [format "Taps of %s before balance: %.3f to %.3f" $root [tcl::mathfunc::min {*}[dict values $taps]] \
-    [tcl::mathfunc::max {*}[dict values $taps]]]
-  foreach {tap arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $taps] 0 7] {
-    lassign [[$block findInst $tap] getLocation] x y
-    puts [format "  %-40s %.3f at %.0f %.0f" $tap $arrival [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set resized_leaves 0
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [leaf_tap_latest]
+  set tap_latest {}
+  dict for {leaf entry} $leaves {
+    lassign $entry arrival tap
+    if {$tap eq ""} continue
+    if {![dict exists $tap_latest $tap] || $arrival > [dict get $tap_latest $tap]} { dict set tap_latest $tap $arrival }
   }
-  dict for {tap arrival} $taps {
-    for {set round 0} {$round < 4 && $target - $arrival > $::env(LEAF_BALANCE_MARGIN)} {incr round} {
-      set inst [$block findInst $tap]
-      set input_net [[$inst findITerm A] getNet]
+  set changed {}
+  dict for {leaf entry} $leaves {
+    lassign $entry arrival tap
+    if {$tap eq "" || [dict get $tap_latest $tap] - $arrival <= $::env(LEAF_SIZE_MARGIN)} continue
+    set inst [$block findInst $leaf]
+    set master [[$inst getMaster] getName]
+    set size [lsearch -exact $leaf_sizes $master]
+    if {$size < 0 || $size == 2 || $size == 5} continue
+    $inst setDoNotTouch 0
+    replace_cell $leaf [lindex $leaf_sizes [expr {$size + 1}]]
+    $inst setDoNotTouch 1
+    dict set changed $leaf [list $master [dict get $tap_latest $tap]]
+  }
+  estimate_parasitics -placement
+  set now [leaf_tap_latest]
+  dict for {leaf change} $changed {
+    lassign $change previous limit
+    if {[lindex [dict get $now $leaf] 0] > $limit || [load_slew $leaf] > $::env(CLOCK_LEAF_SLEW)} {
+      set inst [$block findInst $leaf]
       $inst setDoNotTouch 0
-      $input_net setDoNotTouch 0
-      set added [insert_buffer -buffer_cell [lindex $tap_delays 0] -load_pins [get_pins $tap/A] \
-        -buffer_name ${tap}_delay -net_name ${tap}_delay]
-      set name [get_full_name $added]
-      set chosen ""
-      foreach master [lreverse $tap_delays] {
-        replace_cell $name $master
-        estimate_parasitics -placement
-        set now [dict get [tap_latest] $tap]
-        if {$now > $target} break
-        set chosen $master
-        set arrival $now
-      }
-      if {$chosen eq ""} {
-        remove_delay_cell $name
-        estimate_parasitics -placement
-      } else {
-        replace_cell $name $chosen
-      }
-      foreach touched [list $inst [$block findInst $name]] {
-        if {$touched eq "NULL"} continue
-        $touched setDoNotTouch 1
-        [[$touched findITerm A] getNet] setDoNotTouch 1
-      }
-      if {$chosen eq ""} break
+      replace_cell $leaf $previous
+      $inst setDoNotTouch 1
+    } else {
+      incr resized_leaves
     }
   }
-  set taps [dict filter [tap_latest] key clock_tree_${root}_*]
-  puts [format "Taps of %s after balance: %.3f to %.3f" $root [tcl::mathfunc::min {*}[dict values $taps]] \
-    [tcl::mathfunc::max {*}[dict values $taps]]]
+  estimate_parasitics -placement
 }
+puts "Leaf sizing: $resized_leaves steps down"
+
+# Region branches and taps that end early go down in size before any delay cell is added, because a
+# smaller cell draws less power than a delay cell in front of a large one. Each goes one size down at
+# a time while its latest register stays the margin before the tree's latest and the slew at its loads
+# within the limit: first the cells that start the region branches, then the taps.
+proc size_down {pattern sizes margin} {
+  set block [ord::get_db_block]
+  set steps 0
+  for {set round 0} {$round < [llength $sizes] - 1} {incr round} {
+    set cells [below_latest $pattern]
+    set limit [expr {[tcl::mathfunc::max {*}[dict values $cells]] - $margin}]
+    set changed {}
+    dict for {key arrival} $cells {
+      if {$arrival >= $limit - $margin} continue
+      set inst [$block findInst $key]
+      if {$inst eq "NULL"} continue
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size >= [llength $sizes] - 1} continue
+      $inst setDoNotTouch 0
+      replace_cell $key [lindex $sizes [expr {$size + 1}]]
+      $inst setDoNotTouch 1
+      dict set changed $key [lindex $sizes $size]
+    }
+    estimate_parasitics -placement
+    set now [below_latest $pattern]
+    dict for {key previous} $changed {
+      if {[dict get $now $key] > $limit || [load_slew $key] > $::env(CLOCK_TREE_SLEW)} {
+        set inst [$block findInst $key]
+        $inst setDoNotTouch 0
+        replace_cell $key $previous
+        $inst setDoNotTouch 1
+      } else {
+        incr steps
+      }
+    }
+    estimate_parasitics -placement
+  }
+  return $steps
+}
+
+set block [ord::get_db_block]
+set tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+estimate_parasitics -placement
+puts "Region branch sizing: [size_down {^(clock_tree_smp_[0-9]+_[0-9]+_r0)$} $tap_sizes $::env(TAP_SIZE_MARGIN)] steps down"
+puts "Tap sizing: [size_down {^(clock_tree_smp_[0-9]+_[0-9]+_[0-9]+_tap)$} $tap_sizes $::env(TAP_SIZE_MARGIN)] steps down"
+
+# Each region branch whose latest register ends more than the region margin before the tree's latest
+# gets delay cells at its start, one region at a time rather than one leaf at a time. Delay cells are
+# slowed by the few microns of wire that legalization gives them, so each round is legalized before
+# it is timed, and a region that ends up past the latest has its last delay cell one step smaller.
+set region_delays {sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.40 sky130_fd_sc_hd__clkdlybuf4s15_1 0.37 sky130_fd_sc_hd__dlymetal6s2s_1 0.31 \
+  sky130_fd_sc_hd__clkbuf_2 0.20}
+set region_steps [dict keys $region_delays]
+set region_pattern {^(clock_tree_smp_[0-9]+_[0-9]+)_r0$}
+set regions [below_latest $region_pattern]
+set target [tcl::mathfunc::max {*}[dict values $regions]]
+puts [format "Regions before balance: %.3f to %.3f" [tcl::mathfunc::min {*}[dict values $regions]] $target]
+for {set round 0} {$round < 4} {incr round} {
+  set changes 0
+  dict for {region arrival} $regions {
+    set first [$block findInst ${region}_r0]
+    set feeder NULL
+    foreach candidate [[[$first findITerm A] getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set feeder [$candidate getInst] }
+    }
+    if {$feeder ne "NULL" && ![string match ${region}_r0_delay* [$feeder getName]]} { set feeder NULL }
+    if {$arrival > $target + $::env(REGION_BALANCE_MARGIN) / 2 && $feeder ne "NULL"} {
+      set step [lsearch -exact $region_steps [[$feeder getMaster] getName]]
+      $feeder setDoNotTouch 0
+      if {$step >= 0 && $step < [llength $region_steps] - 1} {
+        replace_cell [$feeder getName] [lindex $region_steps [expr {$step + 1}]]
+        $feeder setDoNotTouch 1
+      } else {
+        [[$feeder findITerm A] getNet] setDoNotTouch 0
+        [[$feeder findITerm X] getNet] setDoNotTouch 0
+        remove_delay_cell [$feeder getName]
+      }
+      incr changes
+      continue
+    }
+    set gap [expr {$target - $arrival - $::env(REGION_BALANCE_MARGIN) / 2}]
+    if {$target - $arrival <= $::env(REGION_BALANCE_MARGIN)} continue
+    set chosen ""
+    foreach {master delay} $region_delays {
+      if {$delay <= $gap} { set chosen $master; break }
+    }
+    if {$chosen eq ""} continue
+    $first setDoNotTouch 0
+    [[$first findITerm A] getNet] setDoNotTouch 0
+    lassign [$first getLocation] x y
+    set cell [insert_buffer -buffer_cell $chosen -load_pins [get_pins ${region}_r0/A] -buffer_name ${region}_r0_delay \
+      -net_name ${region}_r0_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+    $first setDoNotTouch 1
+    [$block findInst [get_full_name $cell]] setDoNotTouch 1
+    incr changes
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set regions [below_latest $region_pattern]
+  if {!$changes} break
+}
+set region_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tree_smp_[0-9]+_[0-9]+_r0_delay} [$inst getName]]} { incr region_cells }
+}
+puts [format "Regions after balance: %.3f to %.3f, %d delay cells" [tcl::mathfunc::min {*}[dict values $regions]] \
+  [tcl::mathfunc::max {*}[dict values $regions]] $region_cells]
 
 # LEAF BALANCE
 # Below each tap, the leaf drivers end at their own latency, by their load. Each leaf driver whose latest
@@ -230,6 +406,7 @@ foreach root {smp} {
     $inst setDoNotTouch $untouchable
     incr added
   }
+  detailed_placement
   estimate_parasitics -placement
   set after [dict filter [leaf_latest] script {name arrival} {dict exists $drivers $name}]
   puts [format "Leaf balance %s: %d delay cells, leaf drivers from %.3f to %.3f, before from %.3f" $root $added \
@@ -312,12 +489,15 @@ foreach name $branches {
 
 detailed_placement
 estimate_parasitics -placement
+puts [format "Latest register at ss after legalization: %.3f" [latest_register]]
 puts "Domain means at ss after balance: [domain_means]"
 
 # Port budgets follow the balanced trees.
 source $::env(WPE_FLOW_SDC)
 report_clock_latency -digits 3
 report_clock_skew -digits 3
+
+puts [format "Latest register at ss after balance: %.3f" [latest_register]]
 
 # ENABLE NETS
 # Each gate copy takes the enable net of its original, which was sized for one gate, so an enable now
@@ -327,6 +507,7 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout cap sl
 repair_design
 detailed_placement
 estimate_parasitics -placement
+puts [format "Latest register at ss after the enable repair: %.3f" [latest_register]]
 
 # REPAIR
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3

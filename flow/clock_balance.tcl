@@ -103,12 +103,16 @@ proc sram_pass {pass} {
       set steps [dict keys $delay_cells]
       set index [lsearch -exact $steps [[$feeder getMaster] getName]]
       if {$index >= 0 && $index < [llength $steps] - 1} {
+        set untouchable [$feeder isDoNotTouch]
+        $feeder setDoNotTouch 0
         $feeder swapMaster [[ord::get_db] findMaster [lindex $steps [expr {$index + 1}]]]
+        $feeder setDoNotTouch $untouchable
         lappend touched $feeder
       } else {
         # At the smallest step the delay cell goes, and the tap takes its input net again.
         set input_net [[$feeder findITerm A] getNet]
         set output_net [[$feeder findITerm X] getNet]
+        $feeder setDoNotTouch 0
         $inst setDoNotTouch 0
         [$inst findITerm A] disconnect
         [$inst findITerm A] connect $input_net
@@ -247,6 +251,93 @@ proc balance_pass {pass target} {
   sram_report "after pass $pass"
 }
 
+# REGION PASS
+# Routing moves whole regions against each other, by the length and detours of their branches. Before
+# the leaf passes, each region branch whose latest register ends more than the region margin before the
+# tree's latest gets a delay cell in front of its first cell, where the slew from the root is sharp, so
+# that one cell moves the whole region. A delay cell there drives a single buffer input, so its table
+# delay is taken with a smaller scale than a leaf's.
+proc region_latest {} {
+  set latest {}
+  foreach clock {clk_smp clk_h clk_q} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      set inst [$db_pin getInst]
+      if {[string match u_clock_reset.div_q* [$inst getName]]} continue
+      if {[string match sky130_sram_* [[$inst getMaster] getName]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      set net [$db_pin getNet]
+      for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL"} break
+        if {[regexp {^clock_tree_smp_[0-9]+_[0-9]+_r0$} [$driver getName]]} {
+          set name [$driver getName]
+          if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} { dict set latest $name $arrival }
+          break
+        }
+        set input NULL
+        foreach pin_name {CLK A} {
+          set input [$driver findITerm $pin_name]
+          if {$input ne "NULL"} break
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+  }
+  return $latest
+}
+
+proc region_pass {target} {
+  global delay_cells
+  set block [ord::get_db_block]
+  set regions [region_latest]
+  puts [format "Regions before the region pass: %.3f to %.3f" [tcl::mathfunc::min {*}[dict values $regions]] \
+    [tcl::mathfunc::max {*}[dict values $regions]]]
+  remove_fillers
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
+  }
+  global_route -start_incremental
+  set added 0
+  dict for {name arrival} $regions {
+    set gap [expr {$target - $arrival - $::env(CLOCK_REGION_MARGIN) / 2}]
+    if {$target - $arrival <= $::env(CLOCK_REGION_MARGIN)} continue
+    set chosen ""
+    foreach {master delay} $delay_cells {
+      if {$delay * $::env(CLOCK_REGION_SCALE) <= $gap} { set chosen $master; break }
+    }
+    if {$chosen eq ""} continue
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/A] -buffer_name ${name}_routed_delay \
+      -net_name ${name}_routed_delay -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $inst setDoNotTouch 1
+    incr added
+  }
+  puts "Region pass: $added delay cells"
+  foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus LOCKED } }
+  detailed_placement
+  foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED } }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_balance_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_parasitics -ext_model_file $::env(ECO_SLOW_RULES)
+  write_spef $::env(ECO_DIR)/balance.spef
+  read_spef $::env(ECO_DIR)/balance.spef
+  set regions [region_latest]
+  puts [format "Regions after the region pass: %.3f to %.3f" [tcl::mathfunc::min {*}[dict values $regions]] \
+    [tcl::mathfunc::max {*}[dict values $regions]]]
+}
+
 set ::partners [sram_partner_leaves]
 set latest [leaf_latest]
 set ::partner_target [tcl::mathfunc::max {*}[dict values [dict filter [dict get $latest smp] script {name arrival} {
@@ -256,6 +347,9 @@ puts [format "Leaf drivers before balance: %.3f to %.3f, %d of them for SRAM reg
   {*}[spread $latest smp] [llength $::partners] $::partner_target]
 sram_report "before balance"
 set target [lindex [spread $latest smp] 1]
+for {set pass 1} {$pass <= $::env(CLOCK_REGION_PASSES)} {incr pass} {
+  region_pass $target
+}
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   balance_pass $pass $target
 }

@@ -153,8 +153,22 @@ proc tree_leaf_drivers {leaves name} {
       foreach leaf $group { lappend drivers [lrange $leaf 0 2] }
       continue
     }
-    set fanout [expr {$gate_name eq "sram" ? 1 : $::tree(leaf_fanout)}]
-    foreach chunk [tree_groups [tree_split $group $fanout $::tree(leaf_span)]] {
+    # Registers near the hub reach their leaf driver early, so they take larger groups, which need
+    # fewer gate copies and buffers and end later, toward the far registers.
+    set chunks {}
+    if {$gate_name eq "sram"} {
+      set chunks [tree_groups [tree_split $group 1 $::tree(leaf_span)]]
+    } else {
+      set near {}
+      set far {}
+      foreach leaf $group {
+        set distance [expr {abs([lindex $leaf 0] - $::tree(hub_x)) + abs([lindex $leaf 1] - $::tree(hub_y))}]
+        if {$distance <= $::tree(near_radius)} { lappend near $leaf } else { lappend far $leaf }
+      }
+      if {[llength $near]} { lappend chunks {*}[tree_groups [tree_split $near $::tree(near_fanout) $::tree(near_span)]] }
+      if {[llength $far]} { lappend chunks {*}[tree_groups [tree_split $far $::tree(leaf_fanout) $::tree(leaf_span)]] }
+    }
+    foreach chunk $chunks {
       lassign $chunk x y children items
       set index [incr ::tree(leaf_drivers)]
       if {$gate_name in {"" sram}} {
@@ -271,7 +285,9 @@ set ::tree(leaf_buffer) $::env(CLOCK_TREE_LEAF)
 lassign $::env(CLOCK_TREE_LEAF_GROUP) ::tree(leaf_fanout) leaf_span
 lassign $::env(CLOCK_TREE_TAP_GROUP) tap_fanout tap_span
 set ::tree(leaf_span) [expr {$leaf_span * $dbu}]
-set ::tree(segment) [expr {$::env(CLOCK_TREE_SEGMENT) * $dbu}]
+lassign $::env(CLOCK_TREE_NEAR_GROUP) ::tree(near_fanout) near_span
+set ::tree(near_span) [expr {$near_span * $dbu}]
+set ::tree(near_radius) [expr {$::env(CLOCK_TREE_NEAR_RADIUS) * $dbu}]
 set ::tree(merge_span) [expr {$::env(CLOCK_TREE_MERGE_SPAN) * $dbu}]
 set ::tree(levels) $::env(CLOCK_TREE_LEVELS)
 set ::tree(tap_nets) {}
@@ -289,6 +305,7 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   }
   if {$mux eq "NULL"} { error "no hub mux for $root" }
   set root_net [[$mux findITerm X] getNet]
+  set ::tree(segment) [expr {[dict get $::env(CLOCK_TREE_SEGMENT) $root] * $dbu}]
 
   # The SRAM scan gate stays on the root at the hub, ahead of the tree.
   set kept {}
@@ -303,6 +320,7 @@ foreach root $::env(CLOCK_TREE_ROOTS) {
   foreach iterm $kept { $iterm connect $root_net }
   set taps_before $::tree(taps)
   set drivers_before $::tree(leaf_drivers)
+  lassign [tree_centre $mux] ::tree(hub_x) ::tree(hub_y)
   set drivers [tree_leaf_drivers $leaves clock_tree_$root]
 
   # The tree builder builds from the mux to the leaf drivers, for depth.

@@ -18,7 +18,7 @@ SOURCE_BUFFER = sky130_fd_sc_hd__clkbuf_2
 # a buffer for each SRAM clock pin) drive a group of at most the given count within the given span in
 # microns. Built for depth, clusters of leaf drivers (count and span) get a tap each, regions of
 # clusters (count and span for each root) a branch cell each from the root cell at the hub, with a
-# repeater every segment in microns. The builder setting leaves the upper tree to the tree builder, and
+# repeater every segment in microns, for each root. The builder setting leaves the upper tree to the tree builder, and
 # the designed setting builds a binary tree of taps (tap group) or, with levels, an H-tree.
 CLOCK_TREE_ROOTS = smp q
 CLOCK_TREE_UPPER = depth
@@ -30,9 +30,15 @@ CLOCK_TREE_GATE = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_TREE_LEAF = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_SRAM_LEAF =
 CLOCK_TREE_LEAF_GROUP = 10 100
+# Registers within the radius (Manhattan, microns from the hub) reach their leaf early, and take the
+# larger group: fewer gate copies, at a later leaf.
+CLOCK_TREE_NEAR_GROUP = 16 200
+CLOCK_TREE_NEAR_RADIUS = 1200
 CLOCK_TREE_CLUSTER = smp {16 500} q {1 0}
 CLOCK_TREE_REGION = smp {8 1000} q {0 0}
-CLOCK_TREE_SEGMENT = 1600
+# Register-tree branches over 1,150 um get a repeater, which keeps the slew at their far taps low; the
+# longest (2.2 mm) still gets one. The SRAM branch keeps 1,600 um.
+CLOCK_TREE_SEGMENT = smp 1150 q 1600
 CLOCK_TREE_TAP_GROUP = 16 500
 CLOCK_TREE_MERGE_SPAN = 1000
 CLOCK_TREE_LEVELS = 6
@@ -40,6 +46,20 @@ CLOCK_TREE_LEVELS = 6
 # those of registers that exchange data with an SRAM more than the second, since those registers must
 # spread by no more than 0.15 ns.
 LEAF_BALANCE_MARGIN = 0.15
+# Clock wire capacitance over the platform's met3 and met4 figures, measured as the routed growth of
+# each region's latest register: a factor of 1.3 took the mean growth of r19's regions from 0.29 to
+# 0.03 ns.
+CLOCK_WIRE_CAP_SCALE = 1.3
+# Region branches and taps whose latest register ends more than twice this before the tree's latest go
+# down in size while they stay this much before it, and region branches more than the region margin
+# before it get delay cells at their start. The slew limit at ss at the loads of a smaller cell.
+TAP_SIZE_MARGIN = 0.10
+REGION_BALANCE_MARGIN = 0.10
+CLOCK_TREE_SLEW = 0.25
+# Leaf drivers more than this before their tap's latest go down in size, within the slew at ss that
+# keeps the registers' clock pins under 150 ps at typical (ss reads about 1.6 times typical).
+LEAF_SIZE_MARGIN = 0.08
+CLOCK_LEAF_SLEW = 0.22
 SRAM_LEAF_MARGIN = 0.08
 # After routing, a leaf of those registers closer than this to their latest gets no delay cell.
 SRAM_LEAF_RESIZE = 0.20
@@ -77,6 +97,11 @@ USE_FILL = 0
 # which all sinks share, which leaves about 0.3 ns for the leaves. The smallest delay cell adds about
 # 0.27 ns in place, so the margin is what is left of that.
 CLOCK_BALANCE_MARGIN = 0.03
+# Regions whose latest register routing left more than this before the tree's latest get a delay cell
+# at their start, ahead of the leaf passes.
+CLOCK_REGION_MARGIN = 0.06
+CLOCK_REGION_SCALE = 1.15
+CLOCK_REGION_PASSES = 2
 # Balance passes, each routed in place.
 CLOCK_BALANCE_PASSES = 3
 # The delay cells' table delays are taken this many times over in place.
@@ -100,7 +125,7 @@ ADDITIONAL_GDS = $(foreach sram,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(sram).gds)
 LAYOUT_VARIABLES = WPE_FLOW_SDC PRE_CTS_TCL POST_CTS_TCL HUB_DIVIDER_CELL HUB_MUX_CELLS TRUNK_BUFFER HUB_BUFFER HUB_BUFFER_POSITION SOURCE_BUFFER CTS_ARGS CTS_KEEP_ARGS \
   SKIP_CTS_REPAIR_TIMING \
   CLOCK_TREE_ROOTS CLOCK_TREE_UPPER CLOCK_TREE_INVERTER CLOCK_TREE_ROOT_CELL CLOCK_TREE_ROOT_COUNT CLOCK_TREE_TAP_CELL CLOCK_TREE_GATE CLOCK_TREE_LEAF CLOCK_TREE_SRAM_LEAF CLOCK_TREE_LEAF_GROUP CLOCK_TREE_CLUSTER CLOCK_TREE_REGION CLOCK_TREE_TAP_GROUP \
-  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS LEAF_BALANCE_MARGIN SRAM_LEAF_MARGIN SRAM_LEAF_RESIZE SRAM_WINDOW SRAM_AIM SRAM_CTS_AIM \
+  CLOCK_TREE_SEGMENT CLOCK_TREE_MERGE_SPAN CLOCK_TREE_LEVELS CLOCK_TREE_NEAR_GROUP CLOCK_TREE_NEAR_RADIUS LEAF_BALANCE_MARGIN CLOCK_WIRE_CAP_SCALE TAP_SIZE_MARGIN REGION_BALANCE_MARGIN CLOCK_TREE_SLEW LEAF_SIZE_MARGIN CLOCK_LEAF_SLEW SRAM_LEAF_MARGIN SRAM_LEAF_RESIZE SRAM_WINDOW SRAM_AIM SRAM_CTS_AIM \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SKIP_REPORT_METRICS CELL_PAD_IN_SITES_DETAIL_PLACEMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
   GLOBAL_ROUTE_ADJUSTMENTS SRAM_ANTENNA_GATE_AREA MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT USE_FILL ADDITIONAL_GDS
 LAYOUT_ENV = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)='$($(variable))')
