@@ -159,7 +159,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/layout.mk
 # Delay cells in front of the leaf drivers that routing left early, on extracted wires, routed in place.
 $(RESULTS)/5_3_balance.odb: $(RESULTS)/5_3_fillcell.odb flow/clock_balance.tcl flow/sram_window.tcl flow/layout.mk constraints/wpe_func.sdc
 	$(call timed,clock_balance,BALANCE_INPUT=$< BALANCE_OUTPUT=$@ ECO_DIR=$(abspath $(BUILD))/eco REPORTS_DIR=$(abspath $(REPORTS)) \
-	  CLOCK_BALANCE_MARGIN=$(CLOCK_BALANCE_MARGIN) CLOCK_REGION_MARGIN=$(CLOCK_REGION_MARGIN) CLOCK_REGION_SCALE=$(CLOCK_REGION_SCALE) CLOCK_REGION_PASSES=$(CLOCK_REGION_PASSES) CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_SCALE=$(CLOCK_BALANCE_SCALE) SRAM_WINDOW=$(SRAM_WINDOW) SRAM_LEAF_MARGIN=$(SRAM_LEAF_MARGIN) SRAM_LEAF_RESIZE=$(SRAM_LEAF_RESIZE) SRAM_AIM=$(SRAM_AIM) $(ECO_ENV) $(LAYOUT_SCRIPT) flow/clock_balance.tcl > $(LOGS)/5_3_balance.log 2>&1 \
+	  CLOCK_BALANCE_MARGIN=$(CLOCK_BALANCE_MARGIN) CLOCK_REGION_MARGIN=$(CLOCK_REGION_MARGIN) CLOCK_REGION_SCALE=$(CLOCK_REGION_SCALE) CLOCK_REGION_PASSES=$(CLOCK_REGION_PASSES) CLOCK_BALANCE_PASSES=$(CLOCK_BALANCE_PASSES) CLOCK_BALANCE_SCALE=$(CLOCK_BALANCE_SCALE) SRAM_WINDOW=$(SRAM_WINDOW) SRAM_LEAF_MARGIN=$(SRAM_LEAF_MARGIN) SRAM_LEAF_FLOOR=$(SRAM_LEAF_FLOOR) SRAM_LEAF_RESIZE=$(SRAM_LEAF_RESIZE) SRAM_AIM=$(SRAM_AIM) $(ECO_ENV) $(LAYOUT_SCRIPT) flow/clock_balance.tcl > $(LOGS)/5_3_balance.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_3_balance.log; false; })
 	@grep -E '^(Leaf drivers|Clock balance|SRAM pins)' $(LOGS)/5_3_balance.log | tee $(REPORTS)/5_3_balance.rpt
 

@@ -148,6 +148,64 @@ proc load_slew {name} {
   return $worst
 }
 
+# LEAF SPLIT
+# A leaf driver whose registers see more than the leaf slew limit gets a second copy beside it, which
+# takes the half of its registers that lies farther along the group's longer side. The sign-off holds
+# register clock pins to 150 ps at typical, and the larger groups near the hub can exceed that.
+proc leaf_split {limit} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *lclkp* $master] && ![string match clock_tree_smp_leaf* [$inst getName]]} continue
+    if {[load_slew [$inst getName]] > $limit} { lappend over $inst }
+  }
+  foreach inst $over {
+    set gated [string match *lclkp* [[$inst getMaster] getName]]
+    set output [$inst findITerm [expr {$gated ? "GCLK" : "X"}]]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [$box xMin] [$box yMin] $iterm]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    foreach pin [expr {$gated ? {CLK GATE SCE} : {A}}] {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$inst getName]_split_out]
+    $net setSigType CLOCK
+    [$copy findITerm [expr {$gated ? "GCLK" : "X"}]] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    $copy setDoNotTouch 1
+  }
+  return [llength $over]
+}
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set splits [leaf_split $::env(CLOCK_LEAF_SLEW)]
+detailed_placement
+estimate_parasitics -placement
+puts "Leaf split: $splits leaf drivers over [format %.2f $::env(CLOCK_LEAF_SLEW)] ns of slew split in two"
+
 # The latest register of each leaf driver, and the tap above it.
 proc leaf_tap_latest {} {
   set latest {}

@@ -213,6 +213,9 @@ proc balance_pass {pass target} {
           foreach {master delay} $delay_cells {
             if {$delay * $::env(CLOCK_BALANCE_SCALE) <= $goal - $arrival + 0.04} { set chosen $master; break }
           }
+        } elseif {$target - $arrival > $::env(SRAM_LEAF_FLOOR)} {
+          # Below the floor the skew limits win over the window: the smallest cell goes in.
+          set chosen [lindex $delay_cells end-1]
         }
       } else {
         foreach {master delay} $delay_cells {
@@ -291,12 +294,12 @@ proc region_latest {} {
   return $latest
 }
 
-proc region_pass {target} {
+proc region_pass {} {
   global delay_cells
   set block [ord::get_db_block]
   set regions [region_latest]
-  puts [format "Regions before the region pass: %.3f to %.3f" [tcl::mathfunc::min {*}[dict values $regions]] \
-    [tcl::mathfunc::max {*}[dict values $regions]]]
+  set target [tcl::mathfunc::max {*}[dict values $regions]]
+  puts [format "Regions before the region pass: %.3f to %.3f" [tcl::mathfunc::min {*}[dict values $regions]] $target]
   remove_fillers
   set standing {}
   foreach inst [$block getInsts] {
@@ -338,18 +341,22 @@ proc region_pass {target} {
     [tcl::mathfunc::max {*}[dict values $regions]]]
 }
 
+for {set pass 1} {$pass <= $::env(CLOCK_REGION_PASSES)} {incr pass} {
+  region_pass
+}
+
+# LEAF PASSES
+# The registers that exchange data with an SRAM are balanced to their own latest, for the SRAM window,
+# but none is left further below the tree's latest than the partner floor, which the skew limits need.
 set ::partners [sram_partner_leaves]
 set latest [leaf_latest]
+set target [lindex [spread $latest smp] 1]
 set ::partner_target [tcl::mathfunc::max {*}[dict values [dict filter [dict get $latest smp] script {name arrival} {
   expr {$name in $::partners}
 }]]]
 puts [format "Leaf drivers before balance: %.3f to %.3f, %d of them for SRAM registers, up to %.3f" \
   {*}[spread $latest smp] [llength $::partners] $::partner_target]
 sram_report "before balance"
-set target [lindex [spread $latest smp] 1]
-for {set pass 1} {$pass <= $::env(CLOCK_REGION_PASSES)} {incr pass} {
-  region_pass $target
-}
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   balance_pass $pass $target
 }

@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
 }
 global_route -start_incremental
+
+# SLEW REPAIR
+# Once extracted, a long signal net behind a small driver or an antenna diode can end over the Liberty
+# slew limit at ss. The electrical repair buffers those nets in the same round, ahead of hold repair.
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus LOCKED } }
 detailed_placement

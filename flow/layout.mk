@@ -31,8 +31,9 @@ CLOCK_TREE_LEAF = sky130_fd_sc_hd__clkbuf_8
 CLOCK_TREE_SRAM_LEAF =
 CLOCK_TREE_LEAF_GROUP = 10 100
 # Registers within the radius (Manhattan, microns from the hub) reach their leaf early, and take the
-# larger group: fewer gate copies, at a later leaf.
-CLOCK_TREE_NEAR_GROUP = 16 200
+# larger group: fewer gate copies, at a later leaf. Groups of 16 within 200 um gave an sdlclkp_4 up to
+# 200 ps of slew at typical at its registers, against the sign-off's 150 ps.
+CLOCK_TREE_NEAR_GROUP = 12 150
 CLOCK_TREE_NEAR_RADIUS = 1200
 CLOCK_TREE_CLUSTER = smp {16 500} q {1 0}
 CLOCK_TREE_REGION = smp {8 1000} q {0 0}
@@ -57,10 +58,15 @@ TAP_SIZE_MARGIN = 0.10
 REGION_BALANCE_MARGIN = 0.10
 CLOCK_TREE_SLEW = 0.25
 # Leaf drivers more than this before their tap's latest go down in size, within the slew at ss that
-# keeps the registers' clock pins under 150 ps at typical (ss reads about 1.6 times typical).
+# keeps the registers' clock pins under 150 ps at typical; leaf drivers over it are split in two.
+# Routed, ss reads 1.55 to 1.9 times typical, and the estimate before routing about a fifth less.
 LEAF_SIZE_MARGIN = 0.08
-CLOCK_LEAF_SLEW = 0.22
+CLOCK_LEAF_SLEW = 0.19
 SRAM_LEAF_MARGIN = 0.08
+# After routing, those registers are balanced to their own latest, but a leaf of them more than this
+# below the tree's latest gets a delay cell all the same: with only the trunk shared, clk_q's skew
+# limit leaves 0.30 ns of spread.
+SRAM_LEAF_FLOOR = 0.26
 # After routing, a leaf of those registers closer than this to their latest gets no delay cell.
 SRAM_LEAF_RESIZE = 0.20
 # Each SRAM clock pin must rise within this window of the mean of the registers that exchange data
