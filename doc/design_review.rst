@@ -522,3 +522,118 @@ runs/clock_revision3.rst.
      - The table was rebuilt from make clock-cells and the routed runs, with
        the SRAM insertion given as its registers' mean less the aim.
      - make clock-cells; check-clocks
+
+Clock power construction
+------------------------
+
+The construction that rebuilds the trees for power on the frozen RTL (the
+plan's Clock trees section, Clock power construction) was reviewed by one fresh
+reader, who had the requirements and the revised plan only and tried to break
+its insertion and skew budgets at ss and ff, the gate enable nets, hold at ff,
+scan shift through the gated tree and the SRAM pins. The reader reported P1 to
+P10. The routed trials that followed are in runs/clock_power.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - P1
+     - medium
+     - The stages of the routed insertion budget added up to 3.57 to 3.76 ns,
+       not the 3.85 to 3.90 ns the plan gave, and the reserve that the plan's
+       own stage delays support is 0.03 to 0.14 ns.
+     - The budget was rewritten from the far regions measured on a routed run
+       (branch start, branch, tap and leaf), and says that the 0.2 ns reserve
+       is not reached.
+     - make clock-branches on the routed database (runs/clock_power.rst);
+       check-clocks insertion at ss on every routed run
+   * - P2
+     - high
+     - No step can make a sink earlier after the clock-tree stage, yet regions,
+       sized leaves and sized taps are aimed at the latest register, and one
+       region 0.12 ns late on its estimate reaches 4.0 ns.
+     - Partly. The clock wire estimate is calibrated, the balance is timed on
+       legal places, and the routed region pass moves early regions. A way
+       back was tried in r22: a late region's delay cell made one step faster.
+       The faster cell made that region 0.023 ns later, so it was taken out
+       again, and the routed insertion rests on the measured routed growth
+       (0.05 to 0.13 ns at the latest register in r20 to r23).
+     - check-clocks insertion at ss; the latest register printed after each
+       clock-tree step and before and after the routed passes
+   * - P3
+     - low
+     - The balance thresholds (0.10 and 0.06 ns) are below the smallest delay
+       cell (0.27 ns in place), and overshoot was not defined.
+     - The plan states that a cell goes in only where its table delay, scaled,
+       fits in the gap less half the margin, so a region closer than that stays
+       where it is, and that a region past the latest at the clock-tree stage
+       has its last cell made smaller or removed.
+     - the region balance lines of the clock-tree log; the routed region pass
+       lines of the balance report
+   * - P4
+     - medium
+     - clk_q's SRAM pins leave the tree at the trunk, so clk_q's skew figure
+       has the trunk's credit only and allows 0.30 ns of spread, not 0.35 ns.
+       An SRAM bank's registers left 0.25 ns low with a clk_q register at the
+       latest give 0.631 ns.
+     - The plan derives clk_q on its own. The routed leaf passes give every
+       leaf of the SRAM registers more than 0.26 ns below the tree's latest a
+       delay cell (r21 missed at 0.641 ns, with those registers balanced only to
+       their own latest).
+     - check-clocks skew within clk_q at ss and ff
+   * - P5
+     - medium
+     - The leaf slew limit (0.22 ns at ss) left 0.02 ns of margin on estimated
+       wires, with nothing after routing to mend a leaf over it.
+     - The failing case was real: r20's routed leaves had 477 register pins
+       over the sign-off's 150 ps at typical, mostly full-size gates with 10 to
+       12 registers. Leaf drivers over 0.19 ns on the estimate are now split in
+       two, and the sizing keeps to 0.19 ns. The plan states that the limit
+       holds at register clock pins, not at the tree's own inputs.
+     - the sign-off's clocks check (clock-pin slew at typical)
+   * - P6
+     - medium
+     - Hold at ff has no budget, and the hold of the 128-bit transfer from
+       clk_h to clk_smp is not derived; region chains and long branches scale
+       differently from ss to ff.
+     - No budget is written. Hold is repaired at ff in the flow with a 0.1 ns
+       margin and again in the routed ECO with 0.12 ns in both modes, and the
+       sign-off times every path at ff. The pair skew at ff stays under 0.31 ns.
+     - sign-off hold at ss and ff in both modes; check-clocks pairs at ff
+   * - P7
+     - medium
+     - SRAM input hold and read-bus hold are checked at the same edge, which
+       needs about 0.60 ns at the window's edges, and at ff they rest on the
+       typical-only SRAM view.
+     - As in F4: the same-edge check is the stricter one, and it is met after
+       hold repair at ff against the SRAM's typical view with the 10% derate,
+       so the figures are estimates. No hold multicycle is written.
+     - sign-off hold at ss and ff at the SRAM pins
+   * - P8
+     - note
+     - In the scan modes the SRAM pins take scan_clk through a gate and are
+       about 1 ns earlier against their registers, and the plan did not say
+       which mode the skew figures are taken in.
+     - The plan states that the skew figures and the SRAM window are the
+       functional mode's, and that setup and hold cover the scan modes.
+     - sign-off slack in the shift mode
+   * - P9
+     - low
+     - The enable-net repair and timing repair legalize after the last balance
+       round and could move the delay cells.
+     - Measured: the latest register is printed after the last balance round,
+       after the enable repair and after timing repair, and read 3.778 ns in all
+       three in r21 and r23.
+     - the clock-tree log lines
+   * - P10
+     - note
+     - The power counts did not reconcile (3,269 gates against 3,144 copies),
+       and the delay-cell saving rested on a count that was not derived.
+     - The plan counts 125 gates of the RTL and 3,144 copies, and gives the
+       expected delay cells by kind.
+     - make clock-power (cells by part and balance cells by stage)

@@ -520,18 +520,18 @@ Clock power construction
 
 Release 1.2's tree met every limit, but its clock network drew 42.3 mW of the
 block's 99.4 mW on the workload (typical, estimate). By part, 11.8 mW went to
-the 291 taps (clkbuf_16), 10.9 mW to the 3,269 leaf gates (sdlclkp_4, 4.0
-registers each on average), 10.5 mW to 2,260 delay cells and 6.9 mW to the
-region branches and repeaters (runs/clock_power.rst). The delay cells made up
-for one cause: every region branch had the same clkbuf_16 driver, so a region
-69 um from the hub reached its taps 1.03 ns before one at 2.2 mm, and the tree
-balanced that at its taps and leaves, where there are thousands of cells, and
-again after routing, which moved the regions apart by a further 0.14 to 0.45 ns.
-The RTL, outline, pins and macros stay as frozen. The tree is built as follows,
-in this order.
+the 291 taps (clkbuf_16), 10.9 mW to the 3,269 leaf gates (125 gates of the RTL
+and 3,144 copies, sdlclkp_4, 4.0 registers each on average), 10.5 mW to 2,260
+delay cells and 7.1 mW to the root cells, region branches and repeaters
+(runs/clock_power.rst). The delay cells made up for one cause: every region
+branch had the same clkbuf_16 driver, so a region 69 um from the hub reached its
+taps 1.03 ns before one at 2.2 mm, and the tree balanced that at its taps and
+leaves, where there are thousands of cells, and again after routing, which
+moved the regions apart by a further 0.14 to 0.45 ns. The RTL, outline, pins
+and macros stay as frozen. The tree is built as follows, in this order.
 
 - Leaf groups. Registers within 1,200 um (Manhattan) of the hub reach their leaf
-  driver early, and take groups of up to 16 registers within 200 um. Farther
+  driver early, and take groups of up to 12 registers within 150 um. Farther
   registers keep groups of 10 within 100 um, since their leaf delay is on the
   latest path.
 - Repeaters. Register-tree branches over 1,150 um get a repeater (1,600 um
@@ -544,39 +544,65 @@ in this order.
 - Legal places. The tree's cells and gate copies are legalized before any
   balance is timed, and each balance round is legalized before the next is
   timed: a delay cell's delay grows by 0.04 ns for the few microns of wire that
-  legalization gives it.
+  legalization gives it. The latest register is printed after the last round,
+  after the enable repair and after timing repair.
+- Leaf split. A leaf driver whose registers see more than 0.19 ns of slew at ss
+  on the estimate gets a second copy, which takes the half of its registers that
+  lies farther along the group's longer side. The sign-off holds register clock
+  pins to 150 ps at typical. Routed, ss reads 1.55 to 1.9 times typical, and the
+  estimate before routing reads about a fifth below the routed slew, so 0.19 ns
+  keeps the routed register pins under 150 ps. The limit does not apply to the
+  gates' and buffers' own clock inputs.
 - Sizing before delay. Each leaf driver that ends more than 0.08 ns before its
   tap's latest register goes down in size (sdlclkp_4, _2, _1; clkbuf_8, _4, _2)
-  while it stays before that register and the slew at its registers stays
-  under 0.22 ns at ss, which keeps them under the sign-off's 150 ps at typical
-  (ss reads about 1.6 times typical). Then the first cell of each region branch
-  and each tap that ends more than 0.2 ns before the tree's latest goes down
-  (clkbuf_16, _8, _4) within 0.25 ns of slew at its loads.
+  while it stays before that register and under the 0.19 ns leaf slew. Then the
+  first cell of each region branch, and each tap, whose latest register ends
+  more than 0.2 ns before the tree's latest goes down (clkbuf_16, _8, _4), and
+  a step is undone if the cell then ends less than 0.1 ns before the tree's
+  latest or its loads see more than 0.25 ns of slew at ss.
 - Region balance. Each region branch whose latest register ends more than 0.10
   ns before the tree's latest gets delay cells in front of its first cell, where
-  the slew from the root cell is sharp, up to four legalized rounds, with a cell
-  that overshoots made one step smaller. No delay cell goes in front of a tap,
-  where the slew at the end of a long branch makes a delay cell's delay
-  unpredictable.
+  the slew from the root cell is sharp. A cell goes in only where its table
+  delay fits in the gap less half the margin, in up to four legalized rounds,
+  and a region that then ends past the latest has its last cell made one step
+  smaller or removed. No delay cell goes in front of a tap, where the slew at
+  the end of a long branch makes a delay cell's delay unpredictable.
 - Leaf balance. Leaf drivers more than 0.15 ns plus the smallest cell before the
   latest register get a delay cell at the clock-tree stage, as before.
-- Routed balance. After detailed routing, two region passes first give each
-  region whose latest register routing left more than 0.06 ns early a delay cell
-  at its start (table delays taken 1.15 times over), then the three leaf passes
-  of revision 3 work on what is left.
+- Routed balance. After detailed routing, two region passes move whole regions
+  both ways against the latest register of the regions without a delay cell:
+  an early region gets a delay cell at its start (table delays taken 1.15 times
+  over), and a region with a delay cell that routing left late has that cell
+  made one step faster (down to a clkbuf_8) or removed. Then the three leaf
+  passes of revision 3 work on what is left. The registers that exchange data
+  with an SRAM are balanced to their own latest, but never to less than the
+  tree's latest less 0.20 ns, since the skew limits need every register within
+  about 0.3 ns of the latest.
 
-Budget against the limits, at ss with the late derate, routed. The latest
-register sits in a far region with a repeater, whose path the sizing and the
-balance leave alone, and every other region is balanced up to it: trunk 0.50,
-root mux 0.54, root cell 0.39, region branch and repeater 1.29 to 1.40, tap
-0.45, leaf gate 0.40 to 0.48, in all 3.85 to 3.90 ns against the 4.0 ns limit.
+Insertion. The construction does not speed up the latest paths, the far
+regions with a repeater, and balances every other region up to them. At ss with
+the late derate, routed (r23, make clock-branches), those regions' branches
+start at 1.44 to 1.48 ns (trunk and root mux 1.05, root cell 0.39 to 0.43),
+the branch with its repeater takes 1.16 to 1.26 ns, and tap and leaf gate 1.09
+to 1.18 ns, so that their latest registers end at 3.81 to 3.83 ns. A region
+balanced up to them at the clock-tree stage can still end later after routing:
+in r23 one ended at 3.906 ns, the block's insertion, against the 4.0 ns limit.
 The 0.2 ns reserve that the plan aims at (3.80 ns) is therefore not reached by
-this construction, and would need a faster far branch. Skew within a domain keeps the derivation above: 0.25 ns of
-derate below the shared mux and 0.35 ns for the leaf spread. The routed region
-pass leaves the regions' latest registers within about 0.25 ns of each other,
-their leaves lie on average 0.1 ns below their region's latest, and the leaf
-passes bring every leaf within 0.03 ns plus the smallest cell (0.27 ns in place)
-of the latest.
+this construction, and would need faster far branches and a balance aimed
+below them.
+
+Skew. For clk_smp and clk_h the credit covers the trunk and the mux, about
+2.86 ns lies below the mux, and the derate takes 0.095 x 2.86 = 0.27 ns of the
+0.6 ns limit, which leaves 0.36 ns for the spread of late arrivals (0.905 of it
+counts, since the earliest sink is taken early). For clk_q, whose SRAM pins
+leave the tree at the trunk, the credit covers the trunk only, the derate takes
+0.32 ns and the spread may be at most 0.30 ns. The leaf passes bring every
+leaf within 0.03 ns plus the smallest cell (0.27 ns in place) of the latest,
+and the partner floor keeps the SRAM registers within 0.20 ns, so the clk_q
+figure is the tightest of the three and is judged on each routed run. The skew
+figures and the SRAM window are those of the functional mode. In the scan
+modes the SRAM pins take scan_clk through a gate and are about 1 ns earlier
+against their registers, which setup and hold cover.
 
 Power budget, typical, on the workload, from the parts that the construction
 sets. The registers' and SRAMs' own power and the clock pins do not change.
@@ -591,7 +617,7 @@ sets. The registers' and SRAMs' own power and the clock pins do not change.
    * - leaf gates and gate copies
      - 10.9
      - 9.5
-     - 2,700 gate copies instead of 3,144, from the near groups
+     - about 2,950 gates instead of 3,269, from the near groups
    * - cluster taps
      - 11.8
      - 10.0
@@ -599,7 +625,8 @@ sets. The registers' and SRAMs' own power and the clock pins do not change.
    * - balance and delay cells
      - 10.5
      - 5.5
-     - one delay chain for each early region, about 1,100 cells in all
+     - about 60 region cells, 300 leaf cells at the clock-tree stage and 1,000
+       after routing, instead of 2,260
    * - region branches, repeaters and root cells
      - 7.1
      - 7.5

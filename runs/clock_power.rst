@@ -234,3 +234,177 @@ layers scaled (resistance barely mattered) gave these growths:
 With 1.3 times the capacitance the clock-tree stage predicts the routed region
 latencies to within 0.06 ns (one standard deviation), so a balance made there
 holds after routing, and the routed balance is left with the residue.
+
+Runs
+----
+
+Each structure was judged at the clock-tree stage (latest register, regions
+before and after balance, balance cells) and then routed, since the routed
+growth was what had defeated r19's balance. k1 to k7 ran at 8 threads in
+clones of their own; r20 to r23 are the working tree's build. All figures are
+at ss with the late derate unless marked.
+
+- k1: near groups of 16 within 200 um, the calibrated clock wire estimate, tap
+  sizing within each region, region delay chains, then revision 3's tap and
+  leaf balance. 3,144 gate copies became 2,704. The latest register went from
+  3.760 ns after the balance to 3.895 ns after legalization, because the balance
+  was timed before the tree's cells were legal: a delay cell's delay grows by
+  0.04 ns for a few microns of wire. The routed balance then stopped on a
+  CTS-stage SRAM delay cell that it could not resize (dont_touch), which was
+  mended in the balance script.
+- k2: every balance round legalized before it is timed, and leaf sizing. The
+  clock-tree stage was consistent (3.901 ns), but routed the latest register
+  reached 4.204 ns before the routed balance and 4.277 ns after it. A
+  dlymetal6s2s_1 in front of a tap at the end of a 1.1 mm unrepeated branch saw
+  a 0.73 ns input slew and grew from 0.50 to 0.80 ns in routing.
+- k3: region branch cells and taps sized toward the tree's latest instead of
+  their region's (138 taps went down one step).
+- k4: no delay cell in front of any tap, and repeaters on branches over 1,150
+  um. A first try at 1,100 um gave the 2.2 mm branches a second repeater
+  (latest region 4.033 ns), and the same segment on the SRAM branch put two
+  SRAM pins at 4.24 ns, so the segment is now set for each root. Routed: leaf
+  drivers 3.154 to 3.904 ns before the routed balance, 1,261 routed balance
+  cells, and on the sign-off's power check 91.2 mW, 34.2 mW of it in the clock
+  network.
+- k5: a routed region pass ahead of the leaf passes. With the leaf scale of
+  1.35 it found room for 3 cells. The sign-off's power, slack and electrical
+  checks passed, and its clocks check failed the clock-pin slew at typical
+  (199.85 ps against 150 on 1,051 pins): the near groups of 16 within 200 um
+  load a full-size gate with about 50 fF.
+- k6: two region passes with the table delays taken 1.15 times over and a
+  margin of 0.06 ns: 11 region cells and 896 leaf cells after routing. The
+  clock report passed at ss and ff.
+- k7: clusters of 8 within 300 um beyond 1,900 um from the hub, for a faster
+  far tap. The latest register at the clock-tree stage went from 3.772 to
+  3.758 ns for 53 more taps, and the structure was not kept.
+- r20: k6 with near groups of 12 within 150 um. Routed insertion 3.803 ns,
+  skews 0.528, 0.526 and 0.546 ns, the worst pair 0.561 ns; 90.5 mW with 33.4 mW
+  in the clock network. The sign-off failed the clock-pin slew at typical
+  (192.15 ps on 477 pins, full-size gates with 10 to 12 registers) and the
+  Liberty slew at ss on two pins of an antenna buffer's net (1.551 ns against
+  1.5).
+- r21: leaf drivers over 0.19 ns of estimated slew split in two (160 splits),
+  the sizing limit 0.19 ns, and an electrical repair in the ECO round (2 nets).
+  Routed register clock pins reach 136 ps at typical at most, and the
+  electrical check passed. The clock report failed skew within clk_h (0.605
+  ns) and clk_q (0.641 ns): routing left one tap and gate 0.12 ns later than
+  estimated, the latest register rose to 3.90 ns, and the SRAM registers were
+  balanced only to their own latest (3.74 ns), so the earliest of them stayed
+  at 3.51 ns.
+- r22: the routed region pass allowed to make a late region earlier by a
+  faster delay cell. The region that routing had left late got its clkbuf_2
+  swapped for a clkbuf_4 and ended 0.023 ns later, then 0.005 ns earlier with a
+  clkbuf_8, while the target rose and the leaf passes needed 1,687 cells. The
+  change was taken out.
+- r23: r21 with the partner floor: a leaf of the SRAM registers more than 0.26
+  ns below the tree's latest gets a delay cell in the leaf passes. The clock
+  report passed at ss and ff.
+
+The clock-tree stage and routed figures of the kept structure:
+
+::
+
+    Clock tree smp: 13600 sinks, 3082 leaf drivers, 279 taps
+    Clock tree: 525 cells, 2837 gate copies
+    Leaf split: 160 leaf drivers over 0.19 ns of slew split in two
+    Regions before balance: 2.717 to 3.800
+    Regions after balance: 3.535 to 3.772, 52 delay cells
+    Leaf balance smp: 270 delay cells, leaf drivers from 3.399 to 3.772, before from 3.231
+    Latest register at ss after legalization: 3.778
+    Latest register at ss after the enable repair: 3.778
+    Latest clock arrival at ss after repair: registers 3.778, SRAM pins 3.678
+    Regions before the region pass: 3.568 to 3.912
+    Region pass: 11 delay cells
+    Leaf drivers before balance: 3.358 to 3.902, 239 of them for SRAM registers, up to 3.852
+    Clock balance pass 1: 1034 delay cells, 10 cells resized, 10 SRAM taps changed
+    Leaf drivers after pass 3: 3.542 to 3.904
+
+The routed growth at the latest register is 0.13 ns (3.778 to 3.906 ns),
+against 0.40 ns in r19 (3.53 to 3.93 ns).
+
+Before and after
+----------------
+
+r19 is release 1.2's layout (its record run on the working tree and w10), r23
+the kept construction, measured by the same checks (the record run on r23 in
+the working tree, make check-clocks and make clock-power). Power is the
+sign-off's estimate on the workload at typical, and every figure that passes
+through an SRAM rests on the SRAMs' typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r23
+   * - leaf gates and gate copies (mW, cells)
+     - 10.86, 3,269
+     - 10.25, 3,122
+   * - leaf buffers of ungated groups (mW, cells)
+     - 1.57, 125
+     - 1.01, 120
+   * - balance and delay cells (mW, cells)
+     - 10.50, 2,260
+     - 5.99, 1,492
+   * - cluster taps (mW, cells)
+     - 11.82, 291
+     - 10.76, 279
+   * - region branches, repeaters, root cells (mW)
+     - 7.10
+     - 6.78
+   * - SRAM branch, trunk and hub (mW)
+     - 0.47
+     - 0.48
+   * - clock network (mW)
+     - 42.31
+     - 35.27
+   * - block power (mW)
+     - 99.37
+     - 92.32
+   * - balance cells at the clock-tree stage, after routing
+     - 228, 2,032
+     - 339, 1,153
+   * - cell area (um2), utilization
+     - 685,796, 47.41%
+     - 671,530, 47.22%
+   * - insertion at ss: clk_smp, clk_h, clk_q (ns)
+     - 3.912, 3.933, 3.879
+     - 3.868, 3.906, 3.842
+   * - skew within at ss: clk_smp, clk_h, clk_q (ns)
+     - 0.519, 0.541, 0.533
+     - 0.508, 0.552, 0.587
+   * - worst pair between domains at ss, without credit (ns)
+     - 0.594
+     - 0.602
+   * - insertion and skew within at ff, worst (ns)
+     - 1.439, 0.287
+     - 1.423, 0.269
+   * - setup at ss: func, shift (ns)
+     - +0.551, +9.139
+     - +0.773, +9.700
+   * - hold at ff: func, shift (ns)
+     - +0.083, +0.083
+     - +0.095, +0.095
+   * - clock-pin slew at typical (ps)
+     - 137
+     - 129
+   * - SRAM window aim missed, ports at ss and at ff
+     - 16 and 8 of 20
+     - 17 and 2 of 20
+
+The clock network drops by 7.0 mW and the block by 7.1 mW, so both release
+conditions (37.3 and 93.3 mW) are met on r23, by 2.0 and 1.0 mW. The largest
+saving is the delay cells (4.5 mW): one chain per early region and the
+calibrated estimate leave 1,492 cells instead of 2,260. The gates saved less
+than planned (0.6 mW, not 1.4 mW), because the leaf split that the clock-pin
+slew needed gave 160 copies back. The insertion limit keeps 0.094 ns of
+reserve, against 0.067 ns in r19; the 3.80 ns aim is missed. clk_q's skew
+figure is the tightest, at 0.587 ns against 0.6 ns, as the review's P4
+predicted.
+
+What was not done or not checked: the SRAM window stays an aim, and the buffer
+of its own for each group of SRAM registers was not built; the far branches
+were not made faster; the ff-to-ss delay ratios of the region chains were not
+measured apart from the ff clock report; k1 to k7 were judged on the clock-tree
+stage and the routed balance report, and only k4 and k5 on part of the
+sign-off.

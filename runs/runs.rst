@@ -273,6 +273,58 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 173 edges, every one with free tracks
      - 0
      - 685,796 (sign-off)
+   * - k1 to k7
+     - clock power structures in clones of their own (clock_power.rst): near
+       groups, calibrated clock estimate, sizing, region chains; k4: 91.2 mW,
+       34.2 mW in the clock network
+     - GDS, k4 and k5 with part of the sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r20
+     - clock power construction with near groups of 12 within 150 um: 90.5 mW,
+       33.4 mW in the clock network; clock-pin slew 192 ps at typical on 477
+       pins, two pins over the Liberty slew at ss
+     - GDS, sign-off's power, slack, clocks and electrical
+     - 0.970 (sign-off)
+     - 0
+     - 0.090 (sign-off, ff)
+     - not recorded
+     - 0
+     - not recorded
+   * - r21
+     - leaf split over 0.19 ns, slew repair in the ECO: slew clean; clock
+       report fails skew within clk_h (0.605 ns) and clk_q (0.641 ns)
+     - GDS, sign-off's power, slack, clocks and electrical
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - r22
+     - a late region's delay cell made faster in the routed pass: the region
+       ended later, 1,687 routed leaf cells; taken out
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r23
+     - r21 with the partner floor: clock report passes (3.906 ns, skew within
+       0.587 ns at worst), 92.3 mW, 35.3 mW in the clock network; record renewed
+     - GDS, sign-off without DRC, LVS, IR and mutants
+     - 0.773 (sign-off)
+     - 0
+     - 0.095 (sign-off, ff)
+     - not recorded
+     - 0
+     - 671,530 (sign-off)
    * - w7
      - first release run of 1.1, clean clone of f4ce585 (r4); slew and hold
        failed, DRC and LVS not finished (runs/signoff.rst)
@@ -326,7 +378,8 @@ Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
-r6a to r19), signoff.rst (w2 to w11
+r6a to r19), clock_power.rst (the clock power breakdown, k1 to k7 and r20 to
+r23), signoff.rst (w2 to w11
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

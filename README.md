@@ -93,8 +93,11 @@ Open, none of it a limit of the specification:
   (runs/clock_revision3.rst).
 - The insertion delay keeps 0.07 ns of reserve under 4.0 ns, where the plan
   aimed at 0.2 ns.
-- The clock network draws 42.3 mW of the 99.4 mW on the workload (estimate),
-  against 37.3 of 93.3 mW in release 1.1 (runs/clock_power.rst).
+- The clock network of r19 draws 42.3 mW of the 99.4 mW on the workload
+  (estimate), against 37.3 of 93.3 mW in release 1.1. The trees have since
+  been rebuilt for power on the frozen RTL (doc/plan.rst, Clock power
+  construction; runs/clock_power.rst): on run r23 in the working tree the clock
+  network draws 35.3 mW of 92.3 mW, and its release run is the next one.
 - Four mutants survive in the sign-off's figures: two proved equivalent or
   unreachable by `make formal`, one reachable only with a segment that breaks
   the coding rules, whose samples the interface leaves free, and the FIFO count
@@ -137,6 +140,8 @@ state, the SRAM input order check on the RTL and the synthesized netlist, the
 shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
 proof and the two survivor proofs, and shows the own checks failing on their
 bad inputs. It took 11 minutes in a clean clone with an empty HOME.
+`make clock-power` splits the clock network's power by part from a sign-off
+run's power table, and `make clock-branches` times each region branch.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
 checks and the view read-back (50 minutes for w11 on 15 cores, 36 of them to
