@@ -7,12 +7,12 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The layout figures come from run r19, the layout that ``make final`` builds from
-release 1.2.1 (commit b3c91b8, clock revision 3, runs/clock_revision3.rst), the
-signed-off release. Its release run w11 rebuilt that layout and gave the same
-sign-off figures as w10, the run of release 1.2 on it (runs/signoff.rst), so the
-figures below that name w10 hold for w11. The hand-off views are those of w11.
-Each figure names its run.
+The layout figures come from run r23, the layout that ``make final`` builds from
+release 1.3 (commit 0f2cbff, clock revision 3 with the clock power construction,
+runs/clock_power.rst), and from its release run w12 (runs/signoff.rst), which
+rebuilt that layout and gave the same figures as the record run on r23. The
+hand-off views are those of w12. Release 1.2.1 (commit b3c91b8, r19, w11) is
+the previous signed-off release. Each figure names its run.
 
 Views
 -----
@@ -84,8 +84,8 @@ The views of a release are the files that ``make views`` writes in a clean
 clone of the release commit, with the manifest beside them. Copies taken from
 any other build folder carry no such guarantee.
 
-On the views of r19 (release 1.2) the read-back gave these worst slacks, against
-w10, whose own extraction differs slightly. It reports 96 drivers without
+On the views of r23 (release 1.3) the read-back gave these worst slacks, against
+w12, whose own extraction differs slightly. It reports 87 drivers without
 parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
 
 .. list-table::
@@ -93,25 +93,25 @@ parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
 
    * - mode
      - setup at ss, views (ns)
-     - setup at ss, w10 (ns)
+     - setup at ss, w12 (ns)
      - hold at ff, views (ns)
-     - hold at ff, w10 (ns)
+     - hold at ff, w12 (ns)
    * - func
-     - 0.406
-     - 0.551
-     - 0.120
-     - 0.083
+     - 0.673
+     - 0.773
+     - 0.119
+     - 0.095
    * - shift
-     - 8.943
-     - 9.139
-     - 0.120
-     - 0.083
+     - 9.662
+     - 9.700
+     - 0.119
+     - 0.095
 
 The read-back compares the two models pin by pin. For each of the 111 outputs
 with an arc from the rising clk_smp edge, it takes the first entry of the
 cell_rise and cell_fall tables (no clock transition, least load), and the fast
-model's delay must stay below 0.6 of the slow model's. On r19 the ratio lies
-between 0.346 and 0.366. A fast model that took the slow corner's delays reads
+model's delay must stay below 0.6 of the slow model's. On r23 the ratio lies
+between 0.342 and 0.359. A fast model that took the slow corner's delays reads
 about 1.0. The sign-off's closing notes (``signoff help closing``, sky130hd at
 size) report such views from sessions that hold several corners. The layout
 tool in use here wrote the right corner in every such session that we tried,
@@ -129,7 +129,7 @@ Liberty and SPEF. It reads the project's SDC of the mode and writes it again
 with each ``at_mean_arrival`` call replaced by the register that it named and
 with a ``set_propagated_clock`` line for the clocks that it propagated. The first
 lines of each view SDC give the reference, the mean arrival and the reference's
-own arrival at its corner. On r19 they are:
+own arrival at its corner. On r23 they are:
 
 .. list-table::
    :header-rows: 1
@@ -141,30 +141,30 @@ own arrival at its corner. On r19 they are:
      - reference arrival (ns)
    * - func
      - ss_100C_1v60
-     - ``u_sample_fifo.entries[9].odd.data[5]$_DFF_P_/CLK`` on clk_smp
-     - 3.566
-     - 3.566
+     - ``u_sample_fifo.entries[6].even.data[11]$_DFF_P_/CLK`` on clk_smp
+     - 3.539
+     - 3.539
    * - func
      - ff_n40C_1v95
-     - ``u_sample_fifo.entries[11].odd.data[22]$_DFF_P_/CLK`` on clk_smp
-     - 1.305
-     - 1.305
+     - ``u_fill_parser.late_low[30]$_DFFE_PP_/CLK`` on clk_smp
+     - 1.289
+     - 1.289
    * - shift
      - ss_100C_1v60
-     - ``u_sequencer.fetch_wait$_DFF_P_/CLK`` on scan_clk
-     - 4.360
-     - 4.360
+     - ``u_sequencer.line_markers[0]$_DFFE_PP_/CLK`` on scan_clk
+     - 4.185
+     - 4.185
    * - shift
      - ff_n40C_1v95
-     - ``u_sample_fifo.entries[25].odd.data[2]$_DFF_P_/CLK`` on scan_clk
-     - 1.548
-     - 1.548
+     - ``u_line_buffer.slots[1].data[79]$_DFF_P_/CLK`` on scan_clk
+     - 1.496
+     - 1.496
 
 These arrivals include the SDC's port driver, so the clk_smp figures exceed the
-models' 3.459 and 1.267 ns. In each netlist session the read-back times the
+models' 3.431 and 1.250 ns. In each netlist session the read-back times the
 reference again and fails if its arrival differs from the SDC's note by more than
 5 ps. An SDC of the other corner is off by the difference in insertion delay,
-over 2 ns on r19. On r5, a single reference for both corners, chosen in a
+over 2 ns on r23. On r5, a single reference for both corners, chosen in a
 session that held both, lay within 1 ps of each mean, and the worst port-path slacks
 with it differ from those with the references above by at most 0.9 ps. A chip
 flow that counts the block's port budgets from the mean arrival instead of the
@@ -411,11 +411,14 @@ drives the trunk to the hub at the die centre. Since release 1.2 (clock revision
 register: clk_h and clk_q registers sit behind clock gates that pass every
 second or every fourth clk_smp pulse (5.55 ns high), and the rest behind leaf
 buffers. Every register hangs from a leaf driver (a gate copy or a buffer for up
-to 10 registers) four or five stages below the mux. The ten SRAMs alone take
+to 12 registers) four or five stages below the mux. Since release 1.3 the trees
+are built for power (doc/plan.rst, Clock power construction): one delay chain at
+the start of each early region balances it against the far regions, in place of
+delay cells at every tap and leaf. The ten SRAMs alone take
 clk_q_sram, clk_smp divided by 4 with a 50% duty cycle, from a divider register
 on the trunk through a branch of its own, each SRAM clock pin on a tap of its
 own. The block's own clock report (``make check-clocks``) gives these latencies
-from the clk_smp pin to every register and SRAM clock pin of r19, with the SDC's
+from the clk_smp pin to every register and SRAM clock pin of r23, with the SDC's
 5% derate and its sky130_fd_sc_hd__buf_2 port driver. The clk_q row includes
 the 20 SRAM clock pins, whose load comes from their typical-only Liberty, so
 that row is an estimate.
@@ -423,7 +426,7 @@ that row is an estimate.
 .. list-table::
    :header-rows: 1
 
-   * - domain (r19)
+   * - domain (r23)
      - sinks
      - ss earliest (ns)
      - ss latest (ns)
@@ -431,38 +434,39 @@ that row is an estimate.
      - ff latest (ns)
    * - clk_smp
      - 3,811 flops
-     - 3.296
-     - 3.912
-     - 1.186
-     - 1.439
+     - 3.259
+     - 3.868
+     - 1.170
+     - 1.411
    * - clk_h
      - 8,491 flops
-     - 3.296
-     - 3.933
-     - 1.192
-     - 1.437
+     - 3.253
+     - 3.906
+     - 1.172
+     - 1.423
    * - clk_q (estimate)
      - 1,298 flops, 20 SRAM clock pins
-     - 3.297
-     - 3.879
-     - 1.114
-     - 1.420
+     - 3.204
+     - 3.842
+     - 1.115
+     - 1.403
 
-The latest sink meets the specification's 4.0 ns insertion limit at ss (3.933
-ns). Release 1.1 (r5) had 4.586 ns and release 1.0 (r2) 5.168 ns. The divider
+The latest sink meets the specification's 4.0 ns insertion limit at ss (3.906
+ns). Release 1.2 (r19) had 3.933 ns, release 1.1 (r5) 4.586 ns and release 1.0
+(r2) 5.168 ns. The divider
 register's own clock pin is a clk_smp sink on the trunk, about 2.9 ns ahead of
 the tree. It drives the SRAM clock and no data, and it is left out of the
 figures above (doc/plan.rst, Clocks and resets).
 
 Skew within a domain is read as one figure over all of its sinks: late less
 early arrival, less the derate on the clock path that all of them share. At ss
-this gives 0.519, 0.541 and 0.533 ns for clk_smp, clk_h and clk_q, against 0.6
+this gives 0.508, 0.552 and 0.587 ns for clk_smp, clk_h and clk_q, against 0.6
 ns. Between domains it is read per launch and capture pair, with the credit up
-to the last driver that the pair shares, and the worst pair is 0.594 ns without
-credit (an SRAM's read port to the write gatherer), against 0.7 ns. The plan's
-tighter window for the SRAM pins against their registers is the clock tree's
-aim, not a limit, and is missed on r19 (up to 0.223 ns of spread against 0.15
-ns at ss, offsets to -0.136 ns against 0.10 ns at ff). Every
+to the last driver that the pair shares, and the worst pair is 0.602 ns without
+credit (a link-table input stage register to its SRAM's clock pin), against 0.7
+ns. The plan's tighter window for the SRAM pins against their registers is the
+clock tree's aim, not a limit, and is missed on r23 (up to 0.223 ns of spread
+against 0.15 ns and offsets to -0.148 ns against 0.10 ns at ss). Every
 figure with an SRAM pin rests on the SRAMs' typical-only views and is an
 estimate. The port budgets count from the mean clk_smp arrival at the block's
 registers, so the chip's tree must treat the block's clk_smp pin as a sink with
@@ -472,7 +476,7 @@ block, by the mean arrival at each corner, or the difference comes out of the
 neighbours' own budgets. The two channels' pins should be balanced to each
 other as well, so that both sample ports switch together. How far the chip may
 miss the mean arrival was not derived here: the port paths' setup slack in the
-models and the worst hold slack at ff (0.083 ns on r19, w10) bound it, and the
+models and the worst hold slack at ff (0.095 ns on r23, w12) bound it, and the
 chip's timing with the models must confirm it.
 
 The models carry the figures that a chip tree and timer need. Each model's
@@ -481,18 +485,18 @@ comment line states the mode and the mean arrival at its corner.
 .. list-table::
    :header-rows: 1
 
-   * - model (r19)
+   * - model (r23)
      - mean arrival at the registers (ns)
      - max_clock_tree_path (ns)
      - min_clock_tree_path (ns)
    * - wpe_ss_100C_1v60.lib
-     - 3.459
-     - 3.639
-     - 0.725
+     - 3.431
+     - 3.612
+     - 0.719
    * - wpe_ff_n40C_1v95.lib
-     - 1.267
-     - 1.331
-     - 0.262
+     - 1.250
+     - 1.316
+     - 0.258
 
 The clock tree paths are the rising edge at zero input transition. The falling
 edge matters only to the SRAMs, which deliver read data after it, and to the
@@ -501,7 +505,7 @@ The latest sink gives max_clock_tree_path. min_clock_tree_path is the SRAM
 clock divider, which hangs from the trunk ahead of the tree and drives no port,
 so the chip should balance against the mean or the maximum, never the minimum.
 The models are written without the port driver, and their clock tree paths
-without the derate, so the latest sink reads 3.639 ns here against 3.933 ns in
+without the derate, so the latest sink reads 3.612 ns here against 3.906 ns in
 the clock report.
 
 The models describe the func mode alone: clk_smp with scan_mode and scan_en held
@@ -579,22 +583,23 @@ met4 supply pins (flow/pdn.tcl). met5 between the straps is free, and the
 abstract leaves it unobstructed.
 
 The chip grid must continue every strap on met5 at both edges, at the same y and
-width. The block's static IR drop of 0.36% (6.41 mV on the worse rail, w10)
+width. The block's static IR drop of 0.32% (5.81 mV on the worse rail, w12)
 was computed with every strap end held at the supply, 160 feed points on VDD
 and 162 on VSS. The drop is larger if the chip feeds fewer straps or one edge
 only, which was not analysed. The specification gives no split of its 3% between
 the block and the chip, and its supply for the limit is read here as the nominal
 1.80 V of the IR analysis. Because the chip's drop and the block's add, the chip
-grid may then drop at most 47.6 mV (2.64%) on each rail between its supply and
+grid may then drop at most 48.2 mV (2.68%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
-share 41.6 mV (2.60%). Both rest on the block's estimated drop.
+share 42.2 mV (2.64%). Both rest on the block's estimated drop.
 
-On the workload at 90 MHz the block draws an estimated 99.4 mW (r19, typical
-corner), about 55 mA per copy at 1.80 V, against 93.3 mW for release 1.1 (r5,
-w8) and 61.5 mW for release 1.0 (w6). Most of it is the clock network, 42.3 mW:
-the one register tree toggles at 90 MHz down to the leaf gates, which now
-include the clk_q gates, and it carries about 2,300 balance cells (288 from the
-clock-tree stage and 2,032 from the routed balance). The SRAM input stage adds
+On the workload at 90 MHz the block draws an estimated 92.3 mW (r23, w12,
+typical corner), about 51 mA per copy at 1.80 V, against 99.4 mW for release
+1.2 (r19), 93.3 mW for release 1.1 (r5, w8) and 61.5 mW for release 1.0 (w6).
+The largest part is the clock network, 35.3 mW: the one register tree toggles
+at 90 MHz down to the leaf gates, which include the clk_q gates, and it carries
+1,492 balance cells (339 from the clock-tree stage and 1,153 from the routed
+balance), against 2,260 in r19 (runs/clock_power.rst gives the parts). The SRAM input stage adds
 507 registers that the clk_smp edge after each clk_q edge loads. The sign-off
 puts 41.9 mW in the ten SRAMs, more than the 30 mW of the 3 mW per SRAM that the
 specification assumes, because it adds that 3 mW to each SRAM's own Liberty
@@ -610,15 +615,19 @@ this out: on r2 its table of instances added up to 31.46 mW, the SRAMs' rows to
      - r2, w6 (mW)
      - r5, w8 (mW)
      - r19 (mW)
+     - r23, w12 (mW)
    * - standard cells, Liberty at the workload's activity
      - 19.60
      - 51.48, of it 37.30 in the clock network
      - 57.50, of it 42.30 in the clock network
+     - 50.46, of it 35.26 in the clock network
    * - ten SRAMs, typical Liberty at the workload's activity
      - 11.86
      - 11.86
      - 11.87
+     - 11.86
    * - ten SRAMs, 3 mW each from the specification's limits
+     - 30.00
      - 30.00
      - 30.00
      - 30.00
@@ -626,6 +635,7 @@ this out: on r2 its table of instances added up to 31.46 mW, the SRAMs' rows to
      - 61.46
      - 93.34
      - 99.37
+     - 92.32
 
 Of the SRAMs' Liberty share, 11.67 mW is internal power, 0.16 mW leakage and
 0.04 mW switching on the nets that they drive. Their Liberty charges internal
@@ -638,20 +648,21 @@ We read ``signoff help`` with its power, layout and function sections, the
 limits' power figures, the SRAMs' Liberty and the sign-off's power report, and
 ran the power check alone (``signoff run signoff/wpe.toml --only power``) on r2's
 layout rebuilt from commit d818831. It passed with the same 61.46 mW as w6, and
-the r2 column comes from its report. The r5 and r19 columns come from the power
-checks of the record runs on r5 and r19 (``--only ... power --record``); their
+the r2 column comes from its report. The r5, r19 and r23 columns come from the
+power checks of the record runs on r5, r19 and r23 (``--only ... power
+--record``), and w12 gave r23's figures again; their
 SRAM rows are the report's macro figure less the 30 mW that the limits add, and
 their clock figures the report's clock power. Three points remain open:
 
 - What the specification's 3 mW per SRAM stands for. If it is an SRAM's whole
   power, the sign-off counts the Liberty part twice and the block draws about
-  87.5 mW (r19). If it covers what the Liberty leaves out, 99.4 mW stands. Neither the
+  80.5 mW (r23). If it covers what the Liberty leaves out, 92.3 mW stands. Neither the
   documentation nor the reports settle this.
 - Whether the Liberty's energy per clock edge is right. The SRAMs have a
   typical view only, which charges a read or a write no more than an idle cycle,
   and nothing here checked it against a characterization.
 - Where the IR analysis draws the added 3 mW. It runs at the same power
-  (``signoff help layout``, ir), so the added figure is in the 0.36% drop, but
+  (``signoff help layout``, ir), so the added figure is in the 0.32% drop, but
   the documentation does not say at which pins it enters the grid.
 
 The power and the IR drop are therefore estimates.
@@ -691,7 +702,7 @@ the SRAM clock divider is not scanned and no longer matches the phase
 registers. The order is rst_n low, then scan_en and scan_mode low with clk_smp
 stopped, then clk_smp running, then rst_n high.
 
-The chains (build/flow/reports/scan_chains.rpt, r19) take 13,598 scan flops.
+The chains (build/flow/reports/scan_chains.rpt, r23) take 13,598 scan flops.
 The SRAM clock divider and the two rst_n synchronizer stages are on no chain;
 the phase, follow and reset-capture registers are. Every scan flop hangs from
 the one register tree, so no chain needs a lockup latch.
@@ -727,16 +738,17 @@ the one register tree, so no chain needs a lockup latch.
      - 1,700
      - line buffer to output stage
 
-A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. In w10 the
-shift mode met setup by 9.139 ns at ss and hold by 0.083 ns at ff.
+A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. In w12 the
+shift mode met setup by 9.700 ns at ss and hold by 0.095 ns at ff.
 
 Not done or not checked
 -----------------------
 
 - The clock report meets the 4.0 ns insertion limit and the skew limits at ss
-  and ff on r19, the SRAM pins counted, and misses the plan's window for the
-  SRAM pins against their registers, which is the tree's aim and not a limit
-  (runs/clock_revision3.rst).
+  and ff on r23, the SRAM pins counted, and misses the plan's window for the
+  SRAM pins against their registers and the 3.80 ns insertion aim, which are
+  aims and not limits (runs/clock_power.rst). clk_q's skew within (0.587 ns) is
+  the closest figure to its limit.
 - The models were read back but not compared with flat timing of the block in a
   chip. No chip-level timing, clock balancing or IR analysis of the two copies
   with their neighbours was run.
@@ -755,8 +767,8 @@ Not done or not checked
   mode has no SDC, and the settling of scan_en, which reaches every scan flop
   and clock gate, was not timed, since both SDCs hold it constant.
 - scan_clk's insertion delay is not in the models. The sign-off gives its mean
-  arrival at the registers in the shift mode as 4.365 ns at ss, 2.397 ns at tt
-  and 1.568 ns at ff (w10); the 10 ns scan port budgets count from it.
+  arrival at the registers in the shift mode as 4.167 ns at ss, 2.305 ns at tt
+  and 1.511 ns at ff (w12); the 10 ns scan port budgets count from it.
 - The SRAMs' typical-only views are derated by 10% at every corner. The kit's
   own cells vary by far more between corners, so the SRAM paths at ss and ff,
   and the hold margin at ff, are estimates that a characterized SRAM view could

@@ -327,7 +327,8 @@ Before and after
 
 r19 is release 1.2's layout (its record run on the working tree and w10), r23
 the kept construction, measured by the same checks (the record run on r23 in
-the working tree, make check-clocks and make clock-power). Power is the
+the working tree, make check-clocks and make clock-power); the release run w12
+rebuilt r23 and gave the same figures (runs/signoff.rst). Power is the
 sign-off's estimate on the workload at typical, and every figure that passes
 through an SRAM rests on the SRAMs' typical-only view.
 

@@ -373,13 +373,23 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 685,796
+   * - w12
+     - release run of 0f2cbff, release 1.3 (r23): SIGNOFF PASS and every own
+       check passes; 92.3 mW, 35.3 mW in the clock network
+     - sign-off
+     - 0.773
+     - 0
+     - 0.095 (func and shift, ff)
+     - not judged
+     - 0
+     - 671,530
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
 r6a to r19), clock_power.rst (the clock power breakdown, k1 to k7 and r20 to
-r23), signoff.rst (w2 to w11
+r23), signoff.rst (w2 to w12
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

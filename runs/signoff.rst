@@ -380,6 +380,62 @@ with status 0. w11 took 50 minutes, 36 of them to the sign-off's verdict. The
 figures that pass through an SRAM, the IR drop and the power are estimates.
 With this run the design is signed off at release 1.2.1, commit b3c91b8.
 
+w12, release 1.3
+----------------
+
+Before the release run the record was renewed on r23 in the working tree, with
+the same list of checks as for w10 and ``--record`` (every one passed). w12 was
+``make signoff THREADS=8`` in a fresh clone of commit 0f2cbff beside the lock
+folder, with an empty HOME. It rebuilt r23's layout, whose clock-tree stage and
+routed balance matched r23's line for line, and the sign-off passed::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        39 of 39 items passed, 213 s
+    PASS  clocks       16 of 16 items passed, 334 s
+    PASS  power        4 of 4 items passed, 344 s
+    PASS  ir           2 of 2 items passed, 562 s
+    PASS  lvs          11 of 11 items passed, 883 s
+    PASS  drc          3 of 3 items passed, 1499 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   0.773     hold_slack_func_ff_n40C_1v95_ns   0.095
+    setup_slack_shift_ss_100C_1v60_ns  9.700     hold_slack_shift_ff_n40C_1v95_ns  0.095
+    clock_latency_ns                   4.167     port_skew_ns                      0.137
+    clock_slew_ps                      128.9     timed_endpoints                   63000
+    ir_drop_pct                        0.323     power_mw                          92.32
+    clock_power_mw                     35.26     macro_power_mw                    41.86
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      671530    utilisation_pct                   47.22
+    lines_percent                      99.7      branches_percent                  99.7
+    mutants_percent                    90.0      control_mutants_percent           95.0
+
+The clock report passed at both corners. At ss::
+
+    domain    flops latches sram pins  early min   late max no credit   credit     skew  shared to
+    clk_smp    3811       0         0      3.259      3.868     0.609    0.100    0.508  u_clock_reset.u_mux_smp.u_cell/X
+    clk_h      8491       0         0      3.253      3.906     0.652    0.100    0.552  u_clock_reset.u_mux_smp.u_cell/X
+    clk_q      1298       0        20      3.204      3.842     0.637    0.050    0.587  clock_trunk8039/X
+    clk_smp    clk_q_sram       526    546     0.602    0.552    0.461  u_link_table.stage_port0_data[63]$_DFF_P_/CLK to u_link_table.u_sram_high.u_macro/clk0
+    SRAM window aim missed on 17 of 20 ports
+    clock report: passed (0 faults)
+
+At ff the domains read 1.411, 1.423 and 1.403 ns with skews of 0.204, 0.214
+and 0.269 ns, the worst pair 0.284 ns without credit, and the aim is missed on
+2 of 20 ports. The clock power breakdown on w12's own power table gave 35.27
+mW in 5,167 cells, as on r23, and both of its bad inputs failed for the
+expected reason. Every other own check passed (scan shift through the eight
+chains, reset X check, trigger latency on RTL and routed netlist, utilization,
+view read-back with func setup 0.673 ns at ss and hold 0.119 ns at ff on the
+views, pin table, FIFO depth and survivor proofs, SRAM input order,
+shift-reset-play, random start), each bad input was refused for the expected
+reason, and the make target ended with status 0. w12 took 42 minutes, 30 of
+them to the sign-off's verdict. With this run release 1.3, commit 0f2cbff, is
+signed off. The figures that pass through an SRAM, the IR drop and the power are
+estimates.
+
 What the sign-off does not judge
 --------------------------------
 
