@@ -388,7 +388,10 @@ clk_h and clk_q dividers in series with the trees, and release 1.1 (run r5,
 revision 2) at 4.586 ns with clk_q still divided: the clk_q registers sat behind
 trunk buffer, divider and mux (1.38 ns), the clk_smp tree carried a 0.54 ns
 delay cell in the hub to match them, and the routed balance lifted every leaf
-of both trees to the latest sink. Revision 3 builds one register tree.
+of both trees to the latest sink. Revision 3 builds one register tree. The
+list below is revision 3 as released in 1.2; release 1.3 keeps its structure
+and changes its leaf groups, repeaters and balance for power (Clock power
+construction, below).
 
 - Trunk. The clk_smp port is on the south edge at the midpoint, 1.08 mm below
   the hub at the die centre. A clkbuf_16 beside the port drives the trunk on a
