@@ -10,9 +10,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # The shift mode: the hub muxes put scan_clk on all three domain roots.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The shift mode: every scan flop loads SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # The tester holds clk_smp low while it shifts, so the hub's clock-source registers keep their state. The reset
 # synchronizer hangs behind the clk_smp mux and shifts on scan_clk with rst_n held high.
 set_case_analysis 0 [get_ports clk_smp]
@@ -44,11 +41,24 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# FUNCTIONAL PORTS
-# The flops take SCD while scan_en is 1, so the value on the functional inputs does not matter.
-set_case_analysis 0 [get_ports {fill_* rb_* trig_in} -filter "direction == input"]
+# SCAN ENABLE
+# scan_en is left free, so that one scan_clk cycle times the shift paths into SCD, the capture paths into
+# D and the settling of scan_en itself at every scan flop and clock-gate test enable. The chip's test
+# controller gets half the scan_clk period, derived in the plan (Modes and test).
+set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
-# Nothing samples the functional outputs while the chains shift. They keep their functional budgets on scan_clk to stay timed.
+# FUNCTIONAL PORTS
+# A capture cycle on scan_clk samples the functional inputs, so they keep their functional budgets on scan_clk.
+set fill_inputs [get_ports fill_* -filter "direction == input"]
+set_input_delay {*}$outside -max 4.4 $fill_inputs
+set_input_delay {*}$outside -min 0.0 $fill_inputs
+set_input_delay {*}$outside -max 4.4 [get_ports rb_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports rb_ready]
+set_input_delay {*}$outside -max 5.0 [get_ports trig_in]
+set_input_delay {*}$outside -min 0.0 [get_ports trig_in]
+
+# The functional outputs keep their functional budgets on scan_clk.
 set_output_delay {*}$outside -max 5.0 [get_ports {fill_* rb_*} -filter "direction == output"]
 set_output_delay {*}$outside -min 0.0 [get_ports {fill_* rb_*} -filter "direction == output"]
 set_output_delay {*}$outside -max 5.5 [get_ports smp_*]

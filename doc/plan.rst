@@ -661,8 +661,12 @@ Test
 
 - Modes: ``func`` runs clk_smp, clk_h, clk_q and clk_q_sram with scan_mode and
   scan_en held at 0. ``shift`` puts scan_clk on the register root and, through
-  the scan gate, on the SRAM branch, and scan_en opens every clock gate, so
-  scan_clk reaches every register, with scan_mode and scan_en at 1.
+  the scan gate, on the SRAM branch, with scan_mode at 1 and clk_smp held low.
+  scan_en is not held in ``shift``. It is an input on scan_clk, so one scan_clk
+  cycle is timed for the shift paths into SCD (scan_en at 1), the capture paths
+  into D (scan_en at 0) and the settling of scan_en itself at every scan flop's
+  SCE and every clock gate's test enable. The functional inputs keep their
+  functional budgets on scan_clk, because a capture cycle samples them.
 - Full scan, the SRAM clock divider and the rst_n synchronizer aside. Eight
   chains of about 1,700 flops, balanced and stitched by location. Every scan
   flop hangs from the one register tree, so no chain needs a lockup latch
@@ -676,6 +680,39 @@ Test
 - Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, one
   per register group with a common enable (each FIFO entry, each line-buffer
   slot, each bank's write registers, decoder stages, configuration registers).
+
+Scan timing
+~~~~~~~~~~~
+
+We time capture in the shift mode instead of adding a third mode. Both modes
+would hold scan_mode at 1 and put scan_clk on the same roots, so a capture mode
+would only repeat the shift mode's paths with scan_en at 0, and the settling of
+scan_en, which is a path from scan_en to SCE and to the gates' test enables,
+exists only while scan_en is free. With scan_en free every register is timed as
+if it captured on every scan_clk edge. In capture the clk_h gates pass every
+second pulse and the clk_q gates every fourth, so that check is pessimistic
+for clk_h and clk_q registers and exact for clk_smp registers and for hold. No
+exception is set inside scan_clk.
+
+The shift mode does not cover at-speed capture. The hub muxes give every root
+scan_clk while scan_mode is 1, so a capture runs at 25 MHz and tests the
+functional paths for logic faults only. Their speed is covered by the func
+mode's timing at 90, 45 and 22.5 MHz, not by a test.
+
+scan_en comes from the chip's test controller, a register on scan_clk. Its
+budget counts from the mean scan_clk arrival at the block's registers, as the
+other port budgets do:
+
+- Maximum 20.0 ns, half the scan_clk period. The block needs the rest: its own
+  distribution of scan_en to about 13,600 SCE pins and 3,100 gate test enables
+  (the buffer tree that placement's repair builds, about 14 ns at ss, see the
+  integration notes for the figure of each release), the SCE setup time of
+  about 0.45 ns, the setup uncertainty of 1.2 ns and the spread of the capture
+  clocks about their mean. That leaves the chip a full half cycle to carry
+  scan_en to both copies.
+- Minimum 0 ns. scan_en must not change before the block's registers have seen
+  the scan_clk edge that launched it, as for scan_in. The block's own hold at
+  ff then covers its spread of capture clocks.
 
 RTL freeze
 ----------

@@ -50,6 +50,18 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SCAN ENABLE PORT
+# The shift mode times scan_en from its port, which must meet a buffer before any logic. Placement's
+# repair left one scan flop on the port net itself, so a buffer beside the pin takes every load of it.
+set port [$block findBTerm scan_en]
+set loads {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_place [list [expr {[$pin_box xMin] / 1000.0}] [expr {[$pin_box yMax] / 1000.0 + 5.0}]]
+insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -load_pins [get_pins $loads] -buffer_name scan_enable_port -net_name scan_enable_port -location $pin_place
+
 # SLEW REPAIR
 # Once extracted, a long signal net behind a small driver or an antenna diode can end over the Liberty
 # slew limit at ss. The electrical repair buffers those nets in the same round, ahead of hold repair.

@@ -116,10 +116,12 @@ CLOCK_BALANCE_SCALE = 1.35
 # ECO
 # Via resistances of the kit, which the technology LEF lacks, and the RC rules of each corner.
 ECO_HOLD_MARGIN = 0.12
+# The buffer that the ECO puts between the scan_en port and its loads.
+SCAN_ENABLE_BUFFER = sky130_fd_sc_hd__buf_4
 ECO_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
-ECO_ENV = ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_VIA_OHMS='$(ECO_VIA_OHMS)' ECO_SLOW_RULES=$(RC_RULES).max.calibre \
+ECO_ENV = ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER) ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_VIA_OHMS='$(ECO_VIA_OHMS)' ECO_SLOW_RULES=$(RC_RULES).max.calibre \
   ECO_FAST_RULES=$(RC_RULES).min.calibre FILL_CELLS='$(FILL_CELLS)'
 
 # GDS

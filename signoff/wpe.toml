@@ -46,6 +46,23 @@ name = ["smp_*"]
 modes = ["shift"]
 output_ns = [0.0, 5.5]
 
+# A capture cycle on scan_clk samples the functional inputs with their functional budgets, and scan_en
+# settles within the test controller's half period (doc/plan.rst, Modes and test).
+[[timing.port]]
+name = ["fill_*", "rb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["trig_in"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
 [[timing.macro_pin]]
 name = ["gen_bank*.u_store_bank.u_sram.u_macro/addr*", "gen_bank*.u_store_bank.u_sram.u_macro/wmask*",
         "u_link_table.u_sram_*.u_macro/addr*", "u_link_table.u_sram_*.u_macro/wmask*"]
