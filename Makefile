@@ -221,9 +221,11 @@ VIEW_LIBS_ss_100C_1v60 = $(SLOW_LIB_FILES)
 VIEW_LIBS_ff_n40C_1v95 = $(FAST_LIB_FILES)
 VIEW_RULES_ss_100C_1v60 = $(RC_RULES).max.calibre
 VIEW_RULES_ff_n40C_1v95 = $(RC_RULES).min.calibre
-VIEW_SDC_FILES = $(foreach corner,$(VIEW_CORNERS),$(foreach sdc,$(VIEW_MODES) model,$(VIEWS)/wpe_$(sdc)_$(corner).sdc))
+VIEW_SDC_FILES = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/wpe_$(mode)_$(corner).sdc \
+  $(VIEWS)/wpe_model_$(mode)_$(corner).sdc))
+VIEW_MODEL_FILES = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS)/wpe_$(mode)_$(corner).lib))
 VIEW_FILES = $(VIEWS)/wpe.gds $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wpe_$(corner).lib $(VIEWS)/wpe_$(corner).spef) $(VIEW_SDC_FILES)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/wpe_$(corner).spef) $(VIEW_MODEL_FILES) $(VIEW_SDC_FILES)
 views: $(VIEW_FILES) $(VIEWS)/manifest.txt
 
 # The commit that the views were built from, with a flag when the working tree differed from it, and a
@@ -257,8 +259,12 @@ $(VIEWS)/wpe_$(1)_%.sdc: constraints/wpe_$(1).sdc scripts/view_sdc.tcl $(RESULTS
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
-$(VIEWS)/wpe_model_%.sdc: $(VIEWS)/wpe_func_%.sdc
-	{ echo '# wpe_func_$*.sdc without its set_driving_cell lines, for the timing model.'; sed -e '/set_driving_cell/d' $<; } > $@
+# $(1) mode
+define view_model_sdc
+$(VIEWS)/wpe_model_$(1)_%.sdc: $(VIEWS)/wpe_$(1)_%.sdc
+	{ echo '# wpe_$(1)_$$*.sdc without its set_driving_cell lines, for the timing model.'; sed -e '/set_driving_cell/d' $$<; } > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_model_sdc,$(mode))))
 
 # ABSTRACT, NETLISTS, PARASITICS AND MODELS
 $(VIEWS)/wpe.lef $(VIEWS)/wpe.v $(VIEWS)/wpe_pg.v &: $(RESULTS)/6_final.odb flow/write_views.tcl
@@ -271,11 +277,16 @@ $(VIEWS)/wpe_%.spef: $(RESULTS)/6_final.odb flow/write_views.tcl
 	VIEW_ODB=$< VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_RULES=$(VIEW_RULES_$*) VIEW_VIA_OHMS='$(ECO_VIA_OHMS)' VIEW_SPEF=$@ \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*_spef.log 2>&1 || { tail -20 $(LOGS)/views_$*_spef.log; false; }
 
-$(VIEWS)/wpe_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_model_%.sdc flow/write_views.tcl
-	@mkdir -p $(@D) $(LOGS)
-	VIEW_ODB=$< VIEW_SDC=$(VIEWS)/wpe_model_$*.sdc VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	  VIEW_SPEF=$(VIEWS)/wpe_$*.spef VIEW_LIB=$@ \
-	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; false; }
+# Each mode's model at each corner, in a session of its own.
+# $(1) mode
+define view_model
+$(VIEWS)/wpe_$(1)_%.lib: $(RESULTS)/6_final.odb $(VIEWS)/wpe_%.spef $(VIEWS)/wpe_model_$(1)_%.sdc flow/write_views.tcl
+	@mkdir -p $$(@D) $(LOGS)
+	VIEW_ODB=$$< VIEW_SDC=$(VIEWS)/wpe_model_$(1)_$$*.sdc VIEW_SDC_PROCEDURES=$(SDC_PROCEDURES) VIEW_MODE=$(1) VIEW_CORNER=$$* \
+	  VIEW_LIBS="$$(VIEW_LIBS_$$*)" VIEW_SPEF=$(VIEWS)/wpe_$$*.spef VIEW_LIB=$$@ \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(LOGS)/views_$(1)_$$*.log 2>&1 || { tail -20 $(LOGS)/views_$(1)_$$*.log; false; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_model,$(mode))))
 
 # READ-BACK
 # Each view is read into a tool other than the one that wrote it: the abstract into OpenROAD, the GDS
@@ -288,8 +299,22 @@ READ_LAYOUT = openroad -exit -no_init -no_splash -threads $(THREADS)
 READ_TIMING = sta -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-# $(1) views folder; the slow corner's model comes first
-read_models = VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(corner).lib)" $(READ_TIMING) scripts/read_views.tcl
+VIEW_CLOCK_func = clk_smp
+VIEW_CLOCK_shift = scan_clk
+
+# $(1) views folder, $(2) mode; the slow corner's model comes first
+read_models = VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(2)_$(corner).lib)" VIEW_CLOCK=$(VIEW_CLOCK_$(2)) \
+  $(READ_TIMING) scripts/read_views.tcl
+
+# Each model against the block's own timing in its mode at its corner. The model writer leaves the OCV
+# derate out of the clock-to-output arcs, so the check derates them by the SDC's factors, as the chip
+# must. rst_n is bounded by a maximum delay from its port, not by clk_smp, so its arc is not compared.
+VIEW_MODEL_DERATE = 0.95 1.05
+VIEW_MODEL_SKIP = rst_n
+# $(1) views folder, $(2) mode, $(3) corner, $(4) model
+check_model = VIEW_MODEL_CHECK=$(4) VIEW_CLOCK=$(VIEW_CLOCK_$(2)) VIEW_MODEL_DERATE='$(VIEW_MODEL_DERATE)' \
+  VIEW_MODEL_SKIP='$(VIEW_MODEL_SKIP)' VIEW_NETLIST=$(1)/wpe.v VIEW_SPEF=$(1)/wpe_$(3).spef VIEW_LIBS="$(VIEW_LIBS_$(3))" \
+  VIEW_SDC=$(1)/wpe_model_$(2)_$(3).sdc $(READ_TIMING) scripts/read_views.tcl
 
 # $(1) views folder, $(2) log folder
 define read_views
@@ -297,7 +322,11 @@ define read_views
   VIEW_TECH_LEF=$(word 1,$(KIT_LEFS)) VIEW_LEF=$(1)/wpe.lef \
     $(READ_LAYOUT) scripts/read_views.tcl > $(2)/abstract.log 2>&1 || status=1; cat $(2)/abstract.log; \
   $(KLAYOUT_PYTHON) scripts/read_gds.py $(1)/wpe.gds > $(2)/gds.log 2>&1 || status=1; cat $(2)/gds.log; \
-  $(call read_models,$(1)) > $(2)/models.log 2>&1 || status=1; cat $(2)/models.log; \
+  $(foreach mode,$(VIEW_MODES),$(call read_models,$(1),$(mode)) > $(2)/models_$(mode).log 2>&1 || status=1; \
+    cat $(2)/models_$(mode).log;) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(call check_model,$(1),$(mode),$(corner),$(1)/wpe_$(mode)_$(corner).lib) > $(2)/model_$(mode)_$(corner).log 2>&1 \
+    || status=1; tail -2 $(2)/model_$(mode)_$(corner).log;)) \
   VIEW_SDCS="$(foreach sdc,$(VIEW_SDC_FILES),$(1)/$(notdir $(sdc)))" \
     $(READ_TIMING) scripts/read_views.tcl > $(2)/constraints.log 2>&1 || status=1; cat $(2)/constraints.log; \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -310,19 +339,23 @@ endef
 views-smoke: $(VIEW_FILES)
 	@$(call read_views,$(VIEWS),$(VIEWS)/read)
 
-# An abstract cut off inside its first pin, a slow timing model cut off inside its first cell, a stream
+# An abstract cut off inside its first pin, a slow timing model cut off inside its first cell, the func
+# model at ss offered as the shift model, the shift model at ss offered as the one at ff, a stream
 # whose bank SRAM cell is empty, as if the merge had not found its layout, the project's func SDC, which
 # sources the sign-off's SDC procedures, a shift SDC that calls at_mean_arrival again, and the slow
 # corner's func SDC in place of the fast one's. Each must be refused.
 FAULT_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 FAULT_VIEWS = $(CHECKS)/faults/views
-FAULT_REPLACED = $(VIEWS)/wpe.lef $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe.gds $(VIEWS)/wpe_func_ss_100C_1v60.sdc \
-  $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc $(VIEWS)/wpe_func_ff_n40C_1v95.sdc
+FAULT_REPLACED = $(VIEWS)/wpe.lef $(VIEWS)/wpe_func_ss_100C_1v60.lib $(VIEWS)/wpe.gds $(VIEWS)/wpe_func_ss_100C_1v60.sdc \
+  $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc $(VIEWS)/wpe_func_ff_n40C_1v95.sdc $(VIEWS)/wpe_shift_ss_100C_1v60.lib \
+  $(VIEWS)/wpe_shift_ff_n40C_1v95.lib
 fault-views: $(VIEW_FILES)
 	@rm -rf $(FAULT_VIEWS) && mkdir -p $(FAULT_VIEWS)
 	ln -s $(abspath $(filter-out $(FAULT_REPLACED),$(VIEW_FILES))) $(FAULT_VIEWS)/
 	sed -e '/^  PIN /,$$d' $(VIEWS)/wpe.lef > $(FAULT_VIEWS)/wpe.lef
-	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_ss_100C_1v60.lib > $(FAULT_VIEWS)/wpe_ss_100C_1v60.lib
+	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_func_ss_100C_1v60.lib > $(FAULT_VIEWS)/wpe_func_ss_100C_1v60.lib
+	cp $(VIEWS)/wpe_func_ss_100C_1v60.lib $(FAULT_VIEWS)/wpe_shift_ss_100C_1v60.lib
+	cp $(VIEWS)/wpe_shift_ss_100C_1v60.lib $(FAULT_VIEWS)/wpe_shift_ff_n40C_1v95.lib
 	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  sram = layout.cell(sys.argv[3]); sram.prune_subcells(); sram.clear_shapes(); layout.write(sys.argv[2])' \
 	  $(VIEWS)/wpe.gds $(FAULT_VIEWS)/wpe.gds $(FAULT_SRAM)
@@ -333,7 +366,10 @@ fault-views: $(VIEW_FILES)
 	cp $(VIEWS)/wpe_func_ss_100C_1v60.sdc $(FAULT_VIEWS)/wpe_func_ff_n40C_1v95.sdc
 	$(call expect_fault,views,$(call read_views,$(FAULT_VIEWS),$(FAULT_VIEWS)/read),\
 	  read-back: .*wpe.lef)
-	grep -q 'read-back: .*wpe_ss_100C_1v60.lib' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_func_ss_100C_1v60.lib' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_shift_ss_100C_1v60.lib: no arcs from scan_clk' $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.lib: .* in the model, .* in the block, more than 0.05 ns apart' \
+	  $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*no layout for $(FAULT_SRAM)' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_func_ss_100C_1v60.sdc line [0-9]* sources $(SDC_PROCEDURES)' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out
@@ -342,16 +378,16 @@ fault-views: $(VIEW_FILES)
 # A fast model with the slow corner's delays, written in a session with both corners loaded, beside the
 # slow model as make views writes it.
 FAULT_MODELS = $(CHECKS)/faults/view_models
-fault-view-corners: $(RESULTS)/6_final.odb $(VIEWS)/wpe_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef \
-  $(VIEWS)/wpe_ff_n40C_1v95.spef $(VIEWS)/wpe_model_ff_n40C_1v95.sdc tests/faults/two_corner_model.tcl
+fault-view-corners: $(RESULTS)/6_final.odb $(VIEWS)/wpe_func_ss_100C_1v60.lib $(VIEWS)/wpe_ss_100C_1v60.spef \
+  $(VIEWS)/wpe_ff_n40C_1v95.spef $(VIEWS)/wpe_model_func_ff_n40C_1v95.sdc tests/faults/two_corner_model.tcl
 	@rm -rf $(FAULT_MODELS) && mkdir -p $(FAULT_MODELS)
-	ln -s $(abspath $(VIEWS)/wpe_ss_100C_1v60.lib) $(FAULT_MODELS)/
-	MODEL_ODB=$< MODEL_SDC=$(VIEWS)/wpe_model_ff_n40C_1v95.sdc MODEL_LIB=$(FAULT_MODELS)/wpe_ff_n40C_1v95.lib \
+	ln -s $(abspath $(VIEWS)/wpe_func_ss_100C_1v60.lib) $(FAULT_MODELS)/
+	MODEL_ODB=$< MODEL_SDC=$(VIEWS)/wpe_model_func_ff_n40C_1v95.sdc MODEL_LIB=$(FAULT_MODELS)/wpe_func_ff_n40C_1v95.lib \
 	  MODEL_SLOW_LIBS="$(VIEW_LIBS_ss_100C_1v60)" MODEL_SLOW_SPEF=$(VIEWS)/wpe_ss_100C_1v60.spef \
 	  MODEL_FAST_LIBS="$(VIEW_LIBS_ff_n40C_1v95)" MODEL_FAST_SPEF=$(VIEWS)/wpe_ff_n40C_1v95.spef \
 	  $(LAYOUT_SCRIPT) tests/faults/two_corner_model.tcl > $(FAULT_MODELS)/model.log 2>&1 || { tail -20 $(FAULT_MODELS)/model.log; false; }
-	$(call expect_fault,view_corners,$(call read_models,$(FAULT_MODELS)),\
-	  read-back: .*wpe_ff_n40C_1v95.lib: clock-to-output)
+	$(call expect_fault,view_corners,$(call read_models,$(FAULT_MODELS),func),\
+	  read-back: .*wpe_func_ff_n40C_1v95.lib: clock-to-output)
 
 # PIN TABLE
 # The pin table of doc/integration.rst is generated from the final DEF.
@@ -404,7 +440,7 @@ signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SR
 	signoff run signoff/wpe.toml || status=1; \
 	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views fault-view-corners pin-table-check fault-pin-table \
 	  formal fault-formal check-sram-order check-sram-order-netlist fault-sram-order check-shift-reset check-shift-reset-netlist \
-	  fault-shift-reset random-start fault-random-start clock-power clock-branches || status=1; \
+	  fault-shift-reset random-start fault-random-start clock-power clock-branches grid-current || status=1; \
 	exit $$status
 
 # CI

@@ -58,23 +58,30 @@ if {![info exists ::env(VIEW_LIB)]} {
 }
 read_spef $::env(VIEW_SPEF)
 
-# TIMING MODEL OF ONE CORNER
-# The view SDC names its port references itself. The sign-off's SDC procedures are loaded after it,
-# only to measure the mean arrival for the comment line.
+# TIMING MODEL OF ONE MODE AND CORNER
+# The view SDC names its port references itself, and its clocks are propagated, so that the clock's
+# insertion delay lies inside every arc. The sign-off's SDC procedures are loaded after it, only to
+# measure the mean arrival for the comment line.
 read_sdc $::env(VIEW_SDC)
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name wpe_$::env(VIEW_CORNER) -cell_name wpe $::env(VIEW_LIB).whole
+set mode $::env(VIEW_MODE)
+write_timing_model -library_name wpe_${mode}_$::env(VIEW_CORNER) -cell_name wpe $::env(VIEW_LIB).whole
 
 set source [open $::env(VIEW_LIB).whole]
 set text [read $source]
 close $source
 set ::clock_tree_built 1
 source $::env(VIEW_SDC_PROCEDURES)
-set mean [format %.3f [mean_clock_arrival clk_smp]]
-puts "mean clk_smp arrival at the registers $mean ns"
-set note "wpe in the func mode: clk_smp with scan_mode and scan_en at 0. The shift mode is timed at block level only.\
- The port budgets count from the mean clk_smp arrival at the registers, $mean ns from the pin at this corner."
+set clock [dict get {func clk_smp shift scan_clk} $mode]
+set mean [format %.3f [mean_clock_arrival $clock]]
+puts "mean $clock arrival at the registers $mean ns"
+set conditions [dict get {
+  func "clk_smp, with scan_mode and scan_en at 0"
+  shift "scan_clk on every register, with scan_mode at 1, clk_smp at 0 and scan_en timed from its port, so that shift and capture cycles are both covered"
+} $mode]
+set note "wpe in the $mode mode: $conditions.\
+ The port budgets count from the mean $clock arrival at the registers, $mean ns from the pin at this corner."
 if {[regsub {comment : "[^"]*";} $text "comment : \"$note\";" text] != 1} { error "timing model: no comment line" }
 set target [open $::env(VIEW_LIB) w]
 puts -nonewline $target $text

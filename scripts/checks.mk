@@ -5,9 +5,9 @@ including_goal := $(.DEFAULT_GOAL)
 
 CHECKS = $(patsubst %/,%,$(dir $(BUILD)))/checks
 CHECK_TARGETS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization clock-cells
-POWER_TARGETS = clock-power clock-branches
+POWER_TARGETS = clock-power clock-branches grid-current
 FAULT_TARGETS = fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources \
-  fault-clock-cells fault-clock-power
+  fault-clock-cells fault-clock-power fault-grid-current
 
 .PHONY: checks check-faults $(CHECK_TARGETS) $(FAULT_TARGETS) $(POWER_TARGETS)
 
@@ -135,6 +135,35 @@ clock-power:
 	@test -f $(RESULTS)/6_final.odb || { echo "no final database in $(RESULTS)"; exit 1; }
 	@test -f $(CLOCK_POWER_TABLE) || { echo "no power table $(CLOCK_POWER_TABLE): run the sign-off's power check first"; exit 1; }
 	@$(call clock_power,$(RESULTS)/6_final.odb,$(CLOCK_POWER_TABLE),$(CHECKS)/power/clock_power.rpt)
+
+# GRID CURRENT
+# The worst DC current use of each metal and cut layer on each rail, from the currents that the sign-off's
+# drop analysis writes for each segment of the final database's grid, against the technology LEF's limits.
+# $(1) folder of the currents
+GRID_CURRENTS ?= $(SIGNOFF_OUT)/wpe/ir
+GRID_NETS = VDD VSS
+grid_current = GRID_TECH_LEF=$(word 1,$(KIT_LEFS)) GRID_ODB=$(RESULTS)/6_final.odb GRID_NETS='$(GRID_NETS)' GRID_CURRENTS=$(1) \
+  timeout 600 $(LAYOUT_SCRIPT) scripts/grid_current.tcl
+
+grid-current:
+	@test -f $(RESULTS)/6_final.odb || { echo "no final database in $(RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS)/power
+	@$(call grid_current,$(GRID_CURRENTS)) > $(CHECKS)/power/grid_current.log 2>&1; code=$$?; \
+	grep -E '^(VDD|VSS|  |grid current)' $(CHECKS)/power/grid_current.log | tee $(CHECKS)/power/grid_current.rpt; \
+	[ $$code -eq 0 ] && tail -1 $(CHECKS)/power/grid_current.rpt | grep -q '^grid current: every segment'
+
+# The currents with the VDD rows tripled, which takes the feed vias over their limit, and with one VSS row
+# moved off the grid.
+FAULT_GRID = $(CHECKS)/faults/grid_current
+fault-grid-current:
+	@test -f $(GRID_CURRENTS)/VDD.current.csv || { echo "no currents in $(GRID_CURRENTS)"; exit 1; }
+	@rm -rf $(FAULT_GRID) && mkdir -p $(FAULT_GRID)/tripled $(FAULT_GRID)/moved
+	awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = $$7 * 3 } { print }' $(GRID_CURRENTS)/VDD.current.csv > $(FAULT_GRID)/tripled/VDD.current.csv
+	ln -s $(abspath $(GRID_CURRENTS)/VSS.current.csv) $(FAULT_GRID)/tripled/
+	ln -s $(abspath $(GRID_CURRENTS)/VDD.current.csv) $(FAULT_GRID)/moved/
+	awk -F, 'BEGIN { OFS = "," } NR == 2 { $$3 = $$3 + 1.0; $$6 = $$6 + 1.0 } { print }' $(GRID_CURRENTS)/VSS.current.csv > $(FAULT_GRID)/moved/VSS.current.csv
+	$(call expect_fault,grid_current_tripled,$(call grid_current,$(FAULT_GRID)/tripled),VDD: 1 layers over their DC current limit)
+	$(call expect_fault,grid_current_moved,$(call grid_current,$(FAULT_GRID)/moved),VSS.current.csv line 2: no met1 shape of VSS)
 
 # Each region branch of the register tree at ss: driver, repeaters, length, load and delay to its taps.
 clock-branches:

@@ -67,11 +67,11 @@ if {[info exists ::env(VIEW_LEF)]} {
 }
 
 # TIMING MODELS
-# The timer reads each model and lists the arcs from clk_smp by role.
+# The timer reads each model and lists the arcs from its mode's clock by role.
 
 # The clock-to-output delay of each output pin: the largest first entry (no clock transition, least load)
-# of the rising and falling tables after the rising clk_smp edge.
-proc clock_to_output {model} {
+# of the rising and falling tables after the clock's rising edge.
+proc clock_to_output {model clock} {
   set source [open $model]
   set text [read $source]
   close $source
@@ -82,7 +82,7 @@ proc clock_to_output {model} {
     set pin [string range $text {*}$name]
     set body [string range $text [lindex $header 1] [lindex $next 0]]
     foreach group [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
-      if {![regexp {related_pin : "clk_smp";} $group] || ![regexp {timing_type : rising_edge;} $group]} continue
+      if {![regexp "related_pin : \"$clock\";" $group] || ![regexp {timing_type : rising_edge;} $group]} continue
       foreach {- first} [regexp -all -inline {cell_(?:rise|fall)\([^)]*\) \{\s*values\("([-0-9.eE+]+)} $group] {
         if {![dict exists $delays $pin] || $first > [dict get $delays $pin]} { dict set delays $pin $first }
       }
@@ -92,6 +92,7 @@ proc clock_to_output {model} {
 }
 
 if {[info exists ::env(VIEW_MODELS)]} {
+  set clock $::env(VIEW_CLOCK)
   foreach model $::env(VIEW_MODELS) {
     set name [file rootname [file tail $model]]
     if {[catch {read_liberty $model} message]} { refuse "$model: $message" }
@@ -102,9 +103,9 @@ if {[info exists ::env(VIEW_MODELS)]} {
     foreach arcs [[lindex $cell 0] timing_arc_sets] {
       set from [$arcs from]
       set role [$arcs role]
-      if {$from eq "NULL" || [$from name] eq "clk_smp"} { dict lappend roles $role [[$arcs to] name] }
+      if {$from eq "NULL" || [$from name] eq $clock} { dict lappend roles $role [[$arcs to] name] }
     }
-    puts "timing model $model: clk_smp arcs"
+    puts "timing model $model: $clock arcs"
     dict for {role pins} $roles {
       set pins [lsort -unique $pins]
       set shown [lrange $pins 0 3]
@@ -117,10 +118,10 @@ if {[info exists ::env(VIEW_MODELS)]} {
   # The first model is the slow corner's. At every output, each later model's clock-to-output delay must
   # stay under 0.6 of the slow one, which a model that took the slow corner's delays exceeds.
   set slow_model [lindex $::env(VIEW_MODELS) 0]
-  set slow [clock_to_output $slow_model]
-  if {![dict size $slow]} { refuse "$slow_model: no clock-to-output arcs from clk_smp" }
+  set slow [clock_to_output $slow_model $clock]
+  if {![dict size $slow]} { refuse "$slow_model: no clock-to-output arcs from $clock" }
   foreach model [lrange $::env(VIEW_MODELS) 1 end] {
-    set fast [clock_to_output $model]
+    set fast [clock_to_output $model $clock]
     if {[lsort [dict keys $fast]] ne [lsort [dict keys $slow]]} {
       refuse "$model: clock-to-output arcs on other pins than in $slow_model"
     }
@@ -134,6 +135,145 @@ if {[info exists ::env(VIEW_MODELS)]} {
     }
     puts "clock-to-output of $model: $summary"
   }
+  exit 0
+}
+
+# MODEL AGAINST THE BLOCK
+# Each model is read against the block's own timing in its mode at its corner. The model's arcs are
+# taken at a clock and input slew of 0 and with no load outside the block. The block is timed from its
+# netlist and SPEF with the view SDC of the same mode and corner, without port drivers or loads,
+# no uncertainty and every port delay at 0 from the mode's clock, so that each port's slack gives its arc.
+# The model writer leaves the OCV derate out of the delay arcs (clock to output) and keeps it in the
+# setup and hold arcs, so the delay arcs are derated here as the chip derates them.
+# A delay table's first row (clock slew 0) at a load, interpolated between the table's loads.
+proc at_load {loads row load} {
+  if {$load <= [lindex $loads 0]} { return [lindex $row 0] }
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set upper [lindex $loads $i]
+    if {$load <= $upper} {
+      set lower [lindex $loads [expr {$i - 1}]]
+      set share [expr {($load - $lower) / ($upper - $lower)}]
+      return [expr {[lindex $row [expr {$i - 1}]] + $share * ([lindex $row $i] - [lindex $row [expr {$i - 1}]])}]
+    }
+  }
+  return [lindex $row end]
+}
+
+# The model's arcs from the clock, each at a clock and input slew of 0. An output's tables count its
+# own capacitance (the block's wire to the pin) in the load, so its delay arcs are taken at that
+# capacitance, which is no load outside. The capacitance is returned under the key "load PIN".
+proc model_arcs {model clock} {
+  set source [open $model]
+  set text [read $source]
+  close $source
+  set loads {}
+  foreach {- name body} [regexp -all -inline {lu_table_template\((\w+)\) \{([^\}]*)\}} $text] {
+    if {[regexp {variable_2 : total_output_net_capacitance;\s*index_1\("[^"]*"\);\s*index_2\("([^"]+)"\)} $body -> values]} {
+      dict set loads $name [split $values ,]
+    }
+  }
+  set arcs {}
+  set tables {}
+  set headers [regexp -all -inline -indices {pin\("([^"]+)"\)} $text]
+  lappend headers [list [string length $text] 0] {}
+  foreach {header name} [lrange $headers 0 end-2] {next -} [lrange $headers 2 end] {
+    set pin [string range $text {*}$name]
+    set body [string range $text [lindex $header 1] [lindex $next 0]]
+    if {[regexp {^[^(]*?\mcapacitance : ([-0-9.eE+]+);} $body -> capacitance]} { dict set arcs "load $pin" $capacitance }
+    foreach group [lrange [split [string map {timing() \x01} $body] \x01] 1 end] {
+      if {![regexp "related_pin : \"$clock\";" $group] || ![regexp {timing_type : (\w+);} $group -> type]} continue
+      set early [regexp {sdf_cond :} $group]
+      foreach {- table template row} [regexp -all -inline {(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\) \{\s*values\("([^"]+)"} $group] {
+        set key "$pin $type $early"
+        if {[string match cell_* $table]} {
+          if {![dict exists $loads $template]} { error "table $template of $pin has no load index" }
+          dict lappend tables $key [list [dict get $loads $template] [split $row ,]]
+          continue
+        }
+        set first [lindex [split $row ,] 0]
+        if {![dict exists $arcs $key]} {
+          dict set arcs $key $first
+        } else {
+          dict set arcs $key [expr {max([dict get $arcs $key], $first)}]
+        }
+      }
+    }
+  }
+
+  dict for {key list} $tables {
+    if {![dict exists $arcs "load [lindex $key 0]"]} { error "[lindex $key 0] has no capacitance" }
+    set load [dict get $arcs "load [lindex $key 0]"]
+    set values [lmap table $list { at_load {*}$table $load }]
+    dict set arcs $key [expr {[lindex $key 2] ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+  }
+  return $arcs
+}
+
+if {[info exists ::env(VIEW_MODEL_CHECK)]} {
+  set model $::env(VIEW_MODEL_CHECK)
+  set clock $::env(VIEW_CLOCK)
+  lassign $::env(VIEW_MODEL_DERATE) early_derate late_derate
+  if {[catch {model_arcs $model $clock} arcs]} { refuse "$model: $arcs" }
+  set arcs [dict filter $arcs script {key value} { expr {[lindex $key 0] ne "load"} }]
+  foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+  if {[catch {read_verilog $::env(VIEW_NETLIST)} message]} { refuse "$::env(VIEW_NETLIST): $message" }
+  if {[catch {link_design wpe} message]} { refuse "$::env(VIEW_NETLIST): $message" }
+  check_constraints $::env(VIEW_SDC)
+  if {[catch {read_sdc $::env(VIEW_SDC)} message]} { refuse "$::env(VIEW_SDC): $message" }
+  set period [get_property [get_clocks $clock] period]
+  set_clock_uncertainty 0 [all_clocks]
+  set skipped {}
+  set arcs [dict filter $arcs script {key value} {
+    set pin [lindex $key 0]
+    set skip [expr {$pin eq $clock}]
+    foreach pattern $::env(VIEW_MODEL_SKIP) { if {[string match $pattern $pin]} { set skip 1 } }
+    if {$skip} { lappend skipped $pin }
+    expr {[lindex $key 1] in {rising_edge setup_rising hold_rising} && !$skip}
+  }]
+  if {![dict size $arcs]} { refuse "$model: no arcs from $clock" }
+  foreach pin [lsort -unique [lmap key [dict keys $arcs] { lindex $key 0 }]] {
+    set port [get_ports $pin]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+      set_load 0 $port
+    }
+  }
+  # A load set after the parasitics is timed only once they are read again.
+  if {[catch {read_spef $::env(VIEW_SPEF)} message]} { refuse "$::env(VIEW_SPEF): $message" }
+
+  set worst 0.0
+  set compared 0
+  dict for {key value} $arcs {
+    lassign $key pin type early
+    set port [get_ports $pin]
+    switch $type {
+      rising_edge {
+        if {$early} {
+          set block [get_property $port slack_min]
+          set value [expr {$value * $early_derate}]
+        } else {
+          set block [expr {$period - [get_property $port slack_max]}]
+          set value [expr {$value * $late_derate}]
+        }
+      }
+      setup_rising { set block [expr {$period - [get_property $port slack_max]}] }
+      hold_rising { set block [expr {-[get_property $port slack_min]}] }
+    }
+    if {![string is double -strict $block] || abs($block) > 1e6} { refuse "$model: $pin has a $type arc, and the block times no path there" }
+    set difference [expr {$value - $block}]
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+      set worst_arc [format "%s %s%s: %.3f ns in the model, %.3f ns in the block" $pin $type [expr {$early ? " early" : ""}] $value $block]
+    }
+    incr compared
+  }
+  if {abs($worst) > 0.05} { refuse "$model: $worst_arc, more than 0.05 ns apart" }
+  puts [format "model %s against the block in %s: %d arcs from %s, at most %.3f ns apart (%s)" $model $::env(VIEW_SDC) \
+    $compared $clock [expr {abs($worst)}] $worst_arc]
+  set skipped [lsort -unique $skipped]
+  if {[llength $skipped]} { puts "  not compared: [llength $skipped] pins ([join [lrange $skipped 0 3] {, }][expr {[llength $skipped] > 4 ? ", ..." : ""}])" }
   exit 0
 }
 
