@@ -116,6 +116,8 @@ and do not travel with every clone.
 | 1.0 | d818831 | w6 | r2 | not signed off (insertion and skew at ss) |
 | 1.1 | c356dc0 | w9 | r5 | not signed off (insertion at ss) |
 | 1.2 | 1325c63 | w10 | r19 | not signed off (SRAM window, then a limit of the own clock report) |
+| 1.2.1 | b3c91b8 | w11 | r19 | signed off |
+| 1.3 | 0f2cbff | w12 | r23 | signed off |
 
 A release is rebuilt from its commit in a separate working tree, with the
 build folder inside it:
