@@ -20,16 +20,20 @@ Views
 ``make views`` writes the hand-off set into ``build/flow/views`` from the final
 database of whatever layout the build folder holds. None of it is committed.
 Every file that belongs to one corner (model, SPEF and SDCs) is written in a
-session that loads that corner alone, as the sign-off times it. In the file
-names below, ``CORNER`` is ``ss_100C_1v60`` or ``ff_n40C_1v95``.
+session that loads that corner alone, as the sign-off times it, and each model
+in a session of its own mode as well. In the file names below, ``MODE`` is
+``func`` or ``shift`` and ``CORNER`` is ``ss_100C_1v60`` or ``ff_n40C_1v95``.
 
 ``make views-smoke`` then reads each view back into a tool other than the one
-that wrote it, and fails when a read fails. Of the content it judges only the
-corners: the fast model's clock-to-output delays and each view SDC's reference
-must belong to their own corner (see below). ``make fault-views`` shows it
-failing on a cut-off abstract, a cut-off timing model, a stream without its bank
-SRAM layout, the project's own func SDC, a shift SDC that still calls
-``at_mean_arrival`` and the slow corner's func SDC in place of the fast one's.
+that wrote it, and fails when a read fails. Of the content it judges the
+corners and the models: the fast model's clock-to-output delays and each view
+SDC's reference must belong to their own corner, and every arc of each model
+must agree with the block's own timing in its mode at its corner (see below).
+``make fault-views`` shows it failing on a cut-off abstract, a cut-off timing
+model, the func model offered as the shift model, the shift model at ss offered
+as the one at ff, a stream without its bank SRAM layout, the project's own func
+SDC, a shift SDC that still calls ``at_mean_arrival`` and the slow corner's func
+SDC in place of the fast one's.
 ``make fault-view-corners`` shows the model check failing on a fast model with
 the slow corner's delays, written in a session with both corners loaded.
 
@@ -48,12 +52,15 @@ the slow corner's delays, written in a session with both corners loaded.
        obstructions over li1 and met1 to met4, ``SYMMETRY X``
      - OpenROAD with the kit's technology LEF: size, pins by edge, straps,
        obstruction layers
-   * - wpe_CORNER.lib
-     - timing model of the func mode, written in a session of its own corner
-       from the routed database, that corner's extracted wires and
-       ``wpe_model_CORNER.sdc``
-     - OpenSTA, which lists the arcs from clk_smp by role and compares the
-       clock-to-output delays of the two models
+   * - wpe_MODE_CORNER.lib
+     - timing model of one mode (library ``wpe_MODE_CORNER``, cell ``wpe``),
+       written in a session of its own mode and corner from the routed
+       database, that corner's extracted wires and ``wpe_model_MODE_CORNER.sdc``.
+       The mode's clock (clk_smp or scan_clk) is propagated, so its insertion
+       delay lies inside every arc.
+     - OpenSTA, which lists the arcs from the mode's clock by role, compares the
+       clock-to-output delays of the two corners, and compares every arc with
+       the block's own timing from wpe.v, the corner's SPEF and the mode's SDC
    * - wpe.v
      - routed netlist without supply pins, antenna diodes kept, fill and taps left out
      - OpenSTA with the kit's Liberty, each corner's SPEF and that corner's SDC
@@ -71,10 +78,10 @@ the slow corner's delays, written in a session with both corners loaded.
      - OpenSTA with wpe.v and the same corner's SPEF, after a check that none
        sources a file or calls the sign-off's SDC procedures, and a check of the
        reference's arrival
-   * - wpe_model_CORNER.sdc
-     - ``wpe_func_CORNER.sdc`` without the port driving cells, from which that
-       corner's model is written
-     - the model writer, and the same check of its text
+   * - wpe_model_MODE_CORNER.sdc
+     - ``wpe_MODE_CORNER.sdc`` without the port driving cells, from which that
+       model is written, so that the port driver enters no arc
+     - the model writer, the model check, and the same check of its text
    * - manifest.txt
      - the commit that the views were built from (flagged when the working tree
        differed), the database, and a SHA-256 checksum of every view
@@ -116,6 +123,53 @@ about 1.0. The sign-off's closing notes (``signoff help closing``, sky130hd at
 size) report such views from sessions that hold several corners. The layout
 tool in use here wrote the right corner in every such session that we tried,
 but the views keep one session per corner.
+
+The read-back also compares every arc of each model with the block's own timing.
+For each mode and corner it times wpe.v with that corner's SPEF and
+``wpe_model_MODE_CORNER.sdc``, with no port driver or load, no uncertainty and
+every port delay at 0 from the mode's clock, and reads each port's setup and hold
+slack as the arc that the model should hold: the setup and hold constraints of
+each input and the late and early clock-to-output delay of each output. From the
+model it takes the first table entry (no clock or input transition) at the
+output's own capacitance, which the model counts in its load index. The two
+must agree within 0.05 ns. rst_n is not compared, since it is bounded by a
+maximum delay from its port and not by clk_smp.
+
+The model writer derates the setup and hold arcs by the SDC's 5% OCV but not
+the clock-to-output arcs: their late tables are 5% short and their early tables
+5% long of the block's own figures. **The chip must derate the delay arcs of the
+block's cell itself**, for example::
+
+    set blocks [get_cells -hierarchical -filter "ref_name == wpe" *]
+    set_timing_derate -cell_delay -late 1.05 $blocks
+    set_timing_derate -cell_delay -early 0.95 $blocks
+
+Timing checks are not cell delays, so this leaves the setup and hold arcs as
+they are. The read-back applies the same factors. Without them the slow func
+model read up to 0.34 ns short at the outputs (r23). On r24 the arcs agree
+within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model (r24)
+     - arcs compared
+     - largest difference (ns)
+   * - wpe_func_ss_100C_1v60
+     - 298 from clk_smp
+     - 0.012 (rb_data[31] clock to output, 7.133 against 7.121)
+   * - wpe_func_ff_n40C_1v95
+     - 298 from clk_smp
+     - 0.003
+   * - wpe_shift_ss_100C_1v60
+     - 316 from scan_clk
+     - 0.013 (rb_data[31] clock to output, 7.359 against 7.345)
+   * - wpe_shift_ff_n40C_1v95
+     - 316 from scan_clk
+     - 0.003
+
+The comparison is made at no clock transition and no load outside the block.
+How the models' tables follow a real clock slew and load was not compared.
 
 The project's SDCs source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``)
 and take the reference of their port delays from ``at_mean_arrival``. Once the
@@ -667,6 +721,15 @@ their clock figures the report's clock power. Three points remain open:
 
 The power and the IR drop are therefore estimates.
 
+The grid's DC current density is checked by ``make grid-current`` on the
+currents that the sign-off's IR analysis writes for every segment and via of
+each rail, against the technology LEF's average limits (runs/grid_current.rst).
+The most used items are the single-cut via4 drops from the met5 straps onto the
+supply pins of the two link-table SRAMs near the west feed points, at up to
+48% of 2.49 mA per cut on VSS. Every metal stays below 14% of its limit. The
+straps were left as they are. The figures rest on the same estimated power,
+assume an even share of current between the cuts of a via, and cover DC only.
+
 Reset
 -----
 
@@ -696,8 +759,48 @@ to 25 MHz (40 ns). The root mux then puts scan_clk on the register tree, the
 SRAM mux takes it through a gate that scan_en opens, and scan_en opens every
 other clock gate too. With scan_mode at 1 and scan_en at 0, a scan_clk pulse
 captures, the clk_h and clk_q gates passing every second and fourth pulse and
-the SRAMs taking every fourth. The capture mode has no SDC of its own and is not
-timed. After any use of scan_mode, assert rst_n before functional use, because
+the SRAMs taking every fourth.
+
+The shift mode's SDC leaves scan_en free, so that it times the shift cycles, the
+capture cycles and scan_en itself on scan_clk (doc/plan.rst, Scan timing).
+Capture runs at scan_clk's rate only. The chip must meet these budgets, counted
+like the others from the mean scan_clk arrival at the block's registers (the
+shift models give that arrival in their comment line, 3.645 ns at ss and
+1.312 ns at ff from the pin on r24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - input delay on scan_clk (ns)
+     - output delay on scan_clk (ns)
+   * - scan_en
+     - 0 to 20.0
+     -
+   * - scan_in[7:0]
+     - 0 to 10.0
+     -
+   * - scan_out[7:0]
+     -
+     - 0 to 10.0
+   * - fill_* and rb_ready inputs
+     - 0 to 4.4
+     -
+   * - trig_in
+     - 0 to 5.0
+     -
+   * - fill_ready, rb_* and smp_* outputs
+     -
+     - 0 to 5.0 (smp_*: 5.5)
+
+scan_en reaches about 13,600 SCE pins and 3,100 clock-gate test enables through
+a buffer beside its pin and the buffer tree that placement's repair built (up to
+23 stages). On r24 its farthest pin is 13.4 ns from the port at ss, and its
+setup slack with the full 20 ns budget is 4.38 ns. Its hold at ff is 0.16 ns
+(read on the r24 views). The shift models ``wpe_shift_CORNER.lib`` hold these
+budgets as setup and hold arcs on scan_clk, with its insertion delay inside.
+
+After any use of scan_mode, assert rst_n before functional use, because
 the SRAM clock divider is not scanned and no longer matches the phase
 registers. The order is rst_n low, then scan_en and scan_mode low with clk_smp
 stopped, then clk_smp running, then rst_n high.
@@ -738,8 +841,9 @@ the one register tree, so no chain needs a lockup latch.
      - 1,700
      - line buffer to output stage
 
-A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. In w12 the
-shift mode met setup by 9.700 ns at ss and hold by 0.095 ns at ff.
+A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. On r24 (run
+x3) the shift mode, which now holds the capture paths and scan_en as well, met
+setup by 4.383 ns at ss (on scan_en) and hold by 0.095 ns at ff.
 
 Not done or not checked
 -----------------------
@@ -752,8 +856,10 @@ Not done or not checked
 - The models were read back but not compared with flat timing of the block in a
   chip. No chip-level timing, clock balancing or IR analysis of the two copies
   with their neighbours was run.
-- The models hold the func mode only. The shift mode is timed at block level,
-  and the capture mode is not timed.
+- The models' clock-to-output arcs carry no OCV derate, which the chip must add
+  (see Views). The models were compared with the block's timing at no clock
+  transition and no outside load only.
+- Capture is timed at scan_clk's 25 MHz only. No at-speed capture exists.
 - Every timing figure through an SRAM rests on the macros' typical-only Liberty
   with a 10% derate, and the power and IR figures on that Liberty plus the 3 mW
   per SRAM that the sign-off adds, so they are estimates.
@@ -761,14 +867,11 @@ Not done or not checked
   block on met5 between the straps was not tried.
 - The stream holds no metal fill, and density was not checked. Sign-off reads the
   SRAMs as black boxes in DRC and LVS.
-- Current density in the grid and the straps was not judged.
+- Current density in the grid was judged against the DC limits only
+  (``make grid-current``). The AC limits and the currents inside the SRAMs were
+  not judged.
 - No test patterns or fault coverage exist. The chains were checked by shifting
-  through every one of them in simulation (``make check-scan``). The capture
-  mode has no SDC, and the settling of scan_en, which reaches every scan flop
-  and clock gate, was not timed, since both SDCs hold it constant.
-- scan_clk's insertion delay is not in the models. The sign-off gives its mean
-  arrival at the registers in the shift mode as 4.167 ns at ss, 2.305 ns at tt
-  and 1.511 ns at ff (w12); the 10 ns scan port budgets count from it.
+  through every one of them in simulation (``make check-scan``).
 - The SRAMs' typical-only views are derated by 10% at every corner. The kit's
   own cells vary by far more between corners, so the SRAM paths at ss and ff,
   and the hold margin at ff, are estimates that a characterized SRAM view could
