@@ -325,6 +325,36 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not recorded
      - 0
      - 671,530 (sign-off)
+   * - x1
+     - r23 timed with the new shift SDC (scan_en free, budget 20 ns): port
+       buffer and hold at ff missed on scan_en (scan_timing.rst)
+     - sign-off timing and electrical
+     - 0.773
+     - 0
+     - -0.032 (shift, ff)
+     - r23's
+     - r23's
+     - 671,530
+   * - s1
+     - scan_en rebuilt as a tree after the clock trees: clock report failed
+       (insertion 4.065 ns), not kept
+     - GDS, sign-off timing and electrical (x2)
+     - 0.739
+     - 0
+     - 0.094 (ff)
+     - not recorded
+     - not run
+     - not recorded
+   * - r24
+     - r23 with a scan_en port buffer in the ECO, shift SDC with scan_en free:
+       timing and electrical pass (x3), clock report as r23; record renewed
+     - GDS, views, sign-off timing and electrical
+     - 0.773 (sign-off)
+     - 0
+     - 0.095 (sign-off, ff)
+     - r23's
+     - not run
+     - not recorded
    * - w7
      - first release run of 1.1, clean clone of f4ce585 (r4); slew and hold
        failed, DRC and LVS not finished (runs/signoff.rst)
@@ -389,7 +419,8 @@ placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
 r6a to r19), clock_power.rst (the clock power breakdown, k1 to k7 and r20 to
-r23), signoff.rst (w2 to w12
+r23), scan_timing.rst (x1, s1 and r24, and the model check), grid_current.rst
+(the grid's current density), signoff.rst (w2 to w12
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -11,12 +11,12 @@ wpe,cell_area_um2,671530
 wpe,core_area_um2,7.2055e+06
 wpe,die_area_um2,7.32183e+06
 wpe,excepted_endpoints,4
-wpe,exceptions,10
+wpe,exceptions,8
 wpe,hold_slack_ns,0.095044
 wpe,max_delays_ns,5
 wpe,period_ns,11.1
 wpe,power_mw,92.3191
-wpe,setup_slack_ns,0.772598
+wpe,setup_slack_ns,0.7725
 wpe,synth_cells,36983
-wpe,timed_endpoints,63000
+wpe,timed_endpoints,79764
 wpe,wire_length_um,4.31154e+06
