@@ -309,11 +309,14 @@ read_models = VIEW_MODELS="$(foreach corner,$(VIEW_CORNERS),$(1)/wpe_$(2)_$(corn
 # Each model against the block's own timing in its mode at its corner. The model writer leaves the OCV
 # derate out of the clock-to-output arcs, so the check derates them by the SDC's factors, as the chip
 # must. rst_n is bounded by a maximum delay from its port, not by clk_smp, so its arc is not compared.
+# Each model must hold arcs at every port that its mode times.
 VIEW_MODEL_DERATE = 0.95 1.05
 VIEW_MODEL_SKIP = rst_n
+VIEW_MODEL_REQUIRE_func = fill_* rb_* trig_in smp_*
+VIEW_MODEL_REQUIRE_shift = scan_en scan_in* scan_out* fill_* rb_* trig_in smp_*
 # $(1) views folder, $(2) mode, $(3) corner, $(4) model
 check_model = VIEW_MODEL_CHECK=$(4) VIEW_CLOCK=$(VIEW_CLOCK_$(2)) VIEW_MODEL_DERATE='$(VIEW_MODEL_DERATE)' \
-  VIEW_MODEL_SKIP='$(VIEW_MODEL_SKIP)' VIEW_NETLIST=$(1)/wpe.v VIEW_SPEF=$(1)/wpe_$(3).spef VIEW_LIBS="$(VIEW_LIBS_$(3))" \
+  VIEW_MODEL_SKIP='$(VIEW_MODEL_SKIP)' VIEW_MODEL_REQUIRE='$(VIEW_MODEL_REQUIRE_$(2))' VIEW_NETLIST=$(1)/wpe.v VIEW_SPEF=$(1)/wpe_$(3).spef VIEW_LIBS="$(VIEW_LIBS_$(3))" \
   VIEW_SDC=$(1)/wpe_model_$(2)_$(3).sdc $(READ_TIMING) scripts/read_views.tcl
 
 # $(1) views folder, $(2) log folder
@@ -340,7 +343,8 @@ views-smoke: $(VIEW_FILES)
 	@$(call read_views,$(VIEWS),$(VIEWS)/read)
 
 # An abstract cut off inside its first pin, a slow timing model cut off inside its first cell, the func
-# model at ss offered as the shift model, the shift model at ss offered as the one at ff, a stream
+# model at ss offered as the shift model, the shift model at ss offered as the one at ff, the func model
+# at ff with the arcs of trig_in under another name, a stream
 # whose bank SRAM cell is empty, as if the merge had not found its layout, the project's func SDC, which
 # sources the sign-off's SDC procedures, a shift SDC that calls at_mean_arrival again, and the slow
 # corner's func SDC in place of the fast one's. Each must be refused.
@@ -348,7 +352,7 @@ FAULT_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 FAULT_VIEWS = $(CHECKS)/faults/views
 FAULT_REPLACED = $(VIEWS)/wpe.lef $(VIEWS)/wpe_func_ss_100C_1v60.lib $(VIEWS)/wpe.gds $(VIEWS)/wpe_func_ss_100C_1v60.sdc \
   $(VIEWS)/wpe_shift_ff_n40C_1v95.sdc $(VIEWS)/wpe_func_ff_n40C_1v95.sdc $(VIEWS)/wpe_shift_ss_100C_1v60.lib \
-  $(VIEWS)/wpe_shift_ff_n40C_1v95.lib
+  $(VIEWS)/wpe_shift_ff_n40C_1v95.lib $(VIEWS)/wpe_func_ff_n40C_1v95.lib
 fault-views: $(VIEW_FILES)
 	@rm -rf $(FAULT_VIEWS) && mkdir -p $(FAULT_VIEWS)
 	ln -s $(abspath $(filter-out $(FAULT_REPLACED),$(VIEW_FILES))) $(FAULT_VIEWS)/
@@ -356,6 +360,7 @@ fault-views: $(VIEW_FILES)
 	sed -e '/^  cell *(/,$$d' $(VIEWS)/wpe_func_ss_100C_1v60.lib > $(FAULT_VIEWS)/wpe_func_ss_100C_1v60.lib
 	cp $(VIEWS)/wpe_func_ss_100C_1v60.lib $(FAULT_VIEWS)/wpe_shift_ss_100C_1v60.lib
 	cp $(VIEWS)/wpe_shift_ss_100C_1v60.lib $(FAULT_VIEWS)/wpe_shift_ff_n40C_1v95.lib
+	sed -e 's/pin("trig_in")/pin("trig_in_unused")/' $(VIEWS)/wpe_func_ff_n40C_1v95.lib > $(FAULT_VIEWS)/wpe_func_ff_n40C_1v95.lib
 	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  sram = layout.cell(sys.argv[3]); sram.prune_subcells(); sram.clear_shapes(); layout.write(sys.argv[2])' \
 	  $(VIEWS)/wpe.gds $(FAULT_VIEWS)/wpe.gds $(FAULT_SRAM)
@@ -370,6 +375,7 @@ fault-views: $(VIEW_FILES)
 	grep -q 'read-back: .*wpe_shift_ss_100C_1v60.lib: no arcs from scan_clk' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.lib: .* in the model, .* in the block, more than 0.05 ns apart' \
 	  $(CHECKS)/faults/views.out
+	grep -q 'read-back: .*wpe_func_ff_n40C_1v95.lib: no setup_rising arc from clk_smp at trig_in' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*no layout for $(FAULT_SRAM)' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_func_ss_100C_1v60.sdc line [0-9]* sources $(SDC_PROCEDURES)' $(CHECKS)/faults/views.out
 	grep -q 'read-back: .*wpe_shift_ff_n40C_1v95.sdc line [0-9]* calls at_mean_arrival' $(CHECKS)/faults/views.out

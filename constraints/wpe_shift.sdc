@@ -44,7 +44,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # SCAN ENABLE
 # scan_en is left free, so that one scan_clk cycle times the shift paths into SCD, the capture paths into
 # D and the settling of scan_en itself at every scan flop and clock-gate test enable. The chip's test
-# controller gets half the scan_clk period, derived in the plan (Modes and test).
+# controller gets the first half of the scan_clk period, and the block's scan_en tree the second.
 set_input_delay {*}$outside -max 20.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 

@@ -637,3 +637,100 @@ P10. The routed trials that followed are in runs/clock_power.rst.
      - The plan counts 125 gates of the RTL and 3,144 copies, and gives the
        expected delay cells by kind.
      - make clock-power (cells by part and balance cells by stage)
+
+Scan timing, shift models and grid current
+------------------------------------------
+
+The hand-off work for chip test and the grid (scan_en timed in the shift mode,
+the shift models and the model check, the grid current check) was reviewed by
+one fresh reader, who had the requirements, the plan, the integration notes and
+the changed constraints only and worked cases through the scan_en budget, hold at
+the nearest SCE, capture through the gates and SRAMs, two copies sharing
+scan_en, the models with and without the chip's derate, and the current of a
+feed via. The reader reported S1 to S8, on the notes as they stood before the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - S1
+     - high
+     - The notes still named release 1.3's views, written under the old shift
+       SDC. Their shift figures (setup 9.7 ns) cannot come from an SDC with
+       scan_en free, and a shift model written then has no scan_en or functional
+       input arcs. A chip that drives scan_en 25 ns after the mean arrival
+       misses by 0.62 ns at the far SCE, and its timer sees nothing.
+     - The views are those of the release run and the notes name it. The model
+       check now also requires setup and hold arcs at every input and a
+       clock-to-output arc at every output that the mode times, so a model of
+       the old shift SDC fails on scan_en.
+     - make views-smoke; make fault-views (the func model with trig_in's arcs
+       under another name)
+   * - S2
+     - medium
+     - The notes' Clocks and timing section still said that the models hold
+       the func mode alone and that scan_en has no arcs, named the old model
+       files, and gave no budget for scan_en or the functional inputs in the
+       shift mode. An integrator who follows it binds no shift model.
+     - The section names both modes' models and their clock figures, and holds
+       the one budget table, with the shift mode's rows. The Test section
+       points to it.
+     - doc/integration.rst, Clocks and timing
+   * - S3
+     - medium
+     - The requirements list scan_clk for shift only, but with scan_mode at 1
+       and scan_en at 0 the hub still gives every root scan_clk. A functional
+       path 0.5 ns short at 90 MHz captures correctly at 25 MHz, and no test
+       sees it.
+     - No fix: the hub's muxes have selected on scan_mode alone since release
+       1.0, and capture on clk_smp needs an RTL change after the freeze. The
+       departure is stated in the plan (Scan timing) and in the notes' Not done
+       or not checked, for the chip's test to accept. The speed of the
+       functional paths is covered by the func mode's timing.
+     - sign-off slack in the func mode
+   * - S4
+     - low
+     - The SDC and the sign-off configuration cited a plan section that does
+       not exist, and the configuration's comment had the split of the scan_clk
+       period the wrong way round.
+     - Both comments now state the split (controller first half, block second)
+       without a citation.
+     - constraints/wpe_shift.sdc, signoff/wpe.toml
+   * - S5
+     - low
+     - The shift-mode input budget entry named ``fill_*`` and ``rb_*``, which
+       also match 34 outputs.
+     - The entry names the five input ports.
+     - the sign-off's sdc check
+   * - S6
+     - note
+     - scan_clk's mean arrival differs by 0.540 ns at ss and 0.184 ns at ff with
+       and without the port's buf_2 driver (clk_smp: 0.108 and 0.039 ns), more
+       than scan_en's 0.16 ns hold at ff.
+     - Not a fault. The models are written without the driver and carry
+       scan_clk's pin capacitance and tables over the clock's transition, so the
+       chip's own driver enters its timing. The block's figures use the
+       specification's buf_2. The models were compared with the block at no
+       clock transition only, which the notes state.
+     - make views-smoke (arcs at zero transition)
+   * - S7
+     - note
+     - Synthesis reports 13,611 registers, but the chains, the divider and the
+       synchronizer account for 13,601.
+     - Not a fault: synthesis counts the ten SRAM macros as registers. Its
+       netlist holds 13,601 flip-flops, as does the routed one (13,598 scan
+       flops, two synchronizer stages and the divider).
+     - counted on the r24 netlists
+   * - S8
+     - note
+     - In the shift mode the SRAM pins lead their registers by about 1 ns, so a
+       skew figure on scan_clk would exceed 0.6 ns.
+     - As P8: the skew limits are the functional domains', and the shift mode
+       is held to setup and hold, which the sign-off times at every corner.
+     - sign-off slack in the shift mode

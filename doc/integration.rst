@@ -539,43 +539,56 @@ comment line states the mode and the mean arrival at its corner.
 .. list-table::
    :header-rows: 1
 
-   * - model (r23)
+   * - model (r24)
      - mean arrival at the registers (ns)
      - max_clock_tree_path (ns)
      - min_clock_tree_path (ns)
-   * - wpe_ss_100C_1v60.lib
+   * - wpe_func_ss_100C_1v60.lib
      - 3.431
      - 3.612
      - 0.719
-   * - wpe_ff_n40C_1v95.lib
+   * - wpe_func_ff_n40C_1v95.lib
      - 1.250
      - 1.316
      - 0.258
+   * - wpe_shift_ss_100C_1v60.lib
+     - 3.645
+     - 3.827
+     - 3.098
+   * - wpe_shift_ff_n40C_1v95.lib
+     - 1.312
+     - 1.381
+     - 1.107
 
 The clock tree paths are the rising edge at zero input transition. The falling
 edge matters only to the SRAMs, which deliver read data after it, and to the
 clock gates' latches, all inside the block, so the chip need not balance it.
-The latest sink gives max_clock_tree_path. min_clock_tree_path is the SRAM
-clock divider, which hangs from the trunk ahead of the tree and drives no port,
-so the chip should balance against the mean or the maximum, never the minimum.
+The latest sink gives max_clock_tree_path. In the func models
+min_clock_tree_path is the SRAM clock divider, which hangs from the trunk ahead
+of the tree and drives no port, so the chip should balance against the mean or
+the maximum, never the minimum. In the shift models the divider sees no clock.
 The models are written without the port driver, and their clock tree paths
 without the derate, so the latest sink reads 3.612 ns here against 3.906 ns in
 the clock report.
 
-The models describe the func mode alone: clk_smp with scan_mode and scan_en held
-at 0, so scan_in, scan_mode and scan_en carry no arcs. scan_out keeps clk_smp
-arcs with the west edge's 5.0 ns output budget, since the func SDC keeps it
-timed although nothing samples it in that mode. The shift mode is timed at block level
-only, with ``wpe_shift_CORNER.sdc``. The setup and hold checks in the models include
+The func models hold clk_smp with scan_mode and scan_en at 0, so scan_in,
+scan_mode and scan_en carry no arcs there. scan_out keeps clk_smp arcs with the
+west edge's 5.0 ns output budget, since the func SDC keeps it timed although
+nothing samples it in that mode. The shift models hold scan_clk with scan_mode
+at 1, clk_smp at 0 and scan_en free: setup and hold arcs on scan_en, scan_in and
+the functional inputs, and clock-to-output arcs on every output. A chip binds
+the model of the mode that it times. The setup and hold checks in the models include
 the block's OCV derates (5% on cells and wires, 10% on the SRAMs). The
 clock-to-output arcs and the clock tree paths do not, so the chip's own cell
 delay derate applies to them as to any other cell, while the checks should not be
 derated again.
 
 The block was closed against these port budgets. The specification (Requirements
-of Bachata-WPE, Interfaces) gives all but two: rb_ready has no budget there and
-gets the fill port's 4.4 ns, since both come from the memory controller, and the
-scan ports get 10 ns on scan_clk. Each counts from the mean clock arrival at the
+of Bachata-WPE, Interfaces) gives the functional ones but rb_ready's, which gets
+the fill port's 4.4 ns, since both come from the memory controller. The scan
+ports get 10 ns and scan_en 20 ns on scan_clk (doc/plan.rst, Scan timing), and in
+the shift mode the functional ports keep their budgets on scan_clk, because a
+capture cycle samples them. Each counts from the mean clock arrival at the
 block's registers. An input delay is the time after that edge by which the
 neighbour's data reaches the block's pin, and an output delay the time that the
 neighbour needs from the block's pin to its own register before the next edge.
@@ -610,14 +623,22 @@ input and 20 fF on each output.
      - clk_smp
      -
      - 5.5, 0.0
-   * - scan_in, scan_out (shift mode)
-     - scan_clk, 40 ns
-     - 10.0, 0.0
-     - 10.0, 0.0
    * - scan_out (func mode, not sampled)
      - clk_smp
      -
      - 5.0, 0.0
+   * - scan_in, scan_out (shift mode)
+     - scan_clk, 40 ns
+     - 10.0, 0.0
+     - 10.0, 0.0
+   * - scan_en (shift mode)
+     - scan_clk
+     - 20.0, 0.0
+     -
+   * - functional inputs and outputs (shift mode)
+     - scan_clk
+     - as in the func mode
+     - as in the func mode
 
 rst_n is not timed against clk_smp. Only its path from the pin into the
 synchronizer is bounded, to 5.0 ns, by a maximum delay that ignores the clock
@@ -763,35 +784,12 @@ the SRAMs taking every fourth.
 
 The shift mode's SDC leaves scan_en free, so that it times the shift cycles, the
 capture cycles and scan_en itself on scan_clk (doc/plan.rst, Scan timing).
-Capture runs at scan_clk's rate only. The chip must meet these budgets, counted
-like the others from the mean scan_clk arrival at the block's registers (the
-shift models give that arrival in their comment line, 3.645 ns at ss and
-1.312 ns at ff from the pin on r24):
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - input delay on scan_clk (ns)
-     - output delay on scan_clk (ns)
-   * - scan_en
-     - 0 to 20.0
-     -
-   * - scan_in[7:0]
-     - 0 to 10.0
-     -
-   * - scan_out[7:0]
-     -
-     - 0 to 10.0
-   * - fill_* and rb_ready inputs
-     - 0 to 4.4
-     -
-   * - trig_in
-     - 0 to 5.0
-     -
-   * - fill_ready, rb_* and smp_* outputs
-     -
-     - 0 to 5.0 (smp_*: 5.5)
+Capture runs at scan_clk's rate only, which the specification's clock list
+(scan_clk for shift only) does not foresee; see Not done or not checked. The
+chip must meet the shift mode's budgets in the table of Clocks and timing,
+counted like the others from the mean scan_clk arrival at the block's registers
+(the shift models give that arrival in their comment line, 3.645 ns at ss and
+1.312 ns at ff from the pin on r24).
 
 scan_en reaches about 13,600 SCE pins and 3,100 clock-gate test enables through
 a buffer beside its pin and the buffer tree that placement's repair built (up to
@@ -859,7 +857,12 @@ Not done or not checked
 - The models' clock-to-output arcs carry no OCV derate, which the chip must add
   (see Views). The models were compared with the block's timing at no clock
   transition and no outside load only.
-- Capture is timed at scan_clk's 25 MHz only. No at-speed capture exists.
+- Capture runs and is timed on scan_clk at 25 MHz. The specification lists
+  scan_clk for shift only, but the hub has given every root scan_clk whenever
+  scan_mode is 1 since release 1.0, so the block's capture cycles use it. This
+  is a departure from the specification that the chip's test must accept.
+  Capture on clk_smp at speed would need the hub to switch its roots on scan_en
+  as well, an RTL change after the freeze, which was not made.
 - Every timing figure through an SRAM rests on the macros' typical-only Liberty
   with a 10% derate, and the power and IR figures on that Liberty plus the 3 mW
   per SRAM that the sign-off adds, so they are estimates.

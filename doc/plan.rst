@@ -697,7 +697,11 @@ exception is set inside scan_clk.
 The shift mode does not cover at-speed capture. The hub muxes give every root
 scan_clk while scan_mode is 1, so a capture runs at 25 MHz and tests the
 functional paths for logic faults only. Their speed is covered by the func
-mode's timing at 90, 45 and 22.5 MHz, not by a test.
+mode's timing at 90, 45 and 22.5 MHz, not by a test. The requirements name
+scan_clk for shift only, so capture on scan_clk is a departure from them, kept
+because the hub's muxes have selected on scan_mode alone since release 1.0 and
+the RTL is frozen. Capture on clk_smp would need the muxes to select on
+scan_mode and scan_en together.
 
 scan_en comes from the chip's test controller, a register on scan_clk. Its
 budget counts from the mean scan_clk arrival at the block's registers, as the

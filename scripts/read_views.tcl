@@ -231,8 +231,21 @@ if {[info exists ::env(VIEW_MODEL_CHECK)]} {
     expr {[lindex $key 1] in {rising_edge setup_rising hold_rising} && !$skip}
   }]
   if {![dict size $arcs]} { refuse "$model: no arcs from $clock" }
+  # Every port that the mode times must have its arcs: setup and hold at an input, a clock-to-output
+  # delay at an output. A model of another mode lacks them.
+  foreach pattern $::env(VIEW_MODEL_REQUIRE) {
+    foreach port [get_ports $pattern] {
+      set pin [get_full_name $port]
+      set types [expr {[get_property $port direction] eq "input" ? {setup_rising hold_rising} : {rising_edge}}]
+      foreach type $types {
+        if {![dict exists $arcs "$pin $type 0"]} { refuse "$model: no $type arc from $clock at $pin" }
+      }
+    }
+  }
+
   foreach pin [lsort -unique [lmap key [dict keys $arcs] { lindex $key 0 }]] {
-    set port [get_ports $pin]
+    set port [get_ports -quiet $pin]
+    if {$port eq ""} { refuse "$model: $pin is no port of the block" }
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
     } else {

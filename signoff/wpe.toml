@@ -46,10 +46,10 @@ name = ["smp_*"]
 modes = ["shift"]
 output_ns = [0.0, 5.5]
 
-# A capture cycle on scan_clk samples the functional inputs with their functional budgets, and scan_en
-# settles within the test controller's half period (doc/plan.rst, Modes and test).
+# A capture cycle on scan_clk samples the functional inputs with their functional budgets. scan_en
+# reaches the block within the first half of the scan_clk period, and the block's own tree takes the second.
 [[timing.port]]
-name = ["fill_*", "rb_*"]
+name = ["fill_valid", "fill_data*", "fill_type*", "fill_last", "rb_ready"]
 modes = ["shift"]
 input_ns = [0.0, 4.4]
 
