@@ -31,7 +31,8 @@ SDC's reference must belong to their own corner, and every arc of each model
 must agree with the block's own timing in its mode at its corner (see below).
 ``make fault-views`` shows it failing on a cut-off abstract, a cut-off timing
 model, the func model offered as the shift model, the shift model at ss offered
-as the one at ff, a stream without its bank SRAM layout, the project's own func
+as the one at ff, the func model at ff with trig_in's arcs under another name, a
+stream without its bank SRAM layout, the project's own func
 SDC, a shift SDC that still calls ``at_mean_arrival`` and the slow corner's func
 SDC in place of the fast one's.
 ``make fault-view-corners`` shows the model check failing on a fast model with
@@ -132,8 +133,9 @@ slack as the arc that the model should hold: the setup and hold constraints of
 each input and the late and early clock-to-output delay of each output. From the
 model it takes the first table entry (no clock or input transition) at the
 output's own capacitance, which the model counts in its load index. The two
-must agree within 0.05 ns. rst_n is not compared, since it is bounded by a
-maximum delay from its port and not by clk_smp.
+must agree within 0.05 ns, and every port that the mode times must have its
+arcs. rst_n is not compared, since it is bounded by a maximum delay from its
+port and not by clk_smp.
 
 The model writer derates the setup and hold arcs by the SDC's 5% OCV but not
 the clock-to-output arcs: their late tables are 5% short and their early tables
