@@ -161,10 +161,11 @@ define formal_fault
 	echo "bad input $(1): failed for the expected reason"
 endef
 
-formal: formal-stage-clock formal-window-hit
-fault-formal: fault-formal-stage-clock fault-formal-window-hit
+formal: formal-stage-clock formal-link-stage-clock formal-window-hit formal-window-valid
+fault-formal: fault-formal-stage-clock fault-formal-link-stage-clock fault-formal-window-hit fault-formal-window-valid
 
-.PHONY: formal-stage-clock fault-formal-stage-clock formal-window-hit fault-formal-window-hit
+.PHONY: formal-stage-clock fault-formal-stage-clock formal-link-stage-clock fault-formal-link-stage-clock
+.PHONY: formal-window-hit fault-formal-window-hit formal-window-valid fault-formal-window-valid
 
 # The store bank against a copy whose SRAM input stage is clocked from the inverted root. The fault
 # run lets the bank inputs change on falling edges too.
@@ -174,6 +175,13 @@ formal-stage-clock:
 fault-formal-stage-clock:
 	$(call formal_fault,stage_clock,a differing SRAM access)
 
+# The same for the link table, whose stage gate is built like the bank's.
+formal-link-stage-clock:
+	cd tb/formal && sby -f -d $(PROOFS)/link_stage_clock link_stage_clock.sby proof
+
+fault-formal-link-stage-clock:
+	$(call formal_fault,link_stage_clock,a differing SRAM access)
+
 # The line buffer and the window under any line stream. With both lines loaded a group end lies
 # at byte 55 or before. The fault run claims that none does.
 formal-window-hit:
@@ -181,3 +189,13 @@ formal-window-hit:
 
 fault-formal-window-hit:
 	$(call formal_fault,window_hit,a group end)
+
+# The line buffer and the window under segments that keep the coding rules. No group end lies
+# after byte 52, so byte 55 never ends a group. The proof takes the hit proof's lemmas as given,
+# so it runs after it. The fault run drops the rules.
+formal-window-valid: formal-window-hit
+	cd tb/formal && sby -f -d $(PROOFS)/window_valid_parse window_valid.sby parse
+	cd tb/formal && sby -f -d $(PROOFS)/window_valid window_valid.sby proof
+
+fault-formal-window-valid:
+	$(call formal_fault,window_valid,a pointer inside a token of a new pass)

@@ -284,11 +284,13 @@ from the inverted root.
    * - 16 (all)
      - rtl/wpe_clock_gate.sv:9, clock of bank 3's stage gate inverted
      - new
-     - proved equivalent, ``make formal`` (stage_clock)
+     - proved equivalent, ``make formal`` (stage_clock, and link_stage_clock for
+       the link table's gate)
    * - 30 (all)
      - rtl/wpe_window.sv:165, ``view_byte[446]`` stuck at 1 in the run test of ``run_high[55]``
      - 28 in m1, 27 in m3, 29 in m4
-     - reached through the ports with a segment that breaks the rules, stays listed
+     - proved unobservable with valid segments, ``make formal`` (window_valid);
+       reached only with a segment that breaks the rules
    * - 91 (control)
      - rtl/wpe_window.sv:194, ``!difference[3]`` inverted in ``hit[59]``
      - 91 in m1 to m4
@@ -311,9 +313,28 @@ copy of the bank that carries the mutation. The bank inputs may change on every
 rising edge of the root, and an SRAM stand-in keeps what the macro's input
 registers would take at each edge (nothing while a port is deselected) on its
 outputs, which must match. abc pdr proves it in about 10 s. The fault run lets
-the inputs change on falling edges too and fails with a trace at step 30. The
-link table's stage gate has the same structure, but it was not drawn and has no
-proof of its own.
+the inputs change on falling edges too and fails with a trace at step 30.
+
+The link table's stage gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link table copies its SRAM inputs through a stage gate built like the
+bank's (``u_gate_stage`` on the clk_smp root, enabled by ``q_follow``). It was
+not drawn in m5, but the same mutation there would survive for the same reason,
+so we proved it too. tb/formal/link_stage_clock.sv takes the hub from the RTL,
+the link table, and a copy of it whose ``u_gate_stage`` clock pin is inverted by
+sby's ``mutate``. The port-0 and port-1 inputs may change on every rising edge
+of the root, as the clk_q registers of the write gather and the sequencer that
+drive them do. Each of the two
+SRAMs has a stand-in like the bank proof's, so equal outputs mean equal
+accesses at every SRAM clock edge.
+
+- ``make formal-link-stage-clock``: abc pdr, PASS in 17 s.
+- ``make fault-formal-link-stage-clock``: the inputs may also change on falling
+  edges, and the proof fails with a trace at step 28 (3 s).
+
+The same fault setup without the mutation passes, so the trace comes from the
+inverted clock and not from the test harness.
 
 Survivor 91, proved unreachable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,10 +389,70 @@ The mutant reads ``run_high[55]`` as 0 there and drops the run's later groups.
 It plays 74 sample words against the RTL's 76, and then both stall. So
 the mutant can be seen at the ports, but only through a segment that breaks the
 coding rules. The interface leaves its samples unspecified, and the model flags
-the entry, so no case can hold the bench to them. We wrote none, and survivor 30
-stays listed. With valid segments no token crosses into a new pass while the
-pass is open, and the first-group argument holds, but that is argued, not
-proved.
+the entry, so no case can hold the bench to them. We wrote none. For valid
+segments the proof below shows that the mutant can't be seen.
+
+Survivor 30, proved unobservable with valid segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tb/formal/window_valid.sv takes the line buffer and the window from the RTL
+with the line stream free, as the hit proof does. The phase enable and the
+resets take any value on every root edge. h_phase is high on at most every
+other clk_h edge, as the hub makes it, because the line buffer needs that to
+keep a captured line until its parse is stored. It proves that whenever a line
+is loaded, no group end lies after byte 52. Survivor 30 changes
+``run_high[55]``, which is read only when byte 55 ends a group, so with valid
+segments it can't change anything at the ports.
+
+The one assumption encodes the coding rules of the interface (Bachata-WPE
+interface, Tokens): a valid coded segment reaches its sample count within its
+lines, and no token runs past its last line. Every group of a pass but the last
+then ends on a token at or before the one that reaches the sample count, inside
+the pass's lines. Read control follows a pass's last line with the first line of
+the next pass, so the assumption is that the window never takes a group that is
+not its pass's last on a token that starts in the current line and runs into a
+next line that opens a pass. The proof keeps the first-line flag of each ring
+half for this. A raw pass can't break it, because its tokens are two bytes from
+byte 0. Everything else stays free, including padding whose parse runs past
+the last line, segments that run out of tokens before their sample count
+without such a token, and first and last flags in any order.
+
+We proved it by k-induction with smtbmc and Yices (depth 4), with these lemmas:
+
+- every parse in the capture register, the parse register and the slots starts
+  at its entry offset,
+- in these and in the loaded ring halves each start is followed by the next
+  exactly one token length later,
+- the stored exit offset is where the line's last token ends,
+- a line loaded after the current one is parsed from that exit, unless it opens
+  a pass,
+- the pointer is a token start of the current line or byte 0, and ``base`` is
+  the count before it.
+
+From these the first start at or after the pointer lies at byte 31 at the
+latest, with a count at most 7 below the target, so the eighth start hits, at
+byte 52 at the latest. The run has two tasks. The parse task proves the parse of
+the capture register for any contents (depth 1). The proof task takes that as
+given, and also the hit proof's lemmas (start spacing, counts, line totals and
+loop state), which that proof shows for a free h_phase and so for every trace
+here. ``make formal-window-valid`` therefore runs after the hit proof.
+
+- ``make formal-window-valid``: parse task PASS in 4 s, proof task PASS in
+  1 min 55 s (basecase and induction both pass).
+- ``make fault-formal-window-valid``: the fault task drops the assumption and
+  keeps only the pointer check, as a bounded search (smtbmc with Yices, depth
+  16). It fails at step 15 in 56 s. In the trace a group that is not the last
+  of its pass ends on a two-byte token at byte 31 of the current line, and the
+  next line opens a pass. The pointer lands on byte 1 of that line, inside the
+  first token of its parse.
+
+The figures are from one run of ``make formal fault-formal`` (7 min 33 s in
+all, the hit proof 3 min 39 s of it). The four new runs take 3 min 15 s
+together, and no sby run uses more than two processes.
+
+Outside the repository we also lowered the claim to byte 51 with the
+assumption kept. A bounded search refutes it at step 13 (28 s) with a group end
+at byte 52 and the pointer at byte 31, so the bound is exact.
 
 Survivor 0
 ~~~~~~~~~~
@@ -452,7 +533,12 @@ Other checks and open items
 - ``make formal`` proves survivors 16 and 91, and the FIFO depth proof, with its
   hub ports following revision 3, proves survivor 0 again (each fault task
   refuted).
-- Survivor 30 is reached only through a segment that breaks the coding rules.
-  That valid segments can't reach it is argued, not proved.
-- The link table's stage gate has no proof, although it was not drawn.
-- Survivors 0, 16, 30 and 91 still count against the mutant figures.
+- ``make formal`` also proves the link table's stage gate against the same
+  mutation, although it was not drawn, and proves that survivor 30 can't be seen
+  with valid segments. It is reached only through a segment that breaks the
+  coding rules.
+- The window proof of survivor 30 relies on the hit proof's lemmas, so it holds
+  only while that proof passes.
+- We did not rerun the sign-off for these proofs. Survivors 0, 16, 30 and 91
+  still count against the mutant figures, because the sign-off's own proof of
+  each on the whole design does not finish in its minute.
