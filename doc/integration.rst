@@ -7,12 +7,14 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The layout figures come from run r23, the layout that ``make final`` builds from
-release 1.3 (commit 0f2cbff, clock revision 3 with the clock power construction,
-runs/clock_power.rst), and from its release run w12 (runs/signoff.rst), which
-rebuilt that layout and gave the same figures as the record run on r23. The
-hand-off views are those of w12. Release 1.2.1 (commit b3c91b8, r19, w11) is
-the previous signed-off release. Each figure names its run.
+The hand-off is release 1.3.1 (commit 9dc1586) and its release run w13
+(runs/signoff.rst), which rebuilt run r24's layout from a clean clone. r24 is
+release 1.3's layout r23 (clock revision 3 with the clock power construction,
+runs/clock_power.rst) with a buffer beside the scan_en pin added in the ECO
+(runs/scan_timing.rst), so its clock figures are r23's, line for line, and
+figures taken on r23 hold for r24 unless they concern scan_en or the shift
+mode. The hand-off views are those of w13. Release 1.3 (commit 0f2cbff, r23,
+w12) is the previous signed-off release. Each figure names its run.
 
 Views
 -----
@@ -92,34 +94,36 @@ The views of a release are the files that ``make views`` writes in a clean
 clone of the release commit, with the manifest beside them. Copies taken from
 any other build folder carry no such guarantee.
 
-On the views of r23 (release 1.3) the read-back gave these worst slacks, against
-w12, whose own extraction differs slightly. It reports 87 drivers without
-parasitics: antenna load buffers and tie cells whose outputs connect to nothing.
+On the views of w13 (release 1.3.1, layout r24) the read-back gave these worst
+slacks, against w13's sign-off, whose own extraction differs slightly. It
+reports 87 drivers without parasitics: antenna load buffers and tie cells whose
+outputs connect to nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - setup at ss, views (ns)
-     - setup at ss, w12 (ns)
+     - setup at ss, w13 (ns)
      - hold at ff, views (ns)
-     - hold at ff, w12 (ns)
+     - hold at ff, w13 (ns)
    * - func
      - 0.673
      - 0.773
      - 0.119
      - 0.095
    * - shift
-     - 9.662
-     - 9.700
+     - 4.148
+     - 4.383
      - 0.119
      - 0.095
 
 The read-back compares the two models pin by pin. For each of the 111 outputs
 with an arc from the rising clk_smp edge, it takes the first entry of the
 cell_rise and cell_fall tables (no clock transition, least load), and the fast
-model's delay must stay below 0.6 of the slow model's. On r23 the ratio lies
-between 0.342 and 0.359. A fast model that took the slow corner's delays reads
+model's delay must stay below 0.6 of the slow model's. On r24 the ratio lies
+between 0.342 and 0.359 in the func models and 0.341 and 0.357 in the shift
+models. A fast model that took the slow corner's delays reads
 about 1.0. The sign-off's closing notes (``signoff help closing``, sky130hd at
 size) report such views from sessions that hold several corners. The layout
 tool in use here wrote the right corner in every such session that we tried,
@@ -185,7 +189,7 @@ Liberty and SPEF. It reads the project's SDC of the mode and writes it again
 with each ``at_mean_arrival`` call replaced by the register that it named and
 with a ``set_propagated_clock`` line for the clocks that it propagated. The first
 lines of each view SDC give the reference, the mean arrival and the reference's
-own arrival at its corner. On r23 they are:
+own arrival at its corner. On r24 (w13) they are:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +201,7 @@ own arrival at its corner. On r23 they are:
      - reference arrival (ns)
    * - func
      - ss_100C_1v60
-     - ``u_sample_fifo.entries[6].even.data[11]$_DFF_P_/CLK`` on clk_smp
+     - ``u_sample_fifo.entries[4].even.data[40]$_DFF_P_/CLK`` on clk_smp
      - 3.539
      - 3.539
    * - func
@@ -660,7 +664,7 @@ met4 supply pins (flow/pdn.tcl). met5 between the straps is free, and the
 abstract leaves it unobstructed.
 
 The chip grid must continue every strap on met5 at both edges, at the same y and
-width. The block's static IR drop of 0.32% (5.81 mV on the worse rail, w12)
+width. The block's static IR drop of 0.32% (5.81 mV on the worse rail, w13)
 was computed with every strap end held at the supply, 160 feed points on VDD
 and 162 on VSS. The drop is larger if the chip feeds fewer straps or one edge
 only, which was not analysed. The specification gives no split of its 3% between

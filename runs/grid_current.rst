@@ -73,6 +73,9 @@ VDD and 407,705 VSS rows matched. Worst use of each layer:
       via4    48.4% of 2.49 mA/cut: 1.2040 mA/cut (1.2040 mA), via at (257.99 867.68), 1 cuts
       met4    13.1% of 6.8 mA/um: 0.8925 mA/um (1.5530 mA), macro pin segment (257.99 1330.08)-(257.99 1340.75), 1.74 um wide
 
+The release run w13 on r24 gave the same worst figures, from 404,605 VDD and
+407,709 VSS rows (one and four more than on r23), every row matched.
+
 The highest use is not at a feed point but where a met5 strap drops onto the
 supply pins of the link-table SRAMs near the west edge. Each such drop is a
 single via4 cut, since a 1.6 um crossing holds one 0.8 um cut with its

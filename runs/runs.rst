@@ -413,6 +413,16 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 671,530
+   * - w13
+     - release run of 9dc1586, release 1.3.1 (r24): SIGNOFF PASS and every own
+       check passes, scan_en timed in the shift mode, shift models, grid current
+     - sign-off
+     - 0.773
+     - 0
+     - 0.095 (func and shift, ff)
+     - not judged
+     - 0
+     - 671,563
 
 Records: synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
@@ -420,7 +430,7 @@ placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
 r6a to r19), clock_power.rst (the clock power breakdown, k1 to k7 and r20 to
 r23), scan_timing.rst (x1, s1 and r24, and the model check), grid_current.rst
-(the grid's current density), signoff.rst (w2 to w12
+(the grid's current density), signoff.rst (w2 to w13
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -445,3 +445,43 @@ utilization are the project's own checks (``make checks``), with the trigger
 run on the routed netlist, the view read-back and the FIFO proof beside them.
 On r2 all pass but the clock report's insertion delay at ss, which is listed in
 signoff/pending with its figure (runs/clock_closure.rst).
+
+w13, release 1.3.1
+------------------
+
+Before the release run the record's timing figures were renewed on r24 in the
+working tree (``--only slack,exceptions,sdc,constrained --record``), since the
+shift mode now times scan_en and the capture paths (runs/scan_timing.rst). w13
+was ``make signoff THREADS=8`` in a fresh clone of commit 9dc1586 beside the lock
+folder, with an empty HOME and a build folder of its own. It rebuilt r24, and
+the sign-off passed (31 minutes to the verdict, 49 in all with the own checks)::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        39 of 39 items passed, 241 s
+    PASS  clocks       16 of 16 items passed, 371 s
+    PASS  ir           2 of 2 items passed, 580 s
+    PASS  lvs          11 of 11 items passed, 934 s
+    PASS  drc          3 of 3 items passed, 1524 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    setup_slack_func_ss_100C_1v60_ns   0.773     hold_slack_func_ff_n40C_1v95_ns   0.095
+    setup_slack_shift_ss_100C_1v60_ns  4.383     hold_slack_shift_ff_n40C_1v95_ns  0.095
+    clock_latency_ns                   4.167     port_skew_ns                      0.170
+    clock_slew_ps                      128.9     timed_endpoints                   79764
+    ir_drop_pct                        0.323     power_mw                          92.32
+    clock_power_mw                     35.26     macro_power_mw                    41.86
+    drc_violations                     0         router_violations                 0
+    cell_area_um2                      671563    utilisation_pct                   47.22
+    lines_percent                      99.7      branches_percent                  99.7
+    mutants_percent                    90.0      control_mutants_percent           95.0
+
+Every own check passed and every bad input failed for its expected reason,
+among them the clock report at ss and ff (r23's figures), the model check of
+the four models (at most 0.013 ns apart) with its three new bad inputs, the
+grid current check (via4 at 48.4% of its limit on VSS) with its two, and the
+four survivor proofs with their fault runs. Against w12 only the shift mode's
+figures moved: its setup slack from 9.700 to 4.383 ns (now on scan_en), the
+timed endpoints from 63,000 to 79,764 and the port skew from 0.137 to 0.170 ns.

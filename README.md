@@ -13,40 +13,41 @@ holds about 37,000 instances and is hardened flat in sky130hd as the level
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout of run r23, the layout of release 1.3 (`make picture`): the ten SRAMs (dark), the standard
+Routed layout of run r24, the layout of release 1.3.1 (`make picture`): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.3, commit 0f2cbff: `make signoff` in a clean
-clone (run w12), which rebuilt the layout of run r23 (clock revision 3 with the
-clock power construction), ran the whole sign-off on it and then the own
-checks. Figures that pass through an SRAM rest on the macros' typical-only
+All figures come from release 1.3.1, commit 9dc1586: `make signoff` in a clean
+clone (run w13), which rebuilt the layout of run r24 (release 1.3's layout r23
+with a scan_en port buffer in the ECO), ran the whole sign-off on it and then
+the own checks. Figures that pass through an SRAM rest on the macros' typical-only
 Liberty view, and the IR and power figures on that view plus the 3 mW per SRAM
-that the requirements assume, so they are estimates. Release 1.2.1's figures
-(w11, r19) are given where they differ.
+that the requirements assume, so they are estimates. Release 1.3's figures
+(w12, r23) are given where they differ.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.773 ns (1.2.1: +0.551) | w12 slack |
-| setup, shift, ss | 0 ns or more | +9.700 ns | w12 slack |
-| hold, func, ff and ss | 0 ns or more | +0.095 ns (ff), +0.254 ns (ss) | w12 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.095 ns (ff), +0.476 ns (ss) | w12 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.868 ns (clk_smp), 3.906 (clk_h), 3.842 (clk_q, SRAM pins included); 1.2.1: 3.933 | w12, `make check-clocks` (runs/clock_power.rst) |
-| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.906 ns | w12, `make check-clocks` |
-| skew within each domain, ss | 0.6 ns or less | 0.508 ns (clk_smp), 0.552 (clk_h), 0.587 (clk_q) | w12, `make check-clocks` |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.602 ns at worst (clk_smp to clk_q_sram), without credit | w12, `make check-clocks` |
-| insertion and skew at ff | as above | 1.423 ns, 0.269 ns within (clk_q), 0.284 ns between | w12, `make check-clocks` |
-| SRAM window, the plan's aim and not a limit (pin within 0.10 ns of its registers' mean, registers within 0.15 ns) | aim | missed on 17 of 20 ports at ss (spread up to 0.223 ns, offsets -0.148 to +0.060 ns) and 2 of 20 at ff (offsets to -0.116 ns) | w12, `make check-clocks` |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w12 bench, `make check-trigger`, `make check-trigger-netlist` |
-| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w12 ir |
-| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w12 bench |
-| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w12 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.22% routed | w12 goals, placement |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w12 |
-| power on the workload at 90 MHz (release 1.3's conditions: below 93.3 mW, clock network 37.3 mW or less) | conditions of release 1.3 | 92.3 mW, 35.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.2.1: 99.4 and 42.3 mW; 1.1: 93.3 and 37.3 mW) | w12 power, `make clock-power` |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.773 ns | w13 slack |
+| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.383 ns, on scan_en with its 20 ns budget (1.3, scan_en held: +9.700) | w13 slack |
+| hold, func, ff and ss | 0 ns or more | +0.095 ns (ff), +0.254 ns (ss) | w13 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.095 ns (ff), +0.476 ns (ss) | w13 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.868 ns (clk_smp), 3.906 (clk_h), 3.842 (clk_q, SRAM pins included); 1.2.1: 3.933 | w13, `make check-clocks` (runs/clock_power.rst) |
+| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.906 ns | w13, `make check-clocks` |
+| skew within each domain, ss | 0.6 ns or less | 0.508 ns (clk_smp), 0.552 (clk_h), 0.587 (clk_q) | w13, `make check-clocks` |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.602 ns at worst (clk_smp to clk_q_sram), without credit | w13, `make check-clocks` |
+| insertion and skew at ff | as above | 1.423 ns, 0.269 ns within (clk_q), 0.284 ns between | w13, `make check-clocks` |
+| SRAM window, the plan's aim and not a limit (pin within 0.10 ns of its registers' mean, registers within 0.15 ns) | aim | missed on 17 of 20 ports at ss (spread up to 0.223 ns, offsets -0.148 to +0.060 ns) and 2 of 20 at ff (offsets to -0.116 ns) | w13, `make check-clocks` |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w13 bench, `make check-trigger`, `make check-trigger-netlist` |
+| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w13 ir |
+| grid DC current density, each layer and rail (technology LEF limits) | 100% or less | 48.4% at worst (a single-cut via4 onto a link-table SRAM, VSS), metals 13.1% at most, estimate | w13 ir, `make grid-current` |
+| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w13 bench |
+| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w13 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.22% routed | w13 goals, placement |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w13 |
+| power on the workload at 90 MHz (release 1.3's conditions: below 93.3 mW, clock network 37.3 mW or less) | conditions of release 1.3 | 92.3 mW, 35.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.2.1: 99.4 and 42.3 mW; 1.1: 93.3 and 37.3 mW) | w13 power, `make clock-power` |
 
 Bold figures miss their limit. The skew figure within a domain is one figure
 over all of its sinks, with credit only for the clock path that all of them
@@ -55,10 +56,19 @@ credit that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.3 is commit 0f2cbff, and it is **signed off**: `make signoff` in a
-clean clone (w12) gave SIGNOFF PASS, the lock and the record included, and
-every own check passed (runs/signoff.rst, w12). Its RTL, constraints, outline,
-pins and macro positions are release 1.2.1's. The clock trees of clock
+Release 1.3.1 is commit 9dc1586, and it is **signed off**: `make signoff` in a
+clean clone (w13) gave SIGNOFF PASS, the lock and the record included, and
+every own check passed (runs/signoff.rst, w13). It is release 1.3 completed for
+chip test and the grid: the shift mode now times scan_en from a 20 ns budget of
+the chip's test controller, together with the capture paths on scan_clk
+(doc/plan.rst, Scan timing; runs/scan_timing.rst), the ECO puts a buffer beside
+the scan_en pin, the hand-off views hold a timing model of each mode at ss and
+ff, each checked arc by arc against the block's own timing, and the grid's DC
+current density is checked on every layer and rail (runs/grid_current.rst).
+The RTL, outline, pins, macro positions and clock trees are release 1.3's.
+
+Release 1.3's RTL, constraints, outline, pins and macro positions are release
+1.2.1's. The clock trees of clock
 revision 3 (doc/plan.rst, Clocks and resets and Clock trees) are rebuilt for
 power (doc/plan.rst, Clock power construction; runs/clock_power.rst): larger
 leaf groups near the hub, sizing of leaves, taps and region branch cells before
@@ -73,7 +83,7 @@ section): 36,983 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
 frozen.
 
 Closed: every check of the sign-off command passes on the routed layout in both
-modes at ss, tt and ff (w12). The own clock report meets the insertion and
+modes at ss, tt and ff (w13). The own clock report meets the insertion and
 skew limits at ss and ff, with the SRAM pins counted in clk_q and in every pair
 that they launch or capture. The own checks for scan shift through all eight
 chains, the four-state reset check, the trigger latency on all four clk_q
@@ -81,9 +91,10 @@ phases on the RTL and the routed netlist, the SRAM input order on the RTL and
 the synthesized netlist, the shift, reset and play run on the RTL and the
 routed netlist, the bench runs from a random start state, the core
 utilization, the view read-back (each corner's view SDC with its own reference,
-and the fast model checked for the fast corner's delays), the pin table, the
-FIFO depth proof, the two survivor proofs and the clock power breakdown pass in
-w12, and each was seen to fail on its bad input.
+the fast models checked for the fast corner's delays, and every arc of each
+model against the block's own timing), the pin table, the FIFO depth proof, the
+four survivor proofs, the clock power breakdown and the grid current check pass
+in w13, and each was seen to fail on its bad input.
 
 Open, none of it a limit of the specification:
 
@@ -97,13 +108,22 @@ Open, none of it a limit of the specification:
   limits that the window served are met on every SRAM pair, and the sign-off
   times setup and hold at every SRAM pin. A buffer of its own for each group of
   SRAM registers, for a finer step, was not built.
-- Four mutants survive in the sign-off's figures: two proved equivalent or
-  unreachable by `make formal`, one reachable only with a segment that breaks
-  the coding rules, whose samples the interface leaves free, and the FIFO count
-  bit (runs/mutants.rst).
+- Four mutants survive in the sign-off's figures, because its own proof of each
+  on the whole design does not finish in its minute. `make formal` proves each
+  of them, or of its kind, equivalent or unobservable: the FIFO count bit, the
+  stage gates of the banks and the link table, and the window's bytes 55 and 59,
+  the first for segments that keep the coding rules (runs/mutants.rst).
+- Capture runs on scan_clk at 25 MHz. The requirements list scan_clk for shift
+  only, and capture on clk_smp would need an RTL change after the freeze; the
+  departure is stated for the chip's test to accept (doc/design_review.rst, S3).
+- The timing models' clock-to-output arcs carry no OCV derate, which the chip
+  must add as doc/integration.rst (Views) gives.
+- scan_en reaches its pins through the tree of up to 23 stages that placement's
+  repair built (13.4 ns at ss). A balanced tree was tried and moved the routed
+  clock trees over the insertion limit (runs/scan_timing.rst, s1).
 
 The hand-off views (`make views`, with a manifest of their commit and
-checksums) are those that w12 wrote from r23's layout; doc/integration.rst
+checksums) are those that w13 wrote from r24's layout; doc/integration.rst
 describes them.
 
 ### Releases
@@ -118,12 +138,13 @@ and do not travel with every clone.
 | 1.2 | 1325c63 | w10 | r19 | not signed off (SRAM window, then a limit of the own clock report) |
 | 1.2.1 | b3c91b8 | w11 | r19 | signed off |
 | 1.3 | 0f2cbff | w12 | r23 | signed off |
+| 1.3.1 | 9dc1586 | w13 | r24 | signed off |
 
 A release is rebuilt from its commit in a separate working tree, with the
 build folder inside it:
 
-    git worktree add ../wpe-1.3 0f2cbff
-    cd ../wpe-1.3 && make signoff
+    git worktree add ../wpe-1.3.1 9dc1586
+    cd ../wpe-1.3.1 && make signoff
 
 ## Using the repository
 
@@ -139,13 +160,16 @@ checks the IR feed points against the floorplan, runs the four-state reset,
 trigger-latency and utilization checks, the bench runs from a random start
 state, the SRAM input order check on the RTL and the synthesized netlist, the
 shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
-proof and the two survivor proofs, and shows the own checks failing on their
-bad inputs. It took 9 minutes in a clean clone of 0f2cbff with an empty HOME.
+proof and the four survivor proofs, and shows the own checks failing on their
+bad inputs. It took 13 minutes in a clean clone of 9dc1586 with an empty HOME, beside the
+release run w13 (8 minutes alone at commit 197fd06).
 `make clock-power` splits the clock network's power by part from a sign-off
-run's power table, and `make clock-branches` times each region branch.
+run's power table, `make clock-branches` times each region branch, and
+`make grid-current` judges the grid's current density from a sign-off run's IR
+currents.
 `make signoff` rebuilds the layout from a clean checkout to GDS, including the
 ECO stage, writes the hand-off views and runs the whole sign-off, the own
-checks and the view read-back (42 minutes for w12 on 15 cores, 30 of them to
+checks and the view read-back (49 minutes for w13 on 15 cores, 31 of them to
 the sign-off's verdict).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
