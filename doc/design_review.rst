@@ -734,3 +734,90 @@ release run.
      - As P8: the skew limits are the functional domains', and the shift mode
        is held to setup and hold, which the sign-off times at every corner.
      - sign-off slack in the shift mode
+
+Functional ECO (release 1.4)
+----------------------------
+
+The ECO that makes UNDERRUN and TRIGGER_EARLY write-one-to-clear and changes ID
+was reviewed by one fresh reader, who had the requirements and the plan with its
+ECO section only. The reader counted the edges of a clear against a following
+readback, set against clear, each reset, scan and capture, the new registers'
+clocks, the crossing of the die at ss and hold at ff, the ID and the size
+bounds, and reported E1 to E8 on the section as first written. The readback
+order, the resets and the timing budget were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - E1
+     - medium
+     - The new registers were to take the clock leaf of their neighbour. If
+       that leaf were a gate copy, ``status_clear`` would load only on a
+       transfer and hold a clear of 1 after the clearing write, so an
+       underrun 20 idle cycles later would be erased at once.
+     - The ECO stage takes the clock only from a standing scan flop whose leaf
+       driver is a clock buffer, and stops if none is found. The chosen
+       neighbour is register_address[4] on the ungated leaf
+       clock_tree_smp_leaf2776.
+     - the ECO's equivalence check; make eco-checks (check-clocks); the
+       patched bench's clears followed by later events
+   * - E2
+     - medium
+     - The leaf gains two sinks at the far west. Derate and leaf spread
+       already use about 0.54 of the 0.6 ns skew limit, so "a few
+       picoseconds" had to be measured.
+     - Measured on the ECO's database by the clock report, before and after,
+       in runs/eco.rst.
+     - make eco-checks (check-clocks); sign-off clocks and slack
+   * - E3
+     - low
+     - Placed at the centre of its pins, a flag's input gate lands near the
+       middle of the die, and the flag's event and feedback paths gain up to
+       1.85 mm of wire.
+     - A new gate that drives a register input is placed beside that register,
+       and only the clear line crosses the die.
+     - runs/eco.rst, placement table; sign-off slack
+   * - E4
+     - low
+     - An event seen at edge n + 1 or n + 2 comes after the clearing word has
+       transferred and is still cleared. The interface did not give that
+       offset.
+     - The interface counts every edge as the ports sample it: a clear is seen
+       from n + 3, a trigger at edge n or a low smp_valid at n + 3 meets it
+       and wins, and earlier events are cleared.
+     - the patched bench's status_clear run (triggers at n - 1, n, n + 1;
+       missing words 2 and 3 edges after the word)
+   * - E5
+     - low
+     - Both registers follow the same flop, so one chain grows by two, not
+       each chain by one.
+     - The plan says so. The ECO stage writes the new length of chain 0 (1,701)
+       into the ECO's stitch report.
+     - make eco-checks (check-scan, check-shift-reset-netlist)
+   * - E6
+     - low
+     - Each added cell drives a net, so 40 cells make at least 40 new nets, not
+       26.
+     - The figure is corrected, and the bound on rerouted nets now allows for
+       the router's moves of neighbouring wires, which the first trial showed.
+     - sign-off goals (nets_rerouted)
+   * - E7
+     - note
+     - Bit 0 of the ID could lose its term in metal by tying an input, so
+       "cannot be made in metal alone" had the wrong reason.
+     - The reason is that bit 1 needs a new term and no spare gate exists; the
+       change is an all-layer ECO.
+     - none needed
+   * - E8
+     - note
+     - The section named neither a proof of the edited netlist against the
+       patched RTL nor the ECO's own sign-off configuration.
+     - Both are named in the section. The patched bench reads every register
+       address with bits 0 and 1 at both values in its registers run.
+     - sign-off equiv and rtl on signoff/wpe_eco.toml

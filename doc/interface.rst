@@ -8,6 +8,11 @@ sends four 16-bit samples per clk_smp cycle to the DAC interface on the sample
 port. This document gives what is seen at the ports and in the registers, fully
 enough to verify the block from. The microarchitecture is in the plan.
 
+Two revisions of the register map exist. Revision 1 is that of releases 1.0 to
+1.3.1. Revision 2 (release 1.4) is made as an ECO on the layout of release
+1.3.1, and differs only in STATUS, which gains write-one-to-clear flags, and in
+ID. Where this document gives no revision, both behave alike.
+
 Ports
 -----
 
@@ -229,12 +234,12 @@ Registers
      - 7:0 entry at which START begins
    * - 0x02
      - STATUS
-     - read
+     - read; read and write from revision 2
      - 0 PLAYING, 1 ARMED, 2 WAIT_TRIGGER, 3 UNDERRUN, 4 TRIGGER_EARLY, 15:8 ENTRY
    * - 0x03
      - ID
      - read
-     - 0x5750_4501
+     - 0x5750_4501 in revision 1, 0x5750_4502 in revision 2
 
 - START (write 1) starts playback at entry START_ENTRY when the block is idle.
   It is ignored while PLAYING is 1. The START and every fill-port write that
@@ -247,10 +252,41 @@ Registers
 - UNDERRUN is set when smp_valid is low in a cycle after the first word of a
   playback has left and before its last word has left, except while the block
   waits for a trigger. TRIGGER_EARLY is set when a trigger is ignored because it
-  came while WAIT_TRIGGER was 1 and ARMED was 0. Both stay set until rst_n or a
-  soft reset.
+  came while WAIT_TRIGGER was 1 and ARMED was 0. In revision 1 both stay set
+  until rst_n or a soft reset. Revision 2 also clears them by a write to STATUS,
+  see Clearing status flags.
 - ENTRY is the link-table entry whose segment the sequencer is reading. It
   keeps its value when playback ends, and reads 0 after rst_n or a soft reset.
+
+Clearing status flags
+---------------------
+
+Revision 2 makes UNDERRUN and TRIGGER_EARLY write-one-to-clear, so that firmware
+can clear them between playbacks without a soft reset. A register write to
+STATUS clears UNDERRUN where bit 3 of the word is 1 and TRIGGER_EARLY where bit
+4 is 1. Other bits, and bits of 0, change nothing. In revision 1 a write to
+STATUS is ignored.
+
+Edges are counted as the ports sample them, from the edge n at which the STATUS
+word transfers on the fill port.
+
+- The flags are seen cleared from edge n + 3 on.
+- UNDERRUN is seen set from each edge m at which smp_valid is low between the
+  first and the last word of a playback (see Rate). TRIGGER_EARLY is seen set from
+  edge k + 3 on, for a trigger at edge k that finds WAIT_TRIGGER at 1 and ARMED at
+  0 at edge k + 2.
+- An event that would be seen from edge n + 3, the edge of the clear, leaves the
+  flag set, so no event is lost. A later event sets the flag again. For
+  TRIGGER_EARLY this is a trigger at edge n, and for UNDERRUN a low smp_valid at
+  edge n + 3. Events seen before edge n + 3 are cleared.
+- A readback of STATUS whose request follows the clearing word on the fill port
+  returns each flag clear, unless its event is seen from edge n + 3 or later.
+  This holds because a readback returns every write that came before it.
+- rst_n and the soft reset clear both flags, and win over a clear that meets
+  them. After either reset a clearing word takes effect like any other, also
+  in the first register-write packet that the fill port accepts.
+- Nothing else changes: ID reads 0x5750_4502, and throughput, flow control and
+  the trigger latency of 4 cycles on every clk_q phase stay as in revision 1.
 
 Segment store and link table
 ----------------------------
@@ -441,3 +477,17 @@ Requests that meet
      - the packet pauses and resumes after it; the response completes
    * - rst_n during a fill packet or a readback
      - both are lost
+   * - STATUS write that clears a flag whose event sets it at the same edge
+       (revision 2)
+     - the flag stays set
+   * - readback of STATUS after a clearing write (revision 2)
+     - returns the flag clear unless its event is seen from edge n + 3 or
+       later
+   * - STATUS write that clears both flags (revision 2)
+     - both flags are seen clear from edge n + 3
+   * - STATUS write during or just before rst_n or a soft reset (revision 2)
+     - the reset clears both flags; a clear that reaches them during the
+       reset changes nothing
+   * - STATUS write in the first packet accepted after rst_n or a soft reset
+       (revision 2)
+     - takes effect like any other

@@ -773,3 +773,98 @@ Synthesis of revision 3 at commit cfafe12, the last that changed rtl/, gives
 36,993 instances, 441,300 um2 of cell area and 13,611 registers (revision 2:
 36,151, 428,834 um2 and 13,102; the sign-off counts 36,983 cells). The input stage
 accounts for 507 registers, ``q_enable`` and ``q_follow`` for two more.
+
+Functional ECO (release 1.4)
+----------------------------
+
+Revision 2 of the register map makes UNDERRUN and TRIGGER_EARLY
+write-one-to-clear and changes ID to 0x5750_4502, so that firmware can clear the
+flags between playbacks without the soft reset, which also stops playback. The
+interface document gives the behaviour. The change is made as an ECO on release
+1.3.1's routed database: the frozen RTL, bench and scripts stay as they are and
+still rebuild that database, the RTL and test changes are patches in eco/ that
+make applies to a copy in build/eco/src, and the ECO stage edits the released
+layout.
+
+Logic. The clear is decoded in the fill parser's word stage, beside START and
+START_ENTRY, as a register write whose address is 2. One new register pair,
+``status_clear[1:0]`` on clk_smp, takes bits 4:3 of that word and is 0 in every
+other cycle. It resets with rst_smp, like the rest of the fill parser, and the
+soft reset leaves it alone. It drives the flags in the output stage directly:
+a flag is set when its event comes, else cleared when its bit of
+``status_clear`` is 1, and the output stage's reset (rst_smp or soft_smp) wins
+over both. No other register changes function, apart from bits 0 and 1 of the
+readback data register, whose inputs hold the ID.
+
+Order against readback. A STATUS word that transfers at edge n is in the word
+stage after n, in ``status_clear`` after n + 1 and in the flags after n + 2. A
+readback request behind it transfers at n + 1 at the earliest, reaches the
+readback state machine after n + 2 and loads the readback data register at
+n + 3 from the flags as they stand after n + 2. The clear therefore leads the
+earliest readback by one cycle. A register added on the clear's way to the
+flags, for timing or placement, would break this order, so none is allowed. An
+event that sets a flag at n + 2 wins over the clear and is seen by the
+readback, as the interface requires.
+
+Resets. rst_n clears ``status_clear`` and the flags through rst_smp. A clear in
+flight when the soft reset starts reaches flags that the soft reset holds
+clear, and is lost with nothing to clear. The fill port accepts nothing during
+either reset, so a clearing word can only follow it, and nothing holds
+``status_clear`` in its first cycle after a reset ends.
+
+Floorplan and timing. The fill parser sits in the west band (its word stage at
+about x = 750 um) and the flags in the output stage at about x = 2,600 um. The
+clear crosses 1.85 mm in one clk_smp period from a register to a flag's input
+gate, as the flags' readback path already does in the other direction. With
+11.1 ns less 0.333 ns of uncertainty and the 5% derate, about 10 ns is left for
+a clock-to-output of 0.5 ns, two gates and a buffered 1.85 mm line, which takes
+about 2 to 3 ns at ss. Hold is met by the wire on this path. The short path from
+the word-stage registers into ``status_clear`` shares a clock leaf with them
+and may need a delay cell at ff, which the ECO's hold repair gives.
+
+Placement and clocks. The new registers are placed beside the standing
+registers that feed their inputs (word_data and register_address), so only
+their outputs cross the die. A new gate that drives a register input is placed
+beside that register, so the flags keep short event paths, and every other new
+gate at the centre of the pins it connects. All go into free sites with every
+standing cell locked. Each new register takes the clock net of the nearest
+standing scan flop whose leaf driver is a clock buffer, never a clock gate,
+because the clear must be loaded in every cycle: a register behind a gate would
+hold a clear of 1 and erase later events. The ECO stage stops if no such flop
+is found. The word-stage registers are ungated clk_smp registers, so the two
+new ones share their leaf, which gains two sinks. The clock report on the ECO's
+database gives the leaf's delay and the domain's skew against the release.
+
+Scan. Both registers are scan flops (sdfxtp) with SCE on the scan_en net of
+their neighbour, and both follow that neighbour in its chain, so the shift path
+between them sees no skew beyond the leaf. The chain grows by two. The ECO
+stage finds the chain at its scan_out port and writes the new lengths into the
+ECO's stitch report, against which the scan shift check runs.
+
+Checks. The ECO has its own sign-off configuration (signoff/wpe_eco.toml), with
+the locked limits, the patched sources, a [frozen] table against the released
+layout and goals on the frozen figures. Its equivalence check proves the ECO's
+layout equal to the resynthesized patched RTL, and its rtl check compares it
+with the patched RTL. The project's own checks run on the ECO's database as on
+the base.
+
+ID. The synthesized netlist holds two tie cells in the whole block, neither of
+them on the ID. Synthesis folds the ID constant into the readback multiplexer,
+where bit 0 of the readback data register has a term for address 3 and bit 1
+has none. Bit 0 could lose its term in metal, by moving that input to a tie
+net, but bit 1 needs a new term, and the layout has no spare gate to give it.
+The ID change is therefore an all-layer change, and the ECO replaces the input
+gates of both readback data registers like the other cones.
+
+Size. Trial synthesis of the patched RTL, compared by function with the
+released netlist (scripts/eco_patch.py), changes six register inputs: the two
+new registers, the two flags and bits 0 and 1 of the readback data register.
+Their cones need 22 new gates down to nets that the layout already has. With
+about 16 buffers and delay cells from repair on the long nets and the short
+hold path, we estimate 40 added cells, and set the ECO's goal at twice that
+(80). The gates of the old cones that drive nothing afterwards are removed
+(about 10). Each added cell drives a new net, and about 45 standing nets gain or
+lose a pin (the cones' inputs, the clock leaf, the scan links). Incremental
+detailed routing also reroutes neighbours of the new wires to clear spacing,
+which a first trial showed to be about twice as many again, so we bound the
+nets rerouted at 300 of the block's 52,000.
