@@ -438,6 +438,12 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 
 .PHONY: clock-picture
 
+# FUNCTIONAL ECO
+# Left out where this Makefile runs on the ECO's own build folder, for its views and checks.
+ifneq ($(abspath $(BUILD)),$(abspath build/eco))
+include eco.mk
+endif
+
 # SIGN-OFF
 # The whole run, then the project's own checks and their bad inputs, on the layout as the flow builds it
 # from the sources. Every part runs, and the target fails if any part failed.

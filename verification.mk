@@ -15,13 +15,18 @@ bench:
 # random value, at the first clock's period. The seed is fixed so that a failure repeats. A run passes
 # on exit 0 with BENCH PASS and no BENCH FAIL.
 RANDOM_START_SEED ?= 7
-BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
-BENCH_PERIOD = python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'
+# The ECO's checks give the patched copy's bench, design description and case folder.
+WPE_BENCH ?= tb/wpe_tb.sv
+BENCH_DESIGN ?= design.json
+BENCH_CASES ?=
+export BENCH_DESIGN
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
+BENCH_PERIOD = python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])'
 
 # $(1) build folder, $(2) RTL files
 define random_start
 ( rm -rf $(1) && mkdir -p $(1) && $(BENCH_RUNS) > $(1)/runs.txt && period=$$($(BENCH_PERIOD)) || exit 1; \
-  $(VERILATE) --Mdir $(1)/obj --top-module wpe_tb -o bench $(2) tb/sram_models.sv tb/wpe_tb.sv > $(1)/build.log 2>&1 \
+  $(VERILATE) --Mdir $(1)/obj --top-module wpe_tb -o bench $(2) tb/sram_models.sv $(WPE_BENCH) > $(1)/build.log 2>&1 \
     || { tail -20 $(1)/build.log; echo "random start: the bench did not build"; exit 1; }; \
   passed=0; failed=0; \
   while read -r run; do \
@@ -75,7 +80,7 @@ fault-formal:
 # first rise of rst_n. The fault run feeds the store banks' SRAMs straight from the clk_q registers,
 # past their input stage.
 SRAM_ORDER_SEED ?= 7
-SRAM_ORDER_BENCH = tb/sram_models.sv tb/wpe_tb.sv tests/sram_order_monitor.sv
+SRAM_ORDER_BENCH = tb/sram_models.sv $(WPE_BENCH) tests/sram_order_monitor.sv
 
 # $(1) build folder, $(2) design sources, $(3) label
 define sram_order
@@ -112,7 +117,7 @@ fault-sram-order:
 # leaves the divider out of the reset.
 SHIFT_RESET_SEED ?= 7
 SHIFT_RESET_CYCLES ?= 1800
-SHIFT_RESET_BENCH = tb/sram_models.sv tb/wpe_tb.sv tests/shift_reset_tb.sv
+SHIFT_RESET_BENCH = tb/sram_models.sv $(WPE_BENCH) tests/shift_reset_tb.sv
 
 # $(1) build folder, $(2) design sources, $(3) label, $(4) shift cycles, $(5) more build options, $(6) stitch report
 define shift_reset

@@ -73,7 +73,8 @@ check-scan:
 
 # RESET X CHECK
 # The RTL and the synthesized netlist, four-state, from power-up through reset and 400 idle cycles.
-XSTATE_BENCH = tb/sram_models.sv tests/reset_xstate_tb.sv --top reset_xstate_tb
+XSTATE_BENCH = tb/sram_models.sv tests/reset_xstate_tb.sv --top reset_xstate_tb $(XSTATE_ID)
+XSTATE_ID ?=
 
 check-xstate:
 	@mkdir -p $(CHECKS)/xstate
@@ -86,7 +87,7 @@ check-xstate:
 check-trigger:
 	@mkdir -p $(CHECKS)
 	python3 scripts/trigger_latency.py $(CHECKS)/trigger.log -- \
-	  $(FOUR_STATE_SIM) $(RTL_FILES) tb/sram_models.sv tb/wpe_tb.sv --top wpe_tb +test=trigger
+	  $(FOUR_STATE_SIM) $(RTL_FILES) tb/sram_models.sv $(WPE_BENCH) --top wpe_tb +test=trigger $(BENCH_CASES)
 
 # TRIGGER LATENCY ON THE ROUTED NETLIST
 # The same run on the routed netlist, with scan_mode and scan_en held at 0 by the testbench.
@@ -96,7 +97,7 @@ check-trigger-netlist:
 	@test -s $(ROUTED_NETLIST) || { echo "no routed netlist $(ROUTED_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS)
 	python3 scripts/trigger_latency.py $(CHECKS)/trigger_netlist.log -- \
-	  $(NETLIST_SIM) $(ROUTED_NETLIST) tb/sram_models.sv tb/wpe_tb.sv --top wpe_tb +test=trigger
+	  $(NETLIST_SIM) $(ROUTED_NETLIST) tb/sram_models.sv $(WPE_BENCH) --top wpe_tb +test=trigger $(BENCH_CASES)
 
 # CORE UTILIZATION
 check-utilization:

@@ -2,6 +2,7 @@
 """Runs the shift, reset and play bench and judges each run's log."""
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -18,6 +19,11 @@ DONE_LINE = re.compile(r"^SHIFT RESET DONE divider (\w+), (\d+) shift cycles, (\
                        r"under rst_n (\d+) clk_q and (\d+) clk_sram rises with (\d+) unpaired; play: (\d+) clk_q rises, "
                        r"(\d+) clk_sram rises, (\d+) in one step, (\d+) faults$")
 
+
+
+def run_name(run):
+    """A bench run's name, without the case folder that the ECO's copy adds."""
+    return ",".join(word.lstrip("+") for word in run.split() if not word.startswith("+cases="))
 
 def read_chains(path):
     """The flop count of each chain of a stitch report, in chain order."""
@@ -84,7 +90,7 @@ def main():
     if lengths and cycles <= max(lengths):
         print("shift reset %s: %d shift cycles do not pass the longest chain of %d flops" % (label, cycles, max(lengths)))
         return 1
-    design = json.load(open(ROOT / "design.json"))
+    design = json.load(open(ROOT / os.environ.get("BENCH_DESIGN", "design.json")))
     period = design["clocks"][0]["period_ns"]
     listed = design["bench"]["plusargs"]
 
@@ -94,12 +100,14 @@ def main():
         print("  chains of %s flops, each checked end to end" % ", ".join(map(str, lengths)))
     failed = 0
     for run, divider in RUNS:
-        name = "%s,divider=%s" % (run.lstrip("+").replace(" ", ","), divider)
+        name = "%s,divider=%s" % (run_name(run), divider)
         log = work / ("%s.log" % name)
-        if run not in listed:
+        matches = [entry for entry in listed if run_name(entry) == run_name(run)]
+        if not matches:
             failed += 1
             print("FAIL %s: %s is no bench run of design.json" % (name, run))
             continue
+        run = matches[0]
         command = [str(binary), "+verilator+seed+%s" % seed, "+verilator+rand+reset+2"] + run.split() + \
                   ["+period_ns=%s" % period, "+divider=%s" % divider, "+shift_cycles=%d" % cycles,
                    "+shift_seed=%s" % seed]

@@ -2,6 +2,7 @@
 """Runs the bench with the SRAM input order monitor and judges each run's counts."""
 
 import json
+import os
 import re
 import subprocess
 import sys
@@ -15,6 +16,11 @@ COUNT_LINE = re.compile(r"^SRAM ORDER (\S+)\.u_sram_order port ([01]): (\d+) edg
 FAULT_LINE = re.compile(r"^SRAM ORDER FAULT (\S+?)\.u_sram_order\S* (port [01]: .*)$")
 FAULT_PRINT_LIMIT = 20
 
+
+
+def run_name(run):
+    """A bench run's name, without the case folder that the ECO's copy adds."""
+    return ",".join(word.lstrip("+") for word in run.split() if not word.startswith("+cases="))
 
 def judge(log_text):
     """Returns the faults of one run's log and its totals (ports, edges, changes)."""
@@ -64,7 +70,7 @@ def main():
         print(__doc__.strip())
         return 2
     label, work, binary, seed = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4]
-    design = json.load(open(ROOT / "design.json"))
+    design = json.load(open(ROOT / os.environ.get("BENCH_DESIGN", "design.json")))
     runs = design["bench"]["plusargs"]
     period = design["clocks"][0]["period_ns"]
     if not runs:
@@ -75,7 +81,7 @@ def main():
           "time step of a rising edge of the port's clock" % (label, seed, period))
     failed = 0
     for run in runs:
-        name = run.lstrip("+").replace(" ", ",")
+        name = run_name(run)
         log = work / ("%s.log" % name)
         command = [str(binary), "+verilator+seed+%s" % seed, "+verilator+rand+reset+2"] + run.split() + \
                   ["+period_ns=%s" % period]

@@ -118,6 +118,7 @@ module reset_xstate_tb;
     logic [31:0] status;
     logic [31:0] start_entry;
     logic [31:0] id;
+    logic [31:0] block_id;
     repeat (RESET_CYCLES) tick();
     rst_n = 1'b1;
 
@@ -135,10 +136,14 @@ module reset_xstate_tb;
       $display("XSTATE FAIL START_ENTRY reads %08h", start_entry);
       $error("START_ENTRY holds X or Z");
     end
-    if (id !== 32'h5750_4501) begin
+    // Revision 2 of the register map (the ECO) reads another ID.
+    if (!$value$plusargs("block_id=%h", block_id)) begin
+      block_id = 32'h5750_4501;
+    end
+    if (id !== block_id) begin
       failures++;
       $display("XSTATE FAIL ID reads %08h", id);
-      $error("ID is not 57504501");
+      $error("ID is not %08h", block_id);
     end
 
     repeat (RUN_CYCLES) tick();
