@@ -445,14 +445,18 @@ include eco.mk
 endif
 
 # SIGN-OFF
-# The whole run, then the project's own checks and their bad inputs, on the layout as the flow builds it
-# from the sources. Every part runs, and the target fails if any part failed.
-signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views
+# Both levels of the release as the flow builds them from the sources: the base layout, which the frozen
+# sources rebuild, and the functional ECO on it. Each gets the whole sign-off run of its configuration,
+# one after the other, and the project's own checks; the hand-off views come from the ECO's layout
+# (build/eco/views). Every part runs, and the target fails if any part failed.
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views eco-views
 	@status=0; \
 	signoff run signoff/wpe.toml || status=1; \
 	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views fault-view-corners pin-table-check fault-pin-table \
 	  formal fault-formal check-sram-order check-sram-order-netlist fault-sram-order check-shift-reset check-shift-reset-netlist \
 	  fault-shift-reset random-start fault-random-start clock-power clock-branches grid-current || status=1; \
+	signoff run signoff/wpe_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -k eco-model eco-checks || status=1; \
 	exit $$status
 
 # CI
@@ -506,6 +510,8 @@ ci: tools model
 	$(MAKE) --no-print-directory check-sram-order check-sram-order-netlist fault-sram-order
 	$(MAKE) --no-print-directory check-shift-reset check-shift-reset-netlist fault-shift-reset
 	$(MAKE) --no-print-directory formal fault-formal
+	$(MAKE) --no-print-directory eco-sources eco-model
+	signoff run signoff/wpe_eco.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_ci
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \

@@ -41,8 +41,8 @@ $(eval $(call content_hash,eco_synth,$(ECO_RTL_FILES) $(SDC_FILE) tools/synth.tc
 
 eco-synth: $(ECO_RESULTS)/1_synth.v
 
-$(ECO_RESULTS)/1_synth.v: RESULTS = $(ECO_RESULTS)
-$(ECO_RESULTS)/1_synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_RESULTS)/1_synth.v: private RESULTS = $(ECO_RESULTS)
+$(ECO_RESULTS)/1_synth.v: private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_RESULTS)/1_synth.v: $(HASHES)/eco_synth.sha
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	@rm -rf $(ECO_RESULTS)/stages
@@ -76,14 +76,14 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_patch.tcl flow/functional_eco.tcl
 	  || { tail -20 $(ECO_LOGS)/5_3_eco_report.log; false; }
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@cat $(ECO_LOGS)/5_1_eco_edit.log $(ECO_LOGS)/5_2_eco_repair.log $(ECO_LOGS)/5_3_eco_report.log \
-	  | grep -E '^(ECO|before ECO|routed ECO|after ECO)' | tee $(ECO_REPORTS)/5_eco.rpt
+	  | grep -E '^(ECO|before ECO|routed ECO|after ECO|  removed)' | tee $(ECO_REPORTS)/5_eco.rpt
 
 # FINAL REPORT AND GDS
 # The flow's own final stage and stream, on the ECO's results.
 ECO_FINAL = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
-$(ECO_FINAL): RESULTS = $(ECO_RESULTS)
-$(ECO_FINAL): LOGS = $(ECO_LOGS)
-$(ECO_FINAL): REPORTS = $(ECO_REPORTS)
+$(ECO_FINAL): private RESULTS = $(ECO_RESULTS)
+$(ECO_FINAL): private LOGS = $(ECO_LOGS)
+$(ECO_FINAL): private REPORTS = $(ECO_REPORTS)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 	$(LAYOUT_ENV) $(FLOW_MAKE) do-finish > $(ECO_LOGS)/6_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/6_finish.log; false; }
@@ -118,3 +118,11 @@ eco-checks: eco-layout $(ECO_BUILD)/design.json
 # The patched bench on the unpatched RTL must fail (registers on the ID, status_clear on the first clear).
 eco-bench:
 	signoff run signoff/wpe_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
+
+# PICTURE
+# Where the ECO's cells went (green) and where the removed gates stood (red), over the SRAMs.
+eco-picture: $(ECO_REPORTS)/eco_cells.png
+
+$(ECO_REPORTS)/eco_cells.png: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_REPORTS)/5_eco.rpt $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@ \
+	  $(ADDITIONAL_LEFS)

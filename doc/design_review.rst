@@ -765,8 +765,8 @@ order, the resets and the timing budget were found sound.
        driver is a clock buffer, and stops if none is found. The chosen
        neighbour is register_address[4] on the ungated leaf
        clock_tree_smp_leaf2776.
-     - the ECO's equivalence check; make eco-checks (check-clocks); the
-       patched bench's clears followed by later events
+     - sign-off fault eco_clear_held (a clear register that holds its value,
+       caught by the bench); the ECO's equivalence check
    * - E2
      - medium
      - The leaf gains two sinks at the far west. Derate and leaf spread

@@ -423,8 +423,39 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 671,563
+   * - n1
+     - functional ECO on r24 (eco.rst): new gates at the centre of their pins,
+       repair on placement estimates in the edit session, which saw none
+     - ECO, routed
+     - -3.027 (rb_data_q[1], sign-off)
+     - -3.027
+     - 0.094 (ff)
+     - not judged
+     - 0
+     - not recorded
+   * - n2
+     - functional ECO on r24, release 1.4's layout: gates beside the registers
+       they feed, repair on extracted wires in a session of its own; 33 cells
+       added, 18 removed, 224 nets rerouted
+     - ECO, routed
+     - 0.590
+     - 0
+     - 0.094 (func and shift, ff)
+     - not judged
+     - 0
+     - 671,705
+   * - w14
+     - sign-off of n2 with signoff/wpe_eco.toml in the working tree, with
+       --record: SIGNOFF PASS, every own check on n2 passes
+     - sign-off
+     - 0.590
+     - 0
+     - 0.094 (func and shift, ff)
+     - not judged
+     - 0
+     - 671,705
 
-Records: synthesis.rst (first synthesis and the decoder count),
+Records: eco.rst (n1, n2, w14), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:

@@ -20,3 +20,24 @@ wpe,setup_slack_ns,0.7725
 wpe,synth_cells,36983
 wpe,timed_endpoints,79764
 wpe,wire_length_um,4.31154e+06
+wpe_eco,bench_coded_samples_per_cycle,4
+wpe_eco,bench_cycles,6463
+wpe_eco,bench_late_cycles,75
+wpe_eco,bench_raw_samples_per_cycle,4
+wpe_eco,bench_trigger_latency_phase0,4
+wpe_eco,bench_trigger_latency_phase1,4
+wpe_eco,bench_trigger_latency_phase2,4
+wpe_eco,bench_trigger_latency_phase3,4
+wpe_eco,cell_area_um2,671705
+wpe_eco,core_area_um2,7.2055e+06
+wpe_eco,die_area_um2,7.32183e+06
+wpe_eco,excepted_endpoints,4
+wpe_eco,exceptions,8
+wpe_eco,hold_slack_ns,0.093921
+wpe_eco,max_delays_ns,5
+wpe_eco,period_ns,11.1
+wpe_eco,power_mw,92.3463
+wpe_eco,setup_slack_ns,0.589661
+wpe_eco,synth_cells,36884
+wpe_eco,timed_endpoints,79774
+wpe_eco,wire_length_um,4.32065e+06

@@ -44,3 +44,34 @@ max = 300
 name = "unpatched_rtl"
 build = "cp rtl/wpe.sv rtl/wpe_fill_parser.sv rtl/wpe_output_stage.sv build/eco/src/rtl/"
 fails = "bench"
+
+# Mutations of the ECO's own RTL in the patched copy, each caught by the patched bench's status_clear run.
+[[fault]]
+name = "eco_clear_wins"
+build = "patch -p1 -s -i tests/faults/eco_clear_wins.patch build/eco/src/rtl/wpe_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_bits_swapped"
+build = "patch -p1 -s -i tests/faults/eco_bits_swapped.patch build/eco/src/rtl/wpe_fill_parser.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_address"
+build = "patch -p1 -s -i tests/faults/eco_address.patch build/eco/src/rtl/wpe_fill_parser.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_clear_held"
+build = "patch -p1 -s -i tests/faults/eco_clear_held.patch build/eco/src/rtl/wpe_fill_parser.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_early_bit"
+build = "patch -p1 -s -i tests/faults/eco_early_bit.patch build/eco/src/rtl/wpe_output_stage.sv"
+fails = "bench"
+
+[[fault]]
+name = "eco_old_id"
+build = "patch -p1 -s -i tests/faults/eco_old_id.patch build/eco/src/rtl/wpe_fill_parser.sv"
+fails = "bench"
