@@ -7,20 +7,35 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The hand-off is release 1.3.1 (commit 9dc1586) and its release run w13
-(runs/signoff.rst), which rebuilt run r24's layout from a clean clone. r24 is
-release 1.3's layout r23 (clock revision 3 with the clock power construction,
-runs/clock_power.rst) with a buffer beside the scan_en pin added in the ECO
-(runs/scan_timing.rst), so its clock figures are r23's, line for line, and
-figures taken on r23 hold for r24 unless they concern scan_en or the shift
-mode. The hand-off views are those of w13. Release 1.3 (commit 0f2cbff, r23,
-w12) is the previous signed-off release. Each figure names its run.
+The hand-off is release 1.4, layout n2: release 1.3.1's routed layout r24 with
+the functional ECO of revision 2 of the register map (runs/eco.rst). STATUS
+becomes read and write, a register write to it clears UNDERRUN where bit 3 is 1
+and TRIGGER_EARLY where bit 4 is 1, and ID reads 0x5750_4502. The interface
+document gives both revisions. Ports, pins, outline, placement and clock tree
+are r24's, so every figure of these notes taken on r23 or r24 holds for n2
+unless it names n2. Its release run w15 (runs/signoff.rst) signed off both the
+base layout and the ECO. Release 1.3.1 (commit 9dc1586, r24, w13) is the
+previous signed-off release, and ``make`` still rebuilds it. Each figure names
+its run.
+
+Register change for firmware
+----------------------------
+
+Firmware that clears the flags between playbacks writes STATUS (register 2)
+with bits 3 and 4 set, in place of the soft reset, which also stops playback. A
+readback of STATUS that follows the write on the fill port shows the flags
+clear unless their events came again, and an event in the same cycle as the
+clear wins. Software can tell the revisions apart by ID: 0x5750_4501 for
+releases 1.0 to 1.3.1 and 0x5750_4502 for release 1.4. Throughput, flow control
+and the trigger latency are unchanged.
 
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/flow/views`` from the final
-database of whatever layout the build folder holds. None of it is committed.
+``make views`` writes the view set into ``build/flow/views`` from the final
+database of whatever layout the build folder holds, and ``make eco-views``
+writes release 1.4's hand-off set into ``build/eco/views`` from the ECO's
+layout in the same way. None of it is committed.
 Every file that belongs to one corner (model, SPEF and SDCs) is written in a
 session that loads that corner alone, as the sign-off times it, and each model
 in a session of its own mode as well. In the file names below, ``MODE`` is
