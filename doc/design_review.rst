@@ -818,6 +818,8 @@ order, the resets and the timing budget were found sound.
      - note
      - The section named neither a proof of the edited netlist against the
        patched RTL nor the ECO's own sign-off configuration.
-     - Both are named in the section. The patched bench reads every register
-       address with bits 0 and 1 at both values in its registers run.
+     - Both are named in the section. The patched bench's registers run reads
+       every register address, START_ENTRY at 0x00, 0xA5 and 0x33 among them,
+       so bits 0 and 1 take both values, and the sign-off's equivalence proves
+       both readback bits for every address.
      - sign-off equiv and rtl on signoff/wpe_eco.toml
