@@ -105,12 +105,15 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/c
   -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/6_final.v \
   -o $(ECO_RESULTS)/1_synth.v
 
+ECO_VIEWS_IN = $(foreach sram,$(SRAM_MASTERS),$(abspath $(ECO_BUILD))/lib/$(sram)_TT_1p8V_25C.lib $(abspath $(ECO_BUILD))/lef/$(sram).lef)
+
+# The SRAM views of the ECO's build folder first, which the view rules read without naming them.
 eco-views: eco-layout
+	$(ECO_MAKE) $(ECO_VIEWS_IN)
 	$(ECO_MAKE) views views-smoke
 
 ECO_CHECKS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization \
   check-sram-order check-sram-order-netlist check-shift-reset check-shift-reset-netlist
-ECO_VIEWS_IN = $(foreach sram,$(SRAM_MASTERS),$(abspath $(ECO_BUILD))/lib/$(sram)_TT_1p8V_25C.lib $(abspath $(ECO_BUILD))/lef/$(sram).lef)
 eco-checks: eco-layout $(ECO_BUILD)/design.json
 	$(ECO_MAKE) $(ECO_VIEWS_IN)
 	$(ECO_MAKE) -k $(ECO_CHECKS)
