@@ -101,7 +101,8 @@ eco-layout: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)
 # The base rules, run on the ECO's build folder with its finished layout taken as it stands.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks RTL_FILES="$(ECO_RTL_FILES)" \
   WPE_BENCH=$(ECO_SOURCES)/tb/wpe_tb.sv BENCH_DESIGN=$(ECO_BUILD)/design.json BENCH_CASES=+cases=$(ECO_SOURCES)/tests/cases \
-  XSTATE_ID=+block_id=57504502 \
+  XSTATE_ID=+block_id=57504502 CLOCK_POWER_TABLE=build/signoff/wpe_eco/power/instances.tsv \
+  GRID_CURRENTS=build/signoff/wpe_eco/ir \
   -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/6_final.v \
   -o $(ECO_RESULTS)/1_synth.v
 
@@ -112,8 +113,10 @@ eco-views: eco-layout
 	$(ECO_MAKE) $(ECO_VIEWS_IN)
 	$(ECO_MAKE) views views-smoke
 
+# The power checks read the ECO's own sign-off run, which make signoff runs first.
 ECO_CHECKS = check-clocks check-scan check-xstate check-trigger check-trigger-netlist check-utilization \
-  check-sram-order check-sram-order-netlist check-shift-reset check-shift-reset-netlist
+  check-sram-order check-sram-order-netlist check-shift-reset check-shift-reset-netlist random-start \
+  clock-power clock-branches grid-current
 eco-checks: eco-layout $(ECO_BUILD)/design.json
 	$(ECO_MAKE) $(ECO_VIEWS_IN)
 	$(ECO_MAKE) -k $(ECO_CHECKS)

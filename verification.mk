@@ -30,7 +30,7 @@ define random_start
     || { tail -20 $(1)/build.log; echo "random start: the bench did not build"; exit 1; }; \
   passed=0; failed=0; \
   while read -r run; do \
-    name=$$(echo "$$run" | tr -d + | tr ' ' ,); \
+    name=$$(echo "$$run" | sed -e 's/ *+cases=[^ ]*//' | tr -d + | tr ' ' ,); \
     timeout 300 $(1)/obj/bench +verilator+seed+$(RANDOM_START_SEED) +verilator+rand+reset+2 $$run +period_ns=$$period \
       > $(1)/$$name.log 2>&1; code=$$?; \
     if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; then \
