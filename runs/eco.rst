@@ -165,9 +165,13 @@ bench, cases and design description: the clock report at ss and ff, the scan
 shift through every chain against the ECO's stitch report, the four-state reset
 check on the patched RTL and netlist (ID 0x5750_4502), the trigger latency on
 the RTL and the routed netlist (4 cycles on every clk_q phase), the core
-utilization, the SRAM input order on RTL and netlist (9 runs each) and
-shift, reset and play on RTL and routed netlist. All passed. ``make eco-model``
-regenerated the patched cases and ran the patched model's tests.
+utilization, the SRAM input order on RTL and netlist (9 runs each),
+shift, reset and play on RTL and routed netlist, the 9 bench runs from a random
+start, the clock power breakdown from w14's power table (35.282 mW in the clock
+network against r24's 35.269 mW, 13,624 clock pins against 13,622), the region
+branch timing (58 branches) and the grid current from w14's IR currents (via4
+at 48.4% at worst, as on r24). All passed. ``make eco-model`` regenerated the
+patched cases and ran the patched model's tests.
 
 Bench and mutants
 -----------------

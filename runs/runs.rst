@@ -454,14 +454,24 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 671,705
+   * - w15
+     - release run of dc128a0, release 1.4: r24 and n2 rebuilt, SIGNOFF PASS
+       for both configurations, every own check on both passes
+     - sign-off
+     - 0.590 (n2), 0.773 (r24)
+     - 0
+     - 0.094 (n2, ff)
+     - not judged
+     - 0
+     - 671,705
 
-Records: eco.rst (n1, n2, w14), synthesis.rst (first synthesis and the decoder count),
+Records: eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
 r6a to r19), clock_power.rst (the clock power breakdown, k1 to k7 and r20 to
 r23), scan_timing.rst (x1, s1 and r24, and the model check), grid_current.rst
-(the grid's current density), signoff.rst (w2 to w13
+(the grid's current density), signoff.rst (w2 to w15
 and their excerpts), clock_report.rst (the clock report of r2 at ss and ff), mutants.rst (the surviving mutants), trigger.rst (the
 trigger run on the routed netlist). runs/signoff.csv holds w2's figures for the sign-off's
 record check.

@@ -485,3 +485,44 @@ grid current check (via4 at 48.4% of its limit on VSS) with its two, and the
 four survivor proofs with their fault runs. Against w12 only the shift mode's
 figures moved: its setup slack from 9.700 to 4.383 ns (now on scan_en), the
 timed endpoints from 63,000 to 79,764 and the port skew from 0.137 to 0.170 ns.
+
+w14 and w15, release 1.4
+------------------------
+
+Release 1.4 adds the functional ECO (runs/eco.rst) and its own configuration,
+signoff/wpe_eco.toml. w14 was the full run of that configuration on n2 in the
+working tree with ``--record``, which wrote its 21 rows of runs/signoff.csv
+(SIGNOFF PASS). w15 was ``make signoff THREADS=8`` in a fresh clone of commit
+dc128a0 beside the lock folder, with an empty HOME and a build folder of its
+own. It rebuilt r24 from the frozen sources and n2 from it (both the same
+figures, stage by stage, as in the working tree), wrote the hand-off views from
+n2, and ran both configurations and the own checks on both, 92 minutes in all::
+
+    SIGNOFF PASS wpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  rtl          6 of 6 items passed, 272 s
+    PASS  frozen       7 of 7 items passed, 299 s
+    PASS  drc          3 of 3 items passed, 1738 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 42 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe_eco: 32 passed; not applicable: rebuilt, levels
+
+The base run's figures are w13's, line for line. The ECO's::
+
+    setup_slack_func_ss_100C_1v60_ns   0.590     hold_slack_func_ff_n40C_1v95_ns   0.094
+    setup_slack_shift_ss_100C_1v60_ns  4.379     hold_slack_shift_ff_n40C_1v95_ns  0.094
+    clock_latency_ns                   4.169     port_skew_ns                      0.174
+    ir_drop_pct                        0.323     power_mw                          92.35
+    clock_power_mw                     35.27     timed_endpoints                   79774
+    cells_added                        33        cells_removed                     18
+    cells_moved                        0         nets_rerouted                     224
+    mutants_percent                    90.0      control_mutants_percent           95.0
+
+Every own check passed on both layouts and every bad input of the base failed
+for its expected reason. On n2 ``make eco-checks`` passed the clock report at
+ss and ff, the scan shift, the four-state reset check, the trigger latency on
+RTL and routed netlist, the utilization, the SRAM input order, shift-reset-play,
+the random-start runs, the clock power breakdown, the region branches and the
+grid current, and ``make eco-views`` read back every view of n2.

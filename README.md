@@ -13,41 +13,42 @@ holds about 37,000 instances and is hardened flat in sky130hd as the level
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout of run r24, the layout of release 1.3.1 (`make picture`): the ten SRAMs (dark), the standard
+Routed layout of run r24, the layout of release 1.3.1 and the base of release 1.4's ECO (`make picture`; runs/eco.rst shows where the ECO's 33 cells went): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.3.1, commit 9dc1586: `make signoff` in a clean
-clone (run w13), which rebuilt the layout of run r24 (release 1.3's layout r23
-with a scan_en port buffer in the ECO), ran the whole sign-off on it and then
-the own checks. Figures that pass through an SRAM rest on the macros' typical-only
-Liberty view, and the IR and power figures on that view plus the 3 mW per SRAM
-that the requirements assume, so they are estimates. Release 1.3's figures
-(w12, r23) are given where they differ.
+All figures come from release 1.4, commit dc128a0: `make signoff` in a clean
+clone (run w15), which rebuilt release 1.3.1's layout r24 from the frozen
+sources, made the functional ECO n2 on it (runs/eco.rst), and ran the whole
+sign-off and the own checks on both. The table gives n2, the layout of the
+hand-off; where r24's figure differs it is given in parentheses. Figures that
+pass through an SRAM rest on the macros' typical-only Liberty view, and the IR
+and power figures on that view plus the 3 mW per SRAM that the requirements
+assume, so they are estimates.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.773 ns | w13 slack |
-| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.383 ns, on scan_en with its 20 ns budget (1.3, scan_en held: +9.700) | w13 slack |
-| hold, func, ff and ss | 0 ns or more | +0.095 ns (ff), +0.254 ns (ss) | w13 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.095 ns (ff), +0.476 ns (ss) | w13 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.868 ns (clk_smp), 3.906 (clk_h), 3.842 (clk_q, SRAM pins included); 1.2.1: 3.933 | w13, `make check-clocks` (runs/clock_power.rst) |
-| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.906 ns | w13, `make check-clocks` |
-| skew within each domain, ss | 0.6 ns or less | 0.508 ns (clk_smp), 0.552 (clk_h), 0.587 (clk_q) | w13, `make check-clocks` |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.602 ns at worst (clk_smp to clk_q_sram), without credit | w13, `make check-clocks` |
-| insertion and skew at ff | as above | 1.423 ns, 0.269 ns within (clk_q), 0.284 ns between | w13, `make check-clocks` |
-| SRAM window, the plan's aim and not a limit (pin within 0.10 ns of its registers' mean, registers within 0.15 ns) | aim | missed on 17 of 20 ports at ss (spread up to 0.223 ns, offsets -0.148 to +0.060 ns) and 2 of 20 at ff (offsets to -0.116 ns) | w13, `make check-clocks` |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the RTL and on the routed netlist | w13 bench, `make check-trigger`, `make check-trigger-netlist` |
-| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w13 ir |
-| grid DC current density, each layer and rail (technology LEF limits) | 100% or less | 48.4% at worst (a single-cut via4 onto a link-table SRAM, VSS), metals 13.1% at most, estimate | w13 ir, `make grid-current` |
-| raw throughput | 4.0 samples per clk_smp cycle | 4.000 | w13 bench |
-| coded throughput | 4.0 samples per clk_smp cycle | 4.000 | w13 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 45.0% at the floorplan, 47.22% routed | w13 goals, placement |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w13 |
-| power on the workload at 90 MHz (release 1.3's conditions: below 93.3 mW, clock network 37.3 mW or less) | conditions of release 1.3 | 92.3 mW, 35.3 mW of it in the clock network and 41.9 mW in the SRAMs, estimate (1.2.1: 99.4 and 42.3 mW; 1.1: 93.3 and 37.3 mW) | w13 power, `make clock-power` |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.590 ns, on the ECO's readback path (r24: +0.773) | w15 slack |
+| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.379 ns, on scan_en with its 20 ns budget (r24: +4.383) | w15 slack |
+| hold, func, ff and ss | 0 ns or more | +0.094 ns (ff), +0.256 ns (ss) | w15 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.094 ns (ff), +0.473 ns (ss) | w15 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.869 ns (clk_smp), 3.906 (clk_h), 3.842 (clk_q, SRAM pins included) | w15, `make eco-checks` (check-clocks) |
+| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.906 ns | w15, check-clocks |
+| skew within each domain, ss | 0.6 ns or less | 0.509 ns (clk_smp), 0.552 (clk_h), 0.581 (clk_q) | w15, check-clocks |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.598 ns at worst (clk_smp to clk_q_sram), without credit | w15, check-clocks |
+| SRAM window, the plan's aim and not a limit | aim | missed on most ports at ss, as on r24 (runs/clock_power.rst) | w15, check-clocks |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the patched RTL and on n2's routed netlist | w15 bench, check-trigger, check-trigger-netlist |
+| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w15 ir |
+| raw and coded throughput | 4.0 samples per clk_smp cycle | 4.000 and 4.000 | w15 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 47.22% routed | w15 goals, placement |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w15 |
+| power on the workload at 90 MHz | release 1.3's conditions (below 93.3 mW, clock 37.3 mW or less) | 92.3 mW, 35.3 mW in the clock network, estimate | w15 power |
+| ECO: standing cells moved | 0 | 0 | w15 frozen |
+| ECO: cells added | at most 80 (twice the plan's estimate) | 33 (22 gates, 2 scan flops, 9 buffers); 18 removed | w15 frozen |
+| ECO: nets rerouted | at most 300 | 224 | w15 frozen |
 
 Bold figures miss their limit. The skew figure within a domain is one figure
 over all of its sinks, with credit only for the clock path that all of them
@@ -56,16 +57,24 @@ credit that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.3.1 is commit 9dc1586, and it is **signed off**: `make signoff` in a
-clean clone (w13) gave SIGNOFF PASS, the lock and the record included, and
-every own check passed (runs/signoff.rst, w13). It is release 1.3 completed for
-chip test and the grid: the shift mode now times scan_en from a 20 ns budget of
-the chip's test controller, together with the capture paths on scan_clk
-(doc/plan.rst, Scan timing; runs/scan_timing.rst), the ECO puts a buffer beside
-the scan_en pin, the hand-off views hold a timing model of each mode at ss and
-ff, each checked arc by arc against the block's own timing, and the grid's DC
-current density is checked on every layer and rail (runs/grid_current.rst).
-The RTL, outline, pins, macro positions and clock trees are release 1.3's.
+Release 1.4 is commit dc128a0, and it is **signed off**: `make signoff` in a
+clean clone (w15) gave SIGNOFF PASS for the base layout (signoff/wpe.toml) and
+for the ECO (signoff/wpe_eco.toml), the lock and the record included, and every
+own check passed on both (runs/signoff.rst, w15). Release 1.4 is revision 2 of
+the register map, made as a functional ECO on release 1.3.1's routed layout:
+STATUS becomes write-one-to-clear for UNDERRUN (bit 3) and TRIGGER_EARLY (bit
+4), and ID reads 0x5750_4502 (doc/interface.rst, Clearing status flags; plan,
+Functional ECO). The frozen RTL, bench and scripts still rebuild release
+1.3.1's layout; the RTL, bench, model and case changes are patches in eco/,
+applied to a copy in build/eco/src; the ECO stage (`make eco-layout`) edits the
+routed database; and its own configuration holds the locked limits, a frozen
+table against the released layout and goals on the frozen figures. The
+hand-off views of release 1.4 are written from the ECO's layout
+(`make eco-views`, build/eco/views).
+
+Release 1.3.1 added to release 1.3 the timing of scan_en and of capture in the
+shift mode, the shift models and the grid current check
+(runs/scan_timing.rst, runs/grid_current.rst).
 
 Release 1.3's RTL, constraints, outline, pins and macro positions are release
 1.2.1's. The clock trees of clock
@@ -82,8 +91,8 @@ The RTL was reopened for revision 3 at commit 28fbf2b (the plan's RTL freeze
 section): 36,983 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
 frozen.
 
-Closed: every check of the sign-off command passes on the routed layout in both
-modes at ss, tt and ff (w13). The own clock report meets the insertion and
+Closed: every check of the sign-off command passes on both layouts in both
+modes at ss, tt and ff (w15). The own clock report meets the insertion and
 skew limits at ss and ff, with the SRAM pins counted in clk_q and in every pair
 that they launch or capture. The own checks for scan shift through all eight
 chains, the four-state reset check, the trigger latency on all four clk_q
@@ -94,7 +103,11 @@ utilization, the view read-back (each corner's view SDC with its own reference,
 the fast models checked for the fast corner's delays, and every arc of each
 model against the block's own timing), the pin table, the FIFO depth proof, the
 four survivor proofs, the clock power breakdown and the grid current check pass
-in w13, and each was seen to fail on its bad input.
+in w15, and each was seen to fail on its bad input. On the ECO's layout the
+clock report, the scan shift with chain 0 two flops longer, the four-state
+reset check, the trigger latency on RTL and routed netlist, the SRAM input
+order, shift-reset-play and the utilization pass (`make eco-checks`), and six
+mutations of the ECO's RTL are caught by the patched bench.
 
 Open, none of it a limit of the specification:
 
@@ -102,8 +115,17 @@ Open, none of it a limit of the specification:
   limit (r19: 0.067 ns). The far regions end at 3.81 to 3.83 ns, and one region
   balanced up to them ended 0.13 ns later after routing, which the routed
   balance cannot take back (doc/design_review.rst, P2).
-- clk_q's skew within is 0.587 ns against 0.6 ns, the tightest figure; it rests
-  on the floor that the routed balance keeps under the SRAM registers.
+- clk_q's skew within is 0.581 ns against 0.6 ns on n2 (r24: 0.587 ns), the
+  tightest figure; it rests on the floor that the routed balance keeps under
+  the SRAM registers.
+- The ECO's own readback path (bits 0 and 1 of the readback data register) is
+  now the worst setup path at ss, +0.590 ns against r24's +0.773 ns elsewhere.
+  Its gate for STATUS bit 1 reads ``armed`` 1.4 mm away, through repair
+  buffers (runs/eco.rst).
+- The ECO's functional patch is found by comparing the netlists over random
+  patterns; its proof is the sign-off's equivalence of n2 with the
+  resynthesized patched RTL. The mutant draw of the sign-off placed one mutant
+  in the new logic; six hand-written mutations of it are caught.
 - The SRAM window aim is missed on 17 of the 20 ports at ss and 2 at ff. The
   limits that the window served are met on every SRAM pair, and the sign-off
   times setup and hold at every SRAM pin. A buffer of its own for each group of
@@ -122,9 +144,9 @@ Open, none of it a limit of the specification:
   repair built (13.4 ns at ss). A balanced tree was tried and moved the routed
   clock trees over the insertion limit (runs/scan_timing.rst, s1).
 
-The hand-off views (`make views`, with a manifest of their commit and
-checksums) are those that w13 wrote from r24's layout; doc/integration.rst
-describes them.
+The hand-off views (`make eco-views`, with a manifest of their commit and
+checksums) are those that w15 wrote from n2's layout; doc/integration.rst
+describes them and the register change.
 
 ### Releases
 
@@ -139,12 +161,13 @@ and do not travel with every clone.
 | 1.2.1 | b3c91b8 | w11 | r19 | signed off |
 | 1.3 | 0f2cbff | w12 | r23 | signed off |
 | 1.3.1 | 9dc1586 | w13 | r24 | signed off |
+| 1.4 | dc128a0 | w15 | n2 (ECO on r24) | signed off |
 
 A release is rebuilt from its commit in a separate working tree, with the
 build folder inside it:
 
-    git worktree add ../wpe-1.3.1 9dc1586
-    cd ../wpe-1.3.1 && make signoff
+    git worktree add ../wpe-1.4 dc128a0
+    cd ../wpe-1.4 && make signoff THREADS=8
 
 ## Using the repository
 
@@ -161,16 +184,20 @@ trigger-latency and utilization checks, the bench runs from a random start
 state, the SRAM input order check on the RTL and the synthesized netlist, the
 shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
 proof and the four survivor proofs, and shows the own checks failing on their
-bad inputs. It took 13 minutes in a clean clone of 9dc1586 with an empty HOME, beside the
-release run w13 (8 minutes alone at commit 197fd06).
+bad inputs. For the ECO it applies the patches in eco/ to a copy, checks the
+patched model and its cases, and runs the lock, design and bench checks of
+signoff/wpe_eco.toml on the patched copy. It took 15 minutes in a clean clone
+of 746954b with an empty HOME, beside other runs.
 `make clock-power` splits the clock network's power by part from a sign-off
 run's power table, `make clock-branches` times each region branch, and
 `make grid-current` judges the grid's current density from a sign-off run's IR
 currents.
-`make signoff` rebuilds the layout from a clean checkout to GDS, including the
-ECO stage, writes the hand-off views and runs the whole sign-off, the own
-checks and the view read-back (49 minutes for w13 on 15 cores, 31 of them to
-the sign-off's verdict).
+`make signoff` rebuilds the base layout from a clean checkout to GDS, makes the
+functional ECO on it (`make eco-layout`), writes the hand-off views from the
+ECO's layout (`make eco-views`), and runs the whole sign-off of each
+configuration, one after the other, with the own checks on each (`make
+eco-checks` for the ECO). w15 took 92 minutes on 15 cores, both sign-off runs
+and every own check included.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with
@@ -180,13 +207,14 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 
 | folder | contents |
 |---|---|
-| doc/ | plan (specification, floorplan, clocking), interface, review table, integration notes |
+| doc/ | plan (specification, floorplan, clocking, the ECO), interface (both revisions), review table, integration notes |
+| eco/ | the ECO's patches: RTL, model, bench, cases and design description |
 | rtl/ | SystemVerilog, one module per file |
 | tb/, tests/ | top-level testbench, quiet SRAM models, own check benches, generated cases, bad inputs |
 | model/ | reference model, case generator and its tests |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing and ECO scripts, settings by stage |
-| scripts/ | own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing, hold ECO and functional ECO scripts, settings by stage |
+| scripts/ | the ECO's functional patch and picture; own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
+| signoff/ | sign-off configurations of the base layout and of the ECO, their shared settings, locked limits, pending list |
 | runs/ | run table and records |
 | tools/ | everything that names a particular tool |
