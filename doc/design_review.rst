@@ -823,3 +823,121 @@ order, the resets and the timing budget were found sound.
        so bits 0 and 1 take both values, and the sign-off's equivalence proves
        both readback bits for every address.
      - sign-off equiv and rtl on signoff/wpe_eco.toml
+
+Spare cells (release 1.5)
+-------------------------
+
+The spare cells were reviewed by one fresh reader, who had the requirements and
+the plan with its section on spare cells only, as first written. The reader
+recomputed the reach table, the crossing of the die at ss (5.25 ns of the
+10.77 ns), the group counts, the tie load, the leakage (2.2 nW at tt and 25 C
+for all spares) and hold between neighbours at ff from the kit's views on small
+test netlists, checked conb_1's npc.2 spacing beside every usable cell in the
+kit's layouts, and reported G1 to G11. Equivalence with unmatched spare flops,
+the channels' routing room and the real clock leaves near each group were left
+to the database; the first two are the sign-off's, and the third is now in the
+spare table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - G1
+     - high
+     - A metal fix cannot edit a spare while it and its tie net are
+       dont_touch (the router refuses to disconnect a pin of either), and
+       nothing stopped the usual repairs from adding or resizing cells once
+       a fix released them.
+     - The plan's "Using a spare": the fix releases exactly the cells and nets
+       that it reconnects, runs no repair that adds or resizes a cell, and its
+       sign-off compares the base layers with release 1.5's.
+     - the metal-only ECO's sign-off ([frozen] base_layers), when it is made
+   * - G2
+     - medium
+     - Only nand2_1, inv_1 and mux2_1 drive 0.4 mm. nor2_1, a21oi_1, o21ai_1
+       and xnor2_1 reach 2.5 to 3.0 ns of slew there and pass their
+       capacitance limits, so the first hop of a fix across the die from an
+       o21ai_1 to a station fails.
+     - The plan gives each cell's reach at ss (0.17 to 0.49 mm, buf_4 1.6 mm),
+       and a longer fix net starts at one of the group's buf_4 cells.
+     - the plan's reach rule; the sign-off's electrical check on a fix
+   * - G3
+     - medium
+     - A metal fix cannot add a diode. A station's buf_4 into 400 um of met3
+       into a mux2 or flop input breaks the antenna ratio (5,113 and 4,057
+       against 2,956).
+     - Each group and station holds a diode_2, tied like the other inputs, and
+       a longer net into such pins without a diode is limited to about 200 um of met3.
+     - spare stage (892 cells, diodes included); the sign-off's antenna check
+       on a fix
+   * - G4
+     - medium
+     - The fill parser got three groups by its registers, not the eleven that
+       the text claimed for the west band, while the line buffer, mostly data,
+       got 13; and release 1.4's flag gates went to the output stage, not to
+       the west.
+     - The fill parser and the output stage get a floor of six groups, the
+       rest goes by registers (seven and six groups), and the mix check is
+       restated by side: about 34 group gates in the west and 10 in the east.
+     - spare stage report and the spare table (c2)
+   * - G5
+     - medium
+     - The output stage's two groups stood by k-means among the east port
+       registers, 0.6 mm from the flags, beyond every spare gate's reach.
+     - The output stage's first group is anchored at the UNDERRUN and
+       TRIGGER_EARLY registers, and the fill parser's at the readback data
+       register.
+     - spare table (groups output_stage 0 and fill_parser 0)
+   * - G6
+     - medium
+     - Nothing bounded the clock branch from a used spare flop to an ungated
+       leaf. On one of the latest leaves, 350 um of branch gives 4.009 ns
+       against the 4.0 ns insertion limit.
+     - Each group's centre moves onto a register of an ungated clk_smp leaf
+       within 150 um where one exists, the spare table names the nearest
+       ungated leaf and its distance for every spare flop, and the plan bounds
+       the branch at about 300 um on the latest leaves, with the clock report
+       on the fixed layout as the judge. clk_h and clk_q uses need a
+       phase-only gate copy.
+     - spare table columns clock_leaf and leaf_um; the clock report of a fix
+   * - G7
+     - low
+     - A group's tie net has 29 pins, not about 12, so the bound on rerouted
+       nets rests on a pin count four times too low.
+     - Counted again with the diode (30 pins a group, 1,592 in all), and the
+       bound derived from pins (about 950), kept at 1,000.
+     - sign-off goals (nets_rerouted)
+   * - G8
+     - low
+     - A group is 40.5 um of row, not 39.6 um, and a station 7.8 um, not 7.
+     - Corrected, with the diode (41.4 and 8.7 um).
+     - the plan's sizes
+   * - G9
+     - low
+     - The delay cell's 0.43 ns at ff holds at 23 fF; at a neighbour's load it
+       gives 0.35 ns.
+     - Corrected to 0.35 ns at ff and 1.03 ns at ss.
+     - the plan's group table
+   * - G10
+     - low
+     - With the first trigger register at the west edge, the trigger's net
+       from its pin is a stub and following it finds no station.
+     - No change: in n2 the first trigger register (u_trigger_pipe.sampled)
+       was placed at x = 2,456 um, so the net crosses the die through four
+       repeaters, which the stage follows (five stations). The plan now says
+       where the trigger input's registers are.
+     - spare stage report (23 stations)
+   * - G11
+     - low
+     - The 50 unclocked spare flops were not listed as left out of the chains
+       and the clock checks.
+     - The clock report lists them as left out and fails on any other
+       register with a tied clock pin; the frozen clock tree lists them with
+       the reason; the scan chain report never held them.
+     - make fault-clocks (clocks_tied); the spare table check and
+       fault-spare-table (a spare flop on a clock leaf)

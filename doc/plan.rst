@@ -868,3 +868,272 @@ lose a pin (the cones' inputs, the clock leaf, the scan links). Incremental
 detailed routing also reroutes neighbours of the new wires to clear spacing,
 which a first trial showed to be about twice as many again, so we bound the
 nets rerouted at 300 of the block's 52,000.
+
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.4's ECO had to change every layer, because the layout holds no spare
+gate. Release 1.5 adds spare cells to release 1.4's routed layout (n2), so that
+a later fix, after the base masks of the chip are cut, can be made in metal
+alone. The function does not change: the register map stays at revision 2, and
+the RTL, the bench, the eco/ patches, the outline, the pins, the macros and the
+clock trees stay those of release 1.4.
+
+Group. A spare group holds 15 cells and its own tie cell, in one cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 45
+
+   * - cell
+     - count
+     - use
+   * - sky130_fd_sc_hd__nand2_1
+     - 2
+     - general logic
+   * - sky130_fd_sc_hd__nor2_1
+     - 2
+     - general logic
+   * - sky130_fd_sc_hd__inv_1
+     - 2
+     - polarity, small loads
+   * - sky130_fd_sc_hd__mux2_1
+     - 1
+     - select, or an AND or OR with one input tied
+   * - sky130_fd_sc_hd__a21oi_1
+     - 1
+     - and-or-invert terms
+   * - sky130_fd_sc_hd__o21ai_1
+     - 1
+     - or-and-invert terms
+   * - sky130_fd_sc_hd__xnor2_1
+     - 1
+     - compare, or a selectable inverter
+   * - sky130_fd_sc_hd__buf_4
+     - 2
+     - long nets and fanout
+   * - sky130_fd_sc_hd__dlygate4sd3_1
+     - 1
+     - hold (0.35 ns at ff and 1.03 ns at ss at a neighbour's load)
+   * - sky130_fd_sc_hd__sdfxtp_1
+     - 1
+     - a new register, with scan
+   * - sky130_fd_sc_hd__diode_2
+     - 1
+     - antenna repair of a fix net
+   * - sky130_fd_sc_hd__conb_1
+     - 1
+     - tie cell of the group
+
+A group is 41.4 um of row with the tie cell's padding of 0.92 um, or 112.6 um2.
+Release 1.4's functional patch needed 22 gates, two registers and nine
+buffers. Fifteen of the gates and both registers went to the fill parser (two
+a221oi, an a22o, an a22oi, four nand2, two nor2, a nor4b, two o21ai, an or3 and
+an or4), five beside the flags in the output stage (an a21oi, an a2bb2oi, a
+nand2, a nor2 and an or3b), and two to the channels (an inv and a nand2b).
+Twelve of the gates are group cells as they stand. The others decompose into
+two-input gates: a221oi into three nand2 and a nor2, a22o into three nand2,
+or4 into two nor2 and a nand2, and so on. The west part then needs about 34
+group gates, 18 of them nand2 or a mux2 with one input tied, and the east part
+about 10. The fill parser and the output stage therefore get more groups than
+their registers give them (below): seven groups at the fill parser hold 70
+logic cells with 14 nand2 and 7 mux2, and six at the output stage 60. The two
+registers take two groups' flops, and the buffers take the groups' buf_4 cells
+and the buffer stations.
+
+Count and places. The layout holds about 40,000 logic cells (standard cells
+other than taps, fill, diodes and clock-tree cells). Two percent is about 800
+cells, so we place 50 groups (800 cells) and 23 buffer stations of four cells
+(92 cells, below), 892 cells in all. Groups go into the regions by the data
+flow, one region per unit that holds control logic. Each region gets a floor of
+two groups, so that it has two of each cell, and the fill parser and the output
+stage a floor of six, because the register map's readback and the status flags
+are where firmware-visible fixes land. The remaining 14 groups go by the
+regions' registers, rounded by largest remainder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 40
+
+   * - region
+     - registers in n2
+     - groups
+     - where
+   * - fill parser and readback
+     - 823
+     - 7
+     - west band, x 220 to 1,670 um, one group at the readback data register
+   * - trigger input
+     - 3
+     - 2
+     - at the trigger pipe's registers, which placement put at x 2,456 to
+       2,563 um
+   * - link table
+     - 83
+     - 2
+     - beside the link-table SRAMs
+   * - sequencer
+     - 201
+     - 2
+     - west channel, x about 790 um
+   * - write gatherer
+     - 943
+     - 3
+     - west band and the bank channels
+   * - store banks
+     - 504
+     - 3
+     - per-bank registers beside the banks' ports
+   * - read control
+     - 73
+     - 2
+     - bank channels
+   * - clock hub
+     - 24
+     - 2
+     - central channel
+   * - line buffer
+     - 6,706
+     - 9
+     - east band
+   * - window
+     - 1,293
+     - 3
+     - east band
+   * - decoders
+     - 200
+     - 2
+     - east band, x about 2,960 um
+   * - packer
+     - 290
+     - 2
+     - east band, x about 3,030 um
+   * - sample FIFO
+     - 2,312
+     - 5
+     - east band, near the sample pins
+   * - output stage
+     - 148
+     - 6
+     - east band, one group at the UNDERRUN and TRIGGER_EARLY flags (x about
+       2,600 um), the others near the sample pins
+
+Inside a region the groups stand at the centres of a k-means split of the
+region's register places, after the anchor group at the named registers. Each
+centre is then moved onto the nearest register that hangs on an ungated
+clk_smp leaf (a clock buffer, not a gate) within 150 um, else onto the nearest
+register of the region, so that a group stands in logic and not in a hole
+between macros, and its flop lies near a clock leaf that it can take in metal.
+Each group is placed as one row of cells at its centre and legalized into the
+free sites nearest to it. The spare table gives, for each spare flop, the
+nearest ungated leaf and the distance to its nearest register.
+
+Reach. At ss (100 C, 1.60 V) with the platform's met3 capacitance of 0.215 fF
+per um, a signal line gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15
+
+   * - driver
+     - line
+     - delay (ns)
+     - slew (ns)
+     - against 1.5 ns
+   * - buf_4
+     - 0.4 mm
+     - 0.55
+     - 0.39
+     - met
+   * - buf_4
+     - 1.85 mm
+     - 1.48
+     - 1.70
+     - missed
+   * - nand2_1
+     - 0.4 mm
+     - 1.19
+     - 1.39
+     - met
+   * - nand2_1
+     - 1.85 mm
+     - 4.79
+     - 6.18
+     - missed
+
+The wire's own delay on 0.4 mm is under 5 ps. By slew and by their Liberty
+capacitance limits the group cells reach about 0.42 mm (nand2_1), 0.49 mm
+(inv_1, mux2_1), 0.2 mm (nor2_1, a21oi_1, o21ai_1), 0.17 mm (xnor2_1) and
+1.6 mm (buf_4), so a fix net longer than its driver's reach starts at one of
+the group's buf_4 cells, and no spare cell can drive the 1.85 mm between the
+fill parser and the output stage alone. With buffers every 0.4 mm, a fix across
+the die takes a clock-to-output of 0.67 ns, a gate of about 0.7 ns, five buffer
+stages of 0.55 ns, a gate at the far end and the setup time, about 5.1 ns, or
+5.4 ns with the 5% derate, against the 10.77 ns that the clk_smp period leaves
+after uncertainty. The period would carry about 6 mm of such a line, so the
+stations' spacing is set by slew, not by delay. A fix net into a mux2, a delay
+cell or a flop input longer than about 200 um of met3 breaks the antenna ratio
+without a diode, so it takes the group's or the station's diode, or jumps to
+met4 beside the gate.
+
+Buffer stations. A station holds two buf_4, a diode and its tie cell. Stations
+stand every 400 um along the three west-east channels between the bank rows
+(found from the SRAM rows by query), from the west channel beside the link
+tables to the output stage, and along the trigger's routed path from the
+trig_in pin to its first register (found by following the net through its
+repeaters). Points within 150 um of a station already planned are dropped,
+since the trigger's path runs along the upper channel for most of its length.
+The channels give 18 stations (x = 815 to 2,815 um) and the trigger's path 5
+more (at its pin, above the upper link table, two over bank 5 and one at its
+register), 23 in all. A station whose point falls on an SRAM is legalized to
+the nearest free rows, up to 125 um away, which keeps the spacing within about
+0.5 mm. The stations are the only cells in the channels' soft blockages, where
+the logic is otherwise kept out of the SRAMs' pin mouths; 8.7 um of row per
+station does not block a pin.
+
+Ties. Every input of a spare is tied to its group's conb_1 LO output, the
+flop's CLK, D, SCD and SCE and the diode included, so a spare flop is neither a
+clock sink nor in a scan chain, and the clock trees and chains are those of
+release 1.4. A group's tie net has 30 pins and 71 fF, against the 1.92 pF that
+conb_1 LO may drive. The HI output stays open for a fix that needs a constant
+1. Outputs are open. Spare cells and their tie nets are dont_touch, so no later
+repair takes them or buffers the tie nets. With every input low, a group leaks
+about 0.04 nW at tt and 25 C, which neither the power nor the grid figures
+show.
+
+Using a spare. A metal fix releases exactly the spare cells and tie nets that
+it reconnects (the router refuses to edit a dont_touch cell or net), moves
+their inputs from the tie net to signals, and adds, removes, resizes and moves
+no cell, fill included. It runs no repair that could add a cell, and its
+sign-off compares the base layers with release 1.5's. A spare flop used as a
+clk_smp register takes the nearest ungated clk_smp leaf that the spare table
+gives. Every 100 um of clock branch adds about 28 ps on a clkbuf_8 leaf to
+every register on it, and one of the latest leaves has 0.094 ns of reserve
+under the 4.0 ns insertion limit, so the branch must stay under about 300 um
+there, and the clock report on the fixed layout decides. In clk_h or clk_q
+regions a spare flop needs a gate copy that follows only its domain's phase
+enable. A used spare flop joins a scan chain by SCD from its new neighbour's Q
+and SCE from that neighbour's scan_en net, and the chain report follows.
+
+Why in free sites of the routed layout. A new placement would rebuild the
+clock trees, whose insertion delay in n2 is 3.906 ns against the 4.0 ns limit,
+with 0.094 ns of reserve, and it would throw away the signed-off timing of
+release 1.4 for cells that do nothing. The spare stage therefore starts from
+n2's routed database, takes out the filler cells, locks every standing cell,
+places the spares into free sites, routes their tie nets incrementally and
+fills again. Nothing standing moves, and only the router's neighbours of the
+new tie wires are rerouted.
+
+Frozen figures. The spare layout's sign-off compares it with n2: ports, pins,
+pin order, outline, placement and clock tree unchanged, no standing cell moved
+or removed, cells added equal to the spare table's 892 rows less its 73 diodes (819),
+which the sign-off's count of added cells leaves out as it does antenna diodes. The clock-tree
+comparison counts every added flop, so the 50 spare flops are listed as its
+exceptions, with the reason that their clock pins are on tie nets. The
+project's clock report leaves them out of the sinks for the same reason and
+fails on any other register with a tied clock pin, and the scan chain report
+does not list them. The spare table check reads the final DEF and fails on a
+spare input that is on any net but its group's tie net. The tie nets are 73 new
+nets with 1,592 pins. Release 1.4 rerouted about seven neighbours for a new net
+of a few pins, about 0.6 for each pin, which gives about 950 here, so we bound
+the nets rerouted at 1,000.
