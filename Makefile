@@ -438,25 +438,29 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 
 .PHONY: clock-picture
 
-# FUNCTIONAL ECO
-# Left out where this Makefile runs on the ECO's own build folder, for its views and checks.
-ifneq ($(abspath $(BUILD)),$(abspath build/eco))
+# FUNCTIONAL ECO AND SPARE CELLS
+# Left out where this Makefile runs on the ECO's or the spare layout's own build folder, for its views
+# and checks.
+ifeq ($(filter $(abspath $(BUILD)),$(abspath build/eco build/spare)),)
 include eco.mk
+include spare.mk
 endif
 
 # SIGN-OFF
-# Both levels of the release as the flow builds them from the sources: the base layout, which the frozen
-# sources rebuild, and the functional ECO on it. Each gets the whole sign-off run of its configuration,
-# one after the other, and the project's own checks; the hand-off views come from the ECO's layout
-# (build/eco/views). Every part runs, and the target fails if any part failed.
-signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) views eco-views
+# The chain of released layouts as the flow builds them from the sources: the base layout (release
+# 1.3.1), the functional ECO on it (release 1.4) and the spare cells on that (release 1.5). The first two
+# must equal the layouts that their releases signed off, by the recorded digests of their DEFs; the
+# spare layout gets the whole sign-off run of its configuration and the project's own checks, and the
+# hand-off views come from it (build/spare/views). Every part runs, and the target fails if any part
+# failed.
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout spare-views
 	@status=0; \
-	signoff run signoff/wpe.toml || status=1; \
-	$(MAKE) --no-print-directory -k sources-check checks check-faults views-smoke fault-views fault-view-corners pin-table-check fault-pin-table \
-	  formal fault-formal check-sram-order check-sram-order-netlist fault-sram-order check-shift-reset check-shift-reset-netlist \
-	  fault-shift-reset random-start fault-random-start clock-power clock-branches grid-current || status=1; \
-	signoff run signoff/wpe_eco.toml || status=1; \
-	$(MAKE) --no-print-directory -k eco-model eco-checks || status=1; \
+	$(MAKE) --no-print-directory layout-digest fault-layout-digest || status=1; \
+	signoff run signoff/wpe_spare.toml || status=1; \
+	$(MAKE) --no-print-directory -k sources-check clock-cells fault-clocks fault-scan fault-xstate fault-trigger fault-utilization \
+	  fault-floorplan fault-sources fault-clock-cells formal fault-formal fault-sram-order fault-shift-reset fault-random-start \
+	  eco-model spare-checks fault-spare-table || status=1; \
+	$(SPARE_MAKE) -k fault-views fault-view-corners pin-table-check fault-pin-table fault-clock-power fault-grid-current || status=1; \
 	exit $$status
 
 # CI
@@ -512,6 +516,7 @@ ci: tools model
 	$(MAKE) --no-print-directory formal fault-formal
 	$(MAKE) --no-print-directory eco-sources eco-model
 	signoff run signoff/wpe_eco.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_ci
+	signoff run signoff/wpe_spare.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/spare_ci
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \

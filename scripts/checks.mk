@@ -206,8 +206,9 @@ define clock_detour
 endef
 detour_pin = $$(sed 's/[][$$.]/\\&/g' $(CHECKS)/faults/$(1).txt)
 
-# Sixteen delay cells in front of one clk_q register, four in front of one SRAM clock pin, and the clk_h
-# phase register moved from its leaf onto the divider's clock net.
+# Sixteen delay cells in front of one clk_q register, four in front of one SRAM clock pin, the clk_h
+# phase register moved from its leaf onto the divider's clock net, and a standing register's clock pin
+# tied low as a spare flop's is.
 fault-clocks:
 	$(need_stage)
 	@mkdir -p $(CHECKS)/faults
@@ -222,6 +223,11 @@ fault-clocks:
 	  || { tail -20 $(CHECKS)/faults/clock_phase.log; false; }
 	$(call expect_fault,clocks_phase,$(call clock_report,$(CHECKS)/faults/clock_phase.odb,$(CHECKS)/faults/clock_phase_ss.rpt,ss),\
 	  FAIL hub register u_clock_reset\.h_enable is not counted in clk_smp)
+	TIED_IN=$(RESULTS)/$(LATEST_STAGE).odb TIED_OUT=$(CHECKS)/faults/clock_tied.odb TIED_REGISTER=u_output_stage.trigger_early \
+	  $(LAYOUT_SCRIPT) tests/faults/clock_tied.tcl > $(CHECKS)/faults/clock_tied.log 2>&1 \
+	  || { tail -20 $(CHECKS)/faults/clock_tied.log; false; }
+	$(call expect_fault,clocks_tied,$(call clock_report,$(CHECKS)/faults/clock_tied.odb,$(CHECKS)/faults/clock_tied_ss.rpt,ss),\
+	  FAIL register u_output_stage\.trigger_early.* has its clock pin tied)
 
 # The second flop of chain 4 taken out of the chain: the pattern comes out one cycle early.
 fault-scan:

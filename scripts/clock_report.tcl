@@ -126,8 +126,18 @@ proc shared_credit {first second} {
 # SINKS
 # The SRAMs launch read data on the falling edge of their clock, so their pins also keep the falling
 # edge's latency, taken from its arrival less the edge's time in the waveform.
+# Spare flops have their clock pin on their group's tie cell, so they are not sinks.
+proc tied_clock {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getBTerms] ne ""} { return 0 }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [string match *__conb_* [[[$candidate getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set faults {}
 set excluded {}
+set tied {}
 foreach domain $domains { set sinks($domain) {} }
 set sram_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -135,6 +145,11 @@ foreach pin [all_registers -clock_pins] {
   set cell [get_property $pin instance]
   set instance [get_full_name $cell]
   set is_sram [string match sky130_sram_* [get_property $cell ref_name]]
+  if {[tied_clock [sta::sta_to_db_pin $pin]]} {
+    if {![string match spare_* $instance]} { lappend faults "register $instance has its clock pin tied" }
+    lappend tied $instance
+    continue
+  }
   set root [clock_root [sta::sta_to_db_pin $pin]]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {$root eq "trunk"} {
@@ -429,6 +444,9 @@ foreach register $hub_registers {
 puts $report "The divider register alone is left out, as the clock-source register on the trunk ahead of the"
 puts $report "SRAM mux. Its latency is part of the SRAM pins'."
 foreach instance [lsort $excluded] { puts $report "  $instance" }
+if {[llength $tied]} {
+  puts $report "Left out as well: [llength $tied] spare flops whose clock pin is tied to their group's tie cell."
+}
 puts $report ""
 puts $report "Insertion is the late arrival with derate. Skew within a domain is the late maximum less the early"
 puts $report "minimum (no credit), less the credit for the clock path that every sink of the domain shares: late"
