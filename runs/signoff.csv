@@ -41,3 +41,24 @@ wpe_eco,setup_slack_ns,0.589661
 wpe_eco,synth_cells,36884
 wpe_eco,timed_endpoints,79774
 wpe_eco,wire_length_um,4.32065e+06
+wpe_spare,bench_coded_samples_per_cycle,4
+wpe_spare,bench_cycles,6463
+wpe_spare,bench_late_cycles,75
+wpe_spare,bench_raw_samples_per_cycle,4
+wpe_spare,bench_trigger_latency_phase0,4
+wpe_spare,bench_trigger_latency_phase1,4
+wpe_spare,bench_trigger_latency_phase2,4
+wpe_spare,bench_trigger_latency_phase3,4
+wpe_spare,cell_area_um2,677517
+wpe_spare,core_area_um2,7.2055e+06
+wpe_spare,die_area_um2,7.32183e+06
+wpe_spare,excepted_endpoints,4
+wpe_spare,exceptions,8
+wpe_spare,hold_slack_ns,0.093345
+wpe_spare,max_delays_ns,5
+wpe_spare,period_ns,11.1
+wpe_spare,power_mw,92.3537
+wpe_spare,setup_slack_ns,0.587644
+wpe_spare,synth_cells,36884
+wpe_spare,timed_endpoints,79774
+wpe_spare,wire_length_um,4.32552e+06
