@@ -517,6 +517,8 @@ ci: tools model
 	$(MAKE) --no-print-directory eco-sources eco-model
 	signoff run signoff/wpe_eco.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/eco_ci
 	signoff run signoff/wpe_spare.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/spare_ci
+	$(MAKE) --no-print-directory eco3-sources eco3-model
+	signoff run signoff/wpe_metal.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/metal_ci
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \

@@ -132,3 +132,48 @@ eco-picture: $(ECO_REPORTS)/eco_cells.png
 $(ECO_REPORTS)/eco_cells.png: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.def scripts/eco_picture.py
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_REPORTS)/5_eco.rpt $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $@ \
 	  $(ADDITIONAL_LEFS)
+
+# REVISION 3
+# Revision 3 of the register map (TRIGGER_MISSED, ID 0x5750_4503) as a second layer of patches in
+# eco/revision3, applied to a copy of the revision 2 sources, for the metal-only ECO on the spare layout
+# (doc/plan.rst, Metal-only ECO).
+ECO3_BUILD = build/eco3
+ECO3_SOURCES = $(ECO3_BUILD)/src
+ECO3_PATCHES = $(addprefix eco/revision3/,rtl.patch model.patch bench.patch cases.patch design.patch)
+
+.PHONY: eco3-sources eco3-model eco3-bench
+
+$(eval $(call content_hash,eco3_sources,$(ECO3_PATCHES),))
+
+eco3-sources: $(ECO3_BUILD)/design.json
+
+$(ECO3_BUILD)/design.json: $(HASHES)/eco3_sources.sha $(ECO_BUILD)/design.json
+	rm -rf $(ECO3_SOURCES) && mkdir -p $(ECO3_SOURCES)
+	cp -r $(addprefix $(ECO_SOURCES)/,$(ECO_COPIED)) $(ECO3_SOURCES)/
+	for patch in $(ECO3_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO3_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO3_SOURCES) > $@
+
+eco3-model: $(ECO3_BUILD)/design.json
+	cd $(ECO3_SOURCES) && python3 model/gen_cases.py --check && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# Synthesis of the revision 3 copy with the base script and settings.
+ECO3_RESULTS = $(ECO3_BUILD)/results
+ECO3_RTL_FILES := $(addprefix $(ECO3_SOURCES)/,$(RTL_FILES))
+$(ECO3_RTL_FILES): $(ECO3_BUILD)/design.json ;
+$(eval $(call content_hash,eco3_synth,$(ECO3_RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk,$(SYNTHESIZE)))
+
+.PHONY: eco3-synth
+eco3-synth: $(ECO3_RESULTS)/1_synth.v
+
+$(ECO3_RESULTS)/1_synth.v: private RESULTS = $(ECO3_RESULTS)
+$(ECO3_RESULTS)/1_synth.v: private RTL_FILES = $(ECO3_RTL_FILES)
+$(ECO3_RESULTS)/1_synth.v: $(HASHES)/eco3_synth.sha
+	@mkdir -p $(ECO3_RESULTS) $(ECO3_BUILD)/reports $(ECO3_BUILD)/logs
+	@rm -rf $(ECO3_RESULTS)/stages
+	SYNTH_REPORT=$(ECO3_BUILD)/reports/synth.rpt $(SYNTHESIZE) > $(ECO3_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(ECO3_BUILD)/logs/1_synth.log; false; }
+	@cat $(ECO3_BUILD)/reports/synth.rpt
+
+# The configuration's faults include the revision 3 bench on revision 2's RTL, which must fail.
+eco3-bench: $(ECO3_BUILD)/design.json
+	signoff run signoff/wpe_metal.toml --only lock,design,bench,faults -j $(THREADS) --out $(ECO3_BUILD)/signoff/bench

@@ -8,10 +8,12 @@ sends four 16-bit samples per clk_smp cycle to the DAC interface on the sample
 port. This document gives what is seen at the ports and in the registers, fully
 enough to verify the block from. The microarchitecture is in the plan.
 
-Two revisions of the register map exist. Revision 1 is that of releases 1.0 to
-1.3.1. Revision 2 (release 1.4) is made as an ECO on the layout of release
+Three revisions of the register map exist. Revision 1 is that of releases 1.0
+to 1.3.1. Revision 2 (release 1.4) is made as an ECO on the layout of release
 1.3.1, and differs only in STATUS, which gains write-one-to-clear flags, and in
-ID. Where this document gives no revision, both behave alike.
+ID. Revision 3 is made on revision 2 in the same way, and adds a third
+write-one-to-clear flag, TRIGGER_MISSED, and a new ID. Where this document gives
+no revision, all three behave alike.
 
 Ports
 -----
@@ -235,11 +237,13 @@ Registers
    * - 0x02
      - STATUS
      - read; read and write from revision 2
-     - 0 PLAYING, 1 ARMED, 2 WAIT_TRIGGER, 3 UNDERRUN, 4 TRIGGER_EARLY, 15:8 ENTRY
+     - 0 PLAYING, 1 ARMED, 2 WAIT_TRIGGER, 3 UNDERRUN, 4 TRIGGER_EARLY,
+       5 TRIGGER_MISSED (revision 3), 15:8 ENTRY
    * - 0x03
      - ID
      - read
-     - 0x5750_4501 in revision 1, 0x5750_4502 in revision 2
+     - 0x5750_4501 in revision 1, 0x5750_4502 in revision 2, 0x5750_4503 in
+       revision 3
 
 - START (write 1) starts playback at entry START_ENTRY when the block is idle.
   It is ignored while PLAYING is 1. The START and every fill-port write that
@@ -253,8 +257,12 @@ Registers
   playback has left and before its last word has left, except while the block
   waits for a trigger. TRIGGER_EARLY is set when a trigger is ignored because it
   came while WAIT_TRIGGER was 1 and ARMED was 0. In revision 1 both stay set
-  until rst_n or a soft reset. Revision 2 also clears them by a write to STATUS,
-  see Clearing status flags.
+  until rst_n or a soft reset. Revisions 2 and 3 also clear them by a write to
+  STATUS, see Clearing status flags.
+- TRIGGER_MISSED (revision 3) is set when a trigger is ignored while PLAYING is
+  1 and no word is held for a trigger, see Trigger. A trigger that sets
+  TRIGGER_EARLY does not set it. It stays set until rst_n, a soft reset or a
+  write to STATUS that clears it. Bit 5 reads 0 in revisions 1 and 2.
 - ENTRY is the link-table entry whose segment the sequencer is reading. It
   keeps its value when playback ends, and reads 0 after rst_n or a soft reset.
 
@@ -264,8 +272,9 @@ Clearing status flags
 Revision 2 makes UNDERRUN and TRIGGER_EARLY write-one-to-clear, so that firmware
 can clear them between playbacks without a soft reset. A register write to
 STATUS clears UNDERRUN where bit 3 of the word is 1 and TRIGGER_EARLY where bit
-4 is 1. Other bits, and bits of 0, change nothing. In revision 1 a write to
-STATUS is ignored.
+4 is 1. Revision 3 also clears TRIGGER_MISSED where bit 5 is 1, under the same
+rules. Other bits, and bits of 0, change nothing. In revision 1 a write to
+STATUS is ignored, and revision 2 ignores bit 5 of the word.
 
 Edges are counted as the ports sample them, from the edge n at which the STATUS
 word transfers on the fill port.
@@ -275,18 +284,24 @@ word transfers on the fill port.
   first and the last word of a playback (see Rate). TRIGGER_EARLY is seen set from
   edge k + 3 on, for a trigger at edge k that finds WAIT_TRIGGER at 1 and ARMED at
   0 at edge k + 2.
+- TRIGGER_MISSED is seen set from edge k + 3 on, for a trigger at edge k that
+  finds PLAYING at 1 and WAIT_TRIGGER at 0 at edge k + 2. PLAYING is found at 1
+  from edge s + 2, for a START word that transfers at edge s, through edge p, at
+  which the last word of the playback is on the sample port. So a trigger from
+  edge s through edge p - 2 can set the flag.
 - An event that would be seen from edge n + 3, the edge of the clear, leaves the
   flag set, so no event is lost. A later event sets the flag again. For
-  TRIGGER_EARLY this is a trigger at edge n, and for UNDERRUN a low smp_valid at
-  edge n + 3. Events seen before edge n + 3 are cleared.
+  TRIGGER_EARLY and TRIGGER_MISSED this is a trigger at edge n, and for UNDERRUN
+  a low smp_valid at edge n + 3. Events seen before edge n + 3 are cleared.
 - A readback of STATUS whose request follows the clearing word on the fill port
   returns each flag clear, unless its event is seen from edge n + 3 or later.
   This holds because a readback returns every write that came before it.
-- rst_n and the soft reset clear both flags, and win over a clear that meets
+- rst_n and the soft reset clear every flag, and win over a clear that meets
   them. After either reset a clearing word takes effect like any other, also
   in the first register-write packet that the fill port accepts.
-- Nothing else changes: ID reads 0x5750_4502, and throughput, flow control and
-  the trigger latency of 4 cycles on every clk_q phase stay as in revision 1.
+- Nothing else changes: ID reads 0x5750_4502 in revision 2 and 0x5750_4503 in
+  revision 3, and throughput, flow control, the trigger latency of 4 cycles on
+  every clk_q phase and the other bits of STATUS stay as in revision 1.
 
 Segment store and link table
 ----------------------------
@@ -423,6 +438,10 @@ and every line read has been decoded.
 - A trigger while no word is held for a trigger is ignored. So a second trigger
   while the released segment plays does nothing, and a trigger during the start
   hold of an entry without trigger wait does nothing.
+- In revision 3 an ignored trigger while PLAYING is 1 and no word is held for a
+  trigger sets TRIGGER_MISSED. Besides the cases above, this holds for a trigger
+  after a START and before the first word is held, also where the first entry
+  has trigger wait.
 - trig_in is ignored during rst_n and the soft reset.
 
 Soft reset
@@ -430,9 +449,9 @@ Soft reset
 
 A register write that sets SOFT_RESET resets the playback of all three domains:
 sequencer, read control, line buffer, window, decoders, packer, sample FIFO,
-trigger pipe and output stage, with PLAYING, ARMED, WAIT_TRIGGER, UNDERRUN and
-TRIGGER_EARLY. It leaves the segment store, the link table, START_ENTRY, the
-fill parser and the readback port alone.
+trigger pipe and output stage, with PLAYING, ARMED, WAIT_TRIGGER, UNDERRUN,
+TRIGGER_EARLY and TRIGGER_MISSED. It leaves the segment store, the link table,
+START_ENTRY, the fill parser and the readback port alone.
 
 The soft reset starts within 4 clk_smp cycles of the write, lasts at least two
 clk_q cycles, ends on a clk_q rising edge no later than 20 cycles after the
@@ -478,16 +497,31 @@ Requests that meet
    * - rst_n during a fill packet or a readback
      - both are lost
    * - STATUS write that clears a flag whose event sets it at the same edge
-       (revision 2)
+       (from revision 2)
      - the flag stays set
-   * - readback of STATUS after a clearing write (revision 2)
+   * - readback of STATUS after a clearing write (from revision 2)
      - returns the flag clear unless its event is seen from edge n + 3 or
        later
    * - STATUS write that clears both flags (revision 2)
      - both flags are seen clear from edge n + 3
-   * - STATUS write during or just before rst_n or a soft reset (revision 2)
-     - the reset clears both flags; a clear that reaches them during the
+   * - STATUS write that clears some or all of bits 3 to 5 (revision 3)
+     - each flag cleared is seen clear from edge n + 3, and the others stay
+   * - STATUS write during or just before rst_n or a soft reset (from revision 2)
+     - the reset clears every flag; a clear that reaches them during the
        reset changes nothing
    * - STATUS write in the first packet accepted after rst_n or a soft reset
-       (revision 2)
+       (from revision 2)
      - takes effect like any other
+   * - trigger during playback with no word held, and a STATUS word at edge n
+       that clears TRIGGER_MISSED (revision 3)
+     - a trigger at edge n or later leaves the flag set; one at n - 1 or
+       earlier is cleared
+   * - trigger next to the START word, which transfers at edge s (revision 3)
+     - a trigger at edge s or later sets TRIGGER_MISSED; one at s - 1 does
+       not
+   * - trigger next to the last word of a playback, on the sample port at
+       edge p (revision 3)
+     - a trigger at edge p - 2 or earlier sets TRIGGER_MISSED; one at p - 1
+       or later does not
+   * - trigger while a word is held for a trigger and not yet armed (revision 3)
+     - sets TRIGGER_EARLY and not TRIGGER_MISSED
