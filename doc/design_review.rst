@@ -941,3 +941,85 @@ spare table.
        the reason; the scan chain report never held them.
      - make fault-clocks (clocks_tied); the spare table check and
        fault-spare-table (a spare flop on a clock leaf)
+
+Metal-only ECO (release 1.5.1)
+------------------------------
+
+The metal-only ECO of revision 3 was reviewed by one fresh reader with the
+requirements and the plan, its sections on spare cells and on the metal-only
+ECO included, as first written. The reader recomputed the reach table, setup
+across the die at ss (6.05 ns of slack from the flag back to the readback
+register, 5.81 ns from PLAYING into the flag), hold at ff (0.270 ns into
+status_clear[2], 0.185 ns on the new scan link), the delay cell (0.33 to 0.35
+ns at ff), the clear against a trigger one edge before and after, and a clear
+after each reset, found them sound, and reported M1 to M7. The stage itself was
+not yet written, so no row is covered by a run of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - M1
+     - medium
+     - "Only spare and tie-cell pins are reconnected" cannot hold: the D pins
+       of rb_data_q[0] and rb_data_q[5] must leave their old input gates, and
+       each scan insertion moves the successor's SCD.
+     - The plan lists the four standing pins that change, and the stage
+       compares the connectivity with release 1.5's and fails on any other.
+     - the metal stage's connectivity check and the sign-off's frozen table,
+       when the stage is made
+   * - M2
+     - medium
+     - The unit table carries PLAYING from the output stage, so either the
+       crossing is wasted or a one-cycle-late copy in the fill parser flags a
+       trigger just after playback.
+     - No change of logic: PLAYING is the fill parser's register, STATUS bit 0
+       itself, and the output stage sends only playing_end. A trigger decided
+       in the cycle after the last word sets the flag because STATUS still
+       reads PLAYING then; the interface document gives the edges, and the plan
+       names the register.
+     - revision 3 bench, trigger_missed run (edges p - 2 and p - 1), and fault
+       eco3_missed_word_valid
+   * - M3
+     - medium
+     - The antenna remedies fail: met3 into a buf_4 input breaks the rule from
+       about 460 um and into a mux2 input from 233 um, and a spare diode adds
+       only 14 to 27 um; stations can stand 0.5 mm apart after legalization.
+     - Long fix segments end on a met4 jumper beside the receiver, a hop over
+       460 um takes a group buf_4, and the antenna check runs on the fixed
+       layout.
+     - the sign-off's antenna check on the metal ECO, when it is made
+   * - M4
+     - low
+     - The spare table check fails on every used spare, and the chain report
+       would be two flops short.
+     - The check is to mark used spares and judge them against the ECO's
+       netlist; the clock and chain reports list the used flops.
+     - the spare table check on the metal ECO, when it is made
+   * - M5
+     - low
+     - "Only the nets on them are routed" conflicts with incremental routing,
+       and the bound on rerouted nets had no figure.
+     - About 90 touched pins and 55 neighbours; the bound is 150
+       (signoff/wpe_metal.toml).
+     - the sign-off's goals, when the ECO is made
+   * - M6
+     - note
+     - Spare selection had no reach bound; five of the output stage's six
+       groups stand 0.6 to 0.7 mm from the flags.
+     - Spares are taken only within the driver's reach or a free buf_4 pair's,
+       and a cone that does not fit is resynthesized with the counts in reach.
+     - the metal stage's report, when it is made
+   * - M7
+     - note
+     - The spare section has the trigger registers at x 2,456 to 2,563 um,
+       where the plan's trigger text registers trig_in at the west edge.
+     - The RTL's three trigger registers are all on clk_smp, and placement put
+       them east within trig_in's 5.77 ns. The spare section gives the placed
+       design, which the stations follow.
+     - trigger latency check on the routed netlist (4 cycles on every phase)

@@ -841,6 +841,10 @@ between them sees no skew beyond the leaf. The chain grows by two. The ECO
 stage finds the chain at its scan_out port and writes the new lengths into the
 ECO's stitch report, against which the scan shift check runs.
 
+The spare table check marks the used spares: it checks those against the
+ECO's netlist and the others against their tie nets, and the clock and chain
+reports list the two used flops.
+
 Checks. The ECO has its own sign-off configuration (signoff/wpe_eco.toml), with
 the locked limits, the patched sources, a [frozen] table against the released
 layout and goals on the frozen figures. Its equivalence check proves the ECO's
@@ -1137,3 +1141,93 @@ spare input that is on any net but its group's tie net. The tie nets are 73 new
 nets with 1,592 pins. Release 1.4 rerouted about seven neighbours for a new net
 of a few pins, about 0.6 for each pin, which gives about 950 here, so we bound
 the nets rerouted at 1,000.
+
+Metal-only ECO (release 1.5.1)
+------------------------------
+
+Revision 3 of the register map adds STATUS bit 5, TRIGGER_MISSED, so that
+firmware can see a retrigger that the block dropped during playback, and
+changes ID to 0x5750_4503. The interface document gives the behaviour. It is
+the first fix made in metal alone, on release 1.5's routed layout, and the test
+of the spare plan. The RTL and test changes are a second layer of patches
+(eco/revision3/), applied after revision 2's to a copy in build/eco3/src.
+
+Logic. The output stage decides a trigger two edges after trig_in is sampled,
+from wait_trigger and armed: a trigger with both releases the held word, and a
+trigger with wait_trigger alone sets TRIGGER_EARLY. A new flag
+``trigger_missed`` beside trigger_early is set by a trigger that meets the
+fill parser's PLAYING register (u_fill_parser.playing, STATUS bit 0 itself) at
+1 and wait_trigger at 0, so no trigger sets both flags. The unit table's
+back_status lists what the readback reports: the output stage sends
+playing_end, and PLAYING is held in the fill parser, which clears it one cycle
+after the last word. A trigger decided in that cycle sets the flag, because
+STATUS still reads PLAYING then; the interface document gives the edges. It has trigger_early's structure: set wins over a clear, and the
+output stage's reset (rst_smp or soft_smp) wins over both. The clear widens
+``status_clear`` to three bits, the new bit taking word bit 5 at the same stage
+as bits 3 and 4. The fill parser's status word gains bit 5 from the flag, and
+bit 0 of the readback data register gains a term for the ID at address 3, which
+revision 2's netlist does not have (bit 1 keeps its term). Trial synthesis of
+the patched RTL, compared by function with revision 2's netlist, changes four
+register inputs (rb_data_q[0], rb_data_q[5], status_clear[2] and the new flag)
+and adds two registers.
+
+Order and crossings. The clear keeps revision 2's order: status_clear[2] loads
+after n + 1 and reaches the flag after n + 2, one cycle ahead of the earliest
+readback. PLAYING crosses to the output stage and the flag back to the
+readback multiplexer without a register, each 1.85 mm in one clk_smp period,
+as the clear does, so the flag's condition sees PLAYING of the same cycle, and
+a readback sees the flag as it stands after n + 2. Resets and scan are as in
+revision 2.
+
+Spares. Each changed cone is synthesized again with only the spare cells'
+functions allowed (nand2, nor2, inv, mux2, a21oi, o21ai, xnor2, buf_4), from
+the standing nets that the cone reads, and each gate of the result takes a
+free spare of its kind within its driver's reach of its pins, or within reach
+of a free buf_4 pair. A cone that does not fit the spares within reach is
+resynthesized with those counts, and the stage stops with a report if it still
+does not fit. In the west this is the
+fill parser's groups: the two readback data registers at x = 761 um and the
+clear register near word_data[5] at (746, 751) um, with group fill_parser_5's
+flop 8 um from its ungated leaf. In the east it is the output stage's anchored
+group beside the flags at (2,577, 1,039) um, whose flop is 11 um from its
+ungated leaf, for the new flag. Nets longer than their driver's reach take
+station buffers of the middle and upper channels, one every 0.4 mm, so the
+three crossings (PLAYING, status_clear[2] and the flag) use about 15 of the
+channels' 36 station buffers. Hold on the short west path into
+status_clear[2] takes the group's delay cell where the fast corner needs it.
+Each used spare flop takes the clock net of its ungated leaf and follows the
+nearest standing scan flop on that leaf in its chain, SCE from that flop's
+scan_en net, so two chains grow by one.
+
+What changes. Spare and tie-cell pins are reconnected, and four standing pins
+besides: the D pins of rb_data_q[0] and rb_data_q[5], which leave revision 2's
+input gates for the new cones, and the SCD pin of each used flop's successor in
+its chain. The stage compares the connectivity with release 1.5's and fails on
+any other change. No cell is added, removed, resized or moved, fill included,
+and no repair runs. The router reroutes the changed nets and their neighbours:
+about 90 pins are touched (20 crossing segments, 10 cone nets, two clock
+leaves, four scan links, the tie nets of four groups and eight stations and 12
+standing nets that gain a pin), and at 0.6 neighbours a pin that gives about
+55 more, so we bound the nets rerouted at 150. The masks that change are met1 to met4 and the cuts mcon,
+via, via2 and via3. Antennas: a met3 run into a buf_4 input fails from about
+460 um and into a mux2, delay-cell or flop input from about 230 um, and a spare
+diode adds only 14 to 27 um there, so every fix segment longer than about 430
+um into a buf_4, or 200 um into the smaller inputs, ends on a met4 jumper beside
+the receiver, a hop over 460 um takes a group buf_4 on the way, and the
+antenna check runs on the fixed layout. The base layers (wells, diffusion, poly, li1 and the cells
+in their places) and via4 and met5 are held. If the spares cannot carry the
+patch, the stage says what was missing and where, and release 1.5 stays the
+release.
+
+The spare table check marks the used spares: it checks those against the
+ECO's netlist and the others against their tie nets, and the clock and chain
+reports list the two used flops.
+
+Checks. The ECO has its own sign-off configuration with the locked limits, the
+revision-3 sources, equivalence against the resynthesized revision-3 RTL, and
+a [frozen] table against release 1.5's layout keeping ports, pins, pin order,
+outline, base layers and the clock tree, with via4 and met5 held and the used
+spare flops listed with their reason, and goals of zero cells added, removed,
+resized and moved and a bound on nets rerouted. The own checks run on its
+layout, the scan shift with the new chain lengths and the trigger latency on
+the routed netlist included.

@@ -24,7 +24,7 @@ except = [
 
 # OWN TARGETS
 # From the plan's section on the metal-only ECO: no cell added, removed, resized or moved, and at most
-# 400 nets rerouted (about 40 nets on reconnected pins and the router's neighbours of their wires).
+# 150 nets rerouted (about 90 touched pins and 0.6 router neighbours for each).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 150
 
 # BAD INPUT
 # The revision 3 bench on revision 2's RTL: registers fails on the ID, trigger and trigger_missed on
