@@ -444,6 +444,7 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 ifeq ($(filter $(abspath $(BUILD)),$(abspath build/eco build/spare)),)
 include eco.mk
 include spare.mk
+include metal.mk
 endif
 
 # SIGN-OFF
