@@ -449,9 +449,9 @@ endif
 
 # SIGN-OFF
 # The chain of released layouts as the flow builds them from the sources: the base layout (release
-# 1.3.1), the functional ECO on it (release 1.4) and the spare cells on that (release 1.5). The first two
-# must equal the layouts that their releases signed off, by the recorded digests of their DEFs; the
-# spare layout gets the whole sign-off run of its configuration and the project's own checks, and the
+# 1.3.1), the functional ECO on it (release 1.4) and the spare cells on that (release 1.5). Each must
+# equal the layout that its release signed off, by the recorded digests of their DEFs; the spare
+# layout also gets the whole sign-off run of its configuration and the project's own checks, and the
 # hand-off views come from it (build/spare/views). Every part runs, and the target fails if any part
 # failed.
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout spare-views

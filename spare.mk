@@ -127,11 +127,11 @@ $(SPARE_REPORTS)/spare_cells.png: $(SPARE_REPORTS)/spare_cells.csv $(SPARE_RESUL
 # Each rebuilt layout of the chain must equal the layout that its release signed off, section by section
 # of its DEF (runs/layout_digests.txt, written by scripts/layout_digest.py --write on the release runs).
 LAYOUT_DIGESTS = runs/layout_digests.txt
-RELEASED_LAYOUTS = r24=$(BASE_RESULTS)/6_final.def n2=$(ECO_RESULTS)/6_final.def
+RELEASED_LAYOUTS = r24=$(BASE_RESULTS)/6_final.def n2=$(ECO_RESULTS)/6_final.def c2=$(SPARE_RESULTS)/6_final.def
 
 .PHONY: layout-digest fault-layout-digest
 
-layout-digest: $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+layout-digest: $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.def
 	python3 scripts/layout_digest.py $(LAYOUT_DIGESTS) $(RELEASED_LAYOUTS)
 
 # n2 with one cell moved by a site.

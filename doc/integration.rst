@@ -7,16 +7,18 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The hand-off is release 1.4, layout n2: release 1.3.1's routed layout r24 with
-the functional ECO of revision 2 of the register map (runs/eco.rst). STATUS
-becomes read and write, a register write to it clears UNDERRUN where bit 3 is 1
-and TRIGGER_EARLY where bit 4 is 1, and ID reads 0x5750_4502. The interface
-document gives both revisions. Ports, pins, outline, placement and clock tree
-are r24's, so every figure of these notes taken on r23 or r24 holds for n2
-unless it names n2. Its release run w15 (runs/signoff.rst) signed off both the
-base layout and the ECO. Release 1.3.1 (commit 9dc1586, r24, w13) is the
-previous signed-off release, and ``make`` still rebuilds it. Each figure names
-its run.
+The hand-off is release 1.5: release 1.4's layout n2 with 50 groups of spare
+cells and 23 buffer stations added in free sites (doc/plan.rst, Spare cells;
+runs/spare.rst), so that a fix after the chip's base masks are cut can be made
+in metal alone. The function is release 1.4's: revision 2 of the register map,
+in which STATUS is read and write, a register write to it clears UNDERRUN where
+bit 3 is 1 and TRIGGER_EARLY where bit 4 is 1, and ID reads 0x5750_4502
+(runs/eco.rst). Ports, pins, outline, placement and clock trees are r24's, so
+every figure of these notes taken on r23, r24 or n2 holds for the spare layout
+unless it names it. Its release run w16 (runs/signoff.rst) signed off the spare
+layout and showed the rebuilt r24 and n2 equal to the layouts that releases
+1.3.1 and 1.4 signed off. Release 1.4 (commit dc128a0, n2, w15) is the previous
+signed-off release, and ``make`` still rebuilds it. Each figure names its run.
 
 Register change for firmware
 ----------------------------
@@ -26,16 +28,66 @@ with bits 3 and 4 set, in place of the soft reset, which also stops playback. A
 readback of STATUS that follows the write on the fill port shows the flags
 clear unless their events came again, and an event in the same cycle as the
 clear wins. Software can tell the revisions apart by ID: 0x5750_4501 for
-releases 1.0 to 1.3.1 and 0x5750_4502 for release 1.4. Throughput, flow control
+releases 1.0 to 1.3.1 and 0x5750_4502 for releases 1.4 and 1.5. Throughput, flow control
 and the trigger latency are unchanged.
+
+Spare cells
+-----------
+
+The layout holds 892 spare cells, which do nothing until a metal fix uses them.
+doc/spare_cells.csv lists each with its cell, its place (lower left corner in
+um, as in the DEF), orientation, region and group; for each spare flop it also
+names the nearest ungated clk_smp leaf net and the distance from the flop to
+that leaf's nearest register. The file is written by the spare stage and must
+equal the stage's own table (``make spare-table-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - kind
+     - contents
+   * - group (50)
+     - two nand2_1, two nor2_1, two inv_1, a mux2_1, an a21oi_1, an o21ai_1,
+       an xnor2_1, two buf_4, a dlygate4sd3_1, an sdfxtp_1, a diode_2 and a
+       conb_1
+   * - buffer station (23)
+     - two buf_4, a diode_2 and a conb_1, every 400 um along the three
+       channels between the bank rows and along the trigger's path
+
+Every input of a spare, the flop's clock and scan pins and the diode included,
+is on its group's tie net (the conb_1's LO output, net
+``spare_<region>_<group>_tie_lo``), and every output is open. The spares and
+tie nets are dont_touch in the database. A chip-level metal fix on one copy of
+the block:
+
+- releases the spares and tie nets that it uses, moves their inputs from the
+  tie net to signals and leaves every other spare tied;
+- drives a net longer than the driver's reach through buf_4 cells (at ss
+  nand2_1 0.42 mm, inv_1 and mux2_1 0.49 mm, nor2_1, a21oi_1 and o21ai_1 0.2 mm,
+  xnor2_1 0.17 mm, buf_4 1.6 mm), and ends met3 runs of more than about 430 um
+  into a buf_4, or 200 um into a smaller input, on a met4 jumper beside the
+  receiver;
+- clocks a spare flop used as a clk_smp register from the leaf that the table
+  names, keeping the branch short (about 28 ps per 100 um on a clkbuf_8 leaf,
+  and the latest leaves have 0.091 ns of insertion reserve on c2), and stitches it
+  into a chain after a neighbour on that leaf, updating the chain lengths that
+  the test program uses;
+- reruns the block's timing, clock report and antenna check on the changed
+  copy.
+
+The hand-off's LEF, timing models and netlists include the spares, so a fix
+changes the copy's views as well; the other copy keeps release 1.5's.
 
 Views
 -----
 
 ``make views`` writes the view set into ``build/flow/views`` from the final
-database of whatever layout the build folder holds, and ``make eco-views``
-writes release 1.4's hand-off set into ``build/eco/views`` from the ECO's
-layout in the same way. None of it is committed.
+database of whatever layout the build folder holds, ``make eco-views`` writes
+release 1.4's set into ``build/eco/views`` from the ECO's layout, and ``make
+spare-views`` writes release 1.5's hand-off set into ``build/spare/views``
+from the spare layout in the same way, with the spare table beside it. None of
+it is committed but the spare table, doc/spare_cells.csv.
 Every file that belongs to one corner (model, SPEF and SDCs) is written in a
 session that loads that corner alone, as the sign-off times it, and each model
 in a session of its own mode as well. In the file names below, ``MODE`` is

@@ -464,8 +464,53 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 671,705
+   * - c1
+     - spare cells on n2 as first planned: 50 groups of 15 and 23 stations of 3
+       (819 cells); full sign-off in the working tree with --record failed on
+       the configuration (frozen clock tree, the cell goal, one fault)
+     - spare cells, routed
+     - 0.588
+     - 0
+     - 0.093 (func and shift, ff)
+     - not judged
+     - 0
+     - 677,517
+   * - c2
+     - spare cells after the review: a diode in each group and station, floors
+       of six at the fill parser and output stage, anchored groups, centres on
+       ungated leaves (892 cells, 819 by the sign-off's count); 450 nets
+       rerouted
+     - spare cells, routed
+     - 0.585
+     - 0
+     - 0.094 (func and shift, ff)
+     - not judged
+     - 0
+     - 677,700
+   * - w16
+     - release run of 2538aeb, release 1.5: r24 and n2 rebuilt and equal to
+       their releases by digest, c2 built, SIGNOFF PASS for
+       signoff/wpe_spare.toml, every own check passes
+     - sign-off
+     - 0.585
+     - 0
+     - 0.094 (ff)
+     - not judged
+     - 0
+     - 677,700
+   * - m0
+     - first trial of the metal-only ECO's patch: revision 3 synthesized in
+       the spare cells' functions, cones copied down to standing nets need 92
+       spare cells; no layout
+     - functional patch
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
-Records: eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: spare.rst (c1, c2, w16), metal.rst (m0), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:

@@ -526,3 +526,40 @@ ss and ff, the scan shift, the four-state reset check, the trigger latency on
 RTL and routed netlist, the utilization, the SRAM input order, shift-reset-play,
 the random-start runs, the clock power breakdown, the region branches and the
 grid current, and ``make eco-views`` read back every view of n2.
+
+c1 and w16, release 1.5
+-----------------------
+
+Release 1.5 adds the spare cells (runs/spare.rst) and their configuration,
+signoff/wpe_spare.toml. c1's full run in the working tree with ``--record``
+wrote its rows of runs/signoff.csv and failed only on the configuration
+(frozen clock tree, the cell goal, one fault), which was then set right; c2's
+changed checks were run again with ``--only`` before the release run. w16 was
+``make signoff THREADS=8`` in a fresh clone of commit 2538aeb beside the lock
+folder, with an empty HOME and a build folder of its own. It rebuilt r24 and
+n2 and found them equal to the recorded digests of releases 1.3.1 and 1.4, saw
+the digest check fail on n2 with one cell moved, built c2, wrote the hand-off
+views and the spare table from it, and ran the sign-off of c2 and every own
+check, 74 minutes in all::
+
+    layout digest: every section of 2 layouts equal to the record
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  frozen       7 of 7 items passed, 375 s
+    PASS  drc          3 of 3 items passed, 2055 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 334 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe_spare: 32 passed; not applicable: rebuilt, levels
+
+c2's figures::
+
+    setup_slack_func_ss_100C_1v60_ns   0.585     hold_slack_func_ff_n40C_1v95_ns   0.094
+    setup_slack_shift_ss_100C_1v60_ns  4.374     hold_slack_shift_ff_n40C_1v95_ns  0.094
+    ir_drop_pct                        0.323     power_mw                          92.35
+    clock_power_mw                     35.28     leakage_power_mw                  0.161
+    cells_added                        819       cells_removed                     0
+    cells_moved                        0         nets_rerouted                     450
+
+The record check compared c2 with c1's rows, within 2%. Release 1.4's
+configurations were not run in w16: r24 and n2 are the layouts that w15 signed
+off, by digest.

@@ -13,42 +13,44 @@ holds about 37,000 instances and is hardened flat in sky130hd as the level
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout of run r24, the layout of release 1.3.1 and the base of release 1.4's ECO (`make picture`; runs/eco.rst shows where the ECO's 33 cells went): the ten SRAMs (dark), the standard
+Routed layout c2 of release 1.5, release 1.4's ECO layout with its spare cells (`make picture` on build/spare; runs/spare.rst shows where the spares went): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.4, commit dc128a0: `make signoff` in a clean
-clone (run w15), which rebuilt release 1.3.1's layout r24 from the frozen
-sources, made the functional ECO n2 on it (runs/eco.rst), and ran the whole
-sign-off and the own checks on both. The table gives n2, the layout of the
-hand-off; where r24's figure differs it is given in parentheses. Figures that
-pass through an SRAM rest on the macros' typical-only Liberty view, and the IR
-and power figures on that view plus the 3 mW per SRAM that the requirements
-assume, so they are estimates.
+All figures come from release 1.5, commit 2538aeb: `make signoff` in a clean
+clone (run w16), which rebuilt release 1.3.1's layout r24 and release 1.4's
+ECO layout n2 from the frozen sources and showed both equal to their releases
+by the recorded digests of their DEFs, added the spare cells (layout c2,
+runs/spare.rst), and ran the whole sign-off and the own checks on c2. Where n2's
+figure (w15) differs it is given in parentheses. Figures that pass through an
+SRAM rest on the macros' typical-only Liberty view, and the IR and power
+figures on that view plus the 3 mW per SRAM that the requirements assume, so
+they are estimates.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.590 ns, on the ECO's readback path (r24: +0.773) | w15 slack |
-| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.379 ns, on scan_en with its 20 ns budget (r24: +4.383) | w15 slack |
-| hold, func, ff and ss | 0 ns or more | +0.094 ns (ff), +0.256 ns (ss) | w15 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.094 ns (ff), +0.473 ns (ss) | w15 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.869 ns (clk_smp), 3.906 (clk_h), 3.842 (clk_q, SRAM pins included) | w15, `make eco-checks` (check-clocks) |
-| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.906 ns | w15, check-clocks |
-| skew within each domain, ss | 0.6 ns or less | 0.509 ns (clk_smp), 0.552 (clk_h), 0.581 (clk_q) | w15, check-clocks |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.598 ns at worst (clk_smp to clk_q_sram), without credit | w15, check-clocks |
-| SRAM window, the plan's aim and not a limit | aim | missed on most ports at ss, as on r24 (runs/clock_power.rst) | w15, check-clocks |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the patched RTL and on n2's routed netlist | w15 bench, check-trigger, check-trigger-netlist |
-| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w15 ir |
-| raw and coded throughput | 4.0 samples per clk_smp cycle | 4.000 and 4.000 | w15 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2, 47.22% routed | w15 goals, placement |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w15 |
-| power on the workload at 90 MHz | release 1.3's conditions (below 93.3 mW, clock 37.3 mW or less) | 92.3 mW, 35.3 mW in the clock network, estimate | w15 power |
-| ECO: standing cells moved | 0 | 0 | w15 frozen |
-| ECO: cells added | at most 80 (twice the plan's estimate) | 33 (22 gates, 2 scan flops, 9 buffers); 18 removed | w15 frozen |
-| ECO: nets rerouted | at most 300 | 224 | w15 frozen |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.585 ns, on the ECO's readback path (n2: +0.590) | w16 slack |
+| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.374 ns, on scan_en with its 20 ns budget (n2: +4.379) | w16 slack |
+| hold, func, ff and ss | 0 ns or more | +0.094 ns (ff), +0.253 ns (ss) | w16 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.094 ns (ff), +0.472 ns (ss) | w16 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.871 ns (clk_smp), 3.909 (clk_h), 3.844 (clk_q, SRAM pins included); n2 3.869, 3.906, 3.842 | w16, `make spare-checks` (check-clocks) |
+| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.909 ns | w16, check-clocks |
+| skew within each domain, ss | 0.6 ns or less | 0.510 ns (clk_smp), 0.552 (clk_h), 0.583 (clk_q); n2 0.509, 0.552, 0.581 | w16, check-clocks |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.601 ns at worst (clk_smp to clk_q_sram), without credit (n2 0.598) | w16, check-clocks |
+| SRAM window, the plan's aim and not a limit | aim | missed on most ports at ss, as on r24 (runs/clock_power.rst) | w16, check-clocks |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the patched RTL and on c2's routed netlist | w16 bench, check-trigger, check-trigger-netlist |
+| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w16 ir |
+| raw and coded throughput | 4.0 samples per clk_smp cycle | 4.000 and 4.000 | w16 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2 | w16 goals |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w16 |
+| power on the workload at 90 MHz | release 1.3's conditions (below 93.3 mW, clock 37.3 mW or less) | 92.4 mW, 35.3 mW in the clock network, estimate; the 892 spare cells leak 2.3 nW | w16 power |
+| spare cells: standing cells moved or removed | 0 | 0, 0 | w16 frozen |
+| spare cells: cells added | the spare table's 892 rows less its 73 diodes | 819 | w16 frozen, goals |
+| spare cells: nets rerouted | at most 1,000 | 450 | w16 frozen |
+| ECO of release 1.4: cells added, removed, moved; nets rerouted | at most 80, -, 0; at most 300 | 33, 18, 0; 224 | w15 frozen |
 
 Bold figures miss their limit. The skew figure within a domain is one figure
 over all of its sinks, with credit only for the clock path that all of them
@@ -57,20 +59,42 @@ credit that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.4 is commit dc128a0, and it is **signed off**: `make signoff` in a
-clean clone (w15) gave SIGNOFF PASS for the base layout (signoff/wpe.toml) and
-for the ECO (signoff/wpe_eco.toml), the lock and the record included, and every
-own check passed on both (runs/signoff.rst, w15). Release 1.4 is revision 2 of
-the register map, made as a functional ECO on release 1.3.1's routed layout:
-STATUS becomes write-one-to-clear for UNDERRUN (bit 3) and TRIGGER_EARLY (bit
-4), and ID reads 0x5750_4502 (doc/interface.rst, Clearing status flags; plan,
-Functional ECO). The frozen RTL, bench and scripts still rebuild release
-1.3.1's layout; the RTL, bench, model and case changes are patches in eco/,
-applied to a copy in build/eco/src; the ECO stage (`make eco-layout`) edits the
-routed database; and its own configuration holds the locked limits, a frozen
-table against the released layout and goals on the frozen figures. The
-hand-off views of release 1.4 are written from the ECO's layout
-(`make eco-views`, build/eco/views).
+Release 1.5 is commit 2538aeb, and it is **signed off**: `make signoff` in a
+clean clone with an empty HOME (w16) rebuilt release 1.3.1's layout r24 and
+release 1.4's ECO layout n2, found both equal to the layouts that those
+releases signed off by the recorded digests of their DEFs
+(runs/layout_digests.txt), added the spare cells, gave SIGNOFF PASS for the
+spare layout c2 (signoff/wpe_spare.toml: 32 passed, lock, frozen, goals,
+faults and record included), and every own check passed on c2
+(runs/signoff.rst, w16). Release 1.5 changes every layer but no function: 50
+groups of spare cells and 23 buffer stations (892 cells) stand in free sites
+of n2, each input tied to its group's tie cell, so that a later fix can be made
+in metal alone (doc/plan.rst, Spare cells; runs/spare.rst). The spare table,
+doc/spare_cells.csv, goes with the hand-off views (`make spare-views`,
+build/spare/views) and doc/integration.rst says how a chip-level fix uses it.
+
+Release 1.4 is revision 2 of the register map, made as a functional ECO on
+release 1.3.1's routed layout: STATUS becomes write-one-to-clear for UNDERRUN
+(bit 3) and TRIGGER_EARLY (bit 4), and ID reads 0x5750_4502
+(doc/interface.rst, Clearing status flags; plan, Functional ECO). The frozen
+RTL, bench and scripts still rebuild release 1.3.1's layout; the RTL, bench,
+model and case changes are patches in eco/, applied to a copy in
+build/eco/src; the ECO stage (`make eco-layout`) edits the routed database,
+the spare stage (`make spare-layout`) adds the spares to the result, and each
+has its own configuration with the locked limits, a frozen table against its
+start and goals on the frozen figures.
+
+Release 1.5.1, revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID
+0x5750_4503) as the first metal-only fix on the spares, is **not made**. Its
+plan and review (doc/plan.rst and doc/design_review.rst, Metal-only ECO), its
+patches in eco/revision3/ with the interface's revision 3, and its sign-off
+configuration signoff/wpe_metal.toml exist, and its bench passes on revision
+3's RTL, fails on revision 2's and catches nine mutations (`make eco3-bench`;
+CI runs its lock, design and bench checks). The metal stage is not written:
+its first trial (`make metal-patch`, runs/metal.rst) needed 92 spare cells for
+the changed cones, more than the groups within reach of the readback registers
+hold, so the stage must build the readback terms from the registers' old
+inputs instead of copying whole cones.
 
 Release 1.3.1 added to release 1.3 the timing of scan_en and of capture in the
 shift mode, the shift models and the grid current check
@@ -91,8 +115,8 @@ The RTL was reopened for revision 3 at commit 28fbf2b (the plan's RTL freeze
 section): 36,983 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
 frozen.
 
-Closed: every check of the sign-off command passes on both layouts in both
-modes at ss, tt and ff (w15). The own clock report meets the insertion and
+Closed: every check of the sign-off command passes on the spare layout in both
+modes at ss, tt and ff (w16), as it did on r24 and n2 in w15. The own clock report meets the insertion and
 skew limits at ss and ff, with the SRAM pins counted in clk_q and in every pair
 that they launch or capture. The own checks for scan shift through all eight
 chains, the four-state reset check, the trigger latency on all four clk_q
@@ -103,23 +127,33 @@ utilization, the view read-back (each corner's view SDC with its own reference,
 the fast models checked for the fast corner's delays, and every arc of each
 model against the block's own timing), the pin table, the FIFO depth proof, the
 four survivor proofs, the clock power breakdown and the grid current check pass
-in w15, and each was seen to fail on its bad input. On the ECO's layout the
-clock report, the scan shift with chain 0 two flops longer, the four-state
-reset check, the trigger latency on RTL and routed netlist, the SRAM input
-order, shift-reset-play and the utilization pass (`make eco-checks`), and six
-mutations of the ECO's RTL are caught by the patched bench.
+in w16 (on c2 where they read a layout), and each was seen to fail on its bad
+input. The spare table check (every spare at its place and every input on its
+tie net) and the layout digests pass, and fail on a moved spare, a spare flop
+on a clock leaf and a moved cell. Six mutations of release 1.4's RTL are caught
+by its patched bench.
 
 Open, none of it a limit of the specification:
 
-- The insertion aim of 3.80 ns is missed: 3.906 ns leaves 0.094 ns under the
+- Release 1.5.1 (the metal-only fix of revision 3) is not made; see above and
+  runs/metal.rst.
+- No fix has used a spare yet: the reach, antenna and clock rules for using
+  them are worked from the kit's views (doc/plan.rst, Spare cells), and the
+  spare flops in the line buffer and window lie 200 to 1,000 um from an
+  ungated clk_smp leaf, since every register there is behind a clock gate.
+- The digests of r24 and n2 were recorded from this build at 156704b, whose
+  sources are release 1.4's; w15's own files were not kept, so their tie to w15
+  rests on the flow's repeatability at 8 threads (runs/spare.rst).
+- The insertion aim of 3.80 ns is missed: 3.909 ns leaves 0.091 ns under the
   limit (r19: 0.067 ns). The far regions end at 3.81 to 3.83 ns, and one region
   balanced up to them ended 0.13 ns later after routing, which the routed
   balance cannot take back (doc/design_review.rst, P2).
-- clk_q's skew within is 0.581 ns against 0.6 ns on n2 (r24: 0.587 ns), the
+- clk_q's skew within is 0.583 ns against 0.6 ns on c2 (n2 0.581, r24 0.587 ns), the
   tightest figure; it rests on the floor that the routed balance keeps under
   the SRAM registers.
 - The ECO's own readback path (bits 0 and 1 of the readback data register) is
-  now the worst setup path at ss, +0.590 ns against r24's +0.773 ns elsewhere.
+  now the worst setup path at ss, +0.585 ns on c2 (n2 +0.590) against r24's
+  +0.773 ns elsewhere.
   Its gate for STATUS bit 1 reads ``armed`` 1.4 mm away, through repair
   buffers (runs/eco.rst).
 - The ECO's functional patch is found by comparing the netlists over random
@@ -144,9 +178,9 @@ Open, none of it a limit of the specification:
   repair built (13.4 ns at ss). A balanced tree was tried and moved the routed
   clock trees over the insertion limit (runs/scan_timing.rst, s1).
 
-The hand-off views (`make eco-views`, with a manifest of their commit and
-checksums) are those that w15 wrote from n2's layout; doc/integration.rst
-describes them and the register change.
+The hand-off views (`make spare-views`, with a manifest of their commit and
+checksums and the spare table) are those that w16 wrote from c2;
+doc/integration.rst describes them, the spares and the register change.
 
 ### Releases
 
@@ -162,12 +196,13 @@ and do not travel with every clone.
 | 1.3 | 0f2cbff | w12 | r23 | signed off |
 | 1.3.1 | 9dc1586 | w13 | r24 | signed off |
 | 1.4 | dc128a0 | w15 | n2 (ECO on r24) | signed off |
+| 1.5 | 2538aeb | w16 | c2 (spare cells on n2) | signed off |
 
 A release is rebuilt from its commit in a separate working tree, with the
 build folder inside it:
 
-    git worktree add ../wpe-1.4 dc128a0
-    cd ../wpe-1.4 && make signoff THREADS=8
+    git worktree add ../wpe-1.5 2538aeb
+    cd ../wpe-1.5 && make signoff THREADS=8
 
 ## Using the repository
 
@@ -184,20 +219,24 @@ trigger-latency and utilization checks, the bench runs from a random start
 state, the SRAM input order check on the RTL and the synthesized netlist, the
 shift, reset and play run on the RTL and the placed netlist, and the FIFO depth
 proof and the four survivor proofs, and shows the own checks failing on their
-bad inputs. For the ECO it applies the patches in eco/ to a copy, checks the
-patched model and its cases, and runs the lock, design and bench checks of
-signoff/wpe_eco.toml on the patched copy. It took 15 minutes in a clean clone
-of 746954b with an empty HOME, beside other runs.
+bad inputs. For the ECOs it applies the patches in eco/ and eco/revision3/ to
+copies, checks each patched model and its cases, and runs the lock, design and
+bench checks of signoff/wpe_eco.toml, signoff/wpe_spare.toml and
+signoff/wpe_metal.toml. It took 17 minutes in a clean clone of 0fcf7bb with an
+empty HOME, beside the release run.
 `make clock-power` splits the clock network's power by part from a sign-off
 run's power table, `make clock-branches` times each region branch, and
 `make grid-current` judges the grid's current density from a sign-off run's IR
 currents.
 `make signoff` rebuilds the base layout from a clean checkout to GDS, makes the
-functional ECO on it (`make eco-layout`), writes the hand-off views from the
-ECO's layout (`make eco-views`), and runs the whole sign-off of each
-configuration, one after the other, with the own checks on each (`make
-eco-checks` for the ECO). w15 took 92 minutes on 15 cores, both sign-off runs
-and every own check included.
+functional ECO on it (`make eco-layout`) and the spare layout on that (`make
+spare-layout`), checks the three layouts against the recorded digests of their
+releases (`make layout-digest`), writes the hand-off views and the spare table
+from the spare layout (`make spare-views`), and runs the whole sign-off of
+signoff/wpe_spare.toml with the own checks (`make spare-checks` on the spare
+layout, the rest on the sources and the base). w16 took about 65 minutes on 15
+cores. Release 1.4's configurations (signoff/wpe.toml, signoff/wpe_eco.toml)
+still run as they did in w15.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with
@@ -207,14 +246,14 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 
 | folder | contents |
 |---|---|
-| doc/ | plan (specification, floorplan, clocking, the ECO), interface (both revisions), review table, integration notes |
-| eco/ | the ECO's patches: RTL, model, bench, cases and design description |
+| doc/ | plan (specification, floorplan, clocking, the ECOs and spare cells), interface (three revisions), review table, integration notes, spare table |
+| eco/ | the ECOs' patches: RTL, model, bench, cases and design description, revision 3 in eco/revision3 |
 | rtl/ | SystemVerilog, one module per file |
 | tb/, tests/ | top-level testbench, quiet SRAM models, own check benches, generated cases, bad inputs |
 | model/ | reference model, case generator and its tests |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing, hold ECO and functional ECO scripts, settings by stage |
-| scripts/ | the ECO's functional patch and picture; own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
-| signoff/ | sign-off configurations of the base layout and of the ECO, their shared settings, locked limits, pending list |
+| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing, hold ECO, functional ECO and spare cell scripts, settings by stage |
+| scripts/ | the ECO's functional patch and picture, the spare table check and picture, the layout digests, the spare cells' dont-use list; own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
+| signoff/ | sign-off configurations of the base layout, the functional ECO, the spare layout and the metal-only ECO, their shared settings, locked limits, pending list |
 | runs/ | run table and records |
 | tools/ | everything that names a particular tool |
