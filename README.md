@@ -234,7 +234,7 @@ spare-layout`), checks the three layouts against the recorded digests of their
 releases (`make layout-digest`), writes the hand-off views and the spare table
 from the spare layout (`make spare-views`), and runs the whole sign-off of
 signoff/wpe_spare.toml with the own checks (`make spare-checks` on the spare
-layout, the rest on the sources and the base). w16 took about 65 minutes on 15
+layout, the rest on the sources and the base). w16 took 74 minutes on 15
 cores. Release 1.4's configurations (signoff/wpe.toml, signoff/wpe_eco.toml)
 still run as they did in w15.
 
