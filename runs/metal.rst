@@ -1,5 +1,5 @@
-Metal-only ECO: first trial of the patch (release 1.5.1, not made)
-=================================================================
+Metal-only ECO: trials of the patch (release 1.5.1, not made)
+=============================================================
 
 Revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID 0x5750_4503)
 is to be made in metal alone on release 1.5's spare layout (doc/plan.rst,
@@ -7,8 +7,8 @@ Metal-only ECO). Its patches, model, bench and sign-off configuration exist
 (eco/revision3/, signoff/wpe_metal.toml), and the revision 3 bench passes on
 its RTL, fails on revision 2's and catches nine mutations (``make
 eco3-bench``). The metal stage itself is not written, so there is no layout and
-no sign-off of it yet. This record keeps the one trial of the patch that was
-run, because it decides how the stage must find its gates.
+no sign-off of it yet. This record keeps the two trials of the patch that were
+run, because they decide how the stage must find its gates.
 
 Trial m0
 --------
@@ -46,15 +46,58 @@ patch reads (or the new flag). Neither found a match, so the readback
 multiplexer's selects for address 2 and 3 do not stand in the layout as nets of
 their own.
 
+Trial m1: a patch by hand
+-------------------------
+
+m1 builds the four inputs from the registers' old inputs and from registers
+and nets that the spare layout has, in the spare cells' kinds alone, and
+checks each against the revision 3 netlist on the same 131,072 patterns, with
+the old inputs and the standing nets simulated from c2's routed netlist
+(6_final.v). The check was a scratch script beside the build, not a committed
+one; all four inputs came out equal. The term that the readback bits gain is
+the readback state machine's load of a register value, found by dropping
+literals one at a time while the vectors stay equal: none of its 14 literals
+can go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - function
+     - cells
+   * - shared term C
+     - rst_smp low, readback_request, readback_space 0, readback_state 0 (idle),
+       readback_address[7:2] 0
+     - 7 nor2, 4 nand2 (C inverted at the last nand2)
+   * - rb_data_q[0]/D
+     - old input OR (C and readback_address[1:0] = 3)
+     - nand2, two nor2, inv
+   * - rb_data_q[5]/D
+     - old input OR (C and readback_address[1:0] = 2 and trigger_missed)
+     - three nand2, nor2, two inv
+   * - status_clear[2]/D
+     - nor2(nand2(_42721_/Y, word_data[5]), eco_cell_11/Y), as release 1.4's
+       bit 4 with word bit 5
+     - nand2, nor2
+   * - trigger_missed/D
+     - nor2(a21oi(trigger_missed, not status_clear[2], set), _32184_/Y) with
+       set = nor2(nand2(trigger, playing), wait_trigger)
+     - nand2, two nor2, inv, a21oi
+
+That is 23 cells in the west (9 nand2, 11 nor2, 3 inv), within the fill
+parser's seven groups (14 of each), and 5 in the east, exactly one group's
+worth of the output stage's anchored group beside the flags. Three nets cross
+the die: playing and status_clear[2] to the flag and the flag back to
+rb_data_q[5]'s term, about 15 station buffers. Two spare flops take the new
+registers.
+
 What follows
 ------------
 
-The stage needs a patch that starts from the registers' old inputs and the
-readback state and address registers, not from a whole cone: each readback bit
-as its old input ORed with a small decode of the address and state registers
-(the address compare in nand2 and nor2 cells, the term in an a21oi), which we
-estimate at about eight cells a bit, and the clear register and the flag as they
-are (18 and 9 cells). That is about 45 cells in the west band, against the fill
-parser's seven groups (70 logic cells, 14 of each small kind) within reach.
-Release 1.5 stays the release until the stage, its sign-off and a release run
-exist.
+The metal stage can now be written on m1: each cell onto the nearest free spare
+of its kind within its driver's reach, the three crossings through station
+buffers, the two flops on the ungated leaves that the spare table names and
+stitched into their neighbours' chains, the four standing pins moved, and
+incremental routing with the antenna rules of the plan, then its sign-off.
+None of that was run, so release 1.5 stays the release, and revision 3 has no
+layout.

@@ -509,8 +509,19 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not routed
      - not routed
      - not placed
+   * - m1
+     - the metal-only patch by hand from the registers' old inputs: 28 spare
+       cells, equal to the revision 3 netlist on the simulated patterns; no
+       layout
+     - functional patch
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
-Records: spare.rst (c1, c2, w16), metal.rst (m0), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: spare.rst (c1, c2, w16), metal.rst (m0, m1), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:

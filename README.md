@@ -93,8 +93,10 @@ configuration signoff/wpe_metal.toml exist, and its bench passes on revision
 CI runs its lock, design and bench checks). The metal stage is not written:
 its first trial (`make metal-patch`, runs/metal.rst) needed 92 spare cells for
 the changed cones, more than the groups within reach of the readback registers
-hold, so the stage must build the readback terms from the registers' old
-inputs instead of copying whole cones.
+hold. A second trial built the readback terms from the registers' old inputs
+by hand: 28 cells, which the fill parser's and the output stage's groups hold,
+equal to the revision 3 netlist on 131,072 patterns. No metal layout of it was
+made, so release 1.5 stays the release.
 
 Release 1.3.1 added to release 1.3 the timing of scan_en and of capture in the
 shift mode, the shift models and the grid current check
