@@ -441,7 +441,7 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 # FUNCTIONAL ECO AND SPARE CELLS
 # Left out where this Makefile runs on the ECO's or the spare layout's own build folder, for its views
 # and checks.
-ifeq ($(filter $(abspath $(BUILD)),$(abspath build/eco build/spare)),)
+ifeq ($(filter $(abspath $(BUILD)),$(abspath build/eco build/spare build/metal)),)
 include eco.mk
 include spare.mk
 include metal.mk

@@ -39,3 +39,61 @@ $(METAL_RESULTS)/eco_patch.tcl: $(METAL_BUILD)/synth/1_synth.v $(ECO_RESULTS)/1_
 	  $(LAYOUT_SCRIPT) flow/layout_pins.tcl > $(METAL_LOGS)/layout_pins.log 2>&1 || { tail -20 $(METAL_LOGS)/layout_pins.log; false; }
 	python3 scripts/eco_patch.py --liberty $(SPARE_LIBERTY) --released $(ECO_RESULTS)/1_synth.v \
 	  --patched $(METAL_BUILD)/synth/1_synth.v --layout $(METAL_RESULTS)/layout_pins.txt --tcl $@ --report $(METAL_REPORTS)/eco_patch.rpt
+
+# METAL STAGE
+# The hand patch (eco/revision3/metal_patch.tcl, checked on simulated vectors in runs/metal.rst) mapped
+# onto free spares of the spare layout, long nets through spare buffers one station pitch apart, and
+# incremental routing. Only spare and tie-cell pins, two register inputs and two scan links change.
+METAL_BUFFER_PITCH = 400
+# The small spare gates and a loaded register output drive about 150 um at ss within the slew limit.
+METAL_DRIVER_REACH = 150
+# A net that keeps standing loads gives a new load a buffer beyond this distance (um).
+METAL_STANDING_REACH = 0
+METAL_INPUTS = flow/metal_eco.tcl flow/metal_report.tcl flow/eco_timing.tcl eco/revision3/metal_patch.tcl
+$(eval $(call content_hash,metal,$(METAL_INPUTS),$(LAYOUT_SCRIPT) $(ECO_ENV) $(METAL_BUFFER_PITCH) $(METAL_DRIVER_REACH) $(METAL_STANDING_REACH)))
+METAL_STAGE_ENV = METAL_INPUT=$(SPARE_RESULTS)/6_final.odb METAL_OUTPUT=$(METAL_RESULTS)/5_route.odb \
+  SCAN_CHAINS_IN=$(SPARE_REPORTS)/scan_chains.rpt SCAN_CHAINS_OUT=$(METAL_REPORTS)/scan_chains.rpt \
+  METAL_PATCH=eco/revision3/metal_patch.tcl METAL_BUFFER_PITCH=$(METAL_BUFFER_PITCH) METAL_DRIVER_REACH=$(METAL_DRIVER_REACH) METAL_STANDING_REACH=$(METAL_STANDING_REACH) SPARE_OUTPUT=$(METAL_RESULTS)/5_route.odb \
+  ECO_DIR=$(abspath $(METAL_BUILD))/parasitics REPORTS_DIR=$(abspath $(METAL_REPORTS)) $(ECO_ENV)
+
+$(METAL_RESULTS)/5_route.odb: $(SPARE_RESULTS)/6_final.odb $(ECO3_RESULTS)/1_synth.v $(HASHES)/metal.sha
+	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS) $(METAL_BUILD)/parasitics
+	$(METAL_STAGE_ENV) $(LAYOUT_SCRIPT) flow/metal_eco.tcl > $(METAL_LOGS)/5_1_metal.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/5_1_metal.log; false; }
+	$(METAL_STAGE_ENV) $(LAYOUT_SCRIPT) flow/metal_report.tcl > $(METAL_LOGS)/5_2_metal_report.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/5_2_metal_report.log; false; }
+	cp $(SPARE_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(ECO3_RESULTS)/1_synth.v $(METAL_RESULTS)/1_synth.v
+	@cat $(METAL_LOGS)/5_1_metal.log $(METAL_LOGS)/5_2_metal_report.log | grep -E '^(metal|after metal)' | tee $(METAL_REPORTS)/5_metal.rpt
+
+METAL_FINAL = $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.gds
+$(METAL_FINAL): private RESULTS = $(METAL_RESULTS)
+$(METAL_FINAL): private LOGS = $(METAL_LOGS)
+$(METAL_FINAL): private REPORTS = $(METAL_REPORTS)
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/5_route.odb
+	$(LAYOUT_ENV) $(FLOW_MAKE) do-finish > $(METAL_LOGS)/6_finish.log 2>&1 || { tail -20 $(METAL_LOGS)/6_finish.log; false; }
+
+$(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v: $(METAL_RESULTS)/6_final.odb
+	@test -s $@
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def flow/gds_pins.py
+	$(LAYOUT_ENV) $(FLOW_MAKE) do-gds > $(METAL_LOGS)/6_gds.log 2>&1 || { tail -20 $(METAL_LOGS)/6_gds.log; false; }
+	python3 flow/gds_pins.py $@
+
+metal-layout: $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.v
+
+# THE METAL ECO'S OWN CHECKS
+# The base rules, run on the metal ECO's build folder with the revision 3 sources and bench.
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) CHECKS=$(METAL_BUILD)/checks RTL_FILES="$(ECO3_RTL_FILES)" \
+  WPE_BENCH=$(ECO3_SOURCES)/tb/wpe_tb.sv BENCH_DESIGN=$(ECO3_BUILD)/design.json BENCH_CASES=+cases=$(ECO3_SOURCES)/tests/cases \
+  XSTATE_ID=+block_id=57504503 CLOCK_POWER_TABLE=build/signoff/wpe_metal/power/instances.tsv \
+  GRID_CURRENTS=build/signoff/wpe_metal/ir \
+  -o $(METAL_RESULTS)/6_final.odb -o $(METAL_RESULTS)/6_final.def -o $(METAL_RESULTS)/6_final.gds -o $(METAL_RESULTS)/6_final.v \
+  -o $(METAL_RESULTS)/1_synth.v
+METAL_VIEWS_IN = $(foreach sram,$(SRAM_MASTERS),$(abspath $(METAL_BUILD))/lib/$(sram)_TT_1p8V_25C.lib $(abspath $(METAL_BUILD))/lef/$(sram).lef)
+
+.PHONY: metal-checks
+metal-checks: metal-layout eco3-sources
+	$(METAL_MAKE) $(METAL_VIEWS_IN)
+	$(METAL_MAKE) -k $(ECO_CHECKS)

@@ -17,9 +17,9 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["via4", "met5"]
 reason = "a metal-only fix on the spare cells changes met1 to met4 and their cuts and nothing below them; the used spare flops are listed"
 except = [
-  # the spare flops that the plan gives the new registers, which become sinks of ungated clk_smp leaves:
-  # status_clear[2] in the fill parser and trigger_missed beside the output stage's flags
-  "spare_fill_parser_5_sdfxtp_1_0", "spare_output_stage_1_sdfxtp_1_0",
+  # the spare flops that the stage gives the new registers, which become sinks of ungated clk_smp leaves:
+  # status_clear[2] in the fill parser and trigger_missed beside the trigger pipe and the flags
+  "spare_fill_parser_5_sdfxtp_1_0", "spare_trigger_input_1_sdfxtp_1_0",
 ]
 
 # OWN TARGETS
