@@ -952,8 +952,9 @@ across the die at ss (6.05 ns of slack from the flag back to the readback
 register, 5.81 ns from PLAYING into the flag), hold at ff (0.270 ns into
 status_clear[2], 0.185 ns on the new scan link), the delay cell (0.33 to 0.35
 ns at ff), the clear against a trigger one edge before and after, and a clear
-after each reset, found them sound, and reported M1 to M7. The stage itself was
-not yet written, so no row is covered by a run of it.
+after each reset, found them sound, and reported M1 to M7. The stage was
+written afterwards; its trials m2 and m3 (runs/metal.rst) are the runs named
+below, and the ECO is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -971,8 +972,8 @@ not yet written, so no row is covered by a run of it.
        each scan insertion moves the successor's SCD.
      - The plan lists the four standing pins that change, and the stage
        compares the connectivity with release 1.5's and fails on any other.
-     - the metal stage's connectivity check and the sign-off's frozen table,
-       when the stage is made
+     - m3: the sign-off's frozen base layers and equivalence pass; the stage's
+       own connectivity check is not written
    * - M2
      - medium
      - The unit table carries PLAYING from the output stage, so either the
@@ -993,28 +994,31 @@ not yet written, so no row is covered by a run of it.
      - Long fix segments end on a met4 jumper beside the receiver, a hop over
        460 um takes a group buf_4, and the antenna check runs on the fixed
        layout.
-     - the sign-off's antenna check on the metal ECO, when it is made
+     - m3: the sign-off's antenna check passes (the global route's own diodes
+       in m2 are now taken out and replaced by spare diodes)
    * - M4
      - low
      - The spare table check fails on every used spare, and the chain report
        would be two flops short.
      - The check is to mark used spares and judge them against the ECO's
        netlist; the clock and chain reports list the used flops.
-     - the spare table check on the metal ECO, when it is made
+     - not done: the spare table check does not mark used spares yet; the
+       clock report and chain report of m3 count the two used flops
    * - M5
      - low
      - "Only the nets on them are routed" conflicts with incremental routing,
        and the bound on rerouted nets had no figure.
      - About 90 touched pins and 55 neighbours; the bound is 150
        (signoff/wpe_metal.toml).
-     - the sign-off's goals, when the ECO is made
+     - m3 missed it: 370 nets rerouted, because the patch took 32 buffers
    * - M6
      - note
      - Spare selection had no reach bound; five of the output stage's six
        groups stand 0.6 to 0.7 mm from the flags.
      - Spares are taken only within the driver's reach or a free buf_4 pair's,
        and a cone that does not fit is resynthesized with the counts in reach.
-     - the metal stage's report, when it is made
+     - m3's stage report; only buffers are taken within reach, and the gates
+       at the instance that the patch names
    * - M7
      - note
      - The spare section has the trigger registers at x 2,456 to 2,563 um,

@@ -1,14 +1,13 @@
-Metal-only ECO: trials of the patch (release 1.5.1, not made)
-=============================================================
+Metal-only ECO: trials (release 1.5.1, not made)
+================================================
 
 Revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID 0x5750_4503)
 is to be made in metal alone on release 1.5's spare layout (doc/plan.rst,
 Metal-only ECO). Its patches, model, bench and sign-off configuration exist
 (eco/revision3/, signoff/wpe_metal.toml), and the revision 3 bench passes on
 its RTL, fails on revision 2's and catches nine mutations (``make
-eco3-bench``). The metal stage itself is not written, so there is no layout and
-no sign-off of it yet. This record keeps the two trials of the patch that were
-run, because they decide how the stage must find its gates.
+eco3-bench``). This record keeps the trials of the patch (m0, m1) and of the
+metal stage (m2, m3).
 
 Trial m0
 --------
@@ -91,13 +90,113 @@ the die: playing and status_clear[2] to the flag and the flag back to
 rb_data_q[5]'s term, about 15 station buffers. Two spare flops take the new
 registers.
 
+Trials m2 and m3: the metal stage
+---------------------------------
+
+``make metal-layout`` maps m1's patch (eco/revision3/metal_patch.tcl) onto
+free spares of c2 (flow/metal_eco.tcl): each new register takes the free spare
+flop nearest its named neighbour and the clock leaf, scan enable and chain
+place of the nearest standing scan flop on an ungated leaf; each gate takes the
+free spare of its kind nearest the instance that the patch names; a load
+beyond its driver's reach is served through free buf_4 spares; the four
+standing pins move; the changed nets are routed incrementally; and
+flow/metal_report.tcl times the result in a session of its own. No cell is
+added, removed, resized or moved, and the fill stays as it was.
+
+m2 was the first layout from it. Its full sign-off in the working tree
+(``signoff run signoff/wpe_metal.toml``) passed 27 checks, equivalence with the
+revision 3 netlist, DRC, LVS, grid, IR and antennas among them, and failed on
+five:
+
+    fail base_layers: 9 changes: FILLER_264_1864 (sky130_fd_sc_hd__fill_4 gone ...), ANTENNA_81 (sky130_fd_sc_hd__diode_2 new ...)
+    fail slew/func/tt_025C_1v80: 153.42 ps (at most 150), spare_fill_parser_5_sdfxtp_1_0/CLK; 11 of 13605 pins over
+    fail slew/func/ss_100C_1v60: 2 pins over; worst spare_clock_hub_0_nor2_1_0/Y 1.511 ns (at most 1.479)
+    fail nets_rerouted: 435 (at most 150)
+
+The record check failed too, since runs/signoff.csv holds no rows of this
+configuration yet. The incremental global route had put two antenna diodes into fill sites on its
+own, which a metal-only change may not do; the stage now takes such diodes
+out, puts the fill back and gives the net the nearest free spare diode (m3 did
+not need one, so that branch has not yet run). The first new register took
+the leaf of its named neighbour, status_clear[1], which already carries
+release 1.4's two registers, and its clock slew at typical rose over 150 ps;
+each new register now takes the ungated leaf nearest its spare flop
+(clock_tree_smp_leaf2794 at 8 um, as the spare table gives). A spare nor2
+drove a first buffer 177 um away; such a load is now taken directly when no
+free buffer stands within half the way.
+
+m3 is the layout after those fixes. ``signoff run signoff/wpe_metal.toml
+--only structure,equiv,frozen,goals,antenna,electrical,slack,clocks``::
+
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  frozen       9 of 9 items passed, 188 s
+    PASS  antenna      1 of 1 items passed, 251 s
+    FAIL  electrical   15 of 19 items passed, 278 s
+            fail slew/func/ss_100C_1v60: 8 pins over; worst spare_fill_parser_2_buf_4_0/A 1.53 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_fill_parser.readback_address[0]$_DFFE_PP_/Q 109.5 fF (at most 107.1)
+    PASS  slack        39 of 39 items passed, 280 s
+    PASS  clocks       16 of 16 items passed, 423 s
+    FAIL  goals        4 of 8 items passed, 0 s
+            fail nets_rerouted: 370 (at most 150)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c2 (w16)
+     - m3
+   * - setup, func and shift, ss (ns)
+     - +0.585, +4.374
+     - +0.337, +4.335
+   * - hold, func and shift, ff (ns)
+     - +0.094, +0.094
+     - +0.095, +0.095
+   * - cells added, removed, resized, moved
+     - (819, 0, 0, 0 against n2)
+     - 0, 0, 0, 0
+   * - base layers, via4 and met5
+     -
+     - unchanged (frozen passes)
+   * - spares used
+     -
+     - 62: 10 nand2, 13 nor2, 4 inv, 1 a21oi, 2 sdfxtp, 32 buf_4
+   * - nets rerouted
+     -
+     - 370 (bound 150, missed)
+   * - slew and capacitance
+     - met
+     - 8 pins up to 0.03 ns over, one register output 2.4 fF over
+
+The patch's logic fits the spares within reach (28 gates and 2 flops in the
+fill parser's, link table's, sequencer's, clock hub's and output stage's
+groups), and so does its timing. What the spare plan lacked is drive at the
+standing registers: the readback address, state and space registers and
+playing are loaded close to their limits in c2, so every new load on them
+needs a buffer beside them, and with 14 such nets and three crossings the
+patch took 32 buffers, more than the groups near the fill parser hold. The
+nearest free ones then stood 100 to 200 um away, and the lines to them are what
+breaks the slew and capacitance limits by a few percent. The same buffers are
+why the router rerouted 370 nets against the plan's 150.
+
+Not run on m3: the whole sign-off (DRC, LVS, grid, power and IR ran on m2
+only), the spare table check (which would still judge the used spares against
+their tie nets, review finding M4), the stage's own comparison of the
+connectivity with c2 that the plan describes (the frozen check compared the
+base layers and equivalence the function instead), and the own checks but the
+clock report, scan shift, four-state reset, trigger latency and utilization.
+Those passed on m3 (``make metal-checks`` with that list): the scan shift with
+chains 0 and 3 one flop longer (1,702 and 1,701), the trigger latency of 4
+cycles on every clk_q phase on the revision 3 RTL and on m3's routed netlist,
+and the clock report with insertion at ss of 3.874, 3.911 and 3.847 ns and
+skew within of 0.512, 0.552 and 0.586 ns (clk_smp, clk_h, clk_q), the two used
+spare flops counted as sinks and the other 48 left out.
+
 What follows
 ------------
 
-The metal stage can now be written on m1: each cell onto the nearest free spare
-of its kind within its driver's reach, the three crossings through station
-buffers, the two flops on the ungated leaves that the spare table names and
-stitched into their neighbours' chains, the four standing pins moved, and
-incremental routing with the antenna rules of the plan, then its sign-off.
-None of that was run, so release 1.5 stays the release, and revision 3 has no
-layout.
+Release 1.5 stays the release: the metal-only ECO does not pass its sign-off,
+and no release run of it was made. The next step is more drive where the patch
+reads loaded registers: a spare buffer pair beside each group of control
+registers of the register map, or a patch that takes each literal from a
+buffered copy of the register's output where the layout has one, and the
+stage's connectivity check and used-spare marking that the review asked for.

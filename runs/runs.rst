@@ -520,8 +520,31 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not routed
      - not routed
      - not placed
+   * - m2
+     - metal-only ECO on c2, first layout: full sign-off in the working tree
+       failed on frozen (two diodes that the global route put into fill),
+       clock slew at tt on the first new register's leaf, slew on two pins
+       and 435 rerouted nets
+     - metal ECO, routed
+     - not recorded
+     - 0
+     - not recorded
+     - not judged
+     - 0
+     - 677,700
+   * - m3
+     - metal-only ECO after m2's fixes: 62 spares used, no cell added or moved;
+       equivalence, frozen, antenna, slack and clocks pass; 8 pins up to 0.03
+       ns over the slew limit, one 2.4 fF over, 370 nets rerouted (bound 150)
+     - metal ECO, routed
+     - 0.337
+     - 0
+     - 0.095 (func and shift, ff)
+     - not judged
+     - 0
+     - 677,700
 
-Records: spare.rst (c1, c2, w16), metal.rst (m0, m1), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: spare.rst (c1, c2, w16), metal.rst (m0 to m3), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:

@@ -85,18 +85,24 @@ has its own configuration with the locked limits, a frozen table against its
 start and goals on the frozen figures.
 
 Release 1.5.1, revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID
-0x5750_4503) as the first metal-only fix on the spares, is **not made**. Its
+0x5750_4503) as the first metal-only fix on the spares, is **not made**: its
+best layout, m3, does not pass its sign-off. Its
 plan and review (doc/plan.rst and doc/design_review.rst, Metal-only ECO), its
 patches in eco/revision3/ with the interface's revision 3, and its sign-off
 configuration signoff/wpe_metal.toml exist, and its bench passes on revision
 3's RTL, fails on revision 2's and catches nine mutations (`make eco3-bench`;
-CI runs its lock, design and bench checks). The metal stage is not written:
-its first trial (`make metal-patch`, runs/metal.rst) needed 92 spare cells for
-the changed cones, more than the groups within reach of the readback registers
-hold. A second trial built the readback terms from the registers' old inputs
-by hand: 28 cells, which the fill parser's and the output stage's groups hold,
-equal to the revision 3 netlist on 131,072 patterns. No metal layout of it was
-made, so release 1.5 stays the release.
+CI runs its lock, design and bench checks). The metal stage (`make
+metal-layout`, flow/metal_eco.tcl) maps a hand-written patch of 28 gates
+(eco/revision3/metal_patch.tcl, checked on simulated vectors) and 2 flops onto
+the spares with 32 spare buffers, and adds, removes, resizes or moves no cell.
+On its layout m3 the sign-off's equivalence, frozen table (base layers, via4
+and met5 held), antenna, slack (setup +0.337 ns at ss, hold +0.095 ns at ff)
+and clock checks pass, and the own clock report, scan shift with the longer
+chains, reset check and trigger latency pass; the electrical check fails on 8
+pins by up to 0.03 ns of slew and one register output by 2.4 fF, and 370 nets
+were rerouted against the bound of 150. The loaded readback registers needed a
+buffer beside them for every new load, and the groups near the fill parser
+hold too few (runs/metal.rst). So release 1.5 stays the release.
 
 Release 1.3.1 added to release 1.3 the timing of scan_en and of capture in the
 shift mode, the shift models and the grid current check
@@ -137,8 +143,11 @@ by its patched bench.
 
 Open, none of it a limit of the specification:
 
-- Release 1.5.1 (the metal-only fix of revision 3) is not made; see above and
-  runs/metal.rst.
+- Release 1.5.1 (the metal-only fix of revision 3) is not made: m3 misses the
+  slew and capacitance limits on 9 pins by a few percent and the bound on
+  rerouted nets, DRC, LVS and IR ran only on the earlier m2, and the stage's
+  connectivity check and the marking of used spares in the spare table, which
+  the review asked for, are not written (runs/metal.rst).
 - No fix has used a spare yet: the reach, antenna and clock rules for using
   them are worked from the kit's views (doc/plan.rst, Spare cells), and the
   spare flops in the line buffer and window lie 200 to 1,000 um from an
@@ -254,7 +263,7 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 | tb/, tests/ | top-level testbench, quiet SRAM models, own check benches, generated cases, bad inputs |
 | model/ | reference model, case generator and its tests |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing, hold ECO, functional ECO and spare cell scripts, settings by stage |
+| flow/ | floorplan, grid, macro and pin placement, scan, clock tree, routing, hold ECO, functional ECO, spare cell and metal-only ECO scripts, settings by stage |
 | scripts/ | the ECO's functional patch and picture, the spare table check and picture, the layout digests, the spare cells' dont-use list; own checks: clock report, clock cell delays, scan shift, reset X check, trigger latency, SRAM input order, shift-reset-play, utilization, floorplan, view read-back, pin table, clock pictures; the writer of the view SDCs |
 | signoff/ | sign-off configurations of the base layout, the functional ECO, the spare layout and the metal-only ECO, their shared settings, locked limits, pending list |
 | runs/ | run table and records |
