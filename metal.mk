@@ -50,10 +50,10 @@ METAL_DRIVER_REACH = 150
 # A net that keeps standing loads gives a new load a buffer beyond this distance (um).
 METAL_STANDING_REACH = 0
 METAL_INPUTS = flow/metal_eco.tcl flow/metal_report.tcl flow/eco_timing.tcl eco/revision3/metal_patch.tcl
-$(eval $(call content_hash,metal,$(METAL_INPUTS),$(LAYOUT_SCRIPT) $(ECO_ENV) $(METAL_BUFFER_PITCH) $(METAL_DRIVER_REACH) $(METAL_STANDING_REACH)))
+$(eval $(call content_hash,metal,$(METAL_INPUTS),$(LAYOUT_SCRIPT) $(ECO_ENV) $(METAL_BUFFER_PITCH) $(METAL_DRIVER_REACH) $(METAL_STANDING_REACH) $(METAL_ROUTE_ARGS)))
 METAL_STAGE_ENV = METAL_INPUT=$(SPARE_RESULTS)/6_final.odb METAL_OUTPUT=$(METAL_RESULTS)/5_route.odb \
   SCAN_CHAINS_IN=$(SPARE_REPORTS)/scan_chains.rpt SCAN_CHAINS_OUT=$(METAL_REPORTS)/scan_chains.rpt \
-  METAL_PATCH=eco/revision3/metal_patch.tcl METAL_BUFFER_PITCH=$(METAL_BUFFER_PITCH) METAL_DRIVER_REACH=$(METAL_DRIVER_REACH) METAL_STANDING_REACH=$(METAL_STANDING_REACH) SPARE_OUTPUT=$(METAL_RESULTS)/5_route.odb \
+  METAL_PATCH=eco/revision3/metal_patch.tcl METAL_BUFFER_PITCH=$(METAL_BUFFER_PITCH) METAL_DRIVER_REACH=$(METAL_DRIVER_REACH) METAL_STANDING_REACH=$(METAL_STANDING_REACH) METAL_ROUTE_ARGS='$(METAL_ROUTE_ARGS)' SPARE_OUTPUT=$(METAL_RESULTS)/5_route.odb \
   ECO_DIR=$(abspath $(METAL_BUILD))/parasitics REPORTS_DIR=$(abspath $(METAL_REPORTS)) $(ECO_ENV)
 
 $(METAL_RESULTS)/5_route.odb: $(SPARE_RESULTS)/6_final.odb $(ECO3_RESULTS)/1_synth.v $(HASHES)/metal.sha

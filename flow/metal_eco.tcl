@@ -391,7 +391,7 @@ foreach inst [$block getInsts] {
     if {!$kept} { error "metal ECO: routing added [$inst getName] again" }
   }
 }
-detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/metal_drc.rpt -verbose 1
+detailed_route {*}$::env(METAL_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/metal_drc.rpt -verbose 1
 set antennas [check_antennas]
 puts "metal ECO: antenna check returned $antennas"
 check_placement
