@@ -7,3 +7,7 @@ CTS_KEEP_ARGS = -keep_tree -no_gate_clones
 # ECO
 # Buffers go only to the ends that miss the margin.
 ECO_HOLD_ARGS = -hold_missed_only
+
+# METAL-ONLY ECO
+# The router's own option that cures antenna violations with metal bridges alone and adds no cell.
+METAL_ROUTE_ARGS = -bridge_antennas
