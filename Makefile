@@ -449,19 +449,21 @@ endif
 
 # SIGN-OFF
 # The chain of released layouts as the flow builds them from the sources: the base layout (release
-# 1.3.1), the functional ECO on it (release 1.4) and the spare cells on that (release 1.5). Each must
-# equal the layout that its release signed off, by the recorded digests of their DEFs; the spare
-# layout also gets the whole sign-off run of its configuration and the project's own checks, and the
-# hand-off views come from it (build/spare/views). Every part runs, and the target fails if any part
-# failed.
-signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout spare-views
+# 1.3.1), the functional ECO on it (release 1.4), the spare cells on that (release 1.5) and the
+# metal-only ECO on the spare layout (release 1.5.1). The first three must equal the layouts that their
+# releases signed off, by the recorded digests of their DEFs. The spare layout and the metal ECO each get
+# the whole sign-off run of their configuration and the project's own checks, and the hand-off views
+# come from the metal ECO (build/metal/views). Every part runs, and the target fails if any part failed.
+signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout metal-layout \
+  metal-views
 	@status=0; \
 	$(MAKE) --no-print-directory layout-digest fault-layout-digest || status=1; \
 	signoff run signoff/wpe_spare.toml || status=1; \
+	signoff run signoff/wpe_metal.toml || status=1; \
 	$(MAKE) --no-print-directory -k sources-check clock-cells fault-clocks fault-scan fault-xstate fault-trigger fault-utilization \
 	  fault-floorplan fault-sources fault-clock-cells formal fault-formal fault-sram-order fault-shift-reset fault-random-start \
-	  eco-model spare-checks fault-spare-table || status=1; \
-	$(SPARE_MAKE) -k fault-views fault-view-corners pin-table-check fault-pin-table fault-clock-power fault-grid-current || status=1; \
+	  eco-model spare-checks fault-spare-table eco3-model metal-checks metal-table-check fault-metal-splice || status=1; \
+	$(METAL_MAKE) -k fault-views fault-view-corners pin-table-check fault-pin-table fault-clock-power fault-grid-current || status=1; \
 	exit $$status
 
 # CI

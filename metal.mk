@@ -42,29 +42,38 @@ $(METAL_RESULTS)/eco_patch.tcl: $(METAL_BUILD)/synth/1_synth.v $(ECO_RESULTS)/1_
 
 # METAL STAGE
 # The hand patch (eco/revision3/metal_patch.tcl, checked on simulated vectors in runs/metal.rst) mapped
-# onto free spares of the spare layout, long nets through spare buffers one station pitch apart, and
-# incremental routing. Only spare and tie-cell pins, two register inputs and two scan links change.
+# onto free spares of the spare layout, long nets through spare buffers, and a route of the changed nets
+# with every other net held, spliced into the spare layout's DEF. Only spare and tie-cell pins, two
+# standing gate inputs and two scan links change.
 METAL_BUFFER_PITCH = 400
 # The small spare gates and a loaded register output drive about 150 um at ss within the slew limit.
 METAL_DRIVER_REACH = 150
-# A net that keeps standing loads gives a new load a buffer beyond this distance (um).
+# A register output that keeps standing loads gives a new load a buffer beyond this distance (um).
 METAL_STANDING_REACH = 0
-METAL_INPUTS = flow/metal_eco.tcl flow/metal_report.tcl flow/eco_timing.tcl eco/revision3/metal_patch.tcl
+METAL_INPUTS = flow/metal_eco.tcl flow/metal_load.tcl flow/metal_report.tcl flow/eco_timing.tcl eco/revision3/metal_patch.tcl \
+  scripts/metal_splice.py
 $(eval $(call content_hash,metal,$(METAL_INPUTS),$(LAYOUT_SCRIPT) $(ECO_ENV) $(METAL_BUFFER_PITCH) $(METAL_DRIVER_REACH) $(METAL_STANDING_REACH) $(METAL_ROUTE_ARGS)))
 METAL_STAGE_ENV = METAL_INPUT=$(SPARE_RESULTS)/6_final.odb METAL_OUTPUT=$(METAL_RESULTS)/5_route.odb \
+  METAL_ROUTED_DEF=$(METAL_BUILD)/route/routed.def METAL_CHANGED=$(METAL_BUILD)/route/changed.txt \
+  METAL_DEF=$(METAL_BUILD)/route/metal.def METAL_LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" METAL_USED=$(METAL_REPORTS)/spares_used.txt \
   SCAN_CHAINS_IN=$(SPARE_REPORTS)/scan_chains.rpt SCAN_CHAINS_OUT=$(METAL_REPORTS)/scan_chains.rpt \
   METAL_PATCH=eco/revision3/metal_patch.tcl METAL_BUFFER_PITCH=$(METAL_BUFFER_PITCH) METAL_DRIVER_REACH=$(METAL_DRIVER_REACH) METAL_STANDING_REACH=$(METAL_STANDING_REACH) METAL_ROUTE_ARGS='$(METAL_ROUTE_ARGS)' SPARE_OUTPUT=$(METAL_RESULTS)/5_route.odb \
   ECO_DIR=$(abspath $(METAL_BUILD))/parasitics REPORTS_DIR=$(abspath $(METAL_REPORTS)) $(ECO_ENV)
 
-$(METAL_RESULTS)/5_route.odb: $(SPARE_RESULTS)/6_final.odb $(ECO3_RESULTS)/1_synth.v $(HASHES)/metal.sha
-	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS) $(METAL_BUILD)/parasitics
+$(METAL_RESULTS)/5_route.odb: $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.def $(ECO3_RESULTS)/1_synth.v $(HASHES)/metal.sha
+	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_REPORTS) $(METAL_BUILD)/parasitics $(METAL_BUILD)/route
 	$(METAL_STAGE_ENV) $(LAYOUT_SCRIPT) flow/metal_eco.tcl > $(METAL_LOGS)/5_1_metal.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/5_1_metal.log; false; }
+	python3 scripts/metal_splice.py $(SPARE_RESULTS)/6_final.def $(METAL_BUILD)/route/routed.def $(METAL_BUILD)/route/changed.txt \
+	  $(METAL_BUILD)/route/metal.def | tee $(METAL_LOGS)/5_1_splice.log
+	$(METAL_STAGE_ENV) $(LAYOUT_SCRIPT) flow/metal_load.tcl > $(METAL_LOGS)/5_1_load.log 2>&1 \
+	  || { tail -20 $(METAL_LOGS)/5_1_load.log; false; }
 	$(METAL_STAGE_ENV) $(LAYOUT_SCRIPT) flow/metal_report.tcl > $(METAL_LOGS)/5_2_metal_report.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/5_2_metal_report.log; false; }
 	cp $(SPARE_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	cp $(ECO3_RESULTS)/1_synth.v $(METAL_RESULTS)/1_synth.v
-	@cat $(METAL_LOGS)/5_1_metal.log $(METAL_LOGS)/5_2_metal_report.log | grep -E '^(metal|after metal)' | tee $(METAL_REPORTS)/5_metal.rpt
+	@cat $(METAL_LOGS)/5_1_metal.log $(METAL_LOGS)/5_1_splice.log $(METAL_LOGS)/5_1_load.log $(METAL_LOGS)/5_2_metal_report.log \
+	  | grep -E '^(metal|after metal)' | tee $(METAL_REPORTS)/5_metal.rpt
 
 METAL_FINAL = $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.gds
 $(METAL_FINAL): private RESULTS = $(METAL_RESULTS)
@@ -97,3 +106,33 @@ METAL_VIEWS_IN = $(foreach sram,$(SRAM_MASTERS),$(abspath $(METAL_BUILD))/lib/$(
 metal-checks: metal-layout eco3-sources
 	$(METAL_MAKE) $(METAL_VIEWS_IN)
 	$(METAL_MAKE) -k $(ECO_CHECKS)
+
+# SPARES AFTER THE FIX
+# Every spare still at its place, the used ones connected and every other one tied.
+.PHONY: metal-table-check fault-metal-splice metal-views
+metal-table-check: metal-layout $(SPARE_REPORTS)/spare_cells.csv
+	python3 scripts/spare_table.py $(SPARE_TABLE) $(SPARE_REPORTS)/spare_cells.csv $(METAL_RESULTS)/6_final.def \
+	  $(word 2,$(KIT_LEFS)) $(METAL_REPORTS)/spares_used.txt
+
+# The splice refuses a reconnected standing pin that the stage did not list, and a used spare left on its
+# tie net.
+fault-metal-splice: metal-layout
+	@mkdir -p $(METAL_BUILD)/checks/faults
+	grep -v '^pin .*/SCD$$' $(METAL_BUILD)/route/changed.txt > $(METAL_BUILD)/checks/faults/changed.txt
+	$(call expect_fault,metal_splice,python3 scripts/metal_splice.py $(SPARE_RESULTS)/6_final.def $(METAL_BUILD)/route/routed.def \
+	  $(METAL_BUILD)/checks/faults/changed.txt $(METAL_BUILD)/checks/faults/metal.def,standing pin .*/SCD reconnected)
+	awk -F, 'NR == FNR { used[$$1] = 1; next } $$2 ~ /__nand2_1$$/ && !($$1 in used) { print $$1, "metal_unused"; exit }' \
+	  FS=' ' $(METAL_REPORTS)/spares_used.txt FS=, $(SPARE_TABLE) | cat $(METAL_REPORTS)/spares_used.txt - \
+	  > $(METAL_BUILD)/checks/faults/spares_used.txt
+	$(call expect_fault,metal_unused_spare,python3 scripts/spare_table.py $(SPARE_TABLE) $(SPARE_REPORTS)/spare_cells.csv \
+	  $(METAL_RESULTS)/6_final.def $(word 2,$(KIT_LEFS)) $(METAL_BUILD)/checks/faults/spares_used.txt,used spare .* input)
+
+# HAND-OFF VIEWS
+# From the metal ECO's layout, with the spare table and the list of the spares that revision 3 used.
+metal-views: metal-layout
+	$(METAL_MAKE) $(METAL_VIEWS_IN)
+	$(METAL_MAKE) views views-smoke
+	cp $(SPARE_TABLE) $(METAL_BUILD)/views/spare_cells.csv
+	cp $(METAL_REPORTS)/spares_used.txt $(METAL_BUILD)/views/spares_used.txt
+	cd $(METAL_BUILD)/views && { grep -v -e ' spare_cells.csv$$' -e ' spares_used.txt$$' manifest.txt; \
+	  sha256sum spare_cells.csv spares_used.txt; } > manifest.new && mv manifest.new manifest.txt

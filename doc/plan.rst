@@ -841,10 +841,6 @@ between them sees no skew beyond the leaf. The chain grows by two. The ECO
 stage finds the chain at its scan_out port and writes the new lengths into the
 ECO's stitch report, against which the scan shift check runs.
 
-The spare table check marks the used spares: it checks those against the
-ECO's netlist and the others against their tie nets, and the clock and chain
-reports list the two used flops.
-
 Checks. The ECO has its own sign-off configuration (signoff/wpe_eco.toml), with
 the locked limits, the patched sources, a [frozen] table against the released
 layout and goals on the frozen figures. Its equivalence check proves the ECO's
@@ -1173,55 +1169,79 @@ and adds two registers.
 
 Order and crossings. The clear keeps revision 2's order: status_clear[2] loads
 after n + 1 and reaches the flag after n + 2, one cycle ahead of the earliest
-readback. PLAYING crosses to the output stage and the flag back to the
-readback multiplexer without a register, each 1.85 mm in one clk_smp period,
-as the clear does, so the flag's condition sees PLAYING of the same cycle, and
-a readback sees the flag as it stands after n + 2. Resets and scan are as in
-revision 2.
+readback. The flag is logically the output stage's register, but its spare
+flop stands in the west band beside the readback data register, because the
+readback multiplexer, the clear and PLAYING are all there. Only the trigger
+pipe's last register (u_trigger_pipe.trigger, beside the output stage) crosses
+the die, 1.8 mm west into the flag's set term without a register, in one
+clk_smp period. The flag's condition therefore sees
+PLAYING of the same cycle, and a readback sees the flag as it stands after
+n + 2, as in the RTL. Resets and scan are as in revision 2.
 
-Spares. Each changed cone is synthesized again with only the spare cells'
-functions allowed (nand2, nor2, inv, mux2, a21oi, o21ai, xnor2, buf_4), from
-the standing nets that the cone reads, and each gate of the result takes a
-free spare of its kind within its driver's reach of its pins, or within reach
-of a free buf_4 pair. A cone that does not fit the spares within reach is
-resynthesized with those counts, and the stage stops with a report if it still
-does not fit. In the west this is the
-fill parser's groups: the two readback data registers at x = 761 um and the
-clear register near word_data[5] at (746, 751) um, with group fill_parser_5's
-flop 8 um from its ungated leaf. In the east it is the output stage's anchored
-group beside the flags at (2,577, 1,039) um, whose flop is 11 um from its
-ungated leaf, for the new flag. Nets longer than their driver's reach take
-station buffers of the middle and upper channels, one every 0.4 mm, so the
-three crossings (PLAYING, status_clear[2] and the flag) use about 15 of the
-channels' 36 station buffers. Hold on the short west path into
-status_clear[2] takes the group's delay cell where the fast corner needs it.
-Each used spare flop takes the clock net of its ungated leaf and follows the
-nearest standing scan flop on that leaf in its chain, SCE from that flop's
-scan_en net, so two chains grow by one.
+Spares. The cones are written in the spare cells' kinds from the registers'
+old inputs and from decoded nets that release 1.5 already has, found by
+comparing simulated vectors: the readback multiplexer's load of address 3 and
+of address 2 (idle, request, address) stand as nets of their own, the output
+stage's reset reaches the west band, and wait_trigger has a buffered copy there
+too. Ten gates, two flops and the buffers below carry revision 3:
+
+- Bit 0 of the readback data register takes the ID term through the B1 input of
+  release 1.4's o21ai_0 (eco_cell_2) on its D pin. That input was a nand2 of
+  the register's own output and the readback load (_29255_/Y), the hold term.
+  One a21oi of the same two nets and the address 3 load (_29322_/Y) now drives
+  it, which is the hold term ANDed with the inverse of the address 3 load. The
+  o21ai_0 itself is too weak to drive a new load 90 um off.
+- Bit 5 becomes its old input ORed with the address 2 load (_29287_/X) ANDed
+  with the flag (a21oi and inverter).
+- status_clear[2] is release 1.4's clear of bit 4 with word bit 5 (nand2, nor2).
+- The flag's input is (trigger and PLAYING and not wait_trigger) or (the flag and
+  not status_clear[2]), cleared by the output stage's reset (nand2, two nor2,
+  a21oi, inverter).
+
+Each gate takes the free spare of its kind nearest the standing instance that
+the patch names. These are the groups link_table_1 (x 760 to 791 um, y 1,066
+to 1,085 um), fill_parser_0 (y 1,093 to 1,115 um), fill_parser_5 (y 854 to
+862 um) and clock_hub_0, whose spares stand at (864, 1,025) um in the west
+band, all within 130 um of the readback registers at x = 761 um. A load beyond
+150 um of its driver, or any new load on a standing register's output, takes
+the free buf_4 nearest the driver, and then a buf_4 within 1 mm of the last
+that lies nearest the load. That is 13 buf_4 in all. The trigger crossing
+takes the output stage group's buf_4 beside the register and two station
+buffers of the middle channel, with hops of 626, 799 and 481 um, which the
+router's bridges keep within the antenna rule. Each used spare flop takes the clock net of its ungated leaf and
+follows the nearest standing scan flop on that leaf in its chain, SCE from that
+flop's scan_en net; both new registers join chain 0.
 
 What changes. Spare and tie-cell pins are reconnected, and four standing pins
-besides: the D pins of rb_data_q[0] and rb_data_q[5], which leave revision 2's
-input gates for the new cones, and the SCD pin of each used flop's successor in
-its chain. The stage compares the connectivity with release 1.5's and fails on
-any other change. No cell is added, removed, resized or moved, fill included,
-and no repair runs. The router reroutes the changed nets and their neighbours:
-about 90 pins are touched (20 crossing segments, 10 cone nets, two clock
-leaves, four scan links, the tie nets of four groups and eight stations and 12
-standing nets that gain a pin), and at 0.6 neighbours a pin that gives about
-55 more, so we bound the nets rerouted at 150. The masks that change are met1 to met4 and the cuts mcon,
-via, via2 and via3. Antennas: a met3 run into a buf_4 input fails from about
-460 um and into a mux2, delay-cell or flop input from about 230 um, and a spare
-diode adds only 14 to 27 um there, so every fix segment longer than about 430
-um into a buf_4, or 200 um into the smaller inputs, ends on a met4 jumper beside
-the receiver, a hop over 460 um takes a group buf_4 on the way, and the
-antenna check runs on the fixed layout. The base layers (wells, diffusion, poly, li1 and the cells
-in their places) and via4 and met5 are held. If the spares cannot carry the
-patch, the stage says what was missing and where, and release 1.5 stays the
-release.
+besides: eco_cell_2's B1 input, rb_data_q[5]'s D pin, and the SCD pins of the
+two used flops' successors in the chain. No cell is added, removed, resized or
+moved, fill included, and no repair runs. To keep the router off every other
+net, the stage holds each routed net whose pins are unchanged as fixed shapes
+during the route, except the nets that have metal over a newly connected pin,
+which the router may move. The wiring of the changed nets and of the nets left
+to the router, moved or not, is then put into release 1.5's DEF, and
+scripts/metal_splice.py fails if a cell differs, if a net outside the list
+changes its pins, or if a changed net gains or loses a standing pin that the
+stage did not list. Every other net keeps release 1.5's wiring exactly. About 50 nets are routed anew and 45
+more may move, so we bound the nets rerouted at 150. The masks that change are
+met1 to met4 and the cuts mcon, via, via2 and via3. Antennas: a met3 run into a
+buf_4 input fails from about 460 um and into a mux2, delay-cell or flop input
+from about 230 um, and a spare diode adds only 14 to 27 um, so a hop over 460 um
+takes a buf_4 on the way, the router's bridge-only antenna mode cures the rest
+in metal, and the antenna check runs on the fixed layout. A diode that the
+global route inserts is taken out again, its fill put back, and the nearest free
+spare diode connected instead, so no cell is added. Hold at ff on the short west
+paths (word_data[5] into status_clear[2], the flag into rb_data_q[5]) is met
+without delay cells, with 0.42 ns or more at the four changed register inputs
+in the stage's own timing, and the groups' delay cells stay free for a later
+fix. The base layers (wells, diffusion, poly, li1 and the cells in their
+places) and via4 and met5 are held. If the spares cannot carry the patch, the
+stage says what was missing and where, and release 1.5 stays the release.
 
-The spare table check marks the used spares: it checks those against the
-ECO's netlist and the others against their tie nets, and the clock and chain
-reports list the two used flops.
+The spare table check takes the stage's list of used spares: each must have
+every input off its tie net and its output on the net that the stage names,
+and every other spare stays tied. The clock and chain reports list the two
+used flops.
 
 Checks. The ECO has its own sign-off configuration with the locked limits, the
 revision-3 sources, equivalence against the resynthesized revision-3 RTL, and

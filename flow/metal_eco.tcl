@@ -11,11 +11,10 @@ proc net_pins {net} {
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
 }
-set routed [dict create]
+set start_pins [dict create]
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { dict set routed [$net getName] [net_pins $net] }
+  if {![$net isSpecial]} { dict set start_pins [$net getName] [list [expr {[$net getWire] ne "NULL"}] [net_pins $net]] }
 }
-global_route -start_incremental
 
 # The layout escapes the brackets of bus bits in instance names.
 proc find_inst {name} {
@@ -54,6 +53,7 @@ foreach inst [$block getInsts] {
   dict lappend free $kind $inst
 }
 set used {}
+set untied {}
 proc take {kind point} {
   if {![dict exists $::free $kind] || ![llength [dict get $::free $kind]]} { error "metal ECO: no free spare $kind" }
   set best NULL
@@ -67,6 +67,7 @@ proc take {kind point} {
   foreach iterm [$best getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [string match spare_*_tie_lo [$net getName]]} {
+      lappend ::untied $net
       $net setDoNotTouch 0
       $iterm disconnect
       $net setDoNotTouch 1
@@ -148,6 +149,7 @@ foreach inst [$block getInsts] {
 }
 set place [dict create]
 set data_pins {}
+set standing_pins {}
 foreach register $metal_registers {
   lassign $register name anchor_name data
   set flop [take sdfxtp_1 [centre [find_inst $anchor_name]]]
@@ -163,6 +165,7 @@ foreach register $metal_registers {
   attach [$flop findITerm SCE] [[$neighbour findITerm SCE] getNet]
   attach [$flop findITerm Q] [new_net ${name}_q]
   set successor [chain_successor [[$neighbour findITerm Q] getNet] 0]
+  lappend standing_pins "[[$successor getInst] getName]/SCD"
   set link [$successor getNet]
   attach $successor [new_net ${name}_q]
   attach [$flop findITerm SCD] $link
@@ -237,13 +240,15 @@ foreach item $data_pins {
 }
 foreach rewire $metal_rewired {
   lassign $rewire name pin net
-  attach [[find_inst $name] findITerm $pin] [new_net $net]
+  set inst [find_inst $name]
+  attach [$inst findITerm $pin] [new_net $net]
+  lappend standing_pins "[$inst getName]/$pin"
 }
 
 # LONG NETS
-# A net that still drives standing loads gets a buffer near its nearest pin for any new load farther than
-# a short reach, shared by its other new loads, since the registers that drive most of them are loaded
-# near their slew limit already. A load beyond its driver's reach from the
+# A register output that still drives standing loads gets a buffer near its nearest pin for any new load
+# farther than a short reach, shared by its other new loads, since the control registers are loaded near
+# their capacitance limit in the spare layout. A load beyond its driver's reach from the
 # nearest pin of its net is reached through a chain of free
 # buf_4 spares: the first taken nearest that pin, then each the free buf_4 within two and a half station
 # pitches (1 mm, 0.94 ns of slew at ss) of the last that lies nearest the load, while the load lies more
@@ -281,11 +286,13 @@ foreach load [lsort -integer -index 0 $loads] {
       }
     }
     set hops 0
+    set chain {}
     set standing_loads 0
     foreach other [$net getITerms] {
       if {[$other isInputSignal] && ![string match spare_* [[$other getInst] getName]]} { incr standing_loads }
     }
-    set limit [expr {$standing_loads ? $::env(METAL_STANDING_REACH) * $dbu : $reach}]
+    set register [regexp {__s?e?df} [[$driver getMaster] getName]]
+    set limit [expr {$standing_loads && $register ? $::env(METAL_STANDING_REACH) * $dbu : $reach}]
     if {[dict exists $first_buffer [$net getName]] && [distance $from $to] > $limit} {
       lassign [dict get $first_buffer [$net getName]] buffer net
       set from [centre $buffer]
@@ -307,14 +314,12 @@ foreach load [lsort -integer -index 0 $loads] {
           error "metal ECO: no free buf_4 on the way into [$spare getName]/[[$iterm getMTerm] getName] from $from to $to"
         }
       } else {
-        # A first buffer that stands farther off than half the way to a load within twice the reach would
-        # lengthen the driver's line, so the load is then taken directly.
-        set nearest 1e18
-        foreach candidate [dict get $free buf_4] { set nearest [expr {min($nearest, [distance $from [centre $candidate]])}] }
-        if {$nearest > [distance $from $to] / 2 && [distance $from $to] <= 2 * $limit} break
+        # The first buffer is the free buf_4 nearest the driver, since the small gates reach about 150 um
+        # with nothing else on their output.
         set target $from
       }
       set buffer [take buf_4 $target]
+      lappend chain "[$buffer getName] [expr {[distance $from [centre $buffer]] / $dbu}] um"
       set driven [$net getName]
       attach [$buffer findITerm A] $net
       set net [new_net "[$spare getName]_[[$iterm getMTerm] getName]_$hops"]
@@ -325,22 +330,87 @@ foreach load [lsort -integer -index 0 $loads] {
     }
     if {$hops} {
       attach $iterm $net
-      puts "metal long net into [$spare getName]/[[$iterm getMTerm] getName]: $hops buffers"
+      puts "metal long net into [$spare getName]/[[$iterm getMTerm] getName]: $hops buffers\
+        ([join $chain {, }], then [expr {[distance $from $to] / $dbu}] um)"
     }
   }
 }
 
-# ROUTING
-set rerouted 0
+# HELD WIRING
+# Every routed net whose pins are unchanged is held for the route as a special net, with its wires as
+# fixed shapes, because the router otherwise moves the neighbours of new wires. Only the changed nets are
+# routed here, and scripts/metal_splice.py puts their wires into the start DEF.
+# A net with metal over a newly connected pin is left to the router, so that the pin can be reached.
+proc blocks {layer xmin ymin xmax ymax} {
+  if {[$layer getName] ni {li1 met1}} { return 0 }
+  foreach box $::access {
+    lassign $box left bottom right top
+    if {$xmin < $right && $xmax > $left && $ymin < $top && $ymax > $bottom} { return 1 }
+  }
+  return 0
+}
+proc hold {net} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set vias {}
+  set rects {}
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set box [$via getBBox]
+      lappend vias [list $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        if {[blocks $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { return 0 }
+      }
+    } else {
+      set layer [$shape getTechLayer]
+      if {[blocks $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { return 0 }
+      lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach via $vias { odb::dbSBox_create $swire {*}$via NONE }
+  foreach rect $rects { odb::dbSBox_create $swire {*}$rect NONE }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  return 1
+}
+set margin [expr {round(0.5 * $dbu)}]
+set access {}
 foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $routed $name] || [$net getWire] eq "NULL"} continue
-  if {[dict get $routed $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[dict exists $start_pins $name] && [lindex [dict get $start_pins $name] 1] eq [net_pins $net]} continue
+  set pins [net_pins $net]
+  set before [expr {[dict exists $start_pins $name] ? [lindex [dict get $start_pins $name] 1] : {}}]
+  foreach iterm [$net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $before} continue
+    set box [$iterm getBBox]
+    lappend access [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
-puts "metal ECO: [llength $used] spares used, $rerouted routed nets with changed pins, [dict size $new_nets] new nets"
+puts "metal ECO: [llength $access] newly connected pins"
+set changed {}
+set held {}
+set released {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [lindex [dict get $start_pins $name] 1] eq [net_pins $net]} {
+    if {![lindex [dict get $start_pins $name] 0]} continue
+    if {[hold $net]} { lappend held $net } else { lappend released $name }
+    continue
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend changed $name
+}
+puts "metal ECO: [llength $used] spares used, [llength $changed] changed nets ([dict size $new_nets] new), [llength $held] nets held,\
+  [llength $released] left to the router over new pins"
+
+# ROUTING
 set fillers {}
 foreach inst [$block getInsts] {
   if {[regexp {__fill_} [[$inst getMaster] getName]]} {
@@ -349,12 +419,12 @@ foreach inst [$block getInsts] {
 }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-global_route -end_incremental
+global_route
 
 # ANTENNA DIODES
-# The incremental global route puts a diode on a net that metal bridges can't cure, in place of fill. A
-# metal-only change adds no cell, so each such diode is taken out again, the fill put back, and the free
-# spare diode nearest the gates of that net takes its place.
+# The global route puts a diode on a net that metal bridges can't cure, in place of fill. A metal-only
+# change adds no cell, so each such diode is taken out again, the fill put back, and the free spare diode
+# nearest the gates of that net takes its place.
 set repaired {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
@@ -371,7 +441,6 @@ foreach filler $fillers {
   $inst setOrient $orient
   $inst setPlacementStatus PLACED
 }
-global_connect
 if {[llength $repaired]} {
   global_route -start_incremental
   foreach net $repaired {
@@ -382,17 +451,46 @@ if {[llength $repaired]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts "metal antenna: [$net getName] takes [$diode getName]"
   }
+  # A held tie net that gave up a diode is routed again.
+  foreach tie $untied {
+    if {![$tie isSpecial]} continue
+    foreach swire [$tie getSWires] { odb::dbSWire_destroy $swire }
+    $tie clearSpecial
+  }
   global_route -end_incremental
 }
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [$block findInst [$inst getName]] ne "NULL"} {
-    set kept 0
-    foreach filler $fillers { if {[lindex $filler 0] eq [$inst getName]} { set kept 1 } }
-    if {!$kept} { error "metal ECO: routing added [$inst getName] again" }
-  }
+  if {![dict exists $before [$inst getName]]} { error "metal ECO: routing added [$inst getName] again" }
 }
 detailed_route {*}$::env(METAL_ROUTE_ARGS) -output_drc $::env(REPORTS_DIR)/metal_drc.rpt -verbose 1
 set antennas [check_antennas]
 puts "metal ECO: antenna check returned $antennas"
-check_placement
-write_db $::env(METAL_OUTPUT)
+
+# SPLICE INPUTS
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_pins $name] || [lindex [dict get $start_pins $name] 1] ne [net_pins $net]} { lappend changed $name }
+}
+# The nets left to the router over new pins are spliced too, moved or not.
+lappend changed {*}$released
+# Held shapes can't all be written as DEF paths, and the splice takes the held nets from the start DEF.
+foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+}
+write_def $::env(METAL_ROUTED_DEF)
+set list [open $::env(METAL_CHANGED) w]
+foreach name $changed { puts $list "net $name" }
+foreach pin $standing_pins { puts $list "pin $pin" }
+close $list
+set list [open $::env(METAL_USED) w]
+foreach spare $used {
+  set output ""
+  foreach iterm [$spare getITerms] {
+    if {([$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "DIODE") && [$iterm getNet] ne "NULL"} { set output [[$iterm getNet] getName] }
+  }
+  puts $list "[$spare getName] $output"
+}
+close $list

@@ -5,6 +5,14 @@ import re
 import sys
 
 committed_path, built_path, def_path, lef_path = sys.argv[1:5]
+# A metal fix lists the spares that it used, with the net on each one's output.
+used = {}
+if len(sys.argv) > 5:
+    for line in open(sys.argv[5]):
+        words = line.split()
+        if len(words) != 2:
+            sys.exit(f"FAIL {sys.argv[5]}: unparsed line {line.rstrip()!r}")
+        used[words[0].replace("\\", "")] = words[1].replace("\\", "")
 COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation", "region", "group", "clock_leaf", "leaf_um"]
 
 committed = [line for line in open(committed_path).read().splitlines() if not line.startswith("#")]
@@ -55,11 +63,24 @@ inputs_of = {}
 for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", open(lef_path).read(), re.S | re.M):
     inputs_of[macro] = {pin for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M)
                         if re.search(r"DIRECTION INPUT", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body)}
+unknown = sorted(set(used) - {row["instance"] for row in rows})
+if unknown:
+    sys.exit(f"FAIL used spare {unknown[0]} is not in the table")
 for row in rows:
     name = row["instance"]
     tie_net = f"spare_{row['region']}_{row['group']}_tie_lo"
     if row["cell"] not in inputs_of:
         sys.exit(f"FAIL no cell {row['cell']} in {lef_path}")
+    if name in used:
+        # A used spare has every input off its tie net, and its output (or a diode's pin) on the listed net.
+        pins = pins_of_spare.get(name, {})
+        for pin in sorted(inputs_of[row["cell"]]):
+            if pin not in pins or pins[pin] == tie_net:
+                sys.exit(f"FAIL used spare {name}: input {pin} on {pins.get(pin, 'no net')}")
+        outputs = {pin: net for pin, net in pins.items() if pin in ("X", "Y", "Q", "DIODE")}
+        if used[name] not in outputs.values():
+            sys.exit(f"FAIL used spare {name}: output not on {used[name]}")
+        continue
     untied = sorted(inputs_of[row["cell"]] - set(pins_of_spare.get(name, {})))
     if untied:
         sys.exit(f"FAIL spare {name}: input {untied[0]} is on no net")
@@ -76,4 +97,5 @@ for row in rows:
         sys.exit(f"FAIL spare {name} has no pin on a net")
 
 groups = {(row["region"], row["group"]) for row in rows}
-print(f"spare table: {len(rows)} cells in {len(groups)} groups and stations, each at its place in {def_path}, every input tied")
+print(f"spare table: {len(rows)} cells in {len(groups)} groups and stations, each at its place in {def_path}, "
+      f"{len(used)} used and connected, every other input tied")

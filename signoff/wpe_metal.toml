@@ -18,13 +18,13 @@ layers = ["via4", "met5"]
 reason = "a metal-only fix on the spare cells changes met1 to met4 and their cuts and nothing below them; the used spare flops are listed"
 except = [
   # the spare flops that the stage gives the new registers, which become sinks of ungated clk_smp leaves:
-  # status_clear[2] in the fill parser and trigger_missed beside the trigger pipe and the flags
-  "spare_fill_parser_5_sdfxtp_1_0", "spare_trigger_input_1_sdfxtp_1_0",
+  # status_clear[2] and trigger_missed, both in the fill parser's band
+  "spare_fill_parser_5_sdfxtp_1_0", "spare_link_table_1_sdfxtp_1_0",
 ]
 
 # OWN TARGETS
 # From the plan's section on the metal-only ECO: no cell added, removed, resized or moved, and at most
-# 150 nets rerouted (about 90 touched pins and 0.6 router neighbours for each).
+# 150 nets rerouted (about 50 nets routed anew and 45 that the router may move over new pins).
 [[goal]]
 figure = "cells_added"
 max = 0
