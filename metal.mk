@@ -136,3 +136,12 @@ metal-views: metal-layout
 	cp $(METAL_REPORTS)/spares_used.txt $(METAL_BUILD)/views/spares_used.txt
 	cd $(METAL_BUILD)/views && { grep -v -e ' spare_cells.csv$$' -e ' spares_used.txt$$' manifest.txt; \
 	  sha256sum spare_cells.csv spares_used.txt; } > manifest.new && mv manifest.new manifest.txt
+
+# PICTURE
+# The spares that revision 3 used (red) over the groups (green) and buffer stations (amber).
+.PHONY: metal-picture
+metal-picture: $(METAL_REPORTS)/spares_used.png
+
+$(METAL_REPORTS)/spares_used.png: $(METAL_RESULTS)/6_final.def $(SPARE_TABLE) scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --used $(METAL_REPORTS)/spares_used.txt $(SPARE_TABLE) $(METAL_RESULTS)/6_final.def $@ \
+	  $(ADDITIONAL_LEFS)

@@ -972,8 +972,9 @@ below, and the ECO is not signed off.
        each scan insertion moves the successor's SCD.
      - The plan lists the four standing pins that change, and the stage
        compares the connectivity with release 1.5's and fails on any other.
-     - m3: the sign-off's frozen base layers and equivalence pass; the stage's
-       own connectivity check is not written
+     - scripts/metal_splice.py in make metal-layout (m4: 111 pins reconnected,
+       4 on standing cells, cells unchanged); make fault-metal-splice (a chain
+       link left off the list)
    * - M2
      - medium
      - The unit table carries PLAYING from the output stage, so either the
@@ -1002,15 +1003,18 @@ below, and the ECO is not signed off.
        would be two flops short.
      - The check is to mark used spares and judge them against the ECO's
        netlist; the clock and chain reports list the used flops.
-     - not done: the spare table check does not mark used spares yet; the
-       clock report and chain report of m3 count the two used flops
+     - make metal-table-check with the stage's list of used spares (m4: 23
+       used and connected, every other input tied); make fault-metal-splice
+       (a tied nand2 listed as used); the clock and chain reports of m3 and m4
+       count the two used flops
    * - M5
      - low
      - "Only the nets on them are routed" conflicts with incremental routing,
        and the bound on rerouted nets had no figure.
      - About 90 touched pins and 55 neighbours; the bound is 150
        (signoff/wpe_metal.toml).
-     - m3 missed it: 370 nets rerouted, because the patch took 32 buffers
+     - m3 missed it (370 nets, 32 buffers); m4 holds every unchanged net
+       during the route and measures 60
    * - M6
      - note
      - Spare selection had no reach bound; five of the output stage's six
@@ -1027,3 +1031,87 @@ below, and the ECO is not signed off.
        them east within trig_in's 5.77 ns. The spare section gives the placed
        design, which the stations follow.
      - trigger latency check on the routed netlist (4 cycles on every phase)
+
+The section was rewritten for trial m4 (flag in the west band, bit 0 through
+release 1.4's o21ai_0, the route with unchanged nets held and spliced) and
+reviewed again by one fresh reader with the requirements and the plan. The
+reader confirmed the flag's set and clear order, the readback after a clearing
+write, each reset and the first packet after it, both bit equations, setup of
+the trigger crossing at ss (about 6.4 ns of 10.17 ns), and chain 0 growing by
+two, and reported N1 to N8. The copy of the plan that the reader had held an
+editing fault (N1), which was fixed before the figures below were taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - N1
+     - high
+     - The section was followed by copies of release 1.4's Checks paragraphs,
+       the spare section and the older metal section, with conflicting bounds
+       (150 and 300 nets, 80 added cells) and the wrong configuration file.
+     - The copies came from a faulty edit of the plan and were removed, as was
+       a stray paragraph on used spares in release 1.4's section. The metal
+       ECO's configuration is signoff/wpe_metal.toml with zero cell goals, at
+       most 150 nets rerouted, via4 and met5 held and the two used flops under
+       except.
+     - the plan as committed; signoff/wpe_metal.toml
+   * - N2
+     - high
+     - Neighbours that the router moves keep their old wiring in the spliced
+       DEF and short with the new wires.
+     - The splice takes every net left to the router, moved or not, from the
+       routed DEF (the text said only the changed nets). Every other net was
+       held as fixed shapes, so its wiring cannot have moved.
+     - the sign-off's DRC and LVS on the release run's metal layout
+   * - N3
+     - medium
+     - Hold at ff on the two-gate west paths has no remedy, since no repair
+       runs and no delay cell is planned.
+     - Measured: 0.42 ns or more at ff on the four changed register inputs in
+       the stage's timing; worst hold of the layout 0.093 ns at ff, as in
+       release 1.5. The groups' delay cells stay free.
+     - m4's stage report; the sign-off's slack check
+   * - N4
+     - low
+     - The trigger crossing needs more than three buffers by the plan's rules,
+       and a 485 um hop from the register breaks the antenna length and slew.
+     - The stage took the output stage group's buf_4 5 um from the register and
+       two middle-channel stations (hops 626, 799 and 481 um, all driven by
+       buf_4). The plan now gives these figures.
+     - m4: the sign-off's antenna and electrical checks pass
+   * - N5
+     - low
+     - Two flops at separate places in the chain change four standing pins,
+       not three.
+     - Text corrected to four. The splice takes the list from the stage's own
+       chain edits.
+     - make fault-metal-splice
+   * - N6
+     - low
+     - The section counted eleven gates for a list of ten, named no net for bit
+       0's a21oi and left out the buffers forced by the rule on standing
+       registers.
+     - Ten gates, two flops and 11 buf_4; the nets are named (_29255_/Y,
+       _29322_/Y, _29287_/X).
+     - m4's stage report and spares_used.txt
+   * - N7
+     - low
+     - The clock hub groups stand at the die centre, far beyond a small gate's
+       reach of the readback registers.
+     - Group clock_hub_0's spares stand at (864, 1,025) um in the west band; the
+       plan now gives the used groups' places.
+     - doc/spare_cells.csv
+   * - N8
+     - note
+     - Replacing a diode from the global route by a spare diode conflicts with
+       "no cell added", and a spare diode cannot cure a long hop.
+     - The inserted diode is removed and its fill put back, so no cell is added;
+       long hops are cured by the router's bridges. m4 needed no diode.
+     - m4: the sign-off's antenna and frozen checks pass
+

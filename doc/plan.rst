@@ -1205,7 +1205,7 @@ to 1,085 um), fill_parser_0 (y 1,093 to 1,115 um), fill_parser_5 (y 854 to
 band, all within 130 um of the readback registers at x = 761 um. A load beyond
 150 um of its driver, or any new load on a standing register's output, takes
 the free buf_4 nearest the driver, and then a buf_4 within 1 mm of the last
-that lies nearest the load. That is 13 buf_4 in all. The trigger crossing
+that lies nearest the load. That is 11 buf_4 in all. The trigger crossing
 takes the output stage group's buf_4 beside the register and two station
 buffers of the middle channel, with hops of 626, 799 and 481 um, which the
 router's bridges keep within the antenna rule. Each used spare flop takes the clock net of its ungated leaf and

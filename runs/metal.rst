@@ -191,6 +191,104 @@ and the clock report with insertion at ss of 3.874, 3.911 and 3.847 ns and
 skew within of 0.512, 0.552 and 0.586 ns (clk_smp, clk_h, clk_q), the two used
 spare flops counted as sinks and the other 48 left out.
 
+Trial m4: decoded nets and a held route
+---------------------------------------
+
+m3 showed where the patch spent its buffers: every literal came from a
+register output, each needing a buffer beside it. A search over the simulated
+vectors of every net in c2's netlist (a scratch script beside the build, as
+for m1) found that the readback multiplexer already decodes what the patch
+rebuilt from 14 literals. Release 1.5 has the load of address 3 (idle,
+request, address 3) on _29322_/Y, the load of address 2 on _29287_/X, and a
+buffered copy of wait_trigger (rebuffer1432/Y) and the output stage's reset
+(_32184_/Y) in the west band. The patch was rewritten on these nets
+(eco/revision3/metal_patch.tcl), and all four new register inputs were again
+equal to the revision 3 netlist on 131,072 patterns, with a wrong address term
+for each bit seen to differ:
+
+- rb_data_q[5]/D: old input or (_29287_/X and the flag), a21oi and inverter.
+- rb_data_q[0]/D: the ID term through the B1 input of release 1.4's o21ai_0
+  (eco_cell_2), which read nand2(rb_data_q[0], _29255_/Y) and now reads
+  a21oi(rb_data_q[0], _29255_/Y, _29322_/Y). The first m4 layout took a new
+  gate on that o21ai_0's output instead, and its slew at ss reached 1.69 ns
+  over the 90 um to the nearest spare.
+- status_clear[2]/D: unchanged from m1.
+- the flag's D: as m1, with the flag register in the west band beside the
+  readback register, so only the trigger register's output crosses the die.
+
+The stage also changed in three ways. The router moved the neighbours of new
+wires in m2 and m3, so every routed net whose pins are unchanged is now held as
+fixed shapes during the route, except the 45 nets with metal over a newly
+connected pin, and the routed nets are spliced into c2's DEF
+(scripts/metal_splice.py, which also checks that no cell changed and that only
+spare pins and four listed standing pins were reconnected). The first held
+route failed with no access to a spare flop's Q pin under held met1, which is
+why those 45 nets are left to the router. The first buffer of a long net is
+now the free buf_4 nearest the driver: the earlier rule took a load directly
+within 300 um, and a nor2_1 then drove 270 um at 2.42 ns of slew. Every new
+load on a standing register's output still takes a buffer. The stage writes
+the used spares, and the spare table check judges them against it.
+
+``signoff run signoff/wpe_metal.toml --only
+structure,equiv,frozen,goals,antenna,electrical,slack,clocks`` on m4::
+
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  frozen       9 of 9 items passed, 163 s
+    PASS  antenna      1 of 1 items passed, 222 s
+    PASS  electrical   19 of 19 items passed, 253 s
+    PASS  slack        39 of 39 items passed, 253 s
+    PASS  clocks       16 of 16 items passed, 379 s
+    figures: period_ns=11.1 setup_slack_ns=0.57755 hold_slack_ns=0.093386
+
+The goals check of that run had no bench or area figures, which the --only
+list left out; its cell goals were 0 and nets_rerouted 60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c2 (w16)
+     - m3
+     - m4
+   * - setup, func and shift, ss (ns)
+     - +0.585, +4.374
+     - +0.337, +4.335
+     - +0.578, +4.347
+   * - hold, func and shift, ff (ns)
+     - +0.094, +0.094
+     - +0.095, +0.095
+     - +0.093, +0.093
+   * - cells added, removed, resized, moved
+     - (819, 0, 0, 0 against n2)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - spares used
+     -
+     - 62 (32 buf_4)
+     - 23: 2 nand2, 3 nor2, 2 inv, 3 a21oi, 11 buf_4, 2 sdfxtp
+   * - chains grown
+     -
+     - 0 and 3 by one
+     - 0 by two
+   * - nets rerouted
+     -
+     - 370 (bound 150, missed)
+     - 60
+   * - slew and capacitance
+     - met
+     - 9 pins over
+     - met
+
+Spares used by region in m4: link_table_1 9 (flop, two inverters, two nor2,
+nand2, a21oi, two buf_4), fill_parser_5 5 (flop, nand2, nor2, two buf_4),
+fill_parser_0 3 (a21oi, two buf_4), clock_hub_0 2 (a21oi, buf_4),
+fill_parser_3 1 (buf_4), output_stage_0 1 (buf_4), and the middle channel's
+stations 7 and 9. The masks that change are met1 to met4 and their cuts;
+via4 and met5 are held (frozen passes). The picture runs/metal_spares_m4.png
+shows the used spares in red over the groups and stations.
+
+.. image:: metal_spares_m4.png
+
 What follows
 ------------
 

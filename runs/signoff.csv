@@ -41,6 +41,27 @@ wpe_eco,setup_slack_ns,0.589661
 wpe_eco,synth_cells,36884
 wpe_eco,timed_endpoints,79774
 wpe_eco,wire_length_um,4.32065e+06
+wpe_metal,bench_coded_samples_per_cycle,4
+wpe_metal,bench_cycles,6463
+wpe_metal,bench_late_cycles,75
+wpe_metal,bench_raw_samples_per_cycle,4
+wpe_metal,bench_trigger_latency_phase0,4
+wpe_metal,bench_trigger_latency_phase1,4
+wpe_metal,bench_trigger_latency_phase2,4
+wpe_metal,bench_trigger_latency_phase3,4
+wpe_metal,cell_area_um2,677700
+wpe_metal,core_area_um2,7.2055e+06
+wpe_metal,die_area_um2,7.32183e+06
+wpe_metal,excepted_endpoints,4
+wpe_metal,exceptions,8
+wpe_metal,hold_slack_ns,0.093386
+wpe_metal,max_delays_ns,5
+wpe_metal,period_ns,11.1
+wpe_metal,power_mw,92.3777
+wpe_metal,setup_slack_ns,0.57755
+wpe_metal,synth_cells,36866
+wpe_metal,timed_endpoints,79784
+wpe_metal,wire_length_um,4.33182e+06
 wpe_spare,bench_coded_samples_per_cycle,4
 wpe_spare,bench_cycles,6463
 wpe_spare,bench_late_cycles,75

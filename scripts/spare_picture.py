@@ -5,8 +5,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-table_path, def_path, image_path = sys.argv[1:4]
-lef_paths = sys.argv[4:]
+arguments = sys.argv[1:]
+# A metal fix's list of used spares is drawn over the groups, one red mark for each used cell.
+used_names = set()
+if arguments and arguments[0] == "--used":
+    used_names = {line.split()[0] for line in open(arguments[1]) if line.strip()}
+    arguments = arguments[2:]
+table_path, def_path, image_path = arguments[0:3]
+lef_paths = arguments[3:]
 WIDTH_PIXELS = 900
 MARK_UM = 14.0
 STATION_REGIONS = ("channel_lower", "channel_middle", "channel_upper", "trigger_path")
@@ -28,8 +34,13 @@ if not macros:
 # GROUPS
 # One mark for each group or station, at the mean place of its cells.
 places = {}
+used = []
 for row in csv.DictReader(line for line in open(table_path) if not line.startswith("#")):
     places.setdefault((row["region"], row["group"]), []).append((float(row["x_um"]), float(row["y_um"])))
+    if row["instance"] in used_names:
+        used.append((float(row["x_um"]), float(row["y_um"])))
+if len(used) != len(used_names):
+    sys.exit(f"spare picture: {len(used_names) - len(used)} used spares are not in {table_path}")
 if not places:
     sys.exit(f"spare picture: {table_path} lists no spare")
 
@@ -53,6 +64,9 @@ for (region, _), points in places.items():
     stations += station
     groups += not station
 
+for x, y in used:
+    canvas.shapes(picture.layer(5, 0)).insert(db.DBox(x - half, y - half, x + half, y + half))
+
 # STYLE
 view = lay.LayoutView()
 view.set_config("background-color", "#0d1117")
@@ -61,7 +75,8 @@ view.show_layout(picture, False)
 view.max_hier()
 view.clear_layers()
 for number, fill, frame, pattern in [(1, 0x0d1117, 0x8b949e, 1), (2, 0x1f2a36, 0xa8b6c4, 0),
-                                     (3, 0x5cc46a, 0x5cc46a, 0), (4, 0xf2b84b, 0xf2b84b, 0)]:
+                                     (3, 0x5cc46a, 0x5cc46a, 0), (4, 0xf2b84b, 0xf2b84b, 0),
+                                     (5, 0xf85149, 0xf85149, 0)]:
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"
     node.fill_color = fill
@@ -71,4 +86,5 @@ for number, fill, frame, pattern in [(1, 0x0d1117, 0x8b949e, 1), (2, 0x1f2a36, 0
 area = db.DBox(*die)
 view.save_image_with_options(image_path, WIDTH_PIXELS, round(WIDTH_PIXELS * area.height() / area.width()), 0, 3, 1.0,
                              area, False)
-print(f"spare picture: {image_path}, {groups} groups (green), {stations} buffer stations (amber), {len(macros)} macros")
+print(f"spare picture: {image_path}, {groups} groups (green), {stations} buffer stations (amber), "
+      f"{len(used)} used spares (red), {len(macros)} macros")
