@@ -450,8 +450,8 @@ endif
 # SIGN-OFF
 # The chain of released layouts as the flow builds them from the sources: the base layout (release
 # 1.3.1), the functional ECO on it (release 1.4), the spare cells on that (release 1.5) and the
-# metal-only ECO on the spare layout (release 1.5.1). The first three must equal the layouts that their
-# releases signed off, by the recorded digests of their DEFs. The spare layout and the metal ECO each get
+# metal-only ECO on the spare layout (release 1.5.1). Each must equal the layout that its release signed
+# off, by the recorded digests of their DEFs. The spare layout and the metal ECO each get
 # the whole sign-off run of their configuration and the project's own checks, and the hand-off views
 # come from the metal ECO (build/metal/views). Every part runs, and the target fails if any part failed.
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout metal-layout \

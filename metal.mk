@@ -145,3 +145,8 @@ metal-picture: $(METAL_REPORTS)/spares_used.png
 $(METAL_REPORTS)/spares_used.png: $(METAL_RESULTS)/6_final.def $(SPARE_TABLE) scripts/spare_picture.py
 	$(KLAYOUT_PYTHON) scripts/spare_picture.py --used $(METAL_REPORTS)/spares_used.txt $(SPARE_TABLE) $(METAL_RESULTS)/6_final.def $@ \
 	  $(ADDITIONAL_LEFS)
+
+# RELEASED LAYOUT
+# Release 1.5.1's layout joins the chain of recorded layouts, as the start of any later metal fix.
+RELEASED_LAYOUTS += m4=$(METAL_RESULTS)/6_final.def
+layout-digest: $(METAL_RESULTS)/6_final.def

@@ -7,18 +7,19 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The hand-off is release 1.5: release 1.4's layout n2 with 50 groups of spare
-cells and 23 buffer stations added in free sites (doc/plan.rst, Spare cells;
-runs/spare.rst), so that a fix after the chip's base masks are cut can be made
-in metal alone. The function is release 1.4's: revision 2 of the register map,
-in which STATUS is read and write, a register write to it clears UNDERRUN where
-bit 3 is 1 and TRIGGER_EARLY where bit 4 is 1, and ID reads 0x5750_4502
-(runs/eco.rst). Ports, pins, outline, placement and clock trees are r24's, so
-every figure of these notes taken on r23, r24 or n2 holds for the spare layout
-unless it names it. Its release run w16 (runs/signoff.rst) signed off the spare
-layout and showed the rebuilt r24 and n2 equal to the layouts that releases
-1.3.1 and 1.4 signed off. Release 1.4 (commit dc128a0, n2, w15) is the previous
-signed-off release, and ``make`` still rebuilds it. Each figure names its run.
+The hand-off is release 1.5.1: release 1.5's spare layout c2 with revision 3
+of the register map made in metal alone (layout m4, runs/metal.rst). Revision
+3 adds STATUS bit 5, TRIGGER_MISSED, and ID reads 0x5750_4503; the interface
+document gives the behaviour. The fix uses 23 of the 892 spare cells and
+changes met1 to met4 and their cuts only: every cell, the fill included, stands
+where release 1.5 placed it, and via4, met5 and the base layers are release
+1.5's, so a chip that has cut release 1.5's base masks takes release 1.5.1
+with new metal masks. Ports, pins, outline, placement and clock trees are
+r24's, so every figure of these notes taken on r23, r24, n2 or c2 holds for m4
+unless it names a layout. Its release run w17 (runs/signoff.rst) rebuilt r24,
+n2 and c2, showed them equal to the layouts that releases 1.3.1, 1.4 and 1.5
+signed off, and signed off both c2 and m4. Release 1.5 (commit 2538aeb, c2,
+w16) is the previous signed-off release. Each figure names its run.
 
 Register change for firmware
 ----------------------------
@@ -27,9 +28,12 @@ Firmware that clears the flags between playbacks writes STATUS (register 2)
 with bits 3 and 4 set, in place of the soft reset, which also stops playback. A
 readback of STATUS that follows the write on the fill port shows the flags
 clear unless their events came again, and an event in the same cycle as the
-clear wins. Software can tell the revisions apart by ID: 0x5750_4501 for
-releases 1.0 to 1.3.1 and 0x5750_4502 for releases 1.4 and 1.5. Throughput, flow control
-and the trigger latency are unchanged.
+clear wins. Release 1.5.1 adds STATUS bit 5, TRIGGER_MISSED, set when a trigger
+arrives during playback and is ignored (a retrigger that the generator drops),
+and cleared the same way by a write with bit 5 set. Software can tell the
+revisions apart by ID: 0x5750_4501 for releases 1.0 to 1.3.1, 0x5750_4502 for
+releases 1.4 and 1.5, and 0x5750_4503 for release 1.5.1. Throughput, flow
+control, bits 3 and 4 and the trigger latency are unchanged.
 
 Spare cells
 -----------
@@ -77,7 +81,16 @@ the block:
   copy.
 
 The hand-off's LEF, timing models and netlists include the spares, so a fix
-changes the copy's views as well; the other copy keeps release 1.5's.
+changes the copy's views as well.
+
+Release 1.5.1 used 23 spares: 10 gates, 2 flops and 11 buf_4, in the groups
+link_table_1, fill_parser_5, fill_parser_0, clock_hub_0 and fill_parser_3 of
+the west band, the output stage's group 0 and the middle channel's stations 7
+and 9 (runs/metal_spares_m4.png). The views carry ``spares_used.txt``, one line
+per used spare with the net on its output, and ``make metal-table-check``
+checks that every used spare is connected and every other one still tied. The
+869 spares left are as the table gives, less these; both new registers joined
+chain 0, which is now two flops longer (runs/metal.rst).
 
 Views
 -----
@@ -85,8 +98,11 @@ Views
 ``make views`` writes the view set into ``build/flow/views`` from the final
 database of whatever layout the build folder holds, ``make eco-views`` writes
 release 1.4's set into ``build/eco/views`` from the ECO's layout, and ``make
-spare-views`` writes release 1.5's hand-off set into ``build/spare/views``
-from the spare layout in the same way, with the spare table beside it. None of
+spare-views`` writes release 1.5's set into ``build/spare/views``
+from the spare layout in the same way, with the spare table beside it, and
+``make metal-views`` writes release 1.5.1's hand-off set into
+``build/metal/views`` from the metal ECO's layout, with the spare table and
+the list of used spares. None of
 it is committed but the spare table, doc/spare_cells.csv.
 Every file that belongs to one corner (model, SPEF and SDCs) is written in a
 session that loads that corner alone, as the sign-off times it, and each model
@@ -877,6 +893,9 @@ registers. The order is rst_n low, then scan_en and scan_mode low with clk_smp
 stopped, then clk_smp running, then rst_n high.
 
 The chains (build/flow/reports/scan_chains.rpt, r23) take 13,598 scan flops.
+Release 1.4's ECO added two registers to chain 0 (1,701 flops) and release
+1.5.1's metal fix two more (1,703, build/metal/reports/scan_chains.rpt), for
+13,602; the table gives r23's chains.
 The SRAM clock divider and the two rst_n synchronizer stages are on no chain;
 the phase, follow and reset-capture registers are. Every scan flop hangs from
 the one register tree, so no chain needs a lockup latch.
@@ -912,7 +931,8 @@ the one register tree, so no chain needs a lockup latch.
      - 1,700
      - line buffer to output stage
 
-A load or unload takes 1,700 scan_clk cycles, 68.0 us at 25 MHz. On r24 (run
+A load or unload takes 1,700 scan_clk cycles on r23 and 1,703 on m4, 68.1 us
+at 25 MHz. On r24 (run
 x3) the shift mode, which now holds the capture paths and scan_en as well, met
 setup by 4.383 ns at ss (on scan_en) and hold by 0.095 ns at ff.
 

@@ -1202,7 +1202,8 @@ Each gate takes the free spare of its kind nearest the standing instance that
 the patch names. These are the groups link_table_1 (x 760 to 791 um, y 1,066
 to 1,085 um), fill_parser_0 (y 1,093 to 1,115 um), fill_parser_5 (y 854 to
 862 um) and clock_hub_0, whose spares stand at (864, 1,025) um in the west
-band, all within 130 um of the readback registers at x = 761 um. A load beyond
+band, all within about 150 um of the readback registers at (761, 990 to
+1,009) um. One buffer on word_data[5] comes from fill_parser_3 (y 660 um). A load beyond
 150 um of its driver, or any new load on a standing register's output, takes
 the free buf_4 nearest the driver, and then a buf_4 within 1 mm of the last
 that lies nearest the load. That is 11 buf_4 in all. The trigger crossing

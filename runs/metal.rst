@@ -1,8 +1,8 @@
-Metal-only ECO: trials (release 1.5.1, not made)
-================================================
+Metal-only ECO: trials and release 1.5.1
+========================================
 
 Revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID 0x5750_4503)
-is to be made in metal alone on release 1.5's spare layout (doc/plan.rst,
+is made in metal alone on release 1.5's spare layout (doc/plan.rst,
 Metal-only ECO). Its patches, model, bench and sign-off configuration exist
 (eco/revision3/, signoff/wpe_metal.toml), and the revision 3 bench passes on
 its RTL, fails on revision 2's and catches nine mutations (``make
@@ -289,12 +289,22 @@ shows the used spares in red over the groups and stations.
 
 .. image:: metal_spares_m4.png
 
-What follows
-------------
+Release run w17
+---------------
 
-Release 1.5 stays the release: the metal-only ECO does not pass its sign-off,
-and no release run of it was made. The next step is more drive where the patch
-reads loaded registers: a spare buffer pair beside each group of control
-registers of the register map, or a patch that takes each literal from a
-buffered copy of the register's output where the layout has one, and the
-stage's connectivity check and used-spare marking that the review asked for.
+m4 is release 1.5.1. ``make signoff THREADS=8`` in a fresh clone of 917ca3c
+(w17, runs/signoff.rst) rebuilt m4 with the same DEF, gave SIGNOFF PASS for
+signoff/wpe_metal.toml (32 checks, DRC, LVS, IR, record and ten faults among
+them) and for the spare layout, and every own check passed on m4. The spare
+plan carried the patch once the patch read the decoded nets that the layout
+already had: 23 of 892 spares, all in the west band but the trigger's three
+buffers. What m3 lacked was not spares but a patch that
+avoids new loads on loaded registers, and a route that leaves other nets
+alone. For a later fix the lessons are to look for standing nets first, to
+read a register through the gates that already decode it, and to hold the
+unchanged wiring.
+
+Not checked here: the patch search and the vector check of the hand patch are
+scratch scripts beside the build, not committed checks; equivalence in the
+sign-off is the proof. No spare flop was used as a clk_h or clk_q register, and
+no spare diode or delay cell was needed.

@@ -555,8 +555,19 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 677,700
+   * - w17
+     - release run of 1.5.1 at 917ca3c: r24, n2, c2 rebuilt and equal to
+       their releases by digest, m4 built, SIGNOFF PASS for c2 and m4, every
+       own check passed on m4, 108 minutes (signoff.rst)
+     - sign-off
+     - 0.578
+     - 0
+     - 0.093 (func and shift, ff)
+     - not judged
+     - 0
+     - 677,700
 
-Records: spare.rst (c1, c2, w16), metal.rst (m0 to m4), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:

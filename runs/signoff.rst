@@ -563,3 +563,56 @@ c2's figures::
 The record check compared c2 with c1's rows, within 2%. Release 1.4's
 configurations were not run in w16: r24 and n2 are the layouts that w15 signed
 off, by digest.
+
+m4 and w17, release 1.5.1
+-------------------------
+
+Release 1.5.1 is the metal-only ECO of revision 3 on c2 (runs/metal.rst) and
+its configuration, signoff/wpe_metal.toml. m4's full run in the working tree
+with ``--record`` (commit 71efe2a's layout) gave SIGNOFF PASS with 31 checks
+and wrote its rows of runs/signoff.csv. w17 was ``make signoff THREADS=8`` in a
+fresh clone of commit 917ca3c beside the lock folder, with an empty HOME and a
+build folder of its own. It rebuilt r24, n2 and c2 and found them equal to the
+recorded digests of releases 1.3.1, 1.4 and 1.5, saw the digest check fail on
+n2 with one cell moved, built m4 (its DEF equal byte for byte to the working
+tree's m4), wrote the hand-off views from m4, and ran the sign-off of c2 and
+of m4 and every own check, 108 minutes in all::
+
+    layout digest: every section of 3 layouts equal to the record
+    SIGNOFF PASS wpe_spare: 32 passed; not applicable: rebuilt, levels
+    PASS  equiv        6 of 6 items passed, 179 s
+    PASS  antenna      1 of 1 items passed, 293 s
+    PASS  electrical   19 of 19 items passed, 297 s
+    PASS  frozen       9 of 9 items passed, 333 s
+    PASS  lvs          11 of 11 items passed, 1187 s
+    PASS  drc          3 of 3 items passed, 1937 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 71 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe_metal: 32 passed; not applicable: rebuilt, levels
+
+m4's figures (c2's in w17 in parentheses)::
+
+    setup_slack_func_ss_100C_1v60_ns   0.578 (0.585)   hold_slack_func_ff_n40C_1v95_ns   0.093 (0.094)
+    setup_slack_shift_ss_100C_1v60_ns  4.347 (4.374)   hold_slack_shift_ff_n40C_1v95_ns  0.093 (0.094)
+    ir_drop_pct                        0.323 (0.323)   power_mw                          92.38 (92.35)
+    clock_power_mw                     35.29 (35.28)   leakage_power_mw                  0.161 (0.161)
+    cells_added                        0               cells_removed                     0
+    cells_moved                        0               cells_resized                     0
+    nets_rerouted                      60
+
+The record check compared m4 with the working tree's rows, within 2%, and c2
+with c1's. The own checks on m4 (``make metal-checks``) passed as in the
+working tree: the clock report at ss with insertion 3.872, 3.909 and 3.844 ns
+and skew within 0.510, 0.552 and 0.579 ns (worst pair 0.599 ns, clk_q_sram to
+clk_q, without credit), the scan shift through all eight chains with chain 0 at
+1,703 flops, the four-state reset check with ID 0x5750_4503, the trigger
+latency of 4 cycles on every clk_q phase on revision 3's RTL and on m4's routed
+netlist, the utilization, SRAM order, shift-reset-play, random start, clock
+power, region branches and grid current. The spare table check found every
+spare at its place, 23 used and connected and every other input tied, and
+``make fault-metal-splice`` saw the splice fail on an unlisted standing pin and
+the table check on a tied spare listed as used. The view read-back and its bad
+inputs ran on m4's views. Release 1.4's configurations were not run in w17.
+m4's digest was written into runs/layout_digests.txt from w17's DEF after the
+run; its components and special nets equal c2's.

@@ -13,43 +13,45 @@ holds about 37,000 instances and is hardened flat in sky130hd as the level
 
 ![Routed layout](doc/wpe_layout.png)
 
-Routed layout c2 of release 1.5, release 1.4's ECO layout with its spare cells (`make picture` on build/spare; runs/spare.rst shows where the spares went): the ten SRAMs (dark), the standard
+Routed layout m4 of release 1.5.1, release 1.5's spare layout with revision 3
+of the register map made in metal alone (`make picture` on build/metal;
+runs/metal.rst shows which spares it used): the ten SRAMs (dark), the standard
 cells without fill and taps (grey), and the signal wires of 100 um and longer on
 met1 (blue), met2 (red), met3 (green) and met4 (amber). Shorter wires and the
 met5 supply straps are not drawn.
 
 ## Targets and results
 
-All figures come from release 1.5, commit 2538aeb: `make signoff` in a clean
-clone (run w16), which rebuilt release 1.3.1's layout r24 and release 1.4's
-ECO layout n2 from the frozen sources and showed both equal to their releases
-by the recorded digests of their DEFs, added the spare cells (layout c2,
-runs/spare.rst), and ran the whole sign-off and the own checks on c2. Where n2's
-figure (w15) differs it is given in parentheses. Figures that pass through an
-SRAM rest on the macros' typical-only Liberty view, and the IR and power
-figures on that view plus the 3 mW per SRAM that the requirements assume, so
-they are estimates.
+All figures come from release 1.5.1, commit 917ca3c: `make signoff` in a clean
+clone (run w17), which rebuilt release 1.3.1's layout r24, release 1.4's ECO
+layout n2 and release 1.5's spare layout c2 from the frozen sources, showed
+them equal to their releases by the recorded digests of their DEFs, made the
+metal-only ECO m4 on c2 (runs/metal.rst), and ran the whole sign-off of c2 and
+of m4 and the own checks on m4. Where c2's figure (w16) differs it is given in
+parentheses. Figures that pass through an SRAM rest on the macros'
+typical-only Liberty view, and the IR and power figures on that view plus the
+3 mW per SRAM that the requirements assume, so they are estimates.
 
 | target (requirement 6 and goals) | limit | measured | source |
 |---|---|---|---|
-| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.585 ns, on the ECO's readback path (n2: +0.590) | w16 slack |
-| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.374 ns, on scan_en with its 20 ns budget (n2: +4.379) | w16 slack |
-| hold, func, ff and ss | 0 ns or more | +0.094 ns (ff), +0.253 ns (ss) | w16 slack |
-| hold, shift, ff and ss | 0 ns or more | +0.094 ns (ff), +0.472 ns (ss) | w16 slack |
-| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.871 ns (clk_smp), 3.909 (clk_h), 3.844 (clk_q, SRAM pins included); n2 3.869, 3.906, 3.842 | w16, `make spare-checks` (check-clocks) |
-| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.909 ns | w16, check-clocks |
-| skew within each domain, ss | 0.6 ns or less | 0.510 ns (clk_smp), 0.552 (clk_h), 0.583 (clk_q); n2 0.509, 0.552, 0.581 | w16, check-clocks |
-| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.601 ns at worst (clk_smp to clk_q_sram), without credit (n2 0.598) | w16, check-clocks |
-| SRAM window, the plan's aim and not a limit | aim | missed on most ports at ss, as on r24 (runs/clock_power.rst) | w16, check-clocks |
-| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on the patched RTL and on c2's routed netlist | w16 bench, check-trigger, check-trigger-netlist |
-| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w16 ir |
-| raw and coded throughput | 4.0 samples per clk_smp cycle | 4.000 and 4.000 | w16 bench |
-| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2 | w16 goals |
-| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w16 |
-| power on the workload at 90 MHz | release 1.3's conditions (below 93.3 mW, clock 37.3 mW or less) | 92.4 mW, 35.3 mW in the clock network, estimate; the 892 spare cells leak 2.3 nW | w16 power |
-| spare cells: standing cells moved or removed | 0 | 0, 0 | w16 frozen |
-| spare cells: cells added | the spare table's 892 rows less its 73 diodes | 819 | w16 frozen, goals |
-| spare cells: nets rerouted | at most 1,000 | 450 | w16 frozen |
+| setup, func, ss 1.60 V 100 C, OCV | 0 ns or more | +0.578 ns, on release 1.4's readback path (c2: +0.585) | w17 slack |
+| setup, shift (shift, capture and scan_en on scan_clk), ss | 0 ns or more | +4.347 ns, on scan_en with its 20 ns budget (c2: +4.374) | w17 slack |
+| hold, func, ff and ss | 0 ns or more | +0.093 ns (ff), +0.256 ns (ss) (c2: +0.094, +0.253) | w17 slack |
+| hold, shift, ff and ss | 0 ns or more | +0.093 ns (ff), +0.472 ns (ss) | w17 slack |
+| insertion delay, clk_smp port to any sink, ss | 4.0 ns or less | 3.872 ns (clk_smp), 3.909 (clk_h), 3.844 (clk_q, SRAM pins included); c2 3.871, 3.909, 3.844 | w17, `make metal-checks` (check-clocks) |
+| insertion aim, ss (the plan's 0.2 ns reserve), not a limit | aim 3.80 ns | missed: 3.909 ns | w17, check-clocks |
+| skew within each domain, ss | 0.6 ns or less | 0.510 ns (clk_smp), 0.552 (clk_h), 0.579 (clk_q); c2 0.510, 0.552, 0.583 | w17, check-clocks |
+| skew between launch and capture flops across domains, ss | 0.7 ns or less | 0.599 ns at worst (clk_q_sram to clk_q), without credit (c2 0.601) | w17, check-clocks |
+| SRAM window, the plan's aim and not a limit | aim | missed on most ports at ss, as on r24 (runs/clock_power.rst) | w17, check-clocks |
+| trigger to first sample, each clk_q phase | 8 cycles or fewer, equal | 4, 4, 4, 4 on revision 3's RTL and on m4's routed netlist | w17 bench, check-trigger, check-trigger-netlist |
+| static IR drop per rail | 3% or less | 0.32% (5.8 mV), estimate | w17 ir |
+| raw and coded throughput | 4.0 samples per clk_smp cycle | 4.000 and 4.000 | w17 bench |
+| outline 3:2 at 45% starting utilization | 3306.94 x 2214.08 um | 7,321,830 um2 | w17 goals |
+| DRC, LVS, antennas, routing | clean | 0 violations, LVS clean, 0, 0 | w17 |
+| power on the workload at 90 MHz | release 1.3's conditions (below 93.3 mW, clock 37.3 mW or less) | 92.4 mW, 35.3 mW in the clock network, estimate | w17 power |
+| metal ECO: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; via4, met5 and the base layers unchanged | w17 frozen, goals |
+| metal ECO: nets rerouted | at most 150 | 60 | w17 goals |
+| spare cells (release 1.5): cells added; standing cells moved or removed; nets rerouted | 819; 0; at most 1,000 | 819; 0, 0; 450 | w17 frozen, goals on c2 |
 | ECO of release 1.4: cells added, removed, moved; nets rerouted | at most 80, -, 0; at most 300 | 33, 18, 0; 224 | w15 frozen |
 
 Bold figures miss their limit. The skew figure within a domain is one figure
@@ -59,19 +61,30 @@ credit that the sign-off timing gives (doc/plan.rst, Clock trees).
 
 ## Status
 
-Release 1.5 is commit 2538aeb, and it is **signed off**: `make signoff` in a
-clean clone with an empty HOME (w16) rebuilt release 1.3.1's layout r24 and
-release 1.4's ECO layout n2, found both equal to the layouts that those
-releases signed off by the recorded digests of their DEFs
-(runs/layout_digests.txt), added the spare cells, gave SIGNOFF PASS for the
-spare layout c2 (signoff/wpe_spare.toml: 32 passed, lock, frozen, goals,
-faults and record included), and every own check passed on c2
-(runs/signoff.rst, w16). Release 1.5 changes every layer but no function: 50
+Release 1.5.1 is commit 917ca3c, and it is **signed off**: `make signoff` in a
+clean clone with an empty HOME (w17) rebuilt r24, n2 and c2, found them equal
+to the layouts that releases 1.3.1, 1.4 and 1.5 signed off by the recorded
+digests of their DEFs (runs/layout_digests.txt), made the metal-only ECO m4 on
+c2, gave SIGNOFF PASS for c2 (signoff/wpe_spare.toml) and for m4
+(signoff/wpe_metal.toml: lock, equivalence with the resynthesized revision 3
+RTL, frozen against c2 with via4, met5 and the base layers held, goals, faults
+and record included), and every own check passed on m4 (runs/signoff.rst,
+w17). Release 1.5.1 is revision 3 of the register map: STATUS bit 5
+TRIGGER_MISSED, set by a trigger that is ignored during playback and cleared
+like bits 3 and 4, and ID 0x5750_4503 (doc/interface.rst; doc/plan.rst,
+Metal-only ECO). It is the first fix made in metal alone on the spare cells:
+10 gates, 2 flops and 11 buffers of 23 spares, no cell added, removed, resized
+or moved, fill included, and only met1 to met4 and their cuts changed, with 60
+nets rerouted (runs/metal.rst). The hand-off views come from m4 (`make
+metal-views`, build/metal/views) with the spare table and the list of used
+spares; doc/integration.rst describes them.
+
+Release 1.5 (commit 2538aeb, w16) changes every layer but no function: 50
 groups of spare cells and 23 buffer stations (892 cells) stand in free sites
 of n2, each input tied to its group's tie cell, so that a later fix can be made
 in metal alone (doc/plan.rst, Spare cells; runs/spare.rst). The spare table,
-doc/spare_cells.csv, goes with the hand-off views (`make spare-views`,
-build/spare/views) and doc/integration.rst says how a chip-level fix uses it.
+doc/spare_cells.csv, goes with the hand-off views, and doc/integration.rst
+says how a chip-level fix uses it.
 
 Release 1.4 is revision 2 of the register map, made as a functional ECO on
 release 1.3.1's routed layout: STATUS becomes write-one-to-clear for UNDERRUN
@@ -83,26 +96,6 @@ build/eco/src; the ECO stage (`make eco-layout`) edits the routed database,
 the spare stage (`make spare-layout`) adds the spares to the result, and each
 has its own configuration with the locked limits, a frozen table against its
 start and goals on the frozen figures.
-
-Release 1.5.1, revision 3 of the register map (STATUS bit 5 TRIGGER_MISSED, ID
-0x5750_4503) as the first metal-only fix on the spares, is **not made**: its
-best layout, m3, does not pass its sign-off. Its
-plan and review (doc/plan.rst and doc/design_review.rst, Metal-only ECO), its
-patches in eco/revision3/ with the interface's revision 3, and its sign-off
-configuration signoff/wpe_metal.toml exist, and its bench passes on revision
-3's RTL, fails on revision 2's and catches nine mutations (`make eco3-bench`;
-CI runs its lock, design and bench checks). The metal stage (`make
-metal-layout`, flow/metal_eco.tcl) maps a hand-written patch of 28 gates
-(eco/revision3/metal_patch.tcl, checked on simulated vectors) and 2 flops onto
-the spares with 32 spare buffers, and adds, removes, resizes or moves no cell.
-On its layout m3 the sign-off's equivalence, frozen table (base layers, via4
-and met5 held), antenna, slack (setup +0.337 ns at ss, hold +0.095 ns at ff)
-and clock checks pass, and the own clock report, scan shift with the longer
-chains, reset check and trigger latency pass; the electrical check fails on 8
-pins by up to 0.03 ns of slew and one register output by 2.4 fF, and 370 nets
-were rerouted against the bound of 150. The loaded readback registers needed a
-buffer beside them for every new load, and the groups near the fill parser
-hold too few (runs/metal.rst). So release 1.5 stays the release.
 
 Release 1.3.1 added to release 1.3 the timing of scan_en and of capture in the
 shift mode, the shift models and the grid current check
@@ -123,8 +116,9 @@ The RTL was reopened for revision 3 at commit 28fbf2b (the plan's RTL freeze
 section): 36,983 cells after synthesis, die 3306.94 x 2214.08 um (7.32 mm2) as
 frozen.
 
-Closed: every check of the sign-off command passes on the spare layout in both
-modes at ss, tt and ff (w16), as it did on r24 and n2 in w15. The own clock report meets the insertion and
+Closed: every check of the sign-off command passes on the metal ECO's layout
+m4 and on the spare layout c2 in both modes at ss, tt and ff (w17), as it did
+on c2 in w16 and on r24 and n2 in w15. The own clock report meets the insertion and
 skew limits at ss and ff, with the SRAM pins counted in clk_q and in every pair
 that they launch or capture. The own checks for scan shift through all eight
 chains, the four-state reset check, the trigger latency on all four clk_q
@@ -135,23 +129,25 @@ utilization, the view read-back (each corner's view SDC with its own reference,
 the fast models checked for the fast corner's delays, and every arc of each
 model against the block's own timing), the pin table, the FIFO depth proof, the
 four survivor proofs, the clock power breakdown and the grid current check pass
-in w16 (on c2 where they read a layout), and each was seen to fail on its bad
-input. The spare table check (every spare at its place and every input on its
-tie net) and the layout digests pass, and fail on a moved spare, a spare flop
-on a clock leaf and a moved cell. Six mutations of release 1.4's RTL are caught
-by its patched bench.
+in w17 (on m4 where they read a layout, the scan shift with chain 0 two flops
+longer), and each was seen to fail on its bad input. The spare table check
+(every spare at its place, every input of an unused spare on its tie net, every
+used spare connected) and the layout digests pass, and fail on a moved spare, a
+spare flop on a clock leaf, a tied spare listed as used and a moved cell; the
+metal stage's splice check fails on a standing pin reconnected without being
+listed. Six mutations of release 1.4's RTL and nine of revision 3's are caught
+by their patched benches.
 
 Open, none of it a limit of the specification:
 
-- Release 1.5.1 (the metal-only fix of revision 3) is not made: m3 misses the
-  slew and capacitance limits on 9 pins by a few percent and the bound on
-  rerouted nets, DRC, LVS and IR ran only on the earlier m2, and the stage's
-  connectivity check and the marking of used spares in the spare table, which
-  the review asked for, are not written (runs/metal.rst).
-- No fix has used a spare yet: the reach, antenna and clock rules for using
-  them are worked from the kit's views (doc/plan.rst, Spare cells), and the
-  spare flops in the line buffer and window lie 200 to 1,000 um from an
-  ungated clk_smp leaf, since every register there is behind a clock gate.
+- The metal fix's patch was written by hand and checked on simulated vectors
+  before equivalence proved it; the search that found the decoded nets it uses
+  was a scratch script, not a committed check (runs/metal.rst).
+- Only release 1.5.1 has used spares, all in the west band and the middle
+  channel. The spare flops in the line buffer and window lie 200 to 1,000 um
+  from an ungated clk_smp leaf, since every register there is behind a clock
+  gate, so a clk_h or clk_q use needs a phase-only gate copy that nothing
+  provides.
 - The digests of r24 and n2 were recorded from this build at 156704b, whose
   sources are release 1.4's; w15's own files were not kept, so their tie to w15
   rests on the flow's repeatability at 8 threads (runs/spare.rst).
@@ -159,12 +155,12 @@ Open, none of it a limit of the specification:
   limit (r19: 0.067 ns). The far regions end at 3.81 to 3.83 ns, and one region
   balanced up to them ended 0.13 ns later after routing, which the routed
   balance cannot take back (doc/design_review.rst, P2).
-- clk_q's skew within is 0.583 ns against 0.6 ns on c2 (n2 0.581, r24 0.587 ns), the
-  tightest figure; it rests on the floor that the routed balance keeps under
+- clk_q's skew within is 0.579 ns against 0.6 ns on m4 (c2 0.583, n2 0.581,
+  r24 0.587 ns), the tightest figure; it rests on the floor that the routed balance keeps under
   the SRAM registers.
 - The ECO's own readback path (bits 0 and 1 of the readback data register) is
-  now the worst setup path at ss, +0.585 ns on c2 (n2 +0.590) against r24's
-  +0.773 ns elsewhere.
+  now the worst setup path at ss, +0.578 ns on m4 (c2 +0.585, n2 +0.590)
+  against r24's +0.773 ns elsewhere.
   Its gate for STATUS bit 1 reads ``armed`` 1.4 mm away, through repair
   buffers (runs/eco.rst).
 - The ECO's functional patch is found by comparing the netlists over random
@@ -189,9 +185,10 @@ Open, none of it a limit of the specification:
   repair built (13.4 ns at ss). A balanced tree was tried and moved the routed
   clock trees over the insertion limit (runs/scan_timing.rst, s1).
 
-The hand-off views (`make spare-views`, with a manifest of their commit and
-checksums and the spare table) are those that w16 wrote from c2;
-doc/integration.rst describes them, the spares and the register change.
+The hand-off views (`make metal-views`, with a manifest of their commit and
+checksums, the spare table and the list of used spares) are those that w17
+wrote from m4; doc/integration.rst describes them, the spares and the register
+changes.
 
 ### Releases
 
@@ -208,12 +205,13 @@ and do not travel with every clone.
 | 1.3.1 | 9dc1586 | w13 | r24 | signed off |
 | 1.4 | dc128a0 | w15 | n2 (ECO on r24) | signed off |
 | 1.5 | 2538aeb | w16 | c2 (spare cells on n2) | signed off |
+| 1.5.1 | 917ca3c | w17 | m4 (metal-only ECO on c2) | signed off |
 
 A release is rebuilt from its commit in a separate working tree, with the
 build folder inside it:
 
-    git worktree add ../wpe-1.5 2538aeb
-    cd ../wpe-1.5 && make signoff THREADS=8
+    git worktree add ../wpe-1.5.1 917ca3c
+    cd ../wpe-1.5.1 && make signoff THREADS=8
 
 ## Using the repository
 
@@ -240,14 +238,16 @@ run's power table, `make clock-branches` times each region branch, and
 `make grid-current` judges the grid's current density from a sign-off run's IR
 currents.
 `make signoff` rebuilds the base layout from a clean checkout to GDS, makes the
-functional ECO on it (`make eco-layout`) and the spare layout on that (`make
-spare-layout`), checks the three layouts against the recorded digests of their
-releases (`make layout-digest`), writes the hand-off views and the spare table
-from the spare layout (`make spare-views`), and runs the whole sign-off of
-signoff/wpe_spare.toml with the own checks (`make spare-checks` on the spare
-layout, the rest on the sources and the base). w16 took 74 minutes on 15
-cores. Release 1.4's configurations (signoff/wpe.toml, signoff/wpe_eco.toml)
-still run as they did in w15.
+functional ECO on it (`make eco-layout`), the spare layout on that (`make
+spare-layout`) and the metal-only ECO on the spare layout (`make
+metal-layout`), checks the layouts against the recorded digests of their
+releases (`make layout-digest`; w17 checked r24, n2 and c2, and m4's digest was
+recorded from w17 for the next start), writes the hand-off views from the
+metal ECO (`make metal-views`), and runs the whole sign-off of
+signoff/wpe_spare.toml and signoff/wpe_metal.toml with the own checks (`make
+spare-checks` and `make metal-checks` on their layouts, the rest on the sources
+and the base). w17 took 108 minutes on 15 cores. Release 1.4's configurations
+(signoff/wpe.toml, signoff/wpe_eco.toml) still run as they did in w15.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK with
