@@ -270,6 +270,18 @@ list left out; its cell goals were 0 and nets_rerouted 60.
      -
      - 0 and 3 by one
      - 0 by two
+   * - insertion at ss, clk_smp, clk_h, clk_q (ns)
+     - 3.871, 3.909, 3.844
+     - 3.874, 3.911, 3.847
+     - 3.872, 3.909, 3.844
+   * - skew within at ss, clk_smp, clk_h, clk_q (ns)
+     - 0.510, 0.552, 0.583
+     - 0.512, 0.552, 0.586
+     - 0.510, 0.552, 0.579
+   * - worst pair between domains at ss, without credit (ns)
+     - 0.601
+     - not recorded
+     - 0.599
    * - nets rerouted
      -
      - 370 (bound 150, missed)
