@@ -231,8 +231,8 @@ proof and the four survivor proofs, and shows the own checks failing on their
 bad inputs. For the ECOs it applies the patches in eco/ and eco/revision3/ to
 copies, checks each patched model and its cases, and runs the lock, design and
 bench checks of signoff/wpe_eco.toml, signoff/wpe_spare.toml and
-signoff/wpe_metal.toml. It took 17 minutes in a clean clone of 0fcf7bb with an
-empty HOME, beside the release run.
+signoff/wpe_metal.toml. It took 16 minutes in a clean clone of 3e78750 with an
+empty HOME.
 `make clock-power` splits the clock network's power by part from a sign-off
 run's power table, `make clock-branches` times each region branch, and
 `make grid-current` judges the grid's current density from a sign-off run's IR
