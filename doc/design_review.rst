@@ -135,8 +135,8 @@ run that covers it. Bench runs are named by their ``+test`` value.
 Hand-off review
 ---------------
 
-After the closure runs, one fresh reader took the role of the chip integration
-lead with the requirements, the integration notes, the interface document and
+After the closure runs, one fresh reader took the role of the chip's
+integrator with the requirements, the integration notes, the interface document and
 the views of r2 only, placed two copies in both allowed orientations, read the
 models in OpenSTA and the GDS in KLayout, and reported 15 faults. H1 to H15 give
 each with what was done about it. The pin table, outline, strap alignment rule,
