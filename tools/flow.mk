@@ -11,7 +11,7 @@ SYNTHESIZE = $(SYNTH_ENV) gatesyn tools/synth.tcl
 
 # LAYOUT
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(WPE_ROOT)/flow/config.mk OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(WPE_ROOT)/$(FLOW_CONFIG) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   RESULTS_DIR=$(abspath $(RESULTS)) LOG_DIR=$(abspath $(LOGS)) \
   REPORTS_DIR=$(abspath $(REPORTS)) OBJECTS_DIR=$(abspath $(BUILD)/objects)
 LAYOUT_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
