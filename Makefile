@@ -8,12 +8,25 @@ export WPE_ROOT := $(CURDIR)
 export WPE_BUILD := $(abspath $(BUILD))
 include flow/config.mk
 include flow/layout.mk
+
+# PRODUCT VARIANT
+# A derivative's settings file (flow/VARIANT.mk) reads the released block's and overrides them stage by
+# stage. Its build folder and sources are given on the command line by the derivative's own targets.
+VARIANT ?=
+FLOW_CONFIG = $(if $(VARIANT),flow/$(VARIANT).mk,flow/config.mk)
+FLOW_SETTINGS = flow/config.mk $(if $(VARIANT),flow/$(VARIANT).mk)
+ifneq ($(VARIANT),)
+include $(FLOW_CONFIG)
+endif
 include tools/flow.mk
 include tools/layout.mk
 include verification.mk
 include scripts/checks.mk
 
 RTL_FILES = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifneq ($(VARIANT_SOURCES),)
+RTL_FILES := $(addprefix $(VARIANT_SOURCES)/,$(RTL_FILES))
+endif
 KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
 SRAM_LAYOUT_LEFS = $(foreach sram,$(SRAM_MASTERS),$(WPE_BUILD)/lef/$(sram).lef)
@@ -58,7 +71,7 @@ $(WPE_BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # SYNTHESIS
-$(eval $(call content_hash,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk,$(SYNTHESIZE)))
+$(eval $(call content_hash,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(FLOW_SETTINGS),$(SYNTHESIZE)))
 
 $(RESULTS)/1_synth.v: $(HASHES)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -70,7 +83,7 @@ $(RESULTS)/1_synth.v: $(HASHES)/synth.sha
 
 # FLOORPLAN
 # Floorplan, macros, pins, taps and grid, each saved as a database and a DEF.
-FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SDC_FILE) flow/config.mk $(SRAM_LIBS) flow/die_area.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/1_synth.v $(SDC_FILE) $(FLOW_SETTINGS) $(SRAM_LIBS) flow/die_area.tcl \
   flow/clock_root.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 $(eval $(call content_hash,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_MAKE)))
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
@@ -88,8 +101,8 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
 # Global placement (timing driven), scan stitch, repair and legalization.
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/channel_cap.tcl flow/domain_regions.tcl flow/after_global_place.tcl \
-  flow/clock_root.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) flow/channel_cap.tcl flow/domain_regions.tcl flow/after_global_place.tcl \
+  flow/clock_root.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/scan_enable_tree.tcl
 PLACE_SETTINGS = $(foreach variable,PLACE_DENSITY CENTRAL_CHANNEL_DENSITY CLK_H_REGION_HEIGHT SCAN_CHAINS,$(variable)=$($(variable)))
 $(eval $(call content_hash,place,$(PLACE_INPUTS),$(FLOW_MAKE) $(PLACE_SETTINGS)))
 
@@ -441,10 +454,11 @@ clock-picture: $(CLOCK_PICTURE_DB) scripts/clock_edges.tcl scripts/clock_picture
 # FUNCTIONAL ECO AND SPARE CELLS
 # Left out where this Makefile runs on the ECO's or the spare layout's own build folder, for its views
 # and checks.
-ifeq ($(filter $(abspath $(BUILD)),$(abspath build/eco build/spare build/metal)),)
+ifeq ($(VARIANT)$(filter $(abspath $(BUILD)),$(abspath build/eco build/spare build/metal)),)
 include eco.mk
 include spare.mk
 include metal.mk
+include compact.mk
 endif
 
 # SIGN-OFF
@@ -476,7 +490,7 @@ flow-ci: place
 	  $(LOGS)/timing_func.log $(LOGS)/timing_shift.log $(LOGS)/2_1_floorplan.log
 	STAGE_ODB=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) flow/check_supply.tcl > $(LOGS)/check_supply.log 2>&1 \
 	  || { tail -20 $(LOGS)/check_supply.log; false; }
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk $(KIT_LEFS) $(ADDITIONAL_LEFS)
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def $(FLOW_CONFIG) $(KIT_LEFS) $(ADDITIONAL_LEFS)
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan_en held at 0 and the scan outputs left out of both.
@@ -494,16 +508,18 @@ equivalence: $(RESULTS)/3_place.odb
 	$(call timed,equivalence,$(EQUIVALENCE))
 
 # SIGN-OFF, EARLY
+SIGNOFF_CONFIG ?= signoff/wpe.toml
 early: $(RESULTS)/3_place.def
-	signoff run signoff/wpe.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # POWER FEED POINTS
 # signoff/wpe_sources.toml is generated from the floorplan's straps and must match them.
+POWER_SOURCES ?= signoff/wpe_sources.toml
 sources-check: $(RESULTS)/2_floorplan.def
-	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def signoff/wpe_sources.toml --check
+	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def $(POWER_SOURCES) --check
 
 power-sources: $(RESULTS)/2_floorplan.def
-	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def signoff/wpe_sources.toml
+	python3 scripts/power_sources.py $(RESULTS)/2_floorplan.def $(POWER_SOURCES)
 
 # CI
 # The bench, its coverage and mutants, the flow through placement with its checks, equivalence, the

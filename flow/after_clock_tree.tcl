@@ -158,6 +158,7 @@ proc leaf_split {limit} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *lclkp* $master] && ![string match clock_tree_smp_leaf* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[load_slew [$inst getName]] > $limit} { lappend over $inst }
   }
   foreach inst $over {

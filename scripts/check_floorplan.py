@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF to the floorplan rules of flow/config.mk.
+"""Holds a placed DEF to the floorplan rules of a flow settings file (flow/config.mk or a derivative's).
 
 Usage: check_floorplan.py PLACED.def CONFIG.mk LEF...
 """
 
+import os
 import re
 import sys
 from fnmatch import fnmatch
@@ -23,9 +24,15 @@ TOP_EDGE_TOLERANCE_UM = 0.01
 SITE_WIDTH_UM = 0.46
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    # A derivative's settings include the released block's from the repository root and override them.
+    settings = {} if settings is None else settings
+    root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(WPE_ROOT\)/(\S+)\s*$", line)
+        if included:
+            read_config(os.path.join(root, included.group(1)), settings)
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

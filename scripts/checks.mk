@@ -102,7 +102,7 @@ check-trigger-netlist:
 # CORE UTILIZATION
 check-utilization:
 	@test -n "$(LATEST_DEF)" || { echo "no placed or later DEF in $(RESULTS)"; exit 1; }
-	python3 scripts/core_utilization.py $(LATEST_DEF) flow/config.mk $(CHECKS)/utilization $(KIT_LEFS) $(ADDITIONAL_LEFS)
+	python3 scripts/core_utilization.py $(LATEST_DEF) $(FLOW_CONFIG) $(CHECKS)/utilization $(KIT_LEFS) $(ADDITIONAL_LEFS)
 
 # BAD INPUTS
 # Each check runs on an input that must fail, and passes here only with exit 1 and the expected
