@@ -465,19 +465,18 @@ endif
 # The chain of released layouts as the flow builds them from the sources: the base layout (release
 # 1.3.1), the functional ECO on it (release 1.4), the spare cells on that (release 1.5) and the
 # metal-only ECO on the spare layout (release 1.5.1). Each must equal the layout that its release signed
-# off, by the recorded digests of their DEFs. The spare layout and the metal ECO each get
-# the whole sign-off run of their configuration and the project's own checks, and the hand-off views
-# come from the metal ECO (build/metal/views). Every part runs, and the target fails if any part failed.
+# off, by the recorded digests of their DEFs, which stands for their sign-off. The compact derivative is
+# then built from its sources, signed off, checked by the project's own checks with their bad inputs,
+# and its hand-off views written (build/compact/handoff). Every part runs, and the target fails if any
+# part failed.
 signoff: $(RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SRAM_LAYOUT_LEFS) eco-layout spare-layout metal-layout \
-  metal-views
+  compact-layout
 	@status=0; \
 	$(MAKE) --no-print-directory layout-digest fault-layout-digest || status=1; \
-	signoff run signoff/wpe_spare.toml || status=1; \
-	signoff run signoff/wpe_metal.toml || status=1; \
-	$(MAKE) --no-print-directory -k sources-check clock-cells fault-clocks fault-scan fault-xstate fault-trigger fault-utilization \
-	  fault-floorplan fault-sources fault-clock-cells formal fault-formal fault-sram-order fault-shift-reset fault-random-start \
-	  eco-model spare-checks fault-spare-table eco3-model metal-checks metal-table-check fault-metal-splice || status=1; \
-	$(METAL_MAKE) -k fault-views fault-view-corners pin-table-check fault-pin-table fault-clock-power fault-grid-current || status=1; \
+	signoff run signoff/wpe_compact.toml || status=1; \
+	$(MAKE) --no-print-directory -k sources-check clock-cells fault-clock-cells formal fault-formal eco-model eco3-model \
+	  compact-checks compact-faults compact-views compact-pin-table-check || status=1; \
+	$(COMPACT_MAKE) -k fault-views fault-view-corners || status=1; \
 	exit $$status
 
 # CI
@@ -538,6 +537,8 @@ ci: tools model
 	signoff run signoff/wpe_spare.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/spare_ci
 	$(MAKE) --no-print-directory eco3-sources eco3-model
 	signoff run signoff/wpe_metal.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/metal_ci
+	signoff run signoff/wpe_compact.toml --only lock -j $(THREADS) --out $(SIGNOFF_OUT)/compact_ci
+	$(MAKE) --no-print-directory compact-flow-ci compact-early
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/hashes $(BUILD)/equivalence \

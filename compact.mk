@@ -14,7 +14,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact VARIANT_SOURCES=$(EC
   GRID_CURRENTS=build/signoff/wpe_compact/ir
 
 .PHONY: compact-place compact-flow-ci compact-early compact-layout compact-checks compact-faults compact-spare-table \
-  compact-spare-table-check fault-compact-spare-table compact-views compact-picture compact-signoff
+  compact-spare-table-check fault-compact-spare-table fault-compact-floorplan compact-views compact-picture compact-signoff
 
 # FLOW
 compact-place: eco3-sources
@@ -65,7 +65,13 @@ compact-checks: eco3-sources compact-spare-table-check
 	$(COMPACT_MAKE) $(COMPACT_VIEWS_IN)
 	$(COMPACT_MAKE) -k flow-ci sources-check $(ECO_CHECKS)
 
-compact-faults: eco3-sources fault-compact-spare-table
+# The derivative's placed design under the released block's settings, whose bounds of 0.43 to 0.55 its
+# starting utilization of 0.55 with taps must break.
+fault-compact-floorplan: $(COMPACT_RESULTS)/3_place.def
+	$(call expect_fault,compact_floorplan,python3 scripts/check_floorplan.py $< flow/config.mk $(KIT_LEFS) $(ADDITIONAL_LEFS),\
+	  utilization 0\.5[0-9]* outside 0\.43 to 0\.55)
+
+compact-faults: eco3-sources fault-compact-spare-table fault-compact-floorplan
 	$(COMPACT_MAKE) -k fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources \
 	  fault-clock-power fault-grid-current fault-sram-order fault-shift-reset fault-random-start
 
@@ -92,3 +98,14 @@ compact-picture: eco3-sources
 # The derivative's configuration, on its routed layout, with the macro views of the base build.
 compact-signoff: compact-layout $(SRAM_LAYOUT_LEFS)
 	signoff run signoff/wpe_compact.toml
+
+# PIN TABLE
+# The derivative's pin table in doc/integration.rst, generated from its routed DEF.
+COMPACT_PIN_TABLE = python3 scripts/pin_table.py $(COMPACT_RESULTS)/6_final.def doc/integration.rst --product wpe_compact \
+  --target compact-pin-table
+.PHONY: compact-pin-table compact-pin-table-check
+compact-pin-table: $(COMPACT_RESULTS)/6_final.def
+	$(COMPACT_PIN_TABLE)
+
+compact-pin-table-check: $(COMPACT_RESULTS)/6_final.def
+	$(COMPACT_PIN_TABLE) --check

@@ -1252,3 +1252,273 @@ spare flops listed with their reason, and goals of zero cells added, removed,
 resized and moved and a bound on nets rerouted. The own checks run on its
 layout, the scan shift with the new chain lengths and the trigger latency on
 the routed netlist included.
+
+Compact derivative (wpe_compact 1.0)
+------------------------------------
+
+Release 1.5.1 routes at 47% of its 3306.94 x 2214.08 um outline, and its
+south-east quarter holds almost no cells. The chip carries two copies, so every
+square millimetre saved counts twice. ``wpe_compact`` is a derivative with
+release 1.5.1's function and interface in a 3000.0 x 2000.0 um outline (3:2,
+6.00 mm2 against 7.32 mm2). It keeps revision 3 of the register map (ID
+0x5750_4503), DECODERS 8, the ten SRAMs at full size, the same ports on the
+same edges, the clocks clk_smp, clk_h, clk_q, clk_q_sram and scan_clk, the
+modes func and shift, the port budgets and the exceptions. Every layer is new,
+so it is built afresh: its sources are the frozen RTL with the patches of eco/
+and eco/revision3/ applied to a copy, synthesized by the base script with the
+full cell list, placed and routed by the base flow with the settings of
+flow/compact.mk in its own build folder. It has its own locked limits
+(wpe_compact.limits.toml, the block's limits with this outline as the die-area
+goal), its own sign-off configuration and its own hand-off views.
+
+The derivative departs from requirement 5 on purpose: its starting utilization
+is 55%, not 45%. It is therefore a product variant under its own name and
+release numbers, never a successor release of ``wpe``. Release 1.5.1 stays the
+block that meets requirement 5, buildable and signed off, and the README and the
+integration notes say which is which. Every target of requirement 6 holds for
+the derivative unchanged. Its utilization and the floorplan check's bounds
+(0.53 to 0.65) live in its own settings; the released block's stay at 45%.
+
+Outline
+~~~~~~~
+
+The height is set by a column of four banks. Four banks of 416.54 um and three
+row channels of 75 um make 1,891.2 um. The core keeps the released block's
+margins of four rows and 22 sites, so it is 727 rows (1,977.4 um) tall and
+6,477 sites (2,979.4 um) wide in a 2,000 um die, and 3:2 gives the width of
+3,000 um. Snapped to the 6.9 um grid, the column leaves 41.7 um above the top
+banks and 49.5 um below the bottom ones inside the core, enough for a macro
+halo of 10 um and about 30 um of rows at each end, where the top banks' read
+data and the bottom banks' write data run.
+
+Across, the link tables (479.78 um), the link channel (160 um), two bank
+columns (683.1 um each) and the central channel (150 um) take 2,156 um, which
+leaves about 824 um. The bank columns stay centred, so the clk_smp pin, the hub
+and the central channel stay at the die centre and the trunk keeps its length
+relative to the sinks. The east band is then (2,979.4 - 150) / 2 - 683.1 =
+731.6 um wide whatever the west side measures, and the west band beside the link
+tables 92 um. The west logic (fill parser, readback, trigger input, gatherer)
+sits in the link channel and beside and around the link tables, above and below
+which 556 um of rows stay free on each side.
+
+Starting utilization, as the floorplan step computes it from revision 3's
+netlist with every flop at its scan twin's area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - item
+     - area (um2)
+   * - standard cells at scan-flop area
+     - 526,690
+   * - ten SRAM macros
+     - 2,657,733
+   * - taps (estimate)
+     - 53,128
+   * - core (2,979.42 x 1,977.44 um)
+     - 5,891,596
+   * - starting utilization
+     - 0.550
+
+Channels
+~~~~~~~~
+
+The channels keep release 1.5.1's widths (73.4 um between bank rows, 150.4 um
+between the columns, 159.6 um between the link tables and the banks), since the
+bank columns and the link stack keep their sizes and spacing. Only the strips
+at the top and bottom of the columns and the bands beside them shrink.
+
+- Read bus. Each bank gives its 32 read-data bits on its top edge. A row
+  channel carries the read data of the west bank and the east bank below it
+  east to the line buffer, 64 bits, and the write data of the two banks above
+  it, which enter on their bottom edges, 64 bits more, with the addresses and
+  enables. That is about 150 signals against some 320 horizontal tracks on met1
+  and met3 (0.34 and 0.68 um pitch over 73.4 um). The top strip carries the
+  read data of banks 0 and 4 (64 bits) over 41.7 um, about 180 tracks, and the
+  bottom strip the write data of banks 3 and 7 over 49.5 um, about 220.
+- Release 1.5.1's global route used 17 to 22% of met1 to met3 and left 72
+  gcell edges over their adjusted capacity, none over the real capacity. The
+  same bus in a die 9% narrower and 10% lower raises the use of each layer by
+  about a fifth, which the channels take.
+- Trigger and clock trunks. The trigger crosses the die in the middle
+  horizontal channel and the clock trunk runs up the central channel from the
+  south pin, both as in release 1.5.1.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Cells are placed by the data flow. We keep release 1.5.1's soft blockages in
+the row channels and its density cap of 30% in the central channel, and lower
+the placer's target density from 0.60 to 0.40. At 0.60 the east units packed
+into the north-east two thirds of the east band, drawn by the read buses of the
+upper banks, and left the band's south quarter empty, as in release 1.5.1. At
+0.40 they fill the band from top to bottom, which is where the read buses of
+all four east banks arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - region
+     - units
+     - cells (um2)
+     - local density
+   * - east band, 731.6 x 1,977 um
+     - line buffer where the read buses leave the banks, window, decoders and
+       packer, sample FIFO and output stage at the sample pins
+     - about 410,000
+     - about 0.42 with taps and repair
+   * - link channel and west band
+     - fill parser, readback, trigger input at the west pins, write gatherer,
+       link-table ports
+     - about 70,000
+     - about 0.35
+   * - central channel
+     - clock hub, sequencer, read control, middle register of the trigger pipe
+     - about 25,000
+     - 0.30 cap
+   * - row channels and strips
+     - per-bank address and data registers, repeaters
+     - about 20,000
+     - soft blockages
+
+Clock trees
+~~~~~~~~~~~
+
+The trees follow clock revision 3 with release 1.5.1's settings: one register
+tree from the root mux with leaf gates and matched leaf buffers, the SRAM branch
+from the divider, and the routed balance. The trunk from the south pin to the
+hub keeps its length (the hub stays at the die centre), and the longest
+branches, to the north-east and south-east corners of the east band, get
+shorter by the shrink: the farthest east register moves from about 1,600 um to
+about 1,450 um from the hub. At ss that is worth a few tens of picoseconds on
+the latest branch, so the insertion aim of 3.80 ns against the limit of 4.0 ns
+is within reach but not assured.
+
+clk_q's sinks keep their places relative to the hub, since no macro moves by
+more than 3.5 um relative to it. The shrink alone therefore gives no skew margin
+for clk_q (0.579 ns at ss against 0.6 ns in release 1.5.1). We start from
+release 1.5.1's settings, aim at 0.50 ns for clk_q's skew at ss at the
+clock-tree stage, and report the routed figure. A leaf-split variant on the
+same geometry (r21) reached 0.641 ns, so we do not split leaves further for it.
+Hold is checked at ff, and the skew between domains at ss and ff, on the routed
+database.
+
+Spare cells
+~~~~~~~~~~~
+
+Every layer is new, so the spares are designed in from placement instead of
+being added to a routed layout. The groups and buffer stations of release 1.5
+go in right after global placement, before repair, legalization and the clock
+trees, so that the logic and the trees are built around them. The counts and
+places follow release 1.5's rules: 50 groups with a floor of two a region and
+six at the fill parser and the output stage, the rest by registers, each
+group's centre at a k-means centre of its region's registers, and buffer
+stations every 400 um along the three row channels and along the trigger's
+path. Before the clock trees exist, a group of an ungated region is centred on
+a register whose clock is the root itself, which becomes an ungated clk_smp
+leaf.
+
+Two corrections come from release 1.5.1. Its fix needed 11 buffers against 2
+per group, most of them beside the loaded readback registers at the fill
+parser, so each fill-parser group carries two more buf_4. And no spare flop of
+release 1.5 could serve as a clk_h or clk_q register, because every register in
+those regions is gated and an ungated leaf lay 200 to 1,000 um away. Each group
+in a region whose registers are mostly gated therefore carries a spare clock
+gate (sky130_fd_sc_hd__sdlclkp_1), tied like every spare. A metal fix that
+needs a clk_h or clk_q register joins the gate's clock input to the nearest
+clock net that feeds the region's gate copies, its enable to the phase enable
+of the wanted clock (or that ANDed with a group enable through a spare gate),
+its test enable to scan_en, and its output to the group's flop. That gate copy
+then has the same structure as the others, so its register sees the same
+insertion, and the routed balance of a metal fix can only be checked on that
+layout. The spare table names, for each spare flop, the group's clock gate or
+the nearest ungated leaf, and for each spare gate the nearest net that feeds
+gate copies, with the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - region
+     - registers
+     - groups
+     - clock for a spare flop
+   * - fill parser
+     - 824
+     - 7
+     - ungated leaf; two more buf_4 a group
+   * - trigger input, clock hub, output stage
+     - 3, 24, 149
+     - 2, 2, 6
+     - ungated leaf
+   * - link table, sequencer, write gatherer, store banks, read control
+     - 83, 201, 943, 504, 73
+     - 2, 2, 3, 3, 2
+     - the group's spare gate (clk_q)
+   * - line buffer, window, decoders, packer, sample FIFO
+     - 6,706, 1,293, 200, 290, 2,312
+     - 9, 3, 2, 2, 5
+     - the group's spare gate (clk_h, or clk_smp for the FIFO)
+
+With 22 stations of two buf_4 and a diode the derivative holds 935 spare
+cells. They are dont_touch, every input is on the group's tie net, outputs are
+open, and none is a clock sink or in a chain.
+
+scan_en
+~~~~~~~
+
+Release 1.5.1's scan_en tree was built by placement's repair and grew hold
+repair stages on top, up to 23 stages and about 14 ns at ss. The derivative
+gets a planned tree, built after global placement and before the clock trees
+(release 1.3.1's balanced tree, built after them, pushed the routed trees over
+the insertion limit). Its loads (about 13,700 SCE pins and gate test enables)
+are grouped by recursive halving along the wider side:
+
+- a buf_4 leaf for at most 32 loads, about 510 of them,
+- a buf_8 branch for at most 8 leaves, about 64,
+- a buf_16 region driver for at most 8 branches, 8 of them,
+- and the port buffer, made a buf_16, as the root beside the pin.
+
+Four stages of about 0.3 to 0.6 ns each at ss, with their wire, take about 3 ns
+of the 20 ns that the block's half of the scan_clk period allows, and the
+shift mode times the tree at ss and ff. The buffers and inverters that
+timing-driven global placement may already have put on the net are taken out
+first. Later repair may add to a level where a net misses a limit, which the
+shift-mode timing shows.
+
+Grid, trigger and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its structure and pitch: met1 rails, met4 vertical straps and
+met5 horizontal straps fed at the west and east edges. A met5 strap's worst
+drop grows with its current per unit length times the square of its length.
+The straps are 9% shorter and, with the same power over 10% fewer straps, carry
+about 11% more current per unit length, so the drop stays near release 1.5.1's
+0.32% against 3%, and the via4 at the feed points near the 54% of their current
+limit that release 1.5.1 measured.
+
+The trigger path keeps its four clk_smp stages: the input register at the west
+pins, one register at the die centre, and the output stage at the east pins.
+The longest hop, from the west pins to the centre, is about 1,500 um, some
+1.5 ns with repeaters at ss against the 11.1 ns period. Every stage is on
+clk_smp, so the latency stays 4 cycles on all four clk_q phases.
+
+The cells and their activity are those of release 1.5.1, and the wires are
+shorter, so we expect the block's power at or a little below release 1.5.1's
+92.4 mW on the workload (typical, estimate), with the clock network near its
+35.3 mW. The record compares both.
+
+Checks
+~~~~~~
+
+The derivative's configuration (signoff/wpe_compact.toml) holds the locked
+limits, equivalence against the resynthesized revision 3 RTL and every check of
+the sign-off. Every own check runs on its layout: the clock report per domain
+and pair, the scan shift through every chain, the four-state reset check, the
+trigger latency on the RTL and the routed netlist, utilization, the floorplan
+check at the derivative's bounds, the grid current, the spare table check, the
+view read-back, clock power and branches, each with its bad input. CI runs the
+derivative's lock check, its flow through global placement with the floorplan
+check, and the early sign-off on its placed design.

@@ -257,12 +257,12 @@ fault-trigger:
 
 # A small core at 74 % utilization, filled to the brim with filler cells, which must be left out.
 fault-utilization:
-	$(call expect_fault,utilization,python3 scripts/core_utilization.py tests/cases/dense_core.def flow/config.mk \
+	$(call expect_fault,utilization,python3 scripts/core_utilization.py tests/cases/dense_core.def $(FLOW_CONFIG) \
 	  $(CHECKS)/faults/utilization $(KIT_LEFS),FAIL utilization 0\.737 outside)
 
 # A placed DEF with ports on the wrong edges and layers, and a signal routed on met5.
 fault-floorplan:
-	$(call expect_fault,floorplan,python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/config.mk \
+	$(call expect_fault,floorplan,python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def $(FLOW_CONFIG) \
 	  $(KIT_LEFS) $(ADDITIONAL_LEFS),floorplan check: failed)
 
 # Feed points with one strap moved by a micron.
