@@ -15,6 +15,7 @@ include flow/layout.mk
 VARIANT ?=
 FLOW_CONFIG = $(if $(VARIANT),flow/$(VARIANT).mk,flow/config.mk)
 FLOW_SETTINGS = flow/config.mk $(if $(VARIANT),flow/$(VARIANT).mk)
+VARIANT_SETTINGS = $(if $(VARIANT),flow/$(VARIANT).mk)
 ifneq ($(VARIANT),)
 include $(FLOW_CONFIG)
 endif
@@ -137,7 +138,7 @@ $(WPE_FLOW_SDC): $(SDC_FILE)
 # CLOCK TREES
 # Trunk, hub at the centre, a tree for each domain, then repair against the tree's port budgets.
 CTS_INPUTS = $(RESULTS)/3_place.odb $(WPE_FLOW_SDC) flow/layout.mk tools/layout.mk flow/clock_prep.tcl flow/clock_tree.tcl \
-  flow/after_clock_tree.tcl flow/sram_window.tcl
+  flow/after_clock_tree.tcl flow/sram_window.tcl flow/scan_enable_copies.tcl $(VARIANT_SETTINGS)
 $(eval $(call content_hash,cts,$(CTS_INPUTS),$(FLOW_MAKE) $(LAYOUT_SETTINGS)))
 
 $(RESULTS)/4_cts.odb: $(HASHES)/cts.sha

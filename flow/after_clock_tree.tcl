@@ -179,7 +179,12 @@ proc leaf_split {limit} {
     set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
     foreach pin [expr {$gated ? {CLK GATE SCE} : {A}}] {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      # A derivative's planned scan_en nets are dont_touch for the repairs, not for the split.
+      set input [[$inst findITerm $pin] getNet]
+      set held [$input isDoNotTouch]
+      $input setDoNotTouch 0
+      [$copy findITerm $pin] connect $input
+      $input setDoNotTouch $held
     }
     set net [odb::dbNet_create $block [$inst getName]_split_out]
     $net setSigType CLOCK

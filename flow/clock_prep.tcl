@@ -110,7 +110,19 @@ foreach inst $trunk_cells {
 puts "Trunk: [lmap inst $trunk_cells {$inst getName}] from $trunk_x $trunk_y to the hub"
 
 # UPPER TREE
+# A derivative's spare clock gates hang on the register root and join the tree, and the gate copies join
+# the leaf nets of its planned scan_en tree, so their dont_touch is lifted while the tree is built.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} { lappend held $inst }
+}
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]] && [$net isDoNotTouch]} { lappend held $net }
+}
+foreach item $held { $item setDoNotTouch 0 }
 if {$::env(CLOCK_TREE_ROOTS) ne ""} { source $::env(WPE_ROOT)/flow/clock_tree.tcl }
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) ne ""} { source $::env(WPE_ROOT)/flow/scan_enable_copies.tcl }
+foreach item $held { $item setDoNotTouch 1 }
 
 # conb_1 beside some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

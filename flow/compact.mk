@@ -21,6 +21,7 @@ export SPARE_PLACEMENT = 1
 export SPARE_GROUP = nand2_1 2 nor2_1 2 inv_1 2 mux2_1 1 a21oi_1 1 o21ai_1 1 xnor2_1 1 buf_4 2 dlygate4sd3_1 1 sdfxtp_1 1 diode_2 1
 export SPARE_REGION_EXTRA = fill_parser {buf_4 2}
 export SPARE_GATED_EXTRA = sdlclkp_1 1
+export SPARE_GATE_TREE = 1
 export SPARE_STATION = buf_4 2 diode_2 1
 export SPARE_TIE = sky130_fd_sc_hd__conb_1
 export SPARE_GROUPS = 50
@@ -31,7 +32,12 @@ export SPARE_STATION_PITCH = 400
 export SPARE_STATION_MERGE = 150
 
 # SCAN ENABLE TREE
-# Cell and fanout of each level from the loads up, then the root beside the port.
-export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_4 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 8
+# Cell and fanout of each level from the loads up, then the root at their centroid. The upper levels
+# take four and then two loads, so that no planned net runs much over a millimetre, and a leaf takes
+# the test enables of the gate copies near it up to its cap.
+export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_8 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 4 sky130_fd_sc_hd__buf_16 4 \
+  sky130_fd_sc_hd__buf_16 2
+export SCAN_ENABLE_LEAF_CAP = 40
+export SCAN_ENABLE_KEEP = 1
 export SCAN_ENABLE_ROOT = sky130_fd_sc_hd__buf_16
 export SCAN_ENABLE_INVERTER = sky130_fd_sc_hd__inv_4

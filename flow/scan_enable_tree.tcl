@@ -24,7 +24,7 @@ proc scan_enable_driver {name cell x y loads source} {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { error "no master $cell for the scan_en tree" }
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
@@ -43,14 +43,12 @@ set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "no scan_en net" }
 set source [$port getNet]
 
-# The port buffer that placement put in, if any, becomes the root.
-set root NULL
+# The port buffer that placement put in, if any, drives the root from the pin.
 set inputs [lmap iterm [$source getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set first [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getInst] : "NULL"}]
 if {$first ne "NULL" && [regexp {__buf_} [[$first getMaster] getName]]} {
-  set root $first
-  $root swapMaster [[ord::get_db] findMaster $::env(SCAN_ENABLE_ROOT)]
-  foreach iterm [$root getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getNet] } }
+  $first swapMaster [[ord::get_db] findMaster $::env(SCAN_ENABLE_ROOT)]
+  foreach iterm [$first getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getNet] } }
 }
 
 # LOADS
@@ -125,11 +123,24 @@ foreach {cell fanout} $::env(SCAN_ENABLE_TREE) {
 }
 
 # ROOT
-if {$root eq "NULL"} {
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {[$pin_box yMax] + round(10 * $dbu)}]
-  set root [scan_enable_driver scan_enable_root $::env(SCAN_ENABLE_ROOT) $x $y [lmap item $items { lindex $item 0 }] $source]
-}
+# Halfway between the pin and the centroid of the top drivers, which lies at the die centre. The wires
+# from the pin and to the top level then share the distance, and the hub's clock cells at the centre
+# keep their sites (with the root at the centroid, trials d7 and d8 ended with later clock trees).
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set x [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double([llength $items]))}]
+set y [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double([llength $items]))}]
+set x [expr {($x + $pin_x) / 2}]
+set y [expr {($y + $pin_y) / 2}]
+set root [scan_enable_driver scan_enable_root $::env(SCAN_ENABLE_ROOT) $x $y [lmap item $items { lindex $item 0 }] $source]
 puts "scan_en tree: root [$root getName] ($::env(SCAN_ENABLE_ROOT)) drives [llength $items] drivers"
+
+# The planned drivers and their nets are kept out of the repairs, which otherwise rebuild the upper
+# levels into chains of inverters and string the planned drivers in series (trial d6).
+foreach inst [$block getInsts] {
+  if {!$::env(SCAN_ENABLE_KEEP) || ![regexp {^scan_enable_(root|[0-9]+_[0-9]+)$} [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  [[$inst findITerm X] getNet] setDoNotTouch 1
+}
 global_connect

@@ -224,6 +224,15 @@ for {set i 1} {$i < [llength $path]} {incr i} {
 # SPARE CELLS
 # A group's cells stand in one row from its centre, its tie cell first. Legalization moves them into
 # free sites with the logic around them.
+set ::spare_gate_clocks {}
+foreach inst [$block getInsts] {
+  if {![regexp {lclkp} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  lappend ::spare_gate_clocks [concat [spare_centre $inst] [[$clock getNet] getName]]
+}
+if {![llength $::spare_gate_clocks]} { error "no clock gate to take a spare gate's clock from" }
+set ::spare_clocked 0
 set spare_count 0
 foreach group [concat $groups $::spare_stations] {
   lassign $group region index centre mix
@@ -244,6 +253,31 @@ foreach group [concat $groups $::spare_stations] {
       lappend cells $inst
     }
   }
+  # In a gated region the group's clock gate hangs on the register root beside the region's gates and
+  # clocks the group's flop, so that the tree builds and balances it as a leaf. Its enable is tied high,
+  # which keeps the flop a clocked sink of the tree with its data tied low, and its test enable low. A
+  # fix joins the enable to a phase enable and the test enable to scan_en.
+  set gate [lsearch -inline -glob [lmap inst $cells { $inst getName }] *lclkp*]
+  set flop [lsearch -inline -glob [lmap inst $cells { $inst getName }] *_sdfxtp_*]
+  if {$gate ne "" && $flop ne "" && $::env(SPARE_GATE_TREE)} {
+    set gate [$block findInst $gate]
+    set flop [$block findInst $flop]
+    lassign $centre x y
+    set root [lindex [spare_nearest $::spare_gate_clocks $x $y] 2]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [$block findNet $root]
+    set high [odb::dbNet_create $block ${prefix}_tie_hi]
+    foreach iterm [$tie getITerms] { if {[[$iterm getMTerm] getName] eq "HI"} { $iterm connect $high } }
+    [$gate findITerm GATE] disconnect
+    [$gate findITerm GATE] connect $high
+    $high setDoNotTouch 1
+    set clock [odb::dbNet_create $block ${prefix}_clock]
+    $clock setSigType CLOCK
+    [$gate findITerm GCLK] connect $clock
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $clock
+    incr ::spare_clocked
+  }
   set width 0
   foreach inst $cells { incr width [[$inst getMaster] getWidth] }
   lassign $centre x y
@@ -259,4 +293,4 @@ foreach group [concat $groups $::spare_stations] {
   $low setDoNotTouch 1
 }
 global_connect
-puts "spares: [llength $groups] groups, [llength $::spare_stations] stations, $spare_count cells"
+puts "spares: [llength $groups] groups, [llength $::spare_stations] stations, $spare_count cells, $::spare_clocked flops behind a spare gate on the register root"

@@ -66,9 +66,16 @@ for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", open(lef_path).read()
 unknown = sorted(set(used) - {row["instance"] for row in rows})
 if unknown:
     sys.exit(f"FAIL used spare {unknown[0]} is not in the table")
+# A group with a spare clock gate (a derivative's gated regions) has the gate's clock input on the register
+# tree, its enable on the tie cell's high output and its output on the group's clock net, which is also
+# its flop's clock, and nothing else.
+gated_groups = {(row["region"], row["group"]) for row in rows if "lclkp" in row["cell"]}
 for row in rows:
     name = row["instance"]
     tie_net = f"spare_{row['region']}_{row['group']}_tie_lo"
+    clock_net = f"spare_{row['region']}_{row['group']}_clock"
+    high_net = f"spare_{row['region']}_{row['group']}_tie_hi"
+    gated = (row["region"], row["group"]) in gated_groups
     if row["cell"] not in inputs_of:
         sys.exit(f"FAIL no cell {row['cell']} in {lef_path}")
     if name in used:
@@ -77,7 +84,7 @@ for row in rows:
         for pin in sorted(inputs_of[row["cell"]]):
             if pin not in pins or pins[pin] == tie_net:
                 sys.exit(f"FAIL used spare {name}: input {pin} on {pins.get(pin, 'no net')}")
-        outputs = {pin: net for pin, net in pins.items() if pin in ("X", "Y", "Q", "DIODE")}
+        outputs = {pin: net for pin, net in pins.items() if pin in ("X", "Y", "Q", "GCLK", "DIODE")}
         if used[name] not in outputs.values():
             sys.exit(f"FAIL used spare {name}: output not on {used[name]}")
         continue
@@ -87,9 +94,23 @@ for row in rows:
     pins = pins_of_spare.get(name, {})
     for pin, net in sorted(pins.items()):
         if row["cell"].endswith("__conb_1"):
+            if gated and pin == "HI" and net == high_net:
+                continue
             if pin != "LO" or net != tie_net:
                 sys.exit(f"FAIL tie cell {name}: pin {pin} on net {net}, expected LO alone on {tie_net}")
-        elif pin in ("X", "Y", "Q", "Q_N"):
+        elif gated and "lclkp" in row["cell"] and pin == "GATE":
+            if net != high_net:
+                sys.exit(f"FAIL spare gate {name}: enable on net {net}, not its group's high tie {high_net}")
+        elif gated and "lclkp" in row["cell"] and pin == "CLK":
+            if net in (tie_net, clock_net):
+                sys.exit(f"FAIL spare gate {name}: clock input on {net}, not on the register tree")
+        elif gated and "lclkp" in row["cell"] and pin == "GCLK":
+            if net != clock_net:
+                sys.exit(f"FAIL spare gate {name}: output on net {net}, not its group's clock net {clock_net}")
+        elif gated and "sdfxtp" in row["cell"] and pin == "CLK":
+            if net != clock_net:
+                sys.exit(f"FAIL spare {name}: input CLK on net {net}, not its tie net or its group's clock net {clock_net}")
+        elif pin in ("X", "Y", "Q", "Q_N", "GCLK"):
             sys.exit(f"FAIL spare {name}: output {pin} drives net {net}")
         elif net != tie_net:
             sys.exit(f"FAIL spare {name}: input {pin} on net {net}, not its tie net {tie_net}")
