@@ -508,9 +508,8 @@ equivalence: $(RESULTS)/3_place.odb
 	$(call timed,equivalence,$(EQUIVALENCE))
 
 # SIGN-OFF, EARLY
-SIGNOFF_CONFIG ?= signoff/wpe.toml
 early: $(RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run signoff/wpe.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # POWER FEED POINTS
 # signoff/wpe_sources.toml is generated from the floorplan's straps and must match them.

@@ -8,7 +8,7 @@ COMPACT_REPORTS = $(COMPACT_BUILD)/reports
 COMPACT_LOGS = $(COMPACT_BUILD)/logs
 COMPACT_SPARE_TABLE = doc/wpe_compact_spare_cells.csv
 COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact VARIANT_SOURCES=$(ECO3_SOURCES) BUILD=$(COMPACT_BUILD) \
-  CHECKS=$(COMPACT_BUILD)/checks POWER_SOURCES=signoff/wpe_compact_sources.toml SIGNOFF_CONFIG=signoff/wpe_compact.toml \
+  CHECKS=$(COMPACT_BUILD)/checks POWER_SOURCES=signoff/wpe_compact_sources.toml \
   WPE_BENCH=$(ECO3_SOURCES)/tb/wpe_tb.sv BENCH_DESIGN=$(ECO3_BUILD)/design.json BENCH_CASES=+cases=$(ECO3_SOURCES)/tests/cases \
   XSTATE_ID=+block_id=57504503 CLOCK_POWER_TABLE=build/signoff/wpe_compact/power/instances.tsv \
   GRID_CURRENTS=build/signoff/wpe_compact/ir
@@ -28,7 +28,8 @@ compact-flow-ci: eco3-sources
 	$(COMPACT_MAKE) flow-ci sources-check
 
 compact-early: eco3-sources
-	$(COMPACT_MAKE) early
+	$(COMPACT_MAKE) $(COMPACT_RESULTS)/3_place.def
+	signoff run signoff/wpe_compact.toml --early $(COMPACT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/compact_early
 
 # SPARE TABLE
 # doc/wpe_compact_spare_cells.csv is the routed layout's table, committed for the hand-off, and must equal it.

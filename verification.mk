@@ -51,10 +51,10 @@ random-start:
 # hub has not yet reset the FIFO at the first clk_smp edge, and its count starts above the depth.
 fault-random-start:
 	@mkdir -p $(CHECKS)/faults/rtl
-	sed -e 's/end else if (reset_seen) begin/end else begin/' rtl/wpe_sample_fifo.sv > $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
-	! cmp -s rtl/wpe_sample_fifo.sv $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
+	sed -e 's/end else if (reset_seen) begin/end else begin/' $(filter %/wpe_sample_fifo.sv,$(RTL_FILES)) > $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
+	! cmp -s $(filter %/wpe_sample_fifo.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_sample_fifo.sv
 	$(call expect_fault,random_start,$(call random_start,$(CHECKS)/faults/random_start,\
-	  $(filter-out rtl/wpe_sample_fifo.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_sample_fifo.sv),wpe_sample_fifo: overflow)
+	  $(filter-out %/wpe_sample_fifo.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_sample_fifo.sv),wpe_sample_fifo: overflow)
 
 # PROOFS
 # Only sby's PASS passes. The fault run lowers the bound on the FIFO count to 30, which the proof
@@ -101,10 +101,10 @@ check-sram-order-netlist:
 
 fault-sram-order:
 	@mkdir -p $(CHECKS)/faults/rtl
-	patch -s -o - rtl/wpe_store_bank.sv tests/faults/sram_stage_bypass.patch > $(CHECKS)/faults/rtl/wpe_store_bank.sv
-	! cmp -s rtl/wpe_store_bank.sv $(CHECKS)/faults/rtl/wpe_store_bank.sv
+	patch -s -o - $(filter %/wpe_store_bank.sv,$(RTL_FILES)) tests/faults/sram_stage_bypass.patch > $(CHECKS)/faults/rtl/wpe_store_bank.sv
+	! cmp -s $(filter %/wpe_store_bank.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_store_bank.sv
 	$(call expect_fault,sram_order,$(call sram_order,$(CHECKS)/faults/sram_order,\
-	  $(filter-out rtl/wpe_store_bank.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_store_bank.sv,bypassed-rtl),\
+	  $(filter-out %/wpe_store_bank.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_store_bank.sv,bypassed-rtl),\
 	  FAIL .*port 0: an input changed in the step of the clk0 edge)
 
 # SHIFT, RESET AND PLAY
@@ -146,10 +146,10 @@ check-shift-reset-netlist:
 
 fault-shift-reset:
 	@mkdir -p $(CHECKS)/faults/rtl
-	patch -s -o - rtl/wpe_clock_reset.sv tests/faults/divider_no_reset.patch > $(CHECKS)/faults/rtl/wpe_clock_reset.sv
-	! cmp -s rtl/wpe_clock_reset.sv $(CHECKS)/faults/rtl/wpe_clock_reset.sv
+	patch -s -o - $(filter %/wpe_clock_reset.sv,$(RTL_FILES)) tests/faults/divider_no_reset.patch > $(CHECKS)/faults/rtl/wpe_clock_reset.sv
+	! cmp -s $(filter %/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv
 	$(call expect_fault,shift_reset,$(call shift_reset,$(CHECKS)/faults/shift_reset,\
-	  $(filter-out rtl/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv,unreset-divider-rtl,\
+	  $(filter-out %/wpe_clock_reset.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_clock_reset.sv,unreset-divider-rtl,\
 	  $(SHIFT_RESET_CYCLES)),FAIL .*: clk_q rose at [0-9]* ps without clk_sram)
 
 # SURVIVOR PROOFS

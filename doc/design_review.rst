@@ -1115,3 +1115,205 @@ editing fault (N1), which was fixed before the figures below were taken.
        long hops are cured by the router's bridges. m4 needed no diode.
      - m4: the sign-off's antenna and frozen checks pass
 
+
+Compact derivative (wpe_compact 1.0)
+------------------------------------
+
+The derivative's section of the plan was reviewed twice. A first reader had
+the requirements, the plan and the derivative's locked limits, with release
+1.5.1's floorplan scripts and records for facts, and reported K1 to K3, which
+the plan took in before it was written out. A second, fresh reader had only the
+requirements, the plan with the new section and the locked limits, and worked
+cases through the section: the fit of the macros and each band's cells, the read
+bus and the trigger through the channels, insertion and skew at ss and hold at
+ff, scan_en in shift, spares reaching a gated region, and the grid. That reader
+recomputed the die and core, the macro widths, the strips, the starting
+utilization (0.5495), the track counts of the row channels and strips, the
+spare counts (935 cells), the scan_en stage counts and setup, the trigger's four
+stages and the static drop, found them sound, and reported L1 to L11. The
+section was then corrected and the flow changed where the table says. The
+covering runs are the derivative's trials and its release run (runs/compact.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - K1
+     - high
+     - Revision 3's netlist at scan-flop area with the macros and taps is 54.9%
+       of the derivative's core, so it cannot meet requirement 5's 45%: the
+       floorplan step stops outside 0.45 +/- 0.02 and the floorplan check fails
+       above 0.55.
+     - The derivative departs from requirement 5 on purpose, as a product
+       variant under its own name; its utilization and the check's bounds
+       live in flow/compact.mk, and the released block's stay at 45%.
+     - the floorplan check on the derivative's placement (0.558, bounds 0.53 to
+       0.65) and make fault-compact-floorplan (the same placement fails the
+       released bounds)
+   * - K2
+     - medium
+     - With centred columns clk_q's sinks keep their places, so its skew stays
+       near release 1.5.1's 0.579 ns against 0.6 ns; a leaf-split variant (r21)
+       reached 0.641 ns. The plan promised a margin it had no source for.
+     - The claim is removed; clk_q starts from release 1.5.1's settings with an
+       aim of 0.50 ns, and the routed figure is reported.
+     - clock report of the derivative at ss and ff (runs/compact.rst)
+   * - K3
+     - low
+     - Moving the bank columns west by 68 um or more takes the clk_smp pin and
+       the hub out of the central channel, and a narrower link channel undoes
+       the placement fix that cut overflow from 1,427 to 378.
+     - The columns stay centred; the east band is 731.6 um wide.
+     - the derivative's global route (all edges over the adjusted capacity
+       have free tracks)
+   * - L1
+     - low
+     - The outline gave row channels of 75 um, which with the stated strips
+       exceeds the core by 5 um and keeps only one bank on the 6.9 um grid.
+     - The channels are 73.36 um after snapping (bank pitch 489.9 um, 71
+       steps) and the column 1,886.2 um; the plan says so.
+     - macro_place.rpt of the derivative; the floorplan check's grid rule
+   * - L2
+     - low
+     - The regions' local densities did not follow from their areas (0.28, not
+       0.42, in the east band; 0.14, not 0.35, in the west), and a lower target
+       density makes local nets longer, against the power argument.
+     - The table now gives each region's placed and routed cell area and
+       density, measured on d12, and the power paragraph is restated.
+     - runs/compact.rst (d12, and the power figures of the sign-off)
+   * - L3
+     - low
+     - The trigger's registers are not pinned: in release 1.5 the placer put all
+       three near the east logic, and nothing holds the middle register at the
+       centre, so the hop analysis of 1.5 mm was wrong.
+     - A trial (d4) placed the input registers at the pin and the last one at
+       the centre; it gained nothing in timing and the plan's two-hop picture
+       was not needed for the latency. The plan now states where the placer
+       puts them (the south-west of the link channel) and the 2.5 mm hop that
+       results, which meets the 11.1 ns period with wide margin.
+     - trigger latency on the RTL and the routed netlist (4 on every phase);
+       the sign-off's slack check
+   * - L4
+     - medium
+     - The clk_q aim of 0.50 ns cannot be reached with release 1.5.1's balance,
+       whose smallest delay cell is about 0.27 ns in place, and the west
+       registers do move.
+     - The aim stays an aim; a routed layout is accepted only with clk_q at
+       or below release 1.5.1's 0.579 ns, and trials above it were rejected
+       (d7 at 0.611 ns, d8 at 0.754 ns); d12 has 0.560 ns.
+     - clock report of the derivative at ss (release run)
+   * - L5
+     - note
+     - The insertion estimate used wrong geometry: the trunk gets 0.1 mm
+       shorter and the far branches 0.26 mm shorter, worth about 0.12 ns.
+     - Figures corrected; the aim still rests on routing's growth of the
+       latest region.
+     - clock report of the derivative at ss
+   * - L6
+     - medium
+     - The planned scan_en tree is built before the gate copies exist, and a
+       copy's test enable joins its original's net, so about 3,600 test enables
+       spread over far leaves and repair rebuilds those branches.
+     - Right after the copies are made, each gate's test enable moves to the
+       nearest planned leaf with room (40 loads a leaf); the planned drivers and
+       nets are then dont_touch (flow/scan_enable_copies.tcl).
+     - the clock-tree stage's log (2,882 test enables on 512 leaves); every
+       scan_en sink at the same depth in the routed layout (runs/compact.rst)
+   * - L7
+     - medium
+     - The plan gave no hold figure for scan_en, and release 1.5.1's tree had
+       grown to 23 stages under the same 0 ns minimum budget.
+     - The minimum budget counts from the mean scan_clk arrival, so hold needs
+       only the capture spread, the SCE hold time and 50 ps; the plan says so.
+       Release 1.5.1's stages came from slew repair along spread nets, not from
+       hold.
+     - shift-mode hold at ff in the sign-off; no hold cell on the tree
+   * - L8
+     - medium
+     - A spare clock gate tied off and joined to a tree net in metal would be an
+       unbalanced leaf: a light sdlclkp_1 ends early, a metal fix can only make
+       a clock later, and clk_q had 0.021 ns of skew margin.
+     - Each spare gate of a gated region hangs on the register root from the
+       start and clocks its group's flop (enable tied high, test enable low),
+       so the tree builder and the routed balance place and match it like any
+       leaf; a fix only rewires the enable, the test enable and the flop's data.
+     - the spare table check (each such gate on the tree, each such flop on its
+       group's clock net) and its bad inputs; the clock report counts the 33
+       flops in clk_smp
+   * - L9
+     - low
+     - clk_h and clk_q are found at gate outputs by name, so a flop behind a
+       spare gate is timed as clk_smp; and the SRAM input stage runs on clk_smp
+       behind gates enabled by q_follow, not on clk_q.
+     - A fix that uses a spare gate for clk_h or clk_q adds that generated
+       clock at the gate's output in its own constraints; the table gives
+       q_follow for the input stage.
+     - the plan's spare cell section; no fix has used a spare of the
+       derivative
+   * - L10
+     - low
+     - The IR scaling was misstated (1.22 times the current per unit length,
+       not 1.11), and the via4 at the feed points would not stay near 54% of
+       their limit.
+     - Derivation corrected; the drop stays near 0.32% and the via4 near 60 to
+       66%.
+     - the sign-off's IR check and make grid-current on the derivative
+   * - L11
+     - note
+     - The departure named only the 45% utilization, though requirement 5 also
+       fixes the outline at RTL freeze.
+     - The departure also states that the outline is chosen after the freeze
+       and fixed in the derivative's own limits before its layout work.
+     - signoff/wpe_compact.limits.toml, locked
+   * - K4
+     - note
+     - The spare flops of release 1.5 in the line buffer and window lie 200 to
+       1,000 um from an ungated leaf, since every register there is gated, and
+       a clk_h or clk_q use needs a phase-only gate copy that nothing provided.
+     - The derivative's spare gates on the tree (L8). Release 1.5.1 keeps its
+       layout, so the point stays open for it.
+     - as L8
+   * - K5
+     - note
+     - No fix has used a spare in the derivative's layout; the reach, antenna
+       and clock rules of a metal fix rest on the kit's views and on release
+       1.5.1's m2 to m4.
+     - None: the derivative's spare table and its check are the hand-off, and
+       a fix gets its own sign-off.
+     - open
+   * - K6
+     - note
+     - The brief of the first reader of the metal-only ECO pointed to a file
+       for the requirements' Style and Tools paragraphs instead of holding
+       them.
+     - The later briefs, this section's second reader's included, held both
+       paragraphs in full.
+     - none needed
+
+Still open from the earlier reviews and releases, for both products, with what
+covers each:
+
+- Capture runs on scan_clk at 25 MHz (S3); the requirements name scan_clk for
+  shift only. Covered by the shift-mode timing; the departure is stated in the
+  integration notes.
+- scan_en's tree of up to 23 stages in release 1.5.1 stays as it is; the
+  derivative's planned tree replaces it there (L6, L7).
+- The view read-back compares the timing models with the block's timing at
+  zero input transition and no output load only.
+- The grid is checked for DC current density only (make grid-current).
+- No ATPG has been run; the scan shift check flushes every chain.
+- The SRAM window aims are missed on most ports at ss; the limits they served
+  are met (clock report). Release 1.5.1 also misses the insertion aim of
+  3.80 ns.
+- Hold budgets of the P6 and P7 cases (hand-off review) are not written into
+  the integration notes.
+- The SRAM corners are a 10% derate of the typical-only views, and 3 mW per
+  SRAM is taken as the requirements state it, so IR and power figures are
+  estimates.
+- The sign-off's mutant figures count four survivors that make formal proves
+  equivalent or unobservable (runs/mutants.rst).

@@ -1272,8 +1272,10 @@ flow/compact.mk in its own build folder. It has its own locked limits
 goal), its own sign-off configuration and its own hand-off views.
 
 The derivative departs from requirement 5 on purpose: its starting utilization
-is 55%, not 45%. It is therefore a product variant under its own name and
-release numbers, never a successor release of ``wpe``. Release 1.5.1 stays the
+is 55%, not 45%, and its outline is chosen after the RTL freeze from a routed
+result of release 1.5.1, and fixed in its own limits file before its own layout
+work. It is therefore a product variant under its own name and release numbers,
+never a successor release of ``wpe``. Release 1.5.1 stays the
 block that meets requirement 5, buildable and signed off, and the README and the
 integration notes say which is which. Every target of requirement 6 holds for
 the derivative unchanged. Its utilization and the floorplan check's bounds
@@ -1282,14 +1284,16 @@ the derivative unchanged. Its utilization and the floorplan check's bounds
 Outline
 ~~~~~~~
 
-The height is set by a column of four banks. Four banks of 416.54 um and three
-row channels of 75 um make 1,891.2 um. The core keeps the released block's
-margins of four rows and 22 sites, so it is 727 rows (1,977.4 um) tall and
-6,477 sites (2,979.4 um) wide in a 2,000 um die, and 3:2 gives the width of
-3,000 um. Snapped to the 6.9 um grid, the column leaves 41.7 um above the top
-banks and 49.5 um below the bottom ones inside the core, enough for a macro
-halo of 10 um and about 30 um of rows at each end, where the top banks' read
-data and the bottom banks' write data run.
+The height is set by a column of four banks. The row channels are set at 75 um
+and snapped with each bank's top edge to 0.8 um above a multiple of 6.9 um,
+which makes the bank pitch 489.9 um (71 steps), the row channels 73.36 um and
+the column 4 x 416.54 + 3 x 73.36 = 1,886.2 um. The core keeps the released
+block's margins of four rows and 22 sites, so it is 727 rows (1,977.4 um) tall
+and 6,477 sites (2,979.4 um) wide in a 2,000 um die, and 3:2 gives the width of
+3,000 um. The column leaves 41.7 um above the top banks and 49.5 um below the
+bottom ones inside the core, enough for a macro halo of 10 um and about 30 um
+of rows at each end, where the top banks' read data and the bottom banks' write
+data run.
 
 Across, the link tables (479.78 um), the link channel (160 um), two bank
 columns (683.1 um each) and the central channel (150 um) take 2,156 um, which
@@ -1324,7 +1328,7 @@ netlist with every flop at its scan twin's area:
 Channels
 ~~~~~~~~
 
-The channels keep release 1.5.1's widths (73.4 um between bank rows, 150.4 um
+The channels keep release 1.5.1's widths (73.36 um between bank rows, 150.4 um
 between the columns, 159.6 um between the link tables and the banks), since the
 bank columns and the link stack keep their sizes and spacing. Only the strips
 at the top and bottom of the columns and the bands beside them shrink.
@@ -1354,56 +1358,78 @@ the placer's target density from 0.60 to 0.40. At 0.60 the east units packed
 into the north-east two thirds of the east band, drawn by the read buses of the
 upper banks, and left the band's south quarter empty, as in release 1.5.1. At
 0.40 they fill the band from top to bottom, which is where the read buses of
-all four east banks arrive.
+all four east banks arrive. The table gives the standard-cell area of each
+region (taps, fill and diodes left out) over its free area, placed and routed,
+from the derivative's released layout (trial d12):
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 14 16
+   :widths: 24 40 12 12 12
 
    * - region
      - units
-     - cells (um2)
-     - local density
+     - placed (um2)
+     - routed (um2)
+     - density, placed and routed
    * - east band, 731.6 x 1,977 um
      - line buffer where the read buses leave the banks, window, decoders and
        packer, sample FIFO and output stage at the sample pins
-     - about 410,000
-     - about 0.42 with taps and repair
-   * - link channel and west band
-     - fill parser, readback, trigger input at the west pins, write gatherer,
-       link-table ports
-     - about 70,000
-     - about 0.35
-   * - central channel
-     - clock hub, sequencer, read control, middle register of the trigger pipe
-     - about 25,000
-     - 0.30 cap
+     - 452,000
+     - 523,000
+     - 0.31, 0.36
+   * - link channel and west band, beside the link tables
+     - fill parser, readback and trigger input at the west pins, write
+       gatherer, link-table ports
+     - 90,000
+     - 106,000
+     - 0.08, 0.10
+   * - central channel, 150.4 um wide
+     - clock hub, sequencer, read control
+     - 20,000
+     - 29,000
+     - 0.07, 0.10
    * - row channels and strips
      - per-bank address and data registers, repeaters
-     - about 20,000
-     - soft blockages
+     - 19,000
+     - 26,000
+     - 0.04, 0.06
+
+The west band holds little logic, and its rows above and below the link tables
+stay mostly empty; the west units sit in the link channel next to the banks
+they write. Routing adds the clock trees, the balance cells and the repairs,
+about a fifth of the placed area.
 
 Clock trees
 ~~~~~~~~~~~
 
 The trees follow clock revision 3 with release 1.5.1's settings: one register
 tree from the root mux with leaf gates and matched leaf buffers, the SRAM branch
-from the divider, and the routed balance. The trunk from the south pin to the
-hub keeps its length (the hub stays at the die centre), and the longest
-branches, to the north-east and south-east corners of the east band, get
-shorter by the shrink: the farthest east register moves from about 1,600 um to
-about 1,450 um from the hub. At ss that is worth a few tens of picoseconds on
-the latest branch, so the insertion aim of 3.80 ns against the limit of 4.0 ns
-is within reach but not assured.
+from the divider, and the routed balance. The hub stays at the die centre, now
+1,000 um above the clk_smp pin instead of about 1,107 um, so the trunk is about
+0.1 mm shorter. The farthest east registers move from about 1,643 um to about
+1,490 um east of the hub and about 107 um nearer in y, so the far branches are
+about 0.26 mm shorter. At release 1.5.1's 0.48 ns per mm on region branches
+that is worth about 0.12 ns on the latest register, which brings the insertion
+aim of 3.80 ns within reach against release 1.5.1's 3.909 ns, though not with
+margin: the aim still rests on how far routing lengthens the latest balanced
+region (0.08 to 0.13 ns in release 1.5.1).
 
-clk_q's sinks keep their places relative to the hub, since no macro moves by
-more than 3.5 um relative to it. The shrink alone therefore gives no skew margin
-for clk_q (0.579 ns at ss against 0.6 ns in release 1.5.1). We start from
-release 1.5.1's settings, aim at 0.50 ns for clk_q's skew at ss at the
-clock-tree stage, and report the routed figure. A leaf-split variant on the
-same geometry (r21) reached 0.641 ns, so we do not split leaves further for it.
-Hold is checked at ff, and the skew between domains at ss and ff, on the routed
-database.
+clk_q's sinks keep their places relative to the hub within a few microns for
+the SRAM pins, but the west registers move: the west band narrows from about
+245 um to 92 um and the sequencer moves into the central channel. The shrink
+alone gives no skew margin for clk_q (0.579 ns at ss against 0.6 ns in release
+1.5.1), and the routed balance's smallest delay cell (about 0.27 ns in place)
+limits how fine the registers that exchange data with an SRAM can be matched.
+We start from release 1.5.1's settings with one change: at the lower density a
+leaf group's ten registers lie farther apart, so the group span goes from
+100 um to 140 um, which keeps the gate copies and the clock network near
+release 1.5.1's (with 100 um, trial d10 made 3,744 gate copies against 3,122
+and drew 38.8 mW in the clock network against 35.3 mW). We aim at 0.50 ns for
+clk_q's skew at ss,
+and accept a routed layout only with clk_q at or below release 1.5.1's
+0.579 ns. A leaf-split variant on the same geometry (r21) reached 0.641 ns, so
+leaves are not split further for it. Hold is checked at ff, and the skew between
+domains at ss and ff, on the routed database.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1416,26 +1442,35 @@ places follow release 1.5's rules: 50 groups with a floor of two a region and
 six at the fill parser and the output stage, the rest by registers, each
 group's centre at a k-means centre of its region's registers, and buffer
 stations every 400 um along the three row channels and along the trigger's
-path. Before the clock trees exist, a group of an ungated region is centred on
-a register whose clock is the root itself, which becomes an ungated clk_smp
+path from its pin through the trigger-pipe registers to the output stage.
+Before the clock trees exist, a group of an ungated region is centred on a
+register whose clock is the root itself, which becomes an ungated clk_smp
 leaf.
 
 Two corrections come from release 1.5.1. Its fix needed 11 buffers against 2
 per group, most of them beside the loaded readback registers at the fill
 parser, so each fill-parser group carries two more buf_4. And no spare flop of
 release 1.5 could serve as a clk_h or clk_q register, because every register in
-those regions is gated and an ungated leaf lay 200 to 1,000 um away. Each group
-in a region whose registers are mostly gated therefore carries a spare clock
-gate (sky130_fd_sc_hd__sdlclkp_1), tied like every spare. A metal fix that
-needs a clk_h or clk_q register joins the gate's clock input to the nearest
-clock net that feeds the region's gate copies, its enable to the phase enable
-of the wanted clock (or that ANDed with a group enable through a spare gate),
-its test enable to scan_en, and its output to the group's flop. That gate copy
-then has the same structure as the others, so its register sees the same
-insertion, and the routed balance of a metal fix can only be checked on that
-layout. The spare table names, for each spare flop, the group's clock gate or
-the nearest ungated leaf, and for each spare gate the nearest net that feeds
-gate copies, with the distance.
+those regions is gated and an ungated leaf lay 200 to 1,000 um away.
+
+Each group in a region whose registers are mostly gated therefore carries a
+spare clock gate (sky130_fd_sc_hd__sdlclkp_1) that is part of the clock tree
+from the start. Its clock input hangs on the register root like the region's
+own gates, its output clocks the group's flop, its enable is tied high and its
+test enable low. The tree builder places, sizes and balances it as a leaf, and
+the routed balance matches it to the rest, so the flop is a clocked sink of
+clk_smp at the tree's arrival whose data input is tied low. A metal fix that
+needs a clk_h or clk_q register moves the gate's enable from the tie to the
+phase enable of the wanted clock (or to that enable ANDed with a group enable
+through a spare gate), its test enable to scan_en, and the flop's data and scan
+pins to the fix. For the SRAM input stage, whose registers run on clk_smp behind
+gates enabled by ``q_follow``, the enable is ``q_follow``. The clock then
+arrives where the balance put it, within the domain's spread. The SDC finds
+clk_h and clk_q at the outputs of u_phase_cell and u_q_cell gates by name, and
+a spare gate's name starts with spare\_, so a fix that makes a clk_h or clk_q
+register adds that generated clock at the used gate's output in its own
+constraints. The spare flops of ungated regions keep their clock pins tied,
+as in release 1.5, and take a nearby ungated leaf in metal.
 
 .. list-table::
    :header-rows: 1
@@ -1456,37 +1491,54 @@ gate copies, with the distance.
    * - link table, sequencer, write gatherer, store banks, read control
      - 83, 201, 943, 504, 73
      - 2, 2, 3, 3, 2
-     - the group's spare gate (clk_q)
+     - the group's spare gate, enabled for clk_q (or by q_follow for the SRAM
+       input stage)
    * - line buffer, window, decoders, packer, sample FIFO
      - 6,706, 1,293, 200, 290, 2,312
      - 9, 3, 2, 2, 5
-     - the group's spare gate (clk_h, or clk_smp for the FIFO)
+     - the group's spare gate, enabled for clk_h (the FIFO by its entry
+       enable, on clk_smp)
 
 With 22 stations of two buf_4 and a diode the derivative holds 935 spare
-cells. They are dont_touch, every input is on the group's tie net, outputs are
-open, and none is a clock sink or in a chain.
+cells. They are dont_touch and their outputs are open. The spare table names,
+for each spare flop, the group's clock gate or the nearest ungated leaf, and
+for each spare gate the tree net that clocks it.
 
 scan_en
 ~~~~~~~
 
-Release 1.5.1's scan_en tree was built by placement's repair and grew hold
-repair stages on top, up to 23 stages and about 14 ns at ss. The derivative
-gets a planned tree, built after global placement and before the clock trees
-(release 1.3.1's balanced tree, built after them, pushed the routed trees over
-the insertion limit). Its loads (about 13,700 SCE pins and gate test enables)
-are grouped by recursive halving along the wider side:
+Release 1.5.1's scan_en tree was built by the repairs: placement's repair
+strung about 800 inverters and buffers, and the clock-tree stage's repair
+chained more along the nets that the gate copies spread, up to 23 stages and
+13.4 ns at ss. The derivative gets a planned tree, built after global placement
+and before the clock trees. The buffers and inverters that timing-driven
+global placement put on the net are taken out first. The loads (13,729 SCE pins
+and gate test enables) are grouped by recursive halving along the wider side:
 
-- a buf_4 leaf for at most 32 loads, about 510 of them,
-- a buf_8 branch for at most 8 leaves, about 64,
-- a buf_16 region driver for at most 8 branches, 8 of them,
-- and the port buffer, made a buf_16, as the root beside the pin.
+- a buf_8 leaf for at most 32 loads, 512 of them,
+- a buf_8 branch for at most 8 leaves, 64,
+- a buf_16 region driver for at most 4 branches, 16,
+- three levels of buf_16 with two loads each, 8, 4 and 2,
+- and a buf_16 root halfway between the pin and the die centre, which the port
+  buffer drives.
 
-Four stages of about 0.3 to 0.6 ns each at ss, with their wire, take about 3 ns
-of the 20 ns that the block's half of the scan_clk period allows, and the
-shift mode times the tree at ss and ff. The buffers and inverters that
-timing-driven global placement may already have put on the net are taken out
-first. Later repair may add to a level where a net misses a limit, which the
-shift-mode timing shows.
+The clock-tree builder copies each leaf gate, and a copy's test enable joins the
+net of its original, so a leaf would take the copies across the band. Right
+after the copies are made, each gate's test enable moves to the nearest leaf
+with room, up to 40 loads a leaf. The planned drivers and nets are then dont_touch,
+so that no repair rebuilds them (in trial d6 the repairs turned the upper levels
+into inverter chains and strung planned drivers in series).
+
+Each planned net stays under about a millimetre and a half (with four loads on
+the level above the region drivers, one net across a quadrant reached 1.59 ns
+of slew at ss in trial d11, over the 1.5 ns limit), and every sink sees the
+same nine buffers from the pin, the port buffers included. The shift mode times the tree at ss and ff against
+its budget: the port's maximum of 20 ns leaves the block the second half of the
+40 ns period, and the tree takes about 7 ns at ss. The minimum of 0 ns counts
+from the mean scan_clk arrival at the registers, like every port budget, so hold
+needs only the capture clocks' spread above their mean (0.3 ns or less at ff)
+plus the SCE hold time and the 50 ps uncertainty, which the tree's own delay
+at ff covers several times over. The repairs add no hold cells on it.
 
 Grid, trigger and power
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1494,21 +1546,28 @@ Grid, trigger and power
 The grid keeps its structure and pitch: met1 rails, met4 vertical straps and
 met5 horizontal straps fed at the west and east edges. A met5 strap's worst
 drop grows with its current per unit length times the square of its length.
-The straps are 9% shorter and, with the same power over 10% fewer straps, carry
-about 11% more current per unit length, so the drop stays near release 1.5.1's
-0.32% against 3%, and the via4 at the feed points near the 54% of their current
-limit that release 1.5.1 measured.
+With the same power over about 10% fewer straps, each strap carries 1.107
+times the current over 0.907 times the length, or 1.22 times the current per
+unit length, and the drop scales by 1.22 x 0.907 x 0.907 = 1.00. The drop stays
+near release 1.5.1's 0.32% against 3%. The local current density rises with the
+power density (the same power in 82% of the area), so the via4 at the feed
+points go from about 54% of their current limit to about 60 to 66%, still
+inside it.
 
-The trigger path keeps its four clk_smp stages: the input register at the west
-pins, one register at the die centre, and the output stage at the east pins.
-The longest hop, from the west pins to the centre, is about 1,500 um, some
-1.5 ns with repeaters at ss against the 11.1 ns period. Every stage is on
-clk_smp, so the latency stays 4 cycles on all four clk_q phases.
+The trigger path keeps its three clk_smp registers and the output stage. The
+placer puts the trigger pipe's registers in the south-west of the link
+channel, about 250 to 470 um from the west edge, as release 1.5.1's placement
+put them near its east logic, and nothing fixes them to the centre. The
+longest hop then runs from the trigger register to the output stage, about
+2.5 mm, which repeaters carry in about 3 ns at ss against the 11.1 ns period.
+Every stage is on clk_smp, so the latency stays 4 cycles on all four clk_q
+phases.
 
-The cells and their activity are those of release 1.5.1, and the wires are
-shorter, so we expect the block's power at or a little below release 1.5.1's
-92.4 mW on the workload (typical, estimate), with the clock network near its
-35.3 mW. The record compares both.
+The cells and their activity are those of release 1.5.1. The nets that cross
+the die are shorter, but the east units are spread over 1.5 times the area,
+so their local and clock-leaf nets are longer. We expect the block's power
+near release 1.5.1's 92.4 mW on the workload (typical, estimate), with the
+clock network near its 35.3 mW, and the record compares both.
 
 Checks
 ~~~~~~

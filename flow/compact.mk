@@ -13,6 +13,12 @@ export FLOOR_UTILIZATION = 0.55
 # quarter empty. At 0.40 they fill the band, the way the read buses leave the east column's banks.
 export PLACE_DENSITY = 0.40
 
+# CLOCK TREES
+# At the lower density a leaf group's ten registers lie farther apart, and with release 1.5.1's span of
+# 100 um the tree made 3,744 gate copies against 3,122 and drew 38.8 mW against 35.3 mW (trial d10).
+# A span of 140 um keeps the groups near release 1.5.1's size.
+export CLOCK_TREE_LEAF_GROUP = 10 140
+
 # SPARE CELLS
 # Release 1.5's groups and stations, placed with the logic after global placement. The fill parser's
 # groups carry two more buffers for the loaded readback registers, and each group in a region of gated
@@ -32,11 +38,12 @@ export SPARE_STATION_PITCH = 400
 export SPARE_STATION_MERGE = 150
 
 # SCAN ENABLE TREE
-# Cell and fanout of each level from the loads up, then the root at their centroid. The upper levels
-# take four and then two loads, so that no planned net runs much over a millimetre, and a leaf takes
-# the test enables of the gate copies near it up to its cap.
-export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_8 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 4 sky130_fd_sc_hd__buf_16 4 \
-  sky130_fd_sc_hd__buf_16 2
+# Cell and fanout of each level from the loads up, then the root. The levels above the region drivers
+# take two loads each, so that no planned net spans much over a millimetre: with four, a net across a
+# quadrant ended at 1.59 ns of slew at ss (trial d11), and the planned nets are kept from repair. A
+# leaf takes the test enables of the gate copies near it up to its cap.
+export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_8 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 4 sky130_fd_sc_hd__buf_16 2 \
+  sky130_fd_sc_hd__buf_16 2 sky130_fd_sc_hd__buf_16 2
 export SCAN_ENABLE_LEAF_CAP = 40
 export SCAN_ENABLE_KEEP = 1
 export SCAN_ENABLE_ROOT = sky130_fd_sc_hd__buf_16

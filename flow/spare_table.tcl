@@ -1,7 +1,8 @@
 # SPARE TABLE
-# One row for each spare cell of the routed layout. A spare flop's row names where it takes its clock in
-# metal: its group's spare clock gate where the group has one, else the nearest ungated clk_smp leaf. A
-# spare clock gate's row names the nearest clock net that feeds the region's gate copies.
+# One row for each spare cell of the routed layout. A spare flop's row names where it takes its clock: its
+# group's spare clock gate where the group has one, else the nearest ungated clk_smp leaf, which a fix
+# joins in metal. A spare clock gate's row names the tree net that clocks it and its distance from that
+# net's driver.
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +20,6 @@ proc driver_master {net} {
 
 # CLOCK NETS
 set ungated {}
-set gate_feeds {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
@@ -29,9 +29,8 @@ foreach inst [$block getInsts] {
   if {[regexp {__s?e?dfxtp} $master] && [regexp {__clkbuf} [driver_master $net]]} {
     lappend ungated [concat [centre $inst] [$net getName]]
   }
-  if {[regexp {lclkp} $master]} { lappend gate_feeds [concat [centre $inst] [$net getName]] }
 }
-if {![llength $ungated] || ![llength $gate_feeds]} { error "no ungated clk_smp leaf or no gate copy in the layout" }
+if {![llength $ungated]} { error "no ungated clk_smp leaf in the layout" }
 
 proc nearest {points x y} {
   set best {}
@@ -74,8 +73,13 @@ foreach spare $spares {
       set leaf_um [format %.1f [expr {$distance / double($dbu)}]]
     }
   } elseif {[regexp {lclkp} $master]} {
-    lassign [nearest $gate_feeds $cx $cy] leaf distance
-    set leaf_um [format %.1f [expr {$distance / double($dbu)}]]
+    set net [[$inst findITerm CLK] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "NULL"} { error "spare gate $name is not on the clock tree" }
+    lassign [centre $driver] dx dy
+    set leaf [$net getName]
+    set leaf_um [format %.1f [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}]]
   }
   puts $table [format "%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s" $name $master [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}] [$inst getOrient] $region $group $leaf $leaf_um]

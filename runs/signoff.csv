@@ -20,6 +20,27 @@ wpe,setup_slack_ns,0.7725
 wpe,synth_cells,36983
 wpe,timed_endpoints,79764
 wpe,wire_length_um,4.31154e+06
+wpe_compact,bench_coded_samples_per_cycle,4
+wpe_compact,bench_cycles,6463
+wpe_compact,bench_late_cycles,75
+wpe_compact,bench_raw_samples_per_cycle,4
+wpe_compact,bench_trigger_latency_phase0,4
+wpe_compact,bench_trigger_latency_phase1,4
+wpe_compact,bench_trigger_latency_phase2,4
+wpe_compact,bench_trigger_latency_phase3,4
+wpe_compact,cell_area_um2,684236
+wpe_compact,core_area_um2,5.89162e+06
+wpe_compact,die_area_um2,6e+06
+wpe_compact,excepted_endpoints,4
+wpe_compact,exceptions,8
+wpe_compact,hold_slack_ns,0.094408
+wpe_compact,max_delays_ns,5
+wpe_compact,period_ns,11.1
+wpe_compact,power_mw,92.3869
+wpe_compact,setup_slack_ns,0.943433
+wpe_compact,synth_cells,36866
+wpe_compact,timed_endpoints,79493
+wpe_compact,wire_length_um,4.60048e+06
 wpe_eco,bench_coded_samples_per_cycle,4
 wpe_eco,bench_cycles,6463
 wpe_eco,bench_late_cycles,75

@@ -243,11 +243,11 @@ fault-scan:
 # The output stage without the reset of its held-word flag.
 fault-xstate:
 	@mkdir -p $(CHECKS)/faults/rtl
-	sed '/if (reset) begin/,/end else begin/{/^ *word_valid *<= *1.b0;/d}' rtl/wpe_output_stage.sv \
+	sed '/if (reset) begin/,/end else begin/{/^ *word_valid *<= *1.b0;/d}' $(filter %/wpe_output_stage.sv,$(RTL_FILES)) \
 	  > $(CHECKS)/faults/rtl/wpe_output_stage.sv
-	! cmp -s rtl/wpe_output_stage.sv $(CHECKS)/faults/rtl/wpe_output_stage.sv
+	! cmp -s $(filter %/wpe_output_stage.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_output_stage.sv
 	$(call expect_fault,xstate,python3 scripts/reset_xstate.py $(CHECKS)/faults/xstate.log -- $(FOUR_STATE_SIM) \
-	  $(filter-out rtl/wpe_output_stage.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_output_stage.sv $(XSTATE_BENCH),\
+	  $(filter-out %/wpe_output_stage.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/wpe_output_stage.sv $(XSTATE_BENCH),\
 	  FAIL smp_valid is X or Z)
 
 # A saved trigger run whose phase 2 latency is one cycle longer.
