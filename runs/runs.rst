@@ -566,8 +566,28 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - not judged
      - 0
      - 677,700
+   * - d1 to d11
+     - compact derivative trials: density 0.40, spares at placement, planned
+       scan_en tree, spare gates on the tree, leaf group span (compact.rst)
+     - routed
+     - 0.19 to 0.86
+     - 0
+     - 0.12 to 0.14 (func, ff, flow's own)
+     - all edges with free tracks
+     - not judged
+     - not recorded
+   * - d12
+     - compact derivative as released: scan_en levels above the region drivers
+       at two loads; SIGNOFF PASS in the working tree (compact.rst)
+     - sign-off
+     - 0.943
+     - 0
+     - 0.094 (func and shift, ff)
+     - 1,140 edges over adjusted capacity, all with free tracks
+     - 0
+     - 684,236
 
-Records: spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: compact.rst (d1 to d12, the compact derivative), releases.rst (the release history), spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
