@@ -616,3 +616,40 @@ the table check on a tied spare listed as used. The view read-back and its bad
 inputs ran on m4's views. Release 1.4's configurations were not run in w17.
 m4's digest was written into runs/layout_digests.txt from w17's DEF after the
 run; its components and special nets equal c2's.
+
+d12 and w18, wpe_compact 1.0
+----------------------------
+
+d12 is the compact derivative's layout (compact.rst). ``signoff run
+signoff/wpe_compact.toml --record`` on it in the working tree gave SIGNOFF
+PASS (29 passed) and wrote its rows of runs/signoff.csv. w18 was ``make
+signoff THREADS=8`` in a fresh clone of c659b93 beside the lock, with an empty
+HOME and build/ linked to its own folder. It rebuilt release 1.5.1's chain and
+found every section of r24, n2, c2 and m4 equal to the record (and the digest
+check failing on n2 with one cell moved), built the derivative from the
+revision 3 sources to GDS, with a DEF whose components, nets, special nets and
+pins equal the working tree's d12, and signed it off::
+
+    layout digest: every section of 4 layouts equal to the record
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  slack        39 of 39 items passed, 161 s
+    PASS  ir           2 of 2 items passed, 630 s
+    PASS  lvs          11 of 11 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 1716 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS wpe_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+d12's figures in w18::
+
+    setup_slack_func_ss_100C_1v60_ns   0.943   hold_slack_func_ff_n40C_1v95_ns   0.094
+    setup_slack_shift_ss_100C_1v60_ns  8.680   hold_slack_shift_ff_n40C_1v95_ns  0.094
+    ir_drop_pct                        0.277   power_mw                          92.39
+    clock_power_mw                     34.67   wire_length_um                    4,600,485
+    utilisation_pct                    57.59   drc_violations                    0
+
+Every own check passed on d12 in w18 (compact-checks), each of the
+derivative's bad inputs failed for its expected reason (compact-faults), and
+the views were written to build/compact/handoff and read back, with the view
+bad inputs failing as expected. make signoff returned 0 in 3,918 s (65
+minutes). Release 1.5.1's configurations were not run again; the digests stand
+for them.

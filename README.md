@@ -27,10 +27,10 @@ met3 (green) and met4 (amber). The derivative's is in runs/compact.rst.
 ## Targets and results
 
 Release 1.5.1's figures come from run w17 (commit 917ca3c), the derivative's
-from its layout d12 in the working tree (SIGNOFF PASS with `--record`, runs/signoff.rst); its release run w18 from a clean clone is in progress. Figures through an SRAM, IR and power rest
+from run w18 (commit c659b93, `make signoff` in a clean clone, 65 minutes), whose layout d12 equals the working tree's. Figures through an SRAM, IR and power rest
 on the SRAMs' typical-only views and 3 mW per SRAM, so they are estimates.
 
-| target | limit | wpe 1.5.1 (w17) | wpe_compact d12 |
+| target | limit | wpe 1.5.1 (w17) | wpe_compact 1.0 (w18) |
 |---|---|---|---|
 | setup, func, ss, OCV | 0 ns or more | +0.578 ns | +0.943 ns |
 | setup, shift, ss | 0 ns or more | +4.347 ns | +8.679 ns |
@@ -52,7 +52,7 @@ Closed:
 - `wpe` 1.5.1 is signed off (w17: SIGNOFF PASS for the spare layout c2 and the
   metal-only ECO m4, every own check passing). Its history and the state of
   every earlier release are in runs/releases.rst.
-- `wpe_compact` 1.0: d12 gives SIGNOFF PASS (29 checks) in the working tree, and every own check passes with each bad input failing. It is released when the clean-clone run w18 repeats that.
+- `wpe_compact` 1.0: released at c659b93: w18 gave SIGNOFF PASS (30 checks) and every own check passed with each bad input failing; its views are written by `make compact-views`.
 
 Open, none of it a limit:
 
@@ -80,7 +80,7 @@ Open, none of it a limit:
 | wpe | 1.4 | dc128a0 | w15 | n2 (ECO on r24) | signed off |
 | wpe | 1.5 | 2538aeb | w16 | c2 (spare cells on n2) | signed off |
 | wpe | 1.5.1 | 917ca3c | w17 | m4 (metal-only ECO on c2) | signed off |
-| wpe_compact | 1.0 | pending | w18 | d12 | release run in progress |
+| wpe_compact | 1.0 | c659b93 | w18 | d12 | signed off |
 
 Releases are named by commit on main; tags are a convenience. A release is
 rebuilt from its commit in a separate working tree:
@@ -101,7 +101,7 @@ sign-off, and the own checks that need no routed layout with their bad inputs;
 for the ECOs it applies the patches to copies and runs each configuration's
 lock, design and bench checks; for the derivative it runs the lock check, its
 flow through placement with the floorplan check and the early sign-off on its
-placed design.
+placed design. It took 20 minutes in a clean clone of 24ad777 with an empty HOME.
 
 `make signoff THREADS=8` rebuilds release 1.5.1's chain (r24, n2, c2, m4) and
 shows each layout equal to its release by its recorded digest, then builds the
