@@ -61,7 +61,9 @@
       "+test=collisions",
       "+test=coded_bound",
       "+test=tokens",
-      "+test=registers"
+      "+test=registers",
+      "+test=pass_end",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

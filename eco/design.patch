@@ -1,14 +1,12 @@
 diff --git a/design.json b/design.json
-index c64a2bf..4b8ff57 100644
+index 96ea766..c99d8f3 100644
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,8 @@
-       "+test=collisions",
+@@ -62,6 +62,7 @@
        "+test=coded_bound",
        "+test=tokens",
--      "+test=registers"
-+      "+test=registers",
-+      "+test=status_clear"
+       "+test=registers",
++      "+test=status_clear",
+       "+test=pass_end",
+       "+test=reset_pulse"
      ]
-   },
-   "spec": "doc/interface.rst",

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8ff132e..600d0ce 100644
+index 88c5287..e80df2f 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -32,6 +32,17 @@ OP_RB_READY = 0x0E
@@ -47,11 +47,10 @@ index 8ff132e..600d0ce 100644
      def wait_samples(self, index, timeout=0):
          self.op(OP_WAIT_SAMPLES, timeout, index)
  
-@@ -1215,7 +1246,228 @@ def registers():
+@@ -1215,6 +1246,226 @@ def registers():
      return case
  
  
--RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers)
 +def rows_to_end(playback):
 +    return [{"data": word.data, "marker": word.marker,
 +             "flags": ((F_FIRST if word.first else 0) | (F_LAST if word.last else 0)
@@ -272,8 +271,17 @@ index 8ff132e..600d0ce 100644
 +    return case
 +
 +
+ def pass_end():
+     case = Case("pass_end", 909)
+     model = case.model
+@@ -1295,8 +1546,8 @@ def reset_pulse():
+     return case
+ 
+ 
+-RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers, pass_end,
+-        reset_pulse)
 +RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers,
-+        status_clear)
++        status_clear, pass_end, reset_pulse)
  
  
  def generate(folder):

@@ -1,6 +1,8 @@
+diff --git a/rtl/wpe.sv b/rtl/wpe.sv
+index c64cf53..634455e 100644
 --- a/rtl/wpe.sv
 +++ b/rtl/wpe.sv
-@@ -89,6 +89,7 @@
+@@ -89,6 +89,7 @@ module wpe (
    logic             wait_trigger;
    logic             underrun;
    logic             trigger_early;
@@ -8,7 +10,7 @@
  
    wpe_fill_parser u_fill_parser (
      .clk                (clk_smp_root),
-@@ -125,7 +126,8 @@
+@@ -124,7 +125,8 @@ module wpe (
      .armed              (armed),
      .wait_trigger       (wait_trigger),
      .underrun           (underrun),
@@ -18,7 +20,7 @@
    );
  
    // WRITE GATHERER
-@@ -564,6 +566,7 @@
+@@ -563,6 +565,7 @@ module wpe (
      .pipe_empty        (pipe_empty),
      .front_done        (front_done),
      .trigger           (trigger_pulse),
@@ -26,9 +28,11 @@
      .smp_valid         (stage_smp_valid),
      .smp_data          (stage_smp_data),
      .smp_marker        (stage_smp_marker),
+diff --git a/rtl/wpe_fill_parser.sv b/rtl/wpe_fill_parser.sv
+index f4e88be..1fc0fe7 100644
 --- a/rtl/wpe_fill_parser.sv
 +++ b/rtl/wpe_fill_parser.sv
-@@ -40,7 +40,8 @@
+@@ -39,7 +39,8 @@ module wpe_fill_parser (
    input  logic             armed,
    input  logic             wait_trigger,
    input  logic             underrun,
@@ -38,7 +42,7 @@
  );
  
    localparam logic [1:0] PACKET_SEGMENT  = 2'd0;
-@@ -58,7 +59,7 @@
+@@ -57,7 +58,7 @@ module wpe_fill_parser (
    localparam logic [1:0] READBACK_WAIT  = 2'd2;
    localparam logic [1:0] READBACK_SEND  = 2'd3;
  
@@ -47,7 +51,7 @@
  
    // PORT STAGE
    // Only the packet framing, the fill_ready decision and the soft reset
-@@ -268,6 +269,7 @@
+@@ -267,6 +268,7 @@ module wpe_fill_parser (
    logic field_register;
    logic start_write;
    logic entry_write;
@@ -55,15 +59,15 @@
  
    assign field_header    = word_valid & word_header;
    assign field_bank      = word_valid & ~word_header & (word_kind == PACKET_SEGMENT);
-@@ -277,6 +279,7 @@
-   assign start_write     = field_register & (register_address == 9'd0) & word_data[0] & ~word_data[1] &
-                            ~playing & ~seq_busy;
+@@ -275,6 +277,7 @@ module wpe_fill_parser (
+   assign field_register  = word_valid & ~word_header & (word_kind == PACKET_REGISTER);
+   assign start_write     = field_register & (register_address == 9'd0) & word_data[0] & ~word_data[1] & ~playing;
    assign entry_write     = field_register & (register_address == 9'd1);
 +  assign status_write    = field_register & (register_address == 9'd2);
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -330,6 +333,18 @@
+@@ -328,6 +331,18 @@ module wpe_fill_parser (
      end
    end
  
@@ -82,9 +86,11 @@
    // RECORD STAGE
    always_ff @(posedge clk) begin
      if (rst) begin
+diff --git a/rtl/wpe_output_stage.sv b/rtl/wpe_output_stage.sv
+index 5756845..d934d14 100644
 --- a/rtl/wpe_output_stage.sv
 +++ b/rtl/wpe_output_stage.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,7 @@ module wpe_output_stage (
    input  logic        pipe_empty,         // clk_h
    input  logic        front_done,         // clk_q
    input  logic        trigger,
@@ -92,7 +98,7 @@
  
    // EAST PORT
    output logic        smp_valid,
-@@ -117,11 +118,16 @@
+@@ -121,11 +122,16 @@ module wpe_output_stage (
          between <= 1'b0;
        end
  

@@ -1215,7 +1215,88 @@ def registers():
     return case
 
 
-RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers)
+def pass_end():
+    case = Case("pass_end", 909)
+    model = case.model
+    armed = wm.STATUS_ARMED | wm.STATUS_WAIT_TRIGGER
+
+    # A run on the last byte of the last line, which the sample count cuts
+    start = case.allocate(2)
+    case.write_bytes(start, bytes([0x01] * 62 + [0x80, 0x27]))
+    case.write_entries(1, [wm.Entry(start=start, lines=2, markers=0x1, coded=True, blocks=6,
+                                    stop=True)])
+    case.start(1)
+    _, first, end, _ = case.expect(model.playback(1))
+    case.finish_playback(end)
+    case.status(0)
+
+    # A START soon after a playback whose last pass ends in 63 padding lines
+    tokens = bytes([0xC0, 0x21, 0x43, 0x87, 0xCF] + [0x01] * 15)
+    long_start, long_lines = case.coded_segment(tokens, extra_lines=63)
+    raw_start = case.raw_segment(4)
+    case.write_entries(2, [wm.Entry(start=long_start, lines=long_lines, markers=0x2, coded=True,
+                                    blocks=126, stop=True),
+                           wm.Entry(start=raw_start, lines=4, markers=0x4, stop=True)])
+    case.start(2)
+    _, first, end, _ = case.expect(model.playback(2), rate="model")
+    case.wait_samples(end)
+    case.status(0, wm.STATUS_PLAYING)
+    model.finish()
+    case.start(3)
+    _, first, end, _ = case.expect(model.playback(3))
+    case.finish_playback(end)
+    case.status(0)
+
+    # A trigger four cycles after the last word of a visit, the next visit's first word held
+    visit_start, visit_lines = case.coded_segment(bytes([0x01] * 48))
+    case.write_entries(4, [wm.Entry(start=visit_start, lines=visit_lines, markers=0xC, coded=True,
+                                    blocks=3, trigger_wait=True, next=4)])
+    case.start(4)
+    number, first, _ = case.expect_rows(rows_of(model.playback(4, max_passes=2)))
+    case.poll_status(armed, armed)
+    case.trigger(release=True)
+    case.wait_samples(first + 12)
+    case.idle(3)
+    case.trigger(release=True)
+    case.wait_samples(first + 24)
+    case.poll_status(armed, armed)
+    case.send(wm.PACKET_REGISTER, [wm.REG_CONTROL, wm.CONTROL_SOFT_RESET],
+              flags={1: FILL_SOFT_RESET})
+    case.cut(number)
+    case.status(0)
+    case.end()
+    return case
+
+
+def reset_pulse():
+    case = Case("reset_pulse", 1111)
+    model = case.model
+
+    loop = case.raw_segment(4)
+    other = case.raw_segment(2)
+    case.write_entries(1, [wm.Entry(start=loop, lines=4, markers=0x3, next=1),
+                           wm.Entry(start=other, lines=2, markers=0x5, stop=True)])
+
+    # rst_n low between two rising edges of clk_smp during playback, a readback offered from E0
+    case.start(1)
+    number, first, _ = case.expect_rows(rows_of(model.playback(1, max_passes=40)))
+    case.wait_samples(first + 50)
+    case.cut(number)
+    case.reset(0, edge_trigger=False)
+    case.read_register(wm.REG_START_ENTRY, 0)
+    case.status(0, STATUS_ALL)
+
+    # Normal playback afterwards
+    case.start(2)
+    _, first, end, _ = case.expect(model.playback(2))
+    case.finish_playback(end)
+    case.status(0)
+    case.end()
+    return case
+
+
+RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers, pass_end,
+        reset_pulse)
 
 
 def generate(folder):

@@ -120,7 +120,6 @@ module wpe (
     .read_return_valid  (read_return_valid),
     .read_return_data   (read_return_data),
     .seq_entry          (seq_entry),
-    .seq_busy           (seq_busy),
     .playing_end        (playing_end),
     .armed              (armed),
     .wait_trigger       (wait_trigger),

@@ -35,7 +35,6 @@ module wpe_fill_parser (
   input  logic [63:0]      read_return_data,
 
   input  logic [7:0]       seq_entry,
-  input  logic             seq_busy,
   input  logic             playing_end,
   input  logic             armed,
   input  logic             wait_trigger,
@@ -274,8 +273,7 @@ module wpe_fill_parser (
   assign field_link_low  = word_valid & ~word_header & (word_kind == PACKET_LINK) & ~word_link_high;
   assign field_link_high = word_valid & ~word_header & (word_kind == PACKET_LINK) & word_link_high;
   assign field_register  = word_valid & ~word_header & (word_kind == PACKET_REGISTER);
-  assign start_write     = field_register & (register_address == 9'd0) & word_data[0] & ~word_data[1] &
-                           ~playing & ~seq_busy;
+  assign start_write     = field_register & (register_address == 9'd0) & word_data[0] & ~word_data[1] & ~playing;
   assign entry_write     = field_register & (register_address == 9'd1);
 
   always_ff @(posedge clk) begin

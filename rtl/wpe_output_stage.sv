@@ -62,6 +62,10 @@ module wpe_output_stage (
   assign drained = front_done && buffer_empty && pipe_empty && capture_empty;
   assign ready   = (almost_full && (buffer_full || front_done)) || drained;
 
+  // The pop that brings a held word in takes the FIFO below almost-full, and
+  // the pipeline refills it in the cycles after. Once armed, the block stays
+  // armed until the held word goes, so that a trigger is not taken as early.
+
   // NEXT STATE
   logic word_valid_next;
   logic start_pending_next;
@@ -107,7 +111,7 @@ module wpe_output_stage (
       word_valid      <= word_valid_next;
       start_pending   <= start_pending_next;
       trigger_pending <= trigger_pending_next;
-      armed           <= word_valid_next && (start_pending_next || trigger_pending_next) && ready;
+      armed           <= word_valid_next && (start_pending_next || trigger_pending_next) && (ready || armed);
       wait_trigger    <= word_valid_next && trigger_pending_next;
       playing_end     <= send && word_last;
 

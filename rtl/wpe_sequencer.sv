@@ -110,6 +110,25 @@ module wpe_sequencer (
   assign source_coded      = source_data[62];
   assign source_stop       = source_data[63];
 
+  // START WAIT
+  // PLAYING falls with the last word, while the last pass may still walk its
+  // padding lines. A START in that time waits here, and the pass ends at the
+  // next line, since no word of the playback is left to read.
+  logic start_waiting;
+  logic start_seen;
+  logic cut;
+
+  assign start_seen = start | start_waiting;
+  assign cut        = start_seen & seq_busy & current_valid;
+
+  always_ff @(posedge clk_q) begin
+    if (reset) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= start_seen & seq_busy;
+    end
+  end
+
   // PASS STEPS
   logic pass_end;
   logic entry_end;
@@ -118,7 +137,7 @@ module wpe_sequencer (
   logic playback_end;
   logic start_accept;
 
-  assign start_accept = start & ~seq_busy;
+  assign start_accept = start_seen & ~seq_busy;
   assign pass_end     = current_valid & line_take & (lines_left == 10'd0);
   assign entry_end    = pass_end & (passes_left == 10'd0);
   assign next_pass    = pass_end & (passes_left != 10'd0);
@@ -241,8 +260,10 @@ module wpe_sequencer (
       line_first   <= 1'b1;
     end else if (current_valid && line_take) begin
       line_address <= line_address + 9'd1;
-      lines_left   <= lines_left - 10'd1;
+      lines_left   <= cut ? 10'd0 : lines_left - 10'd1;
       line_first   <= 1'b0;
+    end else if (cut) begin
+      lines_left <= 10'd0;
     end
   end
 

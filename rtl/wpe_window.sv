@@ -260,9 +260,12 @@ module wpe_window #(
   logic       crossing;
   logic [3:0] rest_sum;
 
+  // A run that ends on the last byte of a pass's last line releases that line
+  // with its token. The groups that it still fills read no byte, so they go
+  // without a line, and take their fields from the pass.
   assign pass_end    = pass_open && (pass_coded ? groups_left == 21'd1 : ring_last[current] && pointer[4]);
   assign token_ready = found && (!end_spill || other_valid);
-  assign go          = current_valid && !skip && !stop && (rest_big || token_ready);
+  assign go          = !skip && !stop && (current_valid ? (rest_big || token_ready) : (rest_big && pass_spent));
   assign crossing    = !rest_big && end_after[5];
   assign rest_sum    = {1'b0, end_run_low} + {1'b0, end_over};
 
@@ -525,7 +528,7 @@ module wpe_window #(
     held_target_current <= target_current;
     held_target_other   <= target_other;
     held_over           <= end_over;
-    held_raw            <= !ring_coded[current];
+    held_raw            <= pass_open ? !pass_coded : !ring_coded[current];
   end
 
   always_ff @(posedge clk_h) begin
@@ -540,7 +543,7 @@ module wpe_window #(
     end else begin
       group_valid        <= go;
       group_first        <= go && !pass_open;
-      group_coded        <= ring_coded[current];
+      group_coded        <= pass_open ? pass_coded : ring_coded[current];
       group_markers      <= (go && !pass_open) ? ring_markers[current] : 4'd0;
       group_hold_start   <= go && !pass_open && ring_start_pass[current];
       group_hold_trigger <= go && !pass_open && ring_trig_wait[current];

@@ -683,6 +683,7 @@ module wpe_tb;
           rst_n         = 1'b0;
           fill_valid    = 1'b0;
           reset_trigger = b[0];
+          if (a == 0) #(period_ns / 4.0);  // a pulse between two rising edges
           for (int k = 0; k < a; k++) begin
             trig_script = b[0] && k == 1;
             tick();

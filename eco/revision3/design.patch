@@ -1,14 +1,12 @@
 diff --git a/design.json b/design.json
-index 4b8ff57..552efdc 100644
+index c99d8f3..7eee342 100644
 --- a/design.json
 +++ b/design.json
-@@ -62,7 +62,8 @@
-       "+test=coded_bound",
+@@ -63,6 +63,7 @@
        "+test=tokens",
        "+test=registers",
--      "+test=status_clear"
-+      "+test=status_clear",
-+      "+test=trigger_missed"
+       "+test=status_clear",
++      "+test=trigger_missed",
+       "+test=pass_end",
+       "+test=reset_pulse"
      ]
-   },
-   "spec": "doc/interface.rst",

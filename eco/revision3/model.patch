@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 600d0ce..88cf8e2 100644
+index e80df2f..fe62a87 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -37,6 +37,8 @@ OP_GAP_MARK = 0x13
@@ -86,7 +86,7 @@ index 600d0ce..88cf8e2 100644
          write_status(value)
          expect_status()
      case.write_registers(wm.REG_START_ENTRY, [2, 0x0000_0007, 0])
-@@ -1466,8 +1479,260 @@ def status_clear():
+@@ -1466,6 +1479,258 @@ def status_clear():
      return case
  
  
@@ -342,9 +342,15 @@ index 600d0ce..88cf8e2 100644
 +    return case
 +
 +
+ def pass_end():
+     case = Case("pass_end", 909)
+     model = case.model
+@@ -1547,7 +1812,7 @@ def reset_pulse():
+ 
+ 
  RUNS = (workload, segments, trigger, resets, collisions, coded_bound, tokens, registers,
--        status_clear)
-+        status_clear, trigger_missed)
+-        status_clear, pass_end, reset_pulse)
++        status_clear, trigger_missed, pass_end, reset_pulse)
  
  
  def generate(folder):

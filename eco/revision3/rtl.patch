@@ -1,5 +1,5 @@
 diff --git a/rtl/wpe.sv b/rtl/wpe.sv
-index 7798709..f961de9 100644
+index 634455e..8a4395c 100644
 --- a/rtl/wpe.sv
 +++ b/rtl/wpe.sv
 @@ -89,7 +89,9 @@ module wpe (
@@ -13,7 +13,7 @@ index 7798709..f961de9 100644
  
    wpe_fill_parser u_fill_parser (
      .clk                (clk_smp_root),
-@@ -127,6 +129,8 @@ module wpe (
+@@ -126,6 +128,8 @@ module wpe (
      .wait_trigger       (wait_trigger),
      .underrun           (underrun),
      .trigger_early      (trigger_early),
@@ -22,7 +22,7 @@ index 7798709..f961de9 100644
      .status_clear       (status_clear)
    );
  
-@@ -566,6 +570,7 @@ module wpe (
+@@ -565,6 +569,7 @@ module wpe (
      .pipe_empty        (pipe_empty),
      .front_done        (front_done),
      .trigger           (trigger_pulse),
@@ -30,7 +30,7 @@ index 7798709..f961de9 100644
      .status_clear      (status_clear),
      .smp_valid         (stage_smp_valid),
      .smp_data          (stage_smp_data),
-@@ -574,7 +579,8 @@ module wpe (
+@@ -573,7 +578,8 @@ module wpe (
      .armed             (armed),
      .wait_trigger      (wait_trigger),
      .underrun          (underrun),
@@ -41,10 +41,10 @@ index 7798709..f961de9 100644
  
    // SAMPLE PORT
 diff --git a/rtl/wpe_fill_parser.sv b/rtl/wpe_fill_parser.sv
-index 216335f..1912215 100644
+index 1fc0fe7..79fbef2 100644
 --- a/rtl/wpe_fill_parser.sv
 +++ b/rtl/wpe_fill_parser.sv
-@@ -41,7 +41,9 @@ module wpe_fill_parser (
+@@ -40,7 +40,9 @@ module wpe_fill_parser (
    input  logic             wait_trigger,
    input  logic             underrun,
    input  logic             trigger_early,
@@ -55,7 +55,7 @@ index 216335f..1912215 100644
  );
  
    localparam logic [1:0] PACKET_SEGMENT  = 2'd0;
-@@ -59,7 +61,7 @@ module wpe_fill_parser (
+@@ -58,7 +60,7 @@ module wpe_fill_parser (
    localparam logic [1:0] READBACK_WAIT  = 2'd2;
    localparam logic [1:0] READBACK_SEND  = 2'd3;
  
@@ -64,7 +64,7 @@ index 216335f..1912215 100644
  
    // PORT STAGE
    // Only the packet framing, the fill_ready decision and the soft reset
-@@ -89,7 +91,6 @@ module wpe_fill_parser (
+@@ -88,7 +90,6 @@ module wpe_fill_parser (
    logic [8:0]  register_address;     // bit 8 marks a run past the map
    logic [31:0] link_low;
    logic [7:0]  start_entry;
@@ -72,7 +72,7 @@ index 216335f..1912215 100644
  
    // RECORD STAGE
    logic [1:0]  record_kind;
-@@ -339,9 +340,9 @@ module wpe_fill_parser (
+@@ -337,9 +338,9 @@ module wpe_fill_parser (
    // the port samples them.
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -84,7 +84,7 @@ index 216335f..1912215 100644
      end
    end
  
-@@ -521,7 +522,8 @@ module wpe_fill_parser (
+@@ -519,7 +520,8 @@ module wpe_fill_parser (
    logic [31:0] register_value;
    logic [31:0] status_word;
  
@@ -95,7 +95,7 @@ index 216335f..1912215 100644
    always_comb begin
      case (readback_address[7:0])
 diff --git a/rtl/wpe_output_stage.sv b/rtl/wpe_output_stage.sv
-index bea049e..a64ddd5 100644
+index d934d14..70e62f3 100644
 --- a/rtl/wpe_output_stage.sv
 +++ b/rtl/wpe_output_stage.sv
 @@ -22,7 +22,8 @@ module wpe_output_stage (
@@ -118,7 +118,7 @@ index bea049e..a64ddd5 100644
  );
  
    logic reset;
-@@ -100,6 +102,7 @@ module wpe_output_stage (
+@@ -104,6 +106,7 @@ module wpe_output_stage (
        wait_trigger    <= 1'b0;
        underrun        <= 1'b0;
        trigger_early   <= 1'b0;
@@ -126,7 +126,7 @@ index bea049e..a64ddd5 100644
        playing_end     <= 1'b0;
        smp_valid       <= 1'b0;
        smp_data        <= 64'd0;
-@@ -130,6 +133,14 @@ module wpe_output_stage (
+@@ -134,6 +137,14 @@ module wpe_output_stage (
          trigger_early <= 1'b0;
        end
  
