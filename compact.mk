@@ -1,16 +1,15 @@
 # COMPACT DERIVATIVE
 # wpe_compact (doc/plan.rst, Compact derivative): revision 3's function in a 3000 x 2000 um outline, built
-# afresh by the base flow with the settings of flow/compact.mk in its own build folder. Its sources are
-# the revision 3 copy (make eco3-sources), synthesized with the base script.
+# afresh by the base flow with the settings of flow/compact.mk in its own build folder, from the same
+# revision 3 sources as the released block.
 COMPACT_BUILD = build/compact
 COMPACT_RESULTS = $(COMPACT_BUILD)/results
 COMPACT_REPORTS = $(COMPACT_BUILD)/reports
 COMPACT_LOGS = $(COMPACT_BUILD)/logs
 COMPACT_SPARE_TABLE = doc/wpe_compact_spare_cells.csv
-COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact VARIANT_SOURCES=$(ECO3_SOURCES) BUILD=$(COMPACT_BUILD) \
+COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact BUILD=$(COMPACT_BUILD) \
   CHECKS=$(COMPACT_BUILD)/checks POWER_SOURCES=signoff/wpe_compact_sources.toml \
-  WPE_BENCH=$(ECO3_SOURCES)/tb/wpe_tb.sv BENCH_DESIGN=$(ECO3_BUILD)/design.json BENCH_CASES=+cases=$(ECO3_SOURCES)/tests/cases \
-  XSTATE_ID=+block_id=57504503 CLOCK_POWER_TABLE=build/signoff/wpe_compact/power/instances.tsv \
+  CLOCK_POWER_TABLE=build/signoff/wpe_compact/power/instances.tsv \
   GRID_CURRENTS=build/signoff/wpe_compact/ir
 
 .PHONY: compact-place compact-flow-ci compact-early compact-layout compact-checks compact-faults compact-spare-table \
@@ -64,7 +63,7 @@ COMPACT_VIEWS_IN = $(foreach sram,$(SRAM_MASTERS),$(abspath $(COMPACT_BUILD))/li
   $(abspath $(COMPACT_BUILD))/lef/$(sram).lef)
 compact-checks: eco3-sources compact-spare-table-check
 	$(COMPACT_MAKE) $(COMPACT_VIEWS_IN)
-	$(COMPACT_MAKE) -k flow-ci sources-check $(ECO_CHECKS)
+	$(COMPACT_MAKE) -k flow-ci sources-check $(ROUTED_CHECKS)
 
 # The derivative's placed design under the released block's settings, whose bounds of 0.43 to 0.55 its
 # starting utilization of 0.55 with taps must break.
@@ -73,8 +72,7 @@ fault-compact-floorplan: $(COMPACT_RESULTS)/3_place.def
 	  utilization 0\.5[0-9]* outside 0\.43 to 0\.55)
 
 compact-faults: eco3-sources fault-compact-spare-table fault-compact-floorplan
-	$(COMPACT_MAKE) -k fault-clocks fault-scan fault-xstate fault-trigger fault-utilization fault-floorplan fault-sources \
-	  fault-clock-power fault-grid-current fault-sram-order fault-shift-reset fault-random-start
+	$(COMPACT_MAKE) -k $(ROUTED_FAULTS)
 
 # HAND-OFF VIEWS
 # Written and read back by the base rules in the derivative's build folder, then named for the product,
@@ -87,7 +85,7 @@ compact-views: eco3-sources $(COMPACT_REPORTS)/spare_cells.csv
 	rm -rf $(COMPACT_HANDOFF) && mkdir -p $(COMPACT_HANDOFF)
 	cd $(COMPACT_BUILD)/views && for file in wpe.* wpe_*; do cp $$file $(abspath $(COMPACT_HANDOFF))/wpe_compact$${file#wpe}; done
 	cp $(COMPACT_SPARE_TABLE) $(COMPACT_HANDOFF)/wpe_compact_spare_cells.csv
-	cd $(COMPACT_HANDOFF) && { echo "product wpe_compact 1.0 candidate, top module wpe"; \
+	cd $(COMPACT_HANDOFF) && { echo "product wpe_compact 1.1 candidate, top module wpe"; \
 	  sed -n '1,2p' ../views/manifest.txt; sha256sum wpe_compact*; } > manifest.txt
 	@cat $(COMPACT_HANDOFF)/manifest.txt
 

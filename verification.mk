@@ -15,7 +15,7 @@ bench:
 # random value, at the first clock's period. The seed is fixed so that a failure repeats. A run passes
 # on exit 0 with BENCH PASS and no BENCH FAIL.
 RANDOM_START_SEED ?= 7
-# The ECO's checks give the patched copy's bench, design description and case folder.
+# The Makefile gives revision 3's bench, design description and case folder.
 WPE_BENCH ?= tb/wpe_tb.sv
 BENCH_DESIGN ?= design.json
 BENCH_CASES ?=

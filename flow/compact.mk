@@ -19,24 +19,6 @@ export PLACE_DENSITY = 0.40
 # A span of 140 um keeps the groups near release 1.5.1's size.
 export CLOCK_TREE_LEAF_GROUP = 10 140
 
-# SPARE CELLS
-# Release 1.5's groups and stations, placed with the logic after global placement. The fill parser's
-# groups carry two more buffers for the loaded readback registers, and each group in a region of gated
-# registers a clock gate, through which its flop takes a gated clock in metal.
-export SPARE_PLACEMENT = 1
-export SPARE_GROUP = nand2_1 2 nor2_1 2 inv_1 2 mux2_1 1 a21oi_1 1 o21ai_1 1 xnor2_1 1 buf_4 2 dlygate4sd3_1 1 sdfxtp_1 1 diode_2 1
-export SPARE_REGION_EXTRA = fill_parser {buf_4 2}
-export SPARE_GATED_EXTRA = sdlclkp_1 1
-export SPARE_GATE_TREE = 1
-export SPARE_STATION = buf_4 2 diode_2 1
-export SPARE_TIE = sky130_fd_sc_hd__conb_1
-export SPARE_GROUPS = 50
-export SPARE_GROUP_FLOOR = 2
-export SPARE_REGION_FLOORS = fill_parser 6 output_stage 6
-export SPARE_ANCHORS = fill_parser {u_fill_parser.rb_data_q*} output_stage {u_output_stage.underrun* u_output_stage.trigger_early*}
-export SPARE_STATION_PITCH = 400
-export SPARE_STATION_MERGE = 150
-
 # SCAN ENABLE TREE
 # Cell and fanout of each level from the loads up, then the root. The levels above the region drivers
 # take two loads each, so that no planned net spans much over a millimetre: with four, a net across a
