@@ -9,9 +9,9 @@ port. This document gives what is seen at the ports and in the registers, fully
 enough to verify the block from. The microarchitecture is in the plan.
 
 Three revisions of the register map exist. Revision 1 is that of releases 1.0
-to 1.3.1. Revision 2 (release 1.4) is made as an ECO on the layout of release
-1.3.1, and differs only in STATUS, which gains write-one-to-clear flags, and in
-ID. Revision 3 is made on revision 2 in the same way, and adds a third
+to 1.3.1, revision 2 that of releases 1.4 and 1.5, and revision 3 that of release
+1.5.1 and later and of wpe_compact. Revision 2 differs from revision 1 only in
+STATUS, which gains write-one-to-clear flags, and in ID. Revision 3 adds a third
 write-one-to-clear flag, TRIGGER_MISSED, and a new ID. Where this document gives
 no revision, all three behave alike.
 
@@ -107,6 +107,7 @@ Every functional port is sampled or driven on the rising edge of clk_smp.
 A fill word transfers at an edge where fill_valid and fill_ready are both high.
 A readback word transfers at an edge where rb_valid and rb_ready are both high.
 rb_valid, once high, stays high with the same rb_data until the word transfers.
+An offered fill word may change or be withdrawn until it transfers.
 The DAC takes every word offered: the sample port has no ready.
 
 In the functional mode scan_mode and scan_en must be 0. The scan ports are
@@ -131,7 +132,9 @@ The block then behaves as follows.
   status bits. It does not clear the segment store or the link table, whose
   contents are unknown after power-up and otherwise kept.
 - While rst_n is low, fill_ready, rb_valid and smp_valid are 0 and trig_in is
-  ignored. A packet or readback under way when rst_n falls is lost.
+  ignored. A packet or readback under way when rst_n falls is lost. So may a
+  write whose last word transferred fewer than 13 cycles before rst_n falls.
+- A low pulse of rst_n of any width is a full reset.
 
 The three clock domains have no separate resets at the ports. Their internal
 resets come from rst_n and the soft reset, and are asserted and released on
@@ -168,6 +171,8 @@ which writes nothing.
      - readback request
      - see below
      - none, fill_last is 1
+
+Header bits that the tables do not name are ignored.
 
 Segment data. Payload word k is written to line (start + k div 8) mod 512,
 bank k mod 8, which is bytes 4(k mod 8) to 4(k mod 8) + 3 of that line. Byte i
@@ -213,8 +218,12 @@ came before it on the fill port, and a later write can't overtake it.
 
 The fill port accepts one word per clk_smp cycle while it is free. fill_ready
 is low for some cycles when a word would need a store bank, the link table or
-the register file in a clk_q cycle that already holds an access to it, and
-during every reset. No word is lost or reordered by a low fill_ready.
+the register file in a clk_q cycle that already holds an access to it, or a
+store bank or the link table that a word of the clk_q cycle before has used,
+and during every reset. Segment data keeps one word a cycle, because its words
+go to the eight banks in turn, and a link-table packet moves one entry every two
+clk_q cycles (513 words take 2,042 cycles). No word is lost or reordered by a
+low fill_ready.
 
 Registers
 ---------
@@ -245,9 +254,14 @@ Registers
      - 0x5750_4501 in revision 1, 0x5750_4502 in revision 2, 0x5750_4503 in
        revision 3
 
+Bits that the table does not list read as 0, and writes to them are ignored.
+
 - START (write 1) starts playback at entry START_ENTRY when the block is idle.
-  It is ignored while PLAYING is 1. The START and every fill-port write that
-  came before it act in this order.
+  It is ignored while PLAYING is 1. A START word that transfers at edge p - 1
+  or earlier, where p is the edge at which the last word of the playback is on
+  the sample port, is ignored, and one at edge p or later starts a playback.
+  The START acts in fill-port order with every other write, so it uses the
+  START_ENTRY of the writes before it.
 - SOFT_RESET (write 1) starts a soft playback reset, see Soft reset. When a
   word sets both bits, the soft reset acts and START is ignored.
 - PLAYING is 1 from a START until the last word of the playback has left the
@@ -255,7 +269,8 @@ Registers
 - ARMED and WAIT_TRIGGER are described under Trigger.
 - UNDERRUN is set when smp_valid is low in a cycle after the first word of a
   playback has left and before its last word has left, except while the block
-  waits for a trigger. TRIGGER_EARLY is set when a trigger is ignored because it
+  waits for a trigger, up to the edge at which the released word is on the
+  sample port. TRIGGER_EARLY is set when a trigger is ignored because it
   came while WAIT_TRIGGER was 1 and ARMED was 0. In revision 1 both stay set
   until rst_n or a soft reset. Revisions 2 and 3 also clear them by a write to
   STATUS, see Clearing status flags.
@@ -265,6 +280,8 @@ Registers
   write to STATUS that clears it. Bit 5 reads 0 in revisions 1 and 2.
 - ENTRY is the link-table entry whose segment the sequencer is reading. It
   keeps its value when playback ends, and reads 0 after rst_n or a soft reset.
+  After a START, ENTRY reads the START entry from 29 cycles after the START
+  word at the latest.
 
 Clearing status flags
 ---------------------
@@ -409,10 +426,11 @@ the sample FIFO fill before the first sample leaves.
 Rate. From its first word to its last, a playback sends one word in every clk_smp
 cycle, apart from trigger waits, as long as each coded segment meets the coded
 rate bound: over every run of consecutive 8-sample groups in playback order, the
-bytes read (padding included) exceed 16 per group by no more than 64. Raw
-segments meet it always. A coded segment that averages 16 bits or fewer per
-sample meets it when it opens with no burst of long tokens, since its sample
-count is a multiple of 16. Where the bound is broken, words can be late
+bytes read (padding included) exceed 16 per group by no more than 64. A token's
+bytes count in the group of its first sample, and a pass's padding in its last
+group. Raw segments meet it always. A coded segment meets it when no group,
+padding included, takes more than 16 bytes. A lower average over the whole
+segment is not enough. Where the bound is broken, words can be late
 (the sample FIFO absorbs a short excess) and UNDERRUN is set when one is, but no
 sample is lost or changed.
 
@@ -422,13 +440,16 @@ Trigger
 A trigger is an edge n at which trig_in is sampled high after being low at edge
 n - 1. Each time playback reaches an entry with trigger wait, the first word of
 its first pass is held at the sample port. Repeats of that entry don't wait.
-WAIT_TRIGGER is 1 while a word is held for a trigger.
+WAIT_TRIGGER is 1 while a word is held for a trigger. For such an entry
+WAIT_TRIGGER is found at 1 from edge p, at which the last word before the held
+word is on the sample port.
 
 The block is armed (ARMED is 1) while a word is held, either for a trigger or at
 a start, and one of these holds: the sample FIFO is at its almost-full level
 with all eight line-buffer slots holding lines, the FIFO is at its almost-full
 level and the sequencer has finished the playback, or the sequencer has finished
-and every line read has been decoded.
+and every line read has been decoded. Once ARMED is 1 for a held word, it stays
+1 until the word is released.
 
 - A trigger at edge n while the block is armed at edge n + 2 releases the held
   word, which is on the sample port with smp_valid high at edge n + 4. This
@@ -483,7 +504,8 @@ Requests that meet
        that bank
    * - store write to a line of a playing segment
      - each bank word of a line read plays as it was when read, so a pass plays
-       each 4-byte word wholly old or wholly new
+       each 4-byte word wholly old or wholly new; a line is read at most 17
+       lines before the line whose samples are on the sample port
    * - readback during or after a write on the fill port
      - returns the written value, because the fill port keeps order
    * - readback of the store or the link table during playback

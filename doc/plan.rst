@@ -90,6 +90,11 @@ drives its scan mux, whose output is the generated clock clk_q_sram (divide by
   are asserted on the edge at which the capture register is first seen high,
   the same edge at which the divider is held low, so they never change on a
   rising SRAM clock edge either.
+- The ports are gated by a register of their own, which rst_n clears
+  asynchronously and which sets on the edge after the domain resets fall. The
+  synchronizer alone would not do: a pulse of rst_n between two clk_smp edges
+  releases it at E1, one edge before the domain resets have cleared the port
+  registers of the fill parser and the output stage.
 - The soft reset is made in the hub as well. A write of SOFT_RESET starts a
   count of 12 clk_smp cycles, and the three domain soft-reset registers change,
   on assertion and on release, only on the clk_smp edge before a clk_q edge, as
@@ -263,7 +268,11 @@ Playback pipeline
 
 1. The sequencer fetches an entry when playback reaches it, and prefetches the
    next entry while the current entry's last pass is read, so that passes join
-   with no gap. A segment is at least two lines long for that.
+   with no gap. A segment is at least two lines long for that. PLAYING falls
+   with the last word, while the last pass of a coded segment may still be
+   issuing its padding lines. A START in that time waits in the sequencer, which
+   then makes the next line the last of that pass, because no word is left in
+   it.
 2. Read control issues one line read per clk_q cycle while the line buffer has
    room for every line already in flight. A slot is busy for four clk_q cycles
    from issue to release, so eight slots give four for that loop, two for the
@@ -279,7 +288,10 @@ Playback pipeline
    at which a token from the previous line can end.
 5. The window loop runs in one clk_h cycle. It only selects the entry offset,
    finds the byte at which the running count passes 8 samples, and updates the
-   pointer and the run remainder.
+   pointer and the run remainder. Groups that only continue a run read no byte.
+   Once the pass's last line has been released with the run's token, they go
+   without a line in the ring and take their fields from the pass, since in the
+   last entry of a playback no further line comes.
 6. The decoders extract their tokens in the next stage, and the packer forms the
    samples (delta prefix from the last sample of the previous group) into groups
    of eight.
@@ -351,7 +363,10 @@ every pass that begins a trigger-wait entry. While a word is held, the pipeline
 keeps running until the FIFO's almost-full flag stops the window. The window then
 frees no slots, read control fills the line buffer and stops, and the block is
 armed. A playback shorter than that is armed once the sequencer has finished and
-the pipeline has drained into the FIFO. At a start without trigger wait the held
+the pipeline has drained into the FIFO. The pop that brings a held word in takes
+the FIFO below almost-full, and the window runs again until the FIFO and the
+line buffer have refilled, so the block stays armed from the first cycle it is
+armed for a word until that word is released. At a start without trigger wait the held
 word leaves as soon as the block is armed. At a trigger wait it leaves on a
 trigger, four cycles after trig_in is sampled.
 
@@ -1252,6 +1267,32 @@ spare flops listed with their reason, and goals of zero cells added, removed,
 resized and moved and a bound on nets rerouted. The own checks run on its
 layout, the scan shift with the new chain lengths and the trigger latency on
 the routed netlist included.
+
+Release 1.6 and wpe_compact 1.1
+-------------------------------
+
+Four faults of the shared RTL are repaired in the sources: groups that continue
+a run after the pass's last line (Playback pipeline, item 5), a START while the
+last pass still issues its padding lines (item 1), the port gate after a short
+pulse of rst_n (Clocks and resets) and ARMED after the pop of a held word (Start
+and trigger holds). They change registers and their cones in five units, so
+each product is laid out again from its sources rather than patched:
+
+- Release 1.6 is revision 3 with the repairs in release 1.5.1's outline and
+  floorplan, built by flow/config.mk. It meets requirement 5 as release 1.5.1
+  did.
+- wpe_compact 1.1 is the same sources in the derivative's outline, built by
+  flow/compact.mk.
+
+Both take the spare cells of release 1.5, placed with the logic after global
+placement instead of into free sites of a routed layout, with a spare clock gate
+on the register root in each gated group (Compact derivative, Spare cells), and both
+build the planned scan_en tree. Left to repair, the released outline's scan_en
+tree grew chains of up to 30 buffers and missed shift setup by 1.24 ns (run
+g1). The ECO, spare and metal-only stages (eco.mk, spare.mk and metal.mk with
+their scripts and configurations) made releases 1.4 to 1.5.1 from release
+1.3.1's layout. The current flow does not use them, and they run at commit
+7ab2432.
 
 Compact derivative (wpe_compact 1.0)
 ------------------------------------

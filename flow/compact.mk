@@ -18,15 +18,3 @@ export PLACE_DENSITY = 0.40
 # 100 um the tree made 3,744 gate copies against 3,122 and drew 38.8 mW against 35.3 mW (trial d10).
 # A span of 140 um keeps the groups near release 1.5.1's size.
 export CLOCK_TREE_LEAF_GROUP = 10 140
-
-# SCAN ENABLE TREE
-# Cell and fanout of each level from the loads up, then the root. The levels above the region drivers
-# take two loads each, so that no planned net spans much over a millimetre: with four, a net across a
-# quadrant ended at 1.59 ns of slew at ss (trial d11), and the planned nets are kept from repair. A
-# leaf takes the test enables of the gate copies near it up to its cap.
-export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_8 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 4 sky130_fd_sc_hd__buf_16 2 \
-  sky130_fd_sc_hd__buf_16 2 sky130_fd_sc_hd__buf_16 2
-export SCAN_ENABLE_LEAF_CAP = 40
-export SCAN_ENABLE_KEEP = 1
-export SCAN_ENABLE_ROOT = sky130_fd_sc_hd__buf_16
-export SCAN_ENABLE_INVERTER = sky130_fd_sc_hd__inv_4

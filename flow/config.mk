@@ -90,3 +90,16 @@ export SPARE_REGION_FLOORS = fill_parser 6 output_stage 6
 export SPARE_ANCHORS = fill_parser {u_fill_parser.rb_data_q*} output_stage {u_output_stage.underrun* u_output_stage.trigger_early*}
 export SPARE_STATION_PITCH = 400
 export SPARE_STATION_MERGE = 150
+
+# SCAN ENABLE TREE
+# Cell and fanout of each level from the loads up, then the root. The levels above the region drivers
+# take two loads each, so that no planned net spans much over a millimetre: with four, a net across a
+# quadrant of the compact outline ended at 1.59 ns of slew at ss (trial d11), and the planned nets are
+# kept from repair. A leaf takes the test enables of the gate copies near it up to its cap. Left to
+# repair, scan_en grew chains of up to 30 buffers and missed shift setup by 1.24 ns (run g1).
+export SCAN_ENABLE_TREE = sky130_fd_sc_hd__buf_8 32 sky130_fd_sc_hd__buf_8 8 sky130_fd_sc_hd__buf_16 4 sky130_fd_sc_hd__buf_16 2 \
+  sky130_fd_sc_hd__buf_16 2 sky130_fd_sc_hd__buf_16 2
+export SCAN_ENABLE_LEAF_CAP = 40
+export SCAN_ENABLE_KEEP = 1
+export SCAN_ENABLE_ROOT = sky130_fd_sc_hd__buf_16
+export SCAN_ENABLE_INVERTER = sky130_fd_sc_hd__inv_4
