@@ -90,11 +90,14 @@ drives its scan mux, whose output is the generated clock clk_q_sram (divide by
   are asserted on the edge at which the capture register is first seen high,
   the same edge at which the divider is held low, so they never change on a
   rising SRAM clock edge either.
-- The ports are gated by a register of their own, which rst_n clears
-  asynchronously and which sets on the edge after the domain resets fall. The
-  synchronizer alone would not do: a pulse of rst_n between two clk_smp edges
-  releases it at E1, one edge before the domain resets have cleared the port
-  registers of the fill parser and the output stage.
+- The ports are gated by the synchronizer's output and a register,
+  ``port_open``, that follows it while no domain reset is asserted. While the
+  gate is closed, fill_ready, rb_valid and smp_valid are 0, and rb_data,
+  smp_data and smp_marker with them. The synchronizer alone would not do: a
+  pulse of rst_n between two clk_smp edges releases it at E1, one edge before
+  the domain resets have cleared the port registers of the fill parser and the
+  output stage. With the register, the gate opens on the edge after the domain
+  resets fall, after a pulse of any width and wherever it falls.
 - The soft reset is made in the hub as well. A write of SOFT_RESET starts a
   count of 12 clk_smp cycles, and the three domain soft-reset registers change,
   on assertion and on release, only on the clk_smp edge before a clk_q edge, as
@@ -271,8 +274,10 @@ Playback pipeline
    with no gap. A segment is at least two lines long for that. PLAYING falls
    with the last word, while the last pass of a coded segment may still be
    issuing its padding lines. A START in that time waits in the sequencer, which
-   then makes the next line the last of that pass, because no word is left in
-   it.
+   then makes the next line of that pass its last, because no word is left in
+   it. A START that finds the sequencer idle, also in the cycle after the pass
+   has ended on its own, starts at once. The START entry goes with the START,
+   so later writes to START_ENTRY do not change it.
 2. Read control issues one line read per clk_q cycle while the line buffer has
    room for every line already in flight. A slot is busy for four clk_q cycles
    from issue to release, so eight slots give four for that loop, two for the

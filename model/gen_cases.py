@@ -1286,6 +1286,14 @@ def reset_pulse():
     case.read_register(wm.REG_START_ENTRY, 0)
     case.status(0, STATUS_ALL)
 
+    # A second pulse in each cycle from E0 + 10 to E0 + 17 of the one before
+    for cycles in range(10, 18):
+        case.write_registers(wm.REG_START_ENTRY, [0x20 + cycles], gaps=[0, 0])
+        case.reset(0, edge_trigger=False)
+        case.idle(cycles)
+        case.reset(0, edge_trigger=False)
+        case.read_register(wm.REG_START_ENTRY, 0)
+
     # Normal playback afterwards
     case.start(2)
     _, first, end, _ = case.expect(model.playback(2))

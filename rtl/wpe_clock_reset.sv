@@ -43,16 +43,17 @@ module wpe_clock_reset (
   );
 
   // PORT GATE
-  // rst_n closes the ports at once, and they open only on the edge after the
-  // domain resets fall. A pulse that misses every clk_smp edge releases the
-  // synchronizer before the domain resets have cleared the port registers.
-  always_ff @(posedge clk_smp_root or negedge rst_n) begin
-    if (!rst_n) begin
-      port_enable <= 1'b0;
-    end else begin
-      port_enable <= run & ~rst_smp;
-    end
+  // The synchronizer's output closes the ports at once, and port_open keeps
+  // them closed until the edge after the domain resets fall. A pulse that
+  // misses every clk_smp edge releases the synchronizer before the domain
+  // resets have cleared the port registers.
+  logic port_open;
+
+  always_ff @(posedge clk_smp_root) begin
+    port_open <= run & ~rst_smp;
   end
+
+  assign port_enable = run & port_open;
 
   // PHASE ENABLES
   // The reset-capture register and the phase registers sit on the clk_smp
