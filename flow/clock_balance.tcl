@@ -341,6 +341,83 @@ proc region_pass {} {
     [tcl::mathfunc::max {*}[dict values $regions]]]
 }
 
+# REGION DELAY REMOVAL
+# The clock-tree stage puts delay cells in front of the regions that its wire estimate finds early. A
+# far region can grow more on routing than the estimate says and end up the latest behind such a cell
+# (run g4: 4.05 ns behind 0.29 ns of delay). Every region whose latest register routing left more than
+# the region margin after the latest of the regions without a delay cell loses its delay cells, routed
+# in place, and the region passes below balance it again from the routed wires.
+proc region_delays {name} {
+  set block [ord::get_db_block]
+  set cells {}
+  set net [[[$block findInst $name] findITerm A] getNet]
+  while {1} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "NULL" || ![string match [string range $name 0 end-3]_r0_delay* [$driver getName]]} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+set regions [region_latest]
+set plain {}
+dict for {name arrival} $regions {
+  if {![llength [region_delays $name]]} { lappend plain $arrival }
+}
+set removed 0
+if {[llength $plain]} {
+  set ceiling [expr {[tcl::mathfunc::max {*}$plain] + $::env(CLOCK_REGION_MARGIN)}]
+  set late [dict filter $regions script {name arrival} { expr {$arrival > $ceiling && [llength [region_delays $name]]} }]
+  if {[dict size $late]} {
+    remove_fillers
+    set standing {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing $inst }
+    }
+    global_route -start_incremental
+    dict for {name arrival} $late {
+      foreach cell [region_delays $name] {
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        set input_held [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        $output setDoNotTouch 0
+        foreach iterm [$output getITerms] {
+          set load [$iterm getInst]
+          if {$load eq $cell} continue
+          set untouchable [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $input
+          $load setDoNotTouch $untouchable
+        }
+        $cell setDoNotTouch 0
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        $input setDoNotTouch $input_held
+        incr removed
+      }
+      puts [format "Region %s at %.3f, above %.3f: its delay cells removed" $name $arrival $ceiling]
+    }
+    foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus LOCKED } }
+    detailed_placement
+    foreach inst $standing { if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED } }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_balance_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    extract_parasitics -ext_model_file $::env(ECO_SLOW_RULES)
+    write_spef $::env(ECO_DIR)/balance.spef
+    read_spef $::env(ECO_DIR)/balance.spef
+  }
+}
+puts "Region delay removal: $removed delay cells"
+
 for {set pass 1} {$pass <= $::env(CLOCK_REGION_PASSES)} {incr pass} {
   region_pass
 }
