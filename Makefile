@@ -56,13 +56,14 @@ gds: $(RESULTS)/6_final.gds
 # STAGE HASHES
 # A stage is redone when the content of its input files, its command line or its settings change, the
 # settings given on make's command line included. Each hash file is rewritten only when its content
-# differs, so make's dates follow content.
+# differs, so make's dates follow content. Each make writes its own temporary file, so that two makes
+# on one build folder cannot move a hash file that did not change.
 LAYOUT_SETTINGS = $(foreach variable,$(LAYOUT_VARIABLES),$(variable)=$($(variable)))
 define content_hash
 $(HASHES)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $$@.$$$$$$$$.new; \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 # Times each stage into the runtime table.

@@ -17,13 +17,13 @@ REVISION_HASHES = build/hashes
 # copies current.
 $(REVISION_HASHES)/eco_sources.sha: $(ECO_PATCHES) scripts/eco_design.py $(sort $(shell find $(ECO_COPIED) -type f)) FORCE
 	@mkdir -p $(@D)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(REVISION_HASHES)/eco3_sources.sha: $(ECO3_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 eco-sources: $(ECO_BUILD)/design.json
 
