@@ -12,11 +12,11 @@ wpe,core_area_um2,7.2055e+06
 wpe,die_area_um2,7.32183e+06
 wpe,excepted_endpoints,4
 wpe,exceptions,8
-wpe,hold_slack_ns,0.095044
+wpe,hold_slack_ns,0.082778
 wpe,max_delays_ns,5
 wpe,period_ns,11.1
 wpe,power_mw,92.3191
-wpe,setup_slack_ns,0.7725
+wpe,setup_slack_ns,0.432071
 wpe,synth_cells,36983
 wpe,timed_endpoints,79764
 wpe,wire_length_um,4.31154e+06
@@ -28,19 +28,19 @@ wpe_compact,bench_trigger_latency_phase0,4
 wpe_compact,bench_trigger_latency_phase1,4
 wpe_compact,bench_trigger_latency_phase2,4
 wpe_compact,bench_trigger_latency_phase3,4
-wpe_compact,cell_area_um2,684236
+wpe_compact,cell_area_um2,698924
 wpe_compact,core_area_um2,5.89162e+06
 wpe_compact,die_area_um2,6e+06
 wpe_compact,excepted_endpoints,4
 wpe_compact,exceptions,8
-wpe_compact,hold_slack_ns,0.094408
+wpe_compact,hold_slack_ns,0.096223
 wpe_compact,max_delays_ns,5
 wpe_compact,period_ns,11.1
-wpe_compact,power_mw,92.3869
-wpe_compact,setup_slack_ns,0.943433
-wpe_compact,synth_cells,36866
-wpe_compact,timed_endpoints,79493
-wpe_compact,wire_length_um,4.60048e+06
+wpe_compact,power_mw,96.7991
+wpe_compact,setup_slack_ns,0.743889
+wpe_compact,synth_cells,36664
+wpe_compact,timed_endpoints,80103
+wpe_compact,wire_length_um,4.80568e+06
 wpe_eco,bench_coded_samples_per_cycle,4
 wpe_eco,bench_cycles,6463
 wpe_eco,bench_late_cycles,75
