@@ -1295,14 +1295,93 @@ covering runs are the derivative's trials and its release run (runs/compact.rst)
        paragraphs in full.
      - none needed
 
+Release 1.6 and wpe_compact 1.1
+-------------------------------
+
+The plan's changed parts (the port gate, the START wait in the sequencer, groups
+of a run continuation without a line, ARMED held, and the section on the new
+layouts) were read by a reader who had only the requirements, the plan and the
+interface. The reader worked the cases through by hand and ran nothing,
+recomputed the reset sequence E0 to E16, the released outline's starting
+utilization (0.4523 with revision 3), the derivative's (0.5495), the spare
+count (935) and the scan_en tree (512 leaves, about 7 to 8 ns against 18 ns),
+found the run continuation and ARMED sound in every case tried, and reported M1
+to M7. The first form of the gate that M1 and M4 read has since gone for the
+crossing check (runs/release16.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - M1
+     - high
+     - Read as a register that sets once on the edge after the domain resets
+       fall, the gate stays open through a new reset whose pulse comes between
+       E13 and E15, and a word transfers at E16 into a parser in reset.
+     - The gate is the synchronizer's output ANDed with a register that follows
+       it while no domain reset is asserted, so any pulse closes it at once and
+       it reopens only after the new reset. The plan now says so.
+     - the bench's reset_pulse run: a second pulse in each cycle from E0 + 10
+       to E0 + 17, each with a readback offered at once
+   * - M2
+     - medium
+     - One gate drives ports on both edges, 1.65 mm or more from at least one
+       of them; with a clock at 3.6 to 3.9 ns and about 2.2 ns of buffered
+       wire, the east port would miss 5.27 ns by 1.2 ns.
+     - None in the RTL: the gate sits in the hub, as the synchronizer alone did
+       in every release, and the routed layouts time it to every port at ss
+       with OCV.
+     - the sign-off's setup of both modes on both products (w19, w21)
+   * - M3
+     - low
+     - The plan did not say that the gate also forces rb_data, smp_data and
+       smp_marker to 0.
+     - The RTL masks them with the same gate; the plan now says so.
+     - the bench's checks of rb_data and smp_data while their valid is low
+   * - M4
+     - low
+     - A register cleared by rst_n and scanned would hold its chain constant
+       while rst_n is low in shift.
+     - Void with the gate as built: port_open has no reset, and the
+       synchronizer stays out of the chains.
+     - make check-scan
+   * - M5
+     - medium
+     - A START in the cycle in which the last pass ends on its own could mark
+       the new playback's first line as the last of its pass, and a later
+       write to START_ENTRY could change a waiting START.
+     - The sequencer cuts only while it is busy with the finished playback,
+       so a START in that cycle waits one cycle and starts from idle, and the
+       START entry goes with the START. The plan now says so.
+     - reasoning on the RTL; a scratch bench swept the START from p to p + 39
+       after a padded playback on every clk_q phase (not committed)
+   * - M6
+     - low
+     - The spare flops behind the spare clock gates on the tree are clocked
+       but in no scan chain.
+     - None: a spare flop has its data input tied low and drives nothing, so
+       it holds no state that a test reads; a metal fix that uses one joins it
+       to a chain. As in wpe_compact 1.0.
+     - open
+   * - M7
+     - note
+     - The spare clock gates are dont_touch like every spare, yet the tree
+       builder must size them.
+     - None needed: the clock-tree stage lifts dont_touch on the spare cells
+       while it builds the tree.
+     - the clock report's leaf counts
+
 Still open from the earlier reviews and releases, for both products, with what
 covers each:
 
 - Capture runs on scan_clk at 25 MHz (S3); the requirements name scan_clk for
   shift only. Covered by the shift-mode timing; the departure is stated in the
   integration notes.
-- scan_en's tree of up to 23 stages in release 1.5.1 stays as it is; the
-  derivative's planned tree replaces it there (L6, L7).
 - The view read-back compares the timing models with the block's timing at
   zero input transition and no output load only.
 - The grid is checked for DC current density only (make grid-current).

@@ -7,19 +7,16 @@ the west and the DAC interface on the east. These notes give what the chip needs
 to place, connect, time, power and test the two copies. Port behaviour is in the
 interface document.
 
-The hand-off is release 1.5.1: release 1.5's spare layout c2 with revision 3
-of the register map made in metal alone (layout m4, runs/metal.rst). Revision
-3 adds STATUS bit 5, TRIGGER_MISSED, and ID reads 0x5750_4503; the interface
-document gives the behaviour. The fix uses 23 of the 892 spare cells and
-changes met1 to met4 and their cuts only: every cell, the fill included, stands
-where release 1.5 placed it, and via4, met5 and the base layers are release
-1.5's, so a chip that has cut release 1.5's base masks takes release 1.5.1
-with new metal masks. Ports, pins, outline, placement and clock trees are
-r24's, so every figure of these notes taken on r23, r24, n2 or c2 holds for m4
-unless it names a layout. Its release run w17 (runs/signoff.rst) rebuilt r24,
-n2 and c2, showed them equal to the layouts that releases 1.3.1, 1.4 and 1.5
-signed off, and signed off both c2 and m4. Release 1.5 (commit 2538aeb, c2,
-w16) is the previous signed-off release. Each figure names its run.
+The hand-off is release 1.6 (layout g5, runs/release16.rst): revision 3 of
+the register map with four repairs of the RTL, laid out afresh in release
+1.5.1's outline with the same pins, macro places, grid and clock structure.
+Revision 3 adds STATUS bit 5, TRIGGER_MISSED, and ID reads 0x5750_4503; the
+interface document gives the behaviour. Every layer is new, so a chip that cut
+masks for release 1.5.1 takes release 1.6 with a new mask set. Its sign-off run
+is w21 (runs/signoff.rst). Figures below that name r23, r24, c2 or m4 were taken
+on release 1.5.1's layouts and are kept where release 1.6 has not been measured
+the same way; the README's table gives release 1.6's own figures. Each figure
+names its run.
 
 Register change for firmware
 ----------------------------
@@ -32,18 +29,18 @@ clear wins. Release 1.5.1 adds STATUS bit 5, TRIGGER_MISSED, set when a trigger
 arrives during playback and is ignored (a retrigger that the generator drops),
 and cleared the same way by a write with bit 5 set. Software can tell the
 revisions apart by ID: 0x5750_4501 for releases 1.0 to 1.3.1, 0x5750_4502 for
-releases 1.4 and 1.5, and 0x5750_4503 for release 1.5.1. Throughput, flow
+releases 1.4 and 1.5, and 0x5750_4503 for releases 1.5.1 and 1.6 and for wpe_compact. Throughput, flow
 control, bits 3 and 4 and the trigger latency are unchanged.
 
 Spare cells
 -----------
 
-The layout holds 892 spare cells, which do nothing until a metal fix uses them.
+The layout holds 951 spare cells, which do nothing until a metal fix uses them.
 doc/spare_cells.csv lists each with its cell, its place (lower left corner in
 um, as in the DEF), orientation, region and group; for each spare flop it also
 names the nearest ungated clk_smp leaf net and the distance from the flop to
-that leaf's nearest register. The file is written by the spare stage and must
-equal the stage's own table (``make spare-table-check``).
+that leaf's nearest register. The file is written from the routed layout by
+``make spare-table`` and must equal it (``make spare-table-check``).
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +51,10 @@ equal the stage's own table (``make spare-table-check``).
    * - group (50)
      - two nand2_1, two nor2_1, two inv_1, a mux2_1, an a21oi_1, an o21ai_1,
        an xnor2_1, two buf_4, a dlygate4sd3_1, an sdfxtp_1, a diode_2 and a
-       conb_1
-   * - buffer station (23)
+       conb_1; two more buf_4 in the fill parser's groups, and an sdlclkp_1 in
+       each group of a gated region (33), whose flop it clocks from the
+       register root
+   * - buffer station (26)
      - two buf_4, a diode_2 and a conb_1, every 400 um along the three
        channels between the bank rows and along the trigger's path
 
@@ -74,7 +73,7 @@ the block:
   receiver;
 - clocks a spare flop used as a clk_smp register from the leaf that the table
   names, keeping the branch short (about 28 ps per 100 um on a clkbuf_8 leaf,
-  and the latest leaves have 0.091 ns of insertion reserve on c2), and stitches it
+  and the latest leaves have 0.143 ns of insertion reserve on g5), and stitches it
   into a chain after a neighbour on that leaf, updating the chain lengths that
   the test program uses;
 - reruns the block's timing, clock report and antenna check on the changed
@@ -83,27 +82,17 @@ the block:
 The hand-off's LEF, timing models and netlists include the spares, so a fix
 changes the copy's views as well.
 
-Release 1.5.1 used 23 spares: 10 gates, 2 flops and 11 buf_4, in the groups
-link_table_1, fill_parser_5, fill_parser_0, clock_hub_0 and fill_parser_3 of
-the west band, the output stage's group 0 and the middle channel's stations 7
-and 9 (runs/metal_spares_m4.png). The views carry ``spares_used.txt``, one line
-per used spare with the net on its output, and ``make metal-table-check``
-checks that every used spare is connected and every other one still tied. The
-869 spares left are as the table gives, less these; both new registers joined
-chain 0, which is now two flops longer (runs/metal.rst).
+No spare of release 1.6 is used. A spare clock gate's enable is tied high and
+its test enable low; a fix that uses it joins the enable to a phase enable and
+the test enable to scan_en.
 
 Views
 -----
 
-``make views`` writes the view set into ``build/flow/views`` from the final
-database of whatever layout the build folder holds, ``make eco-views`` writes
-release 1.4's set into ``build/eco/views`` from the ECO's layout, and ``make
-spare-views`` writes release 1.5's set into ``build/spare/views``
-from the spare layout in the same way, with the spare table beside it, and
-``make metal-views`` writes release 1.5.1's hand-off set into
-``build/metal/views`` from the metal ECO's layout, with the spare table and
-the list of used spares. None of
-it is committed but the spare table, doc/spare_cells.csv.
+``make views`` writes release 1.6's view set into ``build/flow/views`` from the
+final database, and ``make compact-views`` the derivative's (below). None of it
+is committed but the spare tables, doc/spare_cells.csv and
+doc/wpe_compact_spare_cells.csv.
 Every file that belongs to one corner (model, SPEF and SDCs) is written in a
 session that loads that corner alone, as the sign-off times it, and each model
 in a session of its own mode as well. In the file names below, ``MODE`` is
@@ -561,7 +550,7 @@ delay cells at every tap and leaf. The ten SRAMs alone take
 clk_q_sram, clk_smp divided by 4 with a 50% duty cycle, from a divider register
 on the trunk through a branch of its own, each SRAM clock pin on a tap of its
 own. The block's own clock report (``make check-clocks``) gives these latencies
-from the clk_smp pin to every register and SRAM clock pin of r23, with the SDC's
+from the clk_smp pin to every register and SRAM clock pin of g5, with the SDC's
 5% derate and its sky130_fd_sc_hd__buf_2 port driver. The clk_q row includes
 the 20 SRAM clock pins, whose load comes from their typical-only Liberty, so
 that row is an estimate.
@@ -569,47 +558,48 @@ that row is an estimate.
 .. list-table::
    :header-rows: 1
 
-   * - domain (r23)
+   * - domain (g5)
      - sinks
      - ss earliest (ns)
      - ss latest (ns)
      - ff earliest (ns)
      - ff latest (ns)
    * - clk_smp
-     - 3,811 flops
-     - 3.259
-     - 3.868
-     - 1.170
-     - 1.411
+     - 3,849 flops
+     - 3.215
+     - 3.834
+     - 1.159
+     - 1.414
    * - clk_h
      - 8,491 flops
-     - 3.253
-     - 3.906
-     - 1.172
-     - 1.423
+     - 3.213
+     - 3.857
+     - 1.166
+     - 1.420
    * - clk_q (estimate)
-     - 1,298 flops, 20 SRAM clock pins
-     - 3.204
-     - 3.842
-     - 1.115
-     - 1.403
+     - 1,299 flops, 20 SRAM clock pins
+     - 3.215
+     - 3.839
+     - 1.098
+     - 1.422
 
-The latest sink meets the specification's 4.0 ns insertion limit at ss (3.906
-ns). Release 1.2 (r19) had 3.933 ns, release 1.1 (r5) 4.586 ns and release 1.0
-(r2) 5.168 ns. The divider
+The latest sink meets the specification's 4.0 ns insertion limit at ss (3.857
+ns). Release 1.5.1 (m4) had 3.909 ns, release 1.2 (r19) 3.933 ns, release 1.1
+(r5) 4.586 ns and release 1.0 (r2) 5.168 ns. The divider
 register's own clock pin is a clk_smp sink on the trunk, about 2.9 ns ahead of
 the tree. It drives the SRAM clock and no data, and it is left out of the
 figures above (doc/plan.rst, Clocks and resets).
 
 Skew within a domain is read as one figure over all of its sinks: late less
 early arrival, less the derate on the clock path that all of them share. At ss
-this gives 0.508, 0.552 and 0.587 ns for clk_smp, clk_h and clk_q, against 0.6
+this gives 0.520, 0.546 and 0.574 ns for clk_smp, clk_h and clk_q, against 0.6
 ns. Between domains it is read per launch and capture pair, with the credit up
-to the last driver that the pair shares, and the worst pair is 0.602 ns without
-credit (a link-table input stage register to its SRAM's clock pin), against 0.7
-ns. The plan's tighter window for the SRAM pins against their registers is the
-clock tree's aim, not a limit, and is missed on r23 (up to 0.223 ns of spread
-against 0.15 ns and offsets to -0.148 ns against 0.10 ns at ss). Every
+to the last driver that the pair shares, and the worst pair is 0.599 ns without
+credit (a window register to a read-control register, clk_h to clk_q), against
+0.7 ns. The plan's tighter window for the SRAM pins against their registers is the
+clock tree's aim, not a limit, and is missed on 19 of 20 ports of g5 (up to
+0.217 ns of spread against 0.15 ns and offsets to -0.109 ns against 0.10 ns at
+ss). Every
 figure with an SRAM pin rests on the SRAMs' typical-only views and is an
 estimate. The port budgets count from the mean clk_smp arrival at the block's
 registers, so the chip's tree must treat the block's clk_smp pin as a sink with
@@ -747,7 +737,7 @@ met4 supply pins (flow/pdn.tcl). met5 between the straps is free, and the
 abstract leaves it unobstructed.
 
 The chip grid must continue every strap on met5 at both edges, at the same y and
-width. The block's static IR drop of 0.32% (5.81 mV on the worse rail, w13)
+width. The block's static IR drop of 0.32% (5.78 mV on the worse rail, g5, w19)
 was computed with every strap end held at the supply, 160 feed points on VDD
 and 162 on VSS. The drop is larger if the chip feeds fewer straps or one edge
 only, which was not analysed. The specification gives no split of its 3% between
@@ -757,13 +747,13 @@ grid may then drop at most 48.2 mV (2.68%) on each rail between its supply and
 the strap ends. At the 1.60 V of the slow corner, 3% is 48.0 mV and the chip's
 share 42.2 mV (2.64%). Both rest on the block's estimated drop.
 
-On the workload at 90 MHz the block draws an estimated 92.3 mW (r23, w12,
-typical corner), about 51 mA per copy at 1.80 V, against 99.4 mW for release
-1.2 (r19), 93.3 mW for release 1.1 (r5, w8) and 61.5 mW for release 1.0 (w6).
-The largest part is the clock network, 35.3 mW: the one register tree toggles
-at 90 MHz down to the leaf gates, which include the clk_q gates, and it carries
-1,492 balance cells (339 from the clock-tree stage and 1,153 from the routed
-balance), against 2,260 in r19 (runs/clock_power.rst gives the parts). The SRAM input stage adds
+On the workload at 90 MHz the block draws an estimated 91.0 mW (g5, w19,
+typical corner), about 51 mA per copy at 1.80 V, against 92.3 mW for release
+1.3 (r23, w12), 99.4 mW for release 1.2 (r19), 93.3 mW for release 1.1 (r5, w8)
+and 61.5 mW for release 1.0 (w6). The largest part is the clock network, 33.8
+mW: the one register tree toggles at 90 MHz down to the leaf gates, which
+include the clk_q gates, and g5's routed balance added 418 delay cells, against
+1,153 in r23 (runs/clock_power.rst gives the parts of r23). The SRAM input stage adds
 507 registers that the clk_smp edge after each clk_q edge loads. The sign-off
 puts 41.9 mW in the ten SRAMs, more than the 30 mW of the 3 mW per SRAM that the
 specification assumes, because it adds that 3 mW to each SRAM's own Liberty
@@ -780,17 +770,21 @@ this out: on r2 its table of instances added up to 31.46 mW, the SRAMs' rows to
      - r5, w8 (mW)
      - r19 (mW)
      - r23, w12 (mW)
+     - g5, w19 (mW)
    * - standard cells, Liberty at the workload's activity
      - 19.60
      - 51.48, of it 37.30 in the clock network
      - 57.50, of it 42.30 in the clock network
      - 50.46, of it 35.26 in the clock network
+     - 49.17, of it 33.79 in the clock network
    * - ten SRAMs, typical Liberty at the workload's activity
      - 11.86
      - 11.86
      - 11.87
      - 11.86
+     - 11.86
    * - ten SRAMs, 3 mW each from the specification's limits
+     - 30.00
      - 30.00
      - 30.00
      - 30.00
@@ -800,6 +794,7 @@ this out: on r2 its table of instances added up to 31.46 mW, the SRAMs' rows to
      - 93.34
      - 99.37
      - 92.32
+     - 91.03
 
 Of the SRAMs' Liberty share, 11.67 mW is internal power, 0.16 mW leakage and
 0.04 mW switching on the nets that they drive. Their Liberty charges internal
@@ -880,11 +875,10 @@ counted like the others from the mean scan_clk arrival at the block's registers
 (the shift models give that arrival in their comment line, 3.645 ns at ss and
 1.312 ns at ff from the pin on r24).
 
-scan_en reaches about 13,600 SCE pins and 3,100 clock-gate test enables through
-a buffer beside its pin and the buffer tree that placement's repair built (up to
-23 stages). On r24 its farthest pin is 13.4 ns from the port at ss, and its
-setup slack with the full 20 ns budget is 4.38 ns. Its hold at ff is 0.16 ns
-(read on the r24 views). The shift models ``wpe_shift_CORNER.lib`` hold these
+scan_en reaches about 13,700 SCE pins and 3,000 clock-gate test enables through
+a planned tree of nine buffers from its pin to every load (buf_8 leaves of 32,
+then 8, 4, 2, 2 and 2 loads a level, doc/plan.rst, Compact derivative, scan_en).
+On g5 its setup slack with the full 20 ns budget is 9.18 ns at ss (w19). The shift models ``wpe_shift_CORNER.lib`` hold these
 budgets as setup and hold arcs on scan_clk, with its insertion delay inside.
 
 After any use of scan_mode, assert rst_n before functional use, because
@@ -892,10 +886,7 @@ the SRAM clock divider is not scanned and no longer matches the phase
 registers. The order is rst_n low, then scan_en and scan_mode low with clk_smp
 stopped, then clk_smp running, then rst_n high.
 
-The chains (build/flow/reports/scan_chains.rpt, r23) take 13,598 scan flops.
-Release 1.4's ECO added two registers to chain 0 (1,701 flops) and release
-1.5.1's metal fix two more (1,703, build/metal/reports/scan_chains.rpt), for
-13,602; the table gives r23's chains.
+The chains (build/flow/reports/scan_chains.rpt, g5) take 13,604 scan flops.
 The SRAM clock divider and the two rst_n synchronizer stages are on no chain;
 the phase, follow and reset-capture registers are. Every scan flop hangs from
 the one register tree, so no chain needs a lockup latch.
@@ -907,43 +898,43 @@ the one register tree, so no chain needs a lockup latch.
      - flops
      - first and last flop
    * - 0
-     - 1,699
+     - 1,700
      - fill parser to write gatherer
    * - 1
-     - 1,700
-     - store bank 0 input stage to line buffer
+     - 1,701
+     - write gatherer to line buffer
    * - 2
      - 1,700
-     - line buffer
+     - window to line buffer
    * - 3
-     - 1,700
+     - 1,701
      - window to line buffer
    * - 4
-     - 1,699
-     - line buffer to decoder 6
-   * - 5
      - 1,700
+     - line buffer to window
+   * - 5
+     - 1,701
      - decoder 6 to line buffer
    * - 6
      - 1,700
      - line buffer
    * - 7
-     - 1,700
+     - 1,701
      - line buffer to output stage
 
-A load or unload takes 1,700 scan_clk cycles on r23 and 1,703 on m4, 68.1 us
-at 25 MHz. On r24 (run
-x3) the shift mode, which now holds the capture paths and scan_en as well, met
-setup by 4.383 ns at ss (on scan_en) and hold by 0.095 ns at ff.
+A load or unload takes 1,701 scan_clk cycles, 68.0 us at 25 MHz. On g5 (w19)
+the shift mode, which holds the capture paths and scan_en as well, meets setup
+by 9.179 ns at ss and hold by 0.083 ns at ff.
 
 The compact derivative wpe_compact
 ----------------------------------
 
-``wpe_compact`` 1.0 is a second product of the same design: release 1.5.1's
-function, ports, clocks, modes, port budgets and register map (revision 3, ID
-0x5750_4503) in a 3000.0 x 2000.0 um outline at 55% starting utilization. It
-departs from requirement 5 of the specification on purpose, so release 1.5.1
-remains the block that meets it; a chip takes one or the other. Its top module
+``wpe_compact`` 1.1 (layout d15, sign-off run w21) is a second product of the
+same design: release 1.6's function, ports, clocks, modes, port budgets and
+register map (revision 3, ID 0x5750_4503) in a 3000.0 x 2000.0 um outline at 55%
+starting utilization. It departs from requirement 5 of the specification on
+purpose, so release 1.6 remains the block that meets it; a chip takes one or
+the other. Its top module
 and the cell in every view is still ``wpe``, so the two must not be mixed in
 one library.
 
@@ -951,14 +942,13 @@ one library.
   modes, netlists, SPEF, the view SDCs and the spare table into
   build/compact/handoff, every file named wpe_compact_* (wpe_compact.gds,
   wpe_compact_func_ss_100C_1v60.lib and so on), with a manifest of their
-  checksums and commit. The view read-back of release 1.5.1 runs on them.
+  checksums and commit. The view read-back of release 1.6 runs on them.
 - Outline: die 3000.0 x 2000.0 um, core 10.12 to 2989.54 um by 10.88 to
   1988.32 um. The bank columns are centred, so the clk_smp pin is at the south
   midpoint, 1497.07 um, with rst_n beside it.
-- Supply: met5 straps fed at the west and east edges as in release 1.5.1
-  (signoff/wpe_compact_sources.toml gives each feed point). Static drop 0.28%
-  in the derivative's sign-off (estimate), the worst via4 at 50.5% of its DC
-  limit.
+- Supply: met5 straps fed at the west and east edges as in release 1.6
+  (signoff/wpe_compact_sources.toml gives each feed point). Static drop
+  COMPACT_IR% in the derivative's sign-off w21 (estimate).
 - Spares: doc/wpe_compact_spare_cells.csv, 935 cells in 50 groups and 22
   stations. In the 33 groups of gated regions the spare flop sits behind a
   spare clock gate that is part of the clock tree, enable tied high; a fix that

@@ -5,6 +5,27 @@ This record keeps the history of the released block ``wpe`` and the state of
 each release as its sign-off run left it. The README keeps only the current
 state and the release table.
 
+Releases 1.6 and wpe_compact 1.1
+--------------------------------
+
+Four faults of the shared RTL (a run ending on the last byte of the final entry,
+a START soon after a playback with padding, a short rst_n pulse and ARMED
+falling after it rose) are repaired in the sources. The repairs change
+registers in five units, so neither layout could carry them as a metal fix on
+its spares, and both products are laid out again from revision 3's sources:
+release 1.6 (g5) in the released outline and wpe_compact 1.1 (d15) in the
+derivative's. Both take the spare cells and the planned scan_en tree that the
+derivative introduced, and the routed balance now takes away region delay cells
+that routing made late (runs/release16.rst). The ECO, spare and metal-only
+stages of releases 1.4 to 1.5.1 left the build and CI with these releases and
+run at commit 7ab2432.
+
+wpe_compact 1.0 (commit c659b93, d12, w18) was released from ``make signoff``
+in a clean clone with an empty HOME (65 minutes): r24, n2, c2 and m4 equal to
+their recorded digests, d12 rebuilt equal to the working tree's, SIGNOFF PASS
+for signoff/wpe_compact.toml with 30 checks, and every own check passed with
+each bad input failing. Its figures stand in runs/compact.rst.
+
 Release 1.5.1 and what led to it
 --------------------------------
 

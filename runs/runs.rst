@@ -586,8 +586,68 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - 1,140 edges over adjusted capacity, all with free tracks
      - 0
      - 684,236
+   * - g1
+     - release 1.6: revision 3 with the repairs in the released outline,
+       spares placed with the logic, scan_en left to repair (release16.rst)
+     - sign-off, failed (shift setup)
+     - +0.127 (flow's own)
+     - 0
+     - 0.120 (flow's own)
+     - 41 edges over adjusted capacity, all with free tracks
+     - not judged
+     - not recorded
+   * - g1a, g1b, g3
+     - g1 without spares and without spare gates on the tree (4 threads), g2
+       with a dfxtp_4 divider and clkbuf_8 source buffer (release16.rst)
+     - routed
+     - -0.0003 to +0.21 (flow's own)
+     - not recorded
+     - 0.120 (flow's own)
+     - all edges with free tracks
+     - not judged
+     - not recorded
+   * - g2
+     - planned scan_en tree in the released outline; sign-off failed the reset
+       crossing check on the first port gate (release16.rst)
+     - sign-off, failed (crossings)
+     - +0.301 (flow's own)
+     - 0
+     - 0.120 (flow's own)
+     - all edges with free tracks
+     - not judged
+     - not recorded
+   * - g4
+     - port gate as the synchronizer and a register without reset; insertion
+       4.217 ns (release16.rst)
+     - routed
+     - +0.213 (flow's own)
+     - 0
+     - 0.121 (flow's own)
+     - all edges with free tracks
+     - not judged
+     - not recorded
+   * - g5
+     - release 1.6 as released: g4 with the routed balance's region delay
+       removal (release16.rst, signoff.rst w19, w21)
+     - sign-off
+     - 0.432
+     - 0
+     - 0.083 (func and shift, ff)
+     - all edges with free tracks
+     - 0
+     - 679,518
+   * - d13 to d15
+     - wpe_compact 1.1 from the repaired sources; d15 as released
+       (release16.rst, signoff.rst w21)
+     - sign-off
+     - D15_SETUP
+     - 0
+     - D15_HOLD
+     - 1,239 edges over adjusted capacity, all with free tracks
+     - 0
+     - D15_AREA
 
-Records: compact.rst (d1 to d12, the compact derivative), releases.rst (the release history), spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
+Records: release16.rst (g1 to g5 and d13 to d15, releases 1.6 and wpe_compact 1.1), compact.rst (d1 to d12, the compact derivative), releases.rst (the release history), spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
 (the closure attempts a1 to a25, b0 to b2, r1 and r2), clock_revision2.rst
 (revision 2: e1 to e15, v1 to v4, r3 to r5), clock_revision3.rst (revision 3:
