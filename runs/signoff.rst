@@ -653,3 +653,60 @@ the views were written to build/compact/handoff and read back, with the view
 bad inputs failing as expected. make signoff returned 0 in 3,918 s (65
 minutes). Release 1.5.1's configurations were not run again; the digests stand
 for them.
+
+g5, d15, w19 and w21, release 1.6 and wpe_compact 1.1
+-----------------------------------------------------
+
+w19 was ``signoff run signoff/wpe.toml`` on g5 in the working tree. Every
+check passed but the record, on the setup figure that g5 moved from release
+1.5.1's (runs/release16.rst)::
+
+    PASS  crossings    5 of 5 items passed, 119 s
+    PASS  slack        39 of 39 items passed, 295 s
+    PASS  lvs          11 of 11 items passed, 1142 s
+    PASS  drc          3 of 3 items passed, 1889 s
+    PASS  faults       14 of 14 items passed, 87 s
+    FAIL  record       22 of 23 items passed, 0 s
+            fail setup_slack_ns: 0.43207, recorded as 0.7725 (within 0.222)
+
+The checks that measure the moved figures were then run with ``--record`` on g5
+(slack) and on d15 (bench, size, placement, routing, power, slack, constrained,
+exceptions), and runs/signoff.csv committed (9533724).
+
+w21 was ``make signoff THREADS=8`` in a fresh clone of 9533724 beside the lock,
+with an empty HOME and build/ linked to its own folder. It built both layouts
+from their sources, with DEFs equal to the working tree's g5 and d15, and
+signed both off::
+
+    SIGNOFF PASS wpe: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS wpe_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+g5's figures in w21::
+
+    setup_slack_func_ss_100C_1v60_ns   0.432   hold_slack_func_ff_n40C_1v95_ns   0.083
+    setup_slack_shift_ss_100C_1v60_ns  9.179   hold_slack_shift_ff_n40C_1v95_ns  0.083
+    ir_drop_pct                        0.321   power_mw                          91.03
+    clock_power_mw                     33.79   wire_length_um                    4,260,762
+    utilisation_pct                    47.33   drc_violations                    0
+    lines_percent                      99.5    branches_percent                  99.5
+    mutants_percent                    90.0    control_mutants_percent           85.0
+
+d15's figures in w21::
+
+    setup_slack_func_ss_100C_1v60_ns   0.744   hold_slack_func_ff_n40C_1v95_ns   0.096
+    setup_slack_shift_ss_100C_1v60_ns  8.731   hold_slack_shift_ff_n40C_1v95_ns  0.096
+    ir_drop_pct                        0.285   power_mw                          96.80
+    clock_power_mw                     38.61   wire_length_um                    4,805,683
+    utilisation_pct                    57.84   drc_violations                    0
+
+Every own check passed on both routed layouts in w21: the floorplan check, the
+feed points, the spare tables (951 and 935 cells, none used, every other input
+tied), the clock report at ss and ff (insertion 3.834, 3.857 and 3.839 ns on g5
+and 3.727, 3.720 and 3.711 ns on d15), the scan shift through all eight chains,
+the four-state reset check with ID 0x5750_4503, the trigger latency of 4 cycles
+on every clk_q phase on the RTL and on the routed netlist, the utilization, the
+SRAM input order, shift-reset-play, random start, clock power, region branches
+and grid current, the pin tables, the clock cells, the proofs and the three
+models' case checks. Each bad input failed for its expected reason, the views
+of both were written and read back, and the view bad inputs failed as expected.
+make signoff returned 0 in 6,075 s (101 minutes).
