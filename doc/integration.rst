@@ -948,7 +948,7 @@ one library.
   midpoint, 1497.07 um, with rst_n beside it.
 - Supply: met5 straps fed at the west and east edges as in release 1.6
   (signoff/wpe_compact_sources.toml gives each feed point). Static drop
-  COMPACT_IR% in the derivative's sign-off w21 (estimate).
+  0.28% in the derivative's sign-off w21 (estimate).
 - Spares: doc/wpe_compact_spare_cells.csv, 935 cells in 50 groups and 22
   stations. In the 33 groups of gated regions the spare flop sits behind a
   spare clock gate that is part of the clock tree, enable tied high; a fix that

@@ -173,7 +173,7 @@ repeated, since w21 runs the whole sign-off of both layouts.
      - +0.578, +4.347 ns
      - +0.432, +9.179 ns
      - +0.943, +8.680 ns
-     - +0.744 ns, shift in w21
+     - +0.744, +8.731 ns
    * - hold at ff
      - +0.093 ns
      - +0.083 ns
@@ -188,7 +188,7 @@ repeated, since w21 runs the whole sign-off of both layouts.
      - 0.32%
      - 0.32%
      - 0.28%
-     - in w21
+     - 0.28%
    * - wire length
      - 4.33 m
      - 4.26 m

@@ -640,12 +640,12 @@ placed standard-cell area, fillers and taps aside where the source gives it.
      - wpe_compact 1.1 from the repaired sources; d15 as released
        (release16.rst, signoff.rst w21)
      - sign-off
-     - D15_SETUP
+     - 0.744
      - 0
-     - D15_HOLD
+     - 0.096 (func and shift, ff)
      - 1,239 edges over adjusted capacity, all with free tracks
      - 0
-     - D15_AREA
+     - 698,924
 
 Records: release16.rst (g1 to g5 and d13 to d15, releases 1.6 and wpe_compact 1.1), compact.rst (d1 to d12, the compact derivative), releases.rst (the release history), spare.rst (c1, c2, w16), metal.rst (m0 to m4, w17), eco.rst (n1, n2, w14, w15), synthesis.rst (first synthesis and the decoder count),
 placement.rst (p1 to p4), clock_trees.rst (f1 and t1 to t6), clock_closure.rst
