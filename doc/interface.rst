@@ -440,9 +440,10 @@ Trigger
 A trigger is an edge n at which trig_in is sampled high after being low at edge
 n - 1. Each time playback reaches an entry with trigger wait, the first word of
 its first pass is held at the sample port. Repeats of that entry don't wait.
-WAIT_TRIGGER is 1 while a word is held for a trigger. For such an entry
-WAIT_TRIGGER is found at 1 from edge p, at which the last word before the held
-word is on the sample port.
+WAIT_TRIGGER is 1 while a word is held for a trigger. Within the coded rate
+bound, WAIT_TRIGGER is found at 1 for such an entry from edge p, at which the
+last word before the held word is on the sample port; beyond it the held word
+can be late, see Rate.
 
 The block is armed (ARMED is 1) while a word is held, either for a trigger or at
 a start, and one of these holds: the sample FIFO is at its almost-full level

@@ -62,9 +62,6 @@ Closed:
   (31 checks) and signoff/wpe_compact.toml (30 checks), the record included,
   and every own check of both routed layouts passed with each bad input
   failing (runs/signoff.rst).
-- Four faults of the shared RTL are repaired (a run on the last byte, a START
-  after padding, a short rst_n pulse, ARMED falling), each with a bench case
-  that failed before the repair (runs/release16.rst).
 
 Open, none of it a limit:
 
